@@ -1,0 +1,132 @@
+// ----------------------------------------------------------------------------
+// dbe_top_clock_control.sv : root clock gates of the slices
+// ----------------------------------------------------------------------------
+
+module dbe_top_clock_control
+  import dbe_pkg::*;
+(
+  input  logic              clk,
+  input  logic              reset,
+  input  logic              scan_en,
+  input  logic              init_done,
+  input  logic [SLICES-1:0] busy,
+  input  logic [SLICES-1:0] activity,
+  input  logic [SLICES-1:0] request,
+  output logic [SLICES-1:0] slice_clock,
+  output logic [SLICES-1:0] permit,
+  output logic [SLICES-1:0] clocked,
+  output logic [SLICES-1:0] running
+);
+
+  localparam int IDLE_CYCLES  = 16;
+  localparam int CLOSE_CYCLES = 4;
+  localparam int WAKE_CYCLES  = 2;
+
+  typedef enum logic [1:0] {
+    AWAKE,
+    CLOSING,
+    ASLEEP,
+    WAKING
+  } gate_state_t;
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : gen_slice
+    gate_state_t state;
+    gate_state_t state_next;
+    logic [3:0]  count;
+    logic [3:0]  count_next;
+    logic        busy_seen;
+    logic        activity_seen;
+    logic        request_seen;
+    logic        wanted;
+
+    // ========================================================================
+    // Inputs
+    // ========================================================================
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        busy_seen     <= 1'b0;
+        activity_seen <= 1'b0;
+        request_seen  <= 1'b0;
+      end else begin
+        busy_seen     <= busy[slice];
+        activity_seen <= activity[slice];
+        request_seen  <= request[slice];
+      end
+    end
+
+    assign wanted = busy_seen | activity_seen | request_seen;
+
+    // ========================================================================
+    // Gate state
+    // ========================================================================
+    // CLOSING holds the clock for the cycles in which a beat, command, tick
+    // or grant sent under the last permit can still reach the slice pins or
+    // be reported here. Any report in that window reopens the permit.
+    always_comb begin
+      state_next = state;
+      count_next = count + 1'b1;
+      case (state)
+        AWAKE: begin
+          if (wanted) begin
+            count_next = '0;
+          end else if (count == 4'(IDLE_CYCLES - 1)) begin
+            state_next = CLOSING;
+            count_next = '0;
+          end
+        end
+        CLOSING: begin
+          if (wanted) begin
+            state_next = AWAKE;
+            count_next = '0;
+          end else if (count == 4'(CLOSE_CYCLES - 1)) begin
+            state_next = ASLEEP;
+            count_next = '0;
+          end
+        end
+        ASLEEP: begin
+          count_next = '0;
+          if (wanted) begin
+            state_next = WAKING;
+          end
+        end
+        WAKING: begin
+          if (count == 4'(WAKE_CYCLES - 1)) begin
+            state_next = AWAKE;
+            count_next = '0;
+          end
+        end
+        default: begin
+          state_next = AWAKE;
+          count_next = '0;
+        end
+      endcase
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset || !init_done) begin
+        state          <= AWAKE;
+        count          <= '0;
+        running[slice] <= 1'b1;
+        permit[slice]  <= 1'b1;
+        clocked[slice] <= 1'b1;
+      end else begin
+        state          <= state_next;
+        count          <= count_next;
+        running[slice] <= state_next != ASLEEP;
+        permit[slice]  <= state_next == AWAKE;
+        clocked[slice] <= running[slice];
+      end
+    end
+
+    // ========================================================================
+    // Root gate
+    // ========================================================================
+    dbe_clock_gate u_root_gate (
+      .clk       (clk),
+      .enable    (running[slice]),
+      .scan_en   (scan_en),
+      .clk_gated (slice_clock[slice])
+    );
+  end
+
+endmodule

@@ -102,4 +102,86 @@ package dbe_pkg;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int APB_RESET_CYCLES  = 4;
 
+  // ==========================================================================
+  // Slice internals
+  // ==========================================================================
+  localparam int BANKS             = 4;
+  localparam int BANK_BITS         = 2;
+  localparam int INDEX_BITS        = 7;
+  localparam int PAGE_BITS         = BANK_BITS + INDEX_BITS;
+  localparam int PAGES             = 512;
+  localparam int CTX_BITS          = 8;
+  localparam int SLOT_BITS         = 6;
+  localparam int SLOTS             = 64;
+  localparam int SEQ_BITS          = 4;
+  localparam int INPUT_DEPTH       = IN_LEAD + 3;
+  localparam int EGRESS_DEPTH      = 8;
+  localparam int NOTIFY_DEPTH      = 4;
+  localparam int COMMAND_DEPTH     = 4;
+  localparam int WALK_DEPTH        = 4;
+  localparam int TASK_DEPTH        = 4;
+  localparam int ARM_DEPTH         = 4;
+  localparam int LINK_QUEUE_DEPTH  = 4;
+  localparam int OP_WAIT_LIMIT     = 16;
+  localparam int INIT_CYCLES       = 128;
+
+  typedef logic [PAGE_BITS-1:0] page_t;
+  typedef logic [CTX_BITS-1:0]  ctx_t;
+
+  // Fields of a packet kept for egress and notifications
+  typedef struct packed {
+    logic [2:0]                   slice;
+    logic [META_PROFILE_BITS-1:0] profile;
+    logic [META_FLOW_BITS-1:0]    flow;
+    logic [META_LENGTH_BITS-1:0]  length;
+  } packet_info_t;
+
+  // Descriptor: low word holds the queue, high word the first packet
+  typedef struct packed {
+    packet_info_t                info;
+    logic [SLOT_BITS-1:0]        slot;
+    logic                        armed;
+    logic [LIMIT_BYTES_BITS-1:0] bytes;
+    logic [LIMIT_PACKETS_BITS-1:0] packets;
+    page_t                       tail;
+    page_t                       head;
+    logic                        nonempty;
+  } descriptor_t;
+
+  localparam int DESC_LOW_BITS     = 2 * PAGE_BITS + LIMIT_PACKETS_BITS + LIMIT_BYTES_BITS + 1 + SLOT_BITS + 1;
+  localparam int INFO_BITS         = $bits(packet_info_t);
+
+  // Link record of one page. The fields above the links are valid on a
+  // first page, and a malformed packet has length 0 there.
+  typedef struct packed {
+    logic [META_PROFILE_BITS-1:0] profile;
+    logic [META_FLOW_BITS-1:0]    flow;
+    logic [META_LENGTH_BITS-1:0]  length;
+    page_t                        next_packet;
+    page_t                        next;
+  } record_t;
+
+  localparam int RECORD_BITS       = $bits(record_t);
+
+  // Descriptor pipeline operations
+  typedef enum logic [2:0] {
+    OP_ADMIT   = 3'd0,
+    OP_RELEASE = 3'd1,
+    OP_DISCARD = 3'd2,
+    OP_END     = 3'd3,
+    OP_EXPIRE  = 3'd4,
+    OP_NOTIFY  = 3'd5,
+    OP_ARM     = 3'd6
+  } op_t;
+
+  // Walk queue entry
+  typedef struct packed {
+    ctx_t  ctx;
+    logic  discard;
+    logic  single;
+    logic  resume;
+    page_t first;
+    page_t last;
+  } walk_t;
+
 endpackage

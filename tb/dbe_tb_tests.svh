@@ -1,0 +1,1051 @@
+// ----------------------------------------------------------------------------
+// dbe_tb_tests.svh : directed runs of the engine testbench
+// ----------------------------------------------------------------------------
+
+  // ==========================================================================
+  // Run workload
+  // ==========================================================================
+  task automatic test_workload();
+    int          ingress_rate;
+    int          egress_rate;
+    int          unused_rate;
+    logic [31:0] status;
+    longint      start;
+
+    watchdog = dbe_log::cycle + 40000;
+    open_profiles();
+
+    // DR-5, DR-13 full rate with releases
+    start = dbe_log::cycle;
+    fork
+      stream(start + 7000, 0, SLICES, 16, 33, 512, 1200, OPEN_NOTIFY, OPEN_QUIET);
+      begin
+        cycles(1700);
+        measure("load", 5000, ingress_rate, egress_rate);
+      end
+    join
+    $display("FIGURE ingress_beats_per_kcycle %0d", ingress_rate);
+    $display("FIGURE egress_beats_per_kcycle %0d", egress_rate);
+    dbe_log::check(ingress_rate == 1000, $sformatf("ingress rate %0d beats per 1000 cycles, not 1000", ingress_rate));
+    dbe_log::check(egress_rate == 1000, $sformatf("egress rate %0d beats per 1000 cycles, not 1000", egress_rate));
+    checkpoint();
+
+    // Idle window with every context empty
+    cycles(200);
+    read_status(status);
+    dbe_log::check(status[0] === 1'b1 && status[15:8] === 8'h00,
+                   $sformatf("STATUS %h with every context empty, expected core ready and every slice clock stopped", status));
+    measure("idle", 2000, unused_rate, unused_rate);
+    read_status(status);
+    dbe_log::check(status[15:8] === 8'h00, $sformatf("STATUS %h after the idle window", status));
+  endtask
+
+  // ==========================================================================
+  // Run one_slice
+  // ==========================================================================
+  task automatic test_one_slice();
+    int     slice = env.generator.range(0, SLICES - 1);
+    int     delay = (2 * env.contexts - 64 < 300) ? 2 * env.contexts - 64 : 300;
+    int     ingress_rate;
+    int     egress_rate;
+    longint start;
+
+    watchdog = dbe_log::cycle + 40000;
+    open_profiles();
+
+    // DR-5, DR-17 16-beat packets
+    start = dbe_log::cycle;
+    fork
+      stream(start + 5000, slice, 1, 32, 512, 512, 400, OPEN_NOTIFY, OPEN_QUIET);
+      begin
+        cycles(800);
+        measure("slice_long", 4000, ingress_rate, egress_rate);
+      end
+    join
+    $display("FIGURE one_slice_16_ingress_beats_per_kcycle %0d", ingress_rate);
+    $display("FIGURE one_slice_16_egress_beats_per_kcycle %0d", egress_rate);
+    dbe_log::check(ingress_rate == 1000 && egress_rate == 1000,
+                   $sformatf("one slice, 16-beat packets: ingress %0d, egress %0d beats per 1000 cycles", ingress_rate, egress_rate));
+    drain();
+
+    // DR-18 2-beat packets, each released by its own command
+    start = dbe_log::cycle;
+    fork
+      stream(start + delay + 4600, slice, 1, env.contexts, 64, 64, delay, OPEN_NOTIFY, OPEN_QUIET, 1);
+      begin
+        cycles(delay + 400);
+        measure("slice_short", 4000, ingress_rate, egress_rate);
+      end
+    join
+    $display("FIGURE one_slice_2_ingress_beats_per_kcycle %0d", ingress_rate);
+    $display("FIGURE one_slice_2_egress_beats_per_kcycle %0d", egress_rate);
+    dbe_log::check(ingress_rate == 1000 && egress_rate == 1000,
+                   $sformatf("one slice, 2-beat packets: ingress %0d, egress %0d beats per 1000 cycles", ingress_rate, egress_rate));
+    checkpoint();
+  endtask
+
+  // ==========================================================================
+  // Run limits
+  // ==========================================================================
+  task automatic test_limits();
+    logic [10:0] context_id;
+    logic [10:0] other;
+
+    watchdog = dbe_log::cycle + 40000;
+    open_profiles();
+    write_profile(2, limits(5, 65535, 0, 1));
+    write_profile(3, limits(1023, 1000, 0, 1));
+    write_profile(4, limits(1023, 65535, 0, 0));
+    write_profile(5, limits(4, 65535, 0, 1));
+
+    // Packet limit, and counts restarting after a release
+    context_id = context_of(1, 3);
+    repeat (8) void'(env.send(context_id, 2, 100));
+    settle();
+    env.release_context(context_id);
+    settle();
+    repeat (6) void'(env.send(context_id, 2, 40));
+    settle();
+    env.release_context(context_id);
+    settle();
+
+    // Byte limit reached exactly, then one byte over
+    context_id = context_of(2, 7);
+    repeat (4) void'(env.send(context_id, 3, 300));
+    void'(env.send(context_id, 3, 100));
+    void'(env.send(context_id, 3, 1));
+    settle();
+    env.release_context(context_id);
+    settle();
+
+    // Profile never written
+    context_id = context_of(3, 9);
+    repeat (3) void'(env.send(context_id, 5'd31, 64));
+    settle();
+    env.release_context(context_id);
+    settle();
+
+    // Full page store
+    context_id = context_of(5, 1);
+    other      = context_of(5, 2);
+    repeat (70) void'(env.send(context_id, 4, 512));
+    void'(env.send(other, OPEN_QUIET, 32));
+    settle();
+    env.release_context(context_id);
+    settle();
+    void'(env.send(other, OPEN_QUIET, 32));
+    settle();
+    env.release_context(other);
+    settle();
+
+    // DR-13 ingress near a full store under release
+    context_id = context_of(5, 3);
+    other      = context_of(5, 4);
+    repeat (60) void'(env.send(context_id, 4, 512));
+    wait_ingress();
+    cycles(60);
+    env.release_context(context_id);
+    repeat (20) void'(env.send(other, 4, 512));
+    settle();
+    env.release_context(other);
+    settle();
+
+    // DR-12 context index out of range
+    if (env.contexts < 256) begin
+      context_id = env.context_id(4, 255);
+      void'(env.send(context_id, OPEN_QUIET, 64));
+      env.release_context(context_id);
+      discard(context_id);
+      settle();
+    end
+
+    // DR-1 arrivals at the limit during a release
+    context_id = context_of(6, 11);
+    repeat (4) void'(env.send(context_id, 5, 2048));
+    void'(env.send(context_id, 5, 256));
+    wait_ingress();
+    cycles(60);
+    env.release_context(context_id);
+    for (int i = 0; i < 8; i++) begin
+      void'(env.send(context_id, 5, 256, 110));
+    end
+    settle();
+    env.release_context(context_id);
+    settle();
+
+    checkpoint();
+  endtask
+
+  // ==========================================================================
+  // Run release
+  // ==========================================================================
+  task automatic test_release();
+    logic [10:0] a;
+    logic [10:0] b;
+    logic [10:0] c;
+    dbe_packet   long_packet;
+    longint      start;
+
+    watchdog = dbe_log::cycle + 60000;
+    open_profiles();
+    write_profile(6, limits(1023, 65535, 2, 1));
+    write_tick(1024);
+
+    // DR-1 back-to-back packets under release
+    a = context_of(2, 4);
+    b = context_of(2, 5);
+    repeat (20) void'(env.send(a, OPEN_NOTIFY, 256));
+    repeat (4) void'(env.send(b, OPEN_QUIET, 200));
+    wait_ingress();
+    cycles(50);
+    env.release_context(a);
+    for (int i = 0; i < 60; i++) begin
+      void'(env.send(a, OPEN_QUIET, 128));
+      if (i % 10 == 0) begin
+        void'(env.send(b, OPEN_QUIET, 96));
+      end
+    end
+    settle();
+    // Packets that came while the walk ran went with it (DR-15)
+    dbe_log::check(env.model.stored_count(a) <= 2,
+                   $sformatf("%0d packets of context %0d that came during its release were left behind",
+                             env.model.stored_count(a), a));
+    env.release_context(a);
+    env.release_context(b);
+    settle();
+
+    // DR-4, DR-15 pauses inside packets under release
+    a = context_of(3, 2);
+    b = context_of(4, 3);
+    repeat (6) void'(env.send(b, OPEN_QUIET, 1024));
+    long_packet = env.packet(a, OPEN_QUIET, 2048);
+    foreach (long_packet.gap[i]) begin
+      long_packet.gap[i] = env.generator.range(0, 4);
+    end
+    env.push(long_packet);
+    for (int i = 0; i < 4; i++) begin
+      dbe_packet paused = env.packet(a, OPEN_QUIET, 300 + 100 * i);
+      foreach (paused.gap[j]) begin
+        paused.gap[j] = env.generator.range(0, 3);
+      end
+      env.push(paused);
+    end
+    while (long_packet.first_cycle < 0) begin
+      @(posedge clk_core);
+    end
+    cycles(60);
+    env.release_context(a);
+    env.release_context(b);
+    settle();
+
+    // DR-2 discard during a long packet
+    for (int round = 0; round < 3; round++) begin
+      a = context_of(6, 1);
+      b = context_of(6, 2);
+      repeat (5) void'(env.send(b, OPEN_QUIET, env.generator.range(64, 700)));
+      repeat (3) void'(env.send(a, OPEN_NOTIFY, 300));
+      long_packet = env.packet(a, OPEN_QUIET, (round == 0) ? 16383 : env.generator.range(3000, 9000));
+      env.push(long_packet);
+      while (long_packet.first_cycle < 0) begin
+        @(posedge clk_core);
+      end
+      cycles(60 + 30 * round);
+      discard(a);
+      wait_ingress();
+      settle();
+      repeat (3) void'(env.send(a, OPEN_NOTIFY, 100));
+      repeat (2) void'(env.send(b, OPEN_QUIET, 100));
+      settle();
+      env.release_context(b);
+      if (round == 2) begin
+        env.release_context(a);
+      end
+      settle();
+    end
+
+    // DR-2 expiry during long packets
+    a = context_of(7, 5);
+    b = context_of(7, 6);
+    repeat (4) void'(env.send(b, OPEN_QUIET, 500));
+    void'(env.send(a, 6, 1000));
+    start = dbe_log::cycle;
+    while (dbe_log::cycle < start + 3600) begin
+      void'(env.send(a, 6, 2048, 40));
+      if (env.generator.chance(20)) begin
+        void'(env.send(b, OPEN_QUIET, 200));
+      end
+      wait_ingress();
+    end
+    env.release_context(a);
+    env.release_context(b);
+    settle();
+
+    // DR-14 command order on one context
+    a = context_of(0, 20);
+    b = context_of(0, 21);
+    repeat (3) void'(env.send(a, OPEN_QUIET, 700));
+    wait_ingress();
+    cycles(60);
+    env.release_context(a);
+    discard(a);
+    settle();
+    repeat (3) void'(env.send(a, OPEN_QUIET, 700));
+    wait_ingress();
+    cycles(60);
+    discard(a);
+    env.release_context(a);
+    settle();
+    repeat (3) void'(env.send(a, OPEN_QUIET, 700));
+    wait_ingress();
+    cycles(60);
+    env.release_context(a);
+    env.release_context(a);
+    settle();
+    repeat (3) void'(env.send(a, OPEN_QUIET, 700));
+    repeat (3) void'(env.send(b, OPEN_QUIET, 300));
+    wait_ingress();
+    cycles(60);
+    env.release_context(a);
+    discard(a);
+    env.release_context(b);
+    settle();
+
+    // DR-3 one-beat A-x-x-A and A-x-A
+    for (int round = 0; round < 6; round++) begin
+      logic [10:0] x = context_of(1, 60 + 3 * round);
+      logic [10:0] y = context_of(1, 61 + 3 * round);
+      a = context_of(1, 62 + 3 * round);
+      case (round % 3)
+        0: begin
+          void'(env.send(a, OPEN_NOTIFY, 32));
+          void'(env.send(x, OPEN_NOTIFY, 17));
+          void'(env.send(y, OPEN_NOTIFY, 1));
+          void'(env.send(a, OPEN_NOTIFY, 20));
+        end
+        1: begin
+          void'(env.send(a, OPEN_NOTIFY, 32));
+          void'(env.send(x, OPEN_NOTIFY, 9));
+          void'(env.send(a, OPEN_NOTIFY, 31));
+          void'(env.send(x, OPEN_NOTIFY, 2));
+          void'(env.send(a, OPEN_NOTIFY, 5));
+        end
+        default: begin
+          void'(env.send(a, OPEN_NOTIFY, 32));
+          void'(env.send(a, OPEN_NOTIFY, 12));
+          void'(env.send(x, OPEN_NOTIFY, 3));
+          void'(env.send(y, OPEN_NOTIFY, 30));
+          void'(env.send(a, OPEN_NOTIFY, 8));
+        end
+      endcase
+      wait_ingress();
+      cycles(50);
+      env.release_context(a);
+      env.release_context(x);
+      env.release_context(y);
+      settle();
+    end
+
+    // DR-9 one-beat packets on two contexts
+    a = context_of(0, 30);
+    b = context_of(0, 31);
+    void'(env.send(a, OPEN_NOTIFY, 64));
+    void'(env.send(b, OPEN_NOTIFY, 64));
+    wait_ingress();
+    cycles(40);
+    for (int i = 0; i < 100; i++) begin
+      void'(env.send((i % 2) ? b : a, OPEN_QUIET, env.generator.range(1, 32)));
+    end
+    wait_ingress();
+    cycles(40);
+    env.release_context(a);
+    env.release_context(b);
+    settle();
+
+    checkpoint();
+  endtask
+
+  // ==========================================================================
+  // Run expiry
+  // ==========================================================================
+  task automatic test_expiry();
+    int          slice = env.generator.range(0, SLICES - 1);
+    logic [10:0] held;
+    logic [10:0] skipped;
+    longint      start;
+
+    watchdog = dbe_log::cycle + 40000;
+    open_profiles();
+    write_profile(7, limits(1023, 65535, 1, 1));
+    write_profile(8, limits(1023, 65535, 3, 0));
+    write_profile(9, limits(1023, 65535, 0, 1));
+    write_profile(10, limits(1023, 65535, 2, 1));
+    write_tick(1024);
+
+    // A context that never expires
+    held = context_of((slice + 2) % SLICES, 5);
+    void'(env.send(held, 9, 200));
+
+    // DR-14 expiry skipped under release
+    skipped = context_of((slice + 1) % SLICES, 9);
+    repeat (2) void'(env.send(skipped, 10, 1500));
+    wait_ingress();
+    cycles(60);
+    env.egress_mode = READY_LOW;
+    env.release_context(skipped);
+
+    // DR-6 burst of first packets
+    start = dbe_log::cycle;
+    for (int i = 0; i < env.contexts; i++) begin
+      void'(env.send(env.context_id(slice, i), (i % 2) ? 5'd8 : 5'd7, env.generator.range(1, 32)));
+    end
+    wait_ingress();
+    while (dbe_log::cycle < start + 3500) begin
+      @(posedge clk_core);
+    end
+    env.egress_mode = READY_HIGH;
+    while (dbe_log::cycle < start + 5 * 1024 + 1200) begin
+      @(posedge clk_core);
+    end
+    settle();
+    checkpoint();
+  endtask
+
+  // ==========================================================================
+  // Run malformed
+  // ==========================================================================
+  task automatic test_malformed();
+    logic [10:0] fill;
+    logic [10:0] y;
+    logic [10:0] z;
+    logic [10:0] w;
+
+    watchdog = dbe_log::cycle + 40000;
+    open_profiles();
+    write_profile(4, limits(1023, 65535, 0, 0));
+    fill = context_of(4, 1);
+    y    = context_of(4, 2);
+    z    = context_of(4, 3);
+    w    = context_of(4, 4);
+
+    // Store capacity before
+    repeat (66) void'(env.send(fill, 4, 512));
+    settle();
+    env.release_context(fill);
+    settle();
+
+    // DR-8 malformed packets among good ones
+    void'(env.send(y, OPEN_NOTIFY, 100));
+    env.push(env.packet(y, OPEN_QUIET, 320, KIND_EARLY_END, 4));
+    void'(env.send(y, OPEN_QUIET, 64));
+    env.push(env.packet(y, OPEN_QUIET, 2048, KIND_EARLY_END, 1));
+    env.push(env.packet(z, OPEN_NOTIFY, 64, KIND_LATE_END, 6));
+    void'(env.send(z, OPEN_QUIET, 500));
+    env.push(env.packet(z, OPEN_QUIET, 1, KIND_LATE_END, 3));
+    env.push(env.packet(y, OPEN_QUIET, 16383, KIND_EARLY_END, 2));
+    env.push(env.packet(z, OPEN_QUIET, 0, KIND_ZERO_LENGTH, 1));
+    env.push(env.packet(y, OPEN_QUIET, 0, KIND_ZERO_LENGTH, 3));
+    void'(env.send(y, OPEN_QUIET, 1000));
+    env.push(env.packet(z, OPEN_QUIET, 200, KIND_LATE_END, 40));
+    env.push(env.packet(z, OPEN_QUIET, 96, KIND_STRAY, 3));
+    void'(env.send(z, OPEN_QUIET, 33));
+    env.push(env.packet(y, OPEN_NOTIFY, 64, KIND_STRAY, 1));
+    settle();
+    env.release_context(y);
+    env.release_context(z);
+    settle();
+
+    // DR-15 releases during malformed packets
+    for (int round = 0; round < 2; round++) begin
+      dbe_packet cut;
+      repeat (2) void'(env.send(y, OPEN_QUIET, 400));
+      cut = (round == 0) ? env.packet(y, OPEN_QUIET, 2048, KIND_EARLY_END, 20)
+                         : env.packet(y, OPEN_QUIET, 64, KIND_LATE_END, 30);
+      foreach (cut.gap[i]) begin
+        cut.gap[i] = 2;
+      end
+      env.push(cut);
+      void'(env.send(y, OPEN_QUIET, 250));
+      while (cut.first_cycle < 0) begin
+        @(posedge clk_core);
+      end
+      cycles(12);
+      env.release_context(y);
+      settle();
+      env.release_context(y);
+      settle();
+    end
+
+    // A discard of a context that holds a malformed packet
+    void'(env.send(w, OPEN_NOTIFY, 150));
+    env.push(env.packet(w, OPEN_QUIET, 900, KIND_EARLY_END, 7));
+    void'(env.send(w, OPEN_QUIET, 150));
+    settle();
+    discard(w);
+    settle();
+
+    // Store capacity after, the same 64 packets
+    repeat (66) void'(env.send(fill, 4, 512));
+    settle();
+    env.release_context(fill);
+    settle();
+
+    checkpoint();
+  endtask
+
+  // ==========================================================================
+  // Run backpressure
+  // ==========================================================================
+  task automatic test_backpressure();
+    logic [10:0] used[$];
+    longint      start;
+    longint      stalls = 0;
+
+    watchdog = dbe_log::cycle + 60000;
+    open_profiles();
+
+    // Egress held low while releases are pending in every slice
+    env.egress_mode = READY_LOW;
+    for (int i = 0; i < 40; i++) begin
+      logic [10:0] context_id = context_of(env.generator.range(0, SLICES - 1), env.generator.range(0, 3));
+      void'(env.send(context_id, OPEN_QUIET, env.generator.range(33, 2048)));
+      used.push_back(context_id);
+    end
+    wait_ingress();
+    cycles(60);
+    foreach (used[i]) begin
+      env.release_context(used[i]);
+    end
+    cycles(3000);
+    env.egress_mode = READY_HIGH;
+    settle();
+
+    // Egress ready 30% of cycles under traffic
+    env.egress_mode    = READY_RANDOM;
+    env.egress_percent = 30;
+    stream(dbe_log::cycle + 3000, 0, SLICES, 8, 33, 1024, 300, OPEN_NOTIFY, OPEN_QUIET);
+    env.egress_mode = READY_HIGH;
+    drain();
+
+    // DR-16 releases and expiries behind held records
+    write_profile(14, limits(1023, 65535, 1, 1));
+    write_tick(1024);
+    used.delete();
+    env.record_mode = READY_LOW;
+    for (int i = 0; i < 8; i++) begin
+      void'(env.send(context_of(6, 40 + i), 14, 300));
+    end
+    for (int i = 0; i < 24; i++) begin
+      used.push_back(context_of(3, 40 + i));
+      void'(env.send(used[i], OPEN_NOTIFY, 100));
+    end
+    for (int i = 0; i < 8; i++) begin
+      used.push_back(context_of(5, 40 + i));
+      void'(env.send(used[24 + i], OPEN_NOTIFY, 600));
+    end
+    wait_ingress();
+    cycles(60);
+    foreach (used[i]) begin
+      env.release_context(used[i]);
+    end
+    cycles(3500);
+    env.record_mode = READY_HIGH;
+    settle();
+    write_tick(0);
+
+    // Records and egress at random under traffic
+    env.record_mode    = READY_RANDOM;
+    env.record_percent = 20;
+    env.egress_mode    = READY_RANDOM;
+    env.egress_percent = 60;
+    stream(dbe_log::cycle + 2500, 0, SLICES, 32, 1, 600, 200, OPEN_NOTIFY, OPEN_NOTIFY);
+    env.record_mode = READY_HIGH;
+    env.egress_mode = READY_HIGH;
+    drain();
+
+    // Commands held behind a stalled release fill the command queue
+    env.egress_mode = READY_LOW;
+    used.delete();
+    for (int i = 0; i < 6; i++) begin
+      used.push_back(context_of(2, 70 + i));
+      repeat (2) void'(env.send(used[i], OPEN_QUIET, 1024));
+    end
+    wait_ingress();
+    cycles(60);
+    foreach (used[i]) begin
+      env.release_context(used[i]);
+      discard(used[i]);
+    end
+    for (int i = 0; i < 20; i++) begin
+      env.release_context(context_of(2, 90 + i));
+    end
+    start = dbe_log::cycle;
+    while (dbe_log::cycle < start + 2000) begin
+      @(posedge clk_core);
+      stalls += (cmd_valid && cmd_ready !== 1'b1) ? 1 : 0;
+    end
+    dbe_log::note($sformatf("command port held for %0d of 2000 cycles", stalls));
+    env.egress_mode = READY_HIGH;
+    settle();
+
+    checkpoint();
+  endtask
+
+  // ==========================================================================
+  // Run clock_gate
+  // ==========================================================================
+  task automatic test_clock_gate();
+    logic [31:0] status;
+    logic [10:0] context_id;
+
+    watchdog = dbe_log::cycle + 40000;
+    open_profiles();
+    write_profile(11, limits(1023, 65535, 1, 1));
+
+    // Every gate closed after reset with no traffic
+    cycles(300);
+    read_status(status);
+    dbe_log::check(status[0] === 1'b1 && status[15:8] === 8'h00,
+                   $sformatf("STATUS %h at rest, expected core ready and every slice clock stopped", status));
+
+    // DR-10 commands to sleeping slices
+    env.release_context(context_of(2, 7));
+    discard(context_of(5, 8));
+    settle();
+
+    // DR-10 packet held across idle time
+    context_id = context_of(6, 9);
+    void'(env.send(context_id, OPEN_NOTIFY, 300));
+    cycles(1000);
+    read_status(status);
+    dbe_log::check(status[15:8] === 8'b0100_0000,
+                   $sformatf("STATUS %h while only slice 6 holds a packet", status));
+    env.release_context(context_id);
+    settle();
+    cycles(200);
+    read_status(status);
+    dbe_log::check(status[15:8] === 8'h00, $sformatf("STATUS %h after the release emptied slice 6", status));
+
+    // DR-10 wake around the closing count
+    for (int delay = 4; delay <= 40; delay += 3) begin
+      context_id = context_of(delay % SLICES, delay);
+      void'(env.send(context_id, OPEN_NOTIFY, 64 + delay));
+      wait_ingress();
+      cycles(delay);
+      env.release_context(context_id);
+      cycles(delay + 10);
+    end
+    settle();
+
+    // A command and a beat for one context meet at a sleeping slice
+    for (int k = 0; k < 6; k++) begin
+      context_id = context_of(1, 50 + k);
+      void'(env.send(context_id, OPEN_QUIET, 100));
+      env.release_context(context_id);
+      cycles(40);
+    end
+    settle();
+    drain();
+
+    // DR-10 ticks to sleeping slices
+    write_tick(1024);
+    cycles(2500);
+    context_id = context_of(4, 12);
+    void'(env.send(context_id, 11, 64));
+    cycles(2600);
+    settle();
+    write_tick(0);
+    cycles(300);
+    read_status(status);
+    dbe_log::check(status[15:8] === 8'h00, $sformatf("STATUS %h with the timer stopped and every context empty", status));
+
+    checkpoint();
+  endtask
+
+  // ==========================================================================
+  // Run apb
+  // ==========================================================================
+  task automatic test_apb();
+    logic [31:0] data;
+    logic [10:0] context_id;
+    longint      start;
+    limits_t     old_value;
+    limits_t     new_value;
+
+    watchdog = dbe_log::cycle + 40000;
+
+    // DR-12 identification and configuration
+    expect_register(ADDRESS_ID, ID_VALUE);
+    expect_register(ADDRESS_CONFIG, {8'd0, 8'(SCAN_CHAINS), 4'd8, 3'd0, 9'(env.contexts)}, 32'h00FF_F1FF);
+    expect_register(ADDRESS_STATUS, 32'h1, 32'h1);
+
+    // Unmapped and unaligned addresses, and writes to read-only registers
+    read_register(12'h010, data, 1);
+    read_register(12'h0FC, data, 1);
+    read_register(12'h240, data, 1);
+    read_register(12'hFFC, data, 1);
+    read_register(12'h001, data, 1);
+    read_register(12'h106, data, 1);
+    write_register(12'h300, 32'h1234_5678, 1);
+    write_register(ADDRESS_ID, 32'h0, 1);
+    write_register(ADDRESS_STATUS, 32'hFFFF_FFFF, 1);
+    write_register(ADDRESS_COUNTER + 12'h008, 32'h1, 1);
+    write_register(ADDRESS_COUNTER + 12'h00C, 32'h1, 1);
+    expect_register(ADDRESS_ID, ID_VALUE);
+
+    // High words before any capture
+    for (int k = 0; k < COUNTERS; k++) begin
+      expect_register(ADDRESS_COUNTER + 12'(8 * k + 4), 32'h0);
+    end
+
+    // Tick periods 1 to 1023 refused
+    expect_register(ADDRESS_TICK_PERIOD, 32'h0, 32'h000F_FFFF);
+    write_register(ADDRESS_TICK_PERIOD, 32'd1, 1);
+    write_register(ADDRESS_TICK_PERIOD, 32'd1023, 1);
+    expect_register(ADDRESS_TICK_PERIOD, 32'h0, 32'h000F_FFFF);
+    write_tick(1024);
+    expect_register(ADDRESS_TICK_PERIOD, 32'd1024, 32'h000F_FFFF);
+    write_tick(20'hF_FFFF);
+    expect_register(ADDRESS_TICK_PERIOD, 32'h000F_FFFF, 32'h000F_FFFF);
+    write_tick(0);
+
+    // Expiry 63 refused, and both words read back
+    open_profiles();
+    write_register(ADDRESS_PROFILE + 12'(8 * 12), {15'd0, 1'b1, 6'd63, 10'd7}, 1);
+    write_profile(12, limits(517, 40000, 9, 1));
+    expect_register(ADDRESS_PROFILE + 12'(8 * 12), profile_low(limits(517, 40000, 9, 1)), 32'h0001_FFFF);
+    expect_register(ADDRESS_PROFILE + 12'(8 * 12 + 4), 32'd40000, 32'h0000_FFFF);
+
+    // DR-11 profile written under traffic
+    context_id = context_of(0, 5);
+    for (int round = 0; round < 2; round++) begin
+      old_value = (round == 0) ? limits(1023, 0) : limits(0, 65535);
+      new_value = (round == 0) ? limits(0, 65535) : limits(1023, 0);
+      write_profile(10, old_value);
+      start = dbe_log::cycle;
+      fork
+        begin
+          while (dbe_log::cycle < start + 1500) begin
+            void'(env.send(context_id, 10, 32));
+            wait_ingress();
+          end
+        end
+        begin
+          cycles(200);
+          write_register(ADDRESS_PROFILE + 12'(8 * 10), profile_low(new_value));
+          expect_register(ADDRESS_PROFILE + 12'(8 * 10), profile_low(old_value), 32'h0001_FFFF);
+          cycles(300);
+          write_profile(10, new_value);
+        end
+      join
+      settle();
+    end
+    write_profile(10, limits(1023, 65535, 0, 1));
+    repeat (5) void'(env.send(context_id, 10, 500));
+    settle();
+    env.release_context(context_id);
+    settle();
+
+    // Rejected commands have no other effect
+    context_id = context_of(3, 33);
+    repeat (3) void'(env.send(context_id, OPEN_NOTIFY, 128));
+    wait_ingress();
+    cycles(60);
+    env.command(2'd2, context_id);
+    env.command(2'd3, context_id);
+    push_command_word({1'b1, 18'd0, context_id, OPCODE_RELEASE});
+    push_command_word({18'd0, 1'b1, context_id, OPCODE_DISCARD});
+    if (env.contexts < 256) begin
+      env.release_context(env.context_id(3, 255));
+    end
+    cycles(300);
+    env.release_context(context_of(3, 34));
+    discard(context_of(3, 35));
+    settle();
+    env.release_context(context_id);
+    settle();
+
+    // Counter capture after traffic
+    read_register(ADDRESS_COUNTER, data);
+    expect_register(ADDRESS_COUNTER + 4, 32'h0);
+
+    checkpoint();
+  endtask
+
+  function automatic void push_command_word(logic [31:0] word);
+    env.command_queue.push_back(word);
+  endfunction
+
+  // ==========================================================================
+  // Run reset_core
+  // ==========================================================================
+  // An access to a core register that completes before initialization ends
+  // must end in an error, and must leave the register at its reset value.
+  task automatic core_access_after_reset(logic [11:0] address, logic [31:0] value);
+    logic [31:0] data;
+    bit          error;
+    bit          done;
+    u_apb.access(1, address, value, data, error, done);
+    dbe_log::check(done && error, $sformatf("write of %h to %h right after core reset: done %0d error %0d", value, address, done, error));
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] data;
+    bit          error;
+    bit          done;
+    longint      start;
+    longint      asserted;
+    longint      length;
+    int          offsets;
+
+    watchdog = dbe_log::cycle + 60000;
+    open_profiles();
+
+    // DR-7 core reset in mid-traffic
+    start = dbe_log::cycle;
+    fork
+      stream(start + 100000, 0, SLICES, 16, 1, 1024, 300, OPEN_NOTIFY, OPEN_QUIET);
+      begin
+        cycles(900 + env.generator.range(0, 50));
+        core_reset_assert();
+      end
+    join
+    read_register(ADDRESS_COUNTER + 4, data);
+    read_register(ADDRESS_COUNTER, data, 1);
+    read_register(ADDRESS_STATUS, data);
+    dbe_log::check(data[0] === 1'b0, $sformatf("STATUS %h during core reset", data));
+    void'(env.send(context_of(1, 1), OPEN_NOTIFY, 64));
+    env.release_context(context_of(2, 2));
+    fork
+      core_reset_release();
+      begin
+        @(posedge rst_core_n);
+        core_access_after_reset(ADDRESS_TICK_PERIOD, 32'd4096);
+        cycles(30);
+        read_register(ADDRESS_STATUS, data);
+        dbe_log::check(data === 32'h0000_FF00, $sformatf("STATUS %h during initialization, expected 0000ff00", data));
+      end
+    join
+    wait_initialized();
+    expect_register(ADDRESS_TICK_PERIOD, 32'h0, 32'h000F_FFFF);
+    expect_register(ADDRESS_PROFILE + 4, 32'h0, 32'h0000_FFFF);
+    settle();
+    check_counters();
+
+    // DR-7 core reset across a register transfer
+    u_apb.access(1, ADDRESS_TICK_PERIOD, 32'd2048, data, error, done);
+    length  = u_apb.end_cycle - u_apb.start_cycle;
+    offsets = int'(length) + 12;
+    write_tick(0);
+    for (int offset = 0; offset < offsets; offset++) begin
+      fork
+        begin
+          u_apb.access(1, ADDRESS_TICK_PERIOD, 32'd2048 + 32'(offset), data, error, done);
+        end
+        begin
+          while (!u_apb.busy) begin
+            @(posedge clk_core);
+          end
+          cycles(offset);
+          core_reset_assert();
+          asserted = dbe_log::cycle;
+        end
+      join
+      // Before its request can have reached the core, the access must fail
+      dbe_log::check(done, $sformatf("TICK_PERIOD write with core reset at offset %0d did not complete", offset));
+      if (asserted <= u_apb.start_cycle + 2) begin
+        dbe_log::check(error, $sformatf("TICK_PERIOD write with core reset at offset %0d completed without error", offset));
+      end
+      core_reset_release();
+      wait_initialized();
+      expect_register(ADDRESS_TICK_PERIOD, 32'h0, 32'h000F_FFFF);
+    end
+
+    // Normal service after the last reset
+    open_profiles();
+    stream(dbe_log::cycle + 1500, 0, SLICES, 8, 1, 700, 200, OPEN_NOTIFY, OPEN_QUIET);
+    checkpoint();
+  endtask
+
+  // ==========================================================================
+  // Run reset_apb
+  // ==========================================================================
+  task automatic test_reset_apb();
+    logic [31:0] data;
+    logic [31:0] high;
+    bit          error;
+    bit          done;
+    limits_t     old_value;
+    limits_t     new_value;
+    longint      start;
+
+    watchdog = dbe_log::cycle + 40000;
+    open_profiles();
+
+    // APB reset in mid-traffic
+    start = dbe_log::cycle;
+    fork
+      stream(start + 2500, 0, SLICES, 16, 1, 1024, 300, OPEN_NOTIFY, OPEN_QUIET);
+      begin
+        cycles(700);
+        fork
+          u_apb.access(1, ADDRESS_PROFILE + 4, 32'd65535, data, error, done);
+          begin
+            cycles(3);
+            apb_reset_assert();
+          end
+        join
+        apb_reset_release();
+        u_apb.access(0, ADDRESS_ID, 32'h0, data, error, done, 1);
+        dbe_log::check(done && !error && data === ID_VALUE,
+                       $sformatf("ID read in the first cycle after APB reset: done %0d error %0d data %h", done, error, data));
+        write_tick(1024);
+        expect_register(ADDRESS_TICK_PERIOD, 32'd1024, 32'h000F_FFFF);
+        write_tick(0);
+      end
+    join
+    drain();
+
+    // DR-7, DR-11 APB reset across a profile commit
+    for (int offset = 0; offset < 8; offset++) begin
+      old_value = limits(100 + offset, 3000, 0, 0);
+      new_value = limits(900 - offset, 60000, 5, 1);
+      write_profile(13, old_value);
+      write_register(ADDRESS_PROFILE + 12'(8 * 13), profile_low(new_value));
+      fork
+        u_apb.access(1, ADDRESS_PROFILE + 12'(8 * 13 + 4), {16'd0, new_value.bytes}, data, error, done);
+        begin
+          @(posedge apb_pclk);
+          repeat (offset) @(posedge apb_pclk);
+          apb_reset_assert();
+        end
+      join
+      apb_reset_release();
+
+      // The first access after the reset reaches the core
+      u_apb.access(1, ADDRESS_TICK_PERIOD, 32'd1024 + 32'(offset), data, error, done, 1);
+      dbe_log::check(done && !error, $sformatf("TICK_PERIOD write in the first cycle after APB reset (offset %0d): error %0d", offset, error));
+      expect_register(ADDRESS_TICK_PERIOD, 32'd1024 + 32'(offset), 32'h000F_FFFF);
+      write_tick(0);
+
+      // The commit took effect completely or not at all
+      read_register(ADDRESS_PROFILE + 12'(8 * 13), data);
+      read_register(ADDRESS_PROFILE + 12'(8 * 13 + 4), high);
+      if (data[16:0] === profile_low(new_value)[16:0] && high[15:0] === new_value.bytes) begin
+        env.model.profile_settle(13, new_value, dbe_log::cycle);
+      end else if (data[16:0] === profile_low(old_value)[16:0] && high[15:0] === old_value.bytes) begin
+        env.model.profile_settle(13, old_value, dbe_log::cycle);
+      end else begin
+        dbe_log::error($sformatf("profile 13 reads %h %h after APB reset at offset %0d, neither old nor new", data, high, offset));
+      end
+      expect_register(ADDRESS_COUNTER + 4, 32'h0);
+    end
+
+    // Traffic on the profile that was written across the resets
+    repeat (4) void'(env.send(context_of(2, 6), 13, 200));
+    settle();
+    env.release_context(context_of(2, 6));
+    settle();
+    checkpoint();
+  endtask
+
+  // ==========================================================================
+  // Run reset_both
+  // ==========================================================================
+  task automatic test_reset_both();
+    logic [31:0] data;
+    bit          error;
+    bit          done;
+    longint      start;
+
+    watchdog = dbe_log::cycle + 40000;
+
+    for (int round = 0; round < 3; round++) begin
+      open_profiles();
+      write_tick(2048);
+      start = dbe_log::cycle;
+      fork
+        stream(start + 100000, 0, SLICES, 16, 1, 1024, 250, OPEN_NOTIFY, OPEN_QUIET);
+        begin
+          cycles(600 + 37 * round);
+          fork
+            u_apb.access(1, ADDRESS_PROFILE + 12'(8 * 3 + 4), 32'd100, data, error, done);
+            begin
+              cycles(5 + 7 * round);
+              @(negedge clk_core);
+              rst_core_n  = 1'b0;
+              apb_presetn = 1'b0;
+              env.core_in_reset = 1;
+              env.core_reset(dbe_log::cycle);
+              release_cycle = -1;
+              ready_cycle   = -1;
+            end
+          join
+        end
+      join
+
+      // First accesses after each reset ends, the resets released in either order
+      void'(env.send(context_of(round, 3), OPEN_NOTIFY, 64));
+      env.release_context(context_of(round + 1, 4));
+      if (round == 1) begin
+        apb_reset_release();
+        u_apb.access(0, ADDRESS_STATUS, 32'h0, data, error, done, 1);
+        dbe_log::check(done && !error && data[0] === 1'b0,
+                       $sformatf("STATUS after APB reset with the core in reset: done %0d error %0d data %h", done, error, data));
+        cycles(40);
+        core_reset_release();
+      end else begin
+        fork
+          core_reset_release();
+          apb_reset_release();
+        join
+        u_apb.access(0, ADDRESS_COUNTER + 4, 32'h0, data, error, done, 1);
+        dbe_log::check(done && !error && data === 32'h0,
+                       $sformatf("COUNTER_HI after both resets: done %0d error %0d data %h", done, error, data));
+      end
+      u_apb.access(1, ADDRESS_PROFILE, 32'd1, data, error, done);
+      if (ready_cycle < 0 || u_apb.end_cycle < ready_cycle) begin
+        dbe_log::check(done && error, $sformatf("profile write during initialization: done %0d error %0d", done, error));
+      end
+      wait_initialized();
+      expect_register(ADDRESS_TICK_PERIOD, 32'h0, 32'h000F_FFFF);
+      expect_register(ADDRESS_PROFILE + 4, 32'h0, 32'h0000_FFFF);
+      settle();
+      check_counters();
+    end
+
+    // DR-7 both resets across a register transfer
+    write_tick(1024);
+    for (int offset = 0; offset < 40; offset++) begin
+      fork
+        u_apb.access(1, ADDRESS_TICK_PERIOD, 32'd3000, data, error, done);
+        begin
+          while (!u_apb.busy) begin
+            @(posedge clk_core);
+          end
+          cycles(offset);
+          @(negedge clk_core);
+          rst_core_n  = 1'b0;
+          apb_presetn = 1'b0;
+          env.core_in_reset = 1;
+          env.core_reset(dbe_log::cycle);
+          release_cycle = -1;
+          ready_cycle   = -1;
+        end
+      join
+      if (offset % 2 == 0) begin
+        fork
+          core_reset_release();
+          apb_reset_release();
+        join
+      end else begin
+        apb_reset_release();
+        core_reset_release();
+      end
+      wait_initialized();
+      expect_register(ADDRESS_TICK_PERIOD, 32'h0, 32'h000F_FFFF);
+    end
+
+    open_profiles();
+    stream(dbe_log::cycle + 1500, 0, SLICES, 8, 1, 700, 200, OPEN_NOTIFY, OPEN_QUIET);
+    checkpoint();
+  endtask

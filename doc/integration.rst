@@ -1,0 +1,157 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst : notes for integrating the engine into the chip
+.. ----------------------------------------------------------------------------
+
+=================
+Integration Notes
+=================
+
+1. Block
+========
+
+The engine is delivered as the hardened top ``dbe_top``, 894 x 447 um, which
+holds eight instances of the hardened slice ``dbe_slice``, each about
+214.5 x 178.7 um, and 144 SRAM macros. It runs ``clk_core`` at 900 MHz and
+its APB3 slave on ``apb_pclk`` at 100 MHz. Its function, ports and registers
+are given in Specification and Interface. The top routes signals up to M7,
+and M8 and M9 carry power.
+
+2. Ports
+========
+
+Ingress and egress sit at the west end of the north band on the west edge,
+ingress above egress, with alternate bits on M4 and M6. Every other port sits
+on the north edge on M5. The clock is at the middle with ``rst_core_n`` and
+``scan_en`` beside it, commands lie west of the middle and notifications east
+of it, APB sits at the west end, and the scan ports of each column are centred
+over that column. The budgets are the delays outside the engine in ``func``
+mode. The time left inside is the period less the budget and the 30 ps setup
+uncertainty.
+
+==============  =================================  =====  ======  ========  ==========
+Interface       Ports                              Edge   Layers  Budget    Inside
+==============  =================================  =====  ======  ========  ==========
+Ingress         ``ing_*`` (322)                    west   M4, M6  500 ps    581 ps
+Egress          ``egr_*`` (322)                    west   M4, M6  445 ps    636 ps
+Commands        ``cmd_*`` (34)                     north  M5      610 ps    471 ps
+Notifications   ``ddn_*`` (66)                     north  M5      390 ps    691 ps
+APB3            ``apb_*`` (83)                     north  M5      4 ns      5.970 ns
+Clock, reset    ``clk_core``, ``rst_core_n``       north  M5
+Scan            ``scan_*`` (425)                   north  M5      shift
+==============  =================================  =====  ======  ========  ==========
+
+The APB group includes ``apb_pclk`` and ``apb_presetn``. Each ready output has
+the budget of its interface. The reset inputs are asynchronous, and inside the
+engine the assertion of each reaches its synchronizers and the outputs it
+forces low within one period of its own clock. Interface lists every port with
+its width and direction.
+
+Inside the top, each slice has 850 ports on its north edge on M5, ingress and
+commands in the west half, notifications, status and egress in the east half,
+and its clock pin at the east end. The two east columns of slices are
+mirrored, so their clock pins also face the middle of the die.
+
+3. Clocking
+===========
+
+``clk_core`` enters at the middle of the north edge. The eight root clock
+gates of the slices sit there, and a balanced trunk runs from them to the
+clock pin of every slice. The targets at the hierarchy, met at SS with the late
+derate, are listed below.
+
+=============================================  ==========  ==========
+Quantity                                       Target      Budget
+=============================================  ==========  ==========
+Insertion delay, port to latest register       595 ps      530 ps
+Trunk, port to slice clock pins                            290 ps
+Slice tree, clock pin to latest register                   240 ps
+Skew across the hierarchy                      100 ps
+=============================================  ==========  ==========
+
+The registers of the top are balanced to the mean arrival of the slice
+registers and are never later than the latest of them. A root gate closes
+after its slice has been idle for at least 16 cycles and opens on the first
+beat or command for the slice. The gates are held open during reset and
+initialization, and by ``scan_en``. Clock nets use LVT clock buffers and
+inverters only.
+
+``apb_pclk`` is asynchronous to ``clk_core`` and has no insertion target. Every
+crossing between the two passes a two-stage synchronizer or a request and
+acknowledge handshake, and no other path joins the domains.
+
+4. Reset and Initialization
+===========================
+
+Both resets are active low, asserted asynchronously and released through
+synchronizers inside the engine. The chip should apply them as follows:
+
+1. Assert ``rst_core_n`` for at least 16 ``clk_core`` cycles and
+   ``apb_presetn`` for at least 4 ``apb_pclk`` cycles, with both clocks
+   running. The two may overlap in any way.
+2. Release them in either order. Each slice then initializes for 128 cycles,
+   and ``ing_ready``, ``cmd_ready`` and STATUS bit 0 rise about 140 and at
+   most 160 ``clk_core`` cycles after ``rst_core_n`` rises.
+3. Write ``TICK_PERIOD`` and the profiles. Every profile resets to zero, and
+   every packet is dropped until its profile is written.
+
+A reset of one domain alone and its effect at the ports are described in
+Interface, section 9.
+
+5. Scan
+=======
+
+The engine has 212 scan chains of at most 300 flops, 24 in each slice and 20 in
+the logic of the top. Each chain has its own port pair, and Interface, section
+10 gives the bit of every chain. ``scan_en`` high selects shift at 100 MHz on
+both clocks, because the chains of the APB domain are shifted by ``apb_pclk``
+and the others by ``clk_core``. In shift the scan ports have 4 ns outside the
+engine. While ``scan_en`` is high, every clock gate is open and both resets
+must be held high. ``scan_en`` must be low in functional operation.
+
+6. Power
+========
+
+The engine has one supply pair, ``VDD`` and ``VSS``. The top is fed from the
+bump array of the tile, each rail on a 50 um grid with 16 um pads, and sign-off
+models the bumps as feed points on the M9 straps. M8 and M9 carry power over
+the die, M7 straps join the M6 supply straps of the slices, and each macro
+counts at 1.5 mW (216 mW in all). The static IR-drop limit of 2% per rail is
+shared as 1.4% from the bumps to the slice pins and 0.6% inside each slice.
+
+With no traffic and every context empty, the eight root gates close, and the
+clock trees and registers of the slices stop. The standard-cell power is then
+at most 15% of its full-load value. Idle and full-load power are computed from
+the activity of the testbench.
+
+7. Hand-off Views
+=================
+
+``make handoff`` builds the views below into ``build/handoff/`` from the final
+routed databases of both levels.
+
+=================  ==========================  ======================================
+View               Levels                      Variants
+=================  ==========================  ======================================
+GDS                top, slices merged in       one
+LEF                top and slice               one
+Liberty            top and slice               SS and FF corners
+Verilog netlist    top and slice               one, with scan chains stitched
+SPEF               top and slice               one per corner
+SDC                top and slice               ``func`` and ``shift`` modes
+=================  ==========================  ======================================
+
+8. Known Limitations
+====================
+
+* The rate of one beat per cycle is not guaranteed near a full page store,
+  where the allocator can lose the choice of bank.
+* In a run of one-beat packets to one slice, at worst 16 of 17 ingress cycles
+  carry a beat. A slice is granted egress at most once in four cycles, so
+  packets shorter than four beats reach the full egress rate only when they
+  come from several slices.
+* A notification port held for long holds the releases and discards of
+  notified contexts, and the command port can then stay low.
+* The SRAM macros have typical-only timing and power models. SRAM timing
+  carries a 10% derate, and the macro power, IR-drop and idle-power figures
+  that rest on these models are estimates.
+* The state of sign-off is recorded in the README.

@@ -2,9 +2,9 @@
 .. technology.rst : cell lists, thresholds and wire RC of the flow
 .. ----------------------------------------------------------------------------
 
-==========
-Technology
-==========
+=================
+Technology Set-up
+=================
 
 1. Set-Up
 =========

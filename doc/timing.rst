@@ -2,9 +2,9 @@
 .. timing.rst : clocks, modes, port budgets and exceptions
 .. ----------------------------------------------------------------------------
 
-======
-Timing
-======
+==================
+Timing Constraints
+==================
 
 1. Clocks
 =========

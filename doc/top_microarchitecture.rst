@@ -1,6 +1,10 @@
-=====================================
-Top-Level Microarchitecture: dbe_top
-=====================================
+.. ----------------------------------------------------------------------------
+.. top_microarchitecture.rst : implementation of the top level
+.. ----------------------------------------------------------------------------
+
+======================
+Top Microarchitecture
+======================
 
 1. Design
 =========

@@ -134,8 +134,8 @@ Clock gating           STATUS slice clock bits against which slices hold
 ------------
 
 The twelve runs are listed below with the review findings they cover. DR-1 to
-DR-12 are the findings of the design review, and DR-13 to DR-18 answer the
-second review of the plan. The same numbers label the cases in
+DR-18 are the findings of the design review, DR-13 to DR-18 being the later
+cases. The same numbers label the cases in
 ``dbe_tb_tests.svh``.
 
 ==================  ==========================================================  ===========================

@@ -545,8 +545,8 @@ clock gate is held open. ``rst_core_n`` and ``apb_presetn`` are held high while
 ``scan_en`` is high. Every chain holds at most 300 flops and is shifted by the
 clock of its own domain, so the chains of the APB domain are shifted by
 ``apb_pclk``. Chain c of slice ``u_sliceS`` is on bit S x K + c of ``scan_in``
-and ``scan_out``, with K = ``SLICE_SCAN_CHAINS`` (24). The T =
-``TOP_SCAN_CHAINS`` (20) chains of the top are on bits 8K to 8K + T - 1.
+and ``scan_out``, with K = ``SLICE_SCAN_CHAINS`` (40). The T =
+``TOP_SCAN_CHAINS`` (36) chains of the top are on bits 8K to 8K + T - 1.
 ``scan_en`` is low in ``func``.
 
 11. Slice Ports

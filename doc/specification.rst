@@ -518,10 +518,11 @@ Every flop is a scan flop except those of the reset synchronizers, which keep
 their asynchronous clear. A chain holds at most 300 flops, never crosses a clock
 domain and never ends on the first stage of a synchronizer. The chain count is
 about one chain per 270 flops, rounded up to a multiple of four, separately for
-the slice (``SLICE_SCAN_CHAINS``, first set to 24) and for the own logic of the
-top (``TOP_SCAN_CHAINS``, first set to 20). Both are set again at the first
-synthesis. Every slice chain has its own port pair at the top, so the top has
-8 x 24 + 20 = 212 scan inputs and outputs. Chains are stitched by location after
+the slice (``SLICE_SCAN_CHAINS``) and for the own logic of the top
+(``TOP_SCAN_CHAINS``). The first synthesis gave 10,797 flops in the slice and
+9,327 in the top, so the counts are 40 and 36. Every slice chain has its own
+port pair at the top, so the top has 8 x 40 + 36 = 356 scan inputs and
+outputs. Chains are stitched by location after
 the first global placement, and clock gates take ``scan_en`` on their test
 input. Until stitching, the RTL drives the scan outputs low.
 

@@ -11,8 +11,8 @@ package dbe_pkg;
   localparam int CONTEXTS          = 256;
   localparam int PROFILES          = 32;
   localparam int COUNTERS          = 8;
-  localparam int SLICE_SCAN_CHAINS = 24;
-  localparam int TOP_SCAN_CHAINS   = 20;
+  localparam int SLICE_SCAN_CHAINS = 40;
+  localparam int TOP_SCAN_CHAINS   = 36;
   localparam int SCAN_CHAINS       = SLICES * SLICE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   localparam int DATA_BITS         = 256;

@@ -49,23 +49,23 @@ default to ``constraints/<level>.func.sdc`` and ``.shift.sdc``.
 The targets take ``LEVEL`` (default ``dbe_slice``) and ``THREADS`` (default
 4). Each target builds the stages before it as needed.
 
-============================  ===========================================================
-Target                        Result
-============================  ===========================================================
-``make tech``                 technology set-up in ``build/tech``
-``make synth``                netlist, cell counts and equivalence reference
-``make floorplan``            outline, macros, ports, rows and taps
-``make pdn``                  power grid
-``make scan``                 flops replaced by scan flops
-``make place``                placement, scan chains, timing report, congestion, picture
-``make abstract``             slice LEF and one timing view for each of SS and FF
-``make eqcheck``              placed netlist proved equal to the RTL
-``make check-floorplan``      placed level held to the floorplan and scan targets
-``make check-floorplan-fails`` the same check on a copy with a pin moved south, which
-                              must fail
-``make ci``                   the slice through placement, equivalence and both checks
-``make model``                protocol models, where ``model/model.mk`` exists
-============================  ===========================================================
+================================  ===========================================================
+Target                            Result
+================================  ===========================================================
+``make tech``                     technology set-up in ``build/tech``
+``make synth``                    netlist, cell counts and equivalence reference
+``make floorplan``                outline, macros, ports, rows and taps
+``make pdn``                      power grid
+``make scan``                     flops replaced by scan flops
+``make place``                    placement, scan chains, timing report, congestion, picture
+``make abstract``                 slice LEF and one timing view for each of SS and FF
+``make equiv``                    placed netlist proved equal to the RTL
+``make check-floorplan``          placed level held to the floorplan and scan targets
+``make check-floorplan-fails``    the same check on a copy with a pin moved south, which
+                                  must fail
+``make ci``                       the slice through placement, equivalence and both checks
+``make model``                    protocol models, where ``model/model.mk`` exists
+================================  ===========================================================
 
 A stage runs again only when the content of its inputs changes, not their
 dates. Each result keeps a sha256 of its inputs beside it
@@ -82,20 +82,20 @@ edited script, constraint or RTL file rebuilds from its stage on.
 The outline is computed by ``2_floorplan.tcl`` from the synthesized netlist.
 The core holds the standard cells and the 18 macros at the starting
 utilization of 53%, and the die keeps the 1.2:1 aspect ratio with a margin of
-0.54 um (two rows) around the core. The figures below are those of the first
-placed slice, written to ``2_floorplan.outline``.
+0.54 um (two rows) around the core. Every run writes its figures to
+``2_floorplan.outline``. Those of the run described here are listed below.
 
 =============================  ==============  ===================================
 Quantity                       Value           Source
 =============================  ==============  ===================================
-Standard-cell area             7,205.0 um2     synthesized netlist, LEF sizes
+Standard-cell area             6,617.5 um2     synthesized netlist, LEF sizes
 Macro area                     15,320.0 um2    8 x 1,404.5 + 9 x 280.9 + 1,556.1
-Core target                    42,500.1 um2    (7,205.0 + 15,320.0) / 0.53
-Die                            227.016 x       width / height = 1.1994
-                               189.270 um
-Core                           225.936 x       rounded to rows (0.27 um) and
-                               188.190 um      sites (0.054 um)
-Starting utilization           52.98%
+Core target                    41,391.5 um2    (6,617.5 + 15,320.0) / 0.53
+Die                            224.046 x       width / height = 1.1991
+                               186.840 um
+Core                           222.966 x       rounded to rows (0.27 um) and
+                               185.760 um      sites (0.054 um)
+Starting utilization           52.97%
 =============================  ==============  ===================================
 
 3.2 Macros
@@ -120,25 +120,24 @@ link regfiles, then the free-list regfile. The timer wheel closes the east end
 of the band with its pins facing west, and the row moves west as far as needed
 to leave 14.04 um in front of the wheel. Macros snap to the site grid across
 and to the M4 pitch along their pin edges, so every pin is on a track. The
-placement of the first slice is listed below (lower left corners in um).
+placement of this run is listed below (lower left corners in um, b the bank).
 
 ==========================================  ==========  =================  ===========
 Macros                                      Orient      x                  y
 ==========================================  ==========  =================  ===========
-``u_pages.g_bank[b].u_high``                R180        0.540 + 56.484 b   0.576
-``u_pages.g_bank[b].u_low``                 MX          40.284 + 56.484 b  0.576
-``u_pipeline.g_deep[d].g_wide[w].u_table``  MY, R0      33.642 to 86.832   119.856
-``u_links.g_bank[b].u_links``               MY, R0      95.202 to 148.392  119.856
-``u_freelist.u_free_list``                  MY          156.762            119.856
-``u_timer.u_wheel``                         R0          193.212            113.280
+``u_pages.g_bank[b].u_high``                R180        0.540 + 55.728 b   0.576
+``u_pages.g_bank[b].u_low``                 MX          39.528 + 55.728 b  0.576
+``u_pipeline.g_deep[d].g_wide[w].u_table``  MY, R0      30.672 to 83.862   118.656
+``u_links.g_bank[b].u_links``               MY, R0      92.232 to 145.422  118.656
+``u_freelist.u_free_list``                  MY          153.792            118.656
+``u_timer.u_wheel``                         R0          190.242            112.032
 ==========================================  ==========  =================  ===========
 
-The page channels are 23.0 um wide. Every channel is at least 14 um wide, so
+The page channels are 22.2 um wide. Every channel is at least 14 um wide, so
 each row piece in it keeps a tap. Rows are cut 1 um around every macro, which
 is the halo. No placement blockage is needed. A density cap of 60% over the
-channels was tried and dropped, because legalization then moved cells by
-8 um on average and 135 um at most, which cost 450 ps of slack on the trial
-design.
+channels was tried on an early netlist and dropped, because legalization then
+moved cells by 8 um on average and undid the timing of global placement.
 
 3.3 Ports
 ---------
@@ -159,14 +158,14 @@ The slice grid ends on M6, whose straps are the supply pins of the slice, so
 the top joins them with M7. Signals are routed on M2 to M6. The layers are
 listed below.
 
-=====  =========  ========  ========  ========  ===============================
-Layer  Direction  Width     Spacing   Pitch     Use
-=====  =========  ========  ========  ========  ===============================
-M1     rows       0.018 um            0.54 um   rails under every row pair
-M2     rows       0.018 um            0.54 um   rails over M1
-M5     vertical   0.12 um   0.072 um  10.8 um   straps, and over every macro
-M6     horizontal 0.288 um  0.096 um  10.8 um   straps and supply pins
-=====  =========  ========  ========  ========  ===============================
+=====  ==========  ========  ========  ========  ===============================
+Layer  Direction   Width     Spacing   Pitch     Use
+=====  ==========  ========  ========  ========  ===============================
+M1     rows        0.018 um            0.54 um   rails under every row pair
+M2     rows        0.018 um            0.54 um   rails over M1
+M5     vertical    0.12 um   0.072 um  10.8 um   straps, and over every macro
+M6     horizontal  0.288 um  0.096 um  10.8 um   straps and supply pins
+=====  ==========  ========  ========  ========  ===============================
 
 The macro supply pins are M4 bars across each macro, and the M5 straps that
 cross a macro drop onto them. ``check_power_grid`` must pass for VDD and VSS
@@ -215,7 +214,7 @@ stop a run on a bad input.
 ================================  =======================  ===================================
 Condition                         Stage                    Seen on
 ================================  =======================  ===================================
-Constraint that matches nothing   every stage              an SDC naming a missing port
+Constraint that matches nothing   synthesis and layout     an SDC naming a missing port
 Unconstrained endpoint            5_place                  an SDC without the scan output
                                                            delays (40 endpoints)
 Illegal macro placement           2_floorplan              the wheel moved past the core edge
@@ -239,9 +238,13 @@ the DEF and passes only if the check refuses it.
 8. Equivalence
 ==============
 
-``make eqcheck`` proves the placed netlist, after the scan swap and
+``make equiv`` proves the placed netlist, after the scan swap and
 stitching, equal to the RTL. The reference is written from the RTL at
 synthesis without the scan outputs, which only the stitched netlist drives,
 and the scan outputs are also taken off a copy of the netlist. The job holds
 ``scan_en`` at 0, starts from 16 cycles of ``rst_core_n`` low and compares the
-macros at their pins. Only a proof passes.
+macros at their pins. Reads that the RTL leaves open, such as past the last
+entry of the seven-entry ingress buffer, are unknown in the reference, and
+the netlist may hold any value there. The proof of the placed slice takes
+about 15 s. A search is cut off after 900 s, and only a proof passes, so a
+run without an answer fails.

@@ -1,0 +1,144 @@
+# ----------------------------------------------------------------------------
+# Makefile : engine build from RTL through placement
+# ----------------------------------------------------------------------------
+
+LEVEL     ?= dbe_slice
+THREADS   ?= 4
+BUILD     ?= build/$(LEVEL)
+TECH      ?= build/tech
+SHARED_RTL = $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(wildcard rtl/dbe_sram_*.sv rtl/dbe_clock_gate.sv rtl/dbe_sync.sv rtl/dbe_reset_sync.sv))
+LEVEL_RTL  = $(if $(filter dbe_top,$(LEVEL)),$(wildcard rtl/dbe_top*.sv)) $(sort $(wildcard rtl/dbe_slice*.sv))
+RTL_FILES ?= $(SHARED_RTL) $(LEVEL_RTL)
+PACKAGE    = $(filter %/dbe_pkg.sv,$(RTL_FILES))
+SDC_FUNC  ?= constraints/$(LEVEL).func.sdc
+SDC_SHIFT ?= constraints/$(LEVEL).shift.sdc
+
+OPENROAD  ?= openroad
+
+export TMPDIR := /tmp
+
+include tools/tools.mk
+-include model/model.mk
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+# A stage runs again only when the content of its inputs changes. Each output
+# keeps a sha256 of its inputs beside it, and a later stage counts the stamp
+# of the stage before among its inputs.
+#
+# $(call stage,NAME,OUTPUT,INPUTS,COMMAND)
+define stage
+	@mkdir -p $(dir $(2))
+	@sum=$$(sha256sum $(sort $(3)) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(2).sha256 ] && [ -f $(2) ] && [ "$$(cat $(2).sha256)" = "$$sum" ]; then \
+	  echo "$(LEVEL) $(1): inputs unchanged"; \
+	else \
+	  rm -f $(2).sha256; \
+	  echo "$(LEVEL) $(1): running"; \
+	  start=$$(date +%s); \
+	  ( $(4) ) || { echo "$(LEVEL) $(1): FAILED, see $(BUILD)/$(1).log"; tail -n 20 $(BUILD)/$(1).log; exit 1; }; \
+	  echo "$$sum" > $(2).sha256; \
+	  echo "$(LEVEL) $(1): done in $$(( $$(date +%s) - start )) s"; \
+	fi
+endef
+
+TECH_STAMP   = $(TECH)/summary.txt.sha256
+LAYOUT_FILES = Makefile tools/tools.mk $(wildcard flow/common/*.tcl) $(wildcard flow/$(LEVEL)/settings.tcl) \
+               $(TECH_STAMP) $(SDC_FUNC)
+SLICE_VIEWS  = $(if $(filter dbe_top,$(LEVEL)),$(wildcard build/dbe_slice/dbe_slice.lef build/dbe_slice/dbe_slice_ss.lib))
+
+# ============================================================================
+# Stages
+# ============================================================================
+.PHONY: all tech synth floorplan pdn scan place abstract equiv \
+        check-floorplan check-floorplan-fails ci clean
+
+all: place
+
+tech:
+	$(call stage,tech,$(TECH)/summary.txt,$(wildcard flow/tech/*.tcl),\
+	  mkdir -p $(BUILD) && tclsh flow/tech/setup.tcl $(TECH) > $(BUILD)/tech.log 2>&1)
+
+synth: tech
+	$(call stage,1_synth,$(BUILD)/1_synth.v,\
+	  Makefile tools/tools.mk tools/synth.tcl flow/common/kit.tcl $(TECH_STAMP) $(RTL_FILES) $(SDC_FUNC) $(SLICE_VIEWS),\
+	  rm -rf $(BUILD)/1_synth.stages && $(SYNTH_CMD) && $(REFERENCE_CMD) && cat $(BUILD)/1_synth.stat)
+
+floorplan: synth
+	$(call stage,2_floorplan,$(BUILD)/2_floorplan.odb,\
+	  $(LAYOUT_FILES) flow/$(LEVEL)/2_floorplan.tcl $(BUILD)/1_synth.v.sha256,\
+	  $(call LAYOUT_CMD,flow/$(LEVEL)/2_floorplan.tcl,$(BUILD)/2_floorplan.log) && cat $(BUILD)/2_floorplan.outline)
+
+pdn: floorplan
+	$(call stage,3_pdn,$(BUILD)/3_pdn.odb,\
+	  $(LAYOUT_FILES) flow/$(LEVEL)/3_pdn.tcl $(BUILD)/2_floorplan.odb.sha256,\
+	  $(call LAYOUT_CMD,flow/$(LEVEL)/3_pdn.tcl,$(BUILD)/3_pdn.log))
+
+scan: pdn
+	$(call stage,4_scan,$(BUILD)/4_scan.odb,\
+	  $(LAYOUT_FILES) flow/$(LEVEL)/4_scan.tcl $(BUILD)/3_pdn.odb.sha256,\
+	  $(call LAYOUT_CMD,flow/$(LEVEL)/4_scan.tcl,$(BUILD)/4_scan.log))
+
+place: scan
+	$(call stage,5_place,$(BUILD)/5_place.odb,\
+	  $(LAYOUT_FILES) flow/$(LEVEL)/5_place.tcl $(PACKAGE) $(BUILD)/4_scan.odb.sha256,\
+	  $(call LAYOUT_CMD,flow/$(LEVEL)/5_place.tcl,$(BUILD)/5_place.log) && \
+	  $(call CONGESTION_CMD,5_place) && \
+	  QT_QPA_PLATFORM=offscreen $(STAGE_ENV) $(OPENROAD) -exit -no_init -no_splash flow/common/picture.tcl \
+	    > $(BUILD)/5_place.picture.log 2>&1 && \
+	  head -n 3 $(BUILD)/5_place.timing.rpt && grep -h GRT $(BUILD)/5_place.congestion.txt)
+
+# ============================================================================
+# Views for the top
+# ============================================================================
+# Each corner's view is written in a session of its own.
+abstract: place
+	$(call stage,abstract,$(BUILD)/$(LEVEL)_ff.lib,\
+	  $(LAYOUT_FILES) flow/$(LEVEL)/abstract.tcl $(BUILD)/5_place.odb.sha256,\
+	  for corner in ss ff; do \
+	    CORNER=$$corner $(call LAYOUT_CMD,flow/$(LEVEL)/abstract.tcl,$(BUILD)/abstract_$$corner.log) || exit 1; \
+	  done)
+
+# ============================================================================
+# Checks
+# ============================================================================
+equiv: place
+	$(call stage,equiv,$(BUILD)/equiv.log,\
+	  Makefile tools/tools.mk $(EQUIV_INPUTS) $(BUILD)/1_synth.v.sha256 $(BUILD)/5_place.odb.sha256,\
+	  $(EQUIV_PREP) && $(EQUIV_CMD) && tail -n 3 $(BUILD)/equiv.log)
+
+CHECK_DEF ?= $(BUILD)/5_place.def
+
+check-floorplan: place
+	LEVEL=$(LEVEL) BUILD=$(BUILD) TECH=$(TECH) PACKAGE=$(PACKAGE) CHECK_DEF=$(CHECK_DEF) \
+	  $(OPENROAD) -exit -no_init -no_splash flow/check_floorplan.tcl
+
+# The check must fail on a copy of the placed design whose first ingress
+# data pin has been moved to the south edge.
+check-floorplan-fails: place
+	mkdir -p $(BUILD)/bad
+	awk '/^ *- in_data\[0\] \+ NET/ { hit = 1 } \
+	     hit && /\+ (FIXED|PLACED) \(/ { $$5 = 42; hit = 0 } { print }' \
+	  $(BUILD)/5_place.def > $(BUILD)/bad/south_pin.def
+	! $(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(BUILD)/bad/south_pin.def
+	@echo "check-floorplan: a pin on the south edge was refused"
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+ci:
+	$(MAKE) place equiv check-floorplan check-floorplan-fails LEVEL=dbe_slice THREADS=$(THREADS)
+
+clean:
+	rm -rf $(BUILD)
+
+# ============================================================================
+# Top level
+# ============================================================================
+# The top is laid out on the slice's abstract, so the slice is placed and its
+# views written first. The top's stages are the ones above with LEVEL=dbe_top.
+.PHONY: top-place
+top-place:
+	$(MAKE) abstract LEVEL=dbe_slice THREADS=$(THREADS)
+	$(MAKE) place LEVEL=dbe_top THREADS=$(THREADS)

@@ -1,0 +1,110 @@
+# ----------------------------------------------------------------------------
+# stage.tcl : views, constraints and checkpoints of a stage
+# ----------------------------------------------------------------------------
+
+source flow/common/kit.tcl
+
+set build  $::env(BUILD)
+set tech   $::env(TECH)
+set level  $::env(LEVEL)
+set_thread_count $::env(THREADS)
+
+proc fail {message} {
+  puts "ERROR: $message"
+  exit 1
+}
+
+# ============================================================================
+# Views
+# ============================================================================
+proc read_lefs {} {
+  global tech_lef cell_lefs macro_lefs level
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+
+  # The top reads the slice as a hardened block
+  if {$level eq "dbe_top"} {
+    read_lef build/dbe_slice/dbe_slice.lef
+  }
+}
+
+proc read_libraries {} {
+  foreach lib [liberty_files SS] {
+    read_liberty $lib
+  }
+  if {$::level eq "dbe_top"} {
+    read_liberty build/dbe_slice/dbe_slice_ss.lib
+  }
+}
+
+# ============================================================================
+# Constraints
+# ============================================================================
+# An object that the SDC names and the design lacks is only a warning in the
+# timer, so the warnings are caught and stop the stage.
+proc read_constraints {sdc} {
+  set ::clock_tree_built 0
+  utl::teeStringBegin
+  read_sdc $sdc
+  set messages [utl::teeStringEnd]
+  set misses {}
+  foreach line [split $messages \n] {
+    if {[regexp {WARNING STA-[0-9]+\].*(not found|does nothing|empty)} $line]} {
+      lappend misses $line
+    }
+  }
+  if {[llength $misses] > 0} {
+    fail "[llength $misses] constraints of $sdc match nothing"
+  }
+}
+
+proc sdc_file {mode} {
+  set name SDC_[string toupper $mode]
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return constraints/$::level.$mode.sdc
+}
+
+# ============================================================================
+# Checkpoints
+# ============================================================================
+proc open_stage {previous} {
+  read_db $::build/$previous.odb
+  read_libraries
+  read_constraints [sdc_file func]
+  source $::tech/layer_rc.tcl
+}
+
+proc save_stage {name} {
+  write_db $::build/$name.odb
+  write_def $::build/$name.def
+}
+
+# ============================================================================
+# Supply connections
+# ============================================================================
+# Every supply pin of every instance must sit on VDD or VSS.
+proc connect_supplies {} {
+  add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+  global_connect
+
+  set loose 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+        incr loose
+        if {$loose <= 10} {
+          puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  if {$loose > 0} {
+    fail "$loose supply pins are unconnected"
+  }
+}

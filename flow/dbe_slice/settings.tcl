@@ -1,0 +1,48 @@
+# ----------------------------------------------------------------------------
+# settings.tcl : slice floorplan, grid, scan and placement settings
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+set utilization      0.53
+set aspect_ratio     1.2
+set core_margin      0.54
+set macro_halo       1.0
+set page_channel_min 14.04
+set file_channel     14.04
+set wheel_channel    14.04
+
+# Instance names of the regfile groups
+set context_pattern  *u_table*
+set link_pattern     *u_links*
+set free_pattern     *u_free_list*
+
+# ============================================================================
+# Ports
+# ============================================================================
+set pin_layer        M5
+set pin_pitch_tracks 4
+set pin_half_gap     4.0
+set clock_pin_inset  3.0
+
+# ============================================================================
+# Power grid
+# ============================================================================
+set rail_pitch       0.54
+set m5_width         0.12
+set m5_spacing       0.072
+set m5_pitch         10.8
+set m5_offset        2.0
+set m6_width         0.288
+set m6_spacing       0.096
+set m6_pitch         10.8
+set m6_offset        2.0
+
+# ============================================================================
+# Scan and placement
+# ============================================================================
+set chain_limit      300
+set sync_pattern     *u_sync*
+set place_density    0.62
+set tap_distance     20

@@ -164,10 +164,10 @@ than 300 flops.
 5.1 Layers
 ----------
 
-The slice carries its supply on M6 straps, which are its supply pins (Flow
-gives the slice grid). The top's grid joins them from above and carries power
-to the bumps on M8 and M9. Rails, M5 and M6 feed the cells of the band and the
-channels. M7, M8 and M9 run over the whole die.
+The slice carries its supply on M6 straps, which are its supply pins, as the
+Power Grid section of Implementation Flow describes. The top's grid joins them
+from above and carries power to the bumps on M8 and M9. Rails, M5 and M6 feed
+the cells of the band and the channels. M7, M8 and M9 run over the whole die.
 
 The straps of the top are given below. Pitch is from one strap to the next of
 the same net, and the VDD and VSS straps of a layer are half a pitch apart.
@@ -263,9 +263,9 @@ balanced to the mean arrival of the slice registers and are never later than
 the latest of them, which keeps the skew across both levels inside 100 ps.
 Clock nets use LVT clock buffers and inverters only. The 290 ps of the longest
 branch, 501 um, leave about 50 ps per 100 um of trunk once the port buffer and
-the gate are counted, less than the 68 ps of a repeated signal wire in
-Timing. The trunk is therefore routed on M7 and M6 with wide
-spacing and large buffers, and the figure is measured on the routed tree.
+the gate are counted, less than the 68 ps of a repeated signal wire in Timing
+Constraints. The trunk is therefore routed on M7 and M6 with wide spacing and
+large buffers, and the figure is measured on the routed tree.
 
 8. Checks and Results
 =====================

@@ -1,0 +1,114 @@
+# ----------------------------------------------------------------------------
+# 3_pdn.tcl : engine power grid and bump feed points
+# ----------------------------------------------------------------------------
+
+source flow/common/stage.tcl
+source flow/dbe_top/settings.tcl
+
+open_stage 2_floorplan
+connect_supplies
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ============================================================================
+# Core grid
+# ============================================================================
+# Rails, M5 and M6 feed the cells of the band and the channels. M7, M8 and M9
+# run over the whole die, M7 across the slices' M6 straps. Each via array
+# above M6 gets a cut pitch, because the default arrays break the V6, V7 and
+# V8 spacing rules.
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing \
+  -pitch $m5_pitch -offset $m5_offset
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing \
+  -pitch $m6_pitch -offset $m6_offset
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2.0 - $m7_width}] \
+  -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2.0 - $m8_width}] \
+  -pitch $m8_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2.0 - $m9_width}] \
+  -pitch $m9_pitch -offset $m9_offset
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $v6_cut_pitch
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $v7_cut_pitch
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
+
+# ============================================================================
+# Slice grid
+# ============================================================================
+# The slices carry their supply on M6 straps, which the core grid's M7
+# straps cross. This grid drops a via array at every crossing.
+define_pdn_grid -name slices -macro -cells dbe_slice -voltage_domains CORE
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $v6_cut_pitch
+
+pdngen
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# ============================================================================
+# Bump feed points
+# ============================================================================
+# A bump feeds the M9 straps of its rail that pass under its pad, at three
+# points along each strap. The list goes to the sign-off configuration as
+# the grid's sources.
+set die [$block getDieArea]
+set die_width  [expr {double([$die xMax]) / $dbu}]
+set die_height [expr {double([$die yMax]) / $dbu}]
+
+proc strap_centres {net_name layer_name} {
+  set centres {}
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer_name} {
+        continue
+      }
+      lappend centres [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $::dbu}]
+    }
+  }
+  return [lsort -real -unique $centres]
+}
+
+set sources [open $build/power_sources.toml w]
+puts $sources "\[power\]"
+set counts {}
+foreach net {VDD VSS} origin [list $vdd_bump_origin $vss_bump_origin] {
+  set straps [strap_centres $net M9]
+  set points {}
+  set bumps 0
+  for {set x $origin} {$x + $bump_pad / 2.0 <= $die_width} {set x [expr {$x + $bump_pitch}]} {
+    for {set y $origin} {$y + $bump_pad / 2.0 <= $die_height} {set y [expr {$y + $bump_pitch}]} {
+      incr bumps
+      set fed 0
+      foreach strap $straps {
+        if {abs($strap - $x) > ($bump_pad - $m9_width) / 2.0} {
+          continue
+        }
+        foreach offset [list [expr {-$bump_pad / 2.0 + 2.0}] 0.0 [expr {$bump_pad / 2.0 - 2.0}]] {
+          lappend points [format {["M9", %.3f, %.3f]} $strap [expr {$y + $offset}]]
+        }
+        incr fed
+      }
+      if {$fed == 0} {
+        fail [format "the %s bump at %.1f %.1f has no M9 strap under it" $net $x $y]
+      }
+    }
+  }
+  puts $sources "sources.$net = \[\n  [join $points ",\n  "],\n\]"
+  lappend counts $net $bumps [llength $points]
+}
+close $sources
+
+foreach {net bumps points} $counts {
+  puts [format "%s: %d bumps, %d feed points" $net $bumps $points]
+}
+
+save_stage 3_pdn

@@ -1,0 +1,458 @@
+# ----------------------------------------------------------------------------
+# 5_place.tcl : engine placement and scan stitching by location
+# ----------------------------------------------------------------------------
+
+source flow/common/stage.tcl
+source flow/dbe_top/settings.tcl
+
+open_stage 4_scan
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+set_dont_use [concat [read_list $tech/dont_use.txt] $other_flops]
+source $tech/routing_top.tcl
+
+# ============================================================================
+# Band geometry
+# ============================================================================
+set die [$block getDieArea]
+set die_width  [um [$die xMax]]
+set die_height [um [$die yMax]]
+
+set band_bottom 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "dbe_slice"} {
+    set band_bottom [expr {max($band_bottom, [um [[$inst getBBox] yMax]])}]
+  }
+}
+set band_bottom [expr {$band_bottom + $row_halo}]
+set band_middle [expr {($band_bottom + $die_height) / 2.0}]
+set middle      [expr {$die_width / 2.0}]
+
+# Centre of the pins of one slice port bus, in die coordinates
+proc pin_centre {slice port} {
+  set inst [[ord::get_db_block] findInst $slice]
+  set xs {}
+  foreach iterm [$inst getITerms] {
+    if {[string match "$port\\\[*" [[$iterm getMTerm] getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $::dbu}]
+}
+
+# ============================================================================
+# Placement guides
+# ============================================================================
+# The placer keeps every other cell out of a fence, so a fence takes the
+# logic that feeds its registers along with them. Ingress runs in the upper
+# half of the band and egress in the lower half. The ingress port stage and
+# the egress skid buffer with the grant control, which reads egr_ready
+# without a register, stand at the west pins. The second broadcast stage
+# drives all eight slices from the middle of the band, and the first stands
+# halfway between it and the west edge. Each egress group stage sits over the
+# egress pins of its four slices, and the merge stages step from there back
+# to the west. The root clock gates stand under the clock pin.
+
+# Instance names keep the escapes of their hierarchy, which the patterns leave out
+proc plain_name {inst} {
+  return [string map {\\ ""} [$inst getName]]
+}
+
+proc guide_members {pattern} {
+  set members {}
+  foreach inst [$::block getInsts] {
+    if {[regexp $pattern [plain_name $inst]]} {
+      lappend members $inst
+    }
+  }
+  if {[llength $members] == 0} {
+    fail "no instance matches the placement guide $pattern"
+  }
+  return $members
+}
+
+# Adds the logic that feeds the members, back to the nearest registers, so
+# that a fenced stage keeps its own multiplexers and enables
+proc with_fanin {members} {
+  set inside [dict create]
+  foreach inst $members {
+    dict set inside [$inst getName] 1
+  }
+  set frontier $members
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach source [[$iterm getNet] getITerms] {
+          if {![$source isOutputSignal]} {
+            continue
+          }
+          set driver [$source getInst]
+          set master [$driver getMaster]
+          if {[dict exists $inside [$driver getName]] || [$master isSequential] || [$master isBlock]} {
+            continue
+          }
+          dict set inside [$driver getName] 1
+          lappend members $driver
+          lappend next $driver
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $members
+}
+
+# A fence is as wide as its cells need at the fence density
+proc guide_width {members height} {
+  set area 0.0
+  foreach inst $members {
+    set master [$inst getMaster]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  return [expr {max(4.0, $area / $::fence_density / $height)}]
+}
+
+proc fence {name members centre y0 y1} {
+  set width [guide_width $members [expr {$y1 - $y0}]]
+  set x0 [expr {max(0.0, min($centre - $width / 2.0, $::die_width - $width))}]
+  set x1 [expr {$x0 + $width}]
+  set region [odb::dbRegion_create $::block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  foreach inst $members {
+    $region addInst $inst
+  }
+  lappend ::fences [format "%-18s %6d cells  %7.1f %7.1f %7.1f %7.1f" $name [llength $members] $x0 $y0 $x1 $y1]
+}
+
+set fences {}
+set upper [list $band_middle [expr {$die_height - 6.0}]]
+set lower [list $band_bottom $band_middle]
+
+fence root_gates [guide_members {^u_clock_control\.gen_slice\[\d+\]\.u_root_gate\.}] \
+  $middle [expr {$die_height - 5.0}] $die_height
+
+set members [with_fanin [guide_members {^u_ingress\.(u_buffer\.|west_|u_west_gate\.)}]]
+fence ingress_port $members 0.0 {*}$upper
+
+set members [with_fanin [guide_members {^u_egress\.(u_buffer\.|egr_|remaining|last_grant|slice_out_(grant|stall)|stall_late)}]]
+fence egress_port $members 0.0 {*}$lower
+
+set members [with_fanin [guide_members {^u_ingress\.(slice_in_(data|meta|limits)|u_second_gate\.)}]]
+fence broadcast_second $members $middle {*}$upper
+
+set members [with_fanin [guide_members {^u_ingress\.(first_(data|meta|limits)|u_first_gate\.)}]]
+fence broadcast_first $members [expr {$middle / 2.0}] {*}$upper
+
+set group_flops [guide_members {^u_egress\.group_beat\[\d+\]}]
+set group_width [expr {[llength $group_flops] / 2}]
+set group_centres {}
+foreach group {0 1} slices {{0 1 4 5} {2 3 6 7}} {
+  set members {}
+  foreach inst $group_flops {
+    regexp {group_beat\[(\d+)\]} [plain_name $inst] -> bit
+    if {$bit / $group_width == $group} {
+      lappend members $inst
+    }
+  }
+  set xs [lmap slice $slices {pin_centre u_slice$slice out_data}]
+  set centre [expr {[tcl::mathop::+ {*}$xs] / 4.0}]
+  lappend group_centres $centre
+  fence egress_group$group [with_fanin $members] $centre {*}$lower
+}
+
+set merge_x [expr {([lindex $group_centres 0] + [lindex $group_centres 1]) / 2.0}]
+set members [with_fanin [guide_members {^u_egress\.(middle_beat|u_middle_gate\.)}]]
+fence egress_middle $members $merge_x {*}$lower
+
+set members [with_fanin [guide_members {^u_egress\.(west_beat|u_west_gate\.)}]]
+fence egress_west $members [expr {$merge_x / 2.0}] {*}$lower
+
+set report [open $build/5_place.fences w]
+puts $report [join $fences \n]
+close $report
+
+# ============================================================================
+# Global placement
+# ============================================================================
+global_placement -timing_driven -routability_driven -density $place_density
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+# The top's chains are cut per clock domain into vertical strips of equal
+# flop count, and the strips are given to the chains in the order of their
+# pins along the north edge. Each chain runs south along the west half of its
+# strip and back north along the east half, so that it starts and ends near
+# its own pins.
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return "undriven:[$net getName]"
+    }
+    set inst [$driver getInst]
+    set next [$inst findITerm CLK]
+    if {$next eq "NULL"} {
+      set next [$inst findITerm A]
+    }
+    if {$next eq "NULL"} {
+      return "cell:[$inst getName]"
+    }
+    set net [$next getNet]
+  }
+  return "unknown"
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc by_x {a b} {
+  return [expr {[lindex [centre $a] 0] - [lindex [centre $b] 0]}]
+}
+
+proc by_y {a b} {
+  return [expr {[lindex [centre $a] 1] - [lindex [centre $b] 1]}]
+}
+
+proc net_of {iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Removes a net that drives nothing, with its driver and, in turn, the
+# driver's own input nets that are left without loads
+proc remove_dead_net {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      return
+    }
+  }
+  odb::dbNet_destroy $net
+  if {$driver eq ""} {
+    return
+  }
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return
+    }
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $driver
+  foreach input $inputs {
+    remove_dead_net $input
+  }
+}
+
+set package [open rtl/dbe_pkg.sv]
+set package_text [read $package]
+close $package
+regexp {SLICE_SCAN_CHAINS\s*=\s*([0-9]+)} $package_text -> slice_chains
+regexp {TOP_SCAN_CHAINS\s*=\s*([0-9]+)} $package_text -> top_chains
+
+set chain_bits {}
+for {set chain 0} {$chain < $top_chains} {incr chain} {
+  set bit [expr {8 * $slice_chains + $chain}]
+  set port [$block findBTerm "scan_in\[$bit\]"]
+  if {$port eq "NULL" || [$block findBTerm "scan_out\[$bit\]"] eq "NULL"} {
+    fail "scan port bit $bit of top chain $chain is missing"
+  }
+  set box [$port getBBox]
+  lappend chain_bits [list $bit [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+set chain_bits [lmap pair [lsort -integer -index 1 $chain_bits] {lindex $pair 0}]
+
+set domains [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] eq "NULL" || [$inst findITerm SE] eq "NULL"} {
+    continue
+  }
+  dict lappend domains [clock_root [$inst findITerm CLK]] $inst
+}
+set flops 0
+dict for {domain members} $domains {
+  if {$domain ni {clk_core apb_pclk}} {
+    fail "[llength $members] scan flops are clocked from $domain"
+  }
+  incr flops [llength $members]
+}
+if {$flops > $top_chains * $chain_limit} {
+  fail "$flops scan flops exceed $top_chains chains of $chain_limit"
+}
+
+# Domains take consecutive chains from the west, in the order of their mean
+# x, in proportion to their flops. Each keeps at least the chains that its
+# flops need under the length limit.
+set order {}
+dict for {domain members} $domains {
+  set sum 0.0
+  foreach inst $members {
+    set sum [expr {$sum + [lindex [centre $inst] 0]}]
+  }
+  lappend order [list $domain [expr {$sum / [llength $members]}]]
+}
+set order [lmap entry [lsort -real -index 1 $order] {lindex $entry 0}]
+
+set needed [dict create]
+foreach domain $order {
+  dict set needed $domain [expr {int(ceil(double([llength [dict get $domains $domain]]) / $chain_limit))}]
+}
+set plan {}
+set first 0
+set left_chains $top_chains
+set left_flops $flops
+for {set i 0} {$i < [llength $order]} {incr i} {
+  set domain [lindex $order $i]
+  set count [llength [dict get $domains $domain]]
+  set reserve 0
+  foreach later [lrange $order [expr {$i + 1}] end] {
+    incr reserve [dict get $needed $later]
+  }
+  set share [expr {int(round(double($count) * $left_chains / $left_flops))}]
+  set share [expr {min(max($share, [dict get $needed $domain]), $left_chains - $reserve)}]
+  if {$share < [dict get $needed $domain]} {
+    fail "domain $domain needs [dict get $needed $domain] chains, $share are left"
+  }
+  puts [format "scan domain %-10s %6d flops, %3d chains" $domain $count $share]
+  lappend plan $domain $first $share
+  incr first $share
+  incr left_chains -$share
+  incr left_flops -$count
+}
+
+set report [open $build/5_place.chains w]
+puts $report [format "%-6s %-10s %6s  %s" port domain flops "first / last"]
+foreach {domain first share} $plan {
+  set members [lsort -integer -command by_x [dict get $domains $domain]]
+  set count [llength $members]
+  for {set strip 0} {$strip < $share} {incr strip} {
+    set bit [lindex $chain_bits [expr {$first + $strip}]]
+    set strip_flops [lrange $members [expr {$strip * $count / $share}] [expr {($strip + 1) * $count / $share - 1}]]
+    if {[llength $strip_flops] > $chain_limit} {
+      fail "chain on port bit $bit holds [llength $strip_flops] flops"
+    }
+    set half [expr {[llength $strip_flops] / 2}]
+    set down [lsort -integer -decreasing -command by_y [lrange $strip_flops 0 [expr {$half - 1}]]]
+    set up   [lsort -integer -command by_y [lrange $strip_flops $half end]]
+
+    set scan_in [$block findBTerm "scan_in\[$bit\]"]
+    set previous [$scan_in getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_in\[$bit\]"]
+      $scan_in connect $previous
+    }
+    set chain_order [concat $down $up]
+    foreach inst $chain_order {
+      [$inst findITerm SI] connect $previous
+      set previous [net_of [$inst findITerm QN] "[$inst getName]_scan"]
+    }
+
+    # The scan output leaves its constant driver for the last flop
+    set scan_out [$block findBTerm "scan_out\[$bit\]"]
+    set tied [$scan_out getNet]
+    if {$tied ne "NULL"} {
+      $scan_out disconnect
+      remove_dead_net $tied
+    }
+    $scan_out connect $previous
+    puts $report [format "%-6d %-10s %6d  %s / %s" $bit $domain [llength $chain_order] \
+      [[lindex $chain_order 0] getName] [[lindex $chain_order end] getName]]
+  }
+}
+close $report
+
+# ============================================================================
+# Repair and detailed placement
+# ============================================================================
+# Scan enable and the broadcast nets to the slices get their buffer trees
+# here. The long nets between the band and the slices are then buffered for
+# setup, so that the report shows what the placement allows.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+
+# Buffers that the repairs put over a slice are legalized into the band or a
+# channel, up to 140 um away, so the nets they drive are repaired once more.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# ============================================================================
+# Timing
+# ============================================================================
+estimate_parasitics -placement
+
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops
+set setup_report [utl::teeStringEnd]
+if {[regexp -nocase {warning} $setup_report]} {
+  fail "check_setup found unconstrained or unclocked endpoints"
+}
+
+set timing $build/5_place.timing.rpt
+set report [open $timing w]
+puts $report [format "wns %.1f ps" [expr {min(0.0, [sta::worst_slack -max])}]]
+puts $report [format "tns %.1f ps" [sta::total_negative_slack -max]]
+puts $report [format "worst slack %.1f ps" [sta::worst_slack -max]]
+close $report
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout input_pins} -digits 1 >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+
+# ============================================================================
+# Checkpoint
+# ============================================================================
+connect_supplies
+save_stage 5_place
+write_verilog -remove_cells [read_list $tech/tap_cells.txt] $build/5_place.v
+
+# ============================================================================
+# Congestion
+# ============================================================================
+# A trial global route after the checkpoint shows whether the M7 crossing
+# over the north row and the channel below it have room.
+global_route -allow_congestion -congestion_report_file $build/5_place.congestion.rpt

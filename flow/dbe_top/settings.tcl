@@ -1,0 +1,60 @@
+# ----------------------------------------------------------------------------
+# settings.tcl : engine floorplan, grid, scan and placement settings
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+set aspect_ratio     2.0
+set channel_limit    12.0
+set column_step      1.728
+set row_halo         1.0
+set tap_distance     20
+
+# ============================================================================
+# Ports
+# ============================================================================
+set west_layers      {M4 M6}
+set west_step        0.096
+set north_layer      M5
+set north_step       0.192
+set apb_start        10.0
+set middle_gap       5.0
+
+# ============================================================================
+# Power grid
+# ============================================================================
+set rail_width       0.018
+set m5_width         0.120
+set m5_spacing       0.072
+set m5_pitch         5.40
+set m5_offset        0.300
+set m6_width         0.288
+set m6_spacing       0.096
+set m6_pitch         5.40
+set m6_offset        0.513
+set m7_width         0.544
+set m7_pitch         10.80
+set m7_offset        2.000
+set m8_width         1.600
+set m8_pitch         5.40
+set m8_offset        1.000
+set m9_width         1.600
+set m9_pitch         5.40
+set m9_offset        1.000
+set v6_cut_pitch     0.078
+set v7_cut_pitch     0.078
+set v8_cut_pitch     0.114
+
+# Bumps of each rail on a square grid, the two grids half a step apart
+set bump_pitch       50.0
+set bump_pad         16.0
+set vdd_bump_origin  25.0
+set vss_bump_origin  50.0
+
+# ============================================================================
+# Scan and placement
+# ============================================================================
+set chain_limit      300
+set place_density    0.55
+set fence_density    0.25

@@ -1,14 +1,33 @@
 {
   "top": "dbe_top",
-  "files": ["rtl/dbe_pkg.sv", "rtl/dbe_[!p]*.sv"],
+  "files": [
+    "rtl/dbe_pkg.sv",
+    "rtl/dbe_[!p]*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "apb_pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "apb_pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "apb_presetn", "active": "low", "sync": false}
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "dbe_tb",
@@ -21,7 +40,9 @@
       "tb/dbe_apb_master.sv",
       "tb/dbe_tb.sv"
     ],
-    "inc": ["tb"],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 6,
     "timescale": "1ns/1ps",
@@ -43,15 +64,36 @@
   "spec": "doc/specification.rst",
   "model": "tb/dbe_model.svh",
   "macros": [
-    {"name": "fakeram_256x128", "model": "sram/fakeram_256x128.sv"},
-    {"name": "fakeregfile_128x64", "model": "sram/fakeregfile_128x64.sv"},
-    {"name": "fakeram7_64x256", "model": "sram/fakeram7_64x256.sv"}
+    {
+      "name": "dbe_slice"
+    },
+    {
+      "name": "fakeram_256x128",
+      "model": "sram/fakeram_256x128.sv"
+    },
+    {
+      "name": "fakeregfile_128x64",
+      "model": "sram/fakeregfile_128x64.sv"
+    },
+    {
+      "name": "fakeram7_64x256",
+      "model": "sram/fakeram7_64x256.sv"
+    }
   ],
   "platform": "asap7",
   "flow": {
     "config": "flow/dbe_top/settings.tcl",
-    "sdc": ["constraints/dbe_top.func.sdc", "constraints/dbe_top.shift.sdc"]
+    "sdc": [
+      "constraints/dbe_top.func.sdc",
+      "constraints/dbe_top.shift.sdc"
+    ]
   },
-  "goal": {"figure": "bench_egress_beats_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_egress_beats_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

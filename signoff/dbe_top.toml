@@ -1,0 +1,134 @@
+# ----------------------------------------------------------------------------
+# dbe_top.toml : engine top-level sign-off configuration
+# ----------------------------------------------------------------------------
+
+include = "signoff/dbe_top.limits.toml"
+design  = "designs/dbe_top.json"
+
+[files]
+synth = "build/dbe_top/1_synth.v"
+def   = "build/dbe_top/5_place.def"
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/dbe_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dbe_top.shift.sdc"]
+
+# ============================================================================
+# Macros
+# ============================================================================
+[[macro]]
+name = "dbe_slice"
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sram/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sram/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sram/fakeram7_64x256.sv"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and chains stitched by location after global placement"
+
+# ============================================================================
+# Port budgets beyond the locked ones
+# ============================================================================
+# ready signals, APB inputs and scan ports in func
+[[timing.port]]
+name      = "ing_ready"
+modes     = ["func"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name      = "cmd_ready"
+modes     = ["func"]
+output_ns = [0.0, 0.610]
+
+[[timing.port]]
+name     = "egr_ready"
+modes    = ["func"]
+input_ns = [0.0, 0.445]
+
+[[timing.port]]
+name     = "ddn_ready"
+modes    = ["func"]
+input_ns = [0.0, 0.390]
+
+[[timing.port]]
+name     = "apb_*"
+modes    = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.100]
+output_ns = [0.0, 0.100]
+
+# shift
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "ing_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name      = "cmd_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.610]
+output_ns = [0.0, 0.610]
+
+[[timing.port]]
+name      = "egr_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name      = "ddn_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.390]
+output_ns = [0.0, 0.390]
+
+[[timing.port]]
+name      = "apb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# drivers and loads
+[[timing.port]]
+name   = "clk_core"
+driver = "BUFx8_ASAP7_75t_L"
+
+[[timing.port]]
+name   = "apb_pclk"
+driver = "BUFx8_ASAP7_75t_L"
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10

@@ -34,14 +34,15 @@ Module                      Function
                             to S3
 ``dbe_slice_walker``        walk queue, link fetch, page reader, progress record,
                             end queue
-``dbe_slice_egress``        egress FIFO, offer, grant, stall, port registers
+``dbe_slice_egress``        egress FIFO, batch offer, grant, stall, port
+                            registers
 ``dbe_slice_notify``        pending bitmaps of both record types, record FIFO,
                             notification port
 ``dbe_slice_timer``         timer wheel, arm queue, arm-pending bitmap, slot scan
 ``dbe_slice_flush``         command port, command queue, release and discard
                             pending bitmaps, scheduler
-``dbe_slice_picker``        round-robin pick from a 256-bit bitmap in two levels
-                            of 16 (four instances)
+``dbe_slice_picker``        round-robin pick from a context bitmap in two
+                            levels of 16 (four instances)
 ==========================  ====================================================
 
 Each of the 18 macros sits behind a wrapper, as the following table shows.
@@ -62,6 +63,13 @@ macros of bank p[8:7], the low 128 bits in the first and the high 128 bits in
 the second. Contexts are numbered with the 8 bits ID[10:3] of the context ID.
 Bits ID[2:0] are the same for every packet of a slice and are kept in one
 register, loaded from each first beat.
+
+The parameter ``CONTEXTS`` (128 to 256 in steps of 32) sets the width of the
+five pending bitmaps, the expiry register and the four pickers. The context
+table and the wheel rows keep their 256 places. Context c lies in half c[7] of
+the context table, so with ``CONTEXTS`` at 128 the two macros of the upper half
+are written by initialization only and hold no descriptor. From 160 contexts
+up, every macro holds descriptors.
 
 2. Formats
 ==========
@@ -143,7 +151,9 @@ Up to two pages of each bank wait in ready registers. One macro read per cycle
 refills the bank with the fewest ready pages, and the page arrives one cycle
 later. Freed pages from four sources wait in one register each and are pushed
 one per cycle, in this order of precedence: release end, page reader, link
-fetch, page writer.
+fetch, page writer. A source may free its next page in the cycle in which its
+held page is pushed, so a discard walk frees one page per cycle while no source
+ahead of it frees.
 
 3. Ingress and Page Writer
 ==========================
@@ -366,8 +376,10 @@ again.
 ---------------
 
 The reader takes one task per page and reads one beat per cycle while the egress
-FIFO has room for it and for the reads in flight. The beat reaches the FIFO two
-cycles after the read, with its metadata rebuilt from the first-page record.
+FIFO has room for it and for the reads in flight, counting the beat that leaves
+the FIFO in the same cycle as gone. The beat reaches the FIFO two cycles after
+the read, with its metadata rebuilt from the first-page record. The cycle after
+the read of a first beat, the packet is handed to the egress offer (section 6).
 A page is freed with the read of its last beat, except the first page of the
 last packet of a release walk, which the release end frees or the resuming walk
 reads again for its ``next packet`` field.
@@ -385,18 +397,62 @@ release end.
 6. Egress
 =========
 
-The egress FIFO holds eight beats with their metadata. A packet is offered when
-its first beat is in the FIFO, which is only the case for a fully stored packet
-that is not malformed. The offers wait in a queue in FIFO order, and
-``out_offer`` with ``out_beats`` shows the oldest one not yet granted. A grant at
-the pin in cycle g adds the beats of that packet to the count to send, the FIFO
-starts sending in cycle g+2, and the beat leaves the port register in cycle g+3.
-``out_offer`` shows the next packet from cycle g+2. A stall at the pin in cycle t
-holds the FIFO in cycle t+1, so no beat leaves in cycle t+2.
+6.1 Batch Offer
+---------------
 
-Within a packet the reader reads one beat per cycle and never yields the page
-store, and eight entries cover the three cycles from a read to the FIFO, so a
-granted packet leaves without a gap.
+The egress FIFO holds eight beats with their metadata. The offer covers a batch
+of whole packets that follow each other in egress order and whose first beats
+have been read from the page store. Such a packet is fully stored and not
+malformed, because the link fetch reaches only closed packets and frees
+malformed ones. A packet joins the front batch in the cycle after its first
+beat is read, as long as the batch stays within 512 beats. Otherwise it starts
+a second batch, which is offered after the front batch has been granted. Only a
+packet of more than 505 beats can start a second batch, because every packet
+before it is then held whole in the FIFO and the reads in flight.
+
+``out_offer`` and ``out_beats`` show the front batch, which keeps growing until
+it is granted. The top grants the value that ``out_beats`` had two cycles
+before the grant, so the slice keeps ``out_beats`` of the last three cycles.
+The registers of the offer are listed below.
+
+================  ====  ========================================================
+Register          Bits  Contents
+================  ====  ========================================================
+front batch       10    beats of the batch on ``out_beats``
+second batch      10    beats of a packet that did not fit the front batch
+shown             3x10  ``out_beats`` of the three cycles before
+send count        11    granted beats not yet sent
+================  ====  ========================================================
+
+A grant at the pin in cycle g reaches the grant port register in cycle g+1. The
+beats of ``out_beats`` in cycle g-2 then leave the front batch and are added to
+the send count. Packets that joined after cycle g-2 stay as the next batch, which
+``out_offer`` shows from cycle g+2. The FIFO starts sending in cycle g+2, and the
+beat leaves the port register in cycle g+3. A stall at the pin in cycle t holds
+the FIFO in cycle t+1, so no beat leaves in cycle t+2. Every beat carries the
+metadata of its own packet, so start and end of packet mark each packet of a
+batch.
+
+6.2 Gap-Free Sending
+--------------------
+
+When a batch is offered, all its beats except those of its last packet are in
+the FIFO or on their way to it. Within the last packet the reader reads one beat
+per cycle and never yields the page store. The first beat of a batch leaves the
+FIFO five cycles after the cycle in which the offer was computed at the
+earliest, and a beat read before that cycle is in the FIFO three cycles after
+its read. A granted batch therefore leaves without a gap.
+
+6.3 Rate
+--------
+
+The top grants one slice at most once in four cycles, so a batch of four beats
+or more keeps one slice at one beat per cycle. The reader keeps eight beats read
+and not yet sent while the egress streams. With two-beat packets, in the cycle
+in which a grant reaches the slice, these are the last beat of the previous
+batch, the four granted beats, one whole packet and the first beat of the next
+packet, so the next batch holds four beats. This case has no margin, and one
+FIFO entry less would halve the egress rate of two-beat packets.
 
 7. Commands and Scheduling
 ==========================
@@ -413,7 +469,16 @@ The scheduler picks among the contexts with a pending bit and no pending record,
 round-robin, and issues the start operation when the context has no walk queued
 or running and the walk queue has room for every walk that an operation in
 flight may still add. A pick is ready two cycles after the bitmap changes, and a
-new pick is ready every second cycle.
+new pick is ready every second cycle. A context never has a release and a
+discard pending at once, so a start operation clears both of its bits.
+
+Each picker works on groups of 16 contexts. The first level registers, for
+every group, whether it has a bit set and its first set bit, and for the group
+of the round-robin pointer the first set bit above the pointer. The second
+level takes that bit, or else the first bit of the first group above the
+pointer group, or else the first bit of the first group from group 0. A taken
+bit stays in the first-level registers for two more cycles, and the picker
+refuses it there while it is the last bit taken.
 
 8. Notification Generator
 =========================
@@ -482,12 +547,13 @@ DR-16    Two pending bitmaps, scheduler          No record is lost or built with
          skips contexts with a pending record,   fields of a later packet. Releases,
          start operation re-checks in S3.        discards and expiries of a context
                                                  wait while its record waits.
-DR-17    Offer when the first beat is in the     One slice alone sends 1,000 beats per
-         egress FIFO, next offer while the       1,000 cycles with 16-beat packets.
-         current packet streams.
-DR-18    Release start empties a context that    One slice alone sends 2-beat packets,
-         holds one complete packet and queues    each released by its own command, at
-         a walk that needs no release end.       1,000 beats per 1,000 cycles.
+DR-17    Batch offer of packets whose first      One slice alone sends 1,000 beats per
+         beat is read, next batch while the      1,000 cycles with 16-beat packets.
+         current one streams.
+DR-18    Release start empties a context that    One slice alone takes in and sends
+         holds one complete packet and queues    2-beat packets, each released by its
+         a walk that needs no release end.       own command, at 1,000 beats per 1,000
+         Batches of four beats or more.          cycles on both ports.
 =======  ======================================  ======================================
 
 For DR-15 the release waits for a packet that is still arriving, rather than

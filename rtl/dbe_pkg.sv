@@ -8,7 +8,7 @@ package dbe_pkg;
   // Sizes
   // ==========================================================================
   localparam int SLICES            = 8;
-  localparam int CONTEXTS          = 256;
+  localparam int CONTEXTS          = 160;
   localparam int PROFILES          = 32;
   localparam int COUNTERS          = 8;
   localparam int SLICE_SCAN_CHAINS = 40;

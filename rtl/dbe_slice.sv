@@ -180,7 +180,9 @@ module dbe_slice
 
   logic                          beat_valid;
   logic [META_BITS-1:0]          beat_meta;
-  logic [3:0]                    egress_count;
+  logic [3:0]                    egress_held;
+  logic                          issue_valid;
+  logic [9:0]                    issue_beats;
 
   logic                          build_valid;
   logic [DDN_BITS-1:0]           build_record;
@@ -509,7 +511,9 @@ module dbe_slice
     .read_bank          (read_bank),
     .read_address       (read_address),
     .read_banks_soon    (read_banks_soon),
-    .egress_count       (egress_count),
+    .egress_held        (egress_held),
+    .issue_valid        (issue_valid),
+    .issue_beats        (issue_beats),
     .beat_valid         (beat_valid),
     .beat_meta          (beat_meta),
     .reader_free        (reader_free),
@@ -535,21 +539,23 @@ module dbe_slice
   );
 
   dbe_slice_egress u_egress (
-    .clk        (clk_core),
-    .rst_n      (rst_n),
-    .beat_valid (beat_valid),
-    .beat_data  (read_data),
-    .beat_meta  (beat_meta),
-    .count      (egress_count),
-    .out_offer  (out_offer),
-    .out_beats  (out_beats),
-    .out_grant  (out_grant),
-    .out_valid  (out_valid),
-    .out_data   (out_data),
-    .out_meta   (out_meta),
-    .out_stall  (out_stall),
-    .sent_event (sent_event),
-    .busy       (egress_busy)
+    .clk         (clk_core),
+    .rst_n       (rst_n),
+    .beat_valid  (beat_valid),
+    .beat_data   (read_data),
+    .beat_meta   (beat_meta),
+    .held        (egress_held),
+    .issue_valid (issue_valid),
+    .issue_beats (issue_beats),
+    .out_offer   (out_offer),
+    .out_beats   (out_beats),
+    .out_grant   (out_grant),
+    .out_valid   (out_valid),
+    .out_data    (out_data),
+    .out_meta    (out_meta),
+    .out_stall   (out_stall),
+    .sent_event  (sent_event),
+    .busy        (egress_busy)
   );
 
   // ==========================================================================

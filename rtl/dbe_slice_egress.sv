@@ -11,7 +11,11 @@ module dbe_slice_egress
   input  logic                 beat_valid,
   input  logic [DATA_BITS-1:0] beat_data,
   input  logic [META_BITS-1:0] beat_meta,
-  output logic [3:0]           count,
+  output logic [3:0]           held,
+
+  // first beat of a packet read from the page store one cycle earlier
+  input  logic                 issue_valid,
+  input  logic [9:0]           issue_beats,
 
   output logic                 out_offer,
   output logic [9:0]           out_beats,
@@ -46,6 +50,7 @@ module dbe_slice_egress
   // ==========================================================================
   // Egress FIFO
   // ==========================================================================
+  logic [3:0]           count;
   logic [DATA_BITS-1:0] fifo_data [EGRESS_DEPTH];
   logic [META_BITS-1:0] fifo_meta [EGRESS_DEPTH];
   logic [PTR_BITS-1:0]  fifo_read;
@@ -76,69 +81,74 @@ module dbe_slice_egress
   end
 
   // ==========================================================================
-  // Offers: packets whose first beat is in the FIFO
+  // Batches of whole packets whose first beat has been read
   // ==========================================================================
-  logic [9:0]          offer_beats [EGRESS_DEPTH];
-  logic [PTR_BITS-1:0] offer_read;
-  logic [PTR_BITS-1:0] offer_write;
-  logic [PTR_BITS:0]   offer_count;
-  logic                offer_push;
-  logic [9:0]          offer_push_beats;
-  logic                offer_pop;
-  logic [PTR_BITS:0]   offer_count_next;
-  logic [PTR_BITS-1:0] offer_read_next;
+  // A packet joins the front batch while that stays within MAX_BEATS, so the
+  // offer can grow until it is granted. The top grants the value that it saw
+  // on out_beats two cycles before the grant, and three cycles of out_beats
+  // are kept to find it when the grant arrives here.
+  logic [9:0] front_beats;
+  logic [9:0] later_beats;
+  logic [9:0] front_next;
+  logic [9:0] later_next;
+  logic [9:0] shown [3];
+  logic [9:0] granted_beats;
 
-  assign offer_push       = beat_valid & beat_meta[META_SOP];
-  assign offer_push_beats = 10'((15'(beat_meta[META_LENGTH_LSB +: META_LENGTH_BITS]) + 15'd31) >> 5);
-  assign offer_pop        = grant_q;
-  assign offer_count_next = offer_count + (PTR_BITS+1)'(offer_push) - (PTR_BITS+1)'(offer_pop);
-  assign offer_read_next  = offer_read + PTR_BITS'(offer_pop);
+  assign granted_beats = grant_q ? shown[2] : 10'd0;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      offer_read  <= '0;
-      offer_write <= '0;
-      offer_count <= '0;
-      out_offer   <= 1'b0;
-      out_beats   <= '0;
-    end else begin
-      offer_read  <= offer_read_next;
-      offer_count <= offer_count_next;
-      if (offer_push) begin
-        offer_write <= offer_write + 1'b1;
-      end
-      out_offer <= offer_count_next != 0;
-      if (offer_count_next == 0) begin
-        out_beats <= '0;
-      end else if (offer_count == (PTR_BITS+1)'(offer_pop)) begin
-        out_beats <= offer_push_beats;
+  always_comb begin
+    front_next = front_beats - granted_beats;
+    later_next = later_beats;
+    if (front_next == '0) begin
+      front_next = later_next;
+      later_next = '0;
+    end
+    if (issue_valid) begin
+      if (later_next == '0 && (11'(front_next) + 11'(issue_beats)) <= 11'(MAX_BEATS)) begin
+        front_next = front_next + issue_beats;
       end else begin
-        out_beats <= offer_beats[offer_read_next];
+        later_next = later_next + issue_beats;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (offer_push) begin
-      offer_beats[offer_write] <= offer_push_beats;
+    if (!rst_n) begin
+      front_beats <= '0;
+      later_beats <= '0;
+      out_offer   <= 1'b0;
+      out_beats   <= '0;
+    end else begin
+      front_beats <= front_next;
+      later_beats <= later_next;
+      out_offer   <= front_next != '0;
+      out_beats   <= front_next;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    shown[0] <= out_beats;
+    shown[1] <= shown[0];
+    shown[2] <= shown[1];
   end
 
   // ==========================================================================
   // Sending
   // ==========================================================================
   logic [10:0] send_count;
-  logic [9:0]  granted_beats;
 
-  assign granted_beats = offer_beats[offer_read];
-  assign fifo_pop      = (send_count != 0) & ~stall_q;
+  // The reader counts the beat leaving in this cycle as gone, so that it can
+  // keep the FIFO full while it streams. Two-beat packets need all eight
+  // entries for the next batch to reach four beats.
+  assign fifo_pop = (send_count != 0) & ~stall_q;
+  assign held     = count - 4'(fifo_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       send_count <= '0;
       out_valid  <= 1'b0;
     end else begin
-      send_count <= send_count + (grant_q ? 11'(granted_beats) : 11'd0) - 11'(fifo_pop);
+      send_count <= send_count + 11'(granted_beats) - 11'(fifo_pop);
       out_valid  <= fifo_pop;
     end
   end

@@ -156,20 +156,27 @@ module dbe_slice_flush
   // ==========================================================================
   logic [CONTEXTS-1:0] release_pending;
   logic [CONTEXTS-1:0] discard_pending;
+  logic [CONTEXTS-1:0] any_pending;
+  logic [CONTEXTS-1:0] other_pending;
   ctx_t                head_ctx;
   logic                head_discard;
   logic                head_held;
 
-  assign head_ctx     = queue_ctx[queue_read];
-  assign head_discard = queue_discard[queue_read];
-  assign head_held    = head_discard ? (release_pending[head_ctx] | release_running(head_ctx, stage_valid))
-                                     : (discard_pending[head_ctx] | discard_running(head_ctx, stage_valid));
-  assign queue_pop    = (queue_count != 0) & ~head_held;
+  assign any_pending   = release_pending | discard_pending;
+  assign head_ctx      = queue_ctx[queue_read];
+  assign head_discard  = queue_discard[queue_read];
+  assign other_pending = head_discard ? release_pending : discard_pending;
+  assign queue_pop     = (queue_count != 0) & ~head_held;
 
-  // The operation in S1 asks for itself, so its own stage is left out
-  assign lookup_active = release_pending[lookup_ctx] | discard_pending[lookup_ctx]
-                       | release_running(lookup_ctx, stage_valid & 3'b110)
-                       | discard_running(lookup_ctx, stage_valid & 3'b110);
+  // The operation in S1 asks for itself, so its own stage is left out of
+  // lookup_active
+  always_comb begin
+    head_held     = other_pending[head_ctx]
+                  | (head_discard ? release_running(head_ctx, stage_valid) : discard_running(head_ctx, stage_valid));
+    lookup_active = any_pending[lookup_ctx]
+                  | release_running(lookup_ctx, stage_valid & 3'b110)
+                  | discard_running(lookup_ctx, stage_valid & 3'b110);
+  end
 
   // ==========================================================================
   // Scheduler
@@ -179,7 +186,7 @@ module dbe_slice_flush
   logic [7:0]          pick_index;
   logic [3:0]          walks_ahead;
 
-  assign candidates = (release_pending | discard_pending) & ~notify_pending;
+  assign candidates = any_pending & ~notify_pending;
 
   dbe_slice_picker #(
     .WIDTH (CONTEXTS)
@@ -207,18 +214,19 @@ module dbe_slice_flush
 
   assign start_ctx     = pick_index;
   assign start_discard = ~release_pending[pick_index];
-  assign start_request = pick_valid & (walks_ahead < 4'(WALK_DEPTH))
-                       & ~release_running(pick_index, stage_valid) & ~discard_running(pick_index, stage_valid);
+  always_comb begin
+    start_request = pick_valid & (walks_ahead < 4'(WALK_DEPTH))
+                  & ~release_running(pick_index, stage_valid) & ~discard_running(pick_index, stage_valid);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       release_pending <= '0;
       discard_pending <= '0;
     end else begin
-      if (start_accept && !start_discard) begin
+      // A context never has both actions pending, so a start clears both
+      if (start_accept) begin
         release_pending[pick_index] <= 1'b0;
-      end
-      if (start_accept && start_discard) begin
         discard_pending[pick_index] <= 1'b0;
       end
       if (queue_pop && !head_discard) begin

@@ -238,9 +238,10 @@ module dbe_slice_freelist
                       : push_fetcher ? fetcher_held_page
                       : writer_held_page;
 
-  assign reader_free_ready  = ~reader_held;
-  assign fetcher_free_ready = ~fetcher_held;
-  assign writer_free_ready  = ~writer_held;
+  // A source may free again in the cycle in which its held page is pushed
+  assign reader_free_ready  = ~reader_held | push_reader;
+  assign fetcher_free_ready = ~fetcher_held | push_fetcher;
+  assign writer_free_ready  = ~writer_held | push_writer;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

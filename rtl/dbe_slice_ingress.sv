@@ -162,13 +162,28 @@ module dbe_slice_ingress
     end
   end
 
-  assign head_valid      = buffer_valid[read_pointer];
-  assign head_sop        = buffer_sop[read_pointer];
-  assign head_eop        = buffer_eop[read_pointer];
-  assign head_info       = buffer_info[read_pointer];
-  assign head_page_valid = buffer_page_valid[read_pointer];
-  assign head_page       = buffer_page[read_pointer];
-  assign head_data       = buffer_data[read_pointer];
+  // Read entry by entry, so that a pointer past the last entry gives zero in
+  // the netlist and in simulation alike
+  always_comb begin
+    head_valid      = 1'b0;
+    head_sop        = 1'b0;
+    head_eop        = 1'b0;
+    head_info       = '0;
+    head_page_valid = 1'b0;
+    head_page       = '0;
+    head_data       = '0;
+    for (int i = 0; i < INPUT_DEPTH; i++) begin
+      if (read_pointer == PTR_BITS'(i)) begin
+        head_valid      = buffer_valid[i];
+        head_sop        = buffer_sop[i];
+        head_eop        = buffer_eop[i];
+        head_info       = buffer_info[i];
+        head_page_valid = buffer_page_valid[i];
+        head_page       = buffer_page[i];
+        head_data       = buffer_data[i];
+      end
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < INPUT_DEPTH; i++) begin

@@ -25,91 +25,84 @@ module dbe_slice_picker #(
   endfunction
 
   logic [7:0]        pointer;
+  logic              taken;
+  logic              taken_late;
+  logic [7:0]        start;
   logic [GROUPS-1:0] any_all;
-  logic [GROUPS-1:0] any_above;
-  logic [3:0]        first_all   [GROUPS];
-  logic [3:0]        first_above [GROUPS];
+  logic [3:0]        first_all [GROUPS];
+  logic              any_start;
+  logic [3:0]        first_start;
+  logic [3:0]        start_group;
   logic              stage_valid;
   logic [7:0]        stage_index;
-  logic [WIDTH-1:0]  remaining;
-  logic [7:0]        start;
-
-  // The bit taken in this cycle is cleared in the bitmap only at the edge, so
-  // it is masked here to give a fresh pick every second cycle.
-  always_comb begin
-    remaining = request;
-    if (take) begin
-      remaining[stage_index] = 1'b0;
-    end
-  end
 
   assign start = take ? stage_index : pointer;
 
   // ==========================================================================
-  // Level one: a priority encoder per group of sixteen
+  // Level one: every group, and the start group above the pointer
   // ==========================================================================
   always_ff @(posedge clk) begin
+    logic [15:0] start_bits;
+    start_bits = '0;
     for (int g = 0; g < GROUPS; g++) begin
-      logic [15:0] group_bits;
-      logic [15:0] above_bits;
-      group_bits = remaining[g*16 +: 16];
-      above_bits = '0;
-      if (g > int'(start[7:4])) begin
-        above_bits = group_bits;
-      end else if (g == int'(start[7:4])) begin
-        above_bits = group_bits & ~((16'd2 << start[3:0]) - 16'd1);
+      any_all[g]   <= |request[g*16 +: 16];
+      first_all[g] <= first_of(request[g*16 +: 16]);
+      if (g == int'(start[7:4])) begin
+        start_bits = request[g*16 +: 16];
       end
-      any_all[g]     <= |group_bits;
-      any_above[g]   <= |above_bits;
-      first_all[g]   <= first_of(group_bits);
-      first_above[g] <= first_of(above_bits);
     end
+    start_bits  = start_bits & ~((16'd2 << start[3:0]) - 16'd1);
+    any_start   <= |start_bits;
+    first_start <= first_of(start_bits);
+    start_group <= start[7:4];
   end
 
   // ==========================================================================
-  // Level two: pick the group, above the pointer first
+  // Level two: the start group, then the groups above it, then from group 0
   // ==========================================================================
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
       stage_index <= '0;
     end else begin
+      logic [GROUPS-1:0] above;
       logic [GROUPS-1:0] groups;
       logic [3:0]        group;
-      logic              above;
-      above  = |any_above;
-      groups = above ? any_above : any_all;
+      for (int g = 0; g < GROUPS; g++) begin
+        above[g] = any_all[g] & (g > int'(start_group));
+      end
+      groups = (|above) ? above : any_all;
       group  = '0;
       for (int g = GROUPS - 1; g >= 0; g--) begin
         if (groups[g]) begin
           group = 4'(g);
         end
       end
-      stage_valid <= |any_all;
-      stage_index <= {group, above ? first_above[group] : first_all[group]};
+      stage_valid <= any_start | (|any_all);
+      stage_index <= any_start ? {start_group, first_start} : {group, first_all[group]};
     end
   end
 
   // ==========================================================================
   // Round-robin pointer
   // ==========================================================================
-  logic taken;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pointer <= 8'(WIDTH - 1);
-      taken   <= 1'b0;
+      pointer    <= 8'(WIDTH - 1);
+      taken      <= 1'b0;
+      taken_late <= 1'b0;
     end else begin
-      taken <= take;
+      taken      <= take;
+      taken_late <= taken;
       if (take) begin
         pointer <= stage_index;
       end
     end
   end
 
-  // A taken bit can show once more in the next cycle, so that repeat is
-  // refused. A bit masked off by its owner meanwhile is checked again there.
-  assign pick_valid = stage_valid & ~(taken & (pointer == stage_index));
+  // The level-one registers still hold a taken bit for two cycles. It can
+  // come out again only while it is the last bit taken, so that is refused.
+  assign pick_valid = stage_valid & ~((taken | taken_late) & (pointer == stage_index));
   assign pick_index = stage_index;
 
 endmodule

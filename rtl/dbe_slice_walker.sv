@@ -34,7 +34,9 @@ module dbe_slice_walker
   output logic [BANKS-1:0]       read_banks_soon,
 
   // beats toward the egress FIFO, one cycle after the read
-  input  logic [3:0]             egress_count,
+  input  logic [3:0]             egress_held,
+  output logic                   issue_valid,
+  output logic [9:0]             issue_beats,
   output logic                   beat_valid,
   output logic [META_BITS-1:0]   beat_meta,
 
@@ -202,8 +204,10 @@ module dbe_slice_walker
 
   assign hop_valid   = fetch_valid_q & issue_active & ~pending_valid & ~flush;
   assign walk_issued = hop_valid & ~more;
-  assign hop_go      = hop_valid & more & room & ~(hop.first & is_open(hop.page));
-  assign pending_go  = pending_valid & issue_active & ~flush & room & ~(pending.first & is_open(pending.page));
+  always_comb begin
+    hop_go     = hop_valid & more & room & ~(hop.first & is_open(hop.page));
+    pending_go = pending_valid & issue_active & ~flush & room & ~(pending.first & is_open(pending.page));
+  end
 
   assign fetch_valid    = pending_go | hop_go;
   assign fetch          = pending_go ? pending : hop;
@@ -512,7 +516,7 @@ module dbe_slice_walker
   assign head_page      = task_page[task_read];
   assign head_info      = task_info[task_read];
   assign head_last_beat = beat | ~task_two[task_read];
-  assign space          = (4'(egress_count) + 4'(read_valid) + 4'(data_valid)) < 4'(EGRESS_DEPTH);
+  assign space          = (egress_held + 4'(read_valid) + 4'(data_valid)) < 4'(EGRESS_DEPTH);
   assign go             = head_valid & space & ~(head_last_beat & task_free[task_read] & ~reader_free_ready);
   assign task_pop       = go & head_last_beat;
 
@@ -563,6 +567,13 @@ module dbe_slice_walker
 
   assign beat_valid = data_valid;
   assign beat_meta  = data_meta;
+
+  // A packet can be offered once its first beat is read
+  logic [META_LENGTH_BITS-1:0] read_length;
+
+  assign read_length = read_meta[META_LENGTH_LSB +: META_LENGTH_BITS];
+  assign issue_valid = read_valid & read_meta[META_SOP];
+  assign issue_beats = 10'(read_length[META_LENGTH_BITS-1:5]) + 10'(read_length[4:0] != '0);
 
   // Banks the reader touches in this cycle and the next two
   always_comb begin

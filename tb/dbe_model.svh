@@ -268,7 +268,7 @@ class dbe_model;
     foreach (options[k]) begin
       int need = packet.pages(cycle);
       bit admit = upper_count < int'(options[k].packets) && upper_bytes + packet.length <= longint'(options[k].bytes) &&
-                  upper_pages + need <= PAGES;
+                  upper_pages + need + PAGE_RESERVE <= PAGES;
       bit drop  = lower_count >= int'(options[k].packets) || lower_bytes + packet.length > longint'(options[k].bytes) ||
                   lower_pages + need > PAGES;
       admit_all   &= admit;
@@ -450,7 +450,8 @@ class dbe_model;
     if (packet.admit == ADMIT_MAYBE) begin
       packet.admit = ADMIT_YES;
     end
-    packet.record_seen = 1;
+    packet.record_seen  = 1;
+    packet.record_cycle = cycle;
     records_first++;
   endfunction
 
@@ -466,6 +467,7 @@ class dbe_model;
     dbe_operation operation;
 
     records_expired++;
+    head.expired_cycle = cycle;
     if (!stored.exists(key) || head.fate != FATE_OPEN) begin
       dbe_log::error($sformatf("%s, which is no longer buffered", what));
       return;

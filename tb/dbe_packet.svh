@@ -31,13 +31,15 @@ class dbe_packet;
   // ==========================================================================
   // Model state
   // ==========================================================================
-  admit_e       admit        = ADMIT_MAYBE;
-  fate_e        fate         = FATE_OPEN;
-  bit           limbo        = 0;
-  bit           top_drop     = 0;
-  expect_e      first_record = EXPECT_NONE;
-  bit           record_seen  = 0;
-  dbe_operation certain      = null;
+  admit_e       admit         = ADMIT_MAYBE;
+  fate_e        fate          = FATE_OPEN;
+  bit           limbo         = 0;
+  bit           top_drop      = 0;
+  expect_e      first_record  = EXPECT_NONE;
+  bit           record_seen   = 0;
+  longint       record_cycle  = -1;
+  longint       expired_cycle = -1;
+  dbe_operation certain       = null;
   dbe_operation possible[$];
 
   function new(int unsigned serial, logic [10:0] context_id, logic [4:0] profile, int length,

@@ -380,6 +380,22 @@ module dbe_tb;
     read_register(ADDRESS_STATUS, status);
   endtask
 
+  // Low words are enough, because no run comes near 2^32 events
+  task automatic read_counter_words(output longint values[COUNTERS]);
+    logic [31:0] low;
+    for (int k = 0; k < COUNTERS; k++) begin
+      read_register(ADDRESS_COUNTER + 12'(8 * k), low);
+      values[k] = longint'(low);
+    end
+  endtask
+
+  function automatic void check_rise(longint end_counts[COUNTERS], longint start_counts[COUNTERS], int counter,
+                                     longint expected, string what);
+    dbe_log::check(end_counts[counter] - start_counts[counter] == expected,
+                   $sformatf("%s: counter %0d rose by %0d, expected %0d", what, counter,
+                             end_counts[counter] - start_counts[counter], expected));
+  endfunction
+
   // ==========================================================================
   // Traffic control
   // ==========================================================================
@@ -413,6 +429,28 @@ module dbe_tb;
 
   task automatic discard(logic [10:0] context_id);
     env.discard_context(context_id);
+  endtask
+
+  // Pushed on a falling edge, so that the driver puts it on the port in the
+  // same cycle whatever the order of processes at the rising edge
+  task automatic command_at(int delay, logic [1:0] opcode, logic [10:0] context_id);
+    fork
+      begin
+        cycles(delay);
+        @(negedge clk_core);
+        env.command(opcode, context_id);
+      end
+    join_none
+  endtask
+
+  task automatic packet_at(int delay, dbe_packet made);
+    fork
+      begin
+        cycles(delay);
+        @(negedge clk_core);
+        env.push(made);
+      end
+    join_none
   endtask
 
   // Release every context that may hold packets and see the store empty
@@ -493,9 +531,71 @@ module dbe_tb;
     write_profile(OPEN_QUIET, limits(1023, 65535, 0, 0));
   endtask
 
+  // The context count of the design under test, as CONFIG reports it
+  task automatic read_contexts();
+    logic [31:0] config_word;
+    int          count;
+    read_register(ADDRESS_CONFIG, config_word);
+    count = int'(config_word[8:0]);
+    if (count < 128 || count > 256 || count % 32 != 0) begin
+      dbe_log::error($sformatf("CONFIG %h gives %0d contexts, not 128 to 256 in steps of 32", config_word, count));
+      count = CONTEXTS;
+    end
+    env.contexts       = count;
+    env.model.contexts = count;
+  endtask
+
   function automatic logic [10:0] context_of(int slice, int index);
     return env.context_id(slice, index % env.contexts);
   endfunction
+
+  // ==========================================================================
+  // Page store capacity
+  // ==========================================================================
+  // The fill takes 508 pages in 64 packets, and the limits of its profile are
+  // exactly those, so a page, packet count or byte count that a context or
+  // slice failed to return drops the last packet.
+  localparam logic [4:0] FILL         = 5'd20;
+  localparam int         FILL_PACKETS = 64;
+  localparam int         FILL_BYTES   = (FILL_PACKETS - 1) * 512 + 256;
+
+  task automatic fill_profile();
+    write_profile(FILL, limits(FILL_PACKETS, FILL_BYTES));
+  endtask
+
+  // Each context is released once its fill is certainly admitted, while the
+  // next one fills. It starts from a settle, with every other context of
+  // these slices empty.
+  task automatic fill_stores(logic [10:0] contexts[$]);
+    longint start_counts[COUNTERS];
+    longint end_counts[COUNTERS];
+
+    read_counter_words(start_counts);
+    foreach (contexts[i]) begin
+      logic [10:0] filled = contexts[i];
+      dbe_packet   last;
+      repeat (FILL_PACKETS - 1) void'(env.send(filled, FILL, 512));
+      last = env.send(filled, FILL, 256);
+      fork
+        begin
+          while (last.first_cycle < 0) begin
+            @(posedge clk_core);
+          end
+          cycles(ADMIT_LATENCY + 8);
+          env.release_context(filled);
+        end
+      join_none
+      while (last.first_cycle < 0) begin
+        @(posedge clk_core);
+      end
+    end
+    cycles(ADMIT_LATENCY + 16);
+    settle();
+    read_counter_words(end_counts);
+    check_rise(end_counts, start_counts, EVENT_ADMITTED, FILL_PACKETS * contexts.size(), "full page store");
+    check_rise(end_counts, start_counts, EVENT_DROPPED, 0, "full page store");
+    check_rise(end_counts, start_counts, EVENT_SENT, FILL_PACKETS * contexts.size(), "full page store");
+  endtask
 
   `include "dbe_tb_tests.svh"
 
@@ -508,6 +608,7 @@ module dbe_tb;
     dbe_log::test = test;
     env = new(CONTEXTS, 64'(seed));
     power_on_reset();
+    read_contexts();
 
     case (test)
       "workload":     test_workload();

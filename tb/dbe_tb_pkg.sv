@@ -16,6 +16,8 @@ package dbe_tb_pkg;
   localparam int APB_CORE_WAIT    = 8;
   localparam int APB_TIMEOUT      = 200;
   localparam int PAGES            = 512;
+  // A packet that would leave fewer free pages than this may be dropped
+  localparam int PAGE_RESERVE     = 4;
   // An expired record can queue behind the records of a whole slot of 256
   // contexts, so it is allowed this many cycles after its tick.
   localparam int EXPIRY_LATENCY   = 700;

@@ -97,6 +97,7 @@
     write_profile(3, limits(1023, 1000, 0, 1));
     write_profile(4, limits(1023, 65535, 0, 0));
     write_profile(5, limits(4, 65535, 0, 1));
+    write_profile(LIMIT_TWO, limits(2, 65535, 0, 1));
 
     // Packet limit, and counts restarting after a release
     context_id = context_of(1, 3);
@@ -152,12 +153,10 @@
 
     // DR-12 context index out of range
     if (env.contexts < 256) begin
-      context_id = env.context_id(4, 255);
-      void'(env.send(context_id, OPEN_QUIET, 64));
-      env.release_context(context_id);
-      discard(context_id);
-      settle();
+      index_out_of_range();
     end
+
+    arrival_at_limit();
 
     // DR-1 arrivals at the limit during a release
     context_id = context_of(6, 11);
@@ -177,6 +176,91 @@
   endtask
 
   // ==========================================================================
+  // Context index out of range
+  // ==========================================================================
+  // Each index at or above CONTEXTS has a twin in range with the same low
+  // seven bits, which holds packets throughout and must keep them.
+  task automatic index_out_of_range();
+    int          indices[3] = '{env.contexts, (env.contexts + 255) / 2, 255};
+    int          slices[3]  = '{4, 7, 2};
+    logic [10:0] twins[3];
+    longint      start_counts[COUNTERS];
+    longint      end_counts[COUNTERS];
+
+    foreach (twins[k]) begin
+      twins[k] = env.context_id(slices[k], indices[k] % 128);
+      repeat (2) void'(env.send(twins[k], OPEN_NOTIFY, 200));
+    end
+    wait_ingress();
+    cycles(ADMIT_LATENCY + 20);
+
+    read_counter_words(start_counts);
+    foreach (indices[k]) begin
+      logic [10:0] outside = env.context_id(slices[k], indices[k]);
+      void'(env.send(outside, OPEN_QUIET, 32));
+      void'(env.send(outside, OPEN_NOTIFY, 700));
+      env.release_context(outside);
+      discard(outside);
+    end
+    settle();
+    read_counter_words(end_counts);
+    check_rise(end_counts, start_counts, EVENT_DROPPED, 6, "packets to contexts out of range");
+    check_rise(end_counts, start_counts, EVENT_ADMITTED, 0, "packets to contexts out of range");
+    check_rise(end_counts, start_counts, EVENT_REJECTED, 6, "commands to contexts out of range");
+    check_rise(end_counts, start_counts, EVENT_FREED, 0, "commands to contexts out of range");
+    check_rise(end_counts, start_counts, EVENT_NOTIFIED, 0, "packets to contexts out of range");
+
+    foreach (twins[k]) begin
+      env.release_context(twins[k]);
+    end
+    settle();
+  endtask
+
+  // ==========================================================================
+  // Arrival at the packet limit under a release
+  // ==========================================================================
+  // Two packets at a packet limit of 2, a release, and a third packet at a
+  // swept offset after the command, one offset in each slice at once. Until
+  // the walker has read the first packet, the third may be dropped.
+  localparam logic [4:0] LIMIT_TWO = 5'd15;
+
+  task automatic arrival_at_limit();
+    int        offsets[16] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 16, 24, 32, 48};
+    dbe_packet third[16];
+    string     dropped     = "";
+
+    for (int round = 0; round < 2; round++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        repeat (2) void'(env.send(context_of(slice, 1 + round), LIMIT_TWO, BEAT_BYTES));
+      end
+      wait_ingress();
+      cycles(ADMIT_LATENCY + 20);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        logic [10:0] a = context_of(slice, 1 + round);
+        third[8 * round + slice] = env.packet(a, LIMIT_TWO, BEAT_BYTES);
+        command_at(8 * slice, OPCODE_RELEASE, a);
+        packet_at(8 * slice + offsets[8 * round + slice], third[8 * round + slice]);
+      end
+      cycles(8 * SLICES + 60);
+      settle();
+    end
+
+    // Third packets left for a new buffering period go too
+    for (int round = 0; round < 2; round++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        env.release_context(context_of(slice, 1 + round));
+      end
+    end
+    settle();
+    foreach (third[i]) begin
+      if (third[i].fate == FATE_DROPPED) begin
+        dropped = $sformatf("%s %0d", dropped, offsets[i]);
+      end
+    end
+    dbe_log::note($sformatf("arrival at the packet limit: third packet dropped at offsets%s", dropped));
+  endtask
+
+  // ==========================================================================
   // Run release
   // ==========================================================================
   task automatic test_release();
@@ -189,6 +273,7 @@
     watchdog = dbe_log::cycle + 60000;
     open_profiles();
     write_profile(6, limits(1023, 65535, 2, 1));
+    fill_profile();
     write_tick(1024);
 
     // DR-1 back-to-back packets under release
@@ -361,7 +446,103 @@
     env.release_context(b);
     settle();
 
+    discard_then_release();
+    pipeline_same_context();
+    arrival_at_walk_end();
+
+    // Every page of slice 0 and the counts of A returned
+    begin
+      logic [10:0] filled[$] = '{context_of(0, 1)};
+      fill_stores(filled);
+    end
+
     checkpoint();
+  endtask
+
+  // ==========================================================================
+  // Discard then release on one context
+  // ==========================================================================
+  // Each slice takes one order of the two commands and one gap between them.
+  task automatic discard_then_release();
+    int     gaps[4] = '{0, 1, 3, 8};
+    longint start_counts[COUNTERS];
+    longint end_counts[COUNTERS];
+
+    for (int slice = 0; slice < SLICES; slice++) begin
+      repeat (2) void'(env.send(context_of(slice, 1), OPEN_NOTIFY, BEAT_BYTES));
+    end
+    wait_ingress();
+    cycles(ADMIT_LATENCY + 20);
+
+    read_counter_words(start_counts);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      logic [10:0] a      = context_of(slice, 1);
+      logic [1:0]  first  = (slice % 2 == 0) ? OPCODE_DISCARD : OPCODE_RELEASE;
+      logic [1:0]  second = (slice % 2 == 0) ? OPCODE_RELEASE : OPCODE_DISCARD;
+      command_at(12 * slice, first, a);
+      command_at(12 * slice + 1 + gaps[slice / 2], second, a);
+    end
+    cycles(12 * SLICES + 20);
+    settle();
+    read_counter_words(end_counts);
+    check_rise(end_counts, start_counts, EVENT_FREED, 2 * (SLICES / 2), "discard then release");
+    check_rise(end_counts, start_counts, EVENT_SENT, 2 * (SLICES / 2), "release then discard");
+    check_rise(end_counts, start_counts, EVENT_REJECTED, SLICES, "second command of each pair");
+  endtask
+
+  // ==========================================================================
+  // Pipeline A-x-x-A on one context
+  // ==========================================================================
+  // Eight pairs of contexts of slice 0 take gaps of 1 to 4 cycles between the
+  // two packets of A, filled with packets to B or left idle, each pair
+  // followed by 8 idle cycles.
+  task automatic pipeline_same_context();
+    for (int pair = 0; pair < 8; pair++) begin
+      logic [10:0] a   = context_of(0, 1 + 2 * pair);
+      logic [10:0] b   = context_of(0, 2 + 2 * pair);
+      int          gap = 1 + pair / 2;
+      if (pair % 2 == 0) begin
+        void'(env.send(a, OPEN_NOTIFY, BEAT_BYTES));
+        repeat (gap - 1) void'(env.send(b, OPEN_NOTIFY, BEAT_BYTES));
+      end else begin
+        void'(env.send(a, OPEN_NOTIFY, BEAT_BYTES, gap - 1));
+      end
+      void'(env.send(a, OPEN_NOTIFY, BEAT_BYTES, 8));
+    end
+    wait_ingress();
+    cycles(ADMIT_LATENCY + 20);
+    for (int pair = 0; pair < 8; pair++) begin
+      env.release_context(context_of(0, 1 + 2 * pair));
+      if (pair % 2 == 0 && pair > 0) begin
+        env.release_context(context_of(0, 2 + 2 * pair));
+      end
+    end
+    settle();
+  endtask
+
+  // ==========================================================================
+  // Arrival while the last page is walked
+  // ==========================================================================
+  // Two packets of A and a release, then packets to A, B, A and B in
+  // consecutive cycles from an offset after the command that sweeps the end
+  // of the release.
+  task automatic arrival_at_walk_end();
+    logic [10:0] a = context_of(0, 1);
+    logic [10:0] b = context_of(0, 2);
+
+    for (int offset = 0; offset < 42; offset += 3) begin
+      repeat (2) void'(env.send(a, OPEN_NOTIFY, BEAT_BYTES));
+      wait_ingress();
+      cycles(ADMIT_LATENCY + 20);
+      command_at(0, OPCODE_RELEASE, a);
+      for (int i = 0; i < 4; i++) begin
+        packet_at(offset + i, env.packet((i % 2) ? b : a, OPEN_NOTIFY, BEAT_BYTES));
+      end
+      cycles(offset + 80);
+    end
+    env.release_context(a);
+    env.release_context(b);
+    settle();
   endtask
 
   // ==========================================================================
@@ -407,7 +588,40 @@
       @(posedge clk_core);
     end
     settle();
+
+    expiry_behind_record();
+
     checkpoint();
+  endtask
+
+  // ==========================================================================
+  // Expiry while a first-packet record waits
+  // ==========================================================================
+  // With the record port held, first packets of other contexts fill the record
+  // path ahead of A in four slices at once, from 4 to 16 of them. A has expiry
+  // 1 and is held for two ticks.
+  task automatic expiry_behind_record();
+    dbe_packet first[4];
+
+    env.record_mode = READY_LOW;
+    foreach (first[slice]) begin
+      for (int i = 0; i < 4 * (slice + 1); i++) begin
+        void'(env.send(context_of(slice, 100 + i), OPEN_NOTIFY, 64));
+      end
+    end
+    foreach (first[slice]) begin
+      first[slice] = env.send(context_of(slice, 1), 7, 100);
+    end
+    wait_ingress();
+    cycles(2 * 1024 + 200);
+    env.record_mode = READY_HIGH;
+    settle();
+
+    foreach (first[slice]) begin
+      dbe_log::check(first[slice].record_seen && first[slice].expired_cycle > first[slice].record_cycle,
+                     $sformatf("expiry behind a record: %s has first-packet record at %0d, expired record at %0d",
+                               first[slice].describe(), first[slice].record_cycle, first[slice].expired_cycle));
+    end
   endtask
 
   // ==========================================================================
@@ -422,6 +636,7 @@
     watchdog = dbe_log::cycle + 40000;
     open_profiles();
     write_profile(4, limits(1023, 65535, 0, 0));
+    fill_profile();
     fill = context_of(4, 1);
     y    = context_of(4, 2);
     z    = context_of(4, 3);
@@ -489,7 +704,87 @@
     env.release_context(fill);
     settle();
 
+    discard_into_open_packet();
+    late_end_under_walk();
+
     checkpoint();
+  endtask
+
+  // ==========================================================================
+  // Discard into a packet still being written
+  // ==========================================================================
+  // Ingress never interleaves packets, so B's packets go before and after
+  // A's open packet and the pause inside it is idle.
+  task automatic discard_into_open_packet();
+    logic [10:0] a          = context_of(0, 1);
+    logic [10:0] b          = context_of(0, 2);
+    int          pauses[5]  = '{30, 30, 30, 60, 60};
+    int          delays[5]  = '{5, 15, 25, 45, 55};
+    longint      start_counts[COUNTERS];
+    longint      end_counts[COUNTERS];
+
+    read_counter_words(start_counts);
+    for (int round = 0; round < 5; round++) begin
+      dbe_packet open_packet;
+      repeat (2) void'(env.send(b, OPEN_NOTIFY, env.generator.range(1, 200)));
+      void'(env.send(a, OPEN_NOTIFY, BEAT_BYTES));
+      open_packet = env.packet(a, OPEN_NOTIFY, 4 * BEAT_BYTES);
+      open_packet.gap[1] = pauses[round];
+      env.push(open_packet);
+      repeat (2) void'(env.send(b, OPEN_NOTIFY, env.generator.range(1, 200)));
+      while (open_packet.first_cycle < 0) begin
+        @(posedge clk_core);
+      end
+      command_at(1 + delays[round], OPCODE_DISCARD, a);
+      cycles(delays[round] + 4);
+      wait_ingress();
+      cycles(80);
+    end
+    settle();
+    read_counter_words(end_counts);
+    check_rise(end_counts, start_counts, EVENT_FREED, 10, "discard into a packet still being written");
+    check_rise(end_counts, start_counts, EVENT_SENT, 0, "discard into a packet still being written");
+    env.release_context(b);
+    settle();
+  endtask
+
+  // ==========================================================================
+  // Late end under a walk
+  // ==========================================================================
+  // A 64-byte packet that ends on its fourth beat, with a pause of 20 cycles
+  // before the third, and a release or discard of its context a few cycles
+  // after its first beat.
+  task automatic late_end_under_walk();
+    logic [10:0] a = context_of(0, 1);
+    longint      start_counts[COUNTERS];
+    longint      end_counts[COUNTERS];
+
+    read_counter_words(start_counts);
+    for (int round = 0; round < 8; round++) begin
+      dbe_packet late  = env.packet(a, OPEN_NOTIFY, 2 * BEAT_BYTES, KIND_LATE_END, 4);
+      int        delay = 1 + 3 * (round / 2);
+      late.gap[1] = 20;
+      env.push(late);
+      while (late.first_cycle < 0) begin
+        @(posedge clk_core);
+      end
+      command_at(delay, (round % 2 == 0) ? OPCODE_RELEASE : OPCODE_DISCARD, a);
+      cycles(delay + 4);
+      wait_ingress();
+      cycles(80);
+    end
+    settle();
+    read_counter_words(end_counts);
+    check_rise(end_counts, start_counts, EVENT_MALFORMED, 8, "late end under a walk");
+    check_rise(end_counts, start_counts, EVENT_SENT, 0, "late end under a walk");
+
+    // Packets that came after their command, then the full store in A
+    env.release_context(a);
+    settle();
+    begin
+      logic [10:0] filled[$] = '{a};
+      fill_stores(filled);
+    end
   endtask
 
   // ==========================================================================
@@ -587,7 +882,77 @@
     env.egress_mode = READY_HIGH;
     settle();
 
+    release_behind_record();
+    start_racing_first_packet();
+
     checkpoint();
+  endtask
+
+  // ==========================================================================
+  // Release behind an unbuilt record
+  // ==========================================================================
+  // Sixteen first packets of other contexts fill the record path of each of
+  // four slices ahead of A, more than the slice and the top can hold, and A
+  // is released 45 to 105 cycles after its first beat.
+  task automatic release_behind_record();
+    dbe_packet first[4];
+    longint    rise;
+
+    env.record_mode = READY_LOW;
+    foreach (first[slice]) begin
+      for (int i = 0; i < 16; i++) begin
+        void'(env.send(context_of(slice, 100 + i), OPEN_NOTIFY, 64));
+      end
+    end
+    foreach (first[slice]) begin
+      first[slice] = env.send(context_of(slice, 1), OPEN_NOTIFY, 100);
+    end
+    wait_ingress();
+    foreach (first[slice]) begin
+      command_at(ADMIT_LATENCY + 5 + 20 * slice, OPCODE_RELEASE, context_of(slice, 1));
+    end
+    cycles(700);
+    rise = dbe_log::cycle + 1;
+    env.record_mode = READY_HIGH;
+    settle();
+
+    foreach (first[slice]) begin
+      dbe_log::check(first[slice].record_seen, $sformatf("release behind a record: no first-packet record for %s",
+                                                         first[slice].describe()));
+      if (first[slice].out_first >= 0) begin
+        dbe_log::check(first[slice].out_first > rise,
+                       $sformatf("release behind a record: %s left egress in cycle %0d, before ddn_ready rose in %0d",
+                                 first[slice].describe(), first[slice].out_first, rise));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Command start racing a first packet
+  // ==========================================================================
+  // A release and a one-beat first packet to an empty context, the packet
+  // from 8 cycles ahead of the command to 15 behind it, one offset in each
+  // slice at a time. The first-packet record is due in every order.
+  task automatic start_racing_first_packet();
+    dbe_packet raced[$];
+
+    for (int round = 0; round < 3; round++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        logic [10:0] a      = context_of(slice, 1 + round);
+        int          offset = -8 + 8 * round + slice;
+        dbe_packet   made   = env.packet(a, OPEN_NOTIFY, BEAT_BYTES);
+        command_at(8 + 24 * slice, OPCODE_RELEASE, a);
+        packet_at(8 + 24 * slice + offset, made);
+        raced.push_back(made);
+      end
+      cycles(24 * SLICES + 40);
+    end
+    settle();
+
+    foreach (raced[i]) begin
+      dbe_log::check(raced[i].record_seen, $sformatf("command start racing a first packet: no first-packet record for %s",
+                                                     raced[i].describe()));
+    end
   endtask
 
   // ==========================================================================
@@ -675,7 +1040,7 @@
 
     // DR-12 identification and configuration
     expect_register(ADDRESS_ID, ID_VALUE);
-    expect_register(ADDRESS_CONFIG, {8'd0, 8'(SCAN_CHAINS), 4'd8, 3'd0, 9'(env.contexts)}, 32'h00FF_F1FF);
+    expect_register(ADDRESS_CONFIG, {8'd0, 8'(SCAN_CHAINS), 4'd8, 3'd0, 9'(CONTEXTS)}, 32'h00FF_F1FF);
     expect_register(ADDRESS_STATUS, 32'h1, 32'h1);
 
     // Unmapped and unaligned addresses, and writes to read-only registers

@@ -146,9 +146,8 @@ SDC                top and slice               ``func`` and ``shift`` modes
 * The rate of one beat per cycle is not guaranteed near a full page store,
   where the allocator can lose the choice of bank.
 * In a run of one-beat packets to one slice, at worst 16 of 17 ingress cycles
-  carry a beat. A slice is granted egress at most once in four cycles, so
-  packets shorter than four beats reach the full egress rate only when they
-  come from several slices.
+  carry a beat, and one-beat packets each released by its own command are
+  limited by the descriptor operations of the slice.
 * A notification port held for long holds the releases and discards of
   notified contexts, and the command port can then stay low.
 * The SRAM macros have typical-only timing and power models. SRAM timing

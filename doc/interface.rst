@@ -296,8 +296,8 @@ read as zero and are ignored on writes.
 Address            Name              Access  Domain  Reset         Contents
 =================  ================  ======  ======  ============  ==============================================
 0x000              ID                RO      apb     0x44424501    engine identifier
-0x004              CONFIG            RO      apb     0x00D48100    [8:0] ``CONTEXTS``, [15:12] slices (8),
-                                                                   [23:16] scan chains (212)
+0x004              CONFIG            RO      apb     0x016480A0    [8:0] ``CONTEXTS``, [15:12] slices (8),
+                                                                   [24:16] scan chains (356)
 0x008              STATUS            RO      apb     0x00000000    [0] core ready, [15:8] slice clock running,
                                                                    one bit per slice
 0x00C              TICK_PERIOD       RW      core    0x00000000    [19:0] tick period in ``clk_core`` cycles,
@@ -309,7 +309,7 @@ Address            Name              Access  Domain  Reset         Contents
 0x204 + 8k         COUNTER_HI k      RO      apb     0x00000000    counter k bits [63:32] of its last capture
 =================  ================  ======  ======  ============  ==============================================
 
-The CONFIG value shown holds for ``CONTEXTS`` = 256 and 212 scan chains. During
+The CONFIG value shown holds for ``CONTEXTS`` = 160 and 356 scan chains. During
 initialization STATUS reads 0x0000FF00, because every slice clock is held
 running. Profiles are numbered p = 0 to 31 and counters k = 0 to 7.
 
@@ -445,7 +445,6 @@ lists what either order gives.
        5.1). Ingress keeps running.
    * - Context ID with index ``CONTEXTS`` or more
      - Packet dropped by the top (counter 1), command rejected (counter 7).
-       This cannot occur with ``CONTEXTS`` = 256.
    * - Bad opcode or reserved bits set
      - Command transferred and rejected (counter 7), no other effect.
    * - Notification port held for long
@@ -569,9 +568,9 @@ Port              Width  Dir  Contents
 ``in_limits``     33     in   profile of the packet with its first beat: [9:0] packet
                               limit, [25:10] byte limit, [31:26] expiry, [32] notify
 ``in_ready``      1      out  ingress credit
-``out_offer``     1      out  a fully stored packet is offered
-``out_beats``     10     out  beats of the offered packet, 1 to 512
-``out_grant``     1      in   one-cycle grant of the offered packet
+``out_offer``     1      out  a batch of fully stored packets is offered
+``out_beats``     10     out  beats of the offered batch, 1 to 512
+``out_grant``     1      in   one-cycle grant of the offered batch
 ``out_valid``     1      out  egress beat valid
 ``out_data``      256    out  egress beat data, ignored while ``out_valid`` is low
 ``out_meta``      64     out  metadata word of section 4.1
@@ -603,12 +602,12 @@ Constant          Value  Rule
                          cycle t - 4, and the slice accepts every such beat
 ``READY_LEAD``    2      commands and records: the sender drives valid in cycle t only if ready
                          was high in cycle t - 2, and the receiver takes every such valid
-``GRANT_LEAD``    3      the first beat of a packet granted in cycle g appears in cycle g + 3,
+``GRANT_LEAD``    3      the first beat of a batch granted in cycle g appears in cycle g + 3,
                          the others in the following cycles
 ``STALL_LEAD``    2      ``out_stall`` high in cycle t makes the stream pause in cycle t + 2, and
                          it continues one cycle later
-``OFFER_LEAD``    2      ``out_offer`` in cycle g + 1 still shows the granted packet and is
-                         ignored, and from g + 2 it shows the next packet or is low
+``OFFER_LEAD``    2      ``out_offer`` in cycle g + 1 still shows the granted batch and is
+                         ignored, and from g + 2 it shows the next batch or is low
 ================  =====  ========================================================================
 
 11.3 Rules
@@ -617,8 +616,10 @@ Constant          Value  Rule
 The beats of one packet reach one slice in order, and the top never
 interleaves packets on ingress. ``in_limits`` travels with the first beat of a
 packet. A receiver of commands or records keeps its ready high only while it
-has room for everything that can still arrive. An offer is never withdrawn,
-and the top never grants a slice in the cycle after a grant to it. ``tick`` and
+has room for everything that can still arrive. An offer is never withdrawn.
+Its ``out_beats`` may grow by whole packets until it is granted, and a grant
+in cycle g takes the value shown in cycle g - 2, which the slice then sends.
+The top never grants a slice within four cycles of a grant to it. ``tick`` and
 ``evt`` carry one-cycle pulses, and ``busy`` is a level that is high from reset
 until initialization ends. The first rise of ``in_ready`` after reset marks the
 end of initialization of the slice.

@@ -33,23 +33,28 @@ The design has two levels. Their names are used unchanged in the RTL, the
 constraints, the flow and sign-off. Instance counts are planned figures,
 counted as placed, so scan, hold, clock-tree and repair cells are included.
 
-=================  ===========  ======================  ====================  ========
-Level              Module       Instances               Planned cells         Macros
-=================  ===========  ======================  ====================  ========
-Slice partition    dbe_slice    u_slice0 to u_slice7    27,000 each           18 each
-Top                dbe_top                              16,000 of its own     none
-Engine                                                  232,000               144
-=================  ===========  ======================  ====================  ========
+=================  ===========  ======================  ====================  ====================  ========
+Level              Module       Instances               Planned cells         Corrected cells       Macros
+=================  ===========  ======================  ====================  ====================  ========
+Slice partition    dbe_slice    u_slice0 to u_slice7    27,000 each           51,800 each           18 each
+Top                dbe_top                              16,000 of its own     44,000 of its own     none
+Engine                                                  232,000               458,000               144
+=================  ===========  ======================  ====================  ====================  ========
 
-The number of contexts per slice is the parameter ``CONTEXTS``, 256 by
-default and 128 to 256 in steps of 32. It is set after the first synthesis and
-placement to bring the placed slice nearest 27,000 instances. Because scan,
-hold, clock-tree and repair cells add about a fifth, the synthesized slice
-should land near 22,000 cells. Where the design stays off the planned size with
-``CONTEXTS`` set, the planned figure is corrected, and the design is neither
-padded nor cut. The throughput does not depend on ``CONTEXTS``. The context
-index within a slice stays 8 bits wide, and an index of ``CONTEXTS`` or more is
-rejected and counted.
+The number of contexts per slice is the parameter ``CONTEXTS``, 128 to 256 in
+steps of 32, set to 160. The rule was to set it after the first synthesis and
+placement so that the placed slice comes nearest 27,000 instances. The slice
+placed at 58,006 instances with 256 contexts and at 50,188 with 128, so no
+value reaches the planned size, because most of the slice is fixed storage:
+the input buffer of seven beats and the egress FIFO of eight hold about 5,000
+flops with their multiplexers. At 128 contexts two of the four context-table
+macros of each slice would never hold a descriptor, so 160 is the smallest
+value at which every macro serves the function. The planned figures are
+corrected as in the table, from the placed slice at 160 contexts (51,757
+instances) and the first placement of the top. The corrected figures are
+counts as placed, before clock tree and routing. The throughput does not
+depend on ``CONTEXTS``. The context index within a slice stays 8 bits wide,
+and an index of ``CONTEXTS`` or more is rejected and counted.
 
 Each slice contains the macros below, each behind a wrapper.
 
@@ -312,12 +317,17 @@ any of these walks without being sent.
 9. Egress
 =========
 
-A slice offers a packet to the merge of the top once the packet is fully stored
-and the walker has read its first beat into the egress FIFO. It offers its next
-packet while the current one streams (DR-17). The top grants one slice at a
-time for a whole packet, round-robin among the slices with an offer. It knows
-every packet's length from the offer, so it issues the next grant before the
-current packet ends and a switch between slices costs no cycle. While a granted
+A slice offers a batch of one or more whole packets to the merge of the top. A
+packet joins the batch once it is fully stored and the walker has read its
+first beat into the egress FIFO, and a batch never exceeds 512 beats or splits
+a packet. The slice offers its next batch while the current one streams
+(DR-17). The top grants one slice at a time for a whole batch, round-robin
+among the slices with an offer, and a slice at most once in four cycles. A
+batch of at least four beats is therefore built whenever that many are ready,
+so one slice alone keeps egress at one beat per cycle even with 2-beat
+packets (DR-18). The top knows every batch's length from the offer, so it
+issues the next grant before the current batch ends and a switch between
+slices costs no cycle. While a granted
 packet streams, the walker has priority in the page store, so the packet leaves
 without a gap.
 
@@ -537,10 +547,10 @@ spreads over slices. These are the limits:
 * In a run of one-beat packets to one slice, a waiting operation takes an
   ingress cycle after 16 cycles (section 5), so at worst 16 of 17 cycles carry
   a beat.
-* A slice is granted at most once in four cycles. Its next offer shows at its
-  pins two cycles after a grant, and the top registers the offer before it
-  grants again. Packets of two beats therefore reach the full egress rate only
-  when two or more slices offer, and one-beat packets when four or more do.
+* A slice is granted at most once in four cycles, and it offers batches of at
+  least four beats where that many are ready (section 9). In a run of one-beat
+  packets to one slice, each released by its own command, the descriptor
+  operations limit the rate instead (first item).
 * Near a full page store the allocator can lose the choice of bank, and the
   rate is then not guaranteed.
 * Back-pressure on the notification port holds the releases of contexts with a

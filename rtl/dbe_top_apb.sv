@@ -32,7 +32,7 @@ module dbe_top_apb
 );
 
   localparam logic [31:0] ID_VALUE     = 32'h4442_4501;
-  localparam logic [31:0] CONFIG_VALUE = {8'd0, 8'(SCAN_CHAINS), 4'(SLICES), 3'd0, 9'(CONTEXTS)};
+  localparam logic [31:0] CONFIG_VALUE = {7'd0, 9'(SCAN_CHAINS), 4'(SLICES), 3'd0, 9'(CONTEXTS)};
 
   localparam int TARGET_COUNTER = 2;
 

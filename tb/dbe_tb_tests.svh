@@ -1040,7 +1040,7 @@
 
     // DR-12 identification and configuration
     expect_register(ADDRESS_ID, ID_VALUE);
-    expect_register(ADDRESS_CONFIG, {8'd0, 8'(SCAN_CHAINS), 4'd8, 3'd0, 9'(CONTEXTS)}, 32'h00FF_F1FF);
+    expect_register(ADDRESS_CONFIG, {7'd0, 9'(SCAN_CHAINS), 4'd8, 3'd0, 9'(CONTEXTS)}, 32'h01FF_F1FF);
     expect_register(ADDRESS_STATUS, 32'h1, 32'h1);
 
     // Unmapped and unaligned addresses, and writes to read-only registers

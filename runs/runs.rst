@@ -1,0 +1,34 @@
+.. ----------------------------------------------------------------------------
+.. runs.rst : table of implementation runs
+.. ----------------------------------------------------------------------------
+
+====
+Runs
+====
+
+1. Table
+========
+
+Every run that decided something is listed below, with the record that
+explains it. Timing is at SS with 5% OCV and 30 ps setup uncertainty on ideal
+clocks, from the stage's own report. Hold is not timed before the clock tree,
+and no run has reached detailed routing, so the DRC column is empty. Overflow
+is the trial global route's share of the die that asks for over 100% of the
+tracks. Area is standard-cell area without macros.
+
+=================  ========  =============  ==========  =========  ========  ====  =========  ===  ==========  =============================
+Run                Level     Commit         Stage       WNS (ps)   TNS (ps)  Hold  Overflow   DRC  Area (um2)  Record
+=================  ========  =============  ==========  =========  ========  ====  =========  ===  ==========  =============================
+slice-synth-1      slice     before 65699bc synthesis   met        0         --    --         --   7,205       First Slice Placement
+slice-place-1      slice     before 65699bc placement   -231.3     -449.4    --    --         --   7,205       First Slice Placement
+slice-place-2      slice     65699bc+       placement   0 (+68.6)  0         --    2%         --   6,617       First Slice Placement
+slice-place-256    slice     3346784 (256)  placement   0 (+57.3)  0         --    2%         --   6,600       Slice Size and CONTEXTS
+slice-place-160    slice     3346784        placement   0 (+66.8)  0         --    2%         --   6,004       Slice Size and CONTEXTS
+bench-1            top       d90aca5        testbench   --         --        --    --         --   --          One-Slice Egress Rate
+bench-2            top       bef390d        testbench   --         --        --    --         --   --          One-Slice Egress Rate
+=================  ========  =============  ==========  =========  ========  ====  =========  ===  ==========  =============================
+
+A WNS of 0 means that no endpoint fails, and the worst slack follows in
+parentheses. "65699bc+" is that commit with the slice edits that followed it
+in the working tree, which landed in 3346784. "3346784 (256)" is that commit
+with ``CONTEXTS`` set to 256.

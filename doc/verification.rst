@@ -44,7 +44,9 @@ Cases are written in SystemVerilog in ``dbe_tb_tests.svh``, because a run reads
 no file. Every packet carries a unique flow tag, which identifies it on egress
 and in records. Stimulus comes from the testbench's own generator, seeded by
 ``+seed`` (default 1), so a run repeats whatever the simulator does with its
-own random state.
+own random state. After the first reset every run reads ``CONTEXTS`` from
+CONFIG, so the runs follow the design under test, and the ``apb`` run checks
+that value against the shared package.
 
 2. Reference Model
 ==================
@@ -78,8 +80,9 @@ decided from bounds on the context's packet and byte counts and on the slice's
 free pages. The upper bound counts every packet not yet seen to leave egress,
 and the lower bound only packets that no command can have taken yet. A packet
 is required to be admitted when it fits under the upper bound and to be dropped
-when it does not fit under the lower one. The testbench settles the model only
-after 1,024 quiet cycles.
+when it does not fit under the lower one. A packet that would leave fewer than
+four pages of its slice free may go either way, as Interface section 5.1
+allows. The testbench settles the model only after 1,024 quiet cycles.
 
 An expiry is expected at the (e + 1)th tick after admission, taken over every
 cycle in which the ``TICK_PERIOD`` write can have started the period and every
@@ -105,6 +108,8 @@ Egress handshake       beat held unchanged until taken, no idle cycle inside a
 Drops                  packet limit, byte limit (reaching it is admitted), free
                        pages of the slice, length 0, profile never written,
                        context index of ``CONTEXTS`` or more
+Counter rises          exact rises of named counters across a case, read
+                       after the ports have been quiet for 1,024 cycles
 Releases               every packet admitted before a release is sent by it,
                        and packets that arrive while it runs go with it
 DDN records            all fields, a first-packet record exactly once for
@@ -121,10 +126,15 @@ Reset                  ``ing_ready`` and ``cmd_ready`` low from the cycle in
                        ``egr_valid`` and ``ddn_valid`` low from the next edge,
                        readies rising 129 to 160 cycles after release
 APB                    register map, error response and zero read data, wait
-                       states per domain, staged profile word, refused values,
-                       ``apb_pready`` low and ``apb_prdata`` zero in APB reset
+                       states per domain, also for back-to-back accesses,
+                       staged profile word, refused values, ``apb_pready`` low
+                       and ``apb_prdata`` zero in APB reset
 Clock gating           STATUS slice clock bits against which slices hold
                        packets
+Page store             a fill of 508 pages in 64 packets to one context, under
+                       a profile whose packet and byte limits are exactly
+                       those, is admitted whole after the cases that walk
+                       near open or last pages
 =====================  ========================================================
 
 3. Runs
@@ -135,8 +145,8 @@ Clock gating           STATUS slice clock bits against which slices hold
 
 The twelve runs are listed below with the review findings they cover. DR-1 to
 DR-18 are the findings of the design review, DR-13 to DR-18 being the later
-cases. The same numbers label the cases in
-``dbe_tb_tests.svh``.
+cases. The same numbers label the cases in ``dbe_tb_tests.svh``, and the
+protocol-model cases of section 3.2 are labelled there by their names.
 
 ==================  ==========================================================  ===========================
 Run                 Contents                                                    Findings
@@ -146,34 +156,42 @@ Run                 Contents                                                    
                     window with every context empty
 ``one_slice``       all traffic to one slice, 16-beat packets, then 2-beat      DR-5, DR-17, DR-18
                     packets each released by its own command, 4,000-cycle
-                    windows
+                    windows, the longest packet behind a one-beat packet,
+                    then one-beat packets with no command in a 400-cycle
+                    window
 ``limits``          packet limit and restart after release, byte limit at and   DR-1, DR-12, DR-13
                     over, unwritten profile, full page store, ingress into a
                     slice under release near a full store, index out of range,
-                    arrivals at the packet limit during a long release
+                    arrival at the packet limit under a release, arrivals at
+                    the packet limit during a long release
 ``release``         back-to-back packets to a context under release, pauses     DR-1, DR-2, DR-3, DR-4,
                     inside packets under release, discard and expiry while a    DR-9, DR-14, DR-15
                     long packet arrives, command pairs on one context,
                     one-beat A-x-x-A and A-x-A, one-beat packets alternating
-                    between two contexts
-``expiry``          first packets to every context of one slice alternating     DR-6, DR-14
+                    between two contexts, discard then release on one
+                    context, pipeline A-x-x-A on one context, arrival while
+                    the last page is walked, full page store of slice 0
+``expiry``          first packets to every context of one slice alternating     DR-6, DR-14, DR-16
                     expiry 1 and 3, a context that never expires, an expiry
-                    skipped under a release held by egress back-pressure
-``malformed``       early end, late end, length 0 and stray beats among good    DR-8, DR-15
+                    skipped under a release held by egress back-pressure,
+                    expiry while a first-packet record waits
+``malformed``       early end, late end, length 0 and stray beats among good    DR-2, DR-8, DR-15
                     packets, releases while malformed packets arrive, discard
                     of a malformed packet, page-store capacity before and
-                    after
+                    after, discard into a packet still being written, late
+                    end under a walk, full page store of slice 0
 ``backpressure``    egress held 3,000 cycles, egress ready 30%, records held     DR-14, DR-16
                     3,500 cycles with releases and expiries waiting, records
                     and egress at random, commands held behind a stalled
-                    release
+                    release, release behind an unbuilt record, command start
+                    racing a first packet
 ``clock_gate``      commands and packets to sleeping slices, a slice holding    DR-10
                     a packet across an idle period, wake and sleep around the
                     closing count, ticks to sleeping slices and an expiry
 ``apb``             ID, CONFIG, STATUS, unmapped and unaligned addresses,       DR-11, DR-12
                     writes to read-only registers, refused tick periods and
                     expiry 63, profile write under traffic, counter capture
-                    rule, rejected commands
+                    rule, rejected commands, back-to-back accesses
 ``reset_core``      core reset at 16 cycles in mid-traffic with an access on    DR-7
                     every port in the first cycle after, core reset in each
                     cycle of a ``TICK_PERIOD`` transfer
@@ -190,7 +208,75 @@ counterexamples are the cases above: ``ORDERED_COMMANDS`` the command pairs of
 DR-14, ``WALK_AFTER_END`` the releases during malformed packets of DR-15, and
 ``RECORD_PER_TYPE`` and ``BUILD_BEFORE_WALK`` the held records of DR-16.
 
-3.2 Figures
+The index-out-of-range case runs whenever CONFIG reports fewer than 256
+contexts. It sends a one-beat and a 22-beat packet, a release and a discard to
+each of the indices ``CONTEXTS``, (``CONTEXTS`` + 255) / 2 and 255 in three
+slices. Each of these indices has a twin in range with the same low seven
+bits, which holds two packets throughout. Counter 1 must rise by 6 and counter
+7 by 6, counters 0, 3 and 4 must not rise, and the twins must later be sent
+whole.
+
+3.2 Protocol-Model Cases
+------------------------
+
+The counterexamples of the protocol models are cases of the runs below. A is
+context 0x008 and B is 0x010, both in slice 0, and the profiles of the cases
+have notify enable set. Where a case runs in several slices at once, each slice has
+its own A and B at context indices 1 and 2. The sweeps are chosen so that no
+case depends on the exact alignment of the two pipelines.
+
+===========================================  =============  ================================================
+Case                                         Run            Sweep
+===========================================  =============  ================================================
+discard then release on one context          release        discard first in even slices and release first
+                                                            in odd ones, second command 0, 1, 3 or 8
+                                                            cycles after the first
+late end under a walk                        malformed      release or discard 1, 4, 7 and 10 cycles after
+                                                            the first beat, eight packets in turn
+expiry while a first-packet record waits     expiry         4, 8, 12 and 16 earlier first packets in
+                                                            slices 0 to 3
+release behind an unbuilt record             backpressure   release 45, 65, 85 and 105 cycles after the
+                                                            last first packet, in slices 0 to 3
+command start racing a first packet          backpressure   packet from 8 cycles ahead of the release to
+                                                            15 cycles behind it, one offset per slice
+pipeline A-x-x-A on one context              release        gaps of 1 to 4 cycles, filled with B or idle,
+                                                            eight pairs of contexts in slice 0
+arrival at the packet limit under a release  limits         third packet 0 to 11, 16, 24, 32 and 48 cycles
+                                                            after the release, one offset per slice
+arrival while the last page is walked        release        A, B, A, B from 0 to 39 cycles after the
+                                                            release in steps of 3
+discard into a packet still being written    malformed      pause of 30 or 60 cycles, discard 5 to 55
+                                                            cycles after the open packet's first beat
+===========================================  =============  ================================================
+
+Each case checks the outcome that Protocol Models gives in section 9, with the
+counter rises read across the case, except where Specification or Interface
+decide otherwise. These cases differ from it as follows.
+
+* Arrival at the packet limit under a release. Interface section 5.1 counts
+  every admitted packet that the walker has not yet read, so a third packet
+  that reaches the drop check before the walker reads the first one may be
+  dropped. The case requires admission only once the first packet has left
+  egress before the third packet's first beat, and it does not require that
+  counter 1 stays unchanged.
+* Discard into a packet still being written. Packets of B cannot go between
+  the beats of A's open packet, because ingress never interleaves packets
+  (Interface, section 3.2). B's packets go before and after A's packets, and
+  the pause is idle. The last two discards come more than 40 cycles after the
+  open packet's first beat, so that the packet is certainly ahead of the
+  command (Interface, section 8), and all ten packets of A must then be freed.
+* Expiry while a first-packet record waits, and release behind an unbuilt
+  record. Four earlier first packets do not fill the record path, because the
+  top buffers records beyond the slice's four-entry FIFO. The release case
+  uses 16, so that A's record cannot be built while ``ddn_ready`` is low.
+* Late end under a walk. The full page store after the case is 508 pages,
+  because a packet that would leave fewer than four pages free may be dropped
+  (Interface, section 5.1).
+* Command start racing a first packet. The first-packet record is required in
+  every order, although the reference model alone would accept either,
+  because the release finds the context empty whichever comes first.
+
+3.3 Figures
 -----------
 
 The runs print the figures below. Sign-off takes the window times of the
@@ -207,6 +293,7 @@ Figure                                      Run          Required
 ``one_slice_16_egress_beats_per_kcycle``    one_slice    1,000
 ``one_slice_2_ingress_beats_per_kcycle``    one_slice    1,000
 ``one_slice_2_egress_beats_per_kcycle``     one_slice    1,000
+``one_slice_1_ingress_beats_per_kcycle``    one_slice    941 (16 of 17)
 ==========================================  ===========  =====================
 
 4. Results
@@ -215,27 +302,35 @@ Figure                                      Run          Required
 4.1 Present RTL
 ---------------
 
-All twelve runs were run in Verilator (``--binary --timing``) and in the
-simulator on the present RTL, with the same outcome in both, and in Verilator
-also from a random start state (three seeds) and from all ones. The runs
-together took 5.3 s in sign-off's bench check. The results are listed below.
+All twelve runs were run in Verilator (``--binary --timing``) through
+sign-off's bench check, for the engine top and for the slice configuration,
+with ``CONTEXTS`` at 160. The runs took 3.3 s of simulation together, and the
+whole check 118 s with the build. The simulator, random start states and the
+all-ones start were not run on this revision. The results are listed below.
 
 ================  =========  ======  ==================================================
 Run               Cycles     Result  Figures
 ================  =========  ======  ==================================================
-``workload``      13,520     pass    ingress 1,000, egress 1,000
-``one_slice``     17,651     fail    16-beat 1,000 and 1,000, 2-beat 929 and 500
-``limits``        23,790     pass
-``release``       35,554     pass
-``expiry``        8,929      pass
-``malformed``     18,173     pass
-``backpressure``  30,243     pass
-``clock_gate``    13,304     pass
-``apb``           12,341     pass
-``reset_core``    23,322     pass
-``reset_apb``     12,043     pass
-``reset_both``    25,077     pass
+``workload``      13,565     pass    ingress 1,000, egress 1,000
+``one_slice``     21,998     fail    16-beat 1,000 and 1,000, 2-beat 1,000 and 1,000,
+                                     one-beat ingress 815
+``limits``        30,648     pass    third packet at the limit dropped at offsets 0
+                                     to 7, admitted from 8
+``release``       45,419     pass
+``expiry``        12,485     pass
+``malformed``     29,523     pass
+``backpressure``  35,338     pass
+``clock_gate``    13,331     pass
+``apb``           12,890     pass
+``reset_core``    23,430     pass
+``reset_apb``     12,089     pass
+``reset_both``    25,140     pass
 ================  =========  ======  ==================================================
+
+The same runs were also built with ``CONTEXTS`` set to 128 and 256 in a copy of
+the RTL outside the project. All passed except the one-beat window of
+``one_slice`` (790 and 832). The index-out-of-range case ran at 128 and 160
+and was skipped at 256.
 
 4.2 Listed Misses
 -----------------
@@ -245,10 +340,14 @@ The miss below is a finding on the RTL. Its check stays in the run.
 ==============  =======  ==================================================  ==================================================
 Run             Cycle    Expected, by rule                                   Seen
 ==============  =======  ==================================================  ==================================================
-``one_slice``   12,814   2-beat packets to one slice, each released by its   ingress 929 and egress 500 beats per 1,000
-                         own command, at 1,000 beats per 1,000 cycles on     cycles over the 4,000-cycle window
-                         both ports (Specification, section 16)
+``one_slice``   18,773   one-beat packets to one slice with no command,      ingress 815 beats per 1,000 cycles over the
+                         record or arm, at least 16 of 17 cycles carrying a  400-cycle window, 802 to 847 over seeds 1 to 4
+                         beat (Specification, section 16, and Interface,
+                         section 3.2)
 ==============  =======  ==================================================  ==================================================
+
+The 2-beat miss of the earlier revision is gone, because the slice now offers
+batches of whole packets.
 
 4.3 Checks Seen to Fail
 -----------------------
@@ -258,7 +357,44 @@ the testbench outside the project. With the expected egress data changed in
 one bit, ``workload`` failed on the first beat. With the packet limit checked
 one packet too high, ``limits`` failed on the first context at its limit. With
 every expiry expected one tick late, ``expiry`` failed on the first expired
-record.
+record. The protocol-model cases have not been run against a design with
+their rule removed.
+
+4.4 Coverage
+------------
+
+Sign-off's coverage check does not run while a run fails. It was therefore run
+on a copy of the project in which the one-beat check of ``one_slice`` only
+prints its result, with the stimulus unchanged. The figures are listed below.
+
+==========  ==============  ======  ========
+Measure     Covered         Share   Required
+==========  ==============  ======  ========
+Lines       1,776 of 1,785  99.5%   90%
+Branches    699 of 708      98.7%   90%
+==========  ==============  ======  ========
+
+The points not reached are a pending-record compare against beats of an open
+page held in the input buffer, two partial matches of the link-read bypass,
+two stalls of the page writer on its close and retire queues, the default
+item of the operation case in S3, and three arms of the APB handshake (a core
+reset while a back-to-back access waits for the previous acknowledge to
+clear, the wait itself, and a setup phase while the slave is still in its
+completion state). No input reaches the default operation item, whose code is
+never issued, nor the last APB arm, because the completion state lasts one
+edge, at which an APB3 master is still in its access phase.
+
+4.5 Mutants
+-----------
+
+Sign-off's mutant check did not run at either level. Before it draws
+mutants it runs every run on the RTL as Yosys reads it, and there
+``one_slice`` and ``release`` send wrong data on the first beat of a 16-beat
+packet from slice 7 (``one_slice`` at cycle 2,646, ``release`` at cycle
+19,867), while the same runs pass on the RTL in Verilator. The difference
+follows ``dbe_slice_freelist``. With that module alone taken as Yosys reads
+it and the rest as RTL, ``one_slice`` fails at the same cycle, and with
+``dbe_slice_egress`` or ``dbe_slice_pages`` taken instead it passes.
 
 5. Not Covered
 ==============
@@ -272,10 +408,15 @@ The following is not checked by these runs:
   armed, for which the model accepts any expiry time,
 * scan shift and ``scan_en``, which have their own simulation,
 * the slice ports and the leads of Interface section 11, which the top hides,
-* DR-12 beyond its share in the runs, which follow ``CONTEXTS`` from the
-  shared package and check it in CONFIG. The rest is covered by the cell
+* DR-12 beyond its share in the runs, which take ``CONTEXTS`` from CONFIG
+  and check it against the shared package. The rest is covered by the cell
   counts of synthesis and placement and by the clock-tree measurement,
 * contexts of index ``CONTEXTS`` or more while ``CONTEXTS`` is 256, when no
   such index can be formed and those cases are skipped,
+* a steady window of one-beat packets to one slice, in which releases must
+  run and their operations may take ingress cycles, so only a window from an
+  empty store with no command is judged,
+* the egress side of the one-beat window, whose packets stay buffered until
+  the final releases,
 * a framing error (a start of packet inside a packet), whose behaviour
   Interface leaves undefined.

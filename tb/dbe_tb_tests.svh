@@ -81,7 +81,34 @@
     $display("FIGURE one_slice_2_egress_beats_per_kcycle %0d", egress_rate);
     dbe_log::check(ingress_rate == 1000 && egress_rate == 1000,
                    $sformatf("one slice, 2-beat packets: ingress %0d, egress %0d beats per 1000 cycles", ingress_rate, egress_rate));
+    drain();
+
+    // Longest packet behind a one-beat packet, which no batch can join
+    void'(env.send(context_of(slice, 12), OPEN_NOTIFY, 20));
+    void'(env.send(context_of(slice, 12), OPEN_QUIET, 16383));
+    void'(env.send(context_of((slice + 1) % SLICES, 12), OPEN_NOTIFY, 20));
+    void'(env.send(context_of((slice + 1) % SLICES, 12), OPEN_QUIET, 16383));
+    wait_ingress();
+    cycles(ADMIT_LATENCY + 20);
+    env.release_context(context_of(slice, 12));
+    env.release_context(context_of((slice + 1) % SLICES, 12));
+    settle();
+
+    // One-beat packets to one slice
+    // No command, record or arm makes a waiting operation here, and 480 cycles
+    // from an empty store stay clear of a full one, so 16 of 17 has margin.
+    start = dbe_log::cycle;
+    fork
+      stream(start + 480, slice, 1, 50, 1, BEAT_BYTES, 100000, OPEN_QUIET, OPEN_QUIET);
+      begin
+        cycles(40);
+        measure("slice_single", 400, ingress_rate, egress_rate);
+      end
+    join
+    $display("FIGURE one_slice_1_ingress_beats_per_kcycle %0d", ingress_rate);
     checkpoint();
+    dbe_log::check(ingress_rate * 17 >= 16 * 1000,
+                   $sformatf("one slice, one-beat packets: ingress %0d beats per 1000 cycles, below 16 of 17", ingress_rate));
   endtask
 
   // ==========================================================================
@@ -1133,7 +1160,67 @@
     read_register(ADDRESS_COUNTER, data);
     expect_register(ADDRESS_COUNTER + 4, 32'h0);
 
+    back_to_back_accesses();
+
     checkpoint();
+  endtask
+
+  // ==========================================================================
+  // Back-to-back APB accesses
+  // ==========================================================================
+  // Each access after the first starts its setup phase in the cycle after the
+  // last one completed, with apb_psel held high.
+  task automatic chained_access(bit write, logic [11:0] address, logic [31:0] value, bit expect_error,
+                                output logic [31:0] data);
+    bit error;
+    bit done;
+    u_apb.access(write, address, value, data, error, done, 1);
+    dbe_log::check(done && error == expect_error,
+                   $sformatf("back-to-back %s of %h: done %0d error %0d, expected error %0d",
+                             write ? "write" : "read", address, done, error, expect_error));
+    if (!mapped(address)) begin
+      return;
+    end
+    if (apb_domain(address, write)) begin
+      dbe_log::check(u_apb.waited == 0, $sformatf("back-to-back access to %h took %0d wait states", address,
+                                                  u_apb.waited));
+    end else begin
+      dbe_log::check(u_apb.waited < APB_CORE_WAIT,
+                     $sformatf("back-to-back access to %h took %0d cycles of access phase", address, u_apb.waited + 1));
+    end
+  endtask
+
+  task automatic back_to_back_accesses();
+    logic [31:0] data;
+    logic [31:0] counter_low;
+    limits_t     value = limits(300, 20000, 0, 1);
+
+    read_register(ADDRESS_ID, data);
+    chained_access(1, ADDRESS_TICK_PERIOD, 32'd4096, 0, data);
+    env.model.tick_write(4096, u_apb.start_cycle, u_apb.end_cycle);
+    chained_access(0, ADDRESS_TICK_PERIOD, 32'd0, 0, data);
+    dbe_log::check(data[19:0] === 20'd4096, $sformatf("back-to-back TICK_PERIOD read gives %h, expected 4096", data));
+    chained_access(1, ADDRESS_TICK_PERIOD, 32'd0, 0, data);
+    env.model.tick_write(0, u_apb.start_cycle, u_apb.end_cycle);
+    chained_access(1, ADDRESS_TICK_PERIOD, 32'd100, 1, data);
+    chained_access(0, ADDRESS_TICK_PERIOD, 32'd0, 0, data);
+    dbe_log::check(data[19:0] === 20'd0, $sformatf("back-to-back TICK_PERIOD read gives %h, expected 0", data));
+
+    // Counter capture, high word, and a profile written and read back
+    chained_access(0, ADDRESS_COUNTER, 32'd0, 0, counter_low);
+    dbe_log::check(counter_low != 0, "back-to-back COUNTER_LO 0 reads zero after traffic");
+    chained_access(0, ADDRESS_COUNTER + 4, 32'd0, 0, data);
+    dbe_log::check(data === 32'h0, $sformatf("back-to-back COUNTER_HI 0 gives %h", data));
+    chained_access(1, ADDRESS_PROFILE + 12'(8 * 17), profile_low(value), 0, data);
+    chained_access(1, ADDRESS_PROFILE + 12'(8 * 17 + 4), {16'd0, value.bytes}, 0, data);
+    env.model.profile_write(17, value, u_apb.start_cycle, u_apb.end_cycle);
+    chained_access(0, ADDRESS_PROFILE + 12'(8 * 17), 32'd0, 0, data);
+    dbe_log::check(data[16:0] === profile_low(value)[16:0], $sformatf("back-to-back PROFILE_LO 17 gives %h", data));
+    chained_access(0, ADDRESS_PROFILE + 12'(8 * 17 + 4), 32'd0, 0, data);
+    dbe_log::check(data[15:0] === value.bytes, $sformatf("back-to-back PROFILE_HI 17 gives %h", data));
+    chained_access(0, 12'h010, 32'd0, 1, data);
+    chained_access(0, ADDRESS_CONFIG, 32'd0, 0, data);
+    dbe_log::check(data[8:0] === 9'(CONTEXTS), $sformatf("back-to-back CONFIG gives %h", data));
   endtask
 
   function automatic void push_command_word(logic [31:0] word);

@@ -43,9 +43,8 @@ the testbench run, model or flow result that covers it.
      - The walker keeps a progress record that S2 forwards, and the drop check
        nets it out. Only release end frees the last page reached, and it
        continues the walk if the tail has moved.
-     - Protocol model of the slice pipeline. Testbench runs of back-to-back
-       packets to a context under release, and of arrivals at the packet limit
-       during a long release.
+     - Testbench runs ``release`` and ``limits``. Protocol model of the slice
+       pipeline.
    * - DR-2
      - high
      - A discard or expiry walks faster than the writer fills a packet,
@@ -53,8 +52,7 @@ the testbench run, model or flow result that covers it.
        owner, and frees pages of another context.
      - A walker never passes the open page of the writer, and frees the pages
        of a packet only after its end of packet is recorded.
-     - Protocol model of the slice pipeline. Testbench run of a discard and
-       of an expiry while a long packet of that context arrives.
+     - Testbench run ``release``. Protocol model of the slice pipeline.
    * - DR-3
      - high
      - Operations A, x, x, A on one context in four cycles. With the write in
@@ -62,8 +60,8 @@ the testbench run, model or flow result that covers it.
        the old descriptor, so a page is orphaned and a second DDN is sent.
      - The macro is written at the end of S3. The operations one and two
        behind take bypasses, and the one three behind reads after the write.
-     - Protocol model of the slice pipeline. Testbench run of A-x-x-A and
-       A-x-A sequences of one-beat packets.
+     - Testbench run ``release`` (A-x-x-A and A-x-A). Protocol model of the
+       slice pipeline.
    * - DR-4
      - high
      - A grant issued ahead of time assumes gap-free delivery. An ingress
@@ -71,8 +69,8 @@ the testbench run, model or flow result that covers it.
        the next slice's beats in the AND-OR tree.
      - A slice offers only fully stored packets, and its walker has priority
        in the page store while a packet is granted.
-     - Testbench run with ingress pauses inside packets under release, with
-       the egress scoreboard checking every packet whole.
+     - Testbench run ``release``, with the egress scoreboard checking every
+       packet whole.
    * - DR-5
      - high
      - One slice releasing one short packet per context loses about three
@@ -81,8 +79,7 @@ the testbench run, model or flow result that covers it.
      - Walks are queued, so the link fetch starts the next walk while the
        page reader finishes the last one. The fetch runs ahead of the reader,
        and allocation avoids the banks that the reader will use.
-     - Testbench workload run and one-slice run, each measuring both rates
-       (goal 1,000).
+     - Testbench runs ``workload`` and ``one_slice`` (rate figures at 1,000).
    * - DR-6
      - high
      - The timer wheel macro has one port and no write mask, so an arm is a
@@ -90,8 +87,7 @@ the testbench run, model or flow result that covers it.
        two profiles need two accesses per cycle, and arms are lost.
      - Arms wait in an arm-pending bitmap drained one every two cycles, arm
        one slot later, and the tick period is at least 1,024 cycles.
-     - Testbench run of 256 first packets in a burst with two profiles,
-       checking each expiry time.
+     - Testbench run ``expiry``.
    * - DR-7
      - high
      - After reset the context table, free lists and timer wheel hold random
@@ -100,9 +96,9 @@ the testbench run, model or flow result that covers it.
      - An initialization sweep after reset with every gate forced open, ready
        outputs low from the cycle reset asserts until the sweep ends, and a
        minimum reset length.
-     - Testbench reset runs from a random start, alone, together and in
-       mid-traffic, with an access in the first cycle after each. Four-state
-       simulation after reset.
+     - Testbench runs ``reset_core``, ``reset_apb`` and ``reset_both``, and
+       every run from the state the simulator gives. The four-state check after
+       reset is open.
    * - DR-8
      - high
      - An early end of packet leaves a 256-page reservation in use, and a
@@ -111,16 +107,15 @@ the testbench run, model or flow result that covers it.
      - The length field sets the reservation, unused pages return at end of
        packet, extra beats are dropped, and the packet is marked malformed and
        never sent.
-     - Testbench run of early and late end of packet, checking free pages and
-       counters afterwards.
+     - Testbench run ``malformed``.
    * - DR-9
      - medium
      - One-beat packets to two non-empty contexts need a page-close record
        write and a tail-link write in one link macro in the same cycle.
      - Record writes wait in a write queue that gives the tail-link write
        the macro first, and link reads bypass the queue.
-     - Testbench run of one-beat packets alternating between two non-empty
-       contexts.
+     - Testbench run ``release`` (one-beat packets alternating between two
+       contexts).
    * - DR-10
      - medium
      - A root gate closes while a command that woke the slice is still in its
@@ -128,16 +123,14 @@ the testbench run, model or flow result that covers it.
        for unrelated traffic.
      - ``busy`` covers every pending state, every beat, command or tick
        restarts the 16-cycle count, and the count exceeds the round trip.
-     - Testbench run of commands and beats to a sleeping slice, and of a
-       slice that holds packets across idle periods.
+     - Testbench run ``clock_gate``.
    * - DR-11
      - medium
      - Two reads of a 64-bit counter 90 core cycles apart tear by 2^32, and a
        33-bit profile written in two words is used half new.
      - A read of the low word captures all 64 bits, and the second profile
        word commits all 33 bits in one handshake.
-     - Testbench run reading counters across a low-word wrap, and writing
-       profiles under traffic.
+     - Testbench runs ``apb`` and ``reset_apb``.
    * - DR-12
      - medium
      - As planned, the top needs about 22,000 cells and the slice about
@@ -146,8 +139,9 @@ the testbench run, model or flow result that covers it.
      - Sizes are counted as placed with ``CONTEXTS`` set from the first
        placement, round-trip storage is cut, the clock budget is set on the
        latest arrival (530 ps), and the east columns are mirrored.
-     - Cell counts of the first synthesis and placement. Insertion delay and
-       skew measured on the first routed tree.
+     - Cell counts of the first synthesis and placement (Runs, Slice Size and
+       CONTEXTS). The insertion-delay and skew script on the first routed tree
+       is open.
    * - DR-13
      - high
      - A page-bank conflict between writer and walker lasts longer than the
@@ -155,8 +149,7 @@ the testbench run, model or flow result that covers it.
      - Successive pages of a chain go to different banks where the free lists
        allow, the input buffer holds seven beats, and ``in_ready`` is a credit
        for every beat still on its way.
-     - Testbench run of ingress into a slice under release near a full page
-       store, with an assertion on the input buffer.
+     - Testbench runs ``workload`` and ``limits``.
    * - DR-14
      - high
      - An expiry or a later command overtakes an accepted release and frees
@@ -166,8 +159,8 @@ the testbench run, model or flow result that covers it.
        while another action of that context is pending or running. A release
        merges into a pending release, and an expiry skips a context under
        release.
-     - Protocol model of the context messages. Testbench runs of command
-       pairs to one context and of an expiry during a release.
+     - Testbench runs ``release``, ``expiry`` and ``backpressure``. Both
+       protocol models.
    * - DR-15
      - high
      - The malformed flag is written after the walker has read the first
@@ -175,8 +168,8 @@ the testbench run, model or flow result that covers it.
        be sent and egress hangs.
      - The walker reads or frees the pages of a packet only after its end of
        packet and final malformed flag are recorded.
-     - Protocol model of the slice pipeline. Testbench run of releases
-       during early-end and late-end packets.
+     - Testbench runs ``release`` and ``malformed``. Protocol model of the
+       context messages.
    * - DR-16
      - high
      - One pending-notification bit per context: with the notification port
@@ -184,8 +177,8 @@ the testbench run, model or flow result that covers it.
        later packet, when the context is released and refilled.
      - One pending bit per record type, and a release or discard of a context
        waits until its records are built.
-     - Testbench run with the notification port held during releases and
-       expiries.
+     - Testbench runs ``expiry`` and ``backpressure``. Protocol model of the
+       context messages.
    * - DR-17
      - high
      - A slice offers a packet only with eight beats in its egress FIFO, so
@@ -193,7 +186,7 @@ the testbench run, model or flow result that covers it.
        about 842 beats per 1,000 cycles.
      - A slice offers its next packet while the current one streams, once it
        is fully stored and its first beat is in the egress FIFO.
-     - Testbench one-slice rate run with 16-beat packets.
+     - Testbench run ``one_slice`` (16-beat packets).
    * - DR-18
      - high
      - Releasing single 64-byte packets, one per context, needs release
@@ -201,8 +194,7 @@ the testbench run, model or flow result that covers it.
        cycles.
      - A release start that finds one complete one-page packet empties the
        context in that operation, and no release end is needed.
-     - Protocol model of the slice pipeline. Testbench run of 2-beat
-       packets, one per context, released back to back.
+     - Testbench run ``one_slice`` (2-beat packets).
 
 3. Found Sound
 ==============

@@ -294,8 +294,14 @@ module dbe_slice_freelist
     end else if (push) begin
       memory_write         = 1'b1;
       memory_write_address = fifo_tail[push_bank];
-      memory_write_data[push_bank*16 +: INDEX_BITS] = push_page[INDEX_BITS-1:0];
-      memory_write_mask[push_bank*16 +: INDEX_BITS] = '1;
+      // Select the lane by comparison. A lane offset computed from push_bank
+      // becomes a negative part-select in the netlist, which simulates as zero.
+      for (int b = 0; b < BANKS; b++) begin
+        if (push_bank == BANK_BITS'(b)) begin
+          memory_write_data[b*16 +: INDEX_BITS] = push_page[INDEX_BITS-1:0];
+          memory_write_mask[b*16 +: INDEX_BITS] = '1;
+        end
+      end
     end
   end
 

@@ -222,13 +222,20 @@ and as malformed (event 6).
 ----------------------
 
 Record writes of the page writer wait in one four-entry queue that feeds the
-write ports of the four link macros in order. A tail-link write from S3 is held
-one cycle in its own register and written in the next cycle ahead of the queue.
-The queue writes its oldest entry in every cycle in which that entry does not
-meet the tail-link write in the same macro. The writer stops while fewer than two
-entries are free. A read of the link fetch compares its page with the queue and
-the tail-link register in the cycle of the read and merges the matching fields
-into the record one cycle later.
+write ports of the four link macros. A tail-link write from S3 is held one cycle
+in its own register and written in the next cycle ahead of the queue. In every
+cycle each link macro that the tail-link write leaves free takes the oldest
+queued entry of its bank, so up to four entries leave the queue together and
+the entries of one bank are written in order. A queue drained in order, one
+entry per cycle, would lose every cycle in which its oldest entry meets the
+tail-link write, which is about one cycle in four for one-beat packets to
+non-empty contexts.
+
+A new entry takes the lowest free place, and an age bit for each pair of places
+keeps the order. The writer stops when the free places are fewer than the
+record writes of the beat at its head (two at most). A read of the link fetch
+compares its page with the queue and the tail-link register in the cycle of the
+read and merges the matching fields into the record one cycle later.
 
 4. Descriptor Pipeline
 ======================

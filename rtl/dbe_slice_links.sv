@@ -58,59 +58,105 @@ module dbe_slice_links
   // ==========================================================================
   // Write queue of the page writer
   // ==========================================================================
+  // Each macro writes the oldest entry of its own bank, so an entry blocked by
+  // the tail link does not hold back the others. An in-order drain would lose
+  // about one cycle in four to one-beat packets joining non-empty contexts.
   logic [LINK_QUEUE_DEPTH-1:0] queue_valid;
   page_t                       queue_page   [LINK_QUEUE_DEPTH];
   record_t                     queue_record [LINK_QUEUE_DEPTH];
   logic [LINK_QUEUE_DEPTH-1:0] queue_next;
   logic [LINK_QUEUE_DEPTH-1:0] queue_info;
-  logic [PTR_BITS-1:0]         queue_read;
-  logic [PTR_BITS-1:0]         queue_write;
-  logic [PTR_BITS:0]           queue_count;
-  logic                        drain;
-  page_t                       drain_page;
+  logic [LINK_QUEUE_DEPTH-1:0] queue_older [LINK_QUEUE_DEPTH];
+  logic [LINK_QUEUE_DEPTH-1:0] drain;
+  logic [LINK_QUEUE_DEPTH-1:0] free_slot;
+  logic [PTR_BITS-1:0]         push_slot [2];
+  logic [2:0]                  queue_count;
 
-  assign drain_page  = queue_page[queue_read];
-  assign drain       = queue_valid[queue_read]
-                     & ~(link_valid & (link_page[PAGE_BITS-1 -: BANK_BITS] == drain_page[PAGE_BITS-1 -: BANK_BITS]));
-  assign queue_space = 3'(LINK_QUEUE_DEPTH) - 3'(queue_count);
+  function automatic logic [BANK_BITS-1:0] bank_of(input page_t page);
+    bank_of = page[PAGE_BITS-1 -: BANK_BITS];
+  endfunction
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      queue_valid <= '0;
-      queue_read  <= '0;
-      queue_write <= '0;
-      queue_count <= '0;
-    end else begin
-      logic [PTR_BITS-1:0] slot;
-      logic [PTR_BITS:0]   pushed;
-      slot   = queue_write;
-      pushed = '0;
-      if (drain) begin
-        queue_valid[queue_read] <= 1'b0;
-        queue_read              <= queue_read + 1'b1;
-      end
-      for (int k = 0; k < 2; k++) begin
-        if (write_valid[k]) begin
-          queue_valid[slot] <= 1'b1;
-          slot   = slot + 1'b1;
-          pushed = pushed + 1'b1;
+  // Drain: oldest entry of each bank, unless the tail link takes that macro
+  always_comb begin
+    for (int i = 0; i < LINK_QUEUE_DEPTH; i++) begin
+      drain[i] = queue_valid[i]
+               & ~(link_valid & (bank_of(link_page) == bank_of(queue_page[i])));
+      for (int j = 0; j < LINK_QUEUE_DEPTH; j++) begin
+        if (j != i && queue_valid[j] && queue_older[j][i]
+            && bank_of(queue_page[j]) == bank_of(queue_page[i])) begin
+          drain[i] = 1'b0;
         end
       end
-      queue_write <= slot;
-      queue_count <= queue_count + pushed - (PTR_BITS+1)'(drain);
+    end
+  end
+
+  // Push: lowest free slots, counted before this cycle's drains
+  always_comb begin
+    free_slot    = ~queue_valid;
+    push_slot[0] = '0;
+    push_slot[1] = '0;
+    for (int i = LINK_QUEUE_DEPTH - 1; i >= 0; i--) begin
+      if (free_slot[i]) begin
+        push_slot[0] = PTR_BITS'(i);
+      end
+    end
+    for (int i = LINK_QUEUE_DEPTH - 1; i >= 0; i--) begin
+      if (free_slot[i] && PTR_BITS'(i) != push_slot[0]) begin
+        push_slot[1] = PTR_BITS'(i);
+      end
+    end
+    queue_count = '0;
+    for (int i = 0; i < LINK_QUEUE_DEPTH; i++) begin
+      queue_count = queue_count + 3'(queue_valid[i]);
+    end
+  end
+
+  assign queue_space = 3'(LINK_QUEUE_DEPTH) - queue_count;
+
+  logic [LINK_QUEUE_DEPTH-1:0] push_first;
+  logic [LINK_QUEUE_DEPTH-1:0] push_second;
+
+  // Write 0 takes the first free slot, write 1 the next free one
+  always_comb begin
+    for (int i = 0; i < LINK_QUEUE_DEPTH; i++) begin
+      push_first[i]  = write_valid[0] & (push_slot[0] == PTR_BITS'(i));
+      push_second[i] = write_valid[1] & ((write_valid[0] ? push_slot[1] : push_slot[0]) == PTR_BITS'(i));
     end
   end
 
   always_ff @(posedge clk) begin
-    logic [PTR_BITS-1:0] slot;
-    slot = queue_write;
-    for (int k = 0; k < 2; k++) begin
-      if (write_valid[k]) begin
-        queue_page[slot]   <= write_page[k];
-        queue_record[slot] <= write_record[k];
-        queue_next[slot]   <= write_next[k];
-        queue_info[slot]   <= write_info[k];
-        slot = slot + 1'b1;
+    if (!rst_n) begin
+      queue_valid <= '0;
+      for (int i = 0; i < LINK_QUEUE_DEPTH; i++) begin
+        queue_older[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < LINK_QUEUE_DEPTH; i++) begin
+        if (push_first[i] || push_second[i]) begin
+          queue_valid[i] <= 1'b1;
+          for (int j = 0; j < LINK_QUEUE_DEPTH; j++) begin
+            queue_older[i][j] <= 1'b0;
+            queue_older[j][i] <= queue_valid[j] | (push_second[i] & push_first[j]);
+          end
+        end else if (drain[i]) begin
+          queue_valid[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LINK_QUEUE_DEPTH; i++) begin
+      if (push_first[i]) begin
+        queue_page[i]   <= write_page[0];
+        queue_record[i] <= write_record[0];
+        queue_next[i]   <= write_next[0];
+        queue_info[i]   <= write_info[0];
+      end else if (push_second[i]) begin
+        queue_page[i]   <= write_page[1];
+        queue_record[i] <= write_record[1];
+        queue_next[i]   <= write_next[1];
+        queue_info[i]   <= write_info[1];
       end
     end
   end
@@ -144,12 +190,16 @@ module dbe_slice_links
         bank_address    = link_page[INDEX_BITS-1:0];
         bank_write_data = 64'(link_next) << PAGE_BITS;
         bank_write_mask = PACKET_MASK;
-      end else if (drain && drain_page[PAGE_BITS-1 -: BANK_BITS] == BANK_BITS'(b)) begin
-        bank_write      = 1'b1;
-        bank_address    = drain_page[INDEX_BITS-1:0];
-        bank_write_data = 64'(queue_record[queue_read]);
-        bank_write_mask = (queue_next[queue_read] ? NEXT_MASK : 64'd0)
-                        | (queue_info[queue_read] ? INFO_MASK : 64'd0);
+      end else begin
+        for (int i = 0; i < LINK_QUEUE_DEPTH; i++) begin
+          if (drain[i] && bank_of(queue_page[i]) == BANK_BITS'(b)) begin
+            bank_write      = 1'b1;
+            bank_address    = queue_page[i][INDEX_BITS-1:0];
+            bank_write_data = 64'(queue_record[i]);
+            bank_write_mask = (queue_next[i] ? NEXT_MASK : 64'd0)
+                            | (queue_info[i] ? INFO_MASK : 64'd0);
+          end
+        end
       end
     end
 
@@ -234,6 +284,6 @@ module dbe_slice_links
   assign queue_pending = queue_valid;
   assign queue_pages   = queue_page;
 
-  assign busy = link_valid | (queue_count != 0);
+  assign busy = link_valid | (|queue_valid);
 
 endmodule

@@ -163,6 +163,7 @@ module dbe_slice_writer
   logic                 drop_now;
   logic                 push_close;
   logic [9:0]           beat_index;
+  logic [2:0]           link_need;
 
   assign start            = head_valid & head_sop;
   assign start_page_valid = head_fresh ? first_offer : head_page_valid;
@@ -199,13 +200,14 @@ module dbe_slice_writer
   end
 
   assign push_close = (start & (start_skip | closing)) | drop_now | (~start & writing & closing);
+  assign link_need  = 3'(new_page & (beat_index >= 10'd4)) + 3'(closing);
 
   always_comb begin
     stall = 1'b0;
     if (conflict) begin
       stall = 1'b1;
     end
-    if (writing && link_space < 3'd2) begin
+    if (writing && link_space < link_need) begin
       stall = 1'b1;
     end
     if (push_close && close_full) begin

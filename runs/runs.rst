@@ -26,7 +26,7 @@ slice-place-256    slice     3346784 (256)  placement   0 (+57.3)  0         -- 
 slice-place-160    slice     3346784        placement   0 (+66.8)  0         --    2%         --   6,004       Slice Size and CONTEXTS
 bench-1            top       d90aca5        testbench   --         --        --    --         --   --          One-Slice Egress Rate
 bench-2            top       bef390d        testbench   --         --        --    --         --   --          One-Slice Egress Rate
-bench-3            top       (this commit)  testbench   --         --        --    --         --   --          One-Slice Egress Rate
+bench-3            top       04afea8        testbench   --         --        --    --         --   --          One-Slice Egress Rate
 =================  ========  =============  ==========  =========  ========  ====  =========  ===  ==========  =============================
 
 A WNS of 0 means that no endpoint fails, and the worst slack follows in

@@ -42,10 +42,12 @@ Module                       Contents
 ``dbe_reset_sync``           reset synchronizer
 ===========================  ==============================================
 
-The merge trees group the slices by half of the die. Slices 0, 1, 4 and 5
-form the west group and slices 2, 3, 6 and 7 the east group. The floorplan
-must place the slices to match, with the north row holding slices 0 to 3 and
-the south row 4 to 7, west to east.
+The slices stand in four columns, with slice c in the north row and slice
+c + 4 below it, west to east. The egress merge has one first-stage register
+over each column, and the second broadcast stage of ingress has one copy for
+each half of the die (slices 0, 1, 4 and 5 in the west half). The DDN merge
+groups the slices by half in the same way. The floorplan must place the
+slices to match.
 
 1.1 Storage
 -----------
@@ -57,8 +59,8 @@ in section 3.3.
 Storage                       Entries   Bits each  Clocking
 ============================  ========  =========  =====================
 Ingress skid buffer           2         320        gate per entry
-West and broadcast stages     3         353        gate per stage
-Egress merge stages           4         320        gate per stage
+West and broadcast stages     4         353        gate per stage
+Egress merge stages           6         320        gate per stage
 Egress skid buffer            6         320        gate per entry
 Egress output register        1         320        gate
 Notification input buffers    8 x 2     64         gate per entry
@@ -129,10 +131,12 @@ reaches the slice pins two cycles later, so ``in_valid`` in cycle t follows
 --------------
 
 Each slice's ``out_data`` and ``out_meta`` are ANDed with its ``out_valid``
-and ORed within its group into a group register. A middle register ORs the
-two groups and a third register carries the result to the west end, where it
-enters the egress skid buffer or the output register. A beat on ``out_valid``
-at the slice pins in cycle x is in the group register in x+1, the middle
+and ORed with those of the other slice of its column into a column register,
+so the wires of a south-row slice run straight north over the slice above it.
+A middle register ORs the four columns and a third register carries the
+result to the west end, where it enters the egress skid buffer or the output
+register. A beat on ``out_valid`` at the slice pins in cycle x is in the
+column register in x+1, the middle
 register in x+2, the west register in x+3 and on ``egr_valid`` in x+4 when the
 skid buffer is empty. ``egr_valid``, ``egr_data`` and ``egr_meta`` come from
 the output register.
@@ -179,7 +183,7 @@ One slice alone streams without gaps for packets of four beats or more.
 ``egr_ready`` is registered at the west end and that register drives
 ``out_stall`` of every slice. With ``egr_ready`` low in cycle t, ``out_stall``
 is high in t+1 and the slices pause in t+3 (``STALL_LEAD`` = 2). The missing
-beat reaches the group register in t+4, the middle register in t+5 and the
+beat reaches the column register in t+4, the middle register in t+5 and the
 west register in t+6. The west register therefore still delivers the beats of
 cycles t to t+5 after the output register has stopped.
 

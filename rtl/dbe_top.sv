@@ -51,12 +51,17 @@ module dbe_top
   // ==========================================================================
   // Slice connections
   // ==========================================================================
+  // Slices 0, 1, 4 and 5 sit in the west half of the die and 2, 3, 6 and 7
+  // in the east half, and the ingress words come from one register copy for
+  // each half.
+  localparam int HALVES = 2;
+
   logic [SLICES-1:0]                 slice_clock;
   logic [SLICES-1:0]                 slice_reset_n;
   logic [SLICES-1:0]                 slice_in_valid;
-  logic [DATA_BITS-1:0]              slice_in_data;
-  logic [META_BITS-1:0]              slice_in_meta;
-  logic [LIMIT_BITS-1:0]             slice_in_limits;
+  logic [HALVES-1:0][DATA_BITS-1:0]  slice_in_data;
+  logic [HALVES-1:0][META_BITS-1:0]  slice_in_meta;
+  logic [HALVES-1:0][LIMIT_BITS-1:0] slice_in_limits;
   logic [SLICES-1:0]                 slice_in_ready;
   logic [SLICES-1:0]                 slice_out_offer;
   logic [SLICES-1:0][9:0]            slice_out_beats;
@@ -136,7 +141,9 @@ module dbe_top
   logic [PROFILES-1:0][LIMIT_BITS-1:0] profile_limits;
   logic                                drop_event;
 
-  dbe_top_ingress u_ingress (
+  dbe_top_ingress #(
+    .HALVES (HALVES)
+  ) u_ingress (
     .clk             (clk_core),
     .reset           (reset),
     .scan_en         (scan_en),
@@ -320,9 +327,9 @@ module dbe_top
     .clk_core   (slice_clock[0]),
     .rst_core_n (slice_reset_n[0]),
     .in_valid   (slice_in_valid[0]),
-    .in_data    (slice_in_data),
-    .in_meta    (slice_in_meta),
-    .in_limits  (slice_in_limits),
+    .in_data    (slice_in_data[0]),
+    .in_meta    (slice_in_meta[0]),
+    .in_limits  (slice_in_limits[0]),
     .in_ready   (slice_in_ready[0]),
     .out_offer  (slice_out_offer[0]),
     .out_beats  (slice_out_beats[0]),
@@ -349,9 +356,9 @@ module dbe_top
     .clk_core   (slice_clock[1]),
     .rst_core_n (slice_reset_n[1]),
     .in_valid   (slice_in_valid[1]),
-    .in_data    (slice_in_data),
-    .in_meta    (slice_in_meta),
-    .in_limits  (slice_in_limits),
+    .in_data    (slice_in_data[0]),
+    .in_meta    (slice_in_meta[0]),
+    .in_limits  (slice_in_limits[0]),
     .in_ready   (slice_in_ready[1]),
     .out_offer  (slice_out_offer[1]),
     .out_beats  (slice_out_beats[1]),
@@ -378,9 +385,9 @@ module dbe_top
     .clk_core   (slice_clock[2]),
     .rst_core_n (slice_reset_n[2]),
     .in_valid   (slice_in_valid[2]),
-    .in_data    (slice_in_data),
-    .in_meta    (slice_in_meta),
-    .in_limits  (slice_in_limits),
+    .in_data    (slice_in_data[1]),
+    .in_meta    (slice_in_meta[1]),
+    .in_limits  (slice_in_limits[1]),
     .in_ready   (slice_in_ready[2]),
     .out_offer  (slice_out_offer[2]),
     .out_beats  (slice_out_beats[2]),
@@ -407,9 +414,9 @@ module dbe_top
     .clk_core   (slice_clock[3]),
     .rst_core_n (slice_reset_n[3]),
     .in_valid   (slice_in_valid[3]),
-    .in_data    (slice_in_data),
-    .in_meta    (slice_in_meta),
-    .in_limits  (slice_in_limits),
+    .in_data    (slice_in_data[1]),
+    .in_meta    (slice_in_meta[1]),
+    .in_limits  (slice_in_limits[1]),
     .in_ready   (slice_in_ready[3]),
     .out_offer  (slice_out_offer[3]),
     .out_beats  (slice_out_beats[3]),
@@ -436,9 +443,9 @@ module dbe_top
     .clk_core   (slice_clock[4]),
     .rst_core_n (slice_reset_n[4]),
     .in_valid   (slice_in_valid[4]),
-    .in_data    (slice_in_data),
-    .in_meta    (slice_in_meta),
-    .in_limits  (slice_in_limits),
+    .in_data    (slice_in_data[0]),
+    .in_meta    (slice_in_meta[0]),
+    .in_limits  (slice_in_limits[0]),
     .in_ready   (slice_in_ready[4]),
     .out_offer  (slice_out_offer[4]),
     .out_beats  (slice_out_beats[4]),
@@ -465,9 +472,9 @@ module dbe_top
     .clk_core   (slice_clock[5]),
     .rst_core_n (slice_reset_n[5]),
     .in_valid   (slice_in_valid[5]),
-    .in_data    (slice_in_data),
-    .in_meta    (slice_in_meta),
-    .in_limits  (slice_in_limits),
+    .in_data    (slice_in_data[0]),
+    .in_meta    (slice_in_meta[0]),
+    .in_limits  (slice_in_limits[0]),
     .in_ready   (slice_in_ready[5]),
     .out_offer  (slice_out_offer[5]),
     .out_beats  (slice_out_beats[5]),
@@ -494,9 +501,9 @@ module dbe_top
     .clk_core   (slice_clock[6]),
     .rst_core_n (slice_reset_n[6]),
     .in_valid   (slice_in_valid[6]),
-    .in_data    (slice_in_data),
-    .in_meta    (slice_in_meta),
-    .in_limits  (slice_in_limits),
+    .in_data    (slice_in_data[1]),
+    .in_meta    (slice_in_meta[1]),
+    .in_limits  (slice_in_limits[1]),
     .in_ready   (slice_in_ready[6]),
     .out_offer  (slice_out_offer[6]),
     .out_beats  (slice_out_beats[6]),
@@ -523,9 +530,9 @@ module dbe_top
     .clk_core   (slice_clock[7]),
     .rst_core_n (slice_reset_n[7]),
     .in_valid   (slice_in_valid[7]),
-    .in_data    (slice_in_data),
-    .in_meta    (slice_in_meta),
-    .in_limits  (slice_in_limits),
+    .in_data    (slice_in_data[1]),
+    .in_meta    (slice_in_meta[1]),
+    .in_limits  (slice_in_limits[1]),
     .in_ready   (slice_in_ready[7]),
     .out_offer  (slice_out_offer[7]),
     .out_beats  (slice_out_beats[7]),

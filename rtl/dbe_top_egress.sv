@@ -28,9 +28,8 @@ module dbe_top_egress
 
   localparam int BEAT_BITS = DATA_BITS + META_BITS;
 
-  // Slices 0, 1, 4 and 5 sit in the west half of the die, 2, 3, 6 and 7 in the east half
-  localparam logic [SLICES-1:0] WEST_GROUP = 8'b0011_0011;
-  localparam logic [SLICES-1:0] EAST_GROUP = 8'b1100_1100;
+  // Column c of the slice array holds slices c and c + COLUMNS
+  localparam int COLUMNS = SLICES / 2;
 
   // ==========================================================================
   // Grant control
@@ -110,63 +109,58 @@ module dbe_top_egress
   // ==========================================================================
   // AND-OR tree, three register stages
   // ==========================================================================
-  logic [1:0]                 group_valid;
-  logic [1:0][BEAT_BITS-1:0]  group_beat;
-  logic [1:0][BEAT_BITS-1:0]  group_next;
-  logic [1:0]                 group_clock;
-  logic                       middle_valid;
-  logic [BEAT_BITS-1:0]       middle_beat;
-  logic                       middle_clock;
-  logic                       west_valid;
-  logic [BEAT_BITS-1:0]       west_beat;
-  logic                       west_clock;
+  // The first stage has a register over each column, so that the beats of a
+  // south-row slice run straight north over the slice above it.
+  logic [COLUMNS-1:0]                column_valid;
+  logic [COLUMNS-1:0]                column_load;
+  logic [COLUMNS-1:0][BEAT_BITS-1:0] column_beat;
+  logic [COLUMNS-1:0][BEAT_BITS-1:0] column_next;
+  logic [COLUMNS-1:0]                column_clock;
+  logic [BEAT_BITS-1:0]              middle_next;
+  logic                              middle_valid;
+  logic [BEAT_BITS-1:0]              middle_beat;
+  logic                              middle_clock;
+  logic                              west_valid;
+  logic [BEAT_BITS-1:0]              west_beat;
+  logic                              west_clock;
 
-  always_comb begin
-    group_next = '0;
-    for (int slice = 0; slice < SLICES; slice++) begin
-      if (WEST_GROUP[slice]) begin
-        group_next[0] = group_next[0] |
-                        ({slice_out_meta[slice], slice_out_data[slice]} & {BEAT_BITS{slice_out_valid[slice]}});
-      end
-      if (EAST_GROUP[slice]) begin
-        group_next[1] = group_next[1] |
-                        ({slice_out_meta[slice], slice_out_data[slice]} & {BEAT_BITS{slice_out_valid[slice]}});
-      end
+  for (genvar column = 0; column < COLUMNS; column++) begin : gen_column
+    localparam int NORTH = column;
+    localparam int SOUTH = column + COLUMNS;
+
+    assign column_load[column] = slice_out_valid[NORTH] | slice_out_valid[SOUTH];
+    assign column_next[column] =
+      ({slice_out_meta[NORTH], slice_out_data[NORTH]} & {BEAT_BITS{slice_out_valid[NORTH]}}) |
+      ({slice_out_meta[SOUTH], slice_out_data[SOUTH]} & {BEAT_BITS{slice_out_valid[SOUTH]}});
+
+    dbe_clock_gate u_column_gate (
+      .clk       (clk),
+      .enable    (column_load[column]),
+      .scan_en   (scan_en),
+      .clk_gated (column_clock[column])
+    );
+
+    always_ff @(posedge column_clock[column]) begin
+      column_beat[column] <= column_next[column];
     end
   end
 
-  dbe_clock_gate u_west_group_gate (
-    .clk       (clk),
-    .enable    ((slice_out_valid & WEST_GROUP) != '0),
-    .scan_en   (scan_en),
-    .clk_gated (group_clock[0])
-  );
-
-  dbe_clock_gate u_east_group_gate (
-    .clk       (clk),
-    .enable    ((slice_out_valid & EAST_GROUP) != '0),
-    .scan_en   (scan_en),
-    .clk_gated (group_clock[1])
-  );
-
-  always_ff @(posedge group_clock[0]) begin
-    group_beat[0] <= group_next[0];
-  end
-
-  always_ff @(posedge group_clock[1]) begin
-    group_beat[1] <= group_next[1];
+  always_comb begin
+    middle_next = '0;
+    for (int column = 0; column < COLUMNS; column++) begin
+      middle_next = middle_next | (column_beat[column] & {BEAT_BITS{column_valid[column]}});
+    end
   end
 
   dbe_clock_gate u_middle_gate (
     .clk       (clk),
-    .enable    (group_valid != '0),
+    .enable    (column_valid != '0),
     .scan_en   (scan_en),
     .clk_gated (middle_clock)
   );
 
   always_ff @(posedge middle_clock) begin
-    middle_beat <= (group_beat[0] & {BEAT_BITS{group_valid[0]}}) |
-                   (group_beat[1] & {BEAT_BITS{group_valid[1]}});
+    middle_beat <= middle_next;
   end
 
   dbe_clock_gate u_west_gate (
@@ -182,14 +176,13 @@ module dbe_top_egress
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      group_valid  <= '0;
+      column_valid <= '0;
       middle_valid <= 1'b0;
       west_valid   <= 1'b0;
     end else begin
-      group_valid[0] <= (slice_out_valid & WEST_GROUP) != '0;
-      group_valid[1] <= (slice_out_valid & EAST_GROUP) != '0;
-      middle_valid   <= group_valid != '0;
-      west_valid     <= middle_valid;
+      column_valid <= column_load;
+      middle_valid <= column_valid != '0;
+      west_valid   <= middle_valid;
     end
   end
 

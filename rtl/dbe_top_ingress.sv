@@ -4,6 +4,9 @@
 
 module dbe_top_ingress
   import dbe_pkg::*;
+#(
+  parameter int HALVES = 2
+)
 (
   input  logic                                clk,
   input  logic                                reset,
@@ -21,9 +24,9 @@ module dbe_top_ingress
 
   // Slices
   output logic [SLICES-1:0]                   slice_in_valid,
-  output logic [DATA_BITS-1:0]                slice_in_data,
-  output logic [META_BITS-1:0]                slice_in_meta,
-  output logic [LIMIT_BITS-1:0]               slice_in_limits,
+  output logic [HALVES-1:0][DATA_BITS-1:0]    slice_in_data,
+  output logic [HALVES-1:0][META_BITS-1:0]    slice_in_meta,
+  output logic [HALVES-1:0][LIMIT_BITS-1:0]   slice_in_limits,
   input  logic [SLICES-1:0]                   slice_in_ready,
   input  logic [SLICES-1:0]                   permit,
 
@@ -170,7 +173,6 @@ module dbe_top_ingress
   logic [META_BITS-1:0]  first_meta;
   logic [LIMIT_BITS-1:0] first_limits;
   logic                  first_clock;
-  logic                  second_clock;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -195,17 +197,28 @@ module dbe_top_ingress
     first_limits <= west_limits;
   end
 
-  dbe_clock_gate u_second_gate (
-    .clk       (clk),
-    .enable    (first_valid != '0),
-    .scan_en   (scan_en),
-    .clk_gated (second_clock)
-  );
+  // The second stage has a copy for each half of the die, which drives the
+  // four slices of that half. Every copy loads on any valid beat, so all
+  // copies hold the same word and each slice sees what a single register
+  // would give.
+  logic                  second_load;
+  logic [HALVES-1:0]     second_clock;
 
-  always_ff @(posedge second_clock) begin
-    slice_in_data   <= first_data;
-    slice_in_meta   <= first_meta;
-    slice_in_limits <= first_limits;
+  assign second_load = first_valid != '0;
+
+  for (genvar half = 0; half < HALVES; half++) begin : gen_half
+    dbe_clock_gate u_second_gate (
+      .clk       (clk),
+      .enable    (second_load),
+      .scan_en   (scan_en),
+      .clk_gated (second_clock[half])
+    );
+
+    always_ff @(posedge second_clock[half]) begin
+      slice_in_data[half]   <= first_data;
+      slice_in_meta[half]   <= first_meta;
+      slice_in_limits[half] <= first_limits;
+    end
   end
 
   // ==========================================================================

@@ -138,7 +138,25 @@ clean:
 # ============================================================================
 # The top is laid out on the slice's abstract, so the slice is placed and its
 # views written first. The top's stages are the ones above with LEVEL=dbe_top.
-.PHONY: top-place
+.PHONY: top-place top-check-fails top-ci
 top-place:
 	$(MAKE) abstract LEVEL=dbe_slice THREADS=$(THREADS)
 	$(MAKE) place LEVEL=dbe_top THREADS=$(THREADS)
+
+# The top's check must fail on a copy of the placed top in which u_slice1 has
+# moved 2 um east, which widens its channel to u_slice0 past 12 um.
+TOP_BAD_DEF = build/dbe_top/bad/wide_channel.def
+
+top-check-fails: top-place
+	mkdir -p $(dir $(TOP_BAD_DEF))
+	awk '/^ *- u_slice1 dbe_slice / { $$7 += 2000 } { print }' build/dbe_top/5_place.def > $(TOP_BAD_DEF)
+	! $(MAKE) --no-print-directory check-floorplan LEVEL=dbe_top CHECK_DEF=$(TOP_BAD_DEF)
+	@echo "check-floorplan: a channel of over 12 um at the top was refused"
+
+# CI places the top and holds it to its targets before the slice's own steps.
+# The top's equivalence job stays out, because it has not yet ended in a
+# proof within its budget.
+ci: top-ci
+
+top-ci: top-check-fails
+	$(MAKE) --no-print-directory check-floorplan LEVEL=dbe_top

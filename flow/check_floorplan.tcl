@@ -16,8 +16,8 @@ if {[info exists ::env(TECH)]} {
 # Targets of the specification
 # ============================================================================
 set targets [dict create \
-  dbe_slice [dict create utilization 0.53 aspect 1.2 top_layer M6 routing routing_partition.tcl] \
-  dbe_top   [dict create utilization {}   aspect 2.0 top_layer M7 routing routing_top.tcl]]
+  dbe_slice [dict create utilization 0.53 aspect 1.2 top_layer M6 routing routing_partition.tcl channel {}] \
+  dbe_top   [dict create utilization {}   aspect 2.0 top_layer M7 routing routing_top.tcl channel 12.0]]
 set chain_limit 300
 set tolerance   0.01
 
@@ -96,7 +96,11 @@ if {$utilization_target ne ""} {
 # ============================================================================
 # Halos
 # ============================================================================
-# No row and no cell may come closer to a macro than the halo.
+# No row and no cell may come closer to a macro than the halo. The top keeps
+# its rows the row halo away from the slices.
+if {$level eq "dbe_top"} {
+  set macro_halo $row_halo
+}
 set rows [$block getRows]
 set intruders 0
 set macros {}
@@ -121,6 +125,69 @@ foreach inst $macros {
 }
 result halos [expr {$macro_halo > 0 && $intruders == 0 && [llength $macros] > 0}] \
   [format "%d macros, halo %.2f um, %d rows inside a halo" [llength $macros] $macro_halo $intruders]
+
+# ============================================================================
+# Channels between slices
+# ============================================================================
+# A channel lies between two slices that face each other across a gap with
+# no third slice in it.
+proc facing {a b axis} {
+  set abox [$a getBBox]
+  set bbox [$b getBBox]
+  if {$axis eq "x"} {
+    return [expr {[$bbox xMin] >= [$abox xMax] && [$bbox yMin] < [$abox yMax] && [$abox yMin] < [$bbox yMax]}]
+  }
+  return [expr {[$bbox yMin] >= [$abox yMax] && [$bbox xMin] < [$abox xMax] && [$abox xMin] < [$bbox xMax]}]
+}
+
+proc gap {a b axis} {
+  if {$axis eq "x"} {
+    return [um [expr {[[$b getBBox] xMin] - [[$a getBBox] xMax]}]]
+  }
+  return [um [expr {[[$b getBBox] yMin] - [[$a getBBox] yMax]}]]
+}
+
+set channel_limit [dict get $targets $level channel]
+if {$channel_limit ne ""} {
+  set slices {}
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "dbe_slice"} {
+      lappend slices $inst
+    }
+  }
+  set channels 0
+  set widest 0.0
+  set faults {}
+  foreach axis {x y} {
+    foreach a $slices {
+      foreach b $slices {
+        if {$a eq $b || ![facing $a $b $axis]} {
+          continue
+        }
+        set inside 0
+        foreach c $slices {
+          if {$c ne $a && $c ne $b && [facing $a $c $axis] && [facing $c $b $axis]} {
+            set inside 1
+          }
+        }
+        if {$inside} {
+          continue
+        }
+        set width [gap $a $b $axis]
+        incr channels
+        set widest [expr {max($widest, $width)}]
+        if {$width > $channel_limit + 1e-6} {
+          lappend faults [format "%s to %s %.3f um" [$a getName] [$b getName] $width]
+        }
+      }
+    }
+  }
+  # Four columns and two rows have three channels in each row and one in
+  # each column
+  result channels [expr {[llength $slices] == 8 && $channels == 10 && [llength $faults] == 0}] \
+    [format "%d slices, %d channels, widest %.3f um, limit %.1f um %s" \
+      [llength $slices] $channels $widest $channel_limit [lrange $faults 0 3]]
+}
 
 # ============================================================================
 # Pin sides
@@ -281,8 +348,7 @@ foreach inst [$block getInsts] {
 }
 
 # The next stop of a chain from a net, through buffers and inverters that
-# repair may have put into it: a scan flop or a scan output. A chain of the
-# top that enters a hardened block at once is the block's own.
+# repair may have put into it: a scan flop or a scan output.
 proc next_stop {net depth} {
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "SI"} {
@@ -310,6 +376,22 @@ proc next_stop {net depth} {
   return ""
 }
 
+# A scan input of the top that reaches a hardened block, through repair
+# buffers alone, starts a chain of the block
+proc block_chain {net depth} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] && [$iterm isInputSignal]} {
+      return 1
+    }
+    if {$depth < 16 && [[$iterm getMTerm] getName] eq "A" && [$inst findITerm Y] ne "NULL"
+        && [llength [$inst getITerms]] <= 4 && [block_chain [[$inst findITerm Y] getNet] [expr {$depth + 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set chains 0
 set chained 0
 set faults {}
@@ -319,13 +401,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set net [$bterm getNet]
-  set into_block 0
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set into_block 1
-    }
-  }
-  if {$into_block} {
+  if {[block_chain $net 0]} {
     continue
   }
   set length 0

@@ -105,21 +105,15 @@ foreach channel $channels {
 # ============================================================================
 # Rows and taps
 # ============================================================================
-# Cells in the channels between columns can reach their neighbours only
-# along the channel, since the slices block M1 to M6 on both sides. The
-# channels keep their rows for the repeaters and clock buffers that later
-# repairs put there, and a soft blockage keeps global placement out of them.
+# The channels between columns get no rows. A cell there could reach other
+# cells only along the channel, since the slices block M1 to M6 on both
+# sides, and the repair buffers that legalization pushed into them from over
+# the slices overfilled their tracks. Row pieces narrower than the limit are
+# dropped, which takes exactly those channels. The channel between the rows
+# keeps its rows for the repeaters at the south-row pins.
 set tap_master [lindex [read_list $tech/tap_cells.txt] 0]
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-  -halo_width_x $row_halo -halo_width_y $row_halo
-
-foreach row {0 4} {
-  for {set column 0} {$column < 3} {incr column} {
-    lassign [slice_box [expr {$row + $column}]] lx ly ux uy
-    set east [lindex [slice_box [expr {$row + $column + 1}]] 0]
-    create_blockage -region [list $ux $ly $east $uy] -soft
-  }
-}
+  -halo_width_x $row_halo -halo_width_y $row_halo -row_min_width $row_min_width
 
 # ============================================================================
 # Ports

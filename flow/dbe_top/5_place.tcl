@@ -21,6 +21,12 @@ proc dbu {value} {
 set_dont_use [concat [read_list $tech/dont_use.txt] $other_flops]
 source $tech/routing_top.tcl
 
+# The top's long nets run on M4 to M7, and over a slice on M7 alone, so their
+# estimate takes those layers rather than the M2 to M5 of the set-up. With
+# the lower layers a 190 um wire from the band to a south-row pin looks too
+# slow to go unbuffered, and a buffer has no site over the slice.
+set_wire_rc -signal -layers $estimate_layers
+
 # ============================================================================
 # Band geometry
 # ============================================================================
@@ -58,11 +64,12 @@ proc pin_centre {slice port} {
 # logic that feeds its registers along with them. Ingress runs in the upper
 # half of the band and egress in the lower half. The ingress port stage and
 # the egress skid buffer with the grant control, which reads egr_ready
-# without a register, stand at the west pins. The second broadcast stage
-# drives all eight slices from the middle of the band, and the first stands
-# halfway between it and the west edge. Each egress group stage sits over the
-# egress pins of its four slices, and the merge stages step from there back
-# to the west. The root clock gates stand under the clock pin.
+# without a register, stand at the west pins. Each copy of the second
+# broadcast stage sits over the ingress pins of its half of the die, and the
+# first stage between the copies and the west edge. Each column's first merge
+# stage sits over that column's egress pins, so that the wires to both of its
+# slices run straight north and south, and the later merge stages step from
+# the middle back to the west. The root clock gates stand under the clock pin.
 
 # Instance names keep the escapes of their hierarchy, which the patterns leave out
 proc plain_name {inst} {
@@ -153,30 +160,47 @@ fence ingress_port $members 0.0 {*}$upper
 set members [with_fanin [guide_members {^u_egress\.(u_buffer\.|egr_|remaining|last_grant|slice_out_(grant|stall)|stall_late)}]]
 fence egress_port $members 0.0 {*}$lower
 
-set members [with_fanin [guide_members {^u_ingress\.(slice_in_(data|meta|limits)|u_second_gate\.)}]]
-fence broadcast_second $members $middle {*}$upper
-
-set members [with_fanin [guide_members {^u_ingress\.(first_(data|meta|limits)|u_first_gate\.)}]]
-fence broadcast_first $members [expr {$middle / 2.0}] {*}$upper
-
-set group_flops [guide_members {^u_egress\.group_beat\[\d+\]}]
-set group_width [expr {[llength $group_flops] / 2}]
-set group_centres {}
-foreach group {0 1} slices {{0 1 4 5} {2 3 6 7}} {
-  set members {}
-  foreach inst $group_flops {
-    regexp {group_beat\[(\d+)\]} [plain_name $inst] -> bit
-    if {$bit / $group_width == $group} {
+# Copy h of the second broadcast stage holds bits [h * width +: width] of
+# each flattened word and feeds the slices of columns 2h and 2h + 1
+set second_flops [guide_members {^u_ingress\.slice_in_(data|meta|limits)\[\d+\]}]
+set word_widths [dict create data 256 meta 64 limits 33]
+set copy_centres {}
+foreach half {0 1} columns {{0 1} {2 3}} {
+  set members [guide_members "^u_ingress\\.gen_half\\\[$half\\\]\\.u_second_gate\\."]
+  foreach inst $second_flops {
+    regexp {slice_in_(data|meta|limits)\[(\d+)\]} [plain_name $inst] -> word bit
+    if {$bit / [dict get $word_widths $word] == $half} {
       lappend members $inst
     }
   }
-  set xs [lmap slice $slices {pin_centre u_slice$slice out_data}]
-  set centre [expr {[tcl::mathop::+ {*}$xs] / 4.0}]
-  lappend group_centres $centre
-  fence egress_group$group [with_fanin $members] $centre {*}$lower
+  set xs [lmap column $columns {pin_centre u_slice$column in_data}]
+  set centre [expr {[tcl::mathop::+ {*}$xs] / 2.0}]
+  lappend copy_centres $centre
+  fence broadcast_second$half $members $centre {*}$upper
 }
 
-set merge_x [expr {([lindex $group_centres 0] + [lindex $group_centres 1]) / 2.0}]
+# The first stage stands halfway between the west edge and the east copy
+set members [with_fanin [guide_members {^u_ingress\.(first_(data|meta|limits)|u_first_gate\.)}]]
+fence broadcast_first $members [expr {[lindex $copy_centres 1] / 2.0}] {*}$upper
+
+# The first merge stage has a register set over the egress pins of each column
+set column_flops [guide_members {^u_egress\.column_beat\[\d+\]}]
+set column_width [expr {[llength $column_flops] / 4}]
+set merge_centres {}
+for {set column 0} {$column < 4} {incr column} {
+  set members [guide_members "^u_egress\\.gen_column\\\[$column\\\]\\.u_column_gate\\."]
+  foreach inst $column_flops {
+    regexp {column_beat\[(\d+)\]} [plain_name $inst] -> bit
+    if {$bit / $column_width == $column} {
+      lappend members $inst
+    }
+  }
+  set centre [pin_centre u_slice$column out_data]
+  lappend merge_centres $centre
+  fence egress_column$column [with_fanin $members] $centre {*}$lower
+}
+
+set merge_x [expr {[tcl::mathop::+ {*}$merge_centres] / 4.0}]
 set members [with_fanin [guide_members {^u_egress\.(middle_beat|u_middle_gate\.)}]]
 fence egress_middle $members $merge_x {*}$lower
 
@@ -405,20 +429,24 @@ close $report
 # ============================================================================
 # Repair and detailed placement
 # ============================================================================
-# Scan enable and the broadcast nets to the slices get their buffer trees
-# here. The long nets between the band and the slices are then buffered for
-# setup, so that the report shows what the placement allows.
+# Scan enable and the nets between the band and the slices get their buffer
+# trees here, and the long nets are then buffered for setup. Setup repair
+# swaps no pins and so rebuilds no logic, because the cells of a rebuilt cone
+# are put on the straight line between their pins, often over a slice, and
+# legalization then moves them up to 150 um to the nearest row.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+repair_timing -setup -skip_pin_swap
 detailed_placement
 
-# Buffers that the repairs put over a slice are legalized into the band or a
-# channel, up to 140 um away, so the nets they drive are repaired once more.
+# Buffers that the repairs put over a slice are legalized into the band or
+# the channel between the rows, so the nets they drive are repaired once
+# more. The placement is not improved afterwards, because its moves took
+# buffers away from the slice pins and left about 700 pins far over their
+# slew limit.
 estimate_parasitics -placement
 repair_design
 detailed_placement
-improve_placement
 check_placement -verbose
 
 # ============================================================================
@@ -444,15 +472,34 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
 
 # ============================================================================
+# Cell counts
+# ============================================================================
+set counts [dict create logic 0 flops 0 buffers 0 slices 0 physical 0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock]} {
+    dict incr counts slices
+  } elseif {[$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} {
+    dict incr counts physical
+  } elseif {[$master isSequential]} {
+    dict incr counts flops
+  } elseif {[regexp {^(BUF|INV|HB|CKINV)} $name]} {
+    dict incr counts buffers
+  } else {
+    dict incr counts logic
+  }
+}
+set stat [open $build/5_place.stat w]
+foreach kind {logic flops buffers slices physical} {
+  puts $stat [format "%-24s %10d" $kind [dict get $counts $kind]]
+}
+puts $stat [format "%-24s %10d" instances [tcl::mathop::+ {*}[dict values $counts]]]
+close $stat
+
+# ============================================================================
 # Checkpoint
 # ============================================================================
 connect_supplies
 save_stage 5_place
 write_verilog -remove_cells [read_list $tech/tap_cells.txt] $build/5_place.v
-
-# ============================================================================
-# Congestion
-# ============================================================================
-# A trial global route after the checkpoint shows whether the M7 crossing
-# over the north row and the channel below it have room.
-global_route -allow_congestion -congestion_report_file $build/5_place.congestion.rpt

@@ -9,6 +9,7 @@ set aspect_ratio     2.0
 set channel_limit    12.0
 set column_step      1.728
 set row_halo         1.0
+set row_min_width    20.0
 set tap_distance     20
 
 # ============================================================================
@@ -58,3 +59,4 @@ set vss_bump_origin  50.0
 set chain_limit      300
 set place_density    0.55
 set fence_density    0.25
+set estimate_layers  {M4 M5 M6 M7}

@@ -24,11 +24,12 @@ slice-place-1      slice     before 65699bc placement   -231.3     -449.4    -- 
 slice-place-2      slice     65699bc+       placement   0 (+68.6)  0         --    2%         --   6,617       First Slice Placement
 slice-place-256    slice     3346784 (256)  placement   0 (+57.3)  0         --    2%         --   6,600       Slice Size and CONTEXTS
 slice-place-160    slice     3346784        placement   0 (+66.8)  0         --    2%         --   6,004       Slice Size and CONTEXTS
+slice-place-5      slice     04afea8        placement   0 (+58.2)  0         --    --         --   --          One-Slice Egress Rate
 top-place-1        top       afb1e1c        placement   0 (+78.9)  0         --    9%         --   --          Top Placement
 top-place-2        top       1115208        placement   0 (+135.6) 0         --    1%         --   --          Top Placement
 bench-1            top       d90aca5        testbench   --         --        --    --         --   --          One-Slice Egress Rate
 bench-2            top       bef390d        testbench   --         --        --    --         --   --          One-Slice Egress Rate
-bench-3            top       04afea8        testbench   --         --        --    --         --   --          One-Slice Egress Rate
+bench-3            top       92bc702        testbench   --         --        --    --         --   --          One-Slice Egress Rate
 =================  ========  =============  ==========  =========  ========  ====  =========  ===  ==========  =============================
 
 A WNS of 0 means that no endpoint fails, and the worst slack follows in

@@ -44,3 +44,6 @@ be written at initialization. 160 is the smallest value at which every macro
 holds descriptors, so ``CONTEXTS`` is 160 and the planned sizes are corrected
 in the specification (51,800 instances for a placed slice). The scan chain
 count of 40 per slice holds at every value.
+
+The placed slice at 160 contexts (slice-place-160) is shown in
+``slice_place_160.png`` beside this record.

@@ -35,7 +35,7 @@ Figures come from the runs named in the table. Each run is listed with its commi
 | Static IR drop | 0.6% slice, 1.4% top | not measured | | open |
 | Layer RC fit, stage margins | 5% / 12%, 10 ps | not measured | | open |
 | Coverage | 90% of lines and branches | 99.5% lines, 98.7% branches (estimate on an earlier bench with one check printed) | scratch run | open until measured on the whole bench |
-| Mutants | 85% of 30, 70% of 20 | not measured | | open |
+| Mutants | 85% of 30, 70% of 20 in control | top 21 of 30 (70%), slice 18 of 30 (60%); control logic passed | CI, first draw | open, listed in `signoff/pending` |
 | DRC, LVS, routing, antennas | clean | not run | | open |
 
 ## What is closed and what is open

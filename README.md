@@ -57,7 +57,7 @@ Open: clock trees, routing, GDS and a whole sign-off run at both levels, the han
 | `make model` | the two protocol models (not in CI) |
 | `bash .ci/run` | the CI checks, with the test command below |
 
-The test command of CI is `signoff run signoff/dbe_top.toml --only lock,design,bench` and the same for `signoff/dbe_slice.toml`, followed by `make ci` and `signoff run --early` on both levels.
+A clean run of `.ci/run` at commit 92cd2d0 took about 25 minutes on 8 threads, 20 of them in the mutant draws (14.6 minutes at the top, 5.3 at the slice), and passed all six steps. The test command of CI is `signoff run signoff/dbe_top.toml --only lock,design,bench` and the same for `signoff/dbe_slice.toml`, followed by `make ci` and `signoff run --early` on both levels.
 
 `build/` is expected to be a link to a folder under `/var/cache`; every result is rebuilt from the committed files.
 

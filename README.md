@@ -12,37 +12,37 @@ Figures come from the runs named in the table. Each run is listed with its commi
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Ingress rate, workload | 1000 beats per 1000 cycles | 1000 | bench-3, `+test=workload` | met |
-| Egress rate, workload | 1000 beats per 1000 cycles | 1000 | bench-3, `+test=workload` | met |
-| One slice, 16-beat and 2-beat packets | 1000 in and out | 1000 / 1000 for both | bench-3, `+test=one_slice` | met |
-| Testbench runs on the RTL | all pass | 12 of 12 | bench-3 | met |
-| One slice, one-beat packets | 1000 in | 1000 | bench-3, `+test=one_slice` | met |
-| Slice setup at placement (SS, OCV, ideal clock) | WNS no worse than -55 ps | 0 ps (worst slack +58.2) | slice-place-5 | met |
-| Top setup at placement (SS, OCV, ideal clock) | WNS no worse than -55 ps | 0 ps (worst slack +135.6) | top-place-2 | met |
-| Slice size, placed | 27,000 planned | 52,740 | slice-place-5 | planned size corrected (`runs/slice_size.rst`), listed in `signoff/pending` |
-| Top size, placed | 16,000 planned | 53,679 with taps, 26,038 of them buffers | top-place-2 | planned size corrected, listed |
-| Slice outline | 1.2:1 at 53% | 1.201:1 at 53.0% | slice-place-5, `make check-floorplan` | met |
-| Top outline | 2:1, channels at most 12 um | 1.999:1, widest channel 11.88 um | top-place-2, `make check-floorplan` | met |
-| Scan chains | at most 300 flops | slice 40 chains, top 36 chains, longest 294 | top-place-2, `make check-floorplan` | met at placement; shift simulation open |
-| Equivalence of the placed slice to the RTL | proved | proved | `make equiv`, CI | met |
-| Equivalence of the placed top to the RTL | proved | no answer after 900 s (exit 2) | `make equiv LEVEL=dbe_top` | open |
-| Protocol models | no counterexample | pass (3.08 M and 1.47 M states) | `make model` | met |
-| Early sign-off, both levels, both modes | PARTIAL with no failure | PARTIAL | CI | met |
+| Ingress rate, workload | 1000 beats per 1000 cycles | 1000 | bench-3 (92bc702), `+test=workload` | met |
+| Egress rate, workload | 1000 beats per 1000 cycles | 1000 | bench-3 (92bc702), `+test=workload` | met |
+| One slice, 16-beat and 2-beat packets | 1000 in and out | 1000 / 1000 for both | bench-3 (92bc702), `+test=one_slice` | met |
+| Testbench runs on the RTL | all pass | 12 of 12 | bench-3 (92bc702) | met |
+| One slice, one-beat packets | 1000 in | 1000 | bench-3 (92bc702), `+test=one_slice` | met |
+| Slice setup at placement (SS, OCV, ideal clock) | WNS no worse than -55 ps | 0 ps (worst slack +58.2) | slice-place-5 (04afea8) | met |
+| Top setup at placement (SS, OCV, ideal clock) | WNS no worse than -55 ps | 0 ps (worst slack +135.6) | top-place-2 (1115208) | met |
+| Slice size, placed | 27,000 planned | 52,740 | slice-place-5 (04afea8) | planned size corrected (`runs/slice_size.rst`), listed in `signoff/pending` |
+| Top size, placed | 16,000 planned | 53,679 with taps, 26,038 of them buffers | top-place-2 (1115208) | planned size corrected, listed |
+| Slice outline | 1.2:1 at 53% | 1.201:1 at 53.0% | slice-place-5 (04afea8), `make check-floorplan` | met |
+| Top outline | 2:1, channels at most 12 um | 1.999:1, widest channel 11.88 um | top-place-2 (1115208), `make check-floorplan` | met |
+| Scan chains | at most 300 flops | slice 40 chains, top 36 chains, longest 294 | top-place-2 (1115208), `make check-floorplan` | met at placement; shift simulation open |
+| Equivalence of the placed slice to the RTL | proved | proved | `make equiv`, CI run at 92cd2d0 | met |
+| Equivalence of the placed top to the RTL | proved | no answer after 900 s (exit 2) | `make equiv LEVEL=dbe_top` at 1115208 | open |
+| Protocol models | no counterexample | pass (3.08 M and 1.47 M states) | `make model` at b5643e4 | met |
+| Early sign-off, both levels, both modes | PARTIAL with no failure | PARTIAL | CI run at 92cd2d0 | met |
 | Clock insertion 595 ps, skew 100 ps | at most | not measured | | open |
 | Setup and hold at SS and FF, extracted | no violation | not measured | | open |
-| SLVT share | at most 35% of instances | 4.0% (slice, placed) | slice-place-5 | met so far |
+| SLVT share | at most 35% of instances | 4.0% (slice, placed) | slice-place-5 (04afea8) | met so far |
 | Idle power | at most 15% of full load | not measured | | open |
 | Static IR drop | 0.6% slice, 1.4% top | not measured | | open |
 | Layer RC fit, stage margins | 5% / 12%, 10 ps | not measured | | open |
-| Coverage | 90% of lines and branches | 99.5% lines, 98.7% branches (estimate on an earlier bench with one check printed) | scratch run | open until measured on the whole bench |
-| Mutants | 85% of 30, 70% of 20 in control | top 21 of 30 (70%), slice 18 of 30 (60%); control logic passed | CI, first draw | open, listed in `signoff/pending` |
+| Coverage | 90% of lines and branches | 99.5% lines, 98.7% branches (estimate on an earlier bench with one check printed) | scratch copy of the bench as it was being written (landed as 02cae32) | open until measured on the whole bench |
+| Mutants | 85% of 30, 70% of 20 in control | top 21 of 30 (70%), slice 18 of 30 (60%); control logic passed | CI run at 92cd2d0, first draw | open, listed in `signoff/pending` |
 | DRC, LVS, routing, antennas | clean | not run | | open |
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the design review with the later findings DR-13 to DR-18, the protocol models, the full RTL of both levels with `CONTEXTS` = 160, the self-checking testbench of twelve runs with its reference model, the constraints of both levels in both modes, the technology set-up, and the flow of both levels through global placement with scan stitching at the slice.
+Closed: the specification and interface (`doc/`), the design review with the later findings DR-13 to DR-18, the protocol models, the full RTL of both levels with `CONTEXTS` = 160, the self-checking testbench of twelve runs with its reference model, the constraints of both levels in both modes, the technology set-up, and the flow of both levels through global placement with scan stitching, and mutants in CI.
 
-Open: clock trees, routing, GDS and a whole sign-off run at both levels, the hand-off views, the project's own checks (flat timing, insertion delay and skew, idle power, four-state reset simulation, scan shift simulation, the layer RC fit and the stage margins), coverage and mutants in CI, and RTL freeze. Items that fail and stand in `signoff/pending` are listed there with their figures.
+Open: clock trees, routing, GDS and a whole sign-off run at both levels, the hand-off views, the project's own checks (flat timing, insertion delay and skew, idle power, four-state reset simulation, scan shift simulation, the layer RC fit and the stage margins), mutants caught to the bars, coverage in CI, and RTL freeze. Items that fail and stand in `signoff/pending` are listed there with their figures.
 
 ## Building
 

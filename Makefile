@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# Makefile : engine build from RTL through placement
+# Makefile : engine build from RTL to GDS and sign-off
 # ----------------------------------------------------------------------------
 
 LEVEL     ?= dbe_slice
@@ -43,18 +43,25 @@ define stage
 	fi
 endef
 
+# The command lines of every stage stand in tools/tools.mk and the scripts,
+# so this file is no input of a stage.
 TECH_STAMP   = $(TECH)/summary.txt.sha256
-LAYOUT_FILES = Makefile tools/tools.mk $(wildcard flow/common/*.tcl) $(wildcard flow/$(LEVEL)/settings.tcl) \
+LAYOUT_FILES = tools/tools.mk flow/common/kit.tcl flow/common/stage.tcl $(wildcard flow/$(LEVEL)/settings.tcl) \
                $(TECH_STAMP) $(SDC_FUNC)
 SLICE_VIEWS  = $(if $(filter dbe_top,$(LEVEL)),$(wildcard build/dbe_slice/dbe_slice.lef build/dbe_slice/dbe_slice_ss.lib))
+
+# Picture of a stage from its DEF
+# $(call PICTURE_CMD,STAGE)
+PICTURE_CMD = QT_QPA_PLATFORM=offscreen $(STAGE_ENV) STAGE=$(1) $(OPENROAD) -exit -no_init -no_splash \
+              flow/common/picture.tcl > $(BUILD)/$(1).picture.log 2>&1
 
 # ============================================================================
 # Stages
 # ============================================================================
-.PHONY: all tech synth floorplan pdn scan place abstract equiv \
+.PHONY: all tech synth floorplan pdn scan place cts groute route eco final gds abstract equiv \
         check-floorplan check-floorplan-fails ci clean
 
-all: place
+all: gds
 
 tech:
 	$(call stage,tech,$(TECH)/summary.txt,$(wildcard flow/tech/*.tcl),\
@@ -62,7 +69,7 @@ tech:
 
 synth: tech
 	$(call stage,1_synth,$(BUILD)/1_synth.v,\
-	  Makefile tools/tools.mk tools/synth.tcl flow/common/kit.tcl $(TECH_STAMP) $(RTL_FILES) $(SDC_FUNC) $(SLICE_VIEWS),\
+	  tools/tools.mk tools/synth.tcl flow/common/kit.tcl $(TECH_STAMP) $(RTL_FILES) $(SDC_FUNC) $(SLICE_VIEWS),\
 	  rm -rf $(BUILD)/1_synth.stages && $(SYNTH_CMD) && $(REFERENCE_CMD) && cat $(BUILD)/1_synth.stat)
 
 floorplan: synth
@@ -82,21 +89,70 @@ scan: pdn
 
 place: scan
 	$(call stage,5_place,$(BUILD)/5_place.odb,\
-	  $(LAYOUT_FILES) flow/$(LEVEL)/5_place.tcl $(PACKAGE) $(BUILD)/4_scan.odb.sha256,\
+	  $(LAYOUT_FILES) flow/$(LEVEL)/5_place.tcl flow/common/picture.tcl $(PACKAGE) $(BUILD)/4_scan.odb.sha256,\
 	  $(call LAYOUT_CMD,flow/$(LEVEL)/5_place.tcl,$(BUILD)/5_place.log) && \
 	  $(call CONGESTION_CMD,5_place) && \
-	  QT_QPA_PLATFORM=offscreen $(STAGE_ENV) $(OPENROAD) -exit -no_init -no_splash flow/common/picture.tcl \
-	    > $(BUILD)/5_place.picture.log 2>&1 && \
+	  $(call PICTURE_CMD,5_place) && \
 	  head -n 3 $(BUILD)/5_place.timing.rpt && grep -h GRT $(BUILD)/5_place.congestion.txt)
+
+cts: place
+	$(call stage,6_cts,$(BUILD)/6_cts.odb,\
+	  $(LAYOUT_FILES) flow/$(LEVEL)/6_cts.tcl $(BUILD)/5_place.odb.sha256,\
+	  $(call LAYOUT_CMD,flow/$(LEVEL)/6_cts.tcl,$(BUILD)/6_cts.log) && head -n 5 $(BUILD)/6_cts.timing.rpt)
+
+groute: cts
+	$(call stage,7_groute,$(BUILD)/7_groute.odb,\
+	  $(LAYOUT_FILES) flow/common/7_groute.tcl $(BUILD)/6_cts.odb.sha256,\
+	  $(call LAYOUT_CMD,flow/common/7_groute.tcl,$(BUILD)/7_groute.log) && head -n 5 $(BUILD)/7_groute.timing.rpt)
+
+route: groute
+	$(call stage,8_route,$(BUILD)/8_route.odb,\
+	  $(LAYOUT_FILES) flow/common/8_route.tcl $(BUILD)/7_groute.odb.sha256,\
+	  $(call LAYOUT_CMD,flow/common/8_route.tcl,$(BUILD)/8_route.log) && grep "markers left" $(BUILD)/8_route.log)
+
+eco: route
+	$(call stage,8_eco,$(BUILD)/8_eco.odb,\
+	  $(LAYOUT_FILES) flow/common/8_eco.tcl $(BUILD)/8_route.odb.sha256,\
+	  $(call LAYOUT_CMD,flow/common/8_eco.tcl,$(BUILD)/8_eco.log) && head -n 5 $(BUILD)/8_eco.timing.rpt)
+
+final: eco
+	$(call stage,9_final,$(BUILD)/9_final.odb,\
+	  $(LAYOUT_FILES) flow/common/9_final.tcl flow/common/picture.tcl $(BUILD)/8_eco.odb.sha256,\
+	  $(call LAYOUT_CMD,flow/common/9_final.tcl,$(BUILD)/9_final.log) && \
+	  $(call PICTURE_CMD,9_final) && head -n 5 $(BUILD)/9_final.timing.rpt)
+
+# ============================================================================
+# GDS
+# ============================================================================
+# The merge reads the LEFs through a technology file whose paths count from
+# the DEF's folder, so the file is made in the build folder at each run.
+PLATFORM_DIR = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+FLOW_UTILS   = $(or $(FLOW_HOME),/opt/orfs/flow)/util
+GDS_LEFS     = $(shell echo 'source flow/common/kit.tcl; puts [concat $$tech_lef $$cell_lefs $$macro_lefs]' | tclsh) \
+               $(if $(filter dbe_top,$(LEVEL)),$(abspath build/dbe_slice/dbe_slice.lef))
+GDS_CELLS    = $(sort $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_[LR]_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds)) \
+               $(if $(filter dbe_top,$(LEVEL)),$(abspath build/dbe_slice/9_final.gds))
+
+gds: final
+	$(call stage,gds,$(BUILD)/9_final.gds,\
+	  flow/common/kit.tcl $(BUILD)/9_final.odb.sha256 $(if $(filter dbe_top,$(LEVEL)),build/dbe_slice/9_final.gds.sha256),\
+	  python3 $(FLOW_UTILS)/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(BUILD)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(abspath $(BUILD)) \
+	    > $(BUILD)/gds.log 2>&1 && \
+	  GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(abspath $(BUILD))/9_final.def \
+	    -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$(abspath $(BUILD))/9_final.gds \
+	    -rd tech_file=$(abspath $(BUILD))/klayout.lyt -rd layer_map="" -r $(FLOW_UTILS)/def2stream.py \
+	    >> $(BUILD)/gds.log 2>&1 && tail -n 3 $(BUILD)/gds.log)
 
 # ============================================================================
 # Views for the top
 # ============================================================================
-# Each corner's view is written in a session of its own.
-abstract: place
+# Each corner's view is written in a session of its own, since with several
+# corners loaded every view would get the slow corner's delays.
+abstract: final
 	$(call stage,abstract,$(BUILD)/$(LEVEL)_ff.lib,\
-	  $(LAYOUT_FILES) flow/$(LEVEL)/abstract.tcl $(BUILD)/5_place.odb.sha256,\
-	  for corner in ss ff; do \
+	  $(LAYOUT_FILES) flow/$(LEVEL)/abstract.tcl $(BUILD)/9_final.odb.sha256,\
+	  for corner in ss tt ff; do \
 	    CORNER=$$corner $(call LAYOUT_CMD,flow/$(LEVEL)/abstract.tcl,$(BUILD)/abstract_$$corner.log) || exit 1; \
 	  done)
 
@@ -105,7 +161,7 @@ abstract: place
 # ============================================================================
 equiv: place
 	$(call stage,equiv,$(BUILD)/equiv.log,\
-	  Makefile tools/tools.mk $(EQUIV_INPUTS) $(BUILD)/1_synth.v.sha256 $(BUILD)/5_place.odb.sha256,\
+	  tools/tools.mk $(EQUIV_INPUTS) $(BUILD)/1_synth.v.sha256 $(BUILD)/5_place.odb.sha256,\
 	  $(EQUIV_PREP) && $(EQUIV_CMD) && tail -n 3 $(BUILD)/equiv.log)
 
 CHECK_DEF ?= $(BUILD)/5_place.def

@@ -7,7 +7,8 @@ design  = "designs/dbe_slice.json"
 
 [files]
 synth = "build/dbe_slice/1_synth.v"
-def   = "build/dbe_slice/5_place.def"
+def   = "build/dbe_slice/9_final.def"
+gds   = "build/dbe_slice/9_final.gds"
 
 # ============================================================================
 # Modes

@@ -44,8 +44,8 @@ proc read_libraries {} {
 # ============================================================================
 # An object that the SDC names and the design lacks is only a warning in the
 # timer, so the warnings are caught and stop the stage.
-proc read_constraints {sdc} {
-  set ::clock_tree_built 0
+proc read_constraints {sdc {tree_built 0}} {
+  set ::clock_tree_built $tree_built
   utl::teeStringBegin
   read_sdc $sdc
   set messages [utl::teeStringEnd]
@@ -78,6 +78,29 @@ proc open_stage {previous} {
   source $::tech/layer_rc.tcl
 }
 
+# From the clock tree on, setup is timed at SS and hold at FF in one session.
+# Port budgets then count from the tree's mean arrival, so the SDC is read
+# again once the tree exists.
+proc read_corner_libraries {} {
+  define_corners ss ff
+  foreach corner {ss ff} {
+    foreach lib [liberty_files [string toupper $corner]] {
+      read_liberty -corner $corner $lib
+    }
+    if {$::level eq "dbe_top"} {
+      read_liberty -corner $corner build/dbe_slice/dbe_slice_$corner.lib
+    }
+  }
+}
+
+proc open_tree_stage {previous} {
+  read_db $::build/$previous.odb
+  read_corner_libraries
+  read_constraints [sdc_file func] 1
+  set_propagated_clock [all_clocks]
+  source $::tech/layer_rc.tcl
+}
+
 proc save_stage {name} {
   write_db $::build/$name.odb
   write_def $::build/$name.def
@@ -107,4 +130,25 @@ proc connect_supplies {} {
   if {$loose > 0} {
     fail "$loose supply pins are unconnected"
   }
+}
+
+# ============================================================================
+# Stage reports
+# ============================================================================
+# Setup at SS and hold at FF, with the worst paths and limit violations
+proc report_stage {name} {
+  set path $::build/$name.timing.rpt
+  set report [open $path w]
+  puts $report [format "setup wns %.1f ps" [expr {min(0.0, [sta::worst_slack -max])}]]
+  puts $report [format "setup tns %.1f ps" [sta::total_negative_slack -max]]
+  puts $report [format "setup worst %.1f ps" [sta::worst_slack -max]]
+  puts $report [format "hold worst %.1f ps" [sta::worst_slack -min]]
+  puts $report [format "hold tns %.1f ps" [sta::total_negative_slack -min]]
+  close $report
+  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 >> $path
+  report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 >> $path
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $path
+  report_clock_skew -digits 1 >> $path
 }

@@ -133,14 +133,73 @@ set pages    [by_name $pages]
 set contexts [by_name $contexts]
 set links    [by_name $links]
 
-# Macro origins snap to the site grid across and to the M4 pitch along the
-# pin edge, so that every pin lies on a routing track.
-set pin_grid 0.048
+# Macro origins snap to the site grid. Along the pin edge the origin puts
+# the first M4 pin on a track of the macro's orientation, since a flip about
+# the x axis moves the pins off the grid that an unflipped macro meets.
+# Across it, the origin moves by up to eight sites in one direction until
+# every M5 track is off the pins, because the router finds no access to a
+# pin that an M5 track crosses near its outer end. The right edge is
+# returned, so that a row of macros is placed from west to east.
+set db_tech   [ord::get_db_tech]
+set m4_grid   [$block findTrackGrid [$db_tech findLayer M4]]
+set m5_grid   [$block findTrackGrid [$db_tech findLayer M5]]
+lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_step
+lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_step
+set pin_clearance 4
+set macro_shift   [expr {8 * $site_width}]
 
-proc place_at {inst x y orientation} {
-  set x [expr {$::core_x0 + round(($x - $::core_x0) / $::site_width) * $::site_width}]
-  set y [expr {ceil($y / $::pin_grid - 1e-6) * $::pin_grid}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+proc first_pin {master} {
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M4"} {
+          return [list [$box xMin] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+      }
+    }
+  }
+  fail "[$master getName] has no pin on M4"
+}
+
+proc clear_of_m5 {low high} {
+  set low  [expr {$low - $::pin_clearance - $::m5_origin}]
+  set high [expr {$high + $::pin_clearance - $::m5_origin}]
+  return [expr {floor(double($high) / $::m5_step) < ceil(double($low) / $::m5_step)}]
+}
+
+proc place_at {inst x y orientation {direction 1}} {
+  set master [$inst getMaster]
+  set width  [$master getWidth]
+  set height [$master getHeight]
+  lassign [first_pin $master] pin_low pin_high centre
+  if {$orientation in {R180 MY}} {
+    lassign [list [expr {$width - $pin_high}] [expr {$width - $pin_low}]] pin_low pin_high
+  }
+  if {$orientation in {R180 MX}} {
+    set centre [expr {$height - $centre}]
+  }
+
+  set site  [expr {round($::site_width * $::dbu)}]
+  set start [expr {round($::core_x0 * $::dbu) + round(($x - $::core_x0) / $::site_width) * $site}]
+  set left ""
+  foreach step {0 1 2 3 4 5 6 7 8} {
+    set candidate [expr {$start + $direction * $step * $site}]
+    if {[clear_of_m5 [expr {$candidate + $pin_low}] [expr {$candidate + $pin_high}]]} {
+      set left $candidate
+      break
+    }
+  }
+  if {$left eq ""} {
+    fail "no origin near x = $x keeps M5 tracks off the pins of [$inst getName]"
+  }
+
+  set origin [expr {int(ceil($y * $::dbu - 1e-6))}]
+  set offset [expr {($origin + $centre - $::m4_origin) % $::m4_step}]
+  if {$offset != 0} {
+    incr origin [expr {$::m4_step - $offset}]
+  }
+  place_macro -macro_name [$inst getName] -location [list [um $left] [um $origin]] -orientation $orientation -exact
+  return [um [expr {$left + $width}]]
 }
 
 # ============================================================================
@@ -154,17 +213,21 @@ proc place_at {inst x y orientation} {
 set page_master [[lindex $pages 0] getMaster]
 set page_width  [expr {ceil([um [$page_master getWidth]] / $site_width) * $site_width}]
 set page_height [um [$page_master getHeight]]
-set pair_pitch  [expr {floor($core_width / 4.0 / $site_width) * $site_width}]
+set pair_pitch  [expr {floor(($core_width - 8.0 * $macro_shift) / 4.0 / $site_width) * $site_width}]
 set page_channel [expr {$pair_pitch - 2.0 * $page_width}]
 if {$page_channel < $page_channel_min} {
   fail [format "page channel %.1f um is under %.1f um" $page_channel $page_channel_min]
 }
 
+set edge $core_x0
 for {set bank 0} {$bank < 4} {incr bank} {
-  set x [expr {$core_x0 + $bank * $pair_pitch}]
-  place_at [lindex $pages [expr {2 * $bank}]] $x $core_y0 R180
-  set east_x [expr {$x + $pair_pitch - $page_width}]
-  place_at [lindex $pages [expr {2 * $bank + 1}]] $east_x $core_y0 MX
+  set x [expr {max($core_x0 + $bank * $pair_pitch, $edge)}]
+  set edge [place_at [lindex $pages [expr {2 * $bank}]] $x $core_y0 R180]
+  set east_x [expr {max($x + $pair_pitch - $page_width, $edge)}]
+  set edge [place_at [lindex $pages [expr {2 * $bank + 1}]] $east_x $core_y0 MX]
+}
+if {$edge > $core_x1} {
+  fail "the page macros run past the core"
 }
 set page_top [expr {$core_y0 + $page_height}]
 
@@ -184,12 +247,13 @@ set wheel_height [um [[$wheel getMaster] getHeight]]
 
 set band_middle [expr {($page_top + $core_y1) / 2.0}]
 set wheel_x [expr {$core_x1 - ceil($wheel_width / $site_width) * $site_width}]
-place_at $wheel $wheel_x [expr {$band_middle - $wheel_height / 2.0}] R0
+place_at $wheel $wheel_x [expr {$band_middle - $wheel_height / 2.0}] R0 -1
+set wheel_x [um [[$wheel getBBox] xMin]]
 
 set pair_width [expr {2.0 * $file_width + $file_channel}]
 set cluster_width [expr {4.0 * $pair_width + $file_width + $file_channel}]
 set cluster_x [expr {$core_x0 + floor(($core_width - $cluster_width) / 2.0 / $site_width) * $site_width}]
-set cluster_limit [expr {$wheel_x - ceil(($wheel_channel + $cluster_width) / $site_width) * $site_width}]
+set cluster_limit [expr {$wheel_x - ceil(($wheel_channel + $cluster_width + 9.0 * $macro_shift) / $site_width) * $site_width}]
 if {$cluster_x > $cluster_limit} {
   set cluster_x $cluster_limit
 }
@@ -200,12 +264,15 @@ set cluster_y [expr {$band_middle - $file_height / 2.0}]
 
 set x $cluster_x
 foreach {west east} [concat $contexts $links] {
-  place_at $west $x $cluster_y MY
-  set east_x [expr {$x + $file_width + $file_channel}]
-  place_at $east $east_x $cluster_y R0
-  set x [expr {$x + $pair_width}]
+  set edge [place_at $west $x $cluster_y MY]
+  set east_x [expr {max($x + $file_width + $file_channel, $edge + $file_channel)}]
+  set edge [place_at $east $east_x $cluster_y R0]
+  set x [expr {max($east_x + $file_width, $edge)}]
 }
-place_at [lindex $frees 0] $x $cluster_y MY
+set edge [place_at [lindex $frees 0] $x $cluster_y MY]
+if {$edge + $wheel_channel > $wheel_x + 1e-6} {
+  fail "the regfile cluster leaves under $wheel_channel um beside the timer wheel"
+}
 
 set outline [open $build/2_floorplan.outline a]
 puts $outline [format "%-22s %12.3f" page_channel_um $page_channel]

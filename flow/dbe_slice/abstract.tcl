@@ -5,9 +5,8 @@
 source flow/common/stage.tcl
 
 set corner $::env(CORNER)
-set source_stage 5_place
 
-read_db $build/$source_stage.odb
+read_db $build/9_final.odb
 foreach lib [liberty_files [string toupper $corner]] {
   read_liberty $lib
 }
@@ -27,9 +26,9 @@ set copy [open $stripped w]
 puts $copy [join $lines \n]
 close $copy
 
-read_constraints $stripped
-source $tech/layer_rc.tcl
-estimate_parasitics -placement
+read_constraints $stripped 1
+set_propagated_clock [all_clocks]
+read_spef $build/9_final.spef
 
 write_timing_model -library_name dbe_slice_$corner $build/dbe_slice_$corner.lib
 if {$corner eq "ss"} {

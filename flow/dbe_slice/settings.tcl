@@ -46,3 +46,15 @@ set chain_limit      300
 set sync_pattern     *u_sync*
 set place_density    0.62
 set tap_distance     20
+
+# ============================================================================
+# Clock tree and repair
+# ============================================================================
+set clock_root_buffer  BUFx16f_ASAP7_75t_L
+set clock_tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_slew     45
+set clock_max_skew     25
+set setup_margin       20
+set hold_margin        15
+set routed_setup_margin 10
+set routed_hold_margin  8

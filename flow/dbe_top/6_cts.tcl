@@ -1,0 +1,58 @@
+# ----------------------------------------------------------------------------
+# 6_cts.tcl : engine clock tree and timing repair
+# ----------------------------------------------------------------------------
+
+source flow/common/stage.tcl
+source flow/dbe_top/settings.tcl
+
+read_db $build/5_place.odb
+read_corner_libraries
+read_constraints [sdc_file func]
+source $tech/layer_rc.tcl
+set_wire_rc -signal -layers $estimate_layers
+
+set block [ord::get_db_block]
+set_dont_use [concat [read_list $tech/dont_use.txt] $other_flops]
+source $tech/routing_top.tcl
+
+# ============================================================================
+# Port buffers
+# ============================================================================
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# The slice clock pins are sinks with the insertion delay of the slice's
+# view, so the trunk behind each root gate and the top's own registers are
+# balanced to the registers inside the slices.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_tree_buffers \
+  -max_slew $clock_max_slew -max_skew $clock_max_skew
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+read_constraints [sdc_file func] 1
+set_propagated_clock [all_clocks]
+source $tech/layer_rc.tcl
+set_wire_rc -signal -layers $estimate_layers
+estimate_parasitics -placement
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+# Delay cells are kept for hold repair alone
+unset_dont_use [read_list $tech/hold_cells.txt]
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use [read_list $tech/hold_cells.txt]
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 6_cts
+
+connect_supplies
+save_stage 6_cts

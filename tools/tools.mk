@@ -42,22 +42,6 @@ CONGESTION_CMD = $(STAGE_ENV) STAGE=$(1) $(LAYPNR) -exit -no_init -no_splash -th
 # ============================================================================
 # Equivalence
 # ============================================================================
-# The checker refuses paths through links and inputs in its working folder,
-# so it runs in the real build folder with its inputs one level below.
-EQCHECK_DIR = $(realpath $(BUILD))/eqcheck
-EQUIV_INPUTS = $(wildcard tools/eqcheck/*)
-EQUIV_CMD = (cd $(EQCHECK_DIR) && $(EQCHECK) --config job.yaml) > $(BUILD)/equiv.log 2>&1
-
-# Scan outputs come off a copy of the netlist, and the job holds scan_en low.
-empty :=
-space := $(empty) $(empty)
-comma := ,
-EQCHECK_LIBS = [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SLOW_LIBS),'$(lib)')))]
-
-EQUIV_PREP = rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in && \
-               cp $(BUILD)/1_synth.ref.v $(EQCHECK_DIR)/in/ref.v && \
-               cp $(BUILD)/1_synth.ref.v.boxes $(EQCHECK_DIR)/in/ref.v.boxes && \
-               cp -r $(BUILD)/1_synth.stages $(EQCHECK_DIR)/in/stages && \
-               tclsh tools/eqcheck/drop_output.tcl $(BUILD)/5_place.v $(EQCHECK_DIR)/in/net.v scan_out && \
-               sed -e "s|@LIBS@|$(EQCHECK_LIBS)|" -e "s|@THREADS@|$(THREADS)|" \
-                 tools/eqcheck/$(LEVEL).yaml > $(EQCHECK_DIR)/job.yaml
+# The checker's command lines stand apart, so that a change to them leaves
+# the layout stages, which count this file among their inputs, as they are.
+include tools/equiv.mk

@@ -2,12 +2,19 @@
 # dbe_top.toml : engine top-level sign-off configuration
 # ----------------------------------------------------------------------------
 
-include = "signoff/dbe_top.limits.toml"
+include = ["signoff/dbe_top.limits.toml", "signoff/dbe_top.power.toml"]
 design  = "designs/dbe_top.json"
 
 [files]
 synth = "build/dbe_top/1_synth.v"
-def   = "build/dbe_top/5_place.def"
+def   = "build/dbe_top/9_final.def"
+gds   = "build/dbe_top/9_final.gds"
+
+# The bump feed points are written by the grid stage and kept here, so that
+# the configuration reads without a build.
+[[rebuilt]]
+committed = "signoff/dbe_top.power.toml"
+built     = "build/dbe_top/power_sources.toml"
 
 # ============================================================================
 # Modes
@@ -24,7 +31,11 @@ sdc  = ["constraints/dbe_top.shift.sdc"]
 # Macros
 # ============================================================================
 [[macro]]
-name = "dbe_slice"
+name   = "dbe_slice"
+lef    = "build/dbe_slice/dbe_slice.lef"
+gds    = "build/dbe_slice/9_final.gds"
+lib    = { slow = "build/dbe_slice/dbe_slice_ss.lib", typical = "build/dbe_slice/dbe_slice_tt.lib", fast = "build/dbe_slice/dbe_slice_ff.lib" }
+report = "build/signoff/full_slice/report.json"
 
 [[macro]]
 name  = "fakeram_256x128"

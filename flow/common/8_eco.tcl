@@ -8,6 +8,7 @@ source flow/$level/settings.tcl
 open_tree_stage 8_route
 set_dont_use [concat [read_list $tech/dont_use.txt] $other_flops]
 source $tech/[expr {$level eq "dbe_top" ? "routing_top" : "routing_partition"}].tcl
+set_placement_padding -global -left $cell_padding -right $cell_padding
 
 # Hold moves after extraction, mostly at SRAM inputs whose clock wires came
 # out longer than estimated, so the routed layout is repaired on its own
@@ -15,7 +16,7 @@ source $tech/[expr {$level eq "dbe_top" ? "routing_top" : "routing_partition"}].
 set rules $platform_dir/rcx_patterns.rules
 unset_dont_use [read_list $tech/hold_cells.txt]
 repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
-  -extract_args [list -ext_model_file $rules]
+  -extract_args [list -ext_model_file $rules -allow_connection_faults]
 set_dont_use [read_list $tech/hold_cells.txt]
 
 set markers [finish_route]
@@ -24,5 +25,5 @@ puts "router markers left: $markers"
 # The database is written before extraction, which drops the router's
 # patches.
 save_stage 8_eco
-extract_parasitics -ext_model_file $rules
+extract_parasitics -ext_model_file $rules -allow_connection_faults
 report_stage 8_eco

@@ -58,3 +58,4 @@ set setup_margin       20
 set hold_margin        15
 set routed_setup_margin 10
 set routed_hold_margin  8
+set cell_padding       0

@@ -214,6 +214,10 @@ close $report
 # ============================================================================
 # Global placement
 # ============================================================================
+# Cells keep a site free on each side, because the west port stages packed
+# repair and hold buffers to over 80% in places that detailed routing could
+# not reach.
+set_placement_padding -global -left $cell_padding -right $cell_padding
 global_placement -timing_driven -routability_driven -density $place_density
 
 # ============================================================================

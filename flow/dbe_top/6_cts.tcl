@@ -12,6 +12,7 @@ source $tech/layer_rc.tcl
 set_wire_rc -signal -layers $estimate_layers
 
 set block [ord::get_db_block]
+set_placement_padding -global -left $cell_padding -right $cell_padding
 set_dont_use [concat [read_list $tech/dont_use.txt] $other_flops]
 source $tech/routing_top.tcl
 

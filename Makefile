@@ -61,7 +61,11 @@ PICTURE_CMD = QT_QPA_PLATFORM=offscreen $(STAGE_ENV) STAGE=$(1) $(OPENROAD) -exi
 .PHONY: all tech synth floorplan pdn scan place cts groute route eco final gds abstract equiv \
         check-floorplan check-floorplan-fails ci clean
 
+.DEFAULT_GOAL := all
 all: gds
+
+# The project's own checks, each with a target that must fail on a bad input
+-include checks/*.mk
 
 tech:
 	$(call stage,tech,$(TECH)/summary.txt,$(wildcard flow/tech/*.tcl),\
@@ -210,9 +214,41 @@ top-check-fails: top-place
 	@echo "check-floorplan: a channel of over 12 um at the top was refused"
 
 # CI places the top and holds it to its targets before the slice's own steps.
-# The top's equivalence job stays out, because it has not yet ended in a
-# proof within its budget.
 ci: top-ci
 
 top-ci: top-check-fails
 	$(MAKE) --no-print-directory check-floorplan LEVEL=dbe_top
+	$(MAKE) --no-print-directory equiv LEVEL=dbe_top THREADS=$(THREADS)
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# From a clean checkout: both levels to GDS, the sign-off command at the
+# slice and then at the top, and the project's own checks. Every step runs,
+# and the target fails if any step failed. Only SIGNOFF PASS counts as a pass.
+.PHONY: signoff
+SIGNOFF_JOBS  ?= 4
+SLICE_CHECKS  ?= check-floorplan check-floorplan-fails check-scan check-scan-fails \
+                 check-reset-x check-reset-x-fails check-idle-power check-idle-power-fails
+TOP_CHECKS    ?= check-floorplan top-check-fails check-scan check-scan-fails \
+                 check-reset-x check-reset-x-fails check-idle-power check-idle-power-fails \
+                 check-flat-timing check-flat-timing-fails check-clock-tree check-clock-tree-fails
+
+signoff:
+	$(MAKE) gds abstract LEVEL=dbe_slice THREADS=$(THREADS)
+	$(MAKE) gds LEVEL=dbe_top THREADS=$(THREADS)
+	@mkdir -p build/signoff; failed=; \
+	for level in dbe_slice dbe_top; do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level \
+	    > build/signoff/$$level.log 2>&1; \
+	  echo "$$level: $$(tail -n 1 build/signoff/$$level.log)"; \
+	  tail -n 1 build/signoff/$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff:$$level"; \
+	done; \
+	for check in $(SLICE_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check LEVEL=dbe_slice THREADS=$(THREADS) || failed="$$failed $$check:dbe_slice"; \
+	done; \
+	for check in $(TOP_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check LEVEL=dbe_top THREADS=$(THREADS) || failed="$$failed $$check:dbe_top"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: not passed:$$failed"; exit 1; fi; \
+	echo "make signoff: every level and check passed"

@@ -556,6 +556,9 @@ and ``scan_out``, with K = ``SLICE_SCAN_CHAINS`` (40). The T =
 
 The slice partition ``dbe_slice`` has the ports below, all on its north edge.
 Every input is registered inside the slice and every output is a register.
+The slice ports carry only what the slice reads, so the empty-byte field of
+the metadata word, the slice number and the opcode's upper bit of the command
+stay at the top.
 
 ================  =====  ===  =========================================================
 Port              Width  Dir  Contents
@@ -564,7 +567,8 @@ Port              Width  Dir  Contents
 ``rst_core_n``    1      in   synchronous active-low reset from a register of the top
 ``in_valid``      1      in   beat valid
 ``in_data``       256    in   beat data
-``in_meta``       64     in   metadata word of section 4.1
+``in_meta``       59     in   metadata word of section 4.1 without its empty-byte field:
+                              [1:0] as bits 1:0, [58:2] as bits 63:7
 ``in_limits``     33     in   profile of the packet with its first beat: [9:0] packet
                               limit, [25:10] byte limit, [31:26] expiry, [32] notify
 ``in_ready``      1      out  ingress credit
@@ -579,7 +583,8 @@ Port              Width  Dir  Contents
 ``ntf_data``      64     out  DDN record of section 4.3
 ``ntf_ready``     1      in   record ready
 ``cmd_valid``     1      in   command valid
-``cmd_data``      32     in   command word of section 4.2, already checked by the top
+``cmd_data``      9      in   command checked by the top: [0] discard, [8:1] context
+                              index in the slice (ID[10:3])
 ``cmd_ready``     1      out  command ready
 ``tick``          1      in   one-cycle tick pulse
 ``busy``          1      out  slice holds state or work (Specification, section 12)

@@ -125,6 +125,14 @@ package dbe_pkg;
   localparam int OP_WAIT_LIMIT     = 16;
   localparam int INIT_CYCLES       = 128;
 
+  // Slice ports carry only what a slice reads. Its metadata word lacks the
+  // empty-byte field, which egress derives from the length, so the fields
+  // above that field sit lower by its width. Its command word is the discard
+  // flag in bit 0 and the context index above it.
+  localparam int SLICE_META_BITS   = META_BITS - META_EMPTY_BITS;
+  localparam int SLICE_META_SHIFT  = META_EMPTY_BITS;
+  localparam int SLICE_CMD_BITS    = 1 + CTX_BITS;
+
   typedef logic [PAGE_BITS-1:0] page_t;
   typedef logic [CTX_BITS-1:0]  ctx_t;
 

@@ -13,7 +13,7 @@ module dbe_slice
 
   input  logic                   in_valid,
   input  logic [DATA_BITS-1:0]   in_data,
-  input  logic [META_BITS-1:0]   in_meta,
+  input  logic [SLICE_META_BITS-1:0] in_meta,
   input  logic [LIMIT_BITS-1:0]  in_limits,
   output logic                   in_ready,
 
@@ -30,7 +30,7 @@ module dbe_slice
   input  logic                   ntf_ready,
 
   input  logic                   cmd_valid,
-  input  logic [CMD_BITS-1:0]    cmd_data,
+  input  logic [SLICE_CMD_BITS-1:0] cmd_data,
   output logic                   cmd_ready,
 
   input  logic                   tick,

@@ -13,7 +13,7 @@ module dbe_slice_flush
   input  logic                  init_done,
 
   input  logic                  cmd_valid,
-  input  logic [CMD_BITS-1:0]   cmd_data,
+  input  logic [SLICE_CMD_BITS-1:0] cmd_data,
   output logic                  cmd_ready_q,
 
   // work in flight on contexts
@@ -98,8 +98,8 @@ module dbe_slice_flush
 
   always_ff @(posedge clk) begin
     if (cmd_valid) begin
-      port_discard <= cmd_data[CMD_OPCODE_LSB +: CMD_OPCODE_BITS] == OPCODE_DISCARD;
-      port_ctx     <= cmd_data[CMD_CONTEXT_LSB + 3 +: CTX_BITS];
+      port_discard <= cmd_data[0];
+      port_ctx     <= cmd_data[1 +: CTX_BITS];
     end
   end
 

@@ -10,7 +10,7 @@ module dbe_slice_ingress
 
   input  logic                     in_valid,
   input  logic [DATA_BITS-1:0]     in_data,
-  input  logic [META_BITS-1:0]     in_meta,
+  input  logic [SLICE_META_BITS-1:0] in_meta,
   input  logic [LIMIT_BITS-1:0]    in_limits,
   output logic                     in_ready_q,
 
@@ -59,7 +59,7 @@ module dbe_slice_ingress
   // ==========================================================================
   logic                  port_valid;
   logic [DATA_BITS-1:0]  port_data;
-  logic [META_BITS-1:0]  port_meta;
+  logic [SLICE_META_BITS-1:0] port_meta;
   logic [LIMIT_BITS-1:0] port_limits;
 
   always_ff @(posedge clk) begin
@@ -80,10 +80,10 @@ module dbe_slice_ingress
 
   packet_info_t port_info;
 
-  assign port_info.slice   = port_meta[META_CONTEXT_LSB +: 3];
-  assign port_info.profile = port_meta[META_PROFILE_LSB +: META_PROFILE_BITS];
-  assign port_info.flow    = port_meta[META_FLOW_LSB +: META_FLOW_BITS];
-  assign port_info.length  = port_meta[META_LENGTH_LSB +: META_LENGTH_BITS];
+  assign port_info.slice   = port_meta[META_CONTEXT_LSB - SLICE_META_SHIFT +: 3];
+  assign port_info.profile = port_meta[META_PROFILE_LSB - SLICE_META_SHIFT +: META_PROFILE_BITS];
+  assign port_info.flow    = port_meta[META_FLOW_LSB - SLICE_META_SHIFT +: META_FLOW_BITS];
+  assign port_info.length  = port_meta[META_LENGTH_LSB - SLICE_META_SHIFT +: META_LENGTH_BITS];
 
   // Every packet of this slice carries the same low context ID bits
   always_ff @(posedge clk) begin
@@ -95,7 +95,7 @@ module dbe_slice_ingress
   end
 
   assign admit_valid  = port_valid & port_meta[META_SOP];
-  assign admit_ctx    = port_meta[META_CONTEXT_LSB + 3 +: CTX_BITS];
+  assign admit_ctx    = port_meta[META_CONTEXT_LSB - SLICE_META_SHIFT + 3 +: CTX_BITS];
   assign admit_info   = port_info;
   assign admit_limits = port_limits;
 

@@ -60,7 +60,7 @@ module dbe_top
   logic [SLICES-1:0]                 slice_reset_n;
   logic [SLICES-1:0]                 slice_in_valid;
   logic [HALVES-1:0][DATA_BITS-1:0]  slice_in_data;
-  logic [HALVES-1:0][META_BITS-1:0]  slice_in_meta;
+  logic [HALVES-1:0][SLICE_META_BITS-1:0] slice_in_meta;
   logic [HALVES-1:0][LIMIT_BITS-1:0] slice_in_limits;
   logic [SLICES-1:0]                 slice_in_ready;
   logic [SLICES-1:0]                 slice_out_offer;
@@ -74,7 +74,7 @@ module dbe_top
   logic [SLICES-1:0][DDN_BITS-1:0]   slice_ntf_data;
   logic [SLICES-1:0]                 slice_ntf_ready;
   logic [SLICES-1:0]                 slice_cmd_valid;
-  logic [CMD_BITS-1:0]               slice_cmd_data;
+  logic [SLICE_CMD_BITS-1:0]         slice_cmd_data;
   logic [SLICES-1:0]                 slice_cmd_ready;
   logic [SLICES-1:0]                 slice_tick;
   logic [SLICES-1:0]                 slice_busy;

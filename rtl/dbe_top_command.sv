@@ -16,7 +16,7 @@ module dbe_top_command
 
   // Slices
   output logic [SLICES-1:0]   slice_cmd_valid,
-  output logic [CMD_BITS-1:0] slice_cmd_data,
+  output logic [SLICE_CMD_BITS-1:0] slice_cmd_data,
   input  logic [SLICES-1:0]   slice_cmd_ready,
   input  logic [SLICES-1:0]   permit,
 
@@ -89,7 +89,7 @@ module dbe_top_command
 
   always_ff @(posedge clk) begin
     if (send) begin
-      slice_cmd_data <= held_data;
+      slice_cmd_data <= {CTX_BITS'(index), held_data[CMD_OPCODE_LSB]};
     end
   end
 

@@ -25,7 +25,7 @@ module dbe_top_ingress
   // Slices
   output logic [SLICES-1:0]                   slice_in_valid,
   output logic [HALVES-1:0][DATA_BITS-1:0]    slice_in_data,
-  output logic [HALVES-1:0][META_BITS-1:0]    slice_in_meta,
+  output logic [HALVES-1:0][SLICE_META_BITS-1:0] slice_in_meta,
   output logic [HALVES-1:0][LIMIT_BITS-1:0]   slice_in_limits,
   input  logic [SLICES-1:0]                   slice_in_ready,
   input  logic [SLICES-1:0]                   permit,
@@ -37,7 +37,7 @@ module dbe_top_ingress
   output logic                                drop_event
 );
 
-  localparam int BEAT_BITS = DATA_BITS + META_BITS;
+  localparam int BEAT_BITS = DATA_BITS + SLICE_META_BITS;
 
   // ==========================================================================
   // Skid buffer at the port
@@ -62,7 +62,7 @@ module dbe_top_ingress
     .reset     (reset),
     .scan_en   (scan_en),
     .push      (buffer_push),
-    .push_data ({ing_meta, ing_data}),
+    .push_data ({ing_meta[META_BITS-1:META_CONTEXT_LSB], ing_meta[META_EOP:META_SOP], ing_data}),
     .pop       (buffer_pop),
     .head_data (buffer_head),
     .not_empty (buffer_valid),
@@ -73,7 +73,7 @@ module dbe_top_ingress
   // ==========================================================================
   // Context check, steering and profile lookup
   // ==========================================================================
-  logic [META_BITS-1:0]         head_meta;
+  logic [SLICE_META_BITS-1:0]   head_meta;
   logic                         head_start;
   logic                         head_end;
   logic [META_CONTEXT_BITS-1:0] head_context;
@@ -90,11 +90,11 @@ module dbe_top_ingress
   assign head_meta    = buffer_head[BEAT_BITS-1:DATA_BITS];
   assign head_start   = head_meta[META_SOP];
   assign head_end     = head_meta[META_EOP];
-  assign head_context = head_meta[META_CONTEXT_LSB +: META_CONTEXT_BITS];
+  assign head_context = head_meta[META_CONTEXT_LSB - SLICE_META_SHIFT +: META_CONTEXT_BITS];
   assign head_index   = head_context[10:3];
   assign head_slice   = SLICES'(1) << head_context[2:0];
   assign head_bad     = {1'b0, head_index} >= 9'(CONTEXTS);
-  assign head_limits  = profile_limits[head_meta[META_PROFILE_LSB +: META_PROFILE_BITS]];
+  assign head_limits  = profile_limits[head_meta[META_PROFILE_LSB - SLICE_META_SHIFT +: META_PROFILE_BITS]];
 
   // Later beats follow the slice chosen by the first beat of their packet,
   // and a beat outside a packet is dropped without a count
@@ -109,7 +109,7 @@ module dbe_top_ingress
   logic                  west_drop;
   logic                  west_start;
   logic [DATA_BITS-1:0]  west_data;
-  logic [META_BITS-1:0]  west_meta;
+  logic [SLICE_META_BITS-1:0] west_meta;
   logic [LIMIT_BITS-1:0] west_limits;
   logic [SLICES-1:0]     ready_west;
   logic                  west_target_ready;
@@ -170,7 +170,7 @@ module dbe_top_ingress
   // ==========================================================================
   logic [SLICES-1:0]     first_valid;
   logic [DATA_BITS-1:0]  first_data;
-  logic [META_BITS-1:0]  first_meta;
+  logic [SLICE_META_BITS-1:0] first_meta;
   logic [LIMIT_BITS-1:0] first_limits;
   logic                  first_clock;
 

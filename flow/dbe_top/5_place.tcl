@@ -154,8 +154,20 @@ set lower [list $band_bottom $band_middle]
 fence root_gates [guide_members {^u_clock_control\.gen_slice\[\d+\]\.u_root_gate\.}] \
   $middle [expr {$die_height - 5.0}] $die_height
 
-set members [with_fanin [guide_members {^u_ingress\.(u_buffer\.|west_|u_west_gate\.)}]]
-fence ingress_port $members 0.0 {*}$upper
+# The profile lookup stays out of the fence, so that the 32 profiles meet
+# their multiplexer where the placer puts them and only the chosen limits
+# enter the port stage. With the lookup inside, 1,056 profile wires entered
+# the fence and left 768 router markers beside it.
+set members {}
+foreach inst [guide_members {^u_ingress\.(u_buffer\.|west_|u_west_gate\.)}] {
+  if {![string match *west_limits* [plain_name $inst]]} {
+    lappend members $inst
+  }
+}
+# The port stage reaches the north edge, since the upper ingress pins lie
+# above the 6 um that the other fences leave for the root gates, and their
+# wires crowded that strip when they had to turn south into the fence.
+fence ingress_port [with_fanin $members] 0.0 $band_middle $die_height
 
 set members [with_fanin [guide_members {^u_egress\.(u_buffer\.|egr_|remaining|last_grant|slice_out_(grant|stall)|stall_late)}]]
 fence egress_port $members 0.0 {*}$lower
@@ -163,7 +175,7 @@ fence egress_port $members 0.0 {*}$lower
 # Copy h of the second broadcast stage holds bits [h * width +: width] of
 # each flattened word and feeds the slices of columns 2h and 2h + 1
 set second_flops [guide_members {^u_ingress\.slice_in_(data|meta|limits)\[\d+\]}]
-set word_widths [dict create data 256 meta 64 limits 33]
+set word_widths [dict create data 256 meta 59 limits 33]
 set copy_centres {}
 foreach half {0 1} columns {{0 1} {2 3}} {
   set members [guide_members "^u_ingress\\.gen_half\\\[$half\\\]\\.u_second_gate\\."]

@@ -50,6 +50,55 @@ name  = "fakeram7_64x256"
 model = ["sram/fakeram7_64x256.sv"]
 
 # ============================================================================
+# Ports that the interface defines wider than the engine reads
+# ============================================================================
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]",
+          "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+          "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "APB3 write data is 32 bits wide, and no writable register field lies above bit 19 (Interface, section 6.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ing_meta[2]", "ing_meta[3]", "ing_meta[4]", "ing_meta[5]", "ing_meta[6]"]
+reason = "the metadata word carries an empty-byte count that ingress ignores and egress derives from the length (Interface, section 4.1)"
+
+# ============================================================================
+# Crossings between clk_core and apb_pclk
+# ============================================================================
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.request", "u_registers.acknowledge", "u_clock_control.running", "u_reset.init_done"]
+reason = "four-phase request and acknowledge between the APB slave and the core registers, and the STATUS bits of slice clocks and core ready"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.request_data", "u_apb.request_low_valid", "u_apb.request_target",
+          "u_apb.request_write", "u_apb.request_index"]
+reason = "held from before the request rises until its acknowledge is seen, and taken by the core only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.response"]
+reason = "held from the acknowledge until the next request, and taken by the APB slave only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_core_n"]
+to     = ["u_reset.u_port_sync.u_sync.first", "u_reset.u_port_sync.u_sync.q",
+          "u_reset.u_sync.u_sync.first", "u_reset.u_sync.u_sync.q"]
+reason = "asserted asynchronously and released through two-stage synchronizers in clk_core"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["apb_presetn"]
+to     = ["u_apb.u_reset_sync.u_sync.first", "u_apb.u_reset_sync.u_sync.q"]
+reason = "asserted asynchronously and released through a two-stage synchronizer in apb_pclk"
+
+# ============================================================================
 # Scan
 # ============================================================================
 [[inserted]]

@@ -31,10 +31,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 # ============================================================================
 # Macro grid
 # ============================================================================
-# Macro supply pins are M4 bars across the whole macro. The core M5 straps
-# pass over each macro and drop onto those bars.
+# Macro supply pins are M4 bars across the whole macro. Straps of their own
+# on M5 cross the bars densely, because a regfile is narrower than the core
+# strap pitch and dropped 2% fed over a single core strap.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing $m5_spacing \
+  -pitch $macro_m5_pitch -offset $macro_m5_offset
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 

@@ -32,12 +32,14 @@ set clock_pin_inset  3.0
 set rail_pitch       0.54
 set m5_width         0.12
 set m5_spacing       0.072
-set m5_pitch         10.8
+set m5_pitch         5.4
 set m5_offset        2.0
 set m6_width         0.288
 set m6_spacing       0.096
-set m6_pitch         10.8
+set m6_pitch         5.4
 set m6_offset        2.0
+set macro_m5_pitch   2.16
+set macro_m5_offset  0.54
 
 # ============================================================================
 # Scan and placement

@@ -30,8 +30,11 @@ detailed_placement
 # The slice clock pins are sinks with the insertion delay of the slice's
 # view, so the trunk behind each root gate and the top's own registers are
 # balanced to the registers inside the slices.
+# Leaf clusters are held to a span of their own, because a leaf of the first
+# tree reached 35 egress registers over 81 by 39 um and gave them 135 ps of
+# slew.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_tree_buffers \
-  -max_slew $clock_max_slew -max_skew $clock_max_skew
+  -max_slew $clock_max_slew -max_skew $clock_max_skew -sink_clustering_max_diameter $clock_leaf_span
 
 # ============================================================================
 # Timing repair

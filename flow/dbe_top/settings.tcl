@@ -19,7 +19,7 @@ set west_layers      {M4 M6}
 set west_step        0.096
 set north_layer      M5
 set north_step       0.192
-set apb_start        10.0
+set apb_start        620.0
 set middle_gap       5.0
 
 # ============================================================================
@@ -68,6 +68,7 @@ set clock_root_buffer  BUFx24_ASAP7_75t_L
 set clock_tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_slew     45
 set clock_max_skew     25
+set clock_leaf_span    30
 set setup_margin       20
 set hold_margin        15
 set routed_setup_margin 10

@@ -35,7 +35,7 @@ name   = "dbe_slice"
 lef    = "build/dbe_slice/dbe_slice.lef"
 gds    = "build/dbe_slice/9_final.gds"
 lib    = { slow = "build/dbe_slice/dbe_slice_ss.lib", typical = "build/dbe_slice/dbe_slice_tt.lib", fast = "build/dbe_slice/dbe_slice_ff.lib" }
-report = "build/signoff/full_slice/report.json"
+report = "build/signoff/dbe_slice/report.json"
 
 [[macro]]
 name  = "fakeram_256x128"

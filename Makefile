@@ -229,10 +229,14 @@ top-ci: top-check-fails
 .PHONY: signoff
 SIGNOFF_JOBS  ?= 4
 SLICE_CHECKS  ?= check-floorplan check-floorplan-fails check-scan check-scan-fails \
-                 check-reset-x check-reset-x-fails check-idle-power check-idle-power-fails
+                 check-reset-x check-reset-x-fails check-idle-power check-idle-power-fails \
+                 check-layout-figures check-layout-figures-fails check-rc-fit check-rc-fit-fails \
+                 check-stage-margins check-stage-margins-fails
 TOP_CHECKS    ?= check-floorplan top-check-fails check-scan check-scan-fails \
                  check-reset-x check-reset-x-fails check-idle-power check-idle-power-fails \
-                 check-flat-timing check-flat-timing-fails check-clock-tree check-clock-tree-fails
+                 check-flat-timing check-flat-timing-fails check-clock-tree check-clock-tree-fails \
+                 check-layout-figures check-layout-figures-fails check-rc-fit check-rc-fit-fails \
+                 check-stage-margins check-stage-margins-fails
 
 signoff:
 	$(MAKE) gds abstract LEVEL=dbe_slice THREADS=$(THREADS)

@@ -1,0 +1,142 @@
+# ----------------------------------------------------------------------------
+# layout.mk : layout figures, layer RC fit and stage margins
+# ----------------------------------------------------------------------------
+
+-include tools/layout_checks.mk
+
+LAYOUT_CHECKS ?= $(BUILD)/checks
+LAYOUT_PYTHON ?= python3
+LAYOUT_RUN     = TMPDIR=/tmp LEVEL=$(LEVEL) BUILD=$(BUILD) TECH=$(TECH) THREADS=$(THREADS) \
+                 SDC_FUNC=$(SDC_FUNC) $(OPENROAD) -exit -no_init -no_splash
+
+# The newest of the given stage databases of the level, chosen once so that
+# every step of a check reads the same one
+layout_latest_def = $(firstword $(foreach stage,$(1),$(wildcard $(BUILD)/$(stage).def)) $(BUILD)/$(lastword $(1)).def)
+
+# Stage files must be newer than those of the stages before them, or they
+# come from different runs of the flow.
+# $(call LAYOUT_ORDER_CMD,FILES)
+LAYOUT_ORDER_CMD = previous=""; for file in $(1); do \
+                     test -f $$file || { echo "missing $$file"; exit 1; }; \
+                     if [ -n "$$previous" ] && [ $$previous -nt $$file ]; then \
+                       echo "$$file is older than $$previous, so the two come from different runs"; exit 1; \
+                     fi; previous=$$file; \
+                   done
+
+.PHONY: check-layout-figures check-layout-figures-fails rc-extract rc-fit check-rc-fit \
+        check-rc-fit-fails stage-slacks check-stage-margins check-stage-margins-fails
+
+# ============================================================================
+# Floorplan figures
+# ============================================================================
+FIGURES_DEF := $(or $(FIGURES_DEF),$(call layout_latest_def,9_final 8_route 7_groute 6_cts 5_place))
+
+# $(call FIGURES_CMD,DEF,RESULTS)
+FIGURES_CMD = mkdir -p $(2) && CHECKS=$(2) FINAL_DEF=$(1) $(LAYOUT_RUN) checks/layout_figures.tcl \
+              > $(2)/layout_figures.log 2>&1; status=$$?; \
+              sed -n '/^figure /,$$p' $(2)/layout_figures.log; grep '^ERROR' $(2)/layout_figures.log; exit $$status
+
+check-layout-figures:
+	@$(call LAYOUT_ORDER_CMD,$(BUILD)/2_floorplan.def $(FIGURES_DEF))
+	@$(call FIGURES_CMD,$(FIGURES_DEF),$(LAYOUT_CHECKS))
+
+# Every RVT cell of the final database turns SLVT, which puts the share far
+# over its limit.
+check-layout-figures-fails:
+	@mkdir -p $(LAYOUT_CHECKS)/bad
+	@test -f $(FIGURES_DEF) || { echo "missing $(FIGURES_DEF)"; exit 1; }
+	sed -E 's/^( *- [^ ]+ [A-Za-z0-9_]+_ASAP7_75t)_R /\1_SL /' $(FIGURES_DEF) > $(LAYOUT_CHECKS)/bad/all_slvt.def
+	! ( $(call FIGURES_CMD,$(LAYOUT_CHECKS)/bad/all_slvt.def,$(LAYOUT_CHECKS)/bad) )
+	@grep -q '^SLVT share .* MISS$$' $(LAYOUT_CHECKS)/bad/layout_figures.log
+	@echo "check-layout-figures: a final database with every RVT cell made SLVT was refused"
+
+# ============================================================================
+# Layer RC fit and correlation
+# ============================================================================
+RC_ROUTED_DEF := $(or $(RC_ROUTED_DEF),$(call layout_latest_def,9_final 8_route))
+RC_FIT        ?= flow/rc/layer_rc_fit.tcl
+RC_FIT_LEVELS ?= dbe_slice dbe_top
+
+# $(call RC_CORRELATE_CMD,FIT,RESULTS)
+RC_CORRELATE_CMD = mkdir -p $(2) && CHECKS=$(2) RC_ROUTED_DEF=$(RC_ROUTED_DEF) \
+                   EXTRACTED_SPEF=$(LAYOUT_CHECKS)/rc_extracted.spef RC_FIT=$(1) \
+                   $(LAYOUT_RUN) checks/rc_correlate.tcl > $(2)/rc_correlate.log 2>&1; status=$$?; \
+                   grep -A20 '^database ' $(2)/rc_correlate.log; grep '^ERROR' $(2)/rc_correlate.log; exit $$status
+
+# $(call RC_EXTRACT_CMD,LEVEL,ROUTED_DEF,RESULTS)
+RC_EXTRACT_CMD = mkdir -p $(3) && TMPDIR=/tmp LEVEL=$(1) BUILD=build/$(1) TECH=$(TECH) THREADS=$(THREADS) \
+                 CHECKS=$(3) RC_ROUTED_DEF=$(2) $(OPENROAD) -exit -no_init -no_splash checks/rc_extract.tcl \
+                 > $(3)/rc_extract.log 2>&1 || \
+                 { grep '^ERROR' $(3)/rc_extract.log; tail -n 3 $(3)/rc_extract.log; exit 1; }; \
+                 tail -n 1 $(3)/rc_extract.log
+
+rc-extract:
+	@$(call RC_EXTRACT_CMD,$(LEVEL),$(RC_ROUTED_DEF),$(LAYOUT_CHECKS))
+
+# The fit is written only by this target, because a new fit changes the
+# layout inputs and so every layout stage runs again.
+rc_routed_of = $(firstword $(wildcard build/$(1)/9_final.def) build/$(1)/8_route.def)
+
+rc-fit:
+	@$(foreach level,$(RC_FIT_LEVELS),$(call RC_EXTRACT_CMD,$(level),$(call rc_routed_of,$(level)),build/$(level)/checks) || exit 1;)
+	$(LAYOUT_PYTHON) checks/rc_fit.py --estimate $(TECH)/layer_rc.tcl --output $(RC_FIT) --report $(LAYOUT_CHECKS)/rc_fit.txt \
+	  $(foreach level,$(RC_FIT_LEVELS),$(level)=build/$(level)/checks/rc_nets.csv)
+
+check-rc-fit: rc-extract
+	@test -f $(RC_FIT) || { echo "missing $(RC_FIT), made by make rc-fit"; exit 1; }
+	@$(call RC_CORRELATE_CMD,$(RC_FIT),$(LAYOUT_CHECKS))
+
+# Wire resistance and capacitance raised by half over the fit must put the
+# estimate out of its bounds.
+check-rc-fit-fails: rc-extract
+	@mkdir -p $(LAYOUT_CHECKS)/bad
+	@test -f $(RC_FIT) || { echo "missing $(RC_FIT), made by make rc-fit"; exit 1; }
+	awk '{ for (i = 1; i < NF; i++) if ($$i == "-resistance" || $$i == "-capacitance") $$(i + 1) *= 1.5; print }' \
+	  $(RC_FIT) > $(LAYOUT_CHECKS)/bad/layer_rc_fit.tcl
+	! ( $(call RC_CORRELATE_CMD,$(LAYOUT_CHECKS)/bad/layer_rc_fit.tcl,$(LAYOUT_CHECKS)/bad) )
+	@grep -q 'FAIL, the estimate misses the extraction' $(LAYOUT_CHECKS)/bad/rc_correlate.log
+	@echo "check-rc-fit: a layer RC raised by half over the fit was refused"
+
+# ============================================================================
+# Stage margins
+# ============================================================================
+# Each stage is timed with the layer RC that the flow sourced there, by the
+# tool that timed it in the flow. The final database is timed in OpenROAD.
+STAGE_RC         ?= $(TECH)/layer_rc.tcl
+STAGE_FINAL_SPEF ?= $(BUILD)/9_final.spef
+STAGE_VIEW_CMD   ?= $(OPENROAD) -exit -no_init -no_splash $(1) > $(2) 2>&1
+
+# $(call STAGE_SLACKS_CMD,STAGE,SPEF,RESULTS)
+STAGE_SLACKS_CMD = mkdir -p $(3) && export CHECKS=$(3) STAGE=$(1) STAGE_RC=$(STAGE_RC) STAGE_FINAL_SPEF=$(2) \
+                   TMPDIR=/tmp LEVEL=$(LEVEL) BUILD=$(BUILD) TECH=$(TECH) THREADS=$(THREADS) SDC_FUNC=$(SDC_FUNC) && \
+                   if [ $(1) = 9_final ]; then \
+                     $(OPENROAD) -exit -no_init -no_splash checks/stage_slacks.tcl > $(3)/stage_$(1).log 2>&1; \
+                   else \
+                     $(call STAGE_VIEW_CMD,checks/stage_slacks.tcl,$(3)/stage_$(1).log); \
+                   fi || { grep '^ERROR' $(3)/stage_$(1).log; tail -n 3 $(3)/stage_$(1).log; exit 1; }; \
+                   grep '^stage_slacks:' $(3)/stage_$(1).log
+
+stage-slacks:
+	@$(call LAYOUT_ORDER_CMD,$(foreach stage,5_place 6_cts 7_groute 8_route 8_eco 9_final,\
+	  $(wildcard $(BUILD)/$(stage).def)) $(STAGE_FINAL_SPEF))
+	@for stage in 5_place 6_cts 8_route 9_final; do \
+	  $(call STAGE_SLACKS_CMD,$$stage,$(STAGE_FINAL_SPEF),$(LAYOUT_CHECKS)) || exit 1; \
+	done
+
+check-stage-margins: stage-slacks
+	CHECKS=$(LAYOUT_CHECKS) tclsh checks/stage_check.tcl
+
+# The final SPEF with every resistance and capacitance raised by half must
+# make an endpoint that kept its margin miss after extraction.
+check-stage-margins-fails: stage-slacks
+	@mkdir -p $(LAYOUT_CHECKS)/bad
+	awk '/^\*D_NET/ { $$3 *= 1.5; print; next } \
+	     /^\*(CAP|RES)/ { scale = 1; print; next } \
+	     /^\*(END|CONN)/ { scale = 0 } \
+	     scale && NF >= 3 { $$NF *= 1.5 } { print }' $(STAGE_FINAL_SPEF) > $(LAYOUT_CHECKS)/bad/9_final.spef
+	cp $(LAYOUT_CHECKS)/stage_5_place.csv $(LAYOUT_CHECKS)/stage_6_cts.csv $(LAYOUT_CHECKS)/stage_8_route.csv $(LAYOUT_CHECKS)/bad/
+	$(call STAGE_SLACKS_CMD,9_final,$(LAYOUT_CHECKS)/bad/9_final.spef,$(LAYOUT_CHECKS)/bad)
+	! CHECKS=$(LAYOUT_CHECKS)/bad tclsh checks/stage_check.tcl > $(LAYOUT_CHECKS)/bad/stage_check.log 2>&1
+	@cat $(LAYOUT_CHECKS)/bad/stage_check.log
+	@grep -q '^stage_check: FAIL' $(LAYOUT_CHECKS)/bad/stage_check.log
+	@echo "check-stage-margins: a final SPEF with its wire RC raised by half was refused"

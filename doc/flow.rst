@@ -10,8 +10,10 @@ Implementation Flow
 =========
 
 Each level (``dbe_slice``, ``dbe_top``) is built in numbered stages. Every
-stage is one Tcl script under ``flow/<level>/``, reads the database of the
-stage before it and saves its own database and a DEF in ``build/<level>/``.
+stage is one Tcl script under ``flow/<level>/`` (from the global route on,
+one script under ``flow/common/`` serves both levels), reads the database of
+the stage before it and saves its own database and a DEF in
+``build/<level>/``.
 The layout scripts use OpenROAD's commands, and the tools that run each step
 are named in ``tools/README.rst``. The stages are listed below.
 
@@ -27,8 +29,15 @@ Set-up          ``flow/tech/setup.tcl``         cell lists and layer RC in ``bui
 5_place         ``5_place.tcl``                 ``5_place.odb``, ``.def``, ``.v``,
                                                 ``.timing.rpt``, ``.chains``, ``.stat``,
                                                 ``.congestion.txt``, ``.png``
+6_cts           ``6_cts.tcl``                   ``6_cts.odb``, ``.def``, ``.timing.rpt``
+7_groute        ``common/7_groute.tcl``         ``7_groute.odb``, ``.def``, ``.guide``
+8_route         ``common/8_route.tcl``          ``8_route.odb``, ``.def``, ``.drc.rpt``
+8_eco           ``common/8_eco.tcl``            ``8_eco.odb``, ``.def``, ``.timing.rpt``
+9_final         ``common/9_final.tcl``          ``9_final.odb``, ``.def``, ``.v``, ``.spef``,
+                                                ``.timing.rpt``, ``.png``
+GDS             Makefile                        ``9_final.gds``
 Abstract        ``abstract.tcl``                ``dbe_slice.lef``, ``dbe_slice_ss.lib``,
-                                                ``dbe_slice_ff.lib``
+                                                ``dbe_slice_tt.lib``, ``dbe_slice_ff.lib``
 ==============  ==============================  =======================================
 
 Synthesis reads the slow-corner Liberty of the LVT, RVT and SLVT cells, LVT
@@ -58,12 +67,21 @@ Target                            Result
 ``make pdn``                      power grid
 ``make scan``                     flops replaced by scan flops
 ``make place``                    placement, scan chains, timing report, congestion, picture
-``make abstract``                 slice LEF and one timing view for each of SS and FF
+``make cts``                      port buffers, clock tree and timing repair
+``make groute``                   global route and repair on its estimates
+``make route``                    detailed route
+``make eco``                      repair on extracted wires of the routed layout
+``make final``                    fill, final DEF, netlist and SPEF, picture
+``make gds``                      merged GDS of the cells and, at the top, the slices
+``make abstract``                 slice LEF and one timing view for each of SS, TT and FF
 ``make equiv``                    placed netlist proved equal to the RTL
 ``make check-floorplan``          placed level held to the floorplan and scan targets
 ``make check-floorplan-fails``    the same check on a copy with a pin moved south, which
                                   must fail
-``make ci``                       the slice through placement, equivalence and both checks
+``make ci``                       the slice through placement, equivalence and both checks,
+                                  then the top through placement and its equivalence
+``make signoff``                  both levels to GDS, the sign-off command at each level and
+                                  the project's own checks (section 11)
 ``make model``                    protocol models, where ``model/model.mk`` exists
 ================================  ===========================================================
 
@@ -71,7 +89,10 @@ A stage runs again only when the content of its inputs changes, not their
 dates. Each result keeps a sha256 of its inputs beside it
 (``5_place.odb.sha256``), and the stamp of the stage before is one of the
 inputs of the next, so a fresh checkout reuses an intact ``build/`` and an
-edited script, constraint or RTL file rebuilds from its stage on.
+edited script, constraint or RTL file rebuilds from its stage on. The
+Makefile itself is no input, since the command lines of the stages stand in
+``tools/tools.mk`` and the scripts. The settings file of a level is an input
+of every stage of that level.
 
 3. Slice Floorplan
 ==================
@@ -118,8 +139,15 @@ pages, centred between the pages and the north edge. They are placed in
 mirrored pairs with shared 14.04 um channels, context table first, then the
 link regfiles, then the free-list regfile. The timer wheel closes the east end
 of the band with its pins facing west, and the row moves west as far as needed
-to leave 14.04 um in front of the wheel. Macros snap to the site grid across
-and to the M4 pitch along their pin edges, so every pin is on a track. The
+to leave 14.04 um in front of the wheel. Macros snap to the site grid. Along
+the pin edge, the origin puts the first M4 pin on an M4 track of the
+macro's orientation, since a flip about the x axis moves the pins 24 nm off
+the grid that an unflipped macro meets. Across it, the origin moves east by
+up to eight sites (west for the wheel) until no M5 track crosses a pin,
+because the router found no access to a regfile pin that an M5 track crossed
+near its outer end. The first detailed route left 837 markers at two such
+regfiles and none elsewhere. A row of macros is placed from west to east,
+each after the right edge of the one before. The
 placement of this run is listed below (lower left corners in um, b the bank).
 
 ==========================================  ==========  =================  ===========
@@ -163,14 +191,21 @@ Layer  Direction   Width     Spacing   Pitch     Use
 =====  ==========  ========  ========  ========  ===============================
 M1     rows        0.018 um            0.54 um   rails under every row pair
 M2     rows        0.018 um            0.54 um   rails over M1
-M5     vertical    0.12 um   0.072 um  10.8 um   straps, and over every macro
-M6     horizontal  0.288 um  0.096 um  10.8 um   straps and supply pins
+M5     vertical    0.12 um   0.072 um  2.7 um    straps
+M5     vertical    0.12 um   0.072 um  2.16 um   macro straps over every macro
+M6     horizontal  0.288 um  0.096 um  5.4 um    straps and supply pins
 =====  ==========  ========  ========  ========  ===============================
 
-The macro supply pins are M4 bars across each macro, and the M5 straps that
-cross a macro drop onto them. ``check_power_grid`` must pass for VDD and VSS
-at the end of the stage. The static drop of the grid has not been measured
-yet; the specification gives the slice 0.6%.
+The macro supply pins are M4 bars across each macro. A macro grid lays its
+own M5 straps every 2.16 um over each macro and drops them onto the bars.
+``check_power_grid`` must pass for VDD and VSS at the end of the stage. With
+core straps every 10.8 um and no macro straps, the static drop of the routed
+slice was 1.57% on VDD and 2.29% on VSS, worst at a context-table regfile
+that one core strap fed, against the specification's 0.6%. With macro
+straps and core straps every 5.4 um, the drop was 0.74% on VDD, worst in the
+standard cells west of the regfile row, where the M1 and M2 rails carry the
+current to the M5 straps. With M5 straps every 2.7 um it is 0.30% on VDD and
+0.25% on VSS.
 
 5. Scan
 =======
@@ -248,3 +283,93 @@ entry of the seven-entry ingress buffer, are unknown in the reference, and
 the netlist may hold any value there. The proof of the placed slice takes
 about 15 s. A search is cut off after 900 s, and only a proof passes, so a
 run without an answer fails.
+
+9. Clock Tree and Repair
+========================
+
+From ``6_cts`` on, every stage loads the SS and FF libraries as two corners
+of one session, so setup is repaired at SS and hold at FF. The stage first
+puts a buffer on every port that switches (``BUFx4_ASAP7_75t_R``), then builds
+the tree of ``clk_core`` from LVT buffers only, with a ``BUFx16f`` root at the
+slice and ``BUFx24`` at the top, aiming at 45 ps of slew at the registers and
+25 ps of skew. The SRAM clock pins are sinks of the register tree, which
+balances them with the registers. At the top, the slice clock pins are sinks
+with the insertion delay of the slice's timing view, and leaf clusters are
+held to a span of 30 um.
+
+Once the tree is built the functional SDC is read again with the tree marked
+as built, so the port budgets count from the tree's mean arrival, and the
+clocks are propagated. Repair then fixes slew and capacitance, setup with a
+margin of 20 ps and hold with a margin of 15 ps. The HB delay cells are free
+for hold repair alone and barred again after it. Most hold endpoints are the
+scan inputs of the next flop of a chain, which account for about 3,000 of the
+slice's 3,200 hold cells.
+
+At the top, every cell keeps one site free on each side. Without it, repair
+and hold buffers packed to over 80% beside the west port stages, and the
+detailed route left 17,306 markers there.
+
+The figures of the present run are listed below (SS, at the end of the
+stage).
+
+========  ================  ========  ==================  ===========
+Level     Latency (ps)      Skew      Slew at registers   Hold cells
+========  ================  ========  ==================  ===========
+slice     242.8 to 251.2    8.4 ps    45.0 ps             3,226
+top       243.6 to 522.4    278.7 ps  72.6 ps             6,941
+========  ================  ========  ==================  ===========
+
+The top's earliest sinks are the root gates and its latest are registers
+balanced to the registers inside the slices, so the builder's skew figure
+counts the gates. The skew and insertion across both levels are measured by
+``make check-clock-tree`` (section 11).
+
+10. Routing and Final Views
+===========================
+
+``7_groute`` routes globally on the signal layers of the level (M2 to M6 at
+the slice, M2 to M7 at the top) and repairs on the global-route estimates
+within an incremental session. ``8_route`` routes in detail and mends the
+markers left. ``8_eco`` repairs setup and hold on the extraction of the routed
+layout, with margins of 10 ps and 8 ps, and routes again where cells change.
+Its slack agrees with the sign-off's within 1 ps at the slice, where a plain
+extraction in a later session reads hold about 20 ps worse, so the ECO's
+figures are the ones reported. ``9_final`` places the fill cells, writes the
+final DEF, the netlist without taps and fill, and the SPEF of an extraction
+with the kit's rules. The database is written before extraction, which drops
+the router's patches.
+
+``make gds`` merges the DEF with the cell GDS of the three threshold flavours
+(and at the top the slice GDS) in KLayout, through a technology file made in
+the build folder at each run, because its LEF paths count from the DEF's
+folder. The SRAM macros have no GDS, so they are left as their LEF outlines.
+
+``make abstract`` writes the slice's LEF (every layer that the slice uses is
+blocked) and one Liberty view for each of SS, TT and FF from the final
+database and its SPEF, each in a session of its own, with the port drivers
+taken out of the constraints so that the view does not count them.
+
+11. Own Checks
+==============
+
+The checks below cover what the sign-off command does not. Each is a make
+target that fails when its target is missed, keeps its results in
+``build/<level>/checks/``, and has a ``-fails`` target that builds a bad input
+and passes only if the check refuses it. ``make signoff`` runs all of them.
+
+=========================  ======  ==================================================
+Target                     Level   Check
+=========================  ======  ==================================================
+``check-floorplan``        both    outline, utilization, halos, pin sides, scan chains
+``check-scan``             both    a pattern shifted through every chain of the final
+                                   netlist, chain length and data compared
+``check-reset-x``          both    four-state simulation of the RTL and the netlist
+                                   from X: no control output unknown after reset
+``check-idle-power``       both    standard-cell power of the idle window against the
+                                   workload's, at most 15%
+``check-flat-timing``      top     the top with each slice's netlist and SPEF by path,
+                                   setup and hold at SS and FF in both modes
+``check-clock-tree``       top     clk_core insertion at most 595 ps and skew at most
+                                   100 ps across the levels at SS, TT and FF, trunk at
+                                   most 290 ps and latest register by 530 ps at SS
+=========================  ======  ==================================================

@@ -32,7 +32,7 @@ set clock_pin_inset  3.0
 set rail_pitch       0.54
 set m5_width         0.12
 set m5_spacing       0.072
-set m5_pitch         5.4
+set m5_pitch         2.7
 set m5_offset        2.0
 set m6_width         0.288
 set m6_spacing       0.096

@@ -198,3 +198,11 @@ driver = "BUFx8_ASAP7_75t_L"
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# ============================================================================
+# Coverage exclusions
+# ============================================================================
+[[coverage.exclude]]
+module = "dbe_slice_pipeline"
+text   = ["default: begin"]
+reason = "S0 issues only the seven defined operations, so s3_op never holds code 7"

@@ -192,3 +192,16 @@ driver = "BUFx8_ASAP7_75t_L"
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# ============================================================================
+# Coverage exclusions
+# ============================================================================
+[[coverage.exclude]]
+module = "dbe_slice_pipeline"
+text   = ["default: begin"]
+reason = "S0 issues only the seven defined operations, so s3_op never holds code 7"
+
+[[coverage.exclude]]
+module = "dbe_top_apb"
+text   = ["if (!apb_psel || apb_penable) begin"]
+reason = "the completion state lasts the one edge at which pready is high, and an APB3 master is then in its access phase with penable high"

@@ -31,6 +31,8 @@ class dbe_model;
   int              records_first    = 0;
   int              records_expired  = 0;
   longint          record_stalls    = 0;
+  // Extra expiry latency that a run allows while it loads the slice or the record path
+  longint          expiry_slack     = 0;
   int unsigned     last_sent[int];
 
   function new(int contexts);
@@ -140,7 +142,7 @@ class dbe_model;
       latest   = (late > latest) ? late : latest;
     end
     arm.earliest = earliest - 4;
-    arm.latest   = latest + EXPIRY_LATENCY;
+    arm.latest   = latest + EXPIRY_LATENCY + expiry_slack;
   endfunction
 
   // ==========================================================================
@@ -302,7 +304,8 @@ class dbe_model;
     if (tick_period > 0 && !occupied) begin
       foreach (options[k]) begin
         if (options[k].expiry != 0) begin
-          dbe_arm arm = new(packet, packet.admit == ADMIT_YES && empty && options.size() == 1, record_stalls);
+          dbe_arm arm = new(packet, packet.admit == ADMIT_YES && empty && options.size() == 1, record_stalls,
+                            expiry_slack);
           expiry_window(arm, int'(options[k].expiry));
           arms.push_back(arm);
         end

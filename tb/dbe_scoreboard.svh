@@ -11,6 +11,10 @@ class dbe_scoreboard;
   bit        skipping;
   int        packets_sent;
 
+  // Contexts of the records taken, in port order, while a run asks for them
+  bit          log_records = 0;
+  logic [10:0] record_log[$];
+
   function new(dbe_model model);
     this.model = model;
     reset();
@@ -95,6 +99,9 @@ class dbe_scoreboard;
     int          flow       = int'(word[DDN_FLOW_LSB +: 27]);
     dbe_packet   packet;
 
+    if (log_records) begin
+      record_log.push_back(context_id);
+    end
     if (!model.flows.exists(flow)) begin
       dbe_log::error($sformatf("record %h names unknown flow tag %0d", word, flow));
       return;

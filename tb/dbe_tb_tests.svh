@@ -118,7 +118,7 @@
     logic [10:0] context_id;
     logic [10:0] other;
 
-    watchdog = dbe_log::cycle + 40000;
+    watchdog = dbe_log::cycle + 60000;
     open_profiles();
     write_profile(2, limits(5, 65535, 0, 1));
     write_profile(3, limits(1023, 1000, 0, 1));
@@ -178,6 +178,13 @@
     env.release_context(other);
     settle();
 
+    // DR-13 free pages in one bank
+    free_pages_in_one_bank(5, 0);
+    free_pages_in_one_bank(6, 1);
+
+    drops_under_release(3);
+    count_past_256();
+
     // DR-12 context index out of range
     if (env.contexts < 256) begin
       index_out_of_range();
@@ -200,6 +207,90 @@
     settle();
 
     checkpoint();
+  endtask
+
+  // ==========================================================================
+  // Free pages in one bank
+  // ==========================================================================
+  // One-beat packets to four contexts in turn fill the store bank by bank, so
+  // that each context holds the pages of one bank. With the first bank freed,
+  // a second context is released while one-beat packets join the other two
+  // (or the walked one and one other), so the writer must share a bank with
+  // the walker, its record writes queue up and beats wait in the input buffer.
+  // The joins start once the walk runs, so that two banks can supply pages.
+  task automatic free_pages_in_one_bank(int slice, bit join_walked);
+    logic [10:0] held[4];
+
+    foreach (held[j]) begin
+      held[j] = context_of(slice, 20 + j);
+    end
+    for (int k = 0; k < PAGES - PAGE_RESERVE; k++) begin
+      void'(env.send(held[k % 4], OPEN_QUIET, env.generator.range(1, BEAT_BYTES)));
+    end
+    wait_ingress();
+    cycles(ADMIT_LATENCY + 20);
+    env.release_context(held[3]);
+    settle();
+
+    env.release_context(held[2]);
+    cycles(20);
+    for (int k = 0; k < 120; k++) begin
+      void'(env.send(held[join_walked ? 2 * (k % 2) : k % 2], OPEN_QUIET, env.generator.range(1, BEAT_BYTES)));
+    end
+    settle();
+    foreach (held[j]) begin
+      env.release_context(held[j]);
+    end
+    settle();
+  endtask
+
+  // ==========================================================================
+  // Dropped packets under a release
+  // ==========================================================================
+  // The walker frees a page in every cycle while dropped one-beat packets
+  // return theirs, then the full store shows that no page was lost.
+  localparam logic [4:0] LIMIT_ONE = 5'd17;
+
+  task automatic drops_under_release(int slice);
+    logic [10:0] released = context_of(slice, 50);
+    logic [10:0] full     = context_of(slice, 51);
+
+    write_profile(LIMIT_ONE, limits(1, 65535));
+    fill_profile();
+    repeat (100) void'(env.send(released, OPEN_QUIET, env.generator.range(1, BEAT_BYTES)));
+    void'(env.send(full, LIMIT_ONE, BEAT_BYTES));
+    wait_ingress();
+    cycles(ADMIT_LATENCY + 20);
+    env.release_context(released);
+    cycles(10);
+    repeat (100) void'(env.send(full, LIMIT_ONE, env.generator.range(1, BEAT_BYTES)));
+    settle();
+    env.release_context(full);
+    settle();
+    begin
+      logic [10:0] filled[$] = '{context_of(slice, 52)};
+      fill_stores(filled);
+    end
+  endtask
+
+  // ==========================================================================
+  // Packet counts above 256
+  // ==========================================================================
+  localparam logic [4:0] LIMIT_MANY = 5'd16;
+  localparam int         MANY       = 258;
+
+  task automatic count_past_256();
+    write_profile(LIMIT_MANY, limits(MANY, 65535));
+    for (int k = 0; k < MANY + 4; k++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        void'(env.send(context_of(slice, 40), LIMIT_MANY, env.generator.range(1, BEAT_BYTES)));
+      end
+    end
+    settle();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      env.release_context(context_of(slice, 40));
+    end
+    settle();
   endtask
 
   // ==========================================================================
@@ -295,9 +386,10 @@
     logic [10:0] b;
     logic [10:0] c;
     dbe_packet   long_packet;
+    dbe_packet   behind;
     longint      start;
 
-    watchdog = dbe_log::cycle + 60000;
+    watchdog = dbe_log::cycle + 90000;
     open_profiles();
     write_profile(6, limits(1023, 65535, 2, 1));
     fill_profile();
@@ -341,6 +433,9 @@
         paused.gap[j] = env.generator.range(0, 3);
       end
       env.push(paused);
+      if (i == 0) begin
+        behind = paused;
+      end
     end
     while (long_packet.first_cycle < 0) begin
       @(posedge clk_core);
@@ -349,6 +444,10 @@
     env.release_context(a);
     env.release_context(b);
     settle();
+    // The walk reads the long packet for longer than the next one takes to arrive
+    dbe_log::check(behind.fate == FATE_SENT,
+                   $sformatf("%s, admitted while the release read the packet before it, was not sent by that release",
+                             behind.describe()));
 
     // DR-2 discard during a long packet
     for (int round = 0; round < 3; round++) begin
@@ -477,6 +576,20 @@
     pipeline_same_context();
     arrival_at_walk_end();
 
+    end_queue_counts();
+    end_queue_bytes();
+
+    // A batch of exactly 64 beats in every slice
+    for (int slice = 0; slice < SLICES; slice++) begin
+      void'(env.send(context_of(slice, 90), OPEN_QUIET, 64 * BEAT_BYTES));
+    end
+    wait_ingress();
+    cycles(ADMIT_LATENCY + 20);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      env.release_context(context_of(slice, 90));
+    end
+    settle();
+
     // Every page of slice 0 and the counts of A returned
     begin
       logic [10:0] filled[$] = '{context_of(0, 1)};
@@ -484,6 +597,115 @@
     end
 
     checkpoint();
+  endtask
+
+  // ==========================================================================
+  // End queue with two finished walks
+  // ==========================================================================
+  // Egress is held while A (ten packets) and B (two) of one slice are
+  // released, so that both walks finish and wait in the end queue before the
+  // reader reaches the last page of A. A then resumes into a slow packet, and
+  // the packets behind it must find the count of A net of the ten sent.
+  localparam logic [4:0] LIMIT_TEN = 5'd21;
+  localparam logic [4:0] BYTES_500 = 5'd22;
+
+  task automatic end_queue_counts();
+    write_profile(LIMIT_TEN, limits(10, 65535));
+    for (int slice = 0; slice < SLICES; slice++) begin
+      logic [10:0] a = context_of(slice, 30);
+      logic [10:0] b = context_of(slice, 31);
+      dbe_packet   slow;
+
+      repeat (10) void'(env.send(a, LIMIT_TEN, BEAT_BYTES));
+      repeat (2) void'(env.send(b, OPEN_QUIET, BEAT_BYTES));
+      wait_ingress();
+      cycles(ADMIT_LATENCY + 20);
+      env.egress_mode = READY_LOW;
+      command_at(0, OPCODE_RELEASE, a);
+      command_at(1, OPCODE_RELEASE, b);
+      cycles(30);
+
+      slow = env.packet(a, LIMIT_TEN, 16 * BEAT_BYTES);
+      foreach (slow.gap[i]) begin
+        slow.gap[i] = 5;
+      end
+      slow.gap[slow.beats - 1] = 0;
+      env.push(slow);
+      repeat (3) void'(env.send(a, LIMIT_TEN, BEAT_BYTES));
+      cycles(80);
+      env.egress_mode = READY_HIGH;
+      wait_ingress();
+      cycles(100);
+    end
+    settle();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      env.release_context(context_of(slice, 30));
+      env.release_context(context_of(slice, 31));
+    end
+    settle();
+  endtask
+
+  // ==========================================================================
+  // Byte limit met exactly behind a finished walk
+  // ==========================================================================
+  // The same two walks wait in the end queue, and full ingress to the slice
+  // then holds back the release end of A. Once the two packets of B (63
+  // bytes) have left egress, a packet of exactly the byte limit of B goes
+  // ahead of the load and must be admitted.
+  task automatic end_queue_bytes();
+    write_profile(BYTES_500, limits(1023, 500));
+    for (int slice = 0; slice < SLICES; slice++) begin
+      logic [10:0] a = context_of(slice, 33);
+      logic [10:0] b = context_of(slice, 34);
+      logic [10:0] load = context_of(slice, 35);
+      dbe_packet   last;
+      dbe_packet   fit;
+      bit          stop;
+      longint      limit;
+
+      repeat (10) void'(env.send(a, OPEN_QUIET, BEAT_BYTES));
+      void'(env.send(b, BYTES_500, 31));
+      last = env.send(b, BYTES_500, 32);
+      wait_ingress();
+      cycles(ADMIT_LATENCY + 20);
+      env.egress_mode = READY_LOW;
+      command_at(0, OPCODE_RELEASE, a);
+      command_at(1, OPCODE_RELEASE, b);
+      cycles(60);
+
+      fit  = env.packet(b, BYTES_500, 500);
+      stop = 0;
+      fork
+        while (!stop) begin
+          @(posedge clk_core);
+          while (env.ingress_queue.size() < 2) begin
+            void'(env.send(load, OPEN_QUIET, BEAT_BYTES));
+          end
+        end
+        begin
+          cycles(2);
+          env.egress_mode = READY_HIGH;
+          limit = dbe_log::cycle + 100;
+          while (last.out_last < 0 && dbe_log::cycle < limit) begin
+            @(posedge clk_core);
+          end
+          env.ingress_queue.push_front(fit);
+          while (fit.first_cycle < 0) begin
+            @(posedge clk_core);
+          end
+          cycles(30);
+          stop = 1;
+        end
+      join
+      cycles(100);
+    end
+    settle();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      env.release_context(context_of(slice, 33));
+      env.release_context(context_of(slice, 34));
+      env.release_context(context_of(slice, 35));
+    end
+    settle();
   endtask
 
   // ==========================================================================
@@ -589,6 +811,8 @@
     write_profile(10, limits(1023, 65535, 2, 1));
     write_tick(1024);
 
+    expiry_under_load();
+
     // A context that never expires
     held = context_of((slice + 2) % SLICES, 5);
     void'(env.send(held, 9, 200));
@@ -619,6 +843,71 @@
     expiry_behind_record();
 
     checkpoint();
+  endtask
+
+  // ==========================================================================
+  // Expiry under full ingress to one slice
+  // ==========================================================================
+  // Every waiting operation of the slice must then wait for the cycle that its
+  // withheld credit opens, so one slot of expiries outlasts several ticks. The
+  // load goes to a context at its packet limit and is dropped. Once the slot
+  // has expired, only empty slots are scanned and a beat enters every cycle.
+  localparam logic [4:0] EXPIRE_QUIET = 5'd18;
+  localparam logic [4:0] HOLD_ONE     = 5'd19;
+  localparam int         LOADED       = 1;
+
+  bit flood_stop = 0;
+
+  task automatic expiry_under_load();
+    int          armed   = env.contexts - 3;
+    logic [10:0] full    = context_of(LOADED, env.contexts - 2);
+    int          expired = env.model.records_expired;
+    longint      limit;
+    int          ingress_rate;
+    int          egress_rate;
+
+    write_profile(EXPIRE_QUIET, limits(1023, 65535, 1, 0));
+    write_profile(HOLD_ONE, limits(1, 65535));
+
+    // The first packets come no faster than arms are applied, so that no arm
+    // waits in the pending bitmap for an operation cycle. An expiry and its
+    // discard then each wait up to 17 cycles.
+    env.model.expiry_slack = 40 * armed;
+    for (int i = 0; i < armed; i++) begin
+      void'(env.send(context_of(LOADED, i), EXPIRE_QUIET, BEAT_BYTES, 2));
+    end
+    void'(env.send(full, HOLD_ONE, BEAT_BYTES));
+    wait_ingress();
+    env.model.expiry_slack = 0;
+
+    limit = dbe_log::cycle + 3 * 1024 + 40 * armed;
+    fork
+      begin
+        while (!flood_stop) begin
+          @(posedge clk_core);
+          while (env.ingress_queue.size() < 4) begin
+            void'(env.send(full, HOLD_ONE, env.generator.range(1, BEAT_BYTES)));
+          end
+        end
+      end
+      begin
+        while (env.model.records_expired - expired < armed && dbe_log::cycle < limit) begin
+          @(posedge clk_core);
+        end
+        cycles(100);
+        measure("loaded_after_expiry", 1024, ingress_rate, egress_rate);
+        flood_stop = 1;
+      end
+    join
+    flood_stop = 0;
+    dbe_log::check(env.model.records_expired - expired == armed,
+                   $sformatf("expiry under load: %0d of %0d expired records by cycle %0d",
+                             env.model.records_expired - expired, armed, limit));
+    dbe_log::check(ingress_rate == 1000,
+                   $sformatf("expiry under load: ingress %0d beats per 1000 cycles once the slot had expired", ingress_rate));
+    settle();
+    env.release_context(full);
+    settle();
   endtask
 
   // ==========================================================================
@@ -872,6 +1161,7 @@
     cycles(3500);
     env.record_mode = READY_HIGH;
     settle();
+    slot_behind_held_records();
     write_tick(0);
 
     // Records and egress at random under traffic
@@ -913,6 +1203,50 @@
     start_racing_first_packet();
 
     checkpoint();
+  endtask
+
+  // ==========================================================================
+  // A whole slot expiring behind held records
+  // ==========================================================================
+  // Every context of every slice takes a first packet with expiry 1 while the
+  // record port is held, so that both records of each context wait in the
+  // pending bitmaps of its slice. Once the port runs, the two halves of the
+  // die (slices 0, 1, 4 and 5, and slices 2, 3, 6 and 7) take it in turn.
+  localparam int FAIR_RECORDS = 128;
+
+  task automatic slot_behind_held_records();
+    int     half_records[2] = '{0, 0};
+    longint limit;
+
+    // Every record of the engine waits behind the held port and then drains at one per cycle
+    env.model.expiry_slack = 4 * SLICES * env.contexts;
+    env.record_mode = READY_LOW;
+    for (int i = 0; i < env.contexts; i++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        void'(env.send(context_of(slice, i), 14, BEAT_BYTES));
+      end
+    end
+    wait_ingress();
+    env.model.expiry_slack = 0;
+    cycles(2 * 1024 + 300);
+
+    env.scoreboard.record_log.delete();
+    env.scoreboard.log_records = 1;
+    env.record_mode = READY_HIGH;
+    limit = dbe_log::cycle + 4 * FAIR_RECORDS;
+    while (env.scoreboard.record_log.size() < FAIR_RECORDS && dbe_log::cycle < limit) begin
+      @(posedge clk_core);
+    end
+    env.scoreboard.log_records = 0;
+    foreach (env.scoreboard.record_log[i]) begin
+      if (i < FAIR_RECORDS) begin
+        half_records[env.scoreboard.record_log[i][1]]++;
+      end
+    end
+    dbe_log::check(half_records[0] >= FAIR_RECORDS * 3 / 8 && half_records[1] >= FAIR_RECORDS * 3 / 8,
+                   $sformatf("records from both halves waiting: the first %0d taken are %0d and %0d by half",
+                             FAIR_RECORDS, half_records[0], half_records[1]));
+    settle();
   endtask
 
   // ==========================================================================

@@ -6,6 +6,9 @@ module dbe_tb;
 
   import dbe_pkg::*;
   import dbe_tb_pkg::*;
+  // Both packages declare PAGES, which the simulator then refuses as an
+  // ambiguous wildcard import, so the bench's own value is imported by name.
+  import dbe_tb_pkg::PAGES;
 
   // ==========================================================================
   // Clocks and resets
@@ -611,19 +614,21 @@ module dbe_tb;
     read_contexts();
 
     case (test)
-      "workload":     test_workload();
-      "one_slice":    test_one_slice();
-      "limits":       test_limits();
-      "release":      test_release();
-      "expiry":       test_expiry();
-      "malformed":    test_malformed();
-      "backpressure": test_backpressure();
-      "clock_gate":   test_clock_gate();
-      "apb":          test_apb();
-      "reset_core":   test_reset_core();
-      "reset_apb":    test_reset_apb();
-      "reset_both":   test_reset_both();
-      default:        dbe_log::error($sformatf("no test named %s", test));
+      "workload":          test_workload();
+      "one_slice":         test_one_slice();
+      "limits":            test_limits();
+      "release":           test_release();
+      "expiry":            test_expiry();
+      "malformed":         test_malformed();
+      "backpressure":      test_backpressure();
+      "clock_gate":        test_clock_gate();
+      "apb":               test_apb();
+      "reset_core":        test_reset_core();
+      "reset_apb":         test_reset_apb();
+      "reset_both":        test_reset_both();
+      "free_bank_drop":    test_free_bank_drop();
+      "expiry_under_load": test_expiry_under_load();
+      default:             dbe_log::error($sformatf("no test named %s", test));
     endcase
 
     dbe_log::note($sformatf("%s ends: %0d ingress beats, %0d egress beats, %0d records, %0d commands",

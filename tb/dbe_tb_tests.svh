@@ -1835,3 +1835,141 @@
     stream(dbe_log::cycle + 1500, 0, SLICES, 8, 1, 700, 200, OPEN_NOTIFY, OPEN_QUIET);
     checkpoint();
   endtask
+
+  // ==========================================================================
+  // Run free_bank_drop
+  // ==========================================================================
+  // One-beat packets to four contexts in turn leave each context holding one
+  // bank and one page free in every bank. A slice takes its first page from
+  // bank 1, so the fourth context holds bank 0. With that context released,
+  // 131 pages are free but only bank 0 has more than one.
+  localparam int BANK_SLICE   = 2;
+  localparam int BANK_PACKETS = 120;
+
+  task automatic test_free_bank_drop();
+    logic [10:0] held[4];
+    dbe_packet   joined[$];
+    longint      start_counts[COUNTERS];
+    longint      end_counts[COUNTERS];
+    int          free_pages = PAGES - 3 * (PAGES - PAGE_RESERVE) / 4;
+    string       lost       = "";
+
+    watchdog = dbe_log::cycle + 40000;
+    open_profiles();
+
+    // One bank per context
+    foreach (held[j]) begin
+      held[j] = context_of(BANK_SLICE, 20 + j);
+    end
+    for (int k = 0; k < PAGES - PAGE_RESERVE; k++) begin
+      void'(env.send(held[k % 4], OPEN_QUIET, env.generator.range(1, BEAT_BYTES)));
+    end
+    wait_ingress();
+    cycles(ADMIT_LATENCY + 20);
+    env.release_context(held[3]);
+    settle();
+
+    // Back-to-back packets into bank 0
+    read_counter_words(start_counts);
+    for (int k = 0; k < BANK_PACKETS; k++) begin
+      joined.push_back(env.send(held[k % 2], OPEN_QUIET, env.generator.range(1, BEAT_BYTES)));
+    end
+    wait_ingress();
+    cycles(ADMIT_LATENCY + 20);
+    read_counter_words(end_counts);
+    check_rise(end_counts, start_counts, EVENT_DROPPED, 0,
+               $sformatf("%0d one-beat packets with %0d pages free", BANK_PACKETS, free_pages));
+    check_rise(end_counts, start_counts, EVENT_ADMITTED, BANK_PACKETS,
+               $sformatf("%0d one-beat packets with %0d pages free", BANK_PACKETS, free_pages));
+
+    // Releases send every packet
+    for (int j = 0; j < 3; j++) begin
+      env.release_context(held[j]);
+    end
+    settle();
+    foreach (joined[k]) begin
+      if (joined[k].fate != FATE_SENT) begin
+        lost = $sformatf("%s %0d", lost, k);
+      end
+    end
+    dbe_log::note($sformatf("packets into bank 0 not sent, by position:%s", lost));
+    checkpoint();
+  endtask
+
+  // ==========================================================================
+  // Run expiry_under_load
+  // ==========================================================================
+  // First packets at one per cycle outrun the arm queue, so about half of the
+  // arms wait in the pending bitmap. The load behind them goes to a context at
+  // its packet limit and is dropped, and each pending arm then waits 16 cycles
+  // for a withheld credit. The load stops once the slot has been scanned, so
+  // that the expiries of the slot come within the bench's latency bound.
+  task automatic test_expiry_under_load();
+    int          armed   = env.contexts - 3;
+    logic [10:0] full    = context_of(LOADED, env.contexts - 2);
+    int          expired = env.model.records_expired;
+    dbe_packet   first[$];
+    longint      scanned = 0;
+    longint      closed  = 0;
+    string       missing = "";
+
+    watchdog = dbe_log::cycle + 40000;
+    write_tick(1024);
+    write_profile(EXPIRE_QUIET, limits(1023, 65535, 1, 0));
+    write_profile(HOLD_ONE, limits(1, 65535));
+
+    // Burst of first packets, then the load
+    for (int i = 0; i < armed; i++) begin
+      first.push_back(env.send(context_of(LOADED, i), EXPIRE_QUIET, BEAT_BYTES));
+    end
+    void'(env.send(full, HOLD_ONE, BEAT_BYTES));
+    fork
+      begin
+        while (!flood_stop) begin
+          @(posedge clk_core);
+          while (env.ingress_queue.size() < 4) begin
+            void'(env.send(full, HOLD_ONE, env.generator.range(1, BEAT_BYTES)));
+          end
+        end
+      end
+      begin
+        while (first[armed - 1].first_cycle < 0) begin
+          @(posedge clk_core);
+        end
+
+        // Latest tick of the slot, and the end of every expiry window
+        foreach (env.model.arms[i]) begin
+          dbe_arm arm = env.model.arms[i];
+          if (arm.context_id[2:0] == 3'(LOADED) && int'(arm.context_id[10:3]) < armed) begin
+            scanned = (arm.latest - EXPIRY_LATENCY > scanned) ? arm.latest - EXPIRY_LATENCY : scanned;
+            closed  = (arm.latest > closed) ? arm.latest : closed;
+          end
+        end
+
+        // The first expired record shows that the slot has been read
+        while (env.model.records_expired == expired && dbe_log::cycle < scanned + 100) begin
+          @(posedge clk_core);
+        end
+        flood_stop = 1;
+      end
+    join
+    flood_stop = 0;
+    dbe_log::note($sformatf("first packets in cycles %0d to %0d, slot due by cycle %0d, load stopped after %0d expiries",
+                            first[0].first_cycle, first[armed - 1].first_cycle, scanned,
+                            env.model.records_expired - expired));
+
+    while (dbe_log::cycle <= closed) begin
+      @(posedge clk_core);
+    end
+    dbe_log::check(env.model.records_expired - expired == armed,
+                   $sformatf("expiry under load: %0d of %0d armed contexts expired by cycle %0d",
+                             env.model.records_expired - expired, armed, closed));
+    settle();
+    foreach (first[i]) begin
+      if (first[i].expired_cycle < 0) begin
+        missing = $sformatf("%s %0d", missing, first[i].index());
+      end
+    end
+    dbe_log::note($sformatf("contexts of slice %0d not expired, by index:%s", LOADED, missing));
+    checkpoint();
+  endtask

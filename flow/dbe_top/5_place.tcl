@@ -125,17 +125,20 @@ proc with_fanin {members} {
 }
 
 # A fence is as wide as its cells need at the fence density
-proc guide_width {members height} {
+proc guide_width {members height density} {
   set area 0.0
   foreach inst $members {
     set master [$inst getMaster]
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
-  return [expr {max(4.0, $area / $::fence_density / $height)}]
+  return [expr {max(4.0, $area / $density / $height)}]
 }
 
-proc fence {name members centre y0 y1} {
-  set width [guide_width $members [expr {$y1 - $y0}]]
+proc fence {name members centre y0 y1 {density ""}} {
+  if {$density eq ""} {
+    set density $::fence_density
+  }
+  set width [guide_width $members [expr {$y1 - $y0}] $density]
   set x0 [expr {max(0.0, min($centre - $width / 2.0, $::die_width - $width))}]
   set x1 [expr {$x0 + $width}]
   set region [odb::dbRegion_create $::block $name]
@@ -167,7 +170,7 @@ foreach inst [guide_members {^u_ingress\.(u_buffer\.|west_|u_west_gate\.)}] {
 # The port stage reaches the north edge, since the upper ingress pins lie
 # above the 6 um that the other fences leave for the root gates, and their
 # wires crowded that strip when they had to turn south into the fence.
-fence ingress_port [with_fanin $members] 0.0 $band_middle $die_height
+fence ingress_port [with_fanin $members] 0.0 $band_middle $die_height $ingress_density
 
 set members [with_fanin [guide_members {^u_egress\.(u_buffer\.|egr_|remaining|last_grant|slice_out_(grant|stall)|stall_late)}]]
 fence egress_port $members 0.0 {*}$lower

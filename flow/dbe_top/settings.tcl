@@ -59,6 +59,7 @@ set vss_bump_origin  50.0
 set chain_limit      300
 set place_density    0.55
 set fence_density    0.25
+set ingress_density  0.20
 set estimate_layers  {M4 M5 M6 M7}
 
 # ============================================================================

@@ -10,27 +10,34 @@ Runs
 ========
 
 Every run that decided something is listed below, with the record that
-explains it. Timing is at SS with 5% OCV and 30 ps setup uncertainty on ideal
-clocks, from the stage's own report. Hold is not timed before the clock tree,
-and no run has reached detailed routing, so the DRC column is empty. Overflow
+explains it. Timing of the placement runs is at SS with 5% OCV and 30 ps setup
+uncertainty on ideal clocks, from the stage's own report. Hold is not timed
+before the clock tree. The routed runs give the sign-off command's slack on
+extracted wires (setup at SS, hold at FF) and its DRC verdict. Overflow
 is the trial global route's share of the die that asks for over 100% of the
 tracks. Area is standard-cell area without macros.
 
-=================  ========  =============  ==========  =========  ========  ====  =========  ===  ==========  =============================
-Run                Level     Commit         Stage       WNS (ps)   TNS (ps)  Hold  Overflow   DRC  Area (um2)  Record
-=================  ========  =============  ==========  =========  ========  ====  =========  ===  ==========  =============================
-slice-synth-1      slice     before 65699bc synthesis   met        0         --    --         --   7,205       First Slice Placement
-slice-place-1      slice     before 65699bc placement   -231.3     -449.4    --    --         --   7,205       First Slice Placement
-slice-place-2      slice     65699bc+       placement   0 (+68.6)  0         --    2%         --   6,617       First Slice Placement
-slice-place-256    slice     3346784 (256)  placement   0 (+57.3)  0         --    2%         --   6,600       Slice Size and CONTEXTS
-slice-place-160    slice     3346784        placement   0 (+66.8)  0         --    2%         --   6,004       Slice Size and CONTEXTS
-slice-place-5      slice     04afea8        placement   0 (+58.2)  0         --    --         --   --          One-Slice Egress Rate
-top-place-1        top       afb1e1c        placement   0 (+78.9)  0         --    9%         --   --          Top Placement
-top-place-2        top       1115208        placement   0 (+135.6) 0         --    1%         --   --          Top Placement
-bench-1            top       d90aca5        testbench   --         --        --    --         --   --          One-Slice Egress Rate
-bench-2            top       bef390d        testbench   --         --        --    --         --   --          One-Slice Egress Rate
-bench-3            top       92bc702        testbench   --         --        --    --         --   --          One-Slice Egress Rate
-=================  ========  =============  ==========  =========  ========  ====  =========  ===  ==========  =============================
+=================  ========  ==============  ==========  ==========  ========  =====  =========  ====  ==========  =============================
+Run                Level     Commit          Stage       WNS (ps)    TNS (ps)  Hold   Overflow   DRC   Area (um2)  Record
+=================  ========  ==============  ==========  ==========  ========  =====  =========  ====  ==========  =============================
+slice-synth-1      slice     before 65699bc  synthesis   met         0         --     --         --    7,205       First Slice Placement
+slice-place-1      slice     before 65699bc  placement   -231.3      -449.4    --     --         --    7,205       First Slice Placement
+slice-place-2      slice     65699bc+        placement   0 (+68.6)   0         --     2%         --    6,617       First Slice Placement
+slice-place-256    slice     3346784 (256)   placement   0 (+57.3)   0         --     2%         --    6,600       Slice Size and CONTEXTS
+slice-place-160    slice     3346784         placement   0 (+66.8)   0         --     2%         --    6,004       Slice Size and CONTEXTS
+slice-place-5      slice     04afea8         placement   0 (+58.2)   0         --     --         --    --          One-Slice Egress Rate
+top-place-1        top       afb1e1c         placement   0 (+78.9)   0         --     9%         --    --          Top Placement
+top-place-2        top       1115208         placement   0 (+135.6)  0         --     1%         --    --          Top Placement
+bench-1            top       d90aca5         testbench   --          --        --     --         --    --          One-Slice Egress Rate
+bench-2            top       bef390d         testbench   --          --        --     --         --    --          One-Slice Egress Rate
+bench-3            top       92bc702         testbench   --          --        --     --         --    --          One-Slice Egress Rate
+slice-final-1      slice     19711d6         route       met         0         met    --         pass  --          First Full Pass
+top-final-1        top       efef979         route       --          --        --     --         --    --          First Full Pass
+slice-final-2      slice     ca0e3e6         route       met         0         met    --         pass  --          First Full Pass
+top-final-2        top       ca0e3e6         route       --          --        --     --         --    --          First Full Pass
+slice-final-3      slice     1ef39dc         route       0 (+74.8)   0         +11.3  --         pass  7,500       First Full Pass
+top-final-3        top       1a55bf1         route       --          --        --     --         --    --          First Full Pass
+=================  ========  ==============  ==========  ==========  ========  =====  =========  ====  ==========  =============================
 
 A WNS of 0 means that no endpoint fails, and the worst slack follows in
 parentheses. "65699bc+" is that commit with the slice edits that followed it

@@ -1,0 +1,32 @@
+name,figure,value
+dbe_slice,bench_egress_beats_per_kcycle,1000
+dbe_slice,bench_idle_end_ns,15042
+dbe_slice,bench_idle_start_ns,12821
+dbe_slice,bench_ingress_beats_per_kcycle,1000
+dbe_slice,bench_load_end_ns,7864
+dbe_slice,bench_load_start_ns,2309
+dbe_slice,bench_loaded_after_expiry_end_ns,11126
+dbe_slice,bench_loaded_after_expiry_start_ns,9988
+dbe_slice,bench_one_slice_16_egress_beats_per_kcycle,1000
+dbe_slice,bench_one_slice_16_ingress_beats_per_kcycle,1000
+dbe_slice,bench_one_slice_1_ingress_beats_per_kcycle,1000
+dbe_slice,bench_one_slice_2_egress_beats_per_kcycle,1000
+dbe_slice,bench_one_slice_2_ingress_beats_per_kcycle,1000
+dbe_slice,bench_slice_long_end_ns,5753
+dbe_slice,bench_slice_long_start_ns,1309
+dbe_slice,bench_slice_short_end_ns,13989
+dbe_slice,bench_slice_short_start_ns,9545
+dbe_slice,bench_slice_single_end_ns,20857
+dbe_slice,bench_slice_single_start_ns,20413
+dbe_slice,cell_area_um2,7465.72
+dbe_slice,core_area_um2,40490.4
+dbe_slice,die_area_um2,40928
+dbe_slice,excepted_endpoints,0
+dbe_slice,exceptions,2
+dbe_slice,hold_slack_ns,0.01133
+dbe_slice,period_ns,1.111
+dbe_slice,power_mw,85.8285
+dbe_slice,setup_slack_ns,0.074758
+dbe_slice,synth_cells,44338
+dbe_slice,timed_endpoints,44616
+dbe_slice,wire_length_um,484333

@@ -1,69 +1,74 @@
 # Gooseberry-DBE: downlink paging-buffer engine
 
-The engine holds downlink packets for idle UEs of a 5G UPF data-processing unit until the session manager releases or discards them. Packets arrive on a 320-bit ingress, one 256-bit beat per cycle, and are steered by context ID to one of eight identical slice partitions (`dbe_slice`, 18 SRAM macros each) under the top (`dbe_top`). A slice stores packets in 64-byte pages, keeps a descriptor per context, checks the profile's packet and byte limits, sends a Downlink Data Notification for a context's first packet and expires buffering on a timer wheel. Release commands send a context's packets out in arrival order on a 320-bit egress, and profiles and event counters sit behind APB3. The target is ASAP7 at 900 MHz, with 144 SRAM macros as placed.
+The engine holds downlink packets for idle UEs of a 5G UPF data-processing unit until the session manager releases or discards them. Packets arrive on a 320-bit ingress, one 256-bit beat per cycle, and are steered by context ID to one of eight identical slice partitions (`dbe_slice`, 18 SRAM macros each) under the top (`dbe_top`). A slice stores packets in 64-byte pages, keeps a descriptor per context, checks the profile's packet and byte limits, sends a Downlink Data Notification for a context's first packet and expires buffering on a timer wheel. Release commands send a context's packets out in arrival order on a 320-bit egress, and profiles and event counters sit behind APB3. The target is ASAP7 at 900 MHz, with 144 SRAM macros.
 
-![Placed top with its eight slices (run top-place-2)](runs/top_place.png)
+![Routed top with its eight slices (run top-final-3)](runs/top_final.png)
 
-The engine is **not signed off**. Both levels are synthesized and placed at full size with every macro, and the testbench passes on the RTL. Clock trees, routing, GDS and the sign-off runs of the full pass are open.
+The engine is **not signed off**. Both levels are routed to GDS at full size and the sign-off command has run on each in full. The open items are listed below and in `signoff/pending`, and two RTL findings against the specification are open, so RTL freeze is not declared.
 
 ## Targets and results
 
-Figures come from the runs named in the table. Each run is listed with its commit in `runs/runs.rst`, and the testbench figures (bench-3) come from commit 92bc702.
+Figures come from the runs named in the table, which `runs/runs.rst` lists with their commits. slice-final-3 is the layout of commit 1ef39dc, top-final-3 that of commit 1a55bf1; signoff-slice-3 and signoff-top-3 are the sign-off runs on them, and `runs/signoff.csv` holds their recorded figures.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Ingress rate, workload | 1000 beats per 1000 cycles | 1000 | bench-3 (92bc702), `+test=workload` | met |
-| Egress rate, workload | 1000 beats per 1000 cycles | 1000 | bench-3 (92bc702), `+test=workload` | met |
-| One slice, 16-beat and 2-beat packets | 1000 in and out | 1000 / 1000 for both | bench-3 (92bc702), `+test=one_slice` | met |
-| Testbench runs on the RTL | all pass | 12 of 12 | bench-3 (92bc702) | met |
-| One slice, one-beat packets | 1000 in | 1000 | bench-3 (92bc702), `+test=one_slice` | met |
-| Slice setup at placement (SS, OCV, ideal clock) | WNS no worse than -55 ps | 0 ps (worst slack +58.2) | slice-place-5 (04afea8) | met |
-| Top setup at placement (SS, OCV, ideal clock) | WNS no worse than -55 ps | 0 ps (worst slack +135.6) | top-place-2 (1115208) | met |
-| Slice size, placed | 27,000 planned | 52,740 | slice-place-5 (04afea8) | planned size corrected (`runs/slice_size.rst`), listed in `signoff/pending` |
-| Top size, placed | 16,000 planned | 53,679 with taps, 26,038 of them buffers | top-place-2 (1115208) | planned size corrected, listed |
-| Slice outline | 1.2:1 at 53% | 1.201:1 at 53.0% | slice-place-5 (04afea8), `make check-floorplan` | met |
-| Top outline | 2:1, channels at most 12 um | 1.999:1, widest channel 11.88 um | top-place-2 (1115208), `make check-floorplan` | met |
-| Scan chains | at most 300 flops | slice 40 chains, top 36 chains, longest 294 | top-place-2 (1115208), `make check-floorplan` | met at placement; shift simulation open |
-| Equivalence of the placed slice to the RTL | proved | proved | `make equiv`, CI run at 92cd2d0 | met |
-| Equivalence of the placed top to the RTL | proved | no answer after 900 s (exit 2) | `make equiv LEVEL=dbe_top` at 1115208 | open |
-| Protocol models | no counterexample | pass (3.08 M and 1.47 M states) | `make model` at b5643e4 | met |
-| Early sign-off, both levels, both modes | PARTIAL with no failure | PARTIAL | CI run at 92cd2d0 | met |
-| Clock insertion 595 ps, skew 100 ps | at most | not measured | | open |
-| Setup and hold at SS and FF, extracted | no violation | not measured | | open |
-| SLVT share | at most 35% of instances | 4.0% (slice, placed) | slice-place-5 (04afea8) | met so far |
-| Idle power | at most 15% of full load | not measured | | open |
-| Static IR drop | 0.6% slice, 1.4% top | not measured | | open |
-| Layer RC fit, stage margins | 5% / 12%, 10 ps | not measured | | open |
-| Coverage | 90% of lines and branches | 99.5% lines, 98.7% branches (estimate on an earlier bench with one check printed) | scratch copy of the bench as it was being written (landed as 02cae32) | open until measured on the whole bench |
-| Mutants | 85% of 30, 70% of 20 in control | top 21 of 30 (70%), slice 18 of 30 (60%); control logic passed | CI run at 92cd2d0, first draw | open, listed in `signoff/pending` |
-| DRC, LVS, routing, antennas | clean | not run | | open |
+| Ingress and egress rate, workload | 1000 beats per 1000 cycles | 1000 / 1000 | signoff-slice-3, bench | met |
+| One slice, 16-, 2- and 1-beat packets | 1000 in and out | 1000 | signoff-slice-3, bench | met |
+| Testbench runs on RTL and both netlists | all pass | 12 of 12, gate level 24 of 24 | signoff-slice-3 | met |
+| Setup and hold, SS/TT/FF, extracted, both modes (slice) | no violation | setup +61 ps, hold +10 ps | signoff-slice-3, slack | met |
+| Setup and hold at the top | no violation | see `signoff/pending` | signoff-top-3, slack | see pending |
+| Flat timing across the levels | no violation | setup -4.5 ps on one recovery check (top-final-2) | `make check-flat-timing` | open |
+| clk_core insertion and skew across the levels | 595 ps, 100 ps | 531.7 ps, 62.9 ps at SS (top-final-2) | `make check-clock-tree` | met; plan's 530 ps latest arrival missed by 1.7 ps |
+| Clock-pin slew at TT | 60 ps (sign-off, ASAP7) | slice 35 ps; top 89 ps (top-final-2) | signoff-slice-3, `make check-clock-tree` | slice met, top open |
+| Router markers, DRC, LVS (slice) | clean | 0 markers, DRC and LVS pass | signoff-slice-3 | met |
+| Router markers (top) | none | 8 | top-final-3 | open |
+| Static IR drop | 0.6% slice, 1.4% top | slice 0.30% VDD, 0.25% VSS | signoff-slice-3, ir | slice met |
+| Idle power | at most 15% of full load | slice 0.41%, top 1.29% (placed) | `make check-idle-power` | met |
+| Scan shift through every chain | all chains | 40 of 40 (slice), 356 of 356 (top) | `make check-scan` | met |
+| No control output unknown after reset | none | none (RTL and netlists, both levels) | `make check-reset-x` | met |
+| Slice outline | 1.2:1 at 53% | 1.200:1 at 53.0% | `make check-floorplan`, `check-layout-figures` | met |
+| Top outline | 2:1, channels at most 12 um | 1.999:1, widest 11.88 um | `make check-floorplan` | met |
+| SLVT share | at most 35% | slice 4.2%, top 1.5% | `make check-layout-figures` | met |
+| Layer RC fit: estimate against extraction, 1,000 worst paths | median 5%, 95th pct 12% | slice 0.98% / 5.75%, top 2.11% / 8.33% | `make check-rc-fit` (top-final-2) | met |
+| Stage margins | no miss over 10 ps after extraction | margins 200 / 175 / 75 ps hold | `make check-stage-margins` (top-final-2) | met |
+| Equivalence, placed netlists to RTL | proved | proved at both levels | `make equiv`, sign-off equiv | met |
+| Coverage | 90% of lines and branches | slice 99.9% / 99.4%, top 99.7% / 99.3% | sign-off coverage, in CI | met |
+| Mutants | 26 of 30, 14 of 20 in control | slice 25 of 30 (16 of 20), top 27 of 30 (15 of 20) | mutant draws at c85370d | slice open |
+| Directed tests of the RTL findings | pass | both fail | `make check-directed` at ed36309 | open |
+| Slice size | 27,000 planned | 52,511 placed | signoff-slice-3, placement | planned size corrected, listed |
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the design review with the later findings DR-13 to DR-18, the protocol models, the full RTL of both levels with `CONTEXTS` = 160, the self-checking testbench of twelve runs with its reference model, the constraints of both levels in both modes, the technology set-up, and the flow of both levels through global placement with scan stitching, and mutants in CI.
+Closed: the specification and interface (`doc/`), the protocol models, the RTL of both levels with slice ports that carry only what the slice reads, the testbench with its reference model, constraints of both levels in both modes, and the flow of both levels to GDS: scan chains stitched by location, LVT clock trees with the SRAMs on the register tree, repair at SS and FF, global and detailed routing, an ECO stage on extracted wires, fill, the GDS merge and the slice's LEF and SS, TT and FF views. The project's own checks run in `make signoff`, coverage runs in CI, and the top's equivalence is proved in CI.
 
-Open: clock trees, routing, GDS and a whole sign-off run at both levels, the hand-off views, the project's own checks (flat timing, insertion delay and skew, idle power, four-state reset simulation, scan shift simulation, the layer RC fit and the stage margins), mutants caught to the bars, coverage in CI, and RTL freeze. Items that fail and stand in `signoff/pending` are listed there with their figures.
+Open, each in `signoff/pending` with its figure:
+- the slice's mutants (25 of 30 against 26; the survivors are named in `signoff/pending`),
+- the top's router markers and the sign-off checks that they fail, and the top's clock-pin slew,
+- one recovery path in flat timing and the plan's latest-arrival budget,
+- two RTL findings that contradict the specification, reproduced by `make check-directed`: one-beat packets dropped with free pages while one bank holds them, and contexts armed one per cycle under load that never expire. RTL freeze waits for their fixes.
 
 ## Building
 
 | Command | Result |
 |---|---|
 | `make tech` | technology set-up in `build/tech` |
-| `make synth place LEVEL=dbe_slice` | slice through global placement, with timing report and picture |
-| `make top-place` | slice abstract, then the top through global placement |
-| `make equiv LEVEL=dbe_slice` | the placed slice proved equal to the RTL |
-| `make check-floorplan LEVEL=...` | placed level held to the floorplan and scan targets |
+| `make gds LEVEL=dbe_slice` | slice from RTL to GDS, with timing reports and pictures |
+| `make abstract` | slice LEF and timing views for the top |
+| `make gds LEVEL=dbe_top` | top to GDS on the slice's views |
+| `make equiv LEVEL=...` | placed netlist proved equal to the RTL |
+| `make check-... LEVEL=...` | the project's own checks (`doc/flow.rst`, section 11) |
+| `make signoff` | both levels to GDS, the sign-off command at each, and every own check |
 | `make ci` | what CI runs of the flow |
 | `make model` | the two protocol models (not in CI) |
-| `bash .ci/run` | the CI checks, with the test command below |
+| `bash .ci/run` | the CI checks |
 
-A clean run of `.ci/run` at commit 92cd2d0 took about 25 minutes on 8 threads, 20 of them in the mutant draws (14.6 minutes at the top, 5.3 at the slice), and passed all six steps. The test command of CI is `signoff run signoff/dbe_top.toml --only lock,design,bench` and the same for `signoff/dbe_slice.toml`, followed by `make ci` and `signoff run --early` on both levels.
+CI runs `signoff run ... --only lock,design,bench,coverage,mutants` at both levels, `make ci` (the slice through placement with equivalence and the floorplan checks, the slice to its views, the top through placement with its equivalence and checks), and `signoff run --early` on both levels. `build/` is expected to be a link to a folder under `/var/cache`; every result is rebuilt from the committed files.
 
-`build/` is expected to be a link to a folder under `/var/cache`; every result is rebuilt from the committed files.
+A whole sign-off run took about 40 minutes at the slice with 4 jobs. At the top it needs about 15 GB for its main process, and one run was stopped by the kernel for memory while a slice run and other jobs shared the machine, so the top is best run alone.
 
 ## Tools
 
-The project needs the `signoff` command, which is its sign-off: only SIGNOFF PASS counts as signed off. Synthesis, layout, simulation and equivalence use the tools named in `tools/README.rst`, which holds their versions, command lines and which tool runs each step. OpenROAD draws the pictures and runs the floorplan check, and rumur checks the protocol models.
+The project needs the `signoff` command, which is its sign-off: only SIGNOFF PASS counts as signed off. Synthesis, layout, simulation and equivalence use the tools named in `tools/README.rst`, which holds their versions, command lines and which tool runs each step. OpenROAD draws the pictures and runs the floorplan and layout checks, KLayout merges the GDS, and rumur checks the protocol models.
 
 ## Layout of the repository
 
@@ -75,9 +80,10 @@ The project needs the `signoff` command, which is its sign-off: only SIGNOFF PAS
 | `tb/` | testbench and reference model |
 | `model/` | protocol models |
 | `constraints/` | SDC of both levels, by mode |
-| `flow/` | technology set-up and the stage scripts of both levels |
-| `tools/` | tool layer: make include, synthesis script, equivalence jobs |
-| `signoff/` | sign-off configurations and the locked limits |
+| `flow/` | technology set-up, the stage scripts of both levels, the fitted layer RC |
+| `checks/` | the project's own checks |
+| `tools/` | tool layer: make includes, synthesis script, equivalence jobs |
+| `signoff/` | sign-off configurations, the locked limits, the pending list |
 | `designs/` | design descriptions for sign-off |
-| `doc/` | specification, interface, microarchitecture, timing, flow, floorplan, verification |
-| `runs/` | run table, run records and layout pictures |
+| `doc/` | specification, interface, microarchitecture, timing, flow, floorplan, verification, layout checks |
+| `runs/` | run table, run records, recorded sign-off figures and layout pictures |

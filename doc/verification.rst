@@ -302,52 +302,38 @@ Figure                                      Run          Required
 4.1 Present RTL
 ---------------
 
-All twelve runs were run in Verilator (``--binary --timing``) through
-sign-off's bench check, for the engine top and for the slice configuration,
-with ``CONTEXTS`` at 160. The runs took 3.3 s of simulation together, and the
-whole check 118 s with the build. The simulator, random start states and the
-all-ones start were not run on this revision. The results are listed below.
+All twelve runs pass at both levels in sign-off's bench check, in Verilator,
+with ``CONTEXTS`` at 160 (run signoff-slice-3). The gate-level check runs each
+of them on the synthesized and the final netlist, from three random start
+states and from all ones, and all 24 items pass. The workload gives 1,000
+beats per 1,000 cycles on ingress and on egress, and one slice alone reaches
+1,000 in and out with 16-beat, 2-beat and one-beat packets.
 
-================  =========  ======  ==================================================
-Run               Cycles     Result  Figures
-================  =========  ======  ==================================================
-``workload``      13,565     pass    ingress 1,000, egress 1,000
-``one_slice``     21,998     fail    16-beat 1,000 and 1,000, 2-beat 1,000 and 1,000,
-                                     one-beat ingress 815
-``limits``        30,648     pass    third packet at the limit dropped at offsets 0
-                                     to 7, admitted from 8
-``release``       45,419     pass
-``expiry``        12,485     pass
-``malformed``     29,523     pass
-``backpressure``  35,338     pass
-``clock_gate``    13,331     pass
-``apb``           12,890     pass
-``reset_core``    23,430     pass
-``reset_apb``     12,089     pass
-``reset_both``    25,140     pass
-================  =========  ======  ==================================================
-
-The same runs were also built with ``CONTEXTS`` set to 128 and 256 in a copy of
-the RTL outside the project. All passed except the one-beat window of
-``one_slice`` (790 and 832). The index-out-of-range case ran at 128 and 160
-and was skipped at 256.
+The model accepts an extra expiry latency (``expiry_slack``) in the runs that
+load a slice or hold the record port while contexts expire, because an armed
+context may then wait for the record port. The directed test of section 4.2
+does not use it.
 
 4.2 Listed Misses
 -----------------
 
-The miss below is a finding on the RTL. Its check stays in the run.
+Two directed tests reproduce findings on the RTL that contradict the
+specification. They run by ``make check-directed`` in the four-state
+simulator, outside the twelve runs of sign-off, and both fail today.
 
-==============  =======  ==================================================  ==================================================
-Run             Cycle    Expected, by rule                                   Seen
-==============  =======  ==================================================  ==================================================
-``one_slice``   18,773   one-beat packets to one slice with no command,      ingress 815 beats per 1,000 cycles over the
-                         record or arm, at least 16 of 17 cycles carrying a  400-cycle window, 802 to 847 over seeds 1 to 4
-                         beat (Specification, section 16, and Interface,
-                         section 3.2)
-==============  =======  ==================================================  ==================================================
+=====================  =====  ==============================================  ==============================================
+Test                   Cycle  Expected, by rule                               Seen
+=====================  =====  ==============================================  ==============================================
+``free_bank_drop``     3,277  120 one-beat packets to two contexts of slice   7 dropped, every third packet, while one bank's
+                              2 with 131 pages free are all admitted          ready registers refill two pages in three
+                              (Interface, section 5.1)                        cycles and S3 drops a packet with no first page
+``expiry_under_load``  3,015  157 contexts armed at one per cycle under       17 never expire: their arms pass the
+                              one-beat load all expire within their window    arm-pending bitmap and land after their slot
+                              (Specification, section 11)                     was scanned
+=====================  =====  ==============================================  ==============================================
 
-The 2-beat miss of the earlier revision is gone, because the slice now offers
-batches of whole packets.
+The one-beat miss of ``one_slice`` in an earlier revision is gone, since the
+link write queue lets one slice take one-beat packets at 1,000.
 
 4.3 Checks Seen to Fail
 -----------------------
@@ -358,43 +344,44 @@ one bit, ``workload`` failed on the first beat. With the packet limit checked
 one packet too high, ``limits`` failed on the first context at its limit. With
 every expiry expected one tick late, ``expiry`` failed on the first expired
 record. The protocol-model cases have not been run against a design with
-their rule removed.
+their rule removed. ``make check-directed`` was seen to pass a run that
+passes (``apb``) and to fail a test that does not exist.
 
 4.4 Coverage
 ------------
 
-Sign-off's coverage check does not run while a run fails. It was therefore run
-on a copy of the project in which the one-beat check of ``one_slice`` only
-prints its result, with the stimulus unchanged. The figures are listed below.
+Sign-off's coverage check runs at both levels in CI. Two arms are excluded,
+each with its reason in the configuration: the default item of the operation
+case in S3, whose code is never issued, and the idle arm of the APB slave's
+completion state, which lasts the one edge at which an APB3 master is in its
+access phase. The figures are listed below.
 
-==========  ==============  ======  ========
-Measure     Covered         Share   Required
-==========  ==============  ======  ========
-Lines       1,776 of 1,785  99.5%   90%
-Branches    699 of 708      98.7%   90%
-==========  ==============  ======  ========
-
-The points not reached are a pending-record compare against beats of an open
-page held in the input buffer, two partial matches of the link-read bypass,
-two stalls of the page writer on its close and retire queues, the default
-item of the operation case in S3, and three arms of the APB handshake (a core
-reset while a back-to-back access waits for the previous acknowledge to
-clear, the wait itself, and a setup phase while the slave is still in its
-completion state). No input reaches the default operation item, whose code is
-never issued, nor the last APB arm, because the completion state lasts one
-edge, at which an APB3 master is still in its access phase.
+=======  =========  ========  ========
+Level    Lines      Branches  Required
+=======  =========  ========  ========
+slice    99.9%      99.4%     90%
+top      99.7%      99.3%     90%
+=======  =========  ========  ========
 
 4.5 Mutants
 -----------
 
-Sign-off's mutant check did not run at either level. Before it draws
-mutants it runs every run on the RTL as Yosys reads it, and there
-``one_slice`` and ``release`` send wrong data on the first beat of a 16-beat
-packet from slice 7 (``one_slice`` at cycle 2,646, ``release`` at cycle
-19,867), while the same runs pass on the RTL in Verilator. The difference
-follows ``dbe_slice_freelist``. With that module alone taken as Yosys reads
-it and the rest as RTL, ``one_slice`` fails at the same cycle, and with
-``dbe_slice_egress`` or ``dbe_slice_pages`` taken instead it passes.
+The draws below are sign-off's, on the present testbench. The bar is 26 of
+30 over all modules and 14 of 20 in control logic.
+
+=======  ==========  ========  ================
+Level    All         Control   Run
+=======  ==========  ========  ================
+slice    24 of 30    16 of 20  signoff-slice-3
+top      27 of 30    15 of 20  draw at c85370d
+=======  ==========  ========  ================
+
+The slice's survivors change ``busy`` terms that the top's gate control
+masks (5), link-queue bypass hits on slot 3 and a walker compare on input
+buffer entry 2, which need the walker at the writer's heels while the record
+queue holds three entries (8, 21, 24), the timer wheel's enable in its arm
+state (20) and table write data while no write is enabled (26). No test
+reaches the first kind yet, and the last two change only idle RAM pins.
 
 5. Not Covered
 ==============

@@ -161,6 +161,24 @@ abstract: final
 	  done)
 
 # ============================================================================
+# Hand-off
+# ============================================================================
+.PHONY: handoff
+handoff:
+	$(MAKE) gds abstract LEVEL=dbe_slice THREADS=$(THREADS)
+	$(MAKE) gds LEVEL=dbe_top THREADS=$(THREADS)
+	rm -rf build/handoff && mkdir -p build/handoff
+	cp build/dbe_top/9_final.gds build/handoff/dbe_top.gds
+	cp build/dbe_slice/9_final.gds build/handoff/dbe_slice.gds
+	cp build/dbe_slice/dbe_slice.lef build/dbe_slice/dbe_slice_ss.lib build/dbe_slice/dbe_slice_tt.lib \
+	  build/dbe_slice/dbe_slice_ff.lib build/handoff/
+	for level in dbe_top dbe_slice; do \
+	  cp build/$$level/9_final.v build/handoff/$$level.v && \
+	  cp build/$$level/9_final.spef build/handoff/$$level.spef && \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc build/handoff/ || exit 1; \
+	done
+
+# ============================================================================
 # Checks
 # ============================================================================
 equiv: place

@@ -127,16 +127,19 @@ the activity of the testbench.
 =================
 
 ``make handoff`` builds the views below into ``build/handoff/`` from the final
-routed databases of both levels.
+routed databases of both levels. The slice's timing views are written one
+corner a session from the functional constraints without their port
+drivers, so a view does not count the driver that the top adds.
 
 =================  ==========================  ======================================
 View               Levels                      Variants
 =================  ==========================  ======================================
-GDS                top, slices merged in       one
-LEF                top and slice               one
-Liberty            top and slice               SS and FF corners
+GDS                top with the slices merged  one, and the slice alone
+                   in
+LEF                slice                       one, every used layer blocked
+Liberty            slice                       SS, TT and FF corners
 Verilog netlist    top and slice               one, with scan chains stitched
-SPEF               top and slice               one per corner
+SPEF               top and slice               one (ASAP7 has one set of RC rules)
 SDC                top and slice               ``func`` and ``shift`` modes
 =================  ==========================  ======================================
 
@@ -144,7 +147,10 @@ SDC                top and slice               ``func`` and ``shift`` modes
 ====================
 
 * The rate of one beat per cycle is not guaranteed near a full page store,
-  where the allocator can lose the choice of bank.
+  where the allocator can lose the choice of bank. With free pages held in
+  one bank, the present RTL drops one-beat packets that it should admit, and
+  contexts armed one per cycle under load can miss their expiry (both are
+  open findings, Verification Plan, section 4.2).
 * In a run of one-beat packets to one slice, at worst 16 of 17 ingress cycles
   carry a beat, and one-beat packets each released by its own command are
   limited by the descriptor operations of the slice.

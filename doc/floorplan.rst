@@ -94,8 +94,10 @@ on every fourth M4 track (0.192 um) and every third M6 track. Every other port
 is on the north edge on M5, 0.192 um apart (every fourth track).
 
 The north edge holds its groups from west to east as follows. APB, with
-``apb_pclk`` and ``apb_presetn``, starts 10 um from the west corner, near the
-profile table that the ingress stage reads. Each column has a scan group
+``apb_pclk`` and ``apb_presetn``, starts 620 um from the west corner, between
+the scan groups of columns 2 and 3. At 10 um from the corner its vertical
+wires crossed the upper ingress pins' wires, and the router left markers in
+that strip. Each column has a scan group
 centred over it, holding the chains of both slices of the column and a quarter
 of the top's own chains. Commands end 5 um west of the middle, notifications
 start 5 um east of it, and ``clk_core`` sits at the middle with ``rst_core_n``
@@ -132,8 +134,11 @@ upper half of the band and egress in the lower half, in line with their pins.
 Each pipeline stage is fenced before global placement. The placer keeps every
 other cell out of a fence, so a fence takes, besides the registers of its
 stage, all the logic that feeds them back to the nearest registers. The
-ingress port stage holds the skid buffer, the west stage and the profile
-multiplexer. The egress port stage holds the skid buffer, the output register
+ingress port stage holds the skid buffer and the west stage, and reaches the
+north edge, since the upper ingress pins lie above the band half. The
+profile multiplexer stays out of it, so that the 1,056 profile wires meet
+the multiplexer where the placer puts the profiles and only the chosen
+limits enter the port stage. The egress port stage holds the skid buffer, the output register
 and the grant control, which reads ``egr_ready`` without a register.
 
 Two stages are split into copies so that the wires between the band and the
@@ -154,13 +159,18 @@ columns add 993, and the run of section 8 stitched 9,965 ``clk_core`` flops,
 which leaves 235.
 
 The fences are listed below. Each is as wide as its cells need at 25% density
-and spans half the band height, the root gate fence excepted.
+(20% for the ingress port stage) and spans half the band height, the root
+gate and ingress port fences excepted. Every top cell keeps one site free on
+each side. The detailed route of the top is sensitive to the ingress port
+fence: the first slew buffers of the 353 long nets to the first broadcast
+stage gather at its east edge, and at 25%, 20% and 15% the routes of one
+netlist left 1,283, 24 and 17,022 markers.
 
 ====================  ==============================================  ==============================================
 Fence                 Stage                                           Centre
 ====================  ==============================================  ==============================================
 root_gates            eight root clock gates                          under ``clk_core``, 5 um deep
-ingress_port          ingress skid buffer, west stage, profile mux    against the west edge
+ingress_port          ingress skid buffer, west stage                 against the west edge
 egress_port           egress skid buffer, output, grant control       against the west edge
 broadcast_first       first broadcast stage                           halfway from the west edge to the east copy
 broadcast_second0     second broadcast stage, west half               mean x of the ``in_data`` pins of columns 0, 1

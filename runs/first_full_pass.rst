@@ -106,19 +106,50 @@ slew at TT (one leaf reached 35 registers over 81 by 39 um) and 115 ps of
 skew at SS across the levels. With leaf clusters held to 30 um, the skew
 across the levels is 62.9 ps and the slew 89 ps.
 
-4. Result
+4. Top, Third Layout
+====================
+
+With the slice's M5 straps at 2.7 um the top's placement moved, and the
+route left 1,283 markers on the east edge of the ingress fence, where the
+first slew buffers of the 353 long nets to the first broadcast stage pile
+up (1,804 buffers in 12 by 22 um at one try). Sized at 20% instead of 25%,
+the fence left 24 markers after the route and 8 after the ECO stage, whose
+six rounds of repair and rerouting ended with setup +12.3 ps and hold
++8.9 ps on its own extraction. At 15% the pile moved with the wider fence's
+edge and 17,022 markers were left, so the route is sensitive to this fence
+and the density was not swept further.
+
+``signoff-top-3`` on this layout found, among the checks finished when this
+record was written:
+
+::
+
+  FAIL  lvs          fail shorts: 8 shorts (the 8 router markers)
+  FAIL  electrical   slew/func/SS: 173 pins over; worst u_slice0/scan_en 0.3568 ns
+                     (at most 0.2745)
+  FAIL  slack        hold/func/FF: -0.009356 ns, cmd_data[10] to
+                     u_command.u_skid.spare_data[10]; 61 of 23893 endpoints miss
+  PASS  structure, crossings, equiv, rtl, bench, gatesim, coverage, power,
+        placement, corners, parasitics
+
+The cross-level checks on this layout are worse than on top-final-2, which
+was built on the earlier slice: clk_core insertion 602.9 ps and skew
+109.9 ps at SS against 531.7 and 62.9 ps, and flat setup -69.97 ps at the
+egress output ports. The cause of the difference is not yet analysed.
+
+5. Result
 =========
 
 The table compares the runs.
 
-===================================  ================  ================
-Figure                               first runs        second runs
-===================================  ================  ================
+===================================  ================  ======================
+Figure                               first runs        second and third runs
+===================================  ================  ======================
 Slice router markers                 837, then 0       0
-Slice drop VDD / VSS                 1.57% / 2.29%     see below
+Slice drop VDD / VSS                 1.57% / 2.29%     0.30% / 0.25%
 Slice unread inputs                  27                0
-Top router markers                   17,306, then 768  0
-Top clock skew across levels (SS)    115.4 ps          62.9 ps
-Top clock insertion (SS)             567.7 ps          531.7 ps
-Top clock-pin slew (TT)              135.3 ps          89.0 ps
-===================================  ================  ================
+Top router markers                   17,306, then 768  0, then 8 (third)
+Top clock skew across levels (SS)    115.4 ps          62.9 ps, 109.9 (third)
+Top clock insertion (SS)             567.7 ps          531.7 ps, 602.9 (third)
+Top clock-pin slew (TT)              135.3 ps          89.0 ps, 84.2 (third)
+===================================  ================  ======================

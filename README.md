@@ -16,24 +16,25 @@ Figures come from the runs named in the table, which `runs/runs.rst` lists with 
 | One slice, 16-, 2- and 1-beat packets | 1000 in and out | 1000 | signoff-slice-3, bench | met |
 | Testbench runs on RTL and both netlists | all pass | 12 of 12, gate level 24 of 24 | signoff-slice-3 | met |
 | Setup and hold, SS/TT/FF, extracted, both modes (slice) | no violation | setup +61 ps, hold +10 ps | signoff-slice-3, slack | met |
-| Setup and hold at the top | no violation | see `signoff/pending` | signoff-top-3, slack | see pending |
-| Flat timing across the levels | no violation | setup -4.5 ps on one recovery check (top-final-2) | `make check-flat-timing` | open |
-| clk_core insertion and skew across the levels | 595 ps, 100 ps | 531.7 ps, 62.9 ps at SS (top-final-2) | `make check-clock-tree` | met; plan's 530 ps latest arrival missed by 1.7 ps |
-| Clock-pin slew at TT | 60 ps (sign-off, ASAP7) | slice 35 ps; top 89 ps (top-final-2) | signoff-slice-3, `make check-clock-tree` | slice met, top open |
+| Setup and hold at the top (alone, slice views) | no violation | setup met; hold -9.4 ps at FF on 61 command-input endpoints | signoff-top-3, slack | open |
+| Slew and capacitance at the top | Liberty's limits | 173 pins over at SS (worst a slice's scan_en, 357 ps against 275) | signoff-top-3, electrical | open |
+| Flat timing across the levels | no violation | setup -70.0 ps on 88 ends (egress outputs), hold -25.8 ps on 39 (command inputs) | `make check-flat-timing` on top-final-3 | open |
+| clk_core insertion and skew across the levels | 595 ps, 100 ps | 602.9 ps, 109.9 ps at SS (top-final-3); 531.7 ps, 62.9 ps on top-final-2 | `make check-clock-tree` | open |
+| Clock-pin slew at TT | 60 ps (sign-off, ASAP7) | slice 35 ps; top 84 ps | signoff-slice-3, `make check-clock-tree` | slice met, top open |
 | Router markers, DRC, LVS (slice) | clean | 0 markers, DRC and LVS pass | signoff-slice-3 | met |
-| Router markers (top) | none | 8 | top-final-3 | open |
+| Router markers and LVS (top) | clean | 8 markers, 8 shorts | top-final-3, signoff-top-3 lvs | open |
 | Static IR drop | 0.6% slice, 1.4% top | slice 0.30% VDD, 0.25% VSS | signoff-slice-3, ir | slice met |
-| Idle power | at most 15% of full load | slice 0.41%, top 1.29% (placed) | `make check-idle-power` | met |
+| Idle power | at most 15% of full load | slice 0.36% (slice-final-3), top 1.29% (placed) | `make check-idle-power` | met |
 | Scan shift through every chain | all chains | 40 of 40 (slice), 356 of 356 (top) | `make check-scan` | met |
 | No control output unknown after reset | none | none (RTL and netlists, both levels) | `make check-reset-x` | met |
 | Slice outline | 1.2:1 at 53% | 1.200:1 at 53.0% | `make check-floorplan`, `check-layout-figures` | met |
 | Top outline | 2:1, channels at most 12 um | 1.999:1, widest 11.88 um | `make check-floorplan` | met |
 | SLVT share | at most 35% | slice 4.2%, top 1.5% | `make check-layout-figures` | met |
-| Layer RC fit: estimate against extraction, 1,000 worst paths | median 5%, 95th pct 12% | slice 0.98% / 5.75%, top 2.11% / 8.33% | `make check-rc-fit` (top-final-2) | met |
-| Stage margins | no miss over 10 ps after extraction | margins 200 / 175 / 75 ps hold | `make check-stage-margins` (top-final-2) | met |
+| Layer RC fit: estimate against extraction, 1,000 worst paths | median 5%, 95th pct 12% | slice 0.67% / 3.43% (slice-final-3), top 2.11% / 8.33% (top-final-2) | `make check-rc-fit` | met |
+| Stage margins | no miss over 10 ps after extraction | margins 200 / 175 / 75 ps hold (slice-final-3, top-final-2) | `make check-stage-margins` | met |
 | Equivalence, placed netlists to RTL | proved | proved at both levels | `make equiv`, sign-off equiv | met |
 | Coverage | 90% of lines and branches | slice 99.9% / 99.4%, top 99.7% / 99.3% | sign-off coverage, in CI | met |
-| Mutants | 26 of 30, 14 of 20 in control | slice 25 of 30 (16 of 20), top 27 of 30 (15 of 20) | mutant draws at c85370d | slice open |
+| Mutants | 26 of 30, 14 of 20 in control | slice 24 of 30 (16 of 20), top 27 of 30 (15 of 20) | signoff-slice-3; top draw at c85370d | slice open |
 | Directed tests of the RTL findings | pass | both fail | `make check-directed` at ed36309 | open |
 | Slice size | 27,000 planned | 52,511 placed | signoff-slice-3, placement | planned size corrected, listed |
 
@@ -43,8 +44,7 @@ Closed: the specification and interface (`doc/`), the protocol models, the RTL o
 
 Open, each in `signoff/pending` with its figure:
 - the slice's mutants (25 of 30 against 26; the survivors are named in `signoff/pending`),
-- the top's router markers and the sign-off checks that they fail, and the top's clock-pin slew,
-- one recovery path in flat timing and the plan's latest-arrival budget,
+- at the top: 8 router markers and their shorts, hold at the command inputs, slew at 173 pins, the clock-pin slew, and across the levels the clock insertion, skew and trunk budgets and the flat timing of the port paths,
 - two RTL findings that contradict the specification, reproduced by `make check-directed`: one-beat packets dropped with free pages while one bank holds them, and contexts armed one per cycle under load that never expire. RTL freeze waits for their fixes.
 
 ## Building

@@ -34,7 +34,7 @@ Figures come from the runs named in the table, which `runs/runs.rst` lists with 
 | Stage margins | no miss over 10 ps after extraction | margins 200 / 175 / 75 ps hold (slice-final-3, top-final-2) | `make check-stage-margins` | met |
 | Equivalence, placed netlists to RTL | proved | proved at both levels | `make equiv`, sign-off equiv | met |
 | Coverage | 90% of lines and branches | slice 99.9% / 99.4%, top 99.7% / 99.3% | sign-off coverage, in CI | met |
-| Mutants | 26 of 30, 14 of 20 in control | slice 24 of 30 (16 of 20), top 27 of 30 (15 of 20) | signoff-slice-3; top draw at c85370d | slice open |
+| Mutants | 26 of 30, 14 of 20 in control | slice 24 of 30 (16 of 20), top 27 of 30 (15 of 20) | signoff-slice-3, signoff-top-3 | slice open, top met |
 | Directed tests of the RTL findings | pass | both fail | `make check-directed` at ed36309 | open |
 | Slice size | 27,000 planned | 52,511 placed | signoff-slice-3, placement | planned size corrected, listed |
 

@@ -129,8 +129,16 @@ record was written:
                      (at most 0.2745)
   FAIL  slack        hold/func/FF: -0.009356 ns, cmd_data[10] to
                      u_command.u_skid.spare_data[10]; 61 of 23893 endpoints miss
+  FAIL  clocks       slew/func/TT: 84.046 ps (at most 60), u_egress.egr_data[18]
+                     port_skew/func/SS/clk_core: 0.074463 ns (at most 0.05555),
+                     u_ingress.u_buffer.write_select[1]; 63 of 1246 port registers
   PASS  structure, crossings, equiv, rtl, bench, gatesim, coverage, power,
-        placement, corners, parasitics
+        placement, grid, corners, parasitics, sdc, exceptions, macros
+
+The mutant check met both bars (27 of 30, 15 of 20 in control), and its one
+failed item was the pending row ``dbe_*:mutants`` that the run read at its
+start, which the pending list no longer holds. Its drc, ir, routing and levels checks had not finished when the project
+landed, so they are unchecked on this layout.
 
 The cross-level checks on this layout are worse than on top-final-2, which
 was built on the earlier slice: clk_core insertion 602.9 ps and skew

@@ -13,7 +13,8 @@ Every run that decided something is listed below, with the record that
 explains it. Timing of the placement runs is at SS with 5% OCV and 30 ps setup
 uncertainty on ideal clocks, from the stage's own report. Hold is not timed
 before the clock tree. The routed runs give the sign-off command's slack on
-extracted wires (setup at SS, hold at FF) and its DRC verdict. Overflow
+extracted wires (setup at SS, hold at FF) and its DRC verdict. The DRC of
+signoff-top-3 had not finished when the table was written. Overflow
 is the trial global route's share of the die that asks for over 100% of the
 tracks. Area is standard-cell area without macros.
 
@@ -36,7 +37,7 @@ top-final-1        top       efef979         route       --          --        -
 slice-final-2      slice     ca0e3e6         route       met         0         met    --         pass  --          First Full Pass
 top-final-2        top       ca0e3e6         route       --          --        --     --         --    --          First Full Pass
 slice-final-3      slice     1ef39dc         route       0 (+74.8)   0         +11.3  --         pass  7,500       First Full Pass
-top-final-3        top       1a55bf1         route       --          --        --     --         --    --          First Full Pass
+top-final-3        top       1a55bf1         route       met         0         -9.4   --         --    --          First Full Pass
 =================  ========  ==============  ==========  ==========  ========  =====  =========  ====  ==========  =============================
 
 A WNS of 0 means that no endpoint fails, and the worst slack follows in

@@ -8,35 +8,35 @@ The engine is **not signed off**. Both levels are routed to GDS at full size and
 
 ## Targets and results
 
-Figures come from the runs named in the table, which `runs/runs.rst` lists with their commits. slice-final-3 is the layout of commit 1ef39dc, top-final-3 that of commit 1a55bf1; signoff-slice-3 and signoff-top-3 are the sign-off runs on them, and `runs/signoff.csv` holds their recorded figures.
+Figures come from the runs named in the table with their commits, which `runs/runs.rst` also lists. slice-final-3 and top-final-3 are the layouts of commits 1ef39dc and 1a55bf1, and signoff-slice-3 and signoff-top-3 are the sign-off runs on them. `runs/signoff.csv` holds the recorded figures of signoff-slice-3. signoff-top-3 had not finished its drc, ir, routing and levels checks when this landed.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Ingress and egress rate, workload | 1000 beats per 1000 cycles | 1000 / 1000 | signoff-slice-3, bench | met |
-| One slice, 16-, 2- and 1-beat packets | 1000 in and out | 1000 | signoff-slice-3, bench | met |
-| Testbench runs on RTL and both netlists | all pass | 12 of 12, gate level 24 of 24 | signoff-slice-3 | met |
-| Setup and hold, SS/TT/FF, extracted, both modes (slice) | no violation | setup +61 ps, hold +10 ps | signoff-slice-3, slack | met |
-| Setup and hold at the top (alone, slice views) | no violation | setup met; hold -9.4 ps at FF on 61 command-input endpoints | signoff-top-3, slack | open |
-| Slew and capacitance at the top | Liberty's limits | 173 pins over at SS (worst a slice's scan_en, 357 ps against 275) | signoff-top-3, electrical | open |
-| Flat timing across the levels | no violation | setup -70.0 ps on 88 ends (egress outputs), hold -25.8 ps on 39 (command inputs) | `make check-flat-timing` on top-final-3 | open |
-| clk_core insertion and skew across the levels | 595 ps, 100 ps | 602.9 ps, 109.9 ps at SS (top-final-3); 531.7 ps, 62.9 ps on top-final-2 | `make check-clock-tree` | open |
-| Clock-pin slew at TT | 60 ps (sign-off, ASAP7) | slice 35 ps; top 84 ps | signoff-slice-3, `make check-clock-tree` | slice met, top open |
-| Router markers, DRC, LVS (slice) | clean | 0 markers, DRC and LVS pass | signoff-slice-3 | met |
-| Router markers and LVS (top) | clean | 8 markers, 8 shorts | top-final-3, signoff-top-3 lvs | open |
-| Static IR drop | 0.6% slice, 1.4% top | slice 0.30% VDD, 0.25% VSS | signoff-slice-3, ir | slice met |
-| Idle power | at most 15% of full load | slice 0.36% (slice-final-3), top 1.29% (placed) | `make check-idle-power` | met |
-| Scan shift through every chain | all chains | 40 of 40 (slice), 356 of 356 (top) | `make check-scan` | met |
-| No control output unknown after reset | none | none (RTL and netlists, both levels) | `make check-reset-x` | met |
-| Slice outline | 1.2:1 at 53% | 1.200:1 at 53.0% | `make check-floorplan`, `check-layout-figures` | met |
-| Top outline | 2:1, channels at most 12 um | 1.999:1, widest 11.88 um | `make check-floorplan` | met |
-| SLVT share | at most 35% | slice 4.2%, top 1.5% | `make check-layout-figures` | met |
-| Layer RC fit: estimate against extraction, 1,000 worst paths | median 5%, 95th pct 12% | slice 0.67% / 3.43% (slice-final-3), top 2.11% / 8.33% (top-final-2) | `make check-rc-fit` | met |
-| Stage margins | no miss over 10 ps after extraction | margins 200 / 175 / 75 ps hold (slice-final-3, top-final-2) | `make check-stage-margins` | met |
-| Equivalence, placed netlists to RTL | proved | proved at both levels | `make equiv`, sign-off equiv | met |
-| Coverage | 90% of lines and branches | slice 99.9% / 99.4%, top 99.7% / 99.3% | sign-off coverage, in CI | met |
-| Mutants | 26 of 30, 14 of 20 in control | slice 24 of 30 (16 of 20), top 27 of 30 (15 of 20) | signoff-slice-3, signoff-top-3 | slice open, top met |
+| Ingress and egress rate, workload | 1000 beats per 1000 cycles | 1000 / 1000 | signoff-slice-3 (1ef39dc), bench | met |
+| One slice, 16-, 2- and 1-beat packets | 1000 in and out | 1000 | signoff-slice-3 (1ef39dc), bench | met |
+| Testbench runs on RTL and both netlists | all pass | 12 of 12, gate level 24 of 24, at both levels | signoff-slice-3 (1ef39dc), signoff-top-3 (1a55bf1) | met |
+| Setup and hold, SS/TT/FF, extracted, both modes (slice) | no violation | setup +74.8 ps, hold +11.3 ps | signoff-slice-3 (1ef39dc), slack | met |
+| Setup and hold at the top (alone, slice views) | no violation | setup met; hold -9.4 ps at FF on 61 command-input endpoints | signoff-top-3 (1a55bf1), slack | open |
+| Slew and capacitance at the top | Liberty's limits | 173 pins over at SS (worst a slice's scan_en, 357 ps against 275) | signoff-top-3 (1a55bf1), electrical | open |
+| Flat timing across the levels | no violation | setup -70.0 ps on 88 ends (egress outputs), hold -25.8 ps on 39 (command inputs) | `make check-flat-timing` on top-final-3 (1a55bf1) | open |
+| clk_core insertion and skew across the levels | 595 ps, 100 ps | 602.9 ps, 109.9 ps at SS; 531.7 ps, 62.9 ps on top-final-2 (ca0e3e6) | `make check-clock-tree` on top-final-3 (1a55bf1) | open |
+| Clock-pin slew at TT, port registers near the mean | 60 ps; 5% of the period | slice 34.6 ps, met; top 84.0 ps and port registers 74.5 ps from the mean | signoff-slice-3 (1ef39dc), signoff-top-3 (1a55bf1), clocks | slice met, top open |
+| Router markers, DRC, LVS (slice) | clean | 0 markers, DRC and LVS pass | signoff-slice-3 (1ef39dc) | met |
+| Router markers and LVS (top) | clean | 8 markers, 8 shorts; DRC, IR and routing checks not finished at landing | top-final-3 (1a55bf1), signoff-top-3 (1a55bf1) | open |
+| Static IR drop | 0.6% slice, 1.4% top | slice 0.30% VDD, 0.25% VSS; top not finished at landing | signoff-slice-3 (1ef39dc), ir | slice met |
+| Idle power | at most 15% of full load | slice 0.36%, top 2.11% | `make check-idle-power` on slice-final-3 (1ef39dc) and top-final-3 (1a55bf1) | met |
+| Scan shift through every chain | all chains | 40 of 40 (slice), 356 of 356 through the top, longest 292 | `make check-scan` on slice-final-3 (1ef39dc) and top-final-3 (1a55bf1) | met |
+| No control output unknown after reset | none | none (RTL and netlists, both levels) | `make check-reset-x` on slice-final-3 (1ef39dc) and top-final-3 (1a55bf1) | met |
+| Slice outline | 1.2:1 at 53% | 1.200:1 at 53.0% | `make check-floorplan` on slice-final-3 (1ef39dc) | met |
+| Top outline | 2:1, channels at most 12 um | 1.999:1, widest 11.88 um | `make check-floorplan` on top-final-3 (1a55bf1) | met |
+| SLVT share | at most 35% | slice 4.2%, top 2.4% | `make check-layout-figures` on slice-final-3 (1ef39dc) and top-final-3 (1a55bf1) | met |
+| Layer RC fit: estimate against extraction, 1,000 worst paths | median 5%, 95th pct 12% | slice 0.67% / 3.43%; top 2.11% / 8.33% (not rerun on top-final-3) | `make check-rc-fit` on slice-final-3 (1ef39dc) and top-final-2 (ca0e3e6) | met |
+| Stage margins | no miss over 10 ps after extraction | margins 200 / 175 / 75 ps hold (not rerun on top-final-3) | `make check-stage-margins` on slice-final-3 (1ef39dc) and top-final-2 (ca0e3e6) | met |
+| Equivalence, placed netlists to RTL | proved | proved at both levels | `make equiv` in CI at 20e33b0; signoff-slice-3 (1ef39dc), signoff-top-3 (1a55bf1), equiv | met |
+| Coverage | 90% of lines and branches | slice 99.9% / 99.4%, top 99.7% / 99.3% | signoff-slice-3 (1ef39dc), signoff-top-3 (1a55bf1), coverage; in CI | met |
+| Mutants | 26 of 30, 14 of 20 in control | slice 24 of 30 (16 of 20), top 27 of 30 (15 of 20) | signoff-slice-3 (1ef39dc), signoff-top-3 (1a55bf1) | slice open, top met |
 | Directed tests of the RTL findings | pass | both fail | `make check-directed` at ed36309 | open |
-| Slice size | 27,000 planned | 52,511 placed | signoff-slice-3, placement | planned size corrected, listed |
+| Slice size | 27,000 planned | 51,834 placed | signoff-slice-3 (1ef39dc), placement | planned size corrected, listed |
 
 ## What is closed and what is open
 
@@ -44,7 +44,7 @@ Closed: the specification and interface (`doc/`), the protocol models, the RTL o
 
 Open, each in `signoff/pending` with its figure:
 - the slice's mutants (25 of 30 against 26; the survivors are named in `signoff/pending`),
-- at the top: 8 router markers and their shorts, hold at the command inputs, slew at 173 pins, the clock-pin slew, and across the levels the clock insertion, skew and trunk budgets and the flat timing of the port paths,
+- at the top: 8 router markers and their shorts, hold at the command inputs, slew at 173 pins, the clock-pin slew and the spread of port-register clock arrivals, and across the levels the clock insertion, skew and trunk budgets and the flat timing of the port paths,
 - two RTL findings that contradict the specification, reproduced by `make check-directed`: one-beat packets dropped with free pages while one bank holds them, and contexts armed one per cycle under load that never expire. RTL freeze waits for their fixes.
 
 ## Building

@@ -147,10 +147,9 @@ SDC                top and slice               ``func`` and ``shift`` modes
 ====================
 
 * The rate of one beat per cycle is not guaranteed near a full page store,
-  where the allocator can lose the choice of bank. With free pages held in
-  one bank, the present RTL drops one-beat packets that it should admit, and
-  contexts armed one per cycle under load can miss their expiry (both are
-  open findings, Verification Plan, section 4.2).
+  where the allocator can lose the choice of bank.
+* A burst of first packets to empty contexts with an expiry is taken at half
+  rate once the arm queue is full, until the arm-pending bitmap is empty.
 * In a run of one-beat packets to one slice, at worst 16 of 17 ingress cycles
   carry a beat, and one-beat packets each released by its own command are
   limited by the descriptor operations of the slice.

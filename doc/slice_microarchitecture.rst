@@ -147,9 +147,11 @@ its own lane through the write mask. Each bank has a 7-bit head and tail and an
 8-bit count. Initialization writes word i with i in every lane, so every FIFO
 starts full with its pages in order.
 
-Up to two pages of each bank wait in ready registers. One macro read per cycle
-refills the bank with the fewest ready pages, and the page arrives one cycle
-later. Freed pages from four sources wait in one register each and are pushed
+Up to three pages of each bank wait in ready registers. One macro read per
+cycle refills the bank with the fewest ready and requested pages, and the page
+arrives one cycle later. The third register lets one bank give a page in every
+cycle, since a bank with one page ready and one on its way can still request
+the next. Freed pages from four sources wait in one register each and are pushed
 one per cycle, in this order of precedence: release end, page reader, link
 fetch, page writer. A source may free its next page in the cycle in which its
 held page is pushed, so a discard walk frees one page per cycle while no source
@@ -261,7 +263,9 @@ arm            timer wheel, one context of the arm-pending bitmap
 An operation other than admission takes the first cycle without a first beat in
 the input register. When an operation has waited 16 cycles, the pipeline
 withholds one credit, so that the input register is empty five cycles later and
-the operation takes that cycle.
+the operation takes that cycle. While an arm operation waits with room in the
+arm queue, the pipeline withholds a credit in every other cycle, which is the
+rate at which the wheel applies arms.
 
 4.2 Stages
 ----------

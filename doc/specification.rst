@@ -201,7 +201,8 @@ packet reserves every page that its length needs.
 Admission has priority over the other operations. A waiting operation takes the
 first cycle without a first beat. When an operation has waited 16 cycles, the
 slice withholds one ingress credit (section 7.3), so that a cycle without a beat
-arrives, and the operation takes that cycle.
+arrives, and the operation takes that cycle. A waiting arm withholds a credit
+in every other cycle instead (section 11).
 
 6. Commands
 ===========
@@ -371,8 +372,11 @@ An expiry of 0 never arms, and 63 is refused at the register.
 The macro has one port and no write mask, so an arm is a read and a write of
 the slot row. Arms wait in a four-entry arm queue, and when it is full in a
 256-bit arm-pending bitmap, and are applied one every two cycles, with the slot
-scan taking precedence. All 256 arms drain in 512 cycles, and the tick period is
-at least 1,024 cycles, so every arm lands before its slot is scanned. At a
+scan taking precedence. An arm in the bitmap needs a cycle of the descriptor
+pipeline, so while one waits the slice withholds an ingress credit in every
+other cycle. A burst of first packets to empty contexts is then taken at half
+rate until the bitmap is empty. All 256 arms drain in 512 cycles, and the tick
+period is at least 1,024 cycles, so every arm lands before its slot is scanned. At a
 tick, the new current slot is read, every set bit whose descriptor is still
 buffering and armed in that slot becomes an expiry operation, and the slot is
 cleared. A stale bit therefore lives less than one revolution.

@@ -311,18 +311,22 @@ beats per 1,000 cycles on ingress and on egress, and one slice alone reaches
 
 The model accepts an extra expiry latency (``expiry_slack``) in the runs that
 load a slice or hold the record port while contexts expire, because an armed
-context may then wait for the record port. The directed test of section 4.2
-does not use it.
+context may then wait for the record port. The directed tests of section 4.2
+do not use it.
 
-4.2 Listed Misses
------------------
+4.2 Directed Tests
+------------------
 
-Two directed tests reproduce findings on the RTL that contradict the
+Two directed tests reproduce findings on an earlier RTL that contradicted the
 specification. They run by ``make check-directed`` in the four-state
-simulator, outside the twelve runs of sign-off, and both fail today.
+simulator, outside the twelve runs of sign-off, and ``make ci`` runs them too.
+Both failed on the RTL of commit 103d91a, as the table shows, and both pass
+since the fixes below.
+
+The table gives what each test expects and what it saw on that RTL.
 
 =====================  =====  ==============================================  ==============================================
-Test                   Cycle  Expected, by rule                               Seen
+Test                   Cycle  Expected, by rule                               Seen on 103d91a
 =====================  =====  ==============================================  ==============================================
 ``free_bank_drop``     3,277  120 one-beat packets to two contexts of slice   7 dropped, every third packet, while one bank's
                               2 with 131 pages free are all admitted          ready registers refill two pages in three
@@ -331,6 +335,10 @@ Test                   Cycle  Expected, by rule                               Se
                               one-beat load all expire within their window    arm-pending bitmap and land after their slot
                               (Specification, section 11)                     was scanned
 =====================  =====  ==============================================  ==============================================
+
+Each bank now keeps three ready pages, so that one bank gives a page in every
+cycle. A waiting arm withholds an ingress credit in every other cycle, so that
+the bitmap drains at the wheel's rate under any load.
 
 The one-beat miss of ``one_slice`` in an earlier revision is gone, since the
 link write queue lets one slice take one-beat packets at 1,000.

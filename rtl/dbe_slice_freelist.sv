@@ -84,9 +84,11 @@ module dbe_slice_freelist
   );
 
   // ==========================================================================
-  // Ready pages, two per bank, refilled one read per cycle
+  // Ready pages, three per bank, refilled one read per cycle
   // ==========================================================================
-  logic [INDEX_BITS-1:0] ready_page  [BANKS][2];
+  // A read lands one cycle after it is issued, so a bank that gives one page
+  // every cycle needs a third register to keep its refill reads back to back.
+  logic [INDEX_BITS-1:0] ready_page  [BANKS][3];
   logic [1:0]            ready_count [BANKS];
   logic [BANKS-1:0]      refill_pending;
   logic [BANK_BITS-1:0]  refill_bank;
@@ -96,19 +98,22 @@ module dbe_slice_freelist
   logic [BANK_BITS-1:0]  refill_pointer;
   logic [BANKS-1:0]      refill_empty;
   logic [BANKS-1:0]      refill_short;
+  logic [BANKS-1:0]      refill_low;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      logic [1:0] held;
-      held = ready_count[b] + 2'(refill_pending[b]);
-      refill_empty[b] = (held == 2'd0) & (fifo_count[b] != 0);
-      refill_short[b] = (held == 2'd1) & (fifo_count[b] != 0);
+      logic [2:0] held;
+      held = 3'(ready_count[b]) + 3'(refill_pending[b]);
+      refill_empty[b] = (held == 3'd0) & (fifo_count[b] != 0);
+      refill_short[b] = (held == 3'd1) & (fifo_count[b] != 0);
+      refill_low[b]   = (held == 3'd2) & (fifo_count[b] != 0);
     end
   end
 
-  assign refill_valid = ~init_active & (|refill_empty | |refill_short);
+  assign refill_valid = ~init_active & (|refill_empty | |refill_short | |refill_low);
   assign refill_bank  = (|refill_empty) ? rotate_first(refill_empty, refill_pointer)
-                                        : rotate_first(refill_short, refill_pointer);
+                      : (|refill_short) ? rotate_first(refill_short, refill_pointer)
+                                        : rotate_first(refill_low, refill_pointer);
 
   assign memory_read         = refill_valid;
   assign memory_read_address = fifo_head[refill_bank];
@@ -144,7 +149,7 @@ module dbe_slice_freelist
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       if (writer_offer && writer_bank == BANK_BITS'(b)) begin
-        first_available[b] = ready_count[b] == 2'd2;
+        first_available[b] = ready_count[b] >= 2'd2;
       end else begin
         first_available[b] = available[b];
       end
@@ -181,23 +186,26 @@ module dbe_slice_freelist
       for (int b = 0; b < BANKS; b++) begin
         logic                  writer_here;
         logic                  first_here;
-        logic                  keep_first;
-        logic                  keep_second;
+        logic [2:0]            keep;
         logic                  arrive;
-        logic [INDEX_BITS-1:0] entry [2];
+        logic [INDEX_BITS-1:0] entry [3];
         logic [1:0]            left;
         writer_here = writer_offer && writer_take && writer_bank == BANK_BITS'(b);
         first_here  = first_take && first_bank == BANK_BITS'(b);
-        keep_first  = (ready_count[b] != 2'd0) & ~writer_here & ~(first_here & ~first_second);
-        keep_second = (ready_count[b] == 2'd2) & ~(first_here & first_second);
+        keep[0]     = (ready_count[b] != 2'd0) & ~writer_here & ~(first_here & ~first_second);
+        keep[1]     = (ready_count[b] >= 2'd2) & ~(first_here & first_second);
+        keep[2]     = ready_count[b] == 2'd3;
         arrive      = refill_valid_q && refill_bank_q == BANK_BITS'(b);
         entry       = ready_page[b];
-        left        = 2'(keep_first) + 2'(keep_second);
-        if (!keep_first) begin
-          entry[0] = entry[1];
+        left        = '0;
+        for (int i = 0; i < 3; i++) begin
+          if (keep[i]) begin
+            entry[left] = ready_page[b][i];
+            left        = left + 2'd1;
+          end
         end
         if (arrive) begin
-          entry[left[0]] = memory_read_data[b*16 +: INDEX_BITS];
+          entry[left] = memory_read_data[b*16 +: INDEX_BITS];
         end
         ready_page[b]  <= entry;
         ready_count[b] <= left + 2'(arrive);

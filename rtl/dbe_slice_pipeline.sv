@@ -163,18 +163,22 @@ module dbe_slice_pipeline
   end
 
   // Withhold one ingress credit after 16 cycles of waiting, so that a cycle
-  // without a first beat reaches S0 five cycles later.
+  // without a first beat reaches S0 five cycles later. A pending arm that
+  // the arm queue can take withholds one every other cycle, which matches the
+  // wheel's rate, so that the bitmap drains well inside one tick period.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wait_count <= '0;
       hold       <= 1'b0;
     end else begin
-      hold <= 1'b0;
+      hold <= arm_request & admit_valid & ~hold;
       if (!any_request || !admit_valid) begin
         wait_count <= '0;
       end else begin
         wait_count <= wait_count + 1'b1;
-        hold       <= wait_count == 5'(OP_WAIT_LIMIT - 1);
+        if (wait_count == 5'(OP_WAIT_LIMIT - 1)) begin
+          hold <= 1'b1;
+        end
       end
     end
   end

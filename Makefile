@@ -206,6 +206,7 @@ check-floorplan-fails: place
 # Continuous integration
 # ============================================================================
 ci:
+	$(MAKE) check-directed
 	$(MAKE) place equiv check-floorplan check-floorplan-fails LEVEL=dbe_slice THREADS=$(THREADS)
 
 clean:
@@ -246,7 +247,7 @@ top-ci: top-check-fails
 # and the target fails if any step failed. Only SIGNOFF PASS counts as a pass.
 .PHONY: signoff
 SIGNOFF_JOBS  ?= 4
-SLICE_CHECKS  ?= check-floorplan check-floorplan-fails check-scan check-scan-fails \
+SLICE_CHECKS  ?= check-directed check-floorplan check-floorplan-fails check-scan check-scan-fails \
                  check-reset-x check-reset-x-fails check-idle-power check-idle-power-fails \
                  check-layout-figures check-layout-figures-fails check-rc-fit check-rc-fit-fails \
                  check-stage-margins check-stage-margins-fails

@@ -14,6 +14,7 @@ set_placement_padding -global -left $cell_padding -right $cell_padding
 # out longer than estimated, so the routed layout is repaired on its own
 # extraction and routed again where cells change.
 set rules $platform_dir/rcx_patterns.rules
+tighten_port_hold
 unset_dont_use [read_list $tech/hold_cells.txt]
 repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
   -extract_args [list -ext_model_file $rules -allow_connection_faults]
@@ -25,5 +26,7 @@ puts "router markers left: $markers"
 # The database is written before extraction, which drops the router's
 # patches.
 save_stage 8_eco
+read_constraints [sdc_file func] 1
+set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $rules -allow_connection_faults
 report_stage 8_eco

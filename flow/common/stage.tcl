@@ -60,6 +60,16 @@ proc read_constraints {sdc {tree_built 0}} {
   }
 }
 
+# Port hold is repaired with a margin of its own, because the router's
+# extraction put the top's command inputs 18 ps ahead of sign-off's at FF.
+# Reports read the constraints again without it.
+proc tighten_port_hold {} {
+  if {[info exists ::port_hold_margin]} {
+    set_input_delay {*}[at_mean_arrival clk_core] -min [expr {-$::port_hold_margin}] \
+      [get_ports $::port_hold_ports]
+  }
+}
+
 proc sdc_file {mode} {
   set name SDC_[string toupper $mode]
   if {[info exists ::env($name)]} {

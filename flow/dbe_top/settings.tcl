@@ -75,3 +75,10 @@ set hold_margin        15
 set routed_setup_margin 10
 set routed_hold_margin  8
 set cell_padding       1
+
+# Wires that cross a slice can take no repeater, and their coupling raised
+# the slew at slice pins 12% over the repair's own estimate, so repair aims
+# a quarter under the limit.
+set slew_margin        25
+set port_hold_margin   20
+set port_hold_ports    {ing_valid ing_data* ing_meta* egr_ready cmd_valid cmd_data* ddn_ready}

@@ -19,73 +19,13 @@ source $tech/routing_top.tcl
 # ============================================================================
 # Fences
 # ============================================================================
-# New buffers join the fence they stand in before each legalization. Left
-# out, they were pushed past the ingress fence's east edge, and 1,090 of them
-# stood in 25 by 25 um there with 8 router markers among them. A clock buffer
-# goes to the middle of its sinks first, since the tree builder legalizes its
-# buffers outside the fences, and leaves of the egress port registers stood
-# 80 um from their sinks with 131 ps of slew at them.
-proc sink_centre {inst} {
-  set xs {}
-  set ys {}
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach sink [[$iterm getNet] getITerms] {
-      if {[$sink isInputSignal]} {
-        set box [[$sink getInst] getBBox]
-        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-      }
-    }
-  }
-  if {[llength $xs] == 0} {
-    return {}
-  }
-  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-}
-
-proc fence_at {x y} {
-  foreach region [[ord::get_db_block] getRegions] {
-    foreach boundary [$region getBoundaries] {
-      if {$x >= [$boundary xMin] && $x < [$boundary xMax] && $y >= [$boundary yMin] && $y < [$boundary yMax]} {
-        return $region
-      }
-    }
-  }
-  return NULL
-}
-
-proc join_fences {} {
-  set joined 0
-  set moved 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getRegion] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    set clock_buffer [string match clkbuf_* [$inst getName]]
-    if {$clock_buffer} {
-      set centre [sink_centre $inst]
-    } else {
-      set box [$inst getBBox]
-      set centre [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-    if {[llength $centre] == 0} {
-      continue
-    }
-    set region [fence_at {*}$centre]
-    if {$region eq "NULL"} {
-      continue
-    }
-    if {$clock_buffer} {
-      $inst setLocation [lindex $centre 0] [lindex $centre 1]
-      incr moved
-    }
-    $region addInst $inst
-    incr joined
-  }
-  puts "cells joining a fence: $joined, clock buffers moved to their sinks: $moved"
+# The fences have placed the stages, and are lifted before any buffer is
+# added. The legalizer keeps other cells out of a fence, so with the fences
+# kept, repair buffers piled up at the ingress fence's east edge with 8
+# router markers among them, and the tree builder's buffers of the west port
+# stages stood up to 80 um from their sinks.
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
 }
 
 # ============================================================================
@@ -98,7 +38,6 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports scan_en]
-join_fences
 detailed_placement
 
 # ============================================================================
@@ -112,8 +51,6 @@ detailed_placement
 # slew.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_tree_buffers \
   -max_slew $clock_max_slew -max_skew $clock_max_skew -sink_clustering_max_diameter $clock_leaf_span
-join_fences
-detailed_placement
 
 # ============================================================================
 # Timing repair
@@ -132,7 +69,6 @@ repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [read_list $tech/hold_cells.txt]
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use [read_list $tech/hold_cells.txt]
-join_fences
 detailed_placement
 check_placement -verbose
 

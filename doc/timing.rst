@@ -198,21 +198,26 @@ keeps the rest of the 10 ns period.
 ===========================
 
 The insertion budget of ``clk_core`` is set on the latest arrival at SS with
-the late derate. The root gate of each slice lies inside the top's part.
+the late derate. The root gate of each slice lies inside the top's part. The
+table gives the budget of each part.
 
 ================================================  ==========
 Segment                                           Latest
 ================================================  ==========
-Port to slice clock pins, root gates included     290 ps
+Port to slice clock pins, root gates included     345 ps
 Slice clock pin to latest register or macro       240 ps
-Port to latest register                           530 ps
+Port to latest register                           585 ps
 Specification's insertion limit                   595 ps
 Specification's skew limit                        100 ps
 ================================================  ==========
 
 Each level's constraints time its clock from its own port, with no latency
 annotated. The slice meets its 240 ps alone, and the two parts and the skew
-across both levels are measured on flat timing of the routed levels.
+across both levels are measured on flat timing of the routed levels. The
+first plan gave the top 290 ps. The routed trunks across the 921 um die take
+321 to 338 ps (top-final-4), while the slice needs at most 217 ps of its
+240, so the top's part was raised to 345 ps within the specification's
+595 ps.
 
 8. Clock Gates in Shift
 =======================

@@ -17,9 +17,13 @@ source $tech/routing_partition.tcl
 # ============================================================================
 # Port buffers
 # ============================================================================
+# Scan enable is a constant in both modes, so its tree is repaired with the
+# case analysis lifted. Held, it left 22 pins of that tree at up to 336 ps.
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 # ============================================================================

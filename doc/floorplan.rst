@@ -161,10 +161,17 @@ which leaves 235.
 The fences are listed below. Each is as wide as its cells need at 25% density
 (20% for the ingress port stage) and spans half the band height, the root
 gate and ingress port fences excepted. Every top cell keeps one site free on
-each side. The detailed route of the top is sensitive to the ingress port
-fence: the first slew buffers of the 353 long nets to the first broadcast
-stage gather at its east edge, and at 25%, 20% and 15% the routes of one
-netlist left 1,283, 24 and 17,022 markers.
+each side.
+
+The fences serve global placement alone, and the clock tree stage removes
+them before it adds any buffer. The legalizer keeps every other cell out of
+a fence, so with the fences kept the first slew buffers of the 353 long nets
+to the first broadcast stage gathered at the ingress port fence's east edge,
+where the router left 8 markers (top-final-3). The tree builder's buffers of
+the west port stages were pushed out of the port fences as well, and those
+registers came 60 to 80 ps later than the rest (626 ps of insertion at SS).
+Without the fences the route is clean, insertion is 558.7 ps and skew
+47.2 ps (top-final-4).
 
 ====================  ==============================================  ==============================================
 Fence                 Stage                                           Centre

@@ -307,16 +307,24 @@ slice's 3,200 hold cells.
 
 At the top, every cell keeps one site free on each side. Without it, repair
 and hold buffers packed to over 80% beside the west port stages, and the
-detailed route left 17,306 markers there.
+detailed route left 17,306 markers there. The top's fences are removed
+before the port buffers (Floorplan, section 4.1). The first repair runs with
+the case analysis on ``scan_en`` lifted, because the timer leaves a constant
+net unrepaired, and the slices' ``scan_en`` pins were left at 357 ps. Repair
+at the top aims 25% under the slew limit, because coupling on the wires that
+cross a slice, where no repeater can stand, raised their slew about 12% over
+the repair's estimate. The top's data inputs are repaired for hold with
+20 ps more margin than the rest, because the ECO's extraction had put the
+command inputs 18 ps ahead of sign-off's at FF. Reports leave that margin out.
 
 The figures of the present run are listed below (SS, at the end of the
-stage).
+stage, slice-final-4 and top-final-4).
 
 ========  ================  ========  ==================  ===========
 Level     Latency (ps)      Skew      Slew at registers   Hold cells
 ========  ================  ========  ==================  ===========
-slice     242.8 to 251.2    8.4 ps    45.0 ps             3,226
-top       243.6 to 522.4    278.7 ps  72.6 ps             6,941
+slice     215.1 to 228.5    13.3 ps   44.8 ps             2,842
+top       320.0 to 541.0    221.1 ps  44.2 ps             5,603
 ========  ================  ========  ==================  ===========
 
 The top's earliest sinks are the root gates and its latest are registers

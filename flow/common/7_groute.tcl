@@ -20,7 +20,7 @@ estimate_parasitics -global_routing
 # Timing repair
 # ============================================================================
 global_route -start_incremental
-repair_design
+repair_design_with_scan_enable -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [read_list $tech/hold_cells.txt]
 repair_timing -hold -hold_margin $hold_margin

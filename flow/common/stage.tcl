@@ -60,6 +60,16 @@ proc read_constraints {sdc {tree_built 0}} {
   }
 }
 
+# Scan enable is a constant in both modes, and the timer leaves a constant
+# net out of slew and load repair. With the case analysis held, its tree at
+# the top reached 360 ps against the 320 ps limit after routing.
+proc repair_design_with_scan_enable {args} {
+  set port [get_ports scan_en]
+  unset_case_analysis $port
+  repair_design {*}$args
+  set_case_analysis 0 $port
+}
+
 # Port hold is repaired with a margin of its own, because the router's
 # extraction put the top's command inputs 18 ps ahead of sign-off's at FF.
 # Reports read the constraints again without it.

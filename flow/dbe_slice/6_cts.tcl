@@ -17,13 +17,9 @@ source $tech/routing_partition.tcl
 # ============================================================================
 # Port buffers
 # ============================================================================
-# Scan enable is a constant in both modes, so its tree is repaired with the
-# case analysis lifted. Held, it left 22 pins of that tree at up to 336 ps.
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
-unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design
-set_case_analysis 0 [get_ports scan_en]
+repair_design_with_scan_enable
 detailed_placement
 
 # ============================================================================
@@ -42,7 +38,7 @@ set_propagated_clock [all_clocks]
 source $tech/layer_rc.tcl
 estimate_parasitics -placement
 
-repair_design
+repair_design_with_scan_enable
 repair_timing -setup -setup_margin $setup_margin
 
 # Delay cells are kept for hold repair alone

@@ -61,3 +61,4 @@ set hold_margin        15
 set routed_setup_margin 10
 set routed_hold_margin  8
 set cell_padding       0
+set slew_margin        0

@@ -31,13 +31,9 @@ foreach region [$block getRegions] {
 # ============================================================================
 # Port buffers
 # ============================================================================
-# Scan enable is a constant in both modes, so its tree is repaired with the
-# case analysis lifted. Held, it left the slices' scan_en pins at 357 ps.
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
-unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin
-set_case_analysis 0 [get_ports scan_en]
+repair_design_with_scan_enable -slew_margin $slew_margin
 detailed_placement
 
 # ============================================================================
@@ -62,7 +58,7 @@ source $tech/layer_rc.tcl
 set_wire_rc -signal -layers $estimate_layers
 estimate_parasitics -placement
 
-repair_design -slew_margin $slew_margin
+repair_design_with_scan_enable -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 
 # Delay cells are kept for hold repair alone

@@ -170,7 +170,8 @@ Run                 Contents                                                    
                     one-beat A-x-x-A and A-x-A, one-beat packets alternating
                     between two contexts, discard then release on one
                     context, pipeline A-x-x-A on one context, arrival while
-                    the last page is walked, full page store of slice 0
+                    the last page is walked, releases at the page writer's
+                    heels, full page store of slice 0
 ``expiry``          first packets to every context of one slice alternating     DR-6, DR-14, DR-16
                     expiry 1 and 3, a context that never expires, an expiry
                     skipped under a release held by egress back-pressure,
@@ -215,6 +216,20 @@ slices. Each of these indices has a twin in range with the same low seven
 bits, which holds two packets throughout. Counter 1 must rise by 6 and counter
 7 by 6, counters 0, 3 and 4 must not rise, and the twins must later be sent
 whole.
+
+The walk at the page writer's heels runs in slice 5 of the ``release`` run.
+Four contexts fill the page store in turn with one-beat packets, so that each
+holds one bank, and the fourth of them is released. Only its bank then has
+pages to give, so every record write and tail link goes to one link macro.
+One-beat packets go to a load context without a pause, the record write queue
+fills and first beats wait in the input buffer. In each of 24 rounds three
+one-beat packets go to a new context, the load context is released, and the
+new context is released 0 to 15 cycles after its packets were queued and once
+more 40 cycles later. Its walk then reaches first pages that are still in
+the input buffer and reads records that still wait in the queue, whose fields
+must reach egress intact. The case keeps to one-beat packets because
+two-page packets in this state meet the finding of ``paired_page_drop``
+(section 4.2).
 
 3.2 Protocol-Model Cases
 ------------------------
@@ -343,6 +358,27 @@ the bitmap drains at the wheel's rate under any load.
 The one-beat miss of ``one_slice`` in an earlier revision is gone, since the
 link write queue lets one slice take one-beat packets at 1,000.
 
+A third directed test, ``paired_page_drop``, reproduces a finding on the
+present RTL (commit beb4f41) and fails there. It is not in the default list of
+``make check-directed`` and runs by ``make check-directed
+DIRECTED_TESTS=paired_page_drop``. The table gives what it expects and what it
+sees.
+
+=====================  =====  ==============================================  ==============================================
+Test                   Cycle  Expected, by rule                               Seen on beb4f41
+=====================  =====  ==============================================  ==============================================
+``paired_page_drop``   2,867  240 packets of one or two pages to one context  2 dropped (counter 1 rises by 2), packets 632
+                              of slice 2 with only bank 0 free, released      and 671 of one page each, the first with 119
+                              every 24 cycles, are all admitted (Interface,   pages unreserved, because S1 found no ready
+                              section 5.1)                                    page that it could take
+=====================  =====  ==============================================  ==============================================
+
+In S1 of packet 632, the writer asked for the second page of a three-beat
+packet in the same cycle, and bank 0 had one ready page, which goes to the
+writer first. The one refill read of that cycle served a freed page of bank 2.
+Three ready registers cover one page per cycle from one bank, but not two in
+one cycle while the refill serves another bank.
+
 4.3 Checks Seen to Fail
 -----------------------
 
@@ -367,29 +403,45 @@ access phase. The figures are listed below.
 =======  =========  ========  ========
 Level    Lines      Branches  Required
 =======  =========  ========  ========
-slice    99.9%      99.4%     90%
+slice    100%       99.8%     90%
 top      99.7%      99.3%     90%
 =======  =========  ========  ========
 
 4.5 Mutants
 -----------
 
-The draws below are sign-off's, on the present testbench. The bar is 26 of
-30 over all modules and 14 of 20 in control logic.
+The draws below are sign-off's, the slice's on the present testbench and the
+top's at commit c85370d. The bar is 26 of 30 over all modules and 14 of 20 in
+control logic.
 
-=======  ==========  ========  ================
+=======  ==========  ========  ==================
 Level    All         Control   Run
-=======  ==========  ========  ================
-slice    24 of 30    16 of 20  signoff-slice-3
+=======  ==========  ========  ==================
+slice    26 of 30    16 of 20  present testbench
 top      27 of 30    15 of 20  draw at c85370d
-=======  ==========  ========  ================
+=======  ==========  ========  ==================
 
-The slice's survivors change ``busy`` terms that the top's gate control
-masks (5), link-queue bypass hits on slot 3 and a walker compare on input
-buffer entry 2, which need the walker at the writer's heels while the record
-queue holds three entries (8, 21, 24), the timer wheel's enable in its arm
-state (20) and table write data while no write is enabled (26). No test
-reaches the first kind yet, and the last two change only idle RAM pins.
+The walk at the page writer's heels (section 3.1) catches two slice mutants in
+the ``release`` run. One reads record-queue slot 1 for slot 3 in the walker's
+bypass (8), and the other misses input-buffer entry 4 in the open check of a
+waiting link fetch (21). No port of the top can show the four slice mutants
+that survive, in any run that must pass.
+
+* Mutant 5 removes the initialization and input-buffer terms from ``busy``.
+  The top keeps every slice clock running until all slices have initialized
+  and for 16 cycles after each beat it sends, and a beat stays longer in the
+  input buffer only while the page writer or the descriptor pipeline is busy.
+* Mutant 20 enables the wheel macro in idle cycles, which adds reads of the
+  held slot. Every scan and arm issues its own read in the cycle before it
+  uses the data, so the extra reads are never used.
+* Mutant 24 forces bit 0 of a next page taken from record-queue slot 3. It
+  needs a two-page packet whose close record waits in slot 3 while the walker
+  reads it, and only free pages in one bank under full ingress give that.
+  Two-page packets in that state meet the finding of ``paired_page_drop``
+  (section 4.2), so a run that reaches it fails on the present RTL without
+  the mutant.
+* Mutant 26 sets bit 6 of the context table's write data in cycles with no
+  write enabled.
 
 5. Not Covered
 ==============

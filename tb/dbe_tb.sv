@@ -628,6 +628,7 @@ module dbe_tb;
       "reset_both":        test_reset_both();
       "free_bank_drop":    test_free_bank_drop();
       "expiry_under_load": test_expiry_under_load();
+      "paired_page_drop":  test_paired_page_drop();
       default:             dbe_log::error($sformatf("no test named %s", test));
     endcase
 

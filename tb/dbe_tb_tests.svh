@@ -575,6 +575,7 @@
     discard_then_release();
     pipeline_same_context();
     arrival_at_walk_end();
+    walk_behind_writer(5);
 
     end_queue_counts();
     end_queue_bytes();
@@ -791,6 +792,63 @@
     end
     env.release_context(a);
     env.release_context(b);
+    settle();
+  endtask
+
+  // ==========================================================================
+  // Walk at the page writer's heels
+  // ==========================================================================
+  // With free pages in one bank only, every record write and tail link goes to
+  // one link macro, so the record queue fills, the writer stalls and first
+  // beats wait in the input buffer. A release of a context whose packets are
+  // still buffered then walks into packets that are being written.
+  localparam int CHASE_ROUNDS = 24;
+
+  task automatic walk_behind_writer(int slice);
+    logic [10:0] held[4];
+    logic [10:0] load = context_of(slice, 30);
+    bit          stop = 0;
+
+    foreach (held[j]) begin
+      held[j] = context_of(slice, 20 + j);
+    end
+    for (int k = 0; k < PAGES - PAGE_RESERVE; k++) begin
+      void'(env.send(held[k % 4], OPEN_QUIET, env.generator.range(1, BEAT_BYTES)));
+    end
+    wait_ingress();
+    cycles(ADMIT_LATENCY + 20);
+    env.release_context(held[3]);
+    settle();
+
+    fork
+      begin
+        while (!stop) begin
+          @(posedge clk_core);
+          while (env.ingress_queue.size() < 4) begin
+            void'(env.send(load, OPEN_QUIET, env.generator.range(1, BEAT_BYTES)));
+          end
+        end
+      end
+      begin
+        for (int round = 0; round < CHASE_ROUNDS; round++) begin
+          logic [10:0] chased = context_of(slice, 40 + round);
+          repeat (3) void'(env.send(chased, OPEN_QUIET, env.generator.range(1, BEAT_BYTES)));
+          env.release_context(load);
+          command_at(round % 16, OPCODE_RELEASE, chased);
+          cycles(40);
+          env.release_context(chased);
+        end
+        stop = 1;
+      end
+    join
+    settle();
+    env.release_context(load);
+    for (int round = 0; round < CHASE_ROUNDS; round++) begin
+      env.release_context(context_of(slice, 40 + round));
+    end
+    foreach (held[j]) begin
+      env.release_context(held[j]);
+    end
     settle();
   endtask
 
@@ -1971,5 +2029,59 @@
       end
     end
     dbe_log::note($sformatf("contexts of slice %0d not expired, by index:%s", LOADED, missing));
+    checkpoint();
+  endtask
+
+  // ==========================================================================
+  // Run paired_page_drop
+  // ==========================================================================
+  // The banks are shared out as in free_bank_drop, so that only bank 0 has
+  // pages to give. One-beat packets with a three-beat packet in every eight
+  // then go to one context, which is released every 24 cycles, so that the
+  // walker frees pages of bank 0 while the writer takes them.
+  localparam int PAIRED_PACKETS = 240;
+
+  task automatic test_paired_page_drop();
+    logic [10:0] held[4];
+    logic [10:0] chased = context_of(BANK_SLICE, 30);
+    longint      start_counts[COUNTERS];
+    longint      end_counts[COUNTERS];
+
+    watchdog = dbe_log::cycle + 40000;
+    open_profiles();
+
+    // One bank per context
+    foreach (held[j]) begin
+      held[j] = context_of(BANK_SLICE, 20 + j);
+    end
+    for (int k = 0; k < PAGES - PAGE_RESERVE; k++) begin
+      void'(env.send(held[k % 4], OPEN_QUIET, env.generator.range(1, BEAT_BYTES)));
+    end
+    wait_ingress();
+    cycles(ADMIT_LATENCY + 20);
+    env.release_context(held[3]);
+    settle();
+
+    // Packets of one and two pages under releases
+    read_counter_words(start_counts);
+    for (int k = 0; k < PAIRED_PACKETS; k++) begin
+      void'(env.send(chased, OPEN_QUIET, (k % 8 == 7) ? env.generator.range(2 * BEAT_BYTES + 1, 3 * BEAT_BYTES)
+                                                      : env.generator.range(1, BEAT_BYTES)));
+    end
+    while (env.ingress_queue.size() > 0) begin
+      cycles(24);
+      env.release_context(chased);
+    end
+    wait_ingress();
+    cycles(ADMIT_LATENCY + 20);
+    read_counter_words(end_counts);
+    check_rise(end_counts, start_counts, EVENT_DROPPED, 0,
+               $sformatf("%0d packets of one or two pages with bank 0 free", PAIRED_PACKETS));
+
+    env.release_context(chased);
+    foreach (held[j]) begin
+      env.release_context(held[j]);
+    end
+    settle();
     checkpoint();
   endtask

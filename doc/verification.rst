@@ -227,9 +227,9 @@ one-beat packets go to a new context, the load context is released, and the
 new context is released 0 to 15 cycles after its packets were queued and once
 more 40 cycles later. Its walk then reaches first pages that are still in
 the input buffer and reads records that still wait in the queue, whose fields
-must reach egress intact. The case keeps to one-beat packets because
-two-page packets in this state meet the finding of ``paired_page_drop``
-(section 4.2).
+must reach egress intact. The case keeps to one-beat packets, because
+two-page packets in this state met the finding of ``paired_page_drop``
+(section 4.2) when the case was written.
 
 3.2 Protocol-Model Cases
 ------------------------
@@ -358,14 +358,12 @@ the bitmap drains at the wheel's rate under any load.
 The one-beat miss of ``one_slice`` in an earlier revision is gone, since the
 link write queue lets one slice take one-beat packets at 1,000.
 
-A third directed test, ``paired_page_drop``, reproduces a finding on the
-present RTL (commit beb4f41) and fails there. It is not in the default list of
-``make check-directed`` and runs by ``make check-directed
-DIRECTED_TESTS=paired_page_drop``. The table gives what it expects and what it
-sees.
+A third directed test, ``paired_page_drop``, reproduced a finding on the RTL
+of commit d99fbd6 and failed there. The table gives what it expects and what
+it saw.
 
 =====================  =====  ==============================================  ==============================================
-Test                   Cycle  Expected, by rule                               Seen on beb4f41
+Test                   Cycle  Expected, by rule                               Seen on d99fbd6
 =====================  =====  ==============================================  ==============================================
 ``paired_page_drop``   2,867  240 packets of one or two pages to one context  2 dropped (counter 1 rises by 2), packets 632
                               of slice 2 with only bank 0 free, released      and 671 of one page each, the first with 119
@@ -374,10 +372,13 @@ Test                   Cycle  Expected, by rule                               Se
 =====================  =====  ==============================================  ==============================================
 
 In S1 of packet 632, the writer asked for the second page of a three-beat
-packet in the same cycle, and bank 0 had one ready page, which goes to the
+packet in the same cycle, and bank 0 had one ready page, which went to the
 writer first. The one refill read of that cycle served a freed page of bank 2.
-Three ready registers cover one page per cycle from one bank, but not two in
-one cycle while the refill serves another bank.
+The first page now goes ahead of the writer's page, and the writer leaves the
+last ready page to the next first beat while a FIFO can refill. With the first
+change alone, packet 545 was still dropped, after the writer had taken the last
+ready pages in earlier cycles. With both, the test passes and ``make
+check-directed`` runs all three tests.
 
 4.3 Checks Seen to Fail
 -----------------------
@@ -437,9 +438,8 @@ that survive, in any run that must pass.
 * Mutant 24 forces bit 0 of a next page taken from record-queue slot 3. It
   needs a two-page packet whose close record waits in slot 3 while the walker
   reads it, and only free pages in one bank under full ingress give that.
-  Two-page packets in that state meet the finding of ``paired_page_drop``
-  (section 4.2), so a run that reaches it fails on the present RTL without
-  the mutant.
+  Two-page packets in that state met the finding of ``paired_page_drop``
+  (section 4.2), and no run catches it yet on the fixed RTL.
 * Mutant 26 sets bit 6 of the context table's write data in cycles with no
   write enabled.
 

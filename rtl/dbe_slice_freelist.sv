@@ -122,15 +122,15 @@ module dbe_slice_freelist
   // Allocation
   // ==========================================================================
   logic [BANKS-1:0]     available;
+  logic [BANKS-1:0]     writer_available;
   logic [BANKS-1:0]     writer_best;
   logic [BANKS-1:0]     writer_good;
   logic [BANK_BITS-1:0] writer_bank;
-  logic [BANKS-1:0]     first_available;
   logic [BANKS-1:0]     first_good;
   logic [BANK_BITS-1:0] first_bank;
   logic [BANK_BITS-1:0] allocate_pointer;
   logic                 first_take;
-  logic                 first_second;
+  logic                 writer_second;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -138,31 +138,50 @@ module dbe_slice_freelist
     end
   end
 
-  assign writer_best  = available & ~writer_avoid & ~writer_prefer_not;
-  assign writer_good  = available & ~writer_avoid;
-  assign writer_bank  = (|writer_best) ? rotate_first(writer_best, allocate_pointer)
-                      : (|writer_good) ? rotate_first(writer_good, allocate_pointer)
-                      : rotate_first(available, allocate_pointer);
-  assign writer_offer = writer_request & (|available);
-  assign writer_page  = {writer_bank, ready_page[writer_bank][0]};
+  // The first page of a packet goes ahead of the writer's next page. The
+  // writer can wait a cycle for its page, but a first beat without a page is
+  // dropped.
+  assign first_good  = available & ~first_avoid;
+  assign first_bank  = (|first_good) ? rotate_first(first_good, allocate_pointer + 2'd1)
+                                     : rotate_first(available, allocate_pointer + 2'd1);
+  assign first_offer = first_request & (|available);
+  assign first_take  = first_offer;
+  assign first_page  = {first_bank, ready_page[first_bank][0]};
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      if (writer_offer && writer_bank == BANK_BITS'(b)) begin
-        first_available[b] = ready_count[b] >= 2'd2;
+      if (first_offer && first_bank == BANK_BITS'(b)) begin
+        writer_available[b] = ready_count[b] >= 2'd2;
       end else begin
-        first_available[b] = available[b];
+        writer_available[b] = available[b];
       end
     end
   end
 
-  assign first_good  = first_available & ~first_avoid;
-  assign first_bank  = (|first_good) ? rotate_first(first_good, allocate_pointer + 2'd1)
-                                     : rotate_first(first_available, allocate_pointer + 2'd1);
-  assign first_offer = first_request & (|first_available);
-  assign first_take  = first_offer;
-  assign first_second = writer_offer && writer_bank == first_bank;
-  assign first_page   = {first_bank, first_second ? ready_page[first_bank][1] : ready_page[first_bank][0]};
+  assign writer_best   = writer_available & ~writer_avoid & ~writer_prefer_not;
+  assign writer_good   = writer_available & ~writer_avoid;
+  assign writer_bank   = (|writer_best) ? rotate_first(writer_best, allocate_pointer)
+                       : (|writer_good) ? rotate_first(writer_good, allocate_pointer)
+                       : rotate_first(writer_available, allocate_pointer);
+  // The writer leaves the last ready page to the next first beat while the
+  // FIFOs can still refill, since the writer can wait and a first beat can't.
+  logic [3:0] ready_total;
+  logic [3:0] ready_left;
+  logic       refill_ahead;
+
+  always_comb begin
+    ready_total  = '0;
+    refill_ahead = 1'b0;
+    for (int b = 0; b < BANKS; b++) begin
+      ready_total  = ready_total + 4'(ready_count[b]);
+      refill_ahead = refill_ahead | (fifo_count[b] != 0) | refill_pending[b];
+    end
+  end
+
+  assign ready_left    = ready_total - 4'(first_offer);
+  assign writer_offer  = writer_request & (|writer_available) & ((ready_left >= 4'd2) | ~refill_ahead);
+  assign writer_second = first_offer && first_bank == writer_bank;
+  assign writer_page   = {writer_bank, writer_second ? ready_page[writer_bank][1] : ready_page[writer_bank][0]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -192,8 +211,8 @@ module dbe_slice_freelist
         logic [1:0]            left;
         writer_here = writer_offer && writer_take && writer_bank == BANK_BITS'(b);
         first_here  = first_take && first_bank == BANK_BITS'(b);
-        keep[0]     = (ready_count[b] != 2'd0) & ~writer_here & ~(first_here & ~first_second);
-        keep[1]     = (ready_count[b] >= 2'd2) & ~(first_here & first_second);
+        keep[0]     = (ready_count[b] != 2'd0) & ~first_here & ~(writer_here & ~writer_second);
+        keep[1]     = (ready_count[b] >= 2'd2) & ~(writer_here & writer_second);
         keep[2]     = ready_count[b] == 2'd3;
         arrive      = refill_valid_q && refill_bank_q == BANK_BITS'(b);
         entry       = ready_page[b];

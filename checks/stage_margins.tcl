@@ -9,7 +9,7 @@
 # sets all three, through the long wires of its channels.
 set place_margin         200
 set cts_margin           175
-set route_margin         75
+set route_margin         85
 
 # ============================================================================
 # Extraction

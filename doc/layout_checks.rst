@@ -144,7 +144,10 @@ Top        first estimate    1.61%       9.74%            -2.44%
 Top        fit               2.11%       8.33%            -1.81%
 =========  ================  ==========  ===============  ===========
 
-Both tables meet both bounds at both levels. The fit narrows the slice's
+Both tables meet both bounds at both levels. On slice-final-6 and
+top-final-6, ``make check-rc-fit`` gives a median of 0.62% and a 95th
+percentile of 2.35% at the slice, and 1.67% and 8.39% at the top, with the
+fit. The fit narrows the slice's
 median and the top's 95th percentile, and widens the other figure of each
 level. The worst paths of the top cross the die on M6 and M7, where a single
 wire RC for every net cannot follow the layer of each net, and the estimate
@@ -185,39 +188,44 @@ more than 10 ps after extraction (final slack of -10 ps or more). On a final
 database that meets timing this holds for any margin, so the margin is also
 held to the slack that the stage's 1,000 worst endpoints lose up to the
 final database. An endpoint left at exactly the margin would then still end
-within 10 ps. Each margin is the larger of the two levels' worst loss less
-10 ps, rounded up to 5 ps.
+within 10 ps. Each margin is the largest worst loss, less 10 ps and rounded up
+to 5 ps, of both levels on the first final run (slice-final-3 and
+top-final-2) and on the present one (slice-final-6 and top-final-6).
 
-The figures measured on the final run are given below, in ps. The loss
+The figures measured on the present run are given below, in ps. The loss
 column gives the worst loss of the stage's 1,000 worst endpoints, less
 10 ps.
 
 =========  ======  ===============  ===============  ===============  ===============
 Stage      Margin  Slice needed     Slice loss       Top needed       Top loss
 =========  ======  ===============  ===============  ===============  ===============
-5_place    200     any              129.1            any              199.3
-6_cts      175     any              41.2             any              174.8
-8_route    75      any              10.5             any              70.9
+5_place    200     any              100.8            any              173.0
+6_cts      175     any              35.2             any              94.7
+8_route    85      any              5.9              any              81.9
 =========  ======  ===============  ===============  ===============  ===============
 
-The endpoints that set the top's figures are listed below, with their slack
-at the stage and at the end.
+The first run set the margins of placement and the clock tree (199.3 and
+174.8 ps at the top) and the present one that of the route, which was 75 ps
+until the top lost 81.9 ps after it. The endpoints that set the top's figures
+on the present run are listed below, with their slack at the stage and at the
+end.
 
-=========  ==============================================  ==============
-Stage      Endpoint                                        Slack (ps)
-=========  ==============================================  ==============
-5_place    ``u_egress.column_beat[783]$_DFF_P_/D``         296.0 to 86.6
-6_cts      ``u_slice4/in_data[131]``                       250.1 to 65.3
-8_route    ``u_ingress.packet_select[2]$_SDFFE_PP0P_/D``   182.7 to 101.8
-=========  ==============================================  ==============
+=========  ====================================================  ==============
+Stage      Endpoint                                              Slack (ps)
+=========  ====================================================  ==============
+5_place    ``u_command.u_skid.spare_valid$_SDFFE_PP0P_/D``       287.7 to 104.7
+6_cts      ``u_ddn.gen_group[1].u_skid.out_data[41]$_DFFE_PP_/D``  226.5 to 121.8
+8_route    ``u_slice5/in_data[162]``                             236.2 to 144.3
+=========  ====================================================  ==============
 
-The final worst slack is +60.4 ps in the slice and +32.8 ps in the top, so no
-endpoint misses after extraction and the margins rest on the loss alone. The
+The final worst slack of this check's timer is +43.2 ps in the slice and
++36.0 ps in the top, so no endpoint misses after extraction and the margins rest on the loss alone. The
 loss at placement includes the clock tree's latency and skew, which an ideal
 clock lacks. The top loses more than the slice at every stage, because its
-paths run along the channels, where the estimates before routing are
-weakest. A few tens of endpoints of each level (loop cuts and the like) are
-timed by the router but not by OpenROAD, and are left out.
+paths run along the channels and across the slices, where the estimates
+before routing are weakest and coupling is largest. A few tens of endpoints
+of each level (loop cuts and the like) are timed by the router but not by
+OpenROAD, and are left out.
 
 The margins are kept in ``checks/stage_margins.tcl``.
 

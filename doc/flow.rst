@@ -318,13 +318,13 @@ the repair's estimate. The top's data inputs are repaired for hold with
 command inputs 18 ps ahead of sign-off's at FF. Reports leave that margin out.
 
 The figures of the present run are listed below (SS, at the end of the
-stage, slice-final-4 and top-final-4).
+stage, slice-final-6 and top-final-6).
 
 ========  ================  ========  ==================  ===========
 Level     Latency (ps)      Skew      Slew at registers   Hold cells
 ========  ================  ========  ==================  ===========
-slice     215.1 to 228.5    13.3 ps   44.8 ps             2,842
-top       320.0 to 541.0    221.1 ps  44.2 ps             5,603
+slice     221.5 to 238.3    16.8 ps   45.0 ps             3,052
+top       295.3 to 531.0    235.7 ps  44.1 ps             5,544
 ========  ================  ========  ==================  ===========
 
 The top's earliest sinks are the root gates and its latest are registers

@@ -15,12 +15,12 @@ FLAT_CORNERS   ?= SS FF
 TREE_CORNERS   ?= SS TT FF
 TIMING_TIMEOUT ?= 1800
 
-# The specification's limits on clk_core, and the budgets of its trunk and
-# latest sink, in ps
+# The specification's limits on clk_core, and the plan's budgets of its
+# trunk and latest sink, in ps
 CLOCK_INSERTION_PS = 595
 CLOCK_SKEW_PS      = 100
-CLOCK_TRUNK_PS     = 345
-CLOCK_LATEST_PS    = 585
+CLOCK_TRUNK_PS     = 290
+CLOCK_LATEST_PS    = 530
 
 # ============================================================================
 # Inputs

@@ -204,9 +204,9 @@ table gives the budget of each part.
 ================================================  ==========
 Segment                                           Latest
 ================================================  ==========
-Port to slice clock pins, root gates included     345 ps
+Port to slice clock pins, root gates included     290 ps
 Slice clock pin to latest register or macro       240 ps
-Port to latest register                           585 ps
+Port to latest register                           530 ps
 Specification's insertion limit                   595 ps
 Specification's skew limit                        100 ps
 ================================================  ==========
@@ -214,10 +214,12 @@ Specification's skew limit                        100 ps
 Each level's constraints time its clock from its own port, with no latency
 annotated. The slice meets its 240 ps alone, and the two parts and the skew
 across both levels are measured on flat timing of the routed levels. The
-first plan gave the top 290 ps. The routed trunks across the 921 um die take
-321 to 338 ps (top-final-4), while the slice needs at most 217 ps of its
-240, so the top's part was raised to 345 ps within the specification's
-595 ps.
+routed trunks across the 921 um die take 296 to 305 ps on top-final-6 (321 to
+338 ps on top-final-4), over the top's 290 ps, while the slice needs at most
+230 ps of its 240 ps, and the latest register of top-final-6 comes at
+534.2 ps. The
+specification's insertion and skew limits are met, and the two budget misses
+are listed as open.
 
 8. Clock Gates in Shift
 =======================

@@ -405,28 +405,28 @@ access phase. The figures are listed below.
 Level    Lines      Branches  Required
 =======  =========  ========  ========
 slice    100%       99.8%     90%
-top      99.7%      99.3%     90%
+top      99.8%      99.6%     90%
 =======  =========  ========  ========
 
 4.5 Mutants
 -----------
 
-The draws below are sign-off's, the slice's on the present testbench and the
-top's at commit c85370d. The bar is 26 of 30 over all modules and 14 of 20 in
-control logic.
+The draws below are sign-off's on the present testbench and RTL. The bar is
+26 of 30 over all modules and 14 of 20 in control logic.
 
 =======  ==========  ========  ==================
 Level    All         Control   Run
 =======  ==========  ========  ==================
-slice    26 of 30    16 of 20  present testbench
-top      27 of 30    15 of 20  draw at c85370d
+slice    26 of 30    16 of 20  signoff-slice-6
+top      26 of 30    15 of 20  signoff-top-6
 =======  ==========  ========  ==================
 
 The walk at the page writer's heels (section 3.1) catches two slice mutants in
 the ``release`` run. One reads record-queue slot 1 for slot 3 in the walker's
 bypass (8), and the other misses input-buffer entry 4 in the open check of a
-waiting link fetch (21). No port of the top can show the four slice mutants
-that survive, in any run that must pass.
+waiting link fetch (21). Of the four slice mutants that survive, three change
+no output that the top can show, and one needs a state that no run reaches
+yet.
 
 * Mutant 5 removes the initialization and input-buffer terms from ``busy``.
   The top keeps every slice clock running until all slices have initialized
@@ -442,6 +442,11 @@ that survive, in any run that must pass.
   (section 4.2), and no run catches it yet on the fixed RTL.
 * Mutant 26 sets bit 6 of the context table's write data in cycles with no
   write enabled.
+
+The top's draw leaves mutants 0, 1, 8 and 13 alive: a wrong FIFO count read
+in the refill check of the writer's page reserve, the APB side's reset of its
+request data, a retire check of the page writer and one bit of the reset
+stage's seen register. They have not been analysed yet.
 
 5. Not Covered
 ==============

@@ -18,15 +18,15 @@ dbe_slice,bench_slice_short_end_ns,13989
 dbe_slice,bench_slice_short_start_ns,9545
 dbe_slice,bench_slice_single_end_ns,20857
 dbe_slice,bench_slice_single_start_ns,20413
-dbe_slice,cell_area_um2,7465.72
-dbe_slice,core_area_um2,40490.4
-dbe_slice,die_area_um2,40928
+dbe_slice,cell_area_um2,7447.35
+dbe_slice,core_area_um2,40480.5
+dbe_slice,die_area_um2,40918.1
 dbe_slice,excepted_endpoints,0
 dbe_slice,exceptions,2
-dbe_slice,hold_slack_ns,0.01133
+dbe_slice,hold_slack_ns,0.012489
 dbe_slice,period_ns,1.111
-dbe_slice,power_mw,85.8285
-dbe_slice,setup_slack_ns,0.074758
-dbe_slice,synth_cells,44338
-dbe_slice,timed_endpoints,44616
-dbe_slice,wire_length_um,484333
+dbe_slice,power_mw,85.8992
+dbe_slice,setup_slack_ns,0.052179
+dbe_slice,synth_cells,43812
+dbe_slice,timed_endpoints,44728
+dbe_slice,wire_length_um,481679

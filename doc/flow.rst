@@ -380,4 +380,9 @@ Target                     Level   Check
 ``check-clock-tree``       top     clk_core insertion at most 595 ps and skew at most
                                    100 ps across the levels at SS, TT and FF, trunk at
                                    most 290 ps and latest register by 530 ps at SS
+``check-directed``         RTL     the directed tests of the RTL findings
+                                   (Verification Plan, section 4.2)
 =========================  ======  ==================================================
+
+``check-directed`` has no ``-fails`` target, because its tests were seen to
+fail on the RTL of the findings (commits 103d91a and d99fbd6).

@@ -14,7 +14,9 @@ explains it. Timing of the placement runs is at SS with 5% OCV and 30 ps setup
 uncertainty on ideal clocks, from the stage's own report. Hold is not timed
 before the clock tree. The routed runs give the sign-off command's slack on
 extracted wires (setup at SS, hold at FF) and its DRC verdict. The DRC of
-signoff-top-3 had not finished when the table was written. Overflow
+signoff-top-3 and signoff-top-6 had not finished when the table was written,
+and the DRC of top-final-6 comes from a run of the drc check alone.
+A routed run without a figure was judged by the project's own checks alone. Overflow
 is the trial global route's share of the die that asks for over 100% of the
 tracks. Area is standard-cell area without macros.
 
@@ -38,6 +40,11 @@ slice-final-2      slice     ca0e3e6         route       met         0         m
 top-final-2        top       ca0e3e6         route       --          --        --     --         --    --          First Full Pass
 slice-final-3      slice     1ef39dc         route       0 (+74.8)   0         +11.3  --         pass  7,500       First Full Pass
 top-final-3        top       1a55bf1         route       met         0         -9.4   --         --    --          First Full Pass
+slice-final-4      slice     dcd2e71         route       0 (+75.0)   0         +11.9  --         pass  7,408       Second Full Pass
+top-final-4        top       deeb178         route       --          --        --     --         --    --          Second Full Pass
+top-final-5        top       8a26a3a         route       --          --        --     --         --    --          Second Full Pass
+slice-final-6      slice     a3a930b         route       0 (+52.2)   0         +12.5  --         pass  7,447       Second Full Pass
+top-final-6        top       a3a930b         route       0 (+37.3)   0         +13.6  --         pass  --          Second Full Pass
 =================  ========  ==============  ==========  ==========  ========  =====  =========  ====  ==========  =============================
 
 A WNS of 0 means that no endpoint fails, and the worst slack follows in

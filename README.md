@@ -2,50 +2,57 @@
 
 The engine holds downlink packets for idle UEs of a 5G UPF data-processing unit until the session manager releases or discards them. Packets arrive on a 320-bit ingress, one 256-bit beat per cycle, and are steered by context ID to one of eight identical slice partitions (`dbe_slice`, 18 SRAM macros each) under the top (`dbe_top`). A slice stores packets in 64-byte pages, keeps a descriptor per context, checks the profile's packet and byte limits, sends a Downlink Data Notification for a context's first packet and expires buffering on a timer wheel. Release commands send a context's packets out in arrival order on a 320-bit egress, and profiles and event counters sit behind APB3. The target is ASAP7 at 900 MHz, with 144 SRAM macros.
 
-![Routed top with its eight slices (run top-final-3)](runs/top_final.png)
+![Routed top with its eight slices (run top-final-6)](runs/top_final.png)
 
-The engine is **not signed off**. Both levels are routed to GDS at full size and the sign-off command has run on each in full. The open items are listed below and in `signoff/pending`, and two RTL findings against the specification are open, so RTL freeze is not declared.
+The slice is **signed off**: signoff-slice-6 ended in SIGNOFF PASS with all 27 applicable checks passed. The engine as a whole is **not signed off**. Its top-level sign-off run, signoff-top-6, failed two checks on the layout (slew at 65 pins and static IR drop), and three more only on pending rows of problems that the run showed fixed, as listed below. Its drc check had not finished when the run was stopped for landing, and a run of the drc check alone on the same layout (top-drc-6) passed.
+
+The RTL is frozen at commit a3a930b. Its three findings against the specification, which the directed tests of `make check-directed` reproduce, are fixed there, and the testbench, coverage and mutant checks pass at both levels on it.
 
 ## Targets and results
 
-Figures come from the runs named in the table with their commits, which `runs/runs.rst` also lists. slice-final-3 and top-final-3 are the layouts of commits 1ef39dc and 1a55bf1, and signoff-slice-3 and signoff-top-3 are the sign-off runs on them. `runs/signoff.csv` holds the recorded figures of signoff-slice-3. signoff-top-3 had not finished its drc, ir, routing and levels checks when this landed.
+Figures come from the runs named in the table with their commits, which `runs/runs.rst` also lists. slice-final-6 and top-final-6 are the layouts of commit a3a930b, signoff-slice-6 and signoff-top-6 are the sign-off runs on them. `runs/signoff.csv` records the figures of signoff-slice-6, and signoff-top-6 wrote none, since it was stopped in its drc check. The own checks ran on the same layouts, with the check code of the commit named in each row. The record of this pass is `runs/second_full_pass.rst`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Ingress and egress rate, workload | 1000 beats per 1000 cycles | 1000 / 1000 | signoff-slice-3 (1ef39dc), bench | met |
-| One slice, 16-, 2- and 1-beat packets | 1000 in and out | 1000 | signoff-slice-3 (1ef39dc), bench | met |
-| Testbench runs on RTL and both netlists | all pass | 12 of 12, gate level 24 of 24, at both levels | signoff-slice-3 (1ef39dc), signoff-top-3 (1a55bf1) | met |
-| Setup and hold, SS/TT/FF, extracted, both modes (slice) | no violation | setup +74.8 ps, hold +11.3 ps | signoff-slice-3 (1ef39dc), slack | met |
-| Setup and hold at the top (alone, slice views) | no violation | setup met; hold -9.4 ps at FF on 61 command-input endpoints | signoff-top-3 (1a55bf1), slack | open |
-| Slew and capacitance at the top | Liberty's limits | 173 pins over at SS (worst a slice's scan_en, 357 ps against 275) | signoff-top-3 (1a55bf1), electrical | open |
-| Flat timing across the levels | no violation | setup -70.0 ps on 88 ends (egress outputs), hold -25.8 ps on 39 (command inputs) | `make check-flat-timing` on top-final-3 (1a55bf1) | open |
-| clk_core insertion and skew across the levels | 595 ps, 100 ps | 602.9 ps, 109.9 ps at SS; 531.7 ps, 62.9 ps on top-final-2 (ca0e3e6) | `make check-clock-tree` on top-final-3 (1a55bf1) | open |
-| Clock-pin slew at TT, port registers near the mean | 60 ps; 5% of the period | slice 34.6 ps, met; top 84.0 ps and port registers 74.5 ps from the mean | signoff-slice-3 (1ef39dc), signoff-top-3 (1a55bf1), clocks | slice met, top open |
-| Router markers, DRC, LVS (slice) | clean | 0 markers, DRC and LVS pass | signoff-slice-3 (1ef39dc) | met |
-| Router markers and LVS (top) | clean | 8 markers, 8 shorts; DRC, IR and routing checks not finished at landing | top-final-3 (1a55bf1), signoff-top-3 (1a55bf1) | open |
-| Static IR drop | 0.6% slice, 1.4% top | slice 0.30% VDD, 0.25% VSS; top not finished at landing | signoff-slice-3 (1ef39dc), ir | slice met |
-| Idle power | at most 15% of full load | slice 0.36%, top 2.11% | `make check-idle-power` on slice-final-3 (1ef39dc) and top-final-3 (1a55bf1) | met |
-| Scan shift through every chain | all chains | 40 of 40 (slice), 356 of 356 through the top, longest 292 | `make check-scan` on slice-final-3 (1ef39dc) and top-final-3 (1a55bf1) | met |
-| No control output unknown after reset | none | none (RTL and netlists, both levels) | `make check-reset-x` on slice-final-3 (1ef39dc) and top-final-3 (1a55bf1) | met |
-| Slice outline | 1.2:1 at 53% | 1.200:1 at 53.0% | `make check-floorplan` on slice-final-3 (1ef39dc) | met |
-| Top outline | 2:1, channels at most 12 um | 1.999:1, widest 11.88 um | `make check-floorplan` on top-final-3 (1a55bf1) | met |
-| SLVT share | at most 35% | slice 4.2%, top 2.4% | `make check-layout-figures` on slice-final-3 (1ef39dc) and top-final-3 (1a55bf1) | met |
-| Layer RC fit: estimate against extraction, 1,000 worst paths | median 5%, 95th pct 12% | slice 0.67% / 3.43%; top 2.11% / 8.33% (not rerun on top-final-3) | `make check-rc-fit` on slice-final-3 (1ef39dc) and top-final-2 (ca0e3e6) | met |
-| Stage margins | no miss over 10 ps after extraction | margins 200 / 175 / 75 ps hold (not rerun on top-final-3) | `make check-stage-margins` on slice-final-3 (1ef39dc) and top-final-2 (ca0e3e6) | met |
-| Equivalence, placed netlists to RTL | proved | proved at both levels | `make equiv` in CI at 20e33b0; signoff-slice-3 (1ef39dc), signoff-top-3 (1a55bf1), equiv | met |
-| Coverage | 90% of lines and branches | slice 99.9% / 99.4%, top 99.7% / 99.3% | signoff-slice-3 (1ef39dc), signoff-top-3 (1a55bf1), coverage; in CI | met |
-| Mutants | 26 of 30, 14 of 20 in control | slice 24 of 30 (16 of 20), top 27 of 30 (15 of 20) | signoff-slice-3 (1ef39dc), signoff-top-3 (1a55bf1) | slice open, top met |
-| Directed tests of the RTL findings | pass | both fail | `make check-directed` at ed36309 | open |
-| Slice size | 27,000 planned | 51,834 placed | signoff-slice-3 (1ef39dc), placement | planned size corrected, listed |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | signoff-slice-6 (a3a930b) | met |
+| Top sign-off | SIGNOFF PASS | not passed: electrical and ir fail on the layout; drc passed in a run of its own (top-drc-6) | signoff-top-6, top-drc-6 (a3a930b) | open |
+| Ingress and egress rate, workload | 1000 beats per 1000 cycles | 1000 / 1000 | signoff-slice-6 (a3a930b), bench | met |
+| One slice, 16-, 2- and 1-beat packets | 1000 in and out | 1000 | signoff-slice-6 (a3a930b), bench | met |
+| Testbench runs on RTL and both netlists | all pass | 12 of 12, gate level 24 of 24, at both levels | signoff-slice-6, signoff-top-6 (a3a930b) | met |
+| Directed tests of the RTL findings | pass | 3 of 3 | `make check-directed` at a3a930b | met |
+| Setup and hold, SS/TT/FF, extracted, both modes (slice) | no violation | setup +52.2 ps, hold +12.5 ps | signoff-slice-6 (a3a930b), slack | met |
+| Setup and hold at the top (alone, slice views) | no violation | setup +37.3 ps (SS), hold +13.6 ps (FF) | signoff-top-6 (a3a930b), slack | met |
+| Slew and capacitance | Liberty's limits | slice none over; top 65 pins over at SS (worst 378.7 ps against 320), 43 at TT, 16 at FF, at the band ends of wires that cross a north-row slice | signoff-slice-6, signoff-top-6 (a3a930b), electrical | slice met, top open |
+| Flat timing across the levels | no violation | setup +42.30 ps, hold +12.42 ps (FF), both modes | `make check-flat-timing` on top-final-6 (a3a930b) | met |
+| clk_core insertion and skew across the levels | 595 ps, 100 ps | 534.2 ps, 30.1 ps at SS | `make check-clock-tree` on top-final-6 (3765ac0) | met |
+| Plan's clock budgets: trunk, latest sink | 290 ps, 530 ps | trunks 296.3 to 305.0 ps, latest sink 534.2 ps at SS | `make check-clock-tree` on top-final-6 (3765ac0) | open |
+| Clock-pin slew at TT, port registers near the mean | 60 ps; 5% of the period | slice 34.0 ps; top passes | signoff-slice-6, signoff-top-6 (a3a930b), clocks | met |
+| Router markers, DRC, LVS | clean | 0 markers at both levels; slice DRC and LVS pass; top LVS passes, top DRC passes on 875 sampled windows | signoff-slice-6, signoff-top-6, top-drc-6 (a3a930b) | met |
+| Static IR drop | 0.6% slice, 1.4% top | slice 0.35%; top 2.68% VDD and 2.78% VSS, worst at the centre node of each slice | signoff-slice-6, signoff-top-6 (a3a930b), ir | slice met, top open |
+| Idle power | at most 15% of full load | slice 0.36%, top 2.50% | `make check-idle-power` on slice-final-6 and top-final-6 (a3a930b) | met |
+| Scan shift through every chain | all chains | 40 of 40 (slice), 356 of 356 through the top, longest 292 | `make check-scan` on slice-final-6 and top-final-6 (a3a930b) | met |
+| No control output unknown after reset | none | none (RTL and netlists, both levels) | `make check-reset-x` on slice-final-6 and top-final-6 (a3a930b) | met |
+| Slice outline | 1.2:1 at 53% | 1.200:1 at 53.0% | `make check-floorplan` on slice-final-6 (a3a930b) | met |
+| Top outline | 2:1, channels at most 12 um | 1.999:1, widest 11.88 um | `make check-floorplan` on top-final-6 (a3a930b) | met |
+| SLVT share | at most 35% | slice 3.4%, top 0.6% | `make check-layout-figures` on slice-final-6 and top-final-6 (a3a930b) | met |
+| Layer RC fit: estimate against extraction, 1,000 worst paths | median 5%, 95th pct 12% | slice 0.62% / 2.35%; top 1.67% / 8.39% | `make check-rc-fit` on slice-final-6 and top-final-6 (a3a930b) | met |
+| Stage margins | no miss over 10 ps after extraction | margins 200 / 175 / 85 ps hold at both levels (route raised from 75 ps) | `make check-stage-margins` on slice-final-6 and top-final-6 (ea5dbf4) | met |
+| Equivalence, placed netlists to RTL | proved | proved at both levels | signoff-slice-6, signoff-top-6 (a3a930b), equiv | met |
+| Coverage | 90% of lines and branches | slice 100% / 99.8%, top 99.8% / 99.6% | signoff-slice-6 (a3a930b); the top's source checks in CI on a clean clone of bb0ba89 | met |
+| Mutants | 26 of 30, 14 of 20 in control | slice 26 of 30 (16 of 20); top 26 of 30 (15 of 20) | signoff-slice-6, signoff-top-6 (a3a930b) | met |
+| Engine size | about 232,000 instances | 8 x 51,451 placed in the slices and 52,547 in the top | signoff-slice-6 (a3a930b), placement; `make check-layout-figures` on top-final-6 (a3a930b) | planned size corrected, listed |
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the protocol models, the RTL of both levels with slice ports that carry only what the slice reads, the testbench with its reference model, constraints of both levels in both modes, and the flow of both levels to GDS: scan chains stitched by location, LVT clock trees with the SRAMs on the register tree, repair at SS and FF, global and detailed routing, an ECO stage on extracted wires, fill, the GDS merge and the slice's LEF and SS, TT and FF views. The project's own checks run in `make signoff`, coverage runs in CI, and the top's equivalence is proved in CI.
+Closed: the specification and interface (`doc/`), the protocol models, the RTL of both levels (frozen at a3a930b), the testbench with its reference model and directed tests, constraints of both levels in both modes, and the flow of both levels to GDS: scan chains stitched by location, LVT clock trees with the SRAMs on the register tree, fences that place the top's stages and are lifted before the tree, repair at SS and FF with the scan enable tree included, global and detailed routing, an ECO stage on extracted wires, fill, the GDS merge and the slice's LEF and SS, TT and FF views. The slice is signed off. The project's own checks run in `make signoff` and pass at both levels, except the plan's clock budgets below, and the directed tests, coverage, mutants and both levels' equivalence run in CI.
 
 Open, each in `signoff/pending` with its figure:
-- the slice's mutants (25 of 30 against 26; the survivors are named in `signoff/pending`),
-- at the top: 8 router markers and their shorts, hold at the command inputs, slew at 173 pins, the clock-pin slew and the spread of port-register clock arrivals, and across the levels the clock insertion, skew and trunk budgets and the flat timing of the port paths,
-- two RTL findings that contradict the specification, reproduced by `make check-directed`: one-beat packets dropped with free pages while one bank holds them, and contexts armed one per cycle under load that never expire. RTL freeze waits for their fixes.
+- the top's slew at the band ends of the wires that cross a north-row slice, where no repeater can stand (65 pins at SS, by up to 59 ps),
+- the top's static IR drop (2.68% on VDD against 1.4%), which sign-off finds at the centre node of each slice,
+- the plan's clock budgets, missed by the trunks to the slices (up to 305.0 ps against 290 ps) and the latest sink (534.2 ps against 530 ps), within the specification's insertion and skew limits,
+- and the limits that misstate the specification, listed there.
+
+The three checks that signoff-top-6 failed only on a pending row (lvs, slack and clocks) passed every item of the layout, and their rows are removed.
 
 ## Building
 
@@ -62,9 +69,9 @@ Open, each in `signoff/pending` with its figure:
 | `make model` | the two protocol models (not in CI) |
 | `bash .ci/run` | the CI checks |
 
-CI runs `signoff run ... --only lock,design,bench,coverage,mutants` at both levels, `make ci` (the slice through placement with equivalence and the floorplan checks, the slice to its views, the top through placement with its equivalence and checks), and `signoff run --early` on both levels. `build/` is expected to be a link to a folder under `/var/cache`; every result is rebuilt from the committed files.
+CI runs `signoff run ... --only lock,design,bench,coverage,mutants` at both levels, `make ci` (the directed tests, the slice through placement with equivalence and the floorplan checks, the slice to its views, the top through placement with its equivalence and checks), and `signoff run --early` on both levels. `build/` is expected to be a link to a folder under `/var/cache`; every result is rebuilt from the committed files.
 
-A whole sign-off run took about 40 minutes at the slice with 4 jobs. At the top it needs about 15 GB for its main process, and one run was stopped by the kernel for memory while a slice run and other jobs shared the machine, so the top is best run alone.
+A whole sign-off run took about 45 minutes at the slice with 4 jobs. At the top, signoff-top-6 with 3 jobs finished every check but drc in 2 hours 20 minutes, and its drc, on 875 sampled windows, had not ended after 4 hours; a run of the drc check alone with 8 jobs took 82 minutes. The top's main process needs about 26 GB, so the top is best run alone, with more jobs.
 
 ## Tools
 

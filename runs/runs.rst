@@ -45,6 +45,7 @@ top-final-4        top       deeb178         route       --          --        -
 top-final-5        top       8a26a3a         route       --          --        --     --         --    --          Second Full Pass
 slice-final-6      slice     a3a930b         route       0 (+52.2)   0         +12.5  --         pass  7,447       Second Full Pass
 top-final-6        top       a3a930b         route       0 (+37.3)   0         +13.6  --         pass  --          Second Full Pass
+top-drc-6          top       a3a930b         route       --          --        --     --         pass  --          Second Full Pass
 =================  ========  ==============  ==========  ==========  ========  =====  =========  ====  ==========  =============================
 
 A WNS of 0 means that no endpoint fails, and the worst slack follows in

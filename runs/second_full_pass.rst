@@ -23,7 +23,8 @@ top-final-5     top      8a26a3a   slice scan enable repaired once, own timer
                                    run only
 slice-final-6   slice    a3a930b   first page ahead of the writer, scan enable
                                    repaired at every stage, ``signoff-slice-6``
-top-final-6     top      a3a930b   on slice-final-6, ``signoff-top-6``
+top-final-6     top      a3a930b   on slice-final-6, ``signoff-top-6`` (stopped in
+                                   drc) and ``top-drc-6`` (drc alone)
 ==============  =======  ========  ===============================================
 
 2. RTL Findings

@@ -10,3 +10,9 @@ LAYPNR ?= laypnr
 #
 # $(call STAGE_VIEW_CMD,SCRIPT,LOG)
 STAGE_VIEW_CMD = $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
+
+# The spread-load drop check runs the router's grid solver, which reads the
+# flow's DEF and a cut copy of the slice abstract.
+#
+# $(call IR_VIEW_CMD,SCRIPT,LOG)
+IR_VIEW_CMD = $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) $(1) > $(2) 2>&1

@@ -255,7 +255,7 @@ TOP_CHECKS    ?= check-floorplan top-check-fails check-scan check-scan-fails \
                  check-reset-x check-reset-x-fails check-idle-power check-idle-power-fails \
                  check-flat-timing check-flat-timing-fails check-clock-tree check-clock-tree-fails \
                  check-layout-figures check-layout-figures-fails check-rc-fit check-rc-fit-fails \
-                 check-stage-margins check-stage-margins-fails
+                 check-stage-margins check-stage-margins-fails check-ir-spread check-ir-spread-fails
 
 signoff:
 	$(MAKE) gds abstract LEVEL=dbe_slice THREADS=$(THREADS)

@@ -140,3 +140,50 @@ check-stage-margins-fails: stage-slacks
 	@cat $(LAYOUT_CHECKS)/bad/stage_check.log
 	@grep -q '^stage_check: FAIL' $(LAYOUT_CHECKS)/bad/stage_check.log
 	@echo "check-stage-margins: a final SPEF with its wire RC raised by half was refused"
+
+# ============================================================================
+# Supply drop with the slice load spread
+# ============================================================================
+# The sign-off command's drop check gives each slice's current to the middle
+# of each of its straps. This check cuts the straps into pieces of one top
+# M7 pitch, so that the current enters along them, and judges the drop from
+# the bumps to the slice pins. The slice's own drop is signed off with it.
+IR_FINAL_DEF    ?= $(BUILD)/9_final.def
+IR_SLICE_LEF    ?= build/dbe_slice/dbe_slice.lef
+IR_SLICE_REPORT ?= build/signoff/dbe_slice/report.json
+IR_SAIF         ?= $(POWER_DIR)/load_top.saif
+IR_LIMITS       ?= signoff/dbe_top.limits.toml
+IR_SLICE_LIMITS ?= signoff/dbe_slice.limits.toml
+IR_VOLTS        ?= 0.70
+IR_PIECE        ?= 10.8
+IR_VIEW_CMD     ?= $(OPENROAD) -exit -no_init -no_splash $(1) > $(2) 2>&1
+
+# $(call IR_CMD,SLICE_SCALE,RESULTS)
+IR_CMD = mkdir -p $(2) && \
+         powers=$$($(LAYOUT_PYTHON) checks/ir_distributed.py inputs --slice-report $(IR_SLICE_REPORT)) || \
+           { echo "$$powers"; exit 1; }; \
+         for net in VDD VSS; do \
+           env $$powers CHECKS=$(2) IR_NET=$$net IR_PIECE=$(IR_PIECE) IR_VOLTS=$(IR_VOLTS) SLICE_SCALE=$(1) \
+             SLICE_LEF=$(IR_SLICE_LEF) FINAL_DEF=$(IR_FINAL_DEF) POWER_SAIF=$(IR_SAIF) \
+             TMPDIR=/tmp LEVEL=$(LEVEL) BUILD=$(BUILD) TECH=$(TECH) THREADS=$(THREADS) \
+             $(call IR_VIEW_CMD,checks/ir_distributed.tcl,$(2)/ir_$$net.log) || \
+             { grep '^ERROR' $(2)/ir_$$net.log; tail -n 3 $(2)/ir_$$net.log; exit 1; }; \
+           grep -E '^(power|feed points|supply pin pieces)' $(2)/ir_$$net.log; \
+         done; \
+         $(LAYOUT_PYTHON) checks/ir_distributed.py judge --slice-report $(IR_SLICE_REPORT) \
+           --limits $(IR_LIMITS) --slice-limits $(IR_SLICE_LIMITS) --volts $(IR_VOLTS) $(2)/ir_VDD.log $(2)/ir_VSS.log
+
+.PHONY: check-ir-spread check-ir-spread-fails
+
+check-ir-spread:
+	@test "$(LEVEL)" = dbe_top || { echo "check-ir-spread: the top only"; exit 1; }
+	@$(call IR_CMD,1,$(LAYOUT_CHECKS))
+
+# Slices that draw three times their power must break the limit.
+check-ir-spread-fails:
+	@test "$(LEVEL)" = dbe_top || { echo "check-ir-spread-fails: the top only"; exit 1; }
+	@mkdir -p $(LAYOUT_CHECKS)/bad_ir
+	! ( $(call IR_CMD,3,$(LAYOUT_CHECKS)/bad_ir) ) > $(LAYOUT_CHECKS)/bad_ir/check.log 2>&1
+	@cat $(LAYOUT_CHECKS)/bad_ir/check.log
+	@grep -q '^VDD: .* MISS,' $(LAYOUT_CHECKS)/bad_ir/check.log
+	@echo "check-ir-spread: slices at three times their power were refused"

@@ -91,15 +91,16 @@ endef
 # Flat timing
 # ============================================================================
 FLAT_TITLE  = Flat timing of the engine, slack in ps
-FLAT_HEADER = mode   corner   setup ps    ends    hold ps    ends  unconstrained  unannotated  result
+FLAT_HEADER = mode   corner   setup ps    ends    hold ps    ends  slew pins  unconstrained  unannotated  result
 
 check-flat-timing:
 	$(call TIMING_SESSIONS,flat_timing,checks/timing_flat.tcl,$(FLAT_CORNERS),$(FLAT_TITLE),$(FLAT_HEADER))
 
 # The check must fail on the top's functional constraints with the clk_core
-# period cut from 1111 to 700 ps. The cut takes 411 ps from every clk_core
-# path, so the worst setup slack must fall below -300 ps, far under any miss
-# of the engine itself.
+# period cut from 1111 to 700 ps and a slew limit of 100 ps on the design.
+# The cut takes 411 ps from every clk_core path, so the worst setup slack
+# must fall below -300 ps, far under any miss of the engine itself, and the
+# limit is under the slew of many long wires.
 FLAT_BAD = $(TIMING_RESULTS)/bad_period
 
 check-flat-timing-fails:
@@ -107,10 +108,11 @@ check-flat-timing-fails:
 	@mkdir -p $(FLAT_BAD)
 	sed -e 's/-period 1111 /-period 700 /' constraints/dbe_top.func.sdc > $(FLAT_BAD)/dbe_top.func.sdc
 	grep -q -- '-period 700 ' $(FLAT_BAD)/dbe_top.func.sdc
+	echo 'set_max_transition 100 [current_design]' >> $(FLAT_BAD)/dbe_top.func.sdc
 	! $(MAKE) --no-print-directory check-flat-timing TIMING_RESULTS=$(FLAT_BAD) TIMING_SDC_DIR=$(FLAT_BAD) \
 	    TIMING_MODES=func FLAT_CORNERS=SS
-	awk '$$1 == "func" && $$2 == "SS" && $$3 < -300 { cut = 1 } END { exit !cut }' $(FLAT_BAD)/flat_timing.txt
-	@echo "check-flat-timing: a 700 ps clk_core was refused"
+	awk '$$1 == "func" && $$2 == "SS" && $$3 < -300 && $$7 > 0 { cut = 1 } END { exit !cut }' $(FLAT_BAD)/flat_timing.txt
+	@echo "check-flat-timing: a 700 ps clk_core and a 100 ps slew limit were refused"
 
 # ============================================================================
 # Clock tree across the hierarchy

@@ -42,6 +42,35 @@ foreach {check delay} {setup max hold min} {
 }
 
 # ============================================================================
+# Slew limits
+# ============================================================================
+with_output_to_variable text { report_check_types -max_slew -violators -no_line_splits -digits 2 }
+set over {}
+foreach line [split $text \n] {
+  set line [string trim $line]
+  if {[regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin slew]} {
+    dict set over $pin $slew
+  } elseif {[string match *VIOLATED* $line]} {
+    fail "unparsed slew line: $line"
+  }
+}
+with_output_to_variable text { report_check_types -max_slew -no_line_splits -digits 2 }
+if {![regexp -line {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} $text -> worst_pin limit worst_slew]} {
+  fail "no worst slew in:\n$text"
+}
+puts $report [format "slew  %d pins over their limit, least margin at %s: %.2f ps against %.2f ps" \
+  [dict size $over] $worst_pin $worst_slew $limit]
+set listed 0
+foreach {pin slew} [lsort -stride 2 -index 1 -real -decreasing $over] {
+  puts $report [format "      %9.2f  %s" $slew $pin]
+  if {[incr listed] == 20} break
+}
+append row [format "  %10d" [dict size $over]]
+if {[dict size $over] > 0} {
+  lappend failures "slew over the limit at [dict size $over] pins, least margin at $worst_pin ($worst_slew ps)"
+}
+
+# ============================================================================
 # Coverage of the timing
 # ============================================================================
 # An endpoint without a clock or bound would pass unseen, so none may remain.

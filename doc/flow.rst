@@ -376,7 +376,11 @@ Target                     Level   Check
 ``check-idle-power``       both    standard-cell power of the idle window against the
                                    workload's, at most 15%
 ``check-flat-timing``      top     the top with each slice's netlist and SPEF by path,
-                                   setup and hold at SS and FF in both modes
+                                   setup and hold at SS and FF in both modes, and no
+                                   pin over its Liberty slew limit
+``check-ir-spread``        top     static drop from the bumps to the slice pins at
+                                   most 1.4%, with each slice's current spread along
+                                   its supply straps
 ``check-clock-tree``       top     clk_core insertion at most 595 ps and skew at most
                                    100 ps across the levels at SS, TT and FF, trunk at
                                    most 290 ps and latest register by 530 ps at SS
@@ -386,3 +390,31 @@ Target                     Level   Check
 
 ``check-directed`` has no ``-fails`` target, because its tests were seen to
 fail on the RTL of the findings (commits 103d91a and d99fbd6).
+
+The slew part of ``check-flat-timing`` and the whole of ``check-ir-spread``
+stand in for two checks of the sign-off command that cannot judge the top as
+it is drawn. Both are listed as open in the sign-off's pending list, with the
+command's own figures.
+
+The sign-off extraction gives each straight wire piece one resistor and
+hangs its coupling on one end. A net from a south-row slice crosses the
+north-row slice above it in one straight M7 run of about 185 um, so the
+timer sees nearly the whole wire resistance (2.32 of 2.74 kohm on
+``net24854``) in front of 43.8 of its 51.8 fF, where a uniform line puts
+about half its resistance in front of five sixths of its capacitance. The
+flow's extraction cuts wires into pieces of at most 50 ohm and spreads the
+coupling along them. On the same layout and in the same timer, the worst pin
+of signoff-top-6 (``load_slew26177/A``, 378.7 ps against 320 ps) reads
+254.5 ps with it. ``check-flat-timing`` therefore times the slew limits on
+the flow's extraction at SS and FF.
+
+The sign-off drop check gives a slice's current to one node in the middle of
+each of its 68 supply straps, so 123 mA of a slice enters the top's grid along
+one M7 column. ``check-ir-spread`` cuts each strap of a copy of the slice
+abstract into pieces of one top M7 pitch (10.8 um), which spreads the current
+along the straps as the slice's cells draw it. The slices take the power of
+their own sign-off run, the top's cells the activity of the workload's
+full-load window, and the bumps feed the grid at the points of the sign-off
+configuration. The drop from the bumps to the slice pins must stay within the
+top's 1.4%, and the slice's own 0.6% is signed off with the slice. Its
+``-fails`` target gives the slices three times their power.

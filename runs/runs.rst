@@ -14,8 +14,8 @@ explains it. Timing of the placement runs is at SS with 5% OCV and 30 ps setup
 uncertainty on ideal clocks, from the stage's own report. Hold is not timed
 before the clock tree. The routed runs give the sign-off command's slack on
 extracted wires (setup at SS, hold at FF) and its DRC verdict. The DRC of
-signoff-top-3 and signoff-top-6 had not finished when the table was written,
-and the DRC of top-final-6 comes from a run of the drc check alone.
+signoff-top-3 and signoff-top-6 had not finished when they were stopped, and
+that of top-final-6 comes from top-drc-6 and signoff-top-7.
 A routed run without a figure was judged by the project's own checks alone. Overflow
 is the trial global route's share of the die that asks for over 100% of the
 tracks. Area is standard-cell area without macros.
@@ -46,9 +46,14 @@ top-final-5        top       8a26a3a         route       --          --        -
 slice-final-6      slice     a3a930b         route       0 (+52.2)   0         +12.5  --         pass  7,447       Second Full Pass
 top-final-6        top       a3a930b         route       0 (+37.3)   0         +13.6  --         pass  --          Second Full Pass
 top-drc-6          top       a3a930b         route       --          --        --     --         pass  --          Second Full Pass
+signoff-top-7      top       a3a930b         route       0 (+37.3)   0         +13.6  --         pass  --          Third Full Pass
+top-ndr-7          top       04deaeb+        route       0 (+43.0)   0         --     --         --    --          Third Full Pass
 =================  ========  ==============  ==========  ==========  ========  =====  =========  ====  ==========  =============================
 
 A WNS of 0 means that no endpoint fails, and the worst slack follows in
 parentheses. "65699bc+" is that commit with the slice edits that followed it
 in the working tree, which landed in 3346784. "3346784 (256)" is that commit
-with ``CONTEXTS`` set to 256.
+with ``CONTEXTS`` set to 256. "04deaeb+" is that commit with the trial rule
+of the Third Full Pass in the flow. signoff-top-7 is the whole sign-off run on
+top-final-6, and the setup figure of top-ndr-7 comes from a timer run of its
+own on an extraction made as sign-off makes it.

@@ -146,9 +146,10 @@ all 875 windows in 82 minutes.
 The slew misses lie at the band ends of wires that run 195 to 218 um from
 the channel between the rows across a north-row slice, from buffers in the
 channel to the first egress merge stage and the slices' input pins. A timer
-run on the flow's own extraction found none of them, because that extraction
-grounds the coupling of most nets. The drop is worst at the centre node of
-each slice, while the average drop over the die is 0.5 mV.
+run on the flow's own extraction found none of them. The cause, which the
+Third Full Pass traces, is how the two extractions place the coupling along
+a straight wire, not whether they keep it. The drop is worst at the centre
+node of each slice, while the average drop over the die is 0.5 mV.
 
 A trial routed those nets at twice the spacing, by a non-default rule on
 every net whose pins span more than 150 um in y (3,328 nets), from the layout

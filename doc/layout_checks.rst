@@ -247,10 +247,13 @@ Target                          Result
 ``check-rc-fit``                ``rc_paths.csv``, ``rc_correlation.txt``
 ``stage-slacks``                ``stage_STAGE.csv`` of the four stages
 ``check-stage-margins``         ``stage_margins.txt``
+``check-ir-spread``             ``ir_VDD.log``, ``ir_VSS.log`` and their
+                                voltage files (top only)
 ==============================  ==============================================
 
 Each check has a target ``NAME-fails`` that builds a bad input under
-``checks/bad`` and expects the check to refuse it. The bad inputs are listed
+``checks/bad`` (``checks/bad_ir`` for the drop) and expects the check to
+refuse it. The bad inputs are listed
 below.
 
 ================================  =============================================
@@ -260,8 +263,11 @@ Target                            Bad input
 ``check-rc-fit-fails``            the fit with every R and C raised by half
 ``check-stage-margins-fails``     the final SPEF with every R and C raised by
                                   half
+``check-ir-spread-fails``         the slices at three times their power
 ================================  =============================================
 
 On four threads the correlation takes about five minutes for the slice and
 two for the top, most of it in timing the 1,000 paths on the extraction. The
-stage views take seconds each, and the final session about a minute.
+stage views take seconds each, and the final session about a minute. The
+drop check reads the top's DEF twice and solves each net in seconds, about
+two minutes in all. Its model is given in Implementation Flow, section 11.

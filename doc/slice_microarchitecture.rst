@@ -152,9 +152,13 @@ cycle refills the bank with the fewest ready and requested pages, and the page
 arrives one cycle later. The third register lets one bank give a page in every
 cycle, since a bank with one page ready and one on its way can still request
 the next. The first page of a packet is served ahead of the page writer's next
-page, and the writer leaves the last ready page of the slice to the next
-first beat while any FIFO can still refill. The writer can wait for its page,
-but a first beat without a page would be dropped. Freed pages from four sources wait in one register each and are pushed
+page. While any FIFO can still refill, the writer takes a page only if the
+ready pages left after the first beat's, with the refill that lands in the
+cycle and the one issued in it, come to three, so that first beats in the
+next two cycles find a page. The writer can wait for its page, but a first
+beat without a page would be dropped.
+
+Freed pages from four sources wait in one register each and are pushed
 one per cycle, in this order of precedence: release end, page reader, link
 fetch, page writer. A source may free its next page in the cycle in which its
 held page is pushed, so a discard walk frees one page per cycle while no source

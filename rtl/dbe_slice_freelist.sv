@@ -163,10 +163,13 @@ module dbe_slice_freelist
   assign writer_bank   = (|writer_best) ? rotate_first(writer_best, allocate_pointer)
                        : (|writer_good) ? rotate_first(writer_good, allocate_pointer)
                        : rotate_first(writer_available, allocate_pointer);
-  // The writer leaves the last ready page to the next first beat while the
-  // FIFOs can still refill, since the writer can wait and a first beat can't.
+  // The writer takes a page only if first beats of the next two cycles still
+  // find one, counting the refill that lands now and the one issued now, while
+  // the FIFOs can still refill. A read takes two cycles to become a ready page,
+  // and the writer can wait where a first beat can't.
   logic [3:0] ready_total;
   logic [3:0] ready_left;
+  logic [3:0] ready_soon;
   logic       refill_ahead;
 
   always_comb begin
@@ -179,7 +182,8 @@ module dbe_slice_freelist
   end
 
   assign ready_left    = ready_total - 4'(first_offer);
-  assign writer_offer  = writer_request & (|writer_available) & ((ready_left >= 4'd2) | ~refill_ahead);
+  assign ready_soon    = ready_left + 4'(refill_valid_q) + 4'(refill_valid);
+  assign writer_offer  = writer_request & (|writer_available) & ((ready_soon >= 4'd3) | ~refill_ahead);
   assign writer_second = first_offer && first_bank == writer_bank;
   assign writer_page   = {writer_bank, writer_second ? ready_page[writer_bank][1] : ready_page[writer_bank][0]};
 

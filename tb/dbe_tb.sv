@@ -629,6 +629,7 @@ module dbe_tb;
       "free_bank_drop":    test_free_bank_drop();
       "expiry_under_load": test_expiry_under_load();
       "paired_page_drop":  test_paired_page_drop();
+      "paired_page_sweep": test_paired_page_sweep();
       default:             dbe_log::error($sformatf("no test named %s", test));
     endcase
 

@@ -118,7 +118,7 @@
     logic [10:0] context_id;
     logic [10:0] other;
 
-    watchdog = dbe_log::cycle + 60000;
+    watchdog = dbe_log::cycle + 70000;
     open_profiles();
     write_profile(2, limits(5, 65535, 0, 1));
     write_profile(3, limits(1023, 1000, 0, 1));
@@ -145,6 +145,9 @@
     settle();
     env.release_context(context_id);
     settle();
+
+    // Byte limit under a release
+    bytes_under_release();
 
     // Profile never written
     context_id = context_of(3, 9);
@@ -241,6 +244,36 @@
     foreach (held[j]) begin
       env.release_context(held[j]);
     end
+    settle();
+  endtask
+
+  // ==========================================================================
+  // Byte limit under a release
+  // ==========================================================================
+  // Egress is held while every slice releases twelve packets of 8 bytes under
+  // a byte limit of 100, so that each walk stops part way. A packet of 101
+  // bytes to the same context exceeds the limit alone and must be dropped,
+  // however many bytes the walk has fetched.
+  localparam logic [4:0] BYTES_100 = 5'd23;
+
+  task automatic bytes_under_release();
+    write_profile(BYTES_100, limits(1023, 100));
+    for (int slice = 0; slice < SLICES; slice++) begin
+      repeat (12) void'(env.send(context_of(slice, 15), BYTES_100, 8));
+    end
+    wait_ingress();
+    cycles(ADMIT_LATENCY + 20);
+    env.egress_mode = READY_LOW;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      env.release_context(context_of(slice, 15));
+    end
+    cycles(100);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      void'(env.send(context_of(slice, 15), BYTES_100, 101));
+    end
+    wait_ingress();
+    cycles(ADMIT_LATENCY + 20);
+    env.egress_mode = READY_HIGH;
     settle();
   endtask
 
@@ -861,7 +894,7 @@
     logic [10:0] skipped;
     longint      start;
 
-    watchdog = dbe_log::cycle + 40000;
+    watchdog = dbe_log::cycle + 60000;
     open_profiles();
     write_profile(7, limits(1023, 65535, 1, 1));
     write_profile(8, limits(1023, 65535, 3, 0));
@@ -899,8 +932,26 @@
     settle();
 
     expiry_behind_record();
+    expiry_every_phase();
 
     checkpoint();
+  endtask
+
+  // ==========================================================================
+  // Expiry at every phase of the wheel pointer
+  // ==========================================================================
+  // In eight tick periods in turn, a first packet with expiry 1 goes to a new
+  // context of every slice, so that each slice arms a context at every value
+  // of the low three bits of its slot pointer.
+  task automatic expiry_every_phase();
+    for (int period = 0; period < 8; period++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        void'(env.send(context_of(slice, 120 + period), 7, BEAT_BYTES));
+      end
+      cycles(1024);
+    end
+    cycles(2 * 1024 + EXPIRY_LATENCY);
+    settle();
   endtask
 
   // ==========================================================================
@@ -2079,6 +2130,73 @@
                $sformatf("%0d packets of one or two pages with bank 0 free", PAIRED_PACKETS));
 
     env.release_context(chased);
+    foreach (held[j]) begin
+      env.release_context(held[j]);
+    end
+    settle();
+    checkpoint();
+  endtask
+
+  // ==========================================================================
+  // Run paired_page_sweep
+  // ==========================================================================
+  // The state of paired_page_drop, with only bank 0 free, under nine
+  // patterns in turn: a three-beat packet in every 3 to 5 packets, and the
+  // context released every 12, 24 or 40 cycles. Each pattern sends 120
+  // packets, and with more than 100 pages free none may be dropped. A
+  // three-beat packet in every 2 needs 180 pages against the 131 free, so
+  // that pattern drops packets by right and is left out.
+  task automatic test_paired_page_sweep();
+    int          spacings[3]  = '{3, 4, 5};
+    int          intervals[3] = '{12, 24, 40};
+    logic [10:0] held[4];
+    logic [10:0] chased = context_of(BANK_SLICE, 30);
+    longint      start_counts[COUNTERS];
+    longint      end_counts[COUNTERS];
+    string       failed = "";
+
+    watchdog = dbe_log::cycle + 80000;
+    open_profiles();
+
+    // One bank per context
+    foreach (held[j]) begin
+      held[j] = context_of(BANK_SLICE, 20 + j);
+    end
+    for (int k = 0; k < PAGES - PAGE_RESERVE; k++) begin
+      void'(env.send(held[k % 4], OPEN_QUIET, env.generator.range(1, BEAT_BYTES)));
+    end
+    wait_ingress();
+    cycles(ADMIT_LATENCY + 20);
+    env.release_context(held[3]);
+    settle();
+
+    // Patterns
+    foreach (spacings[p]) begin
+      foreach (intervals[q]) begin
+        read_counter_words(start_counts);
+        for (int k = 0; k < 120; k++) begin
+          void'(env.send(chased, OPEN_QUIET,
+                         (k % spacings[p] == spacings[p] - 1) ? env.generator.range(2 * BEAT_BYTES + 1, 3 * BEAT_BYTES)
+                                                              : env.generator.range(1, BEAT_BYTES)));
+        end
+        while (env.ingress_queue.size() > 0) begin
+          cycles(intervals[q]);
+          env.release_context(chased);
+        end
+        wait_ingress();
+        cycles(ADMIT_LATENCY + 20);
+        read_counter_words(end_counts);
+        check_rise(end_counts, start_counts, EVENT_DROPPED, 0,
+                   $sformatf("three-beat packet in every %0d, release every %0d cycles", spacings[p], intervals[q]));
+        if (end_counts[EVENT_DROPPED] != start_counts[EVENT_DROPPED]) begin
+          failed = $sformatf("%s %0d/%0d", failed, spacings[p], intervals[q]);
+        end
+        env.release_context(chased);
+        settle();
+      end
+    end
+    dbe_log::note($sformatf("patterns with drops, spacing/interval:%s", failed));
+
     foreach (held[j]) begin
       env.release_context(held[j]);
     end

@@ -160,8 +160,9 @@ Run                 Contents                                                    
                     then one-beat packets with no command in a 400-cycle
                     window
 ``limits``          packet limit and restart after release, byte limit at and   DR-1, DR-12, DR-13
-                    over, unwritten profile, full page store, ingress into a
-                    slice under release near a full store, index out of range,
+                    over, a packet over the byte limit under a release,
+                    unwritten profile, full page store, ingress into a slice
+                    under release near a full store, index out of range,
                     arrival at the packet limit under a release, arrivals at
                     the packet limit during a long release
 ``release``         back-to-back packets to a context under release, pauses     DR-1, DR-2, DR-3, DR-4,
@@ -175,7 +176,8 @@ Run                 Contents                                                    
 ``expiry``          first packets to every context of one slice alternating     DR-6, DR-14, DR-16
                     expiry 1 and 3, a context that never expires, an expiry
                     skipped under a release held by egress back-pressure,
-                    expiry while a first-packet record waits
+                    expiry while a first-packet record waits, expiry at
+                    every phase of the wheel pointer in every slice
 ``malformed``       early end, late end, length 0 and stray beats among good    DR-2, DR-8, DR-15
                     packets, releases while malformed packets arrive, discard
                     of a malformed packet, page-store capacity before and
@@ -332,11 +334,11 @@ do not use it.
 4.2 Directed Tests
 ------------------
 
-Two directed tests reproduce findings on an earlier RTL that contradicted the
+Four directed tests reproduce findings on an earlier RTL that contradicted the
 specification. They run by ``make check-directed`` in the four-state
 simulator, outside the twelve runs of sign-off, and ``make ci`` runs them too.
-Both failed on the RTL of commit 103d91a, as the table shows, and both pass
-since the fixes below.
+The first two failed on the RTL of commit 103d91a, as the table shows, and
+pass since the fixes below.
 
 The table gives what each test expects and what it saw on that RTL.
 
@@ -377,8 +379,31 @@ writer first. The one refill read of that cycle served a freed page of bank 2.
 The first page now goes ahead of the writer's page, and the writer leaves the
 last ready page to the next first beat while a FIFO can refill. With the first
 change alone, packet 545 was still dropped, after the writer had taken the last
-ready pages in earlier cycles. With both, the test passes and ``make
-check-directed`` runs all three tests.
+ready pages in earlier cycles. With both, the test passes.
+
+A fourth directed test, ``paired_page_sweep``, runs the state of
+``paired_page_drop`` under nine patterns in turn: a three-beat packet in every
+3, 4 or 5 packets, and a release every 12, 24 or 40 cycles, 120 packets each.
+It failed on the RTL of commit a3a930b, as the table shows.
+
+=====================  =====  ==============================================  ==============================================
+Test                   Cycle  Expected, by rule                               Seen on a3a930b
+=====================  =====  ==============================================  ==============================================
+``paired_page_sweep``  2,658  with more than 100 pages free, no packet of     packets dropped with up to 117 pages
+                              the nine patterns is dropped (Interface,        unreserved, in every pattern with a three-beat
+                              section 5.1)                                    packet in every 3, and egress then out of order
+=====================  =====  ==============================================  ==============================================
+
+Each drop followed a cycle in which a bank with three ready pages and no
+refill in flight gave one to a first page and one to the writer. The first
+beats of the next two cycles then found one page between them, because a
+refill read becomes a ready page two cycles after it is issued. The writer now
+takes a page only if the ready pages left after the first beat's, with the
+refill that lands in the cycle and the one issued in it, come to three. With
+that change all four tests pass, and ``make check-directed`` runs them. A
+three-beat packet in every 2 needs 180 pages against the 131 free, and with
+the change every drop of such a pattern came with at most 4 pages
+unreserved, so that pattern is left out of the test.
 
 4.3 Checks Seen to Fail
 -----------------------
@@ -411,15 +436,16 @@ top      99.8%      99.6%     90%
 4.5 Mutants
 -----------
 
-The draws below are sign-off's on the present testbench and RTL. The bar is
-26 of 30 over all modules and 14 of 20 in control logic.
+The draws below are sign-off's on the present testbench and RTL, each from
+the run folder named in the table. The bar is 26 of 30 over all modules and
+14 of 20 in control logic.
 
-=======  ==========  ========  ==================
+=======  ==========  ========  ===============
 Level    All         Control   Run
-=======  ==========  ========  ==================
-slice    26 of 30    16 of 20  signoff-slice-6
-top      26 of 30    15 of 20  signoff-top-6
-=======  ==========  ========  ==================
+=======  ==========  ========  ===============
+slice    26 of 30    16 of 20  signoff-slice-8
+top      26 of 30    17 of 20  src-top-8
+=======  ==========  ========  ===============
 
 The walk at the page writer's heels (section 3.1) catches two slice mutants in
 the ``release`` run. One reads record-queue slot 1 for slot 3 in the walker's
@@ -438,15 +464,82 @@ yet.
 * Mutant 24 forces bit 0 of a next page taken from record-queue slot 3. It
   needs a two-page packet whose close record waits in slot 3 while the walker
   reads it, and only free pages in one bank under full ingress give that.
-  Two-page packets in that state met the finding of ``paired_page_drop``
-  (section 4.2), and no run catches it yet on the fixed RTL.
+  Two-page packets in that state met the drops of ``paired_page_sweep``
+  (section 4.2) until its fix, and no run catches it yet.
 * Mutant 26 sets bit 6 of the context table's write data in cycles with no
   write enabled.
 
-The top's draw leaves mutants 0, 1, 8 and 13 alive: a wrong FIFO count read
-in the refill check of the writer's page reserve, the APB side's reset of its
-request data, a retire check of the page writer and one bit of the reset
-stage's seen register. They have not been analysed yet.
+Two cases catch control mutants of the top's draw. In the byte limit under a
+release (``limits``), a packet of 101 bytes must be dropped while the walk of
+its context has fetched part of twelve packets of 8 bytes. Mutant 101 selects
+the walker's own packet length in place of the record's on first pages, so
+that register never loads and every fetched one-page packet adds its start
+value to the bytes fetched. From all ones, as sign-off starts the mutants, the
+packet of 101 bytes is then admitted and sent. From zeros the packet of
+exactly the byte limit in ``end_queue_bytes`` is dropped instead, which the
+``release`` run reports. The expiry at every phase of the wheel pointer
+(``expiry``) catches mutant 109, which inverts bit 2 of the slot pointer of
+slice 5. In four of every eight tick periods a context is then armed four
+ticks early or late, and no earlier case checked an expiry of slice 5 armed in
+such a period.
+
+Seven mutants of the top's draw survive. Two change no output, and five need
+states that no run of the twelve reaches.
+
+* Mutant 1 removes the APB reset of the request data toward the core. The
+  core takes that data only at the first ``clk_core`` edge at which the
+  synchronized request is high, the acknowledge low and initialization done.
+  The request rises only while the APB side sees the core ready, and it stays
+  high for at least one ``apb_pclk`` period (nine ``clk_core`` cycles, against
+  the three that the synchronizer and that edge need). A core reset in that
+  time clears the synchronizer and ends the access with an error. The data is
+  written in full at the edge that accepts each access to a core register, at
+  or before the edge at which the request rises, so the value that an APB
+  reset leaves in it is never taken.
+* Mutant 13 holds bit 7 of the seen register of the reset stage at 1, so
+  initialization counts as done once slices 0 to 6 have raised their readies.
+  Every slice leaves reset at the same edge from one register, counts the same
+  128 cycles of initialization and raises its ready in the same cycle, and the
+  root clock gates keep every slice running until initialization is done. Bit
+  7 is therefore always set in the cycle in which bits 0 to 6 are.
+* Mutants 0 and 105 change the refill check by which the page writer leaves
+  ready pages to first beats. Mutant 0 reads the FIFO count of bank 2 for
+  bank 3 in slice 7, and mutant 105 ignores the count of bank 0 in slice 0.
+  Either shows only when every free page of the slice lies in that bank and
+  the writer asks for a page in a cycle in which a first page takes one of the
+  bank's last ready pages. That is the state of ``paired_page_sweep``
+  (section 4.2), which is a directed test and not one of the twelve runs. On
+  the RTL of a3a930b, a scratch copy of the testbench caught both mutants in
+  this state, in slices 0 and 7, with patterns that the RTL passed by the
+  alignment of its packets. The twelve runs do not yet send such patterns on
+  the RTL with the fix.
+* Mutant 8 lets retire free the pages of a dropped packet while its record
+  write still waits in the record queue. This shows only if the page returns
+  as the first page of a new packet while the old write waits in a higher
+  place of the queue, and a walk reads the page in that window, because the
+  bypass takes the last matching place. No packet of the twelve runs is
+  dropped with its record write still queued. The walk at the page writer's
+  heels, which catches slice mutants 8 and 21, drops no packet, and the
+  slice's mutant on the same line (17) blocks retire too often and is caught
+  by ``expiry``.
+  Scratch runs with one free bank, a nearly full store and one-beat packets
+  dropped at a packet limit of 1 under walks at the writer's heels freed pages
+  early up to 48 times a run and handed such a page out again up to 6 times
+  while the old write waited, but no walk read it in that window.
+* Mutant 92 stalls a release walk at every page, and not only at its last,
+  while the end queue is full. The end queue fills only at the end of the walk
+  ahead, so the walk behind waits before its first page and no packet is
+  split. Only the cycles in which whole packets leave egress and leave the
+  counts of their context change, and Interface leaves both open (section
+  5.1), so no check of the bench can see it.
+* Mutant 102 inverts the page compare of input-buffer entry 5 in the open
+  check of a waiting link fetch in slice 0. A fetch waiting on a first page
+  in entry 5 would read it before it is written. The mutant also holds every
+  waiting fetch while entry 5 holds an open first beat of another packet, and
+  the page writer empties the buffer meanwhile. Scratch runs in which a fetch
+  waited on entry 5 for up to 15 cycles on the RTL (open first beats behind a
+  long walk, and the walk at the writer's heels with ingress paused) never
+  brought the fetch to its own first beat in entry 5 with the mutant.
 
 5. Not Covered
 ==============

@@ -48,6 +48,8 @@ top-final-6        top       a3a930b         route       0 (+37.3)   0         +
 top-drc-6          top       a3a930b         route       --          --        --     --         pass  --          Second Full Pass
 signoff-top-7      top       a3a930b         route       0 (+37.3)   0         +13.6  --         pass  --          Third Full Pass
 top-ndr-7          top       04deaeb+        route       0 (+43.0)   0         --     --         --    --          Third Full Pass
+slice-final-8      slice     678eee4         route       0 (+77.3)   0         +11.8  --         pass  7,407       Third Full Pass
+top-final-8        top       678eee4         route       0 (+23.1)   0         +13.7  --         pass  --          Third Full Pass
 =================  ========  ==============  ==========  ==========  ========  =====  =========  ====  ==========  =============================
 
 A WNS of 0 means that no endpoint fails, and the worst slack follows in

@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------------
-.. third_full_pass.rst : record of the top's whole sign-off run
+.. third_full_pass.rst : record of whole sign-off runs and the fourth finding
 .. ----------------------------------------------------------------------------
 
 ================
@@ -125,7 +125,89 @@ cells in the first figure only) and less on the whole straps (0.53% against
 shapes. The check's ``-fails`` target gives the slices three times their power
 and reads 2.41% and 3.27%.
 
-4. Not Checked
+4. RTL Finding and the Layouts of 678eee4
+==========================================
+
+A new directed test, ``paired_page_sweep``, dropped packets with up to 117
+pages unreserved on the RTL of a3a930b (Verification Plan, section 4.2). With
+every free page of a slice in one bank, a bank with three ready pages and no
+refill in flight gave one page to a first beat and one to the page writer in
+one cycle, and the first beats of the next two cycles found one page between
+them. Commit 678eee4 lets the writer take a page only if three remain for the
+first beats of the next two cycles, counting the refills in flight. Both
+levels were then routed again (slice-final-8 and top-final-8) and signed off
+in full.
+
+===============  =======  ========  ================================================
+Run              Level    Commit    What ran
+===============  =======  ========  ================================================
+slice-final-8    slice    678eee4   flow to GDS and views, 4 threads
+top-final-8      top      678eee4   flow to GDS on slice-final-8, 4 threads
+signoff-slice-8  slice    678eee4   every check on slice-final-8, 8 jobs,
+                                    recorded in ``runs/signoff.csv``
+signoff-top-8    top      a89b5a3   every check on top-final-8, 8 jobs,
+                                    recorded in ``runs/signoff.csv``
+src-top-8        top      678eee4   bench, coverage and mutants on the new RTL
+                                    and testbench
+===============  =======  ========  ================================================
+
+signoff-slice-8 ended in SIGNOFF PASS with 27 checks, setup +77.3 ps, hold
++11.8 ps, a drop of 0.39% and mutants 26 of 30 (16 of 20). The first line of
+its log is a refusal of a second invocation that named the same folder while
+the run was going, and the report of the run is whole.
+
+signoff-top-8 ended as follows, in 101 minutes.
+
+.. code-block:: text
+
+  OPEN  ir           0 of 2 items passed, 3983 s
+        fail drop/VDD: 2.685 % (at most 1.4), 18.8 mV at u_slice5 (344.007, 92.024)
+        fail drop/VSS: 2.7714 % (at most 1.4), 19.4 mV at u_slice7 (810.561, 91.64)
+  OPEN  electrical   7 of 13 items passed, 4207 s
+        fail slew/func/SS: 46 pins over; worst wire34076/A 0.3581 ns (at most 0.32)
+        fail slew/func/TT: 13 pins over; worst wire34076/A 0.3398 ns (at most 0.32)
+        fail slew/func/FF: 9 pins over; worst _38484_/B2 0.3329 ns (at most 0.32)
+  PASS  slack        48 of 48 items passed, 4208 s
+  PASS  drc          3 of 3 items passed, 5899 s
+  SIGNOFF OPEN dbe_top (not signed off): 28 passed; open: ir, electrical; not
+  applicable: frozen, antenna, faults, record
+
+Every other check passed, with setup +23.1 ps at SS, hold +13.7 ps at FF,
+a clock slew of 34.0 ps, 706 mW and mutants 26 of 30 (17 of 20). Both open
+checks failed only on their 'tool:' rows.
+
+The slice's outline shrank from 221.562 x 184.680 um to 221.454 x 184.410 um,
+so the top's floorplan moved with it. The own checks on the two layouts give
+the figures below, with the check code of a89b5a3.
+
+=========================  ================================  ==================================
+Check                      slice-final-8                     top-final-8
+=========================  ================================  ==================================
+flat timing                --                                setup +24.36 ps (SS), hold
+                                                             +11.84 ps (FF), no pin over its
+                                                             slew limit
+clock tree (SS)            --                                insertion 524.3 ps, skew 61.0 ps,
+                                                             trunks up to 284.5 ps
+spread-load drop           --                                0.81% VDD, 1.09% VSS
+idle power                 0.35%                             2.20%
+SLVT share                 3.0%                              1.7%
+scan shift                 40 of 40, longest 246             356 of 356, longest 292
+layer RC fit               median 0.96%, 95th pct 4.15%      median 4.16%, 95th pct 12.99%
+                                                             (miss, limit 12%)
+stage margins              losses 102.1 / 27.3 / 39.7 ps     losses 221.9 / 185.5 / 173.6 ps
+                                                             (miss at every stage)
+=========================  ================================  ==================================
+
+The plan's clock budgets, which top-final-6 missed, now hold. Two flow
+checks of the top now miss. Its worst endpoint at route,
+``u_slice6/in_data[216]``, had 221.5 ps of slack at the route stage and
+37.9 ps after extraction. The layer fit was made from earlier layouts, at
+commit a0847ac, and the top's new placement was more crowded at its first trial
+route (21,651 against 6,716 first detailed-routing faults foretold). Both
+misses are listed as pending. A new fit (``make rc-fit``) changes every layout
+stage, and was left for the next pass.
+
+5. Not Checked
 ==============
 
 The two stand-in checks rest on the flow's extraction and on the router's

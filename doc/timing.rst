@@ -214,12 +214,11 @@ Specification's skew limit                        100 ps
 Each level's constraints time its clock from its own port, with no latency
 annotated. The slice meets its 240 ps alone, and the two parts and the skew
 across both levels are measured on flat timing of the routed levels. The
-routed trunks across the 921 um die take 296 to 305 ps on top-final-6 (321 to
-338 ps on top-final-4), over the top's 290 ps, while the slice needs at most
-230 ps of its 240 ps, and the latest register of top-final-6 comes at
-534.2 ps. The
-specification's insertion and skew limits are met, and the two budget misses
-are listed as open.
+routed trunks across the 921 um die took 296 to 305 ps on top-final-6, over
+the top's 290 ps, and its latest register came at 534.2 ps. On top-final-8
+the trunks take at most 284.5 ps and the latest register comes at 524.3 ps
+at SS, with a skew of 61.0 ps, so the budgets and the specification's limits
+are met.
 
 8. Clock Gates in Shift
 =======================

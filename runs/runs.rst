@@ -49,7 +49,11 @@ top-drc-6          top       a3a930b         route       --          --        -
 signoff-top-7      top       a3a930b         route       0 (+37.3)   0         +13.6  --         pass  --          Third Full Pass
 top-ndr-7          top       04deaeb+        route       0 (+43.0)   0         --     --         --    --          Third Full Pass
 slice-final-8      slice     678eee4         route       0 (+77.3)   0         +11.8  --         pass  7,407       Third Full Pass
+top-layers-7       top       04deaeb+        global      --          --        --     23%        --    --          Third Full Pass
 top-final-8        top       678eee4         route       0 (+23.1)   0         +13.7  --         pass  --          Third Full Pass
+signoff-slice-8    slice     678eee4         route       0 (+77.3)   0         +11.8  --         pass  7,407       Third Full Pass
+signoff-top-8      top       678eee4         route       0 (+23.1)   0         +13.7  --         pass  --          Third Full Pass
+src-top-8          top       678eee4         testbench   --          --        --     --         --    --          Third Full Pass
 =================  ========  ==============  ==========  ==========  ========  =====  =========  ====  ==========  =============================
 
 A WNS of 0 means that no endpoint fails, and the worst slack follows in
@@ -58,4 +62,7 @@ in the working tree, which landed in 3346784. "3346784 (256)" is that commit
 with ``CONTEXTS`` set to 256. "04deaeb+" is that commit with the trial rule
 of the Third Full Pass in the flow. signoff-top-7 is the whole sign-off run on
 top-final-6, and the setup figure of top-ndr-7 comes from a timer run of its
-own on an extraction made as sign-off makes it.
+own on an extraction made as sign-off makes it. top-layers-7 was stopped after
+global routing. signoff-slice-8 and signoff-top-8 are the whole sign-off runs
+on slice-final-8 and top-final-8, and src-top-8 the bench, coverage and
+mutant checks of the top on the RTL and testbench of 678eee4.

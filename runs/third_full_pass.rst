@@ -21,6 +21,8 @@ signoff-top-7    top      04deaeb   every check on top-final-6, 8 jobs, 98 minut
 top-ndr-7        top      04deaeb+  top-final-6's flow with an M7 spacing rule on
                                     3,328 long nets, judged by a timer run on an
                                     extraction made as sign-off makes it
+top-layers-7     top      04deaeb+  as top-ndr-7, with the nets held to M6 and M7,
+                                    stopped after global routing
 ===============  =======  ========  ================================================
 
 signoff-top-7 ended as follows.
@@ -81,7 +83,8 @@ every other layer at its default. The router then took many of them off M7
 into the middle channel between the columns on M5 (``net24225``: 7.2 kohm in
 62 resistors, 44.3 fF of coupling), and the timer run found 481 pins over at
 SS, worst 625 ps at ``remap23195/B1``, against 65 and 378.7 ps. The rule was
-not kept. With the same nets also held to M6 and M7, global routing found
+not kept. In top-layers-7, with the same nets also held to M6 and M7,
+global routing found
 23% of the die asking for more than detailed routing can fill (up to 202%
 near the band's south edge) and dropped the rule on 465 nets, so that run
 was stopped before detailed routing. Repeaters at mid-height in the channels

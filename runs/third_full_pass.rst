@@ -84,10 +84,9 @@ into the middle channel between the columns on M5 (``net24225``: 7.2 kohm in
 62 resistors, 44.3 fF of coupling), and the timer run found 481 pins over at
 SS, worst 625 ps at ``remap23195/B1``, against 65 and 378.7 ps. The rule was
 not kept. In top-layers-7, with the same nets also held to M6 and M7,
-global routing found
-23% of the die asking for more than detailed routing can fill (up to 202%
-near the band's south edge) and dropped the rule on 465 nets, so that run
-was stopped before detailed routing. Repeaters at mid-height in the channels
+global routing found 23% of the die asking for more than detailed routing
+can fill (up to 202% near the band's south edge) and dropped the rule on 465
+nets, so that run was stopped before detailed routing. Repeaters at mid-height in the channels
 between the columns, which now hold no rows, remain the candidate fix for the
 nets whose pins lie near a column's edge.
 

@@ -31,3 +31,8 @@ top_layer = "M6"
 macro_mw.fakeram_256x128    = 1.5
 macro_mw.fakeregfile_128x64 = 1.5
 macro_mw.fakeram7_64x256    = 1.5
+
+# outline at 53% starting utilization and 1.2:1, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max    = 41300

@@ -73,3 +73,9 @@ min    = 1000
 [[goal]]
 figure = "bench_egress_beats_per_kcycle"
 min    = 1000
+
+# outline: 2:1 around the 4 x 2 slice array with channels of at most 12 um,
+# and the top's own logic beside the slice pins, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max    = 470000

@@ -210,10 +210,12 @@ proc place_at {inst x y orientation {direction 1}} {
 # between them, which holds the write fan-out and the read mux of the bank.
 # Both are also flipped upside down, so that the read data pins, which lie
 # in the lower half of the edge, face north toward the egress logic.
+# The east end of the row is left to standard-cell rows, so that the clock
+# tree meets its pin on the back edge without running around a page macro.
 set page_master [[lindex $pages 0] getMaster]
 set page_width  [expr {ceil([um [$page_master getWidth]] / $site_width) * $site_width}]
 set page_height [um [$page_master getHeight]]
-set pair_pitch  [expr {floor(($core_width - 8.0 * $macro_shift) / 4.0 / $site_width) * $site_width}]
+set pair_pitch  [expr {floor(($core_width - $clock_bay - 8.0 * $macro_shift) / 4.0 / $site_width) * $site_width}]
 set page_channel [expr {$pair_pitch - 2.0 * $page_width}]
 if {$page_channel < $page_channel_min} {
   fail [format "page channel %.1f um is under %.1f um" $page_channel $page_channel_min]
@@ -226,9 +228,10 @@ for {set bank 0} {$bank < 4} {incr bank} {
   set east_x [expr {max($x + $pair_pitch - $page_width, $edge)}]
   set edge [place_at [lindex $pages [expr {2 * $bank + 1}]] $east_x $core_y0 MX]
 }
-if {$edge > $core_x1} {
-  fail "the page macros run past the core"
+if {$edge > $core_x1 - $clock_bay} {
+  fail "the page macros run into the clock bay"
 }
+set page_east $edge
 set page_top [expr {$core_y0 + $page_height}]
 
 # ============================================================================
@@ -276,6 +279,7 @@ if {$edge + $wheel_channel > $wheel_x + 1e-6} {
 
 set outline [open $build/2_floorplan.outline a]
 puts $outline [format "%-22s %12.3f" page_channel_um $page_channel]
+puts $outline [format "%-22s %12.3f" clock_bay_um [expr {$core_x1 - $page_east}]]
 puts $outline [format "%-22s %12.3f" file_channel_um $file_channel]
 puts $outline [format "%-22s %12.3f" cluster_x_um $cluster_x]
 puts $outline [format "%-22s %12.3f" cluster_y_um $cluster_y]
@@ -319,13 +323,14 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 # ============================================================================
 # Ports
 # ============================================================================
-# Every port sits on the north edge on one vertical layer. Ingress and
+# Signal ports sit on the north edge on one vertical layer. Ingress and
 # commands take the west half, notifications, status and egress the east
-# half, and the clock pin the east end. Scan pairs are spread evenly over
-# the whole edge so that each chain starts and ends above its own strip.
+# half. Scan pairs are spread evenly over the whole edge so that each chain
+# starts and ends above its own strip. The clock and busy sit on the back
+# edge over the clock bay, next to the top's root gate and its control.
 set groups {
   west {in_valid in_ready in_limits* in_meta* in_data* cmd_valid cmd_ready cmd_data* rst_core_n tick scan_en}
-  east {ntf_valid ntf_ready ntf_data* busy evt* out_offer out_beats* out_grant out_valid out_stall out_meta* out_data*}
+  east {ntf_valid ntf_ready ntf_data* evt* out_offer out_beats* out_grant out_valid out_stall out_meta* out_data*}
 }
 set members [dict create west {} east {} scan {} clock {}]
 foreach bterm [by_name [$block getBTerms]] {
@@ -333,7 +338,7 @@ foreach bterm [by_name [$block getBTerms]] {
   if {[$bterm getSigType] eq "POWER" || [$bterm getSigType] eq "GROUND"} {
     continue
   }
-  if {$name eq "clk_core"} {
+  if {$name in {clk_core busy}} {
     dict lappend members clock $name
     continue
   }
@@ -387,9 +392,11 @@ for {set c 0} {$c < $chains} {incr c} {
   lappend reserved $in_x $out_x
 }
 
-set clock_x [lindex $track_xs [lsearch -sorted -real -bisect $track_xs [expr {$core_x1 - $clock_pin_inset}]]]
-place_pin -pin_name clk_core -layer $pin_layer -location [list $clock_x $pin_y] -force_to_die_boundary
-lappend reserved $clock_x
+set bay_middle [expr {($page_east + $core_x1) / 2.0}]
+set clock_x [lindex $track_xs [lsearch -sorted -real -bisect $track_xs $bay_middle]]
+set busy_x  [lindex $track_xs [lsearch -sorted -real -bisect $track_xs [expr {$bay_middle - $back_pin_gap}]]]
+place_pin -pin_name clk_core -layer $pin_layer -location [list $clock_x 0.1] -force_to_die_boundary
+place_pin -pin_name busy -layer $pin_layer -location [list $busy_x 0.1] -force_to_die_boundary
 
 # Free tracks of a span, kept clear of the reserved pins
 proc free_tracks {lx ux} {
@@ -416,7 +423,7 @@ proc free_tracks {lx ux} {
 set middle [expr {$die_width / 2.0}]
 set spans [dict create \
   west [list [expr {$core_x0 + 1.0}] [expr {$middle - $pin_half_gap}]] \
-  east [list [expr {$middle + $pin_half_gap}] [expr {$clock_x - 2.0}]]]
+  east [list [expr {$middle + $pin_half_gap}] [expr {$core_x1 - 1.0}]]]
 foreach {side patterns} $groups {
   set names [ordered [dict get $members $side] $patterns]
   lassign [dict get $spans $side] lx ux

@@ -12,6 +12,7 @@ set macro_halo       1.0
 set page_channel_min 14.04
 set file_channel     14.04
 set wheel_channel    14.04
+set clock_bay        16.2
 
 # Instance names of the regfile groups
 set context_pattern  *u_table*
@@ -24,7 +25,7 @@ set free_pattern     *u_free_list*
 set pin_layer        M5
 set pin_pitch_tracks 4
 set pin_half_gap     4.0
-set clock_pin_inset  3.0
+set back_pin_gap     2.0
 
 # ============================================================================
 # Power grid

@@ -26,10 +26,9 @@ module dbe_top_egress
   input  logic                               egr_ready
 );
 
-  localparam int BEAT_BITS = DATA_BITS + META_BITS;
-
-  // Column c of the slice array holds slices c and c + COLUMNS
-  localparam int COLUMNS = SLICES / 2;
+  localparam int BEAT_BITS   = DATA_BITS + META_BITS;
+  localparam int BANDS       = 2;
+  localparam int BAND_SLICES = SLICES / BANDS;
 
   // ==========================================================================
   // Grant control
@@ -109,13 +108,12 @@ module dbe_top_egress
   // ==========================================================================
   // AND-OR tree, three register stages
   // ==========================================================================
-  // The first stage has a register over each column, so that the beats of a
-  // south-row slice run straight north over the slice above it.
-  logic [COLUMNS-1:0]                column_valid;
-  logic [COLUMNS-1:0]                column_load;
-  logic [COLUMNS-1:0][BEAT_BITS-1:0] column_beat;
-  logic [COLUMNS-1:0][BEAT_BITS-1:0] column_next;
-  logic [COLUMNS-1:0]                column_clock;
+  // The first stage has a register copy in each band, which merges the four
+  // slices of its row. The middle stage joins the two bands in the strip.
+  logic [BANDS-1:0]                  band_valid;
+  logic [BANDS-1:0]                  band_load;
+  logic [BANDS-1:0][BEAT_BITS-1:0]   band_beat;
+  logic [BANDS-1:0]                  band_clock;
   logic [BEAT_BITS-1:0]              middle_next;
   logic                              middle_valid;
   logic [BEAT_BITS-1:0]              middle_beat;
@@ -124,37 +122,43 @@ module dbe_top_egress
   logic [BEAT_BITS-1:0]              west_beat;
   logic                              west_clock;
 
-  for (genvar column = 0; column < COLUMNS; column++) begin : gen_column
-    localparam int NORTH = column;
-    localparam int SOUTH = column + COLUMNS;
+  for (genvar band = 0; band < BANDS; band++) begin : gen_band
+    localparam int FIRST = band * BAND_SLICES;
 
-    assign column_load[column] = slice_out_valid[NORTH] | slice_out_valid[SOUTH];
-    assign column_next[column] =
-      ({slice_out_meta[NORTH], slice_out_data[NORTH]} & {BEAT_BITS{slice_out_valid[NORTH]}}) |
-      ({slice_out_meta[SOUTH], slice_out_data[SOUTH]} & {BEAT_BITS{slice_out_valid[SOUTH]}});
+    logic [BEAT_BITS-1:0] merged;
 
-    dbe_clock_gate u_column_gate (
+    assign band_load[band] = slice_out_valid[FIRST +: BAND_SLICES] != '0;
+
+    always_comb begin
+      merged = '0;
+      for (int member = 0; member < BAND_SLICES; member++) begin
+        merged = merged | ({slice_out_meta[FIRST + member], slice_out_data[FIRST + member]} &
+                           {BEAT_BITS{slice_out_valid[FIRST + member]}});
+      end
+    end
+
+    dbe_clock_gate u_band_gate (
       .clk       (clk),
-      .enable    (column_load[column]),
+      .enable    (band_load[band]),
       .scan_en   (scan_en),
-      .clk_gated (column_clock[column])
+      .clk_gated (band_clock[band])
     );
 
-    always_ff @(posedge column_clock[column]) begin
-      column_beat[column] <= column_next[column];
+    always_ff @(posedge band_clock[band]) begin
+      band_beat[band] <= merged;
     end
   end
 
   always_comb begin
     middle_next = '0;
-    for (int column = 0; column < COLUMNS; column++) begin
-      middle_next = middle_next | (column_beat[column] & {BEAT_BITS{column_valid[column]}});
+    for (int band = 0; band < BANDS; band++) begin
+      middle_next = middle_next | (band_beat[band] & {BEAT_BITS{band_valid[band]}});
     end
   end
 
   dbe_clock_gate u_middle_gate (
     .clk       (clk),
-    .enable    (column_valid != '0),
+    .enable    (band_valid != '0),
     .scan_en   (scan_en),
     .clk_gated (middle_clock)
   );
@@ -176,12 +180,12 @@ module dbe_top_egress
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      column_valid <= '0;
+      band_valid   <= '0;
       middle_valid <= 1'b0;
       west_valid   <= 1'b0;
     end else begin
-      column_valid <= column_load;
-      middle_valid <= column_valid != '0;
+      band_valid   <= band_load;
+      middle_valid <= band_valid != '0;
       west_valid   <= middle_valid;
     end
   end

@@ -51,17 +51,16 @@ module dbe_top
   // ==========================================================================
   // Slice connections
   // ==========================================================================
-  // Slices 0, 1, 4 and 5 sit in the west half of the die and 2, 3, 6 and 7
-  // in the east half, and the ingress words come from one register copy for
-  // each half.
-  localparam int HALVES = 2;
+  // Slices 0 to 3 face the north band and 4 to 7 the south band, and each
+  // band has its own copy of the last ingress register.
+  localparam int BANDS = 2;
 
   logic [SLICES-1:0]                 slice_clock;
   logic [SLICES-1:0]                 slice_reset_n;
   logic [SLICES-1:0]                 slice_in_valid;
-  logic [HALVES-1:0][DATA_BITS-1:0]  slice_in_data;
-  logic [HALVES-1:0][SLICE_META_BITS-1:0] slice_in_meta;
-  logic [HALVES-1:0][LIMIT_BITS-1:0] slice_in_limits;
+  logic [BANDS-1:0][DATA_BITS-1:0]   slice_in_data;
+  logic [BANDS-1:0][SLICE_META_BITS-1:0] slice_in_meta;
+  logic [BANDS-1:0][LIMIT_BITS-1:0]  slice_in_limits;
   logic [SLICES-1:0]                 slice_in_ready;
   logic [SLICES-1:0]                 slice_out_offer;
   logic [SLICES-1:0][9:0]            slice_out_beats;
@@ -142,7 +141,7 @@ module dbe_top
   logic                                drop_event;
 
   dbe_top_ingress #(
-    .HALVES (HALVES)
+    .BANDS (BANDS)
   ) u_ingress (
     .clk             (clk_core),
     .reset           (reset),
@@ -385,9 +384,9 @@ module dbe_top
     .clk_core   (slice_clock[2]),
     .rst_core_n (slice_reset_n[2]),
     .in_valid   (slice_in_valid[2]),
-    .in_data    (slice_in_data[1]),
-    .in_meta    (slice_in_meta[1]),
-    .in_limits  (slice_in_limits[1]),
+    .in_data    (slice_in_data[0]),
+    .in_meta    (slice_in_meta[0]),
+    .in_limits  (slice_in_limits[0]),
     .in_ready   (slice_in_ready[2]),
     .out_offer  (slice_out_offer[2]),
     .out_beats  (slice_out_beats[2]),
@@ -414,9 +413,9 @@ module dbe_top
     .clk_core   (slice_clock[3]),
     .rst_core_n (slice_reset_n[3]),
     .in_valid   (slice_in_valid[3]),
-    .in_data    (slice_in_data[1]),
-    .in_meta    (slice_in_meta[1]),
-    .in_limits  (slice_in_limits[1]),
+    .in_data    (slice_in_data[0]),
+    .in_meta    (slice_in_meta[0]),
+    .in_limits  (slice_in_limits[0]),
     .in_ready   (slice_in_ready[3]),
     .out_offer  (slice_out_offer[3]),
     .out_beats  (slice_out_beats[3]),
@@ -443,9 +442,9 @@ module dbe_top
     .clk_core   (slice_clock[4]),
     .rst_core_n (slice_reset_n[4]),
     .in_valid   (slice_in_valid[4]),
-    .in_data    (slice_in_data[0]),
-    .in_meta    (slice_in_meta[0]),
-    .in_limits  (slice_in_limits[0]),
+    .in_data    (slice_in_data[1]),
+    .in_meta    (slice_in_meta[1]),
+    .in_limits  (slice_in_limits[1]),
     .in_ready   (slice_in_ready[4]),
     .out_offer  (slice_out_offer[4]),
     .out_beats  (slice_out_beats[4]),
@@ -472,9 +471,9 @@ module dbe_top
     .clk_core   (slice_clock[5]),
     .rst_core_n (slice_reset_n[5]),
     .in_valid   (slice_in_valid[5]),
-    .in_data    (slice_in_data[0]),
-    .in_meta    (slice_in_meta[0]),
-    .in_limits  (slice_in_limits[0]),
+    .in_data    (slice_in_data[1]),
+    .in_meta    (slice_in_meta[1]),
+    .in_limits  (slice_in_limits[1]),
     .in_ready   (slice_in_ready[5]),
     .out_offer  (slice_out_offer[5]),
     .out_beats  (slice_out_beats[5]),

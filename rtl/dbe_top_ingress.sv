@@ -5,7 +5,7 @@
 module dbe_top_ingress
   import dbe_pkg::*;
 #(
-  parameter int HALVES = 2
+  parameter int BANDS = 2
 )
 (
   input  logic                                clk,
@@ -24,9 +24,9 @@ module dbe_top_ingress
 
   // Slices
   output logic [SLICES-1:0]                   slice_in_valid,
-  output logic [HALVES-1:0][DATA_BITS-1:0]    slice_in_data,
-  output logic [HALVES-1:0][SLICE_META_BITS-1:0] slice_in_meta,
-  output logic [HALVES-1:0][LIMIT_BITS-1:0]   slice_in_limits,
+  output logic [BANDS-1:0][DATA_BITS-1:0]    slice_in_data,
+  output logic [BANDS-1:0][SLICE_META_BITS-1:0] slice_in_meta,
+  output logic [BANDS-1:0][LIMIT_BITS-1:0]   slice_in_limits,
   input  logic [SLICES-1:0]                   slice_in_ready,
   input  logic [SLICES-1:0]                   permit,
 
@@ -37,7 +37,8 @@ module dbe_top_ingress
   output logic                                drop_event
 );
 
-  localparam int BEAT_BITS = DATA_BITS + SLICE_META_BITS;
+  localparam int BEAT_BITS   = DATA_BITS + SLICE_META_BITS;
+  localparam int BAND_SLICES = SLICES / BANDS;
 
   // ==========================================================================
   // Skid buffer at the port
@@ -166,7 +167,7 @@ module dbe_top_ingress
   end
 
   // ==========================================================================
-  // Broadcast stages along the north band
+  // Broadcast stages
   // ==========================================================================
   logic [SLICES-1:0]     first_valid;
   logic [DATA_BITS-1:0]  first_data;
@@ -197,27 +198,25 @@ module dbe_top_ingress
     first_limits <= west_limits;
   end
 
-  // The second stage has a copy for each half of the die, which drives the
-  // four slices of that half. Every copy loads on any valid beat, so all
-  // copies hold the same word and each slice sees what a single register
-  // would give.
-  logic                  second_load;
-  logic [HALVES-1:0]     second_clock;
+  // Second stage, one copy in each band. Copy 0 drives slices 0 to 3 and
+  // copy 1 slices 4 to 7, and a copy loads only for a beat to its own band.
+  logic [BANDS-1:0] second_load;
+  logic [BANDS-1:0] second_clock;
 
-  assign second_load = first_valid != '0;
+  for (genvar band = 0; band < BANDS; band++) begin : gen_band
+    assign second_load[band] = first_valid[band * BAND_SLICES +: BAND_SLICES] != '0;
 
-  for (genvar half = 0; half < HALVES; half++) begin : gen_half
     dbe_clock_gate u_second_gate (
       .clk       (clk),
-      .enable    (second_load),
+      .enable    (second_load[band]),
       .scan_en   (scan_en),
-      .clk_gated (second_clock[half])
+      .clk_gated (second_clock[band])
     );
 
-    always_ff @(posedge second_clock[half]) begin
-      slice_in_data[half]   <= first_data;
-      slice_in_meta[half]   <= first_meta;
-      slice_in_limits[half] <= first_limits;
+    always_ff @(posedge second_clock[band]) begin
+      slice_in_data[band]   <= first_data;
+      slice_in_meta[band]   <= first_meta;
+      slice_in_limits[band] <= first_limits;
     end
   end
 

@@ -108,10 +108,14 @@ module dbe_top
   // Clock gates
   // ==========================================================================
   logic [SLICES-1:0] permit;
+  logic [SLICES-1:0] early_ready;
   logic [SLICES-1:0] clocked;
   logic [SLICES-1:0] running;
   logic [SLICES-1:0] activity;
   logic [SLICES-1:0] request;
+  logic [SLICES-1:0] wake;
+  logic [SLICES-1:0] ingress_wake;
+  logic [SLICES-1:0] command_wake;
   logic [SLICES-1:0] ingress_sent;
   logic [SLICES-1:0] ingress_waiting;
   logic [SLICES-1:0] command_waiting;
@@ -119,6 +123,7 @@ module dbe_top
 
   assign activity = ingress_sent | slice_cmd_valid | slice_tick | slice_out_grant;
   assign request  = ingress_waiting | command_waiting | tick_pending;
+  assign wake     = ingress_wake | command_wake;
 
   dbe_top_clock_control u_clock_control (
     .clk         (clk_core),
@@ -128,8 +133,10 @@ module dbe_top
     .busy        (slice_busy),
     .activity    (activity),
     .request     (request),
+    .wake        (wake),
     .slice_clock (slice_clock),
     .permit      (permit),
+    .early_ready (early_ready),
     .clocked     (clocked),
     .running     (running)
   );
@@ -158,6 +165,8 @@ module dbe_top
     .slice_in_limits (slice_in_limits),
     .slice_in_ready  (slice_in_ready),
     .permit          (permit),
+    .early_ready     (early_ready),
+    .wake            (ingress_wake),
     .ready_near      (ready_near),
     .sent            (ingress_sent),
     .waiting         (ingress_waiting),
@@ -225,6 +234,7 @@ module dbe_top
     .slice_cmd_data  (slice_cmd_data),
     .slice_cmd_ready (slice_cmd_ready),
     .permit          (permit),
+    .wake            (command_wake),
     .waiting         (command_waiting),
     .reject_event    (reject_event)
   );

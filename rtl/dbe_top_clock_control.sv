@@ -12,8 +12,10 @@ module dbe_top_clock_control
   input  logic [SLICES-1:0] busy,
   input  logic [SLICES-1:0] activity,
   input  logic [SLICES-1:0] request,
+  input  logic [SLICES-1:0] wake,
   output logic [SLICES-1:0] slice_clock,
   output logic [SLICES-1:0] permit,
+  output logic [SLICES-1:0] early_ready,
   output logic [SLICES-1:0] clocked,
   output logic [SLICES-1:0] running
 );
@@ -38,6 +40,7 @@ module dbe_top_clock_control
     logic        activity_seen;
     logic        request_seen;
     logic        wanted;
+    logic        permit_last;
 
     // ========================================================================
     // Inputs
@@ -54,7 +57,9 @@ module dbe_top_clock_control
       end
     end
 
-    assign wanted = busy_seen | activity_seen | request_seen;
+    // The port wake is already a register at the port, and it skips the
+    // input register here so that the gate opens before the beat arrives.
+    assign wanted = busy_seen | activity_seen | request_seen | wake[slice];
 
     // ========================================================================
     // Gate state
@@ -115,6 +120,23 @@ module dbe_top_clock_control
         running[slice] <= state_next != ASLEEP;
         permit[slice]  <= state_next == AWAKE;
         clocked[slice] <= running[slice];
+      end
+    end
+
+    // ========================================================================
+    // Early ready
+    // ========================================================================
+    // The west stage reads in_ready masked by the permit of two cycles
+    // before. While that permit is low and the gate is open or opening, the
+    // slice has been idle since before its gate began to close, so its
+    // in_ready for the beat's credit cycle is known to be high.
+    always_ff @(posedge clk) begin
+      if (reset || !init_done) begin
+        permit_last        <= 1'b1;
+        early_ready[slice] <= 1'b0;
+      end else begin
+        permit_last        <= permit[slice];
+        early_ready[slice] <= !permit_last && (state_next == AWAKE || state_next == WAKING);
       end
     end
 

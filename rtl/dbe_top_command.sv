@@ -21,6 +21,7 @@ module dbe_top_command
   input  logic [SLICES-1:0]   permit,
 
   // Clock control and counters
+  output logic [SLICES-1:0]   wake,
   output logic [SLICES-1:0]   waiting,
   output logic                reject_event
 );
@@ -47,6 +48,15 @@ module dbe_top_command
     .out_data  (held_data),
     .out_ready (held_done)
   );
+
+  // Wake the slice of a command as it is taken
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      wake <= '0;
+    end else begin
+      wake <= (cmd_valid && cmd_ready) ? SLICES'(1) << cmd_data[CMD_CONTEXT_LSB +: 3] : '0;
+    end
+  end
 
   // ==========================================================================
   // Decode

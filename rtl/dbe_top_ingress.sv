@@ -29,8 +29,10 @@ module dbe_top_ingress
   output logic [BANDS-1:0][LIMIT_BITS-1:0]   slice_in_limits,
   input  logic [SLICES-1:0]                   slice_in_ready,
   input  logic [SLICES-1:0]                   permit,
+  input  logic [SLICES-1:0]                   early_ready,
 
   // Clock control, initialization and counters
+  output logic [SLICES-1:0]                   wake,
   output logic [SLICES-1:0]                   ready_near,
   output logic [SLICES-1:0]                   sent,
   output logic [SLICES-1:0]                   waiting,
@@ -70,6 +72,15 @@ module dbe_top_ingress
     .not_full  (buffer_room),
     .count     (buffer_count)
   );
+
+  // Wake the slice of a first beat as it is taken
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      wake <= '0;
+    end else begin
+      wake <= (buffer_push && ing_meta[META_SOP]) ? SLICES'(1) << ing_meta[META_CONTEXT_LSB +: 3] : '0;
+    end
+  end
 
   // ==========================================================================
   // Context check, steering and profile lookup
@@ -119,7 +130,7 @@ module dbe_top_ingress
   logic                  west_load;
   logic                  west_clock;
 
-  assign west_target_ready = (west_select & ready_west) != '0;
+  assign west_target_ready = (west_select & (ready_west | early_ready)) != '0;
   assign west_send         = west_valid & !west_drop & west_target_ready;
   assign west_leave        = west_valid & (west_drop | west_target_ready);
   assign west_load         = buffer_valid & (!west_valid | west_leave);

@@ -75,7 +75,7 @@ module dbe_top_ddn
   end
 
   // ==========================================================================
-  // Group stage, one per half of the die
+  // Group stage, one per band
   // ==========================================================================
   logic [GROUPS-1:0]               group_valid;
   logic [GROUPS-1:0][DDN_BITS-1:0] group_data;
@@ -88,9 +88,9 @@ module dbe_top_ddn
     logic [DDN_BITS-1:0]     pick_data;
     logic                    in_ready;
 
-    // Group 0 takes slices 0, 1, 4 and 5, group 1 slices 2, 3, 6 and 7
+    // Group 0 takes slices 0 to 3 in the north band, group 1 slices 4 to 7
     for (genvar member = 0; member < GROUP_SLICES; member++) begin : gen_member
-      localparam int SLICE = (member / 2) * 4 + group * 2 + (member % 2);
+      localparam int SLICE = group * GROUP_SLICES + member;
 
       assign request[member]  = input_valid[SLICE];
       assign input_pop[SLICE] = pick[member] & in_ready;
@@ -108,7 +108,7 @@ module dbe_top_ddn
       pick_data = '0;
       for (int member = 0; member < GROUP_SLICES; member++) begin
         pick_data = pick_data |
-                    (input_head[(member / 2) * 4 + group * 2 + (member % 2)] & {DDN_BITS{pick[member]}});
+                    (input_head[group * GROUP_SLICES + member] & {DDN_BITS{pick[member]}});
       end
     end
 

@@ -88,7 +88,9 @@ without start of packet outside a packet is dropped and not counted.
 
 ``ing_ready`` is low in reset and initialization, and while the top holds a beat
 for a slice that has no room. A slice has no room for a short time after a
-held cycle, a page-bank conflict with its walker, or a wake from clock gating.
+held cycle or a page-bank conflict with its walker. A wake from clock gating
+costs no ingress cycle, unless a first beat waited behind other beats until
+its slice had stopped again, and then at most three.
 
 3.3 Egress
 ----------
@@ -432,9 +434,10 @@ lists what either order gives.
        access, so its 64 bits are never torn. Events of that cycle may fall
        on either side.
    * - Beat or command to a sleeping slice
-     - The slice clock starts, and the beat or command waits at the ingress or
-       command stage until the slice has room (``ing_ready`` or ``cmd_ready``
-       may fall briefly). Nothing is lost.
+     - The slice clock starts when the first beat or the command is accepted.
+       The beat reaches the slice as fast as it would a running slice, and
+       ``ing_ready`` stays high (section 3.2). The command waits four cycles at
+       the command stage, and ``cmd_ready`` may fall briefly. Nothing is lost.
    * - Malformed packet
      - Early or late end: admitted, counted as malformed, and freed unsent by
        the next release, discard or expiry (section 5.6). Length 0: dropped
@@ -624,7 +627,14 @@ packet. A receiver of commands or records keeps its ready high only while it
 has room for everything that can still arrive. An offer is never withdrawn.
 Its ``out_beats`` may grow by whole packets until it is granted, and a grant
 in cycle g takes the value shown in cycle g - 2, which the slice then sends.
-The top never grants a slice within four cycles of a grant to it. ``tick`` and
+The top never grants a slice within four cycles of a grant to it.
+
+The leads count edges of the slice clock, so a stretch with the clock stopped
+counts as one cycle, in which every output keeps its last value. The top
+drives ``in_valid`` only in cycles in which the slice clock runs. A slice with
+an empty input buffer and no beat at its pins in the two cycles before an edge
+raises ``in_ready`` at that edge, and the top relies on this when it sends to
+a slice whose clock has just restarted. ``tick`` and
 ``evt`` carry one-cycle pulses, and ``busy`` is a level that is high from reset
 until initialization ends. The first rise of ``in_ready`` after reset marks the
 end of initialization of the slice.

@@ -112,11 +112,14 @@ Unit                  Function
 ====================  ===================================================================
 Ingress stage         port registers and two-entry skid buffer at the west edge,
                       context range check, profile lookup, steering by slice
-Ingress broadcast     two register stages along the north band, one valid per slice
+Ingress broadcast     two register stages, the second with one copy per band, one valid
+                      per slice
 Command stage         port registers, opcode and range check, steering by slice
 Egress merge          round-robin grant of whole packets, AND-OR tree in three register
-                      stages, stall broadcast, skid buffer at the west output
-Notification merge    register stages with two-entry skid buffers, round-robin pick
+                      stages with the first per band, stall broadcast, skid buffer at the
+                      west output
+Notification merge    register stages with two-entry skid buffers, one group per band,
+                      round-robin pick
 Register block        APB3 slave in apb_pclk, request and acknowledge crossing to clk_core
 Profile table         32 profiles of 33 bits
 Tick generator        one pulse to every slice each ``TICK_PERIOD`` cycles
@@ -389,9 +392,13 @@ high while any context is non-empty, any pending bit or FIFO entry is set, any
 operation is in flight, or initialization runs. The gate closes after ``busy``
 has been low for 16 cycles with nothing sent to the slice. Every beat, command
 or tick sent to the slice restarts that count, and 16 cycles exceed the round
-trip of ``busy``. The gate opens on the first beat or command for the slice at
-the ingress or command stage, and the slice keeps its ``in_ready`` low until its
-clock runs. The pipeline registers of the top are gated by their valid bits.
+trip of ``busy``. The gate opens when a first beat or a command for the slice
+is taken at its port. A beat then reaches the slice in the same cycles as a
+beat to a running slice and costs no ingress cycle, because an idle slice
+keeps its ``in_ready`` high while its gate is closed. A command reaches its
+slice four cycles later than it would a running slice. A beat that finds its
+slice stopped at the ingress stage wakes it from there and waits three cycles.
+The pipeline registers of the top are gated by their valid bits.
 Every gate is held open during reset and initialization, and by ``scan_en`` in
 shift.
 

@@ -42,12 +42,15 @@ Module                       Contents
 ``dbe_reset_sync``           reset synchronizer
 ===========================  ==============================================
 
-The slices stand in four columns, with slice c in the north row and slice
-c + 4 below it, west to east. The egress merge has one first-stage register
-over each column, and the second broadcast stage of ingress has one copy for
-each half of the die (slices 0, 1, 4 and 5 in the west half). The DDN merge
-groups the slices by half in the same way. The floorplan must place the
-slices to match.
+The slices stand in two rows of four, slices 0 to 3 in the north row and
+slices 4 to 7 in the south row, west to east. The south row is mirrored so
+that its pins face south. The top logic stands in three places: a north band
+above the north row, a south band below the south row, and a west strip that
+joins the two bands and holds the ingress and egress ports. No top signal runs
+over a slice. The second broadcast stage of ingress, the first egress merge
+stage and the notification groups each have one copy per band, and the copy
+of band b serves slices 4b to 4b + 3. The floorplan must place the slices to
+match.
 
 1.1 Storage
 -----------
@@ -60,7 +63,7 @@ Storage                       Entries   Bits each  Clocking
 ============================  ========  =========  =====================
 Ingress skid buffer           2         320        gate per entry
 West and broadcast stages     4         353        gate per stage
-Egress merge stages           6         320        gate per stage
+Egress merge stages           4         320        gate per stage
 Egress skid buffer            6         320        gate per entry
 Egress output register        1         320        gate
 Notification input buffers    8 x 2     64         gate per entry
@@ -83,8 +86,12 @@ A beat taken at the port enters a two-entry skid buffer. ``ing_ready`` is the
 buffer's registered not-full flag, and it is low until initialization ends.
 The head of the buffer is checked, steered and looked up on its way into the
 west stage register. The west stage sends the beat when the registered
-``in_ready`` of its slice is high, and two broadcast stages along the north
-band carry it to the slice pins with a valid bit for each slice.
+``in_ready`` of its slice is high, or when the clock control marks the slice
+as ready early (section 7.3). The first broadcast stage stands in the west
+strip. The second stage has one copy in each band (``gen_band[b]``), and each
+copy drives the data, metadata and limits of the four slices of its band. A
+copy loads only for a beat to its own band. The valid bits, one per slice,
+pass the same two stages.
 
 The cycles of a beat taken at the port in cycle t are shown below. They hold
 when the beat's slice has its ``in_ready`` high two cycles before the west
@@ -119,7 +126,7 @@ lookup does not change a packet already looked up.
 ----------------
 
 ``in_ready`` is taken into a register near the slice, where it is masked by
-the slice's clock permit (section 6), and into a second register at the west
+the slice's clock permit (section 7), and into a second register at the west
 stage. The west stage uses that value in the cycle it decides, and the beat
 reaches the slice pins two cycles later, so ``in_valid`` in cycle t follows
 ``in_ready`` of cycle t-4 exactly (``IN_LEAD``).
@@ -131,12 +138,12 @@ reaches the slice pins two cycles later, so ``in_valid`` in cycle t follows
 --------------
 
 Each slice's ``out_data`` and ``out_meta`` are ANDed with its ``out_valid``
-and ORed with those of the other slice of its column into a column register,
-so the wires of a south-row slice run straight north over the slice above it.
-A middle register ORs the four columns and a third register carries the
-result to the west end, where it enters the egress skid buffer or the output
-register. A beat on ``out_valid`` at the slice pins in cycle x is in the
-column register in x+1, the middle
+and ORed with those of the other three slices of its row into the band
+register of that row (``gen_band[b]``), so the wires of a slice run only to
+the band in front of its pins. A middle register in the west strip ORs the
+two bands, and a third register carries the result to the west end, where it
+enters the egress skid buffer or the output register. A beat on ``out_valid``
+at the slice pins in cycle x is in the band register in x+1, the middle
 register in x+2, the west register in x+3 and on ``egr_valid`` in x+4 when the
 skid buffer is empty. ``egr_valid``, ``egr_data`` and ``egr_meta`` come from
 the output register.
@@ -183,7 +190,7 @@ One slice alone streams without gaps for packets of four beats or more.
 ``egr_ready`` is registered at the west end and that register drives
 ``out_stall`` of every slice. With ``egr_ready`` low in cycle t, ``out_stall``
 is high in t+1 and the slices pause in t+3 (``STALL_LEAD`` = 2). The missing
-beat reaches the column register in t+4, the middle register in t+5 and the
+beat reaches the band register in t+4, the middle register in t+5 and the
 west register in t+6. The west register therefore still delivers the beats of
 cycles t to t+5 after the output register has stopped.
 
@@ -196,19 +203,19 @@ are stored at the west end.
 4. Notifications
 ================
 
-Each slice feeds a two-entry input buffer near its group. ``ntf_ready`` is a
+Each slice feeds a two-entry input buffer in its band. ``ntf_ready`` is a
 register, set only when the buffer, after the records accepted in this cycle
 and with one record for each of the two previous cycles with ``ntf_ready``
 high, still has room for one more. A slice may send two cycles after
 ``ntf_ready`` (``READY_LEAD`` = 2), so every record so allowed finds room. One
 slice sustains two records in three cycles.
 
-Each group picks round-robin among its four input buffers into a skid buffer,
-and the port stage picks between the two groups into a second skid buffer,
-whose output register drives ``ddn_valid`` and ``ddn_data``. The stages hand
-over with registered ready, so the port takes one record a cycle. A record
-on ``ntf_valid`` in cycle x is in the input buffer in x+1, the group skid in
-x+2 and on ``ddn_valid`` in x+3.
+Each band has one group, which picks round-robin among the four input
+buffers of its slices into a skid buffer. The port stage picks between the two
+groups into a second skid buffer, whose output register drives ``ddn_valid``
+and ``ddn_data``. The stages hand over with registered ready, so the port
+takes one record a cycle. A record on ``ntf_valid`` in cycle x is in the input
+buffer in x+1, the group skid in x+2 and on ``ddn_valid`` in x+3.
 
 5. Commands
 ===========
@@ -233,7 +240,9 @@ Slice register           t+2      ``cmd_valid`` and ``cmd_data`` at the slice pi
 
 The slice's ``cmd_ready`` of cycle x is registered in x+1 and decides in x+1,
 so ``cmd_valid`` in cycle t follows ``cmd_ready`` of cycle t-2
-(``READY_LEAD``).
+(``READY_LEAD``). A command taken at the port also wakes its slice (section
+7.2). Commands and notifications of the south row pass the same registers as
+those of the north row.
 
 6. Registers
 ============
@@ -340,49 +349,133 @@ sets a pending bit per slice, and the pending bit is sent as a one-cycle
 Each slice's clock passes a root clock gate in the top. Its control registers
 three inputs of its slice: ``busy``, activity (a beat, command, tick or grant
 sent in that cycle) and requests (a beat or command waiting for the slice,
-or a pending tick). It has four states:
+or a pending tick). A fourth input, the port wake, comes from a register at
+the ingress port, set for the slice of a first beat taken there, and from a
+register at the command port, set for the slice of any command taken. It
+enters the next-state logic without a further register. The control is
+"wanted" in a cycle in which any of the four is high. It has four states:
 
-- AWAKE: gate open and permit high. After 16 consecutive cycles with all
-  three inputs low the control moves to CLOSING.
-- CLOSING: gate open and permit low. Any input returns it to AWAKE. After four
-  quiet cycles the gate closes.
-- ASLEEP: gate closed. Any input moves it to WAKING.
+- AWAKE: gate open and permit high. After 16 consecutive cycles that are not
+  wanted the control moves to CLOSING.
+- CLOSING: gate open and permit low. A wanted cycle returns it to AWAKE. After
+  four quiet cycles the gate closes.
+- ASLEEP: gate closed. A wanted cycle moves it to WAKING.
 - WAKING: gate open and permit low for two cycles, then AWAKE.
 
 The permit masks the slice's registered ``in_ready``, ``cmd_ready`` and
-``out_offer`` in the top, and it enables tick delivery, so nothing is sent to
-a slice without it. The four cycles of CLOSING cover the longest path from a
-permit to the slice pins, which is the ingress path of section 2.3. A beat
-allowed by the last permit reaches the pins no later than the third cycle of
-CLOSING and is reported in the same cycle, which keeps the gate open. The
-16-cycle count covers the round trip from a send to the slice's ``busy``.
+``out_offer`` in the top, and it enables tick delivery. The four cycles of
+CLOSING cover the longest path from a permit to the slice pins, which is the
+ingress path of section 2.3. A beat allowed by the last permit reaches the
+pins no later than the third cycle of CLOSING and is reported in the same
+cycle, which keeps the gate open. The 16-cycle count covers the round trip
+from a send to the slice's ``busy``.
 
-The slices' ``evt`` and ``ntf_valid`` are taken only in cycles that follow a
-clock edge of their slice, because a stopped slice holds its last outputs.
-Scan shift holds every gate open through the cell's test input.
+Beats are the one exception to the permit. The control also drives an early
+ready bit per slice to the west stage, which sends to a slice whose masked
+``in_ready`` is high or whose early ready is high (section 7.3).
+
+The port wake is decoded from the context ID bits [2:0] alone, so a first beat
+that the top will drop and a command that it will reject also wake their
+slice. The slices' ``evt`` and ``ntf_valid`` are taken only in cycles that
+follow a clock edge of their slice, because a stopped slice holds its last
+outputs. Scan shift holds every gate open through the cell's test input.
 
 7.2 Wake-up sequence
 --------------------
 
-The wake-up of a stopped slice by a beat is shown below, counted from the
-cycle D in which the beat is in the west stage.
+The wake-up of a stopped slice by a first beat is shown below, counted from
+the cycle t in which the port takes the beat, with the skid buffer and west
+stage empty.
 
 ========  ===================================================================
 Cycle     Event
 ========  ===================================================================
-D         beat in the west stage, slice stopped
-D+1       request register at the west stage
-D+2       request seen by the clock control
-D+3       gate enable high (WAKING), first slice clock edge at the end of the cycle
-D+5       permit high (AWAKE), after two slice clock edges
-D+6       masked ``in_ready`` register near the slice
-D+7       ``in_ready`` at the west stage, send decision
-D+9       ``in_valid`` at the slice pins
+t         first beat taken at the port, slice stopped (ASLEEP)
+t+1       port wake register high, next state WAKING; beat in the skid buffer
+t+2       gate enable high (WAKING), early ready high; beat sent from the west
+          stage; first slice clock edge at the end of the cycle
+t+3       beat in broadcast stage 1; second slice clock edge
+t+4       permit high (AWAKE); ``in_valid`` at the slice pins, taken at the
+          third slice clock edge
+t+5       early ready high for the last time
+t+6       masked ``in_ready`` at the west stage again
 ========  ===================================================================
 
-A wake-up adds seven cycles to the ingress path. A command waiting for a
-stopped slice reaches its pins six cycles later than it would otherwise, and
-a tick four cycles later.
+The beat reaches the slice pins in t+4, as it would for a running slice, and
+the port loses no cycle. Before this design the beat waited at the west stage
+until the permit had returned through the ``in_ready`` registers, which added
+seven cycles and stopped the in-order skid buffer meanwhile.
+
+A first beat that meets its slice in CLOSING moves it to AWAKE in t+2 and is
+sent in t+2 on its early ready. A command taken in cycle t wakes its slice in
+the same way, waits for the permit and reaches the slice pins in t+6, four
+cycles later than for a running slice (six before). A tick for a stopped slice
+still wakes it through the request path and reaches the pins four cycles
+later.
+
+The request path stays as the fallback. A first beat can wait behind beats to
+another slice for longer than its slice stays awake, and then meets its
+slice stopped at the west stage. Its request wakes the slice, early ready is
+high three cycles after the beat entered the west stage, and the beat is sent
+then.
+
+7.3 Early ready
+---------------
+
+The slice computes ``in_ready`` from its own state, and the leads of Interface
+section 11.2 count edges of the slice clock. A stopped stretch therefore counts
+as one slice cycle, in which ``in_ready`` keeps the value of the last edge
+before the gate closed. A beat taken at the k-th edge needs ``in_ready`` high
+four slice cycles before, and every beat needs a credit of its own.
+
+The masked ``in_ready`` at the west stage in cycle D is ``in_ready`` of cycle
+D-2 ANDed with the permit of D-2. With the permit high in D-2 the gate stays
+open until the beat reaches the pins in D+2, so this value is exact. Early
+ready in cycle D is high when the permit of D-2 was low and the state in D is
+AWAKE or WAKING. The control registers it one cycle ahead from the next state
+and from a copy of the permit, so it reaches the west stage as a register.
+
+A slice that is idle keeps ``in_ready`` high:
+
+- The slice sets ``in_ready`` at an edge unless its input buffer would then
+  hold two beats or more, or its pipeline holds a credit back. The
+  pipeline holds a credit back only in the cycle after a first beat stood
+  in the port register.
+- A cycle that is not wanted follows a cycle with ``busy`` low and no beat
+  reported, and a beat reported in cycle c reaches the pins in c+1. The
+  control reaches CLOSING only after 16 cycles that are not wanted, and ASLEEP
+  only after four more. In each cycle of CLOSING, and in the stopped stretch,
+  the input buffer is empty, no beat has arrived for two cycles and
+  ``in_ready`` is high.
+- The gate restarts on a slice whose state is that of its last edge. The
+  first beat reaches its pins no earlier than the third edge after the
+  restart, so the first edge computes ``in_ready`` high again.
+
+Every slice in CLOSING, ASLEEP or WAKING therefore was idle when its gate began
+to close, and no flag for this is kept. A slice whose pins see no beat keeps no
+other state that could lower ``in_ready``.
+
+The cycles with early ready high, and the credit that each send uses, are
+listed below for a wake from ASLEEP with WAKING entered in cycle W and the
+gate closed from cycle S, and for a wake from CLOSING with AWAKE entered in
+cycle A.
+
+=========  ============  ====================  ==========================================
+Decision   Beat at pins  Edge after restart    Credit: ``in_ready`` in
+=========  ============  ====================  ==========================================
+W          W+2           third                 S-2, in CLOSING
+W+1        W+3           fourth                S-1, last cycle of CLOSING
+W+2        W+4           fifth                 stopped stretch, last edge's value
+W+3        W+5           sixth                 W+1, first edge after the restart
+A          A+2           (gate never closed)   A-2, in CLOSING
+A+1        A+3           (gate never closed)   A-1, in CLOSING
+=========  ============  ====================  ==========================================
+
+Each credit cycle is distinct and saw no beat of its own, so the slice's
+count of outstanding credits holds. From W+4, or A+2, the masked ``in_ready``
+is exact again and early ready is low. Early ready also requires the next
+state to be AWAKE or WAKING, so the gate is open when the beat reaches the
+pins, and the beat's report keeps it open for 16 more cycles.
 
 8. Reset and initialization
 ===========================

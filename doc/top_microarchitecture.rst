@@ -73,8 +73,8 @@ Event counters                8         64         gate per counter
 Counter high-word captures    8         32         enable (``apb_pclk``)
 ============================  ========  =========  =====================
 
-Synthesis of the top without the slices gives about 21,000 cells, of which
-about 9,300 are registers and 80 are clock gates.
+Synthesis of the top without the slices gives about 22,900 cells, of which
+9,690 are registers and 81 are clock gates.
 
 2. Ingress
 ==========

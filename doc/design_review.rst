@@ -19,6 +19,14 @@ then fixed. Findings DR-13 to DR-18 came from further cases worked in the same
 way through the fixed plan. Every fix is a rule of the Specification, and a
 later change to the architecture is reviewed in the same way.
 
+The top floorplan was revised after the first full pass, because the nets of
+the south-row slices crossed the north-row slices on M7 with no site for a
+repeater. The revision mirrors the south row so that its pins face a band of
+its own, joins the two bands by a strip along the west edge, and moves the
+clock pins and root gates into the channel between the rows. It was reviewed
+in the same way, from the requirements, the revised plan and the figures of
+the first floorplan, and its findings are given in section 4.
+
 2. Findings
 ===========
 
@@ -210,3 +218,168 @@ The review found these parts of the plan sound:
 * the idle power behind the root gates,
 * the rejection of bad context IDs and opcodes,
 * the stale-bit rule of the timer wheel.
+
+4. Revised Top Floorplan
+========================
+
+4.1 Findings
+------------
+
+The findings on the revision are listed below. The geometry behind them is
+that of the first floorplan's rules with a strip of 23 column steps
+(39.744 um), which gives a die of 961.038 x 480.600 um with bands of 185 rows
+(49.95 um). Wire delays are the 68 ps per 100 um of a repeated wire in Timing
+Constraints, section 6.2, against the 1,081 ps of one cycle less the setup
+uncertainty.
+
+.. list-table:: Findings on the revised top floorplan
+   :header-rows: 1
+   :widths: 7 8 30 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-19
+     - medium
+     - The scan chains of a south-row slice, routed through the west strip and
+       along the south band, run 1,240 to 1,460 um from slice 7 to the north
+       edge, about 840 to 990 ps of repeated wire. Its scan ports then miss
+       their ``func`` timing (1,170 to 1,320 ps against 1,081 ps), and with
+       the scan groups over each column they miss ``shift`` timing by about
+       590 ps.
+     - The chains of a south-row slice run up the column channel beside its
+       column, with rows there for their repeaters.
+     - Scan port timing in both modes at SS on the routed top. Scan shift
+       simulation through every chain.
+   * - DR-20
+     - medium
+     - With the strip, the middle column channel lies 20 um east of the middle
+       of the die, and the trunk to slices 3 and 7 is about 543 um, about
+       298 ps against 290 ps. The slice's tree already took 239.8 of its
+       240 ps, and a clock pin at the east end of the back edge meets a page
+       macro 3.5 um away, so its farthest sinks move about 16 um further and
+       the latest register lands near 540 to 550 ps against 530 ps.
+     - The clock pins and root gates sit on the axis of the slice array, the
+       slice leaves rows between its last page macro and the clock pin, and
+       the slice's tree is measured against 240 ps before the split is kept.
+       Otherwise the split is revised within 595 ps and 100 ps.
+     - Clock tree check across the levels on the routed top, with insertion,
+       skew, trunk and slice tree at SS.
+   * - DR-21
+     - medium
+     - A beat for a sleeping slice waits at the west stage until the gate
+       opens and ``in_ready`` returns, about six cycles, and the in-order skid
+       buffer stops all ingress meanwhile. Bursts of 24 beats moving among
+       slices that were emptied between bursts reach about 800 beats per
+       1,000 cycles.
+     - The wake is raised at the ingress port stage from the first beat's
+       slice select, and the stages to the slice cover the opening of the
+       gate, so a wake costs latency and no ingress cycle.
+     - Testbench run of bursts moving among sleeping slices, printing the
+       ingress rate (1000).
+   * - DR-22
+     - high
+     - Commands and notifications of the south row pass the strip. From the
+       command stage below the ``cmd_*`` pins to the command pins of slice 7
+       (R180, about x = 859 um) that route is about 1,764 um, or 1,341 ps
+       with the clock to output and the slice's 71 ps, so a register is needed
+       each way. The slice's ``cmd_ready`` credit counts on ``READY_LEAD`` = 2
+       (Interface, section 11.2), and a register each way makes the lead 4.
+       With the head of slice 7's four-entry queue held (a release of a
+       context whose discard is running), the commands allowed by
+       ``cmd_ready`` in cycles -4 to 0 land in cycles 0 to 4, and the fifth
+       meets a full queue. The hop from the south group of the notification
+       merge to the port stage is about 1,400 um (about 1,080 ps with its
+       merge mux). A register each way there gives the two-entry skid
+       buffer of the port stage a ready loop of three cycles. When
+       ``ddn_ready`` falls while the south group sends a record every cycle,
+       records keep arriving for two cycles after that buffer is full.
+     - Route the command, notification, ``evt``, ``tick`` and reset nets of
+       the south row down the middle column channel. The command stage to
+       slice 7 is then about 774 um (about 670 ps) and the south group to the
+       port stage about 440 um, both one cycle with no added register, so
+       every lead at the slice pins is kept. The scan chains of slices 4 and 5
+       then take the strip and the west channel, and those of slices 6 and 7
+       the east channel, which leaves the middle channel about 160 nets
+       besides the spine. Where a hop cannot be kept to one cycle, its
+       handshake ends in the south band and the hop gets a buffer of at least
+       its ready round trip plus one entry.
+     - Testbench run with the command queue of a south-row slice held and at
+       least five more commands to that slice, and a run with ``ddn_ready``
+       low in single cycles while four south-row slices send records, with
+       the scoreboard counting every command and record. Flat timing of these
+       paths to slices 4 and 7 at SS.
+   * - DR-23
+     - medium
+     - The fix of DR-21 keeps the rules that a beat waits at the west stage
+       while its slice's ``in_ready`` is low and that ``in_ready`` stays low
+       until the clock runs (Specification, section 12). In the wake-up
+       sequence of Top Microarchitecture, section 7.2, a wake raised one stage
+       earlier moves the send decision only from D+7 to D+6, so ingress still
+       stops for six cycles and bursts of 24 beats give 24 of 30 cycles, 800
+       per 1,000. Even a permit that rose in the cycle after the wake passes
+       the top's two ready registers, which costs two cycles (923 per 1,000).
+       A wake raised only for first beats also misses the later beats of a
+       packet that its slice dropped, whose gate can close in a gap inside the
+       packet because ``busy`` does not count an open dropped packet.
+     - A beat whose wake the port stage raised is sent without waiting for the
+       permit. A stopped slice holds the ``in_ready`` it had when it stopped,
+       and nothing behind it changes, so that value is a valid credit. For a
+       beat in the port stage in cycle P, the wake register is high in P+1,
+       the gate control takes it in P+2 and enables the gate in P+3. The first
+       slice edge, at the end of P+3, is the one that captures the beat at the
+       pins, with no cycle to spare. The wake is raised for every beat, from
+       the slice of its packet.
+     - The run of DR-21 at an ingress rate of 1000. Directed tests of a beat
+       that reaches a sleeping slice on its first clock edge, and of a packet
+       dropped by its byte limit with a 40-cycle ingress gap before its end.
+   * - DR-24
+     - low
+     - The plan caps the die at 480,000 um2, but the locked die-area goal of
+       the top is 470,000 um2. The revised die is 461,875 um2, 1.7% under the
+       goal. At 2:1 the area is twice the square of the height, so the goal
+       holds only while each band stays within about 51.7 um, 1.8 um more
+       than planned, and the strip within 46.7 um. The plan's own cap would
+       allow bands of 54.6 um. The slice (40,838 um2) is 1.1% under its goal
+       of 41,300 um2.
+     - The plan states the locked goal and derives the largest band and strip
+       from it. The floorplan script stops when the die exceeds the goal.
+     - Floorplan check of the revised top against the die-area goal, and the
+       die-area figure of sign-off at both levels.
+   * - DR-25
+     - low
+     - The APB pins start at a fixed 620 um, between the scan groups of
+       columns 2 and 3 (Floorplan and Power, section 3). The strip moves
+       column 2 east by 39.744 um, so its scan group of 178 pins at 0.192 um
+       spans 600.1 to 634.1 um, and the 83 APB pins (620.0 to 635.7 um) lie
+       inside it. The script also puts ``clk_core`` at the middle of the die
+       (480.5 um), which is over slice 1 and not over the middle channel
+       (about 500.4 um).
+     - The north-edge groups are placed from the measured slice boxes, with
+       APB after the east end of the column 2 scan group and the clock,
+       reset and scan enable over the middle column channel.
+     - Floorplan check of the revised top, failing on two pins closer than
+       their pitch and on a clock pin outside the middle column channel.
+
+4.2 Found Sound
+---------------
+
+The review found sound the outline of 961.038 x 480.600 um with channels of
+11.8 and 11.9 um, the 644 west pins (61.8 um) and 898 north pins (172 um) at
+their pitches, the column channels for the chains of two south-row slices
+(160 nets on about 400 free M5 and M7 tracks), the channel between the rows
+for the clock branches, ``busy`` and the gate control nets, every ingress,
+egress, ready, offer, grant and stall hop within one cycle with
+``IN_LEAD``, ``GRANT_LEAD``, ``STALL_LEAD`` and ``OFFER_LEAD`` unchanged (the
+longest about 1,130 um, about 910 ps with the slice's 71 ps), the scan ports
+through the column channels (up to about 815 um, about 700 ps against the
+slice's 780 and 750 ps), the 483 um trunk to the outer slices, and the
+mirrored slices, whose pins stay on the top's tracks and whose abstract and
+SRAMs allow every orientation used.
+
+The drop share over the slices with M7 carrying power only, and the clock
+arrival at the top's registers at the ends of the south band (up to about
+910 um of clock path from the port), depend on strap widths and a routed
+tree that the plan does not give, and were not settled by reading.

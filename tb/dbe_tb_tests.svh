@@ -1493,7 +1493,109 @@
     read_status(status);
     dbe_log::check(status[15:8] === 8'h00, $sformatf("STATUS %h with the timer stopped and every context empty", status));
 
+    // DR-21 bursts among sleeping slices
+    wake_bursts();
+  endtask
+
+  // Each burst is one packet of 24 beats, and the slices take turns, so a
+  // slice sees seven bursts to other slices between two of its own. A burst is
+  // released 41 cycles after its first beat, which leaves the slice about 60
+  // cycles asleep before its next burst even at full rate.
+  localparam int WAKE_BEATS  = 24;
+  localparam int WAKE_LEAD   = 400;
+  localparam int WAKE_WINDOW = 4800;
+
+  task automatic wake_bursts();
+    dbe_packet   bursts[$];
+    longint      read_start[$];
+    longint      read_end[$];
+    logic [7:0]  read_running[$];
+    logic [31:0] status;
+    int          first_slice = env.generator.range(0, SLICES - 1);
+    int          released    = 0;
+    bit          feeding     = 1;
+    longint      window_start;
+    longint      window_end;
+    int          ingress_rate;
+    int          egress_rate;
+    int          judged      = 0;
+    int          asleep      = 0;
+    int          asleep_in_slice[SLICES];
+
+    fork
+      // Traffic
+      while (feeding) begin
+        @(posedge clk_core);
+        while (env.ingress_queue.size() < 3) begin
+          int slice = (first_slice + bursts.size()) % SLICES;
+          bursts.push_back(env.send(context_of(slice, env.generator.range(0, env.contexts - 1)), OPEN_QUIET,
+                                    env.generator.range((WAKE_BEATS - 1) * BEAT_BYTES + 1, WAKE_BEATS * BEAT_BYTES)));
+        end
+        while (released < bursts.size() && bursts[released].first_cycle >= 0 &&
+               dbe_log::cycle > bursts[released].first_cycle + ADMIT_LATENCY) begin
+          env.release_context(bursts[released].context_id);
+          released++;
+        end
+      end
+
+      // Slice clocks
+      while (feeding) begin
+        read_status(status);
+        read_start.push_back(u_apb.start_cycle);
+        read_end.push_back(u_apb.end_cycle);
+        read_running.push_back(status[15:8]);
+      end
+
+      // Rate
+      begin
+        cycles(WAKE_LEAD);
+        window_start = dbe_log::cycle;
+        measure("wake", WAKE_WINDOW, ingress_rate, egress_rate);
+        window_end = dbe_log::cycle;
+        feeding = 0;
+      end
+    join
+    $display("FIGURE wake_ingress_beats_per_kcycle %0d", ingress_rate);
     checkpoint();
+
+    // A read counts for a burst only if it started after the slice's last
+    // burst had left egress and ended before this burst's first beat was on
+    // the port. Nothing else is sent to the slice in that time, so a stopped
+    // clock seen then was still stopped when the burst came.
+    foreach (asleep_in_slice[s]) begin
+      asleep_in_slice[s] = 0;
+    end
+    for (int i = SLICES; i < bursts.size(); i++) begin
+      dbe_packet earlier = bursts[i - SLICES];
+      longint    shown   = bursts[i - 1].last_cycle;
+      bit        stopped = 0;
+      if (bursts[i].first_cycle < window_start || bursts[i].first_cycle >= window_end) begin
+        continue;
+      end
+      judged++;
+      foreach (read_end[r]) begin
+        if (earlier.out_last >= 0 && read_start[r] > earlier.out_last && read_end[r] < shown &&
+            !read_running[r][bursts[i].slice()]) begin
+          stopped = 1;
+        end
+      end
+      if (stopped) begin
+        asleep++;
+        asleep_in_slice[bursts[i].slice()]++;
+      end
+    end
+    $display("FIGURE wake_bursts %0d", judged);
+    $display("FIGURE wake_bursts_seen_asleep %0d", asleep);
+    dbe_log::check(judged > 0 && asleep * 4 >= judged,
+                   $sformatf("STATUS showed the slice asleep before %0d of %0d bursts, fewer than one in four", asleep, judged));
+    foreach (asleep_in_slice[s]) begin
+      dbe_log::check(asleep_in_slice[s] >= 2,
+                     $sformatf("STATUS showed slice %0d asleep before %0d of its bursts, expected at least 2", s, asleep_in_slice[s]));
+    end
+
+    // The first error ends a run in Verilator, so the rate is judged last
+    dbe_log::check(ingress_rate == 1000,
+                   $sformatf("bursts among sleeping slices: ingress %0d beats per 1000 cycles, not 1000", ingress_rate));
   endtask
 
   // ==========================================================================

@@ -130,7 +130,9 @@ APB                    register map, error response and zero read data, wait
                        staged profile word, refused values, ``apb_pready`` low
                        and ``apb_prdata`` zero in APB reset
 Clock gating           STATUS slice clock bits against which slices hold
-                       packets
+                       packets, and a stopped clock before bursts to a slice
+Ingress across wakes   1,000 beats per 1,000 cycles while bursts move among
+                       sleeping slices
 Page store             a fill of 508 pages in 64 packets to one context, under
                        a profile whose packet and byte limits are exactly
                        those, is admitted whole after the cases that walk
@@ -145,8 +147,9 @@ Page store             a fill of 508 pages in 64 packets to one context, under
 
 The twelve runs are listed below with the review findings they cover. DR-1 to
 DR-18 are the findings of the design review, DR-13 to DR-18 being the later
-cases. The same numbers label the cases in ``dbe_tb_tests.svh``, and the
-protocol-model cases of section 3.2 are labelled there by their names.
+cases, and DR-21 is a later finding on the cost of a wake at ingress. The same
+numbers label the cases in ``dbe_tb_tests.svh``, and the protocol-model cases
+of section 3.2 are labelled there by their names.
 
 ==================  ==========================================================  ===========================
 Run                 Contents                                                    Findings
@@ -188,9 +191,11 @@ Run                 Contents                                                    
                     and egress at random, commands held behind a stalled
                     release, release behind an unbuilt record, command start
                     racing a first packet
-``clock_gate``      commands and packets to sleeping slices, a slice holding    DR-10
+``clock_gate``      commands and packets to sleeping slices, a slice holding    DR-10, DR-21
                     a packet across an idle period, wake and sleep around the
-                    closing count, ticks to sleeping slices and an expiry
+                    closing count, ticks to sleeping slices and an expiry,
+                    then bursts of 24 beats among slices that sleep between
+                    their bursts, rate window of 4,800 cycles
 ``apb``             ID, CONFIG, STATUS, unmapped and unaligned addresses,       DR-11, DR-12
                     writes to read-only registers, refused tick periods and
                     expiry 63, profile write under traffic, counter capture
@@ -218,6 +223,33 @@ slices. Each of these indices has a twin in range with the same low seven
 bits, which holds two packets throughout. Counter 1 must rise by 6 and counter
 7 by 6, counters 0, 3 and 4 must not rise, and the twins must later be sent
 whole.
+
+The bursts among sleeping slices end the ``clock_gate`` run. Each burst is
+one packet of 737 to 768 bytes (24 beats) to a random context, and the slices
+take turns from a random first slice. ``ing_valid`` stays high from the first
+burst to the end of the window, and ``egr_ready`` stays high. Each burst is
+released 41 cycles after its first beat is accepted, so that the packet is
+certainly ahead of the command (Interface, section 8). Its slice then has the
+seven bursts of the other slices, at least 168 cycles, to send it and close
+its gate. ``TICK_PERIOD`` is 0, and nothing else is sent to a slice between
+its bursts. Ingress beats are counted over 4,800 cycles from 400 cycles after
+the first burst, and the rate must be 1,000 beats per 1,000 cycles.
+
+STATUS is read back to back while the bursts run. A read counts for a burst
+when it starts after the last beat of the slice's previous burst has left
+egress and ends before the burst's first beat is on the port. A read that
+then shows the slice clock stopped proves that the slice was asleep when the
+burst came, because nothing reached it in between. At least one burst in four
+of the window, and two bursts of every slice, must be proven asleep in this
+way. The case then drains every context, so the egress scoreboard and the
+counters are checked as in every other case. The rate is judged last, because
+the first error ends a run in Verilator.
+
+The case adds about 7,500 cycles and 0.2 s in Verilator to ``clock_gate``, so
+sign-off keeps its twelve runs well under 40 s together. It is not a directed
+test, because the directed tests run outside sign-off, and the cost of a wake
+must be held by sign-off once the RTL takes the wake at the ingress port stage.
+A longer window would only repeat the same eight bursts.
 
 The walk at the page writer's heels runs in slice 5 of the ``release`` run.
 Four contexts fill the page store in turn with one-beat packets, so that each
@@ -311,6 +343,10 @@ Figure                                      Run          Required
 ``one_slice_2_ingress_beats_per_kcycle``    one_slice    1,000
 ``one_slice_2_egress_beats_per_kcycle``     one_slice    1,000
 ``one_slice_1_ingress_beats_per_kcycle``    one_slice    941 (16 of 17)
+``wake_ingress_beats_per_kcycle``           clock_gate   1,000
+``wake_bursts``                             clock_gate   bursts in the window
+``wake_bursts_seen_asleep``                 clock_gate   at least a quarter
+``wake_start_ns``, ``wake_end_ns``          clock_gate   rate window
 ==========================================  ===========  =====================
 
 4. Results
@@ -319,12 +355,31 @@ Figure                                      Run          Required
 4.1 Present RTL
 ---------------
 
-All twelve runs pass at both levels in sign-off's bench check, in Verilator,
-with ``CONTEXTS`` at 160 (run signoff-slice-3). The gate-level check runs each
+All twelve runs passed at both levels in sign-off's bench check, in Verilator,
+with ``CONTEXTS`` at 160 (run signoff-slice-3), before the bursts among
+sleeping slices were added to ``clock_gate``. The gate-level check runs each
 of them on the synthesized and the final netlist, from three random start
 states and from all ones, and all 24 items pass. The workload gives 1,000
 beats per 1,000 cycles on ingress and on egress, and one slice alone reaches
 1,000 in and out with 16-beat, 2-beat and one-beat packets.
+
+The bursts among sleeping slices fail on the present RTL, so ``clock_gate`` is
+a listed miss. Every other run passes. Sign-off's bench check on the present
+RTL and testbench (run ``so_tb_today``) reports the failure below.
+
+.. code-block:: text
+
+   FAIL  bench        15 of 16 items passed, 140 s
+   FIGURE wake_ingress_beats_per_kcycle 773
+   FIGURE wake_bursts 155
+   FIGURE wake_bursts_seen_asleep 155
+   23110.880 ns cycle 20801 ERROR bursts among sleeping slices: ingress 773 beats per 1000 cycles, not 1000
+
+All 155 bursts of the window were proven asleep. A burst of 24 beats then
+takes 31 cycles at the port, because each wake holds the first beat at the
+west stage for the seven cycles that Top Microarchitecture gives in section
+7.2. The miss stays until a wake is raised at the ingress port stage and the
+stages up to the slice cover the opening of the gate.
 
 The model accepts an extra expiry latency (``expiry_slack``) in the runs that
 load a slice or hold the record port while contexts expire, because an armed
@@ -409,13 +464,18 @@ unreserved, so that pattern is left out of the test.
 -----------------------
 
 The scoreboard was run once on purpose against wrong expectations, in a copy of
-the testbench outside the project. With the expected egress data changed in
-one bit, ``workload`` failed on the first beat. With the packet limit checked
-one packet too high, ``limits`` failed on the first context at its limit. With
+the testbench outside the project. With the expected egress data changed in one
+bit, ``workload`` failed on the first beat. With the packet limit checked one
+packet too high, ``limits`` failed on the first context at its limit. With
 every expiry expected one tick late, ``expiry`` failed on the first expired
-record. The protocol-model cases have not been run against a design with
-their rule removed. ``make check-directed`` was seen to pass a run that
-passes (``apb``) and to fail a test that does not exist.
+record. The sleep check of the bursts among sleeping slices failed in the same
+way in a copy with every release delayed by 200 cycles, so that no slice
+emptied between its bursts. None of the 200 bursts was then proven asleep, and
+the check failed for every slice. Ingress reached 1,000 on the present RTL in
+that copy, which shows that the loss of the case comes from the wakes. The
+protocol-model cases have not been run against a design with their rule
+removed. ``make check-directed`` was seen to pass a run that passes (``apb``)
+and to fail a test that does not exist.
 
 4.4 Coverage
 ------------
@@ -564,4 +624,8 @@ The following is not checked by these runs:
 * the egress side of the one-beat window, whose packets stay buffered until
   the final releases,
 * a framing error (a start of packet inside a packet), whose behaviour
-  Interface leaves undefined.
+  Interface leaves undefined,
+* a wake by a command or a tick under full ingress, and bursts among sleeping
+  slices of any length other than 24 beats,
+* the state of a slice clock between two STATUS reads. The sleep check proves
+  a sample of bursts asleep and does not show when each gate closed or opened.

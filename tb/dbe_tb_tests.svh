@@ -1514,8 +1514,9 @@
     int          first_slice = env.generator.range(0, SLICES - 1);
     int          released    = 0;
     bit          feeding     = 1;
-    longint      window_start;
+    longint      window_start = -1;
     longint      window_end;
+    int          valid_low    = 0;
     int          ingress_rate;
     int          egress_rate;
     int          judged      = 0;
@@ -1546,6 +1547,14 @@
         read_running.push_back(status[15:8]);
       end
 
+      // Ingress held busy
+      while (feeding) begin
+        @(posedge clk_core);
+        if (window_start >= 0 && ing_valid !== 1'b1) begin
+          valid_low++;
+        end
+      end
+
       // Rate
       begin
         cycles(WAKE_LEAD);
@@ -1556,6 +1565,7 @@
       end
     join
     $display("FIGURE wake_ingress_beats_per_kcycle %0d", ingress_rate);
+    dbe_log::check(valid_low == 0, $sformatf("ing_valid was low in %0d cycles of the wake window", valid_low));
     checkpoint();
 
     // A read counts for a burst only if it started after the slice's last

@@ -224,16 +224,16 @@ bits, which holds two packets throughout. Counter 1 must rise by 6 and counter
 7 by 6, counters 0, 3 and 4 must not rise, and the twins must later be sent
 whole.
 
-The bursts among sleeping slices end the ``clock_gate`` run. Each burst is
-one packet of 737 to 768 bytes (24 beats) to a random context, and the slices
-take turns from a random first slice. ``ing_valid`` stays high from the first
-burst to the end of the window, and ``egr_ready`` stays high. Each burst is
-released 41 cycles after its first beat is accepted, so that the packet is
-certainly ahead of the command (Interface, section 8). Its slice then has the
-seven bursts of the other slices, at least 168 cycles, to send it and close
-its gate. ``TICK_PERIOD`` is 0, and nothing else is sent to a slice between
-its bursts. Ingress beats are counted over 4,800 cycles from 400 cycles after
-the first burst, and the rate must be 1,000 beats per 1,000 cycles.
+The bursts among sleeping slices end the ``clock_gate`` run. Each burst is one
+packet of 737 to 768 bytes (24 beats) to a random context, and the slices take
+turns from a random first slice. ``egr_ready`` stays high, and the case checks
+that ``ing_valid`` stays high through the window. Each burst is released 41
+cycles after its first beat is accepted, so that the packet is certainly ahead
+of the command (Interface, section 8). Its slice then has the seven bursts of
+the other slices, at least 168 cycles, to send it and close its gate.
+``TICK_PERIOD`` is 0, and nothing else is sent to a slice between its bursts.
+Ingress beats are counted over 4,800 cycles from 400 cycles after the first
+burst, and the rate must be 1,000 beats per 1,000 cycles.
 
 STATUS is read back to back while the bursts run. A read counts for a burst
 when it starts after the last beat of the slice's previous burst has left
@@ -472,10 +472,11 @@ record. The sleep check of the bursts among sleeping slices failed in the same
 way in a copy with every release delayed by 200 cycles, so that no slice
 emptied between its bursts. None of the 200 bursts was then proven asleep, and
 the check failed for every slice. Ingress reached 1,000 on the present RTL in
-that copy, which shows that the loss of the case comes from the wakes. The
-protocol-model cases have not been run against a design with their rule
-removed. ``make check-directed`` was seen to pass a run that passes (``apb``)
-and to fail a test that does not exist.
+that copy, which shows that the loss of the case comes from the wakes. With one
+idle cycle after every burst, the check of ``ing_valid`` failed at 150 low
+cycles in the window. The protocol-model cases have not been run against a
+design with their rule removed. ``make check-directed`` was seen to pass a run
+that passes (``apb``) and to fail a test that does not exist.
 
 4.4 Coverage
 ------------

@@ -82,15 +82,29 @@ module dbe_top
   // ==========================================================================
   // Reset and initialization
   // ==========================================================================
-  logic reset_n_sync;
-  logic port_reset_n;
-  logic reset;
-  logic init_done;
+  // Reset registers, one for each unit of the top
+  localparam int RESET_INIT      = 0;
+  localparam int RESET_CLOCK     = 1;
+  localparam int RESET_INGRESS   = 2;
+  localparam int RESET_EGRESS    = 3;
+  localparam int RESET_DDN       = 4;
+  localparam int RESET_COMMAND   = 5;
+  localparam int RESET_TICK      = 6;
+  localparam int RESET_COUNTERS  = 7;
+  localparam int RESET_REGISTERS = 8;
+  localparam int RESET_UNITS     = 9;
+
+  logic                   reset_n_sync;
+  logic                   port_reset_n;
+  logic [RESET_UNITS-1:0] reset;
+  logic                   init_done;
   logic port_open;
 
   logic [SLICES-1:0] ready_near;
 
-  dbe_top_reset u_reset (
+  dbe_top_reset #(
+    .UNITS (RESET_UNITS)
+  ) u_reset (
     .clk           (clk_core),
     .rst_core_n    (rst_core_n),
     .ready_near    (ready_near),
@@ -127,7 +141,7 @@ module dbe_top
 
   dbe_top_clock_control u_clock_control (
     .clk         (clk_core),
-    .reset       (reset),
+    .reset       (reset[RESET_CLOCK]),
     .scan_en     (scan_en),
     .init_done   (init_done),
     .busy        (slice_busy),
@@ -151,7 +165,7 @@ module dbe_top
     .BANDS (BANDS)
   ) u_ingress (
     .clk             (clk_core),
-    .reset           (reset),
+    .reset           (reset[RESET_INGRESS]),
     .scan_en         (scan_en),
     .port_open       (port_open),
     .ing_valid       (ing_valid),
@@ -180,7 +194,7 @@ module dbe_top
 
   dbe_top_egress u_egress (
     .clk             (clk_core),
-    .reset           (reset),
+    .reset           (reset[RESET_EGRESS]),
     .scan_en         (scan_en),
     .slice_out_offer (slice_out_offer),
     .slice_out_beats (slice_out_beats),
@@ -205,7 +219,7 @@ module dbe_top
 
   dbe_top_ddn u_ddn (
     .clk             (clk_core),
-    .reset           (reset),
+    .reset           (reset[RESET_DDN]),
     .scan_en         (scan_en),
     .slice_ntf_valid (slice_ntf_valid),
     .slice_ntf_data  (slice_ntf_data),
@@ -225,7 +239,7 @@ module dbe_top
 
   dbe_top_command u_command (
     .clk             (clk_core),
-    .reset           (reset),
+    .reset           (reset[RESET_COMMAND]),
     .port_open       (port_open),
     .cmd_valid       (cmd_valid),
     .cmd_data        (cmd_data),
@@ -247,7 +261,7 @@ module dbe_top
 
   dbe_top_tick u_tick (
     .clk        (clk_core),
-    .reset      (reset),
+    .reset      (reset[RESET_TICK]),
     .period     (tick_period),
     .restart    (tick_restart),
     .permit     (permit),
@@ -262,7 +276,7 @@ module dbe_top
 
   dbe_top_counters u_counters (
     .clk          (clk_core),
-    .reset        (reset),
+    .reset        (reset[RESET_COUNTERS]),
     .scan_en      (scan_en),
     .slice_evt    (slice_evt),
     .clocked      (clocked),
@@ -285,7 +299,7 @@ module dbe_top
 
   dbe_top_registers u_registers (
     .clk               (clk_core),
-    .reset             (reset),
+    .reset             (reset[RESET_REGISTERS]),
     .reset_n_sync      (reset_n_sync),
     .scan_en           (scan_en),
     .init_done         (init_done),

@@ -4,13 +4,16 @@
 
 module dbe_top_reset
   import dbe_pkg::*;
+#(
+  parameter int UNITS = 8
+)
 (
   input  logic              clk,
   input  logic              rst_core_n,
   input  logic [SLICES-1:0] ready_near,
   output logic              reset_n_sync,
   output logic              port_reset_n,
-  output logic              reset,
+  output logic [UNITS-1:0]  reset,
   output logic [SLICES-1:0] slice_reset_n,
   output logic              init_done
 );
@@ -34,10 +37,12 @@ module dbe_top_reset
     .reset_out_n (port_reset_n)
   );
 
-  // The top and the slices leave reset in the same cycle
+  // The top and the slices leave reset in the same cycle. Each unit of the
+  // top has a reset register of its own, which stands among its registers,
+  // because one register could not reach both bands and the strip in a cycle.
   always_ff @(posedge clk) begin
     trunk_n       <= reset_n_sync;
-    reset         <= !trunk_n;
+    reset         <= {UNITS{!trunk_n}};
     slice_reset_n <= {SLICES{trunk_n}};
   end
 
@@ -45,7 +50,7 @@ module dbe_top_reset
   // Initialization
   // ==========================================================================
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset[0]) begin
       seen      <= '0;
       init_done <= 1'b0;
     end else begin

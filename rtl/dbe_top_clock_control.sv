@@ -41,6 +41,7 @@ module dbe_top_clock_control
     logic        request_seen;
     logic        wanted;
     logic        permit_last;
+    logic        permit_older;
 
     // ========================================================================
     // Inputs
@@ -129,16 +130,21 @@ module dbe_top_clock_control
     // The west stage reads in_ready masked by the permit of two cycles
     // before. While that permit is low and the gate is open or opening, the
     // slice has been idle since before its gate began to close, so its
-    // in_ready for the beat's credit cycle is known to be high.
+    // in_ready for the beat's credit cycle is known to be high. The flag is
+    // decoded from registers here and stands at the west stage a cycle
+    // later, and every beat raised its wake at the port at least a cycle
+    // before it reaches the west stage, so a stopped gate has begun to open.
     always_ff @(posedge clk) begin
       if (reset || !init_done) begin
-        permit_last        <= 1'b1;
-        early_ready[slice] <= 1'b0;
+        permit_last  <= 1'b1;
+        permit_older <= 1'b1;
       end else begin
-        permit_last        <= permit[slice];
-        early_ready[slice] <= !permit_last && (state_next == AWAKE || state_next == WAKING);
+        permit_last  <= permit[slice];
+        permit_older <= permit_last;
       end
     end
+
+    assign early_ready[slice] = !permit_older && (state == AWAKE || state == WAKING);
 
     // ========================================================================
     // Root gate

@@ -73,12 +73,23 @@ module dbe_top_ingress
     .count     (buffer_count)
   );
 
-  // Wake the slice of a first beat as it is taken
+  // Wake the slice of every beat as it is taken, from the select of its
+  // packet's first beat, so that a slice that stopped inside a dropped
+  // packet is open again before the packet's next beat reaches it
+  logic [2:0] port_slice;
+  logic [2:0] wake_slice;
+
+  assign wake_slice = ing_meta[META_SOP] ? ing_meta[META_CONTEXT_LSB +: 3] : port_slice;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      wake <= '0;
+      wake       <= '0;
+      port_slice <= '0;
     end else begin
-      wake <= (buffer_push && ing_meta[META_SOP]) ? SLICES'(1) << ing_meta[META_CONTEXT_LSB +: 3] : '0;
+      wake <= buffer_push ? SLICES'(1) << wake_slice : '0;
+      if (buffer_push && ing_meta[META_SOP]) begin
+        port_slice <= ing_meta[META_CONTEXT_LSB +: 3];
+      end
     end
   end
 

@@ -7,6 +7,10 @@ set stage $::env(STAGE)
 
 read_db $build/$stage.odb
 source $::env(TECH)/routing_[expr {$::env(LEVEL) eq "dbe_top" ? "top" : "partition"}].tcl
+if {[file exists flow/$::env(LEVEL)/routing.tcl]} {
+  source flow/$::env(LEVEL)/settings.tcl
+  source flow/$::env(LEVEL)/routing.tcl
+}
 
 # The route runs on a copy and leaves the placement as it is
 utl::teeStringBegin

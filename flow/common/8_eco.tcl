@@ -8,6 +8,9 @@ source flow/$level/settings.tcl
 open_tree_stage 8_route
 set_dont_use [concat [read_list $tech/dont_use.txt] $other_flops]
 source $tech/[expr {$level eq "dbe_top" ? "routing_top" : "routing_partition"}].tcl
+if {[file exists flow/$level/routing.tcl]} {
+  source flow/$level/routing.tcl
+}
 set_placement_padding -global -left $cell_padding -right $cell_padding
 
 # Hold moves after extraction, mostly at SRAM inputs whose clock wires came

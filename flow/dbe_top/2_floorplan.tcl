@@ -25,7 +25,8 @@ proc um {value} {
 # Column and row pitches are the slice plus the widest channel that stays
 # within the limit. The column step is a whole number of sites and of M3, M5
 # and M7 tracks, so that mirrored slices keep their pins on the top's tracks.
-# The band takes whatever height the aspect ratio leaves above the slices.
+# The west strip is a whole number of column steps for the same reason, and
+# the two bands share whatever height the aspect ratio leaves.
 set slice_master [[ord::get_db] findMaster dbe_slice]
 if {$slice_master eq "NULL"} {
   fail "no dbe_slice abstract is loaded"
@@ -42,13 +43,18 @@ set row_height [um [$site getHeight]]
 
 set column_pitch [expr {floor(($slice_width + $channel_limit) / $column_step) * $column_step}]
 set row_pitch    [expr {floor(($slice_height + $channel_limit) / $row_height) * $row_height}]
+set strip        [expr {round($strip_width / $column_step) * $column_step}]
 
-set die_width   [expr {3 * $column_pitch + $slice_width}]
-set die_height  [expr {ceil($die_width / $aspect_ratio / $row_height) * $row_height}]
-set band_bottom [expr {$row_pitch + $slice_height}]
-set band_height [expr {$die_height - $band_bottom}]
-if {$band_height < 10 * $row_height} {
-  fail [format "the band above the slices is %.1f um high" $band_height]
+set die_width  [expr {$strip + 3 * $column_pitch + $slice_width}]
+set die_height [expr {ceil($die_width / $aspect_ratio / $row_height) * $row_height}]
+set array_height [expr {$row_pitch + $slice_height}]
+set south_band [expr {floor(($die_height - $array_height) / 2.0 / $row_height) * $row_height}]
+set north_band [expr {$die_height - $array_height - $south_band}]
+if {$die_width * $die_height > $die_area_goal} {
+  fail [format "the die of %.0f um2 exceeds the %.0f um2 goal" [expr {$die_width * $die_height}] $die_area_goal]
+}
+if {min($south_band, $north_band) < 10 * $row_height} {
+  fail [format "the bands are %.1f and %.1f um high" $south_band $north_band]
 }
 
 initialize_floorplan -site $site_name \
@@ -61,8 +67,11 @@ source $tech/routing_top.tcl
 # Slices
 # ============================================================================
 # Column c holds u_slice<c> in the north row and u_slice<c+4> in the south
-# row. The east columns are mirrored, so that every clock pin, at the east end
-# of a slice's north edge, faces the middle of the die.
+# row. The north row faces north and the south row is mirrored about the x
+# axis, so that its pins face the south band. The east columns are mirrored
+# about the y axis as well, so that every clock pin, at the east end of a
+# slice's back edge, lies in the channel between the rows near the array's
+# axis.
 set slices {}
 foreach inst [$block getInsts] {
   if {[$inst getMaster] eq $slice_master} {
@@ -78,9 +87,14 @@ foreach inst $slices {
     fail "slice instance [$inst getName] has no index"
   }
   set column [expr {$index % 4}]
-  set x [expr {$column * $column_pitch}]
-  set y [expr {$index < 4 ? $row_pitch : 0.0}]
-  set orientation [expr {$column < 2 ? "R0" : "MY"}]
+  set x [expr {$strip + $column * $column_pitch}]
+  if {$index < 4} {
+    set y [expr {$south_band + $row_pitch}]
+    set orientation [expr {$column < 2 ? "R0" : "MY"}]
+  } else {
+    set y $south_band
+    set orientation [expr {$column < 2 ? "MX" : "R180"}]
+  }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
 }
@@ -101,16 +115,68 @@ foreach channel $channels {
     fail [format "a channel of %.3f um breaks the %.1f um limit" $channel $channel_limit]
   }
 }
+set axis [expr {([lindex [slice_box 1] 2] + [lindex [slice_box 2] 0]) / 2.0}]
+
+# The channel between the rows keeps rows only on the axis, beside each
+# slice clock pin and at islands along the clock branches between them.
+# With rows along its length, it drew the profile table and about 500
+# repeaters of the strip's wires to the slices, whose straight-line routes
+# run along it, and its mouth at the strip asked for 15 times its tracks.
+proc dbu {value} {
+  return [expr {round($value * $::dbu)}]
+}
+set windows [list [list [expr {$axis - $axis_window}] [expr {$axis + $axis_window}]]]
+foreach index {0 1 2 3} {
+  set x [um [lindex [[[$block findInst u_slice$index] findITerm clk_core] getAvgXY] 1]]
+  lappend windows [list [expr {$x - $pin_window}] [expr {$x + $pin_window}]]
+  set side [expr {$x < $axis ? -1 : 1}]
+  for {set island [expr {$axis + $side * $island_pitch}]} {$side * ($x - $island) > $island_pitch / 2.0} \
+      {set island [expr {$island + $side * $island_pitch}]} {
+    lappend windows [list [expr {$island - $pin_window}] [expr {$island + $pin_window}]]
+  }
+}
+set merged {}
+foreach window [lsort -real -index 0 $windows] {
+  lassign $window x0 x1
+  if {[llength $merged] > 0 && $x0 <= [lindex $merged end 1]} {
+    lset merged end 1 [expr {max($x1, [lindex $merged end 1])}]
+  } else {
+    lappend merged [list $x0 $x1]
+  }
+}
+set windows $merged
+
+set channel_y0 [lindex [slice_box 4] 3]
+set channel_y1 [lindex [slice_box 0] 1]
+set site_width [um [$site getWidth]]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[um [$box yMin]] < $channel_y0 || [um [$box yMax]] > $channel_y1} {
+    continue
+  }
+  set name   [$row getName]
+  set y      [$box yMin]
+  set orient [$row getOrient]
+  set row_x0 [um [$box xMin]]
+  set row_x1 [um [$box xMax]]
+  odb::dbRow_destroy $row
+  foreach window $windows {
+    set x0 [expr {ceil((max([lindex $window 0], $row_x0) - $row_x0) / $site_width) * $site_width + $row_x0}]
+    set x1 [expr {min([lindex $window 1], $row_x1)}]
+    set sites [expr {int(floor(($x1 - $x0) / $site_width + 1e-6))}]
+    if {$sites > 0} {
+      odb::dbRow_create $block ${name}_[llength [$block getRows]] $site [dbu $x0] $y $orient HORIZONTAL \
+        $sites [dbu $site_width]
+    }
+  }
+}
 
 # ============================================================================
 # Rows and taps
 # ============================================================================
-# The channels between columns get no rows. A cell there could reach other
-# cells only along the channel, since the slices block M1 to M6 on both
-# sides, and the repair buffers that legalization pushed into them from over
-# the slices overfilled their tracks. Row pieces narrower than the limit are
-# dropped, which takes exactly those channels. The channel between the rows
-# keeps its rows for the repeaters at the south-row pins.
+# Rows fill the bands, the strip and every channel. The column channels carry
+# the nets between the bands, the south row's scan chains and the clock
+# spine, and their repeaters need the rows there.
 set tap_master [lindex [read_list $tech/tap_cells.txt] 0]
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $row_halo -halo_width_y $row_halo -row_min_width $row_min_width
@@ -152,42 +218,37 @@ proc centred_start {ports centre step} {
   return [expr {$centre - ([llength $ports] - 1) * $step / 2.0}]
 }
 
-# West edge, within the band: ingress above egress. Neighbouring bits
-# alternate between M4 and M6, so that each layer has a pin on every fourth
-# M4 track and every third M6 track.
+# West edge: ingress above egress, both near the middle of the strip so that
+# its stages reach the two bands alike. Neighbouring bits alternate between
+# M4 and M6, so that each layer has a pin on every fourth M4 track and every
+# third M6 track.
 set ingress_ports [ports_matching {ing_valid ing_ready ing_meta* ing_data*}]
 set egress_ports  [ports_matching {egr_valid egr_ready egr_meta* egr_data*}]
-set ingress_centre [expr {$band_bottom + 0.75 * $band_height}]
-set egress_centre  [expr {$band_bottom + 0.25 * $band_height}]
+set ingress_centre [expr {$die_height * (0.5 + $west_offset)}]
+set egress_centre  [expr {$die_height * (0.5 - $west_offset)}]
 foreach {ports centre} [list $ingress_ports $ingress_centre $egress_ports $egress_centre] {
-  set span [expr {[llength $ports] * $west_step}]
-  if {$span > $band_height / 2.0} {
-    fail [format "%d west pins need %.1f um of the band's %.1f um" [llength $ports] $span $band_height]
-  }
   place_edge_pins $ports west $west_layers [centred_start $ports $centre $west_step] $west_step
 }
 
-# North edge: the clock at the middle with reset and scan enable beside it,
-# commands to its west and notifications to its east. APB sits at the west
-# end, near the profile table that the ingress stage reads.
-set middle [expr {$die_width / 2.0}]
-place_edge_pins clk_core north $north_layer $middle $north_step
-place_edge_pins rst_core_n north $north_layer [expr {$middle - 2.0}] $north_step
-place_edge_pins scan_en north $north_layer [expr {$middle + 2.0}] $north_step
+# North edge: the clock above the array's axis with reset and scan enable
+# beside it, commands to its west and notifications to its east. APB sits at
+# the west end, near the profile table that the ingress stage reads.
+place_edge_pins clk_core north $north_layer $axis $north_step
+place_edge_pins rst_core_n north $north_layer [expr {$axis - 2.0}] $north_step
+place_edge_pins scan_en north $north_layer [expr {$axis + 2.0}] $north_step
 
 set command_ports      [ports_matching {cmd_valid cmd_ready cmd_data*}]
 set notification_ports [ports_matching {ddn_valid ddn_ready ddn_data*}]
-set command_start [expr {$middle - $middle_gap - ([llength $command_ports] - 1) * $north_step}]
+set command_start [expr {$axis - $middle_gap - ([llength $command_ports] - 1) * $north_step}]
 place_edge_pins $command_ports north $north_layer $command_start $north_step
-place_edge_pins $notification_ports north $north_layer [expr {$middle + $middle_gap}] $north_step
+place_edge_pins $notification_ports north $north_layer [expr {$axis + $middle_gap}] $north_step
 
 set apb_ports [ports_matching {apb_pclk apb_presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_p*}]
 place_edge_pins $apb_ports north $north_layer $apb_start $north_step
 
 # Scan pairs by column: the chains of both slices of the column and a
-# quarter of the top's own chains, centred over the column. A slice chain
-# pair lies over its slice, and the top chains are stitched from the flops
-# below their pins.
+# quarter of the top's own chains, centred over the column. The chains of a
+# south-row slice reach their pins up a channel beside the column.
 set slice_chains 0
 foreach mterm [$slice_master getMTerms] {
   if {[string match scan_in* [$mterm getName]]} {
@@ -234,10 +295,14 @@ if {[llength $unplaced] > 0} {
 set outline [open $build/2_floorplan.outline w]
 puts $outline [format "%-22s %12.3f" die_width_um $die_width]
 puts $outline [format "%-22s %12.3f" die_height_um $die_height]
+puts $outline [format "%-22s %12.1f" die_area_um2 [expr {$die_width * $die_height}]]
 puts $outline [format "%-22s %12.4f" aspect_ratio [expr {$die_width / $die_height}]]
 puts $outline [format "%-22s %12.3f" slice_width_um $slice_width]
 puts $outline [format "%-22s %12.3f" slice_height_um $slice_height]
-puts $outline [format "%-22s %12.3f" band_height_um $band_height]
+puts $outline [format "%-22s %12.3f" strip_width_um $strip]
+puts $outline [format "%-22s %12.3f" north_band_um $north_band]
+puts $outline [format "%-22s %12.3f" south_band_um $south_band]
+puts $outline [format "%-22s %12.3f" axis_um $axis]
 foreach name {west_channel_um middle_channel_um east_channel_um row_channel_um} channel $channels {
   puts $outline [format "%-22s %12.3f" $name $channel]
 }

@@ -14,8 +14,8 @@ set dbu   [$block getDbUnitsPerMicron]
 # ============================================================================
 # Core grid
 # ============================================================================
-# Rails, M5 and M6 feed the cells of the band and the channels. M7, M8 and M9
-# run over the whole die, M7 across the slices' M6 straps. Each via array
+# Rails, M5 and M6 feed the cells of the bands, the strip and the channels.
+# M7, M8 and M9 run over the whole die, M7 across the slices' M6 straps. Each via array
 # above M6 gets a cut pitch, because the default arrays break the V6, V7 and
 # V8 spacing rules.
 set_voltage_domain -name CORE -power VDD -ground VSS
@@ -44,10 +44,16 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
 # ============================================================================
 # Slice grid
 # ============================================================================
-# The slices carry their supply on M6 straps, which the core grid's M7
-# straps cross. This grid drops a via array at every crossing.
-define_pdn_grid -name slices -macro -cells dbe_slice -voltage_domains CORE
+# The slices carry their supply on M6 straps. Over a slice M7 carries power
+# only, in pairs of both rails every 5.4 um, with one pair astride the
+# slice's vertical centre line. The drop check feeds each slice strap at its
+# middle, and with the core grid's M7 there the strap's own resistance from
+# that node to the nearest M7 crossing gave 1.7% of the supply.
+define_pdn_grid -name slices -macro -cells dbe_slice -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid slices -layer M7 -width $m7_width -spacing $slice_m7_spacing \
+  -pitch $slice_m7_pitch -offset $slice_m7_offset
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $v6_cut_pitch
+add_pdn_connect -grid slices -layers {M7 M8} -cut_pitch $v7_cut_pitch
 
 pdngen
 
@@ -55,10 +61,23 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # ============================================================================
+# Signal keep-out over the slices
+# ============================================================================
+# The slices block M1 to M6 themselves. M7 over them carries only the top's
+# straps, so no signal of the top runs where it could take no repeater.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "dbe_slice"} {
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M7] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
+# ============================================================================
 # Bump feed points
 # ============================================================================
-# A bump feeds the M9 straps of its rail that pass under its pad, at three
-# points along each strap. The list goes to the sign-off configuration as
+# A bump feeds the M9 straps of its rail that pass under its pad, at points
+# every 2 um along each strap, so that the pad's whole length feeds it. The list goes to the sign-off configuration as
 # the grid's sources.
 set die [$block getDieArea]
 set die_width  [expr {double([$die xMax]) / $dbu}]
@@ -97,7 +116,8 @@ foreach net {VDD VSS} origin [list $vdd_bump_origin $vss_bump_origin] {
         if {abs($strap - $x) > ($bump_pad - $m9_width) / 2.0} {
           continue
         }
-        foreach offset [list [expr {-$bump_pad / 2.0 + 2.0}] 0.0 [expr {$bump_pad / 2.0 - 2.0}]] {
+        for {set offset [expr {-$bump_pad / 2.0 + $feed_step / 2.0}]} {$offset < $bump_pad / 2.0} \
+            {set offset [expr {$offset + $feed_step}]} {
           lappend points [format {["M9", %.3f, %.3f]} $strap [expr {$y + $offset}]]
         }
         incr fed

@@ -20,29 +20,37 @@ proc dbu {value} {
 
 set_dont_use [concat [read_list $tech/dont_use.txt] $other_flops]
 source $tech/routing_top.tcl
+source flow/dbe_top/routing.tcl
 
-# The top's long nets run on M4 to M7, and over a slice on M7 alone, so their
-# estimate takes those layers rather than the M2 to M5 of the set-up. With
-# the lower layers a 190 um wire from the band to a south-row pin looks too
-# slow to go unbuffered, and a buffer has no site over the slice.
+# The top's long nets run along the bands, the strip and the channels on M4
+# to M7, so their estimate takes those layers rather than the M2 to M5 of
+# the set-up.
 set_wire_rc -signal -layers $estimate_layers
 
 # ============================================================================
-# Band geometry
+# Floorplan geometry
 # ============================================================================
 set die [$block getDieArea]
 set die_width  [um [$die xMax]]
 set die_height [um [$die yMax]]
 
-set band_bottom 0.0
+set array_x0 $die_width
+set array_y0 $die_height
+set array_y1 0.0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "dbe_slice"} {
-    set band_bottom [expr {max($band_bottom, [um [[$inst getBBox] yMax]])}]
+    set box [$inst getBBox]
+    set array_x0 [expr {min($array_x0, [um [$box xMin]])}]
+    set array_y0 [expr {min($array_y0, [um [$box yMin]])}]
+    set array_y1 [expr {max($array_y1, [um [$box yMax]])}]
   }
 }
-set band_bottom [expr {$band_bottom + $row_halo}]
-set band_middle [expr {($band_bottom + $die_height) / 2.0}]
-set middle      [expr {$die_width / 2.0}]
+set strip_x1 [expr {$array_x0 - $row_halo}]
+set north    [list [expr {$array_y1 + $row_halo}] $die_height]
+set south    [list 0.0 [expr {$array_y0 - $row_halo}]]
+set row_box  [[[$block findInst u_slice4] getBBox] yMax]
+set channel  [list [expr {[um $row_box] + $row_halo}] [expr {[um [[[$block findInst u_slice0] getBBox] yMin]] - $row_halo}]]
+set axis     [expr {([um [[[$block findInst u_slice1] getBBox] xMax]] + [um [[[$block findInst u_slice2] getBBox] xMin]]) / 2.0}]
 
 # Centre of the pins of one slice port bus, in die coordinates
 proc pin_centre {slice port} {
@@ -57,19 +65,32 @@ proc pin_centre {slice port} {
   return [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $::dbu}]
 }
 
+# Highest point of the ports whose names start with the prefix
+proc pin_top {prefix} {
+  set top 0
+  foreach bterm [$::block getBTerms] {
+    if {[string match $prefix* [$bterm getName]]} {
+      set top [expr {max($top, [[$bterm getBBox] yMax])}]
+    }
+  }
+  return [um $top]
+}
+
 # ============================================================================
 # Placement guides
 # ============================================================================
 # The placer keeps every other cell out of a fence, so a fence takes the
-# logic that feeds its registers along with them. Ingress runs in the upper
-# half of the band and egress in the lower half. The ingress port stage and
-# the egress skid buffer with the grant control, which reads egr_ready
-# without a register, stand at the west pins. Each copy of the second
-# broadcast stage sits over the ingress pins of its half of the die, and the
-# first stage between the copies and the west edge. Each column's first merge
-# stage sits over that column's egress pins, so that the wires to both of its
-# slices run straight north and south, and the later merge stages step from
-# the middle back to the west. The root clock gates stand under the clock pin.
+# logic that feeds its registers along with them. The strip stacks, from the
+# ingress pins down to the egress pins, the ingress port stage, the first
+# broadcast stage, the merge stage that joins the bands, the west merge
+# stage and the egress port with its skid buffer and grant control. Each
+# band holds its copy of the second broadcast stage and its first merge
+# stage at its west end, beside the strip, so that their wires run straight
+# along the band and up or down the strip. With the copies over the middle
+# of the band, the straight-line buffering of the wires from the strip put
+# about 800 repeaters into the channel between the rows, whose mouths then
+# overflowed. The root clock gates and their control stand on the array's
+# axis in the channel between the rows.
 
 # Instance names keep the escapes of their hierarchy, which the patterns leave out
 proc plain_name {inst} {
@@ -124,23 +145,16 @@ proc with_fanin {members} {
   return $members
 }
 
-# A fence is as wide as its cells need at the fence density
-proc guide_width {members height density} {
+proc cell_area {members} {
   set area 0.0
   foreach inst $members {
     set master [$inst getMaster]
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
-  return [expr {max(4.0, $area / $density / $height)}]
+  return $area
 }
 
-proc fence {name members centre y0 y1 {density ""}} {
-  if {$density eq ""} {
-    set density $::fence_density
-  }
-  set width [guide_width $members [expr {$y1 - $y0}] $density]
-  set x0 [expr {max(0.0, min($centre - $width / 2.0, $::die_width - $width))}]
-  set x1 [expr {$x0 + $width}]
+proc region {name members x0 y0 x1 y1} {
   set region [odb::dbRegion_create $::block $name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
@@ -150,77 +164,125 @@ proc fence {name members centre y0 y1 {density ""}} {
   lappend ::fences [format "%-18s %6d cells  %7.1f %7.1f %7.1f %7.1f" $name [llength $members] $x0 $y0 $x1 $y1]
 }
 
+# A band fence spans its band and is as wide as its cells need
+proc band_fence {name members centre span density} {
+  lassign $span y0 y1
+  set width [expr {max(4.0, [cell_area $members] / $density / ($y1 - $y0))}]
+  set x0 [expr {max($::strip_x1, min($centre - $width / 2.0, $::die_width - $width))}]
+  region $name $members $x0 $y0 [expr {$x0 + $width}] $y1
+  return [expr {$x0 + $width}]
+}
+
+# A strip fence spans the strip and is as tall as its cells need; fences
+# are stacked downward from the given top
+proc strip_fence {name members top density} {
+  set height [expr {max(4.0, [cell_area $members] / $density / $::strip_x1)}]
+  region $name $members 0.0 [expr {$top - $height}] $::strip_x1 $top
+  return [expr {$top - $height}]
+}
+
 set fences {}
-set upper [list $band_middle [expr {$die_height - 6.0}]]
-set lower [list $band_bottom $band_middle]
 
-fence root_gates [guide_members {^u_clock_control\.gen_slice\[\d+\]\.u_root_gate\.}] \
-  $middle [expr {$die_height - 5.0}] $die_height
 
-# The profile lookup stays out of the fence, so that the 32 profiles meet
-# their multiplexer where the placer puts them and only the chosen limits
-# enter the port stage. With the lookup inside, 1,056 profile wires entered
-# the fence and left 768 router markers beside it.
+set members [guide_members {^u_clock_control\.}]
+band_fence clock_control $members $axis $channel $fence_density
+
+# The profile lookup stays out of the port stage, so that the 32 profiles
+# meet their multiplexer where the placer puts them and only the chosen
+# limits enter the stage.
+# The wake registers and the packet's slice at the port stand with it too,
+# and so does the ingress unit's reset register.
 set members {}
-foreach inst [guide_members {^u_ingress\.(u_buffer\.|west_|u_west_gate\.)}] {
+foreach inst [guide_members {^u_ingress\.(u_buffer\.|west_|u_west_gate\.|wake|port_slice|ready_west|packet_)}] {
   if {![string match *west_limits* [plain_name $inst]]} {
     lappend members $inst
   }
 }
-# The port stage reaches the north edge, since the upper ingress pins lie
-# above the 6 um that the other fences leave for the root gates, and their
-# wires crowded that strip when they had to turn south into the fence.
-fence ingress_port [with_fanin $members] 0.0 $band_middle $die_height $ingress_density
+set members [concat [with_fanin $members] [guide_members {^u_reset\.reset\[2\]}]]
+set ingress_top [expr {[pin_top ing_] + 2.0}]
+set top [strip_fence ingress_port $members $ingress_top $strip_density]
 
-set members [with_fanin [guide_members {^u_egress\.(u_buffer\.|egr_|remaining|last_grant|slice_out_(grant|stall)|stall_late)}]]
-fence egress_port $members 0.0 {*}$lower
-
-# Copy h of the second broadcast stage holds bits [h * width +: width] of
-# each flattened word and feeds the slices of columns 2h and 2h + 1
-set second_flops [guide_members {^u_ingress\.slice_in_(data|meta|limits)\[\d+\]}]
-set word_widths [dict create data 256 meta 59 limits 33]
-set copy_centres {}
-foreach half {0 1} columns {{0 1} {2 3}} {
-  set members [guide_members "^u_ingress\\.gen_half\\\[$half\\\]\\.u_second_gate\\."]
-  foreach inst $second_flops {
-    regexp {slice_in_(data|meta|limits)\[(\d+)\]} [plain_name $inst] -> word bit
-    if {$bit / [dict get $word_widths $word] == $half} {
-      lappend members $inst
-    }
-  }
-  set xs [lmap column $columns {pin_centre u_slice$column in_data}]
-  set centre [expr {[tcl::mathop::+ {*}$xs] / 2.0}]
-  lappend copy_centres $centre
-  fence broadcast_second$half $members $centre {*}$upper
-}
-
-# The first stage stands halfway between the west edge and the east copy
 set members [with_fanin [guide_members {^u_ingress\.(first_(data|meta|limits)|u_first_gate\.)}]]
-fence broadcast_first $members [expr {[lindex $copy_centres 1] / 2.0}] {*}$upper
+set top [strip_fence broadcast_first $members $top $strip_density]
 
-# The first merge stage has a register set over the egress pins of each column
-set column_flops [guide_members {^u_egress\.column_beat\[\d+\]}]
-set column_width [expr {[llength $column_flops] / 4}]
-set merge_centres {}
-for {set column 0} {$column < 4} {incr column} {
-  set members [guide_members "^u_egress\\.gen_column\\\[$column\\\]\\.u_column_gate\\."]
-  foreach inst $column_flops {
-    regexp {column_beat\[(\d+)\]} [plain_name $inst] -> bit
-    if {$bit / $column_width == $column} {
-      lappend members $inst
-    }
-  }
-  set centre [pin_centre u_slice$column out_data]
-  lappend merge_centres $centre
-  fence egress_column$column [with_fanin $members] $centre {*}$lower
-}
-
-set merge_x [expr {[tcl::mathop::+ {*}$merge_centres] / 4.0}]
 set members [with_fanin [guide_members {^u_egress\.(middle_beat|u_middle_gate\.)}]]
-fence egress_middle $members $merge_x {*}$lower
+set top [strip_fence egress_middle $members $top $strip_density]
 
 set members [with_fanin [guide_members {^u_egress\.(west_beat|u_west_gate\.)}]]
-fence egress_west $members [expr {$merge_x / 2.0}] {*}$lower
+set top [strip_fence egress_west $members $top $strip_density]
+
+set members [with_fanin [guide_members {^u_egress\.(u_buffer\.|egr_|remaining|last_grant|slice_out_(grant|stall)|stall_late|offer|grant_late)}]]
+lappend members {*}[guide_members {^u_reset\.reset\[3\]}]
+set top [strip_fence egress_port $members $top $strip_density]
+if {$top < 0.0} {
+  fail [format "the strip fences run %.1f um below the die" [expr {-$top}]]
+}
+
+# The profile table takes the strip above the port stage. In a fence of
+# the other fences' density there, its 1,056 registers and their write
+# fan-out held 72% of the 41,379 violations of the trial route, and at half
+# that density half of 29,108. In the north band it blocked the pins of
+# u_slice0, and with part of it below the egress port the south band's
+# west end overflowed.
+set members [with_fanin [guide_members {^u_registers\.gen_profile\[}]]
+set region [odb::dbRegion_create $block profiles]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region 0 [dbu $ingress_top] [dbu $strip_x1] [dbu [lindex $north 0]]
+foreach inst $members {
+  $region addInst $inst
+}
+lappend fences [format "%-18s %6d cells  %7.1f %7.1f %7.1f %7.1f" profiles [llength $members] \
+  0.0 $ingress_top $strip_x1 [lindex $north 0]]
+
+# Copy b of the second broadcast stage and of the first merge stage serves
+# the four slices of band b.
+set second_flops [guide_members {^u_ingress\.slice_in_(data|meta|limits)\[\d+\]}]
+set band_flops   [guide_members {^u_egress\.band_beat\[\d+\]}]
+set word_widths [dict create data 256 meta 59 limits 33]
+set band_width [expr {[llength $band_flops] / 2}]
+foreach band {0 1} span [list $north $south] {
+  set members [guide_members "^u_ingress\\.gen_band\\\[$band\\\]\\.u_second_gate\\."]
+  foreach inst [guide_members {^u_ingress\.(slice_in_valid|ready_near)\[\d+\]}] {
+    regexp {\[(\d+)\]} [plain_name $inst] -> slice
+    if {$slice / 4 == $band} {
+      lappend members $inst
+    }
+  }
+  foreach inst $second_flops {
+    regexp {slice_in_(data|meta|limits)\[(\d+)\]} [plain_name $inst] -> word bit
+    if {$bit / [dict get $word_widths $word] == $band} {
+      lappend members $inst
+    }
+  }
+  set next [band_fence broadcast_second$band $members $strip_x1 $span $fence_density]
+
+  set members [guide_members "^u_egress\\.gen_band\\\[$band\\\]\\.u_band_gate\\."]
+  foreach inst $band_flops {
+    regexp {band_beat\[(\d+)\]} [plain_name $inst] -> bit
+    if {$bit / $band_width == $band} {
+      lappend members $inst
+    }
+  }
+  set members [with_fanin $members]
+  set band_east [band_fence egress_band$band $members \
+    [expr {$next + [cell_area $members] / $fence_density / ([lindex $span 1] - [lindex $span 0]) / 2.0}] $span $fence_density]
+  if {$band == 0} {
+    set north_east $band_east
+  }
+}
+
+# Each notification group, with the input buffers of its slices, stands
+# over the middle channel in its own band, so that only the group's output
+# crosses between the bands.
+foreach band {0 1} span [list $north $south] {
+  set members {}
+  foreach member {0 1 2 3} {
+    set slice [expr {4 * $band + $member}]
+    lappend members {*}[guide_members "^u_ddn\\.(gen_input\\\[$slice\\\]\\.|slice_ntf_ready\\\[$slice\\\]|ready_late\\\[$slice\\\])"]
+  }
+  lappend members {*}[guide_members "^u_ddn\\.gen_group\\\[$band\\\]\\."]
+  band_fence notification$band [with_fanin $members] $axis $span $fence_density
+}
 
 set report [open $build/5_place.fences w]
 puts $report [join $fences \n]
@@ -448,21 +510,27 @@ close $report
 # ============================================================================
 # Repair and detailed placement
 # ============================================================================
-# Scan enable and the nets between the band and the slices get their buffer
-# trees here, and the long nets are then buffered for setup. Setup repair
-# swaps no pins and so rebuilds no logic, because the cells of a rebuilt cone
-# are put on the straight line between their pins, often over a slice, and
-# legalization then moves them up to 150 um to the nearest row.
+# Scan enable and the nets between the stages and the slices get their
+# buffer trees here, and the long nets are then buffered for setup. Setup
+# repair swaps no pins and so rebuilds no logic, because the cells of a
+# rebuilt cone are put on the straight line between their pins, often over a
+# slice, and legalization then moves them to the nearest row.
+# The fences have placed the stages and are lifted first. They fill the
+# strip, and the legalizer keeps other cells out of them, so with them kept
+# the repeaters of the strip's nets stood in the bands and channels and
+# their detours took the early ready to the west stage 625 ps over.
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap
 detailed_placement
 
-# Buffers that the repairs put over a slice are legalized into the band or
-# the channel between the rows, so the nets they drive are repaired once
-# more. The placement is not improved afterwards, because its moves took
-# buffers away from the slice pins and left about 700 pins far over their
-# slew limit.
+# Buffers that the repairs put over a slice are legalized into a band, the
+# strip or a channel, so the nets they drive are repaired once more. The
+# placement is not improved afterwards, because its moves took buffers away
+# from the slice pins and left about 700 pins far over their slew limit.
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -15,6 +15,7 @@ set block [ord::get_db_block]
 set_placement_padding -global -left $cell_padding -right $cell_padding
 set_dont_use [concat [read_list $tech/dont_use.txt] $other_flops]
 source $tech/routing_top.tcl
+source flow/dbe_top/routing.tcl
 
 # ============================================================================
 # Fences

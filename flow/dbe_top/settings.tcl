@@ -6,10 +6,12 @@
 # Floorplan
 # ============================================================================
 set aspect_ratio     2.0
+set die_area_goal    470000
 set channel_limit    12.0
 set column_step      1.728
 set row_halo         1.0
-set row_min_width    20.0
+set row_min_width    8.0
+set strip_width      40.0
 set tap_distance     20
 
 # ============================================================================
@@ -19,7 +21,8 @@ set west_layers      {M4 M6}
 set west_step        0.096
 set north_layer      M5
 set north_step       0.192
-set apb_start        620.0
+set west_offset      0.12
+set apb_start        48.0
 set middle_gap       5.0
 
 # ============================================================================
@@ -37,21 +40,25 @@ set m6_offset        0.513
 set m7_width         0.544
 set m7_pitch         10.80
 set m7_offset        2.000
-set m8_width         1.600
+set m8_width         1.700
 set m8_pitch         5.40
 set m8_offset        1.000
-set m9_width         1.600
+set m9_width         1.700
 set m9_pitch         5.40
 set m9_offset        1.000
 set v6_cut_pitch     0.078
 set v7_cut_pitch     0.078
 set v8_cut_pitch     0.114
+set slice_m7_spacing 0.072
+set slice_m7_pitch   5.40
+set slice_m7_offset  2.419
 
 # Bumps of each rail on a square grid, the two grids half a step apart
 set bump_pitch       50.0
 set bump_pad         16.0
 set vdd_bump_origin  25.0
 set vss_bump_origin  50.0
+set feed_step        2.0
 
 # ============================================================================
 # Scan and placement
@@ -59,8 +66,12 @@ set vss_bump_origin  50.0
 set chain_limit      300
 set place_density    0.55
 set fence_density    0.25
-set ingress_density  0.20
+set axis_window      30.0
+set pin_window       6.0
+set island_pitch     60.0
+set strip_density    0.30
 set estimate_layers  {M4 M5 M6 M7}
+set row_channel_adjustment 0.5
 
 # ============================================================================
 # Clock tree and repair

@@ -46,7 +46,7 @@ endef
 # The command lines of every stage stand in tools/tools.mk and the scripts,
 # so this file is no input of a stage.
 TECH_STAMP   = $(TECH)/summary.txt.sha256
-LAYOUT_FILES = tools/tools.mk flow/common/kit.tcl flow/common/stage.tcl $(wildcard flow/$(LEVEL)/settings.tcl) \
+LAYOUT_FILES = tools/tools.mk flow/common/kit.tcl flow/common/stage.tcl $(wildcard flow/$(LEVEL)/settings.tcl flow/$(LEVEL)/routing.tcl) \
                $(TECH_STAMP) $(SDC_FUNC)
 SLICE_VIEWS  = $(if $(filter dbe_top,$(LEVEL)),$(wildcard build/dbe_slice/dbe_slice.lef build/dbe_slice/dbe_slice_ss.lib))
 
@@ -187,9 +187,10 @@ equiv: place
 	  $(EQUIV_PREP) && $(EQUIV_CMD) && tail -n 3 $(BUILD)/equiv.log)
 
 CHECK_DEF ?= $(BUILD)/5_place.def
+ROUTED    ?= 0
 
 check-floorplan: place
-	LEVEL=$(LEVEL) BUILD=$(BUILD) TECH=$(TECH) PACKAGE=$(PACKAGE) CHECK_DEF=$(CHECK_DEF) \
+	LEVEL=$(LEVEL) BUILD=$(BUILD) TECH=$(TECH) PACKAGE=$(PACKAGE) CHECK_DEF=$(CHECK_DEF) ROUTED=$(ROUTED) \
 	  $(OPENROAD) -exit -no_init -no_splash flow/check_floorplan.tcl
 
 # The check must fail on a copy of the placed design whose first ingress
@@ -217,20 +218,47 @@ clean:
 # ============================================================================
 # The top is laid out on the slice's abstract, so the slice is placed and its
 # views written first. The top's stages are the ones above with LEVEL=dbe_top.
-.PHONY: top-place top-check-fails top-ci
+.PHONY: top-place top-check-fails top-ci check-floorplan-routed check-floorplan-routed-fails
 top-place:
 	$(MAKE) abstract LEVEL=dbe_slice THREADS=$(THREADS)
 	$(MAKE) place LEVEL=dbe_top THREADS=$(THREADS)
 
-# The top's check must fail on a copy of the placed top in which u_slice1 has
-# moved 2 um east, which widens its channel to u_slice0 past 12 um.
-TOP_BAD_DEF = build/dbe_top/bad/wide_channel.def
+# The top's check must fail on three copies of the placed top: u_slice1
+# moved 2 um east, which widens its channel to u_slice0 past 12 um; u_slice5
+# turned upright, so that its pins face the row above; and the first scan
+# input of u_slice5 moved over column 0.
+TOP_BAD = build/dbe_top/bad
 
 top-check-fails: top-place
-	mkdir -p $(dir $(TOP_BAD_DEF))
-	awk '/^ *- u_slice1 dbe_slice / { $$7 += 2000 } { print }' build/dbe_top/5_place.def > $(TOP_BAD_DEF)
-	! $(MAKE) --no-print-directory check-floorplan LEVEL=dbe_top CHECK_DEF=$(TOP_BAD_DEF)
-	@echo "check-floorplan: a channel of over 12 um at the top was refused"
+	mkdir -p $(TOP_BAD)
+	awk '/^ *- u_slice1 dbe_slice / { $$7 += 2000 } { print }' build/dbe_top/5_place.def > $(TOP_BAD)/wide_channel.def
+	awk '/^ *- u_slice5 dbe_slice / { $$10 = "N" } { print }' build/dbe_top/5_place.def > $(TOP_BAD)/upright.def
+	awk '/^ *- scan_in\[200\] \+ NET/ { hit = 1 } hit && /\+ FIXED \(/ { $$4 = 150000; hit = 0 } { print }' \
+	  build/dbe_top/5_place.def > $(TOP_BAD)/scan_port.def
+	! $(MAKE) --no-print-directory check-floorplan LEVEL=dbe_top CHECK_DEF=$(TOP_BAD)/wide_channel.def
+	@if $(MAKE) --no-print-directory check-floorplan LEVEL=dbe_top CHECK_DEF=$(TOP_BAD)/upright.def \
+	  > $(TOP_BAD)/upright.log 2>&1; then echo "an upright south slice passed"; exit 1; fi
+	grep -q '^macro_orientation *MISS' $(TOP_BAD)/upright.log
+	@if $(MAKE) --no-print-directory check-floorplan LEVEL=dbe_top CHECK_DEF=$(TOP_BAD)/scan_port.def \
+	  > $(TOP_BAD)/scan_port.log 2>&1; then echo "a scan port off its column passed"; exit 1; fi
+	grep -q '^scan_ports *MISS' $(TOP_BAD)/scan_port.log
+	@echo "check-floorplan: a wide channel, an upright south slice and a scan port off its column were refused"
+
+# On the routed top no signal wire may cross a slice, and the scan wires of
+# the south row stay beside their column. The check must fail on a copy of
+# the routed top with one M7 wire added across u_slice0 and one scan wire of
+# u_slice7 taken over column 0.
+check-floorplan-routed:
+	$(MAKE) --no-print-directory check-floorplan LEVEL=dbe_top ROUTED=1 CHECK_DEF=build/dbe_top/9_final.def
+
+check-floorplan-routed-fails:
+	mkdir -p $(TOP_BAD)
+	python3 checks/bad_wires.py build/dbe_top/9_final.def $(TOP_BAD)/wires.def
+	@if $(MAKE) --no-print-directory check-floorplan LEVEL=dbe_top ROUTED=1 CHECK_DEF=$(TOP_BAD)/wires.def \
+	  > $(TOP_BAD)/wires.log 2>&1; then echo "a wire over a slice passed"; exit 1; fi
+	grep -q '^wires_over_slices *MISS' $(TOP_BAD)/wires.log
+	grep -q '^south_scan_wires *MISS' $(TOP_BAD)/wires.log
+	@echo "check-floorplan: a wire over a slice and a south-row scan wire off its column were refused"
 
 # CI places the top and holds it to its targets before the slice's own steps.
 ci: top-ci
@@ -251,7 +279,7 @@ SLICE_CHECKS  ?= check-directed check-floorplan check-floorplan-fails check-scan
                  check-reset-x check-reset-x-fails check-idle-power check-idle-power-fails \
                  check-layout-figures check-layout-figures-fails check-rc-fit check-rc-fit-fails \
                  check-stage-margins check-stage-margins-fails
-TOP_CHECKS    ?= check-floorplan top-check-fails check-scan check-scan-fails \
+TOP_CHECKS    ?= check-floorplan top-check-fails check-floorplan-routed check-floorplan-routed-fails check-scan check-scan-fails \
                  check-reset-x check-reset-x-fails check-idle-power check-idle-power-fails \
                  check-flat-timing check-flat-timing-fails check-clock-tree check-clock-tree-fails \
                  check-layout-figures check-layout-figures-fails check-rc-fit check-rc-fit-fails \

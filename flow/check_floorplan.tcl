@@ -69,6 +69,15 @@ result aspect [expr {[within $aspect $aspect_target] && [within $aspect_ratio $a
   [format "die %.3f x %.3f um, %.3f:1, setting %.2f, target %.2f" \
     $die_width $die_height $aspect $aspect_ratio $aspect_target]
 
+# The die-area goal is the one in the level's locked limits
+set limits [open signoff/$level.limits.toml]
+set area_goal ""
+regexp {figure\s*=\s*"die_area_um2"\s*\n\s*max\s*=\s*([0-9.]+)} [read $limits] -> area_goal
+close $limits
+set die_area [expr {$die_width * $die_height}]
+result die_area [expr {$area_goal ne "" && $die_area <= $area_goal}] \
+  [format "%.0f um2, goal %s um2" $die_area [expr {$area_goal eq "" ? "missing" : $area_goal}]]
+
 # The starting utilization counts the synthesized cells, read from the
 # synthesis statistics, with the macros of the placed design.
 set macro_area 0.0
@@ -217,6 +226,9 @@ foreach bterm [$block getBTerms] {
   if {$level eq "dbe_top" && ([string match ing_* $name] || [string match egr_* $name])} {
     set wanted west
   }
+  if {$level eq "dbe_slice" && $name in {clk_core busy}} {
+    set wanted south
+  }
   incr pins
   if {$side ne $wanted} {
     lappend wrong "$name ($side)"
@@ -225,12 +237,34 @@ foreach bterm [$block getBTerms] {
 result pin_sides [expr {[llength $wrong] == 0 && $pins > 0}] \
   "$pins pins, [llength $wrong] on a wrong edge [lrange $wrong 0 4]"
 
+# The top's clock enters over the middle column channel, the axis of the
+# slice array
+if {$level eq "dbe_top"} {
+  set columns [lsort -integer -unique [lmap inst $macros {
+    expr {[[$inst getMaster] getName] eq "dbe_slice" ? [[$inst getBBox] xMin] : -1}}]]
+  set columns [lrange $columns end-3 end]
+  set west_edge 0
+  set east_edge 0
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] == [lindex $columns 1]} {
+      set west_edge [$box xMax]
+    }
+  }
+  set east_edge [lindex $columns 2]
+  set clock_box [[$block findBTerm clk_core] getBBox]
+  set clock_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]
+  result clock_pin [expr {$clock_x > $west_edge && $clock_x < $east_edge}] \
+    [format "clk_core at x %.3f um, middle channel %.3f to %.3f um" [um $clock_x] [um $west_edge] [um $east_edge]]
+}
+
 # ============================================================================
 # Macro orientation
 # ============================================================================
 # Slice: page and regfile pairs mirror each other about the vertical axis,
 # with their pin edges facing, upright or both upside down.
-# Top: west columns of slices as drawn, east columns mirrored.
+# Top: the north row faces north and the south row is mirrored about the x
+# axis, each with its east columns mirrored about the y axis.
 proc by_x {insts} {
   set pairs [lmap inst $insts {list [[$inst getBBox] xMin] $inst}]
   return [lmap pair [lsort -integer -index 0 $pairs] {lindex $pair 1}]
@@ -254,11 +288,20 @@ if {$level eq "dbe_slice"} {
   }
 } else {
   set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+  set equator [expr {([$die yMin] + [$die yMax]) / 2}]
   foreach inst $macros {
+    if {[[$inst getMaster] getName] ne "dbe_slice"} {
+      continue
+    }
     set box [$inst getBBox]
-    set wanted [expr {([$box xMin] + [$box xMax]) / 2 < $middle ? "R0" : "MY"}]
-    if {[[$inst getMaster] getName] eq "dbe_slice" && [$inst getOrient] ne $wanted} {
-      lappend faults "[$inst getName] [$inst getOrient]"
+    set west [expr {([$box xMin] + [$box xMax]) / 2 < $middle}]
+    if {([$box yMin] + [$box yMax]) / 2 > $equator} {
+      set wanted [expr {$west ? "R0" : "MY"}]
+    } else {
+      set wanted [expr {$west ? "MX" : "R180"}]
+    }
+    if {[$inst getOrient] ne $wanted} {
+      lappend faults "[$inst getName] [$inst getOrient], expected $wanted"
     }
   }
 }
@@ -457,6 +500,69 @@ if {$chain_limit > 300} {
 }
 result scan_chains [expr {[llength $faults] == 0 && $chains > 0}] \
   "$chains chains, $chained flops, longest $longest; [lrange $faults 0 3]"
+
+# ============================================================================
+# Top scan ports and wires
+# ============================================================================
+# The scan pairs of a slice sit over its own column. On a routed layout no
+# signal wire of the top may cross a slice, and the scan wires of a
+# south-row slice stay within its column and the channels or strip beside it.
+proc column_span {inst} {
+  set box [$inst getBBox]
+  set lx [$box xMin]
+  set ux [$box xMax]
+  set wide_lx [$::die xMin]
+  set wide_ux [$::die xMax]
+  foreach other $::slice_insts {
+    set obox [$other getBBox]
+    if {[$obox xMax] <= $lx} {
+      set wide_lx [expr {max($wide_lx, [$obox xMax])}]
+    }
+    if {[$obox xMin] >= $ux} {
+      set wide_ux [expr {min($wide_ux, [$obox xMin])}]
+    }
+  }
+  return [list $lx $ux $wide_lx $wide_ux]
+}
+
+if {$level eq "dbe_top"} {
+  set slice_insts [lsearch -all -inline -glob [lmap inst $macros {
+    expr {[[$inst getMaster] getName] eq "dbe_slice" ? $inst : ""}}] ?*]
+  set package [open $::env(PACKAGE)]
+  regexp {SLICE_SCAN_CHAINS\s*=\s*([0-9]+)} [read $package] -> slice_chain_count
+  close $package
+
+  set faults {}
+  set checked 0
+  foreach inst $slice_insts {
+    regexp {u_slice([0-7])$} [$inst getName] -> index
+    lassign [column_span $inst] lx ux
+    for {set chain 0} {$chain < $slice_chain_count} {incr chain} {
+      set bit [expr {$index * $slice_chain_count + $chain}]
+      foreach port [list "scan_in\[$bit\]" "scan_out\[$bit\]"] {
+        set box [[$block findBTerm $port] getBBox]
+        incr checked
+        if {[$box xMin] < $lx || [$box xMax] > $ux} {
+          lappend faults "$port not over [$inst getName]"
+        }
+      }
+    }
+  }
+  result scan_ports [expr {$checked > 0 && [llength $faults] == 0}] \
+    "$checked slice scan ports, [llength $faults] off their column [lrange $faults 0 2]"
+
+  if {[info exists ::env(ROUTED)] && $::env(ROUTED)} {
+    if {[catch {exec python3 flow/check_wires.py $def build/dbe_slice/dbe_slice.lef} lines]} {
+      result routed_wires 0 "the wire check did not run: [lindex [split $lines \n] end]"
+    } else {
+      foreach line [split $lines \n] {
+        if {[regexp {^(\S+) (pass|MISS) (.*)$} $line -> name state text]} {
+          result $name [expr {$state eq "pass"}] $text
+        }
+      }
+    }
+  }
+}
 
 # ============================================================================
 # Routing layers

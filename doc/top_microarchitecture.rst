@@ -350,8 +350,9 @@ Each slice's clock passes a root clock gate in the top. Its control registers
 three inputs of its slice: ``busy``, activity (a beat, command, tick or grant
 sent in that cycle) and requests (a beat or command waiting for the slice,
 or a pending tick). A fourth input, the port wake, comes from a register at
-the ingress port, set for the slice of a first beat taken there, and from a
-register at the command port, set for the slice of any command taken. It
+the ingress port, set for the slice of every beat taken there (from the
+select of its packet's first beat), and from a register at the command port,
+set for the slice of any command taken. It
 enters the next-state logic without a further register. The control is
 "wanted" in a cycle in which any of the four is high. It has four states:
 
@@ -374,9 +375,11 @@ Beats are the one exception to the permit. The control also drives an early
 ready bit per slice to the west stage, which sends to a slice whose masked
 ``in_ready`` is high or whose early ready is high (section 7.3).
 
-The port wake is decoded from the context ID bits [2:0] alone, so a first beat
+The port wake is decoded from the context ID bits [2:0] alone, so a beat
 that the top will drop and a command that it will reject also wake their
-slice. The slices' ``evt`` and ``ntf_valid`` are taken only in cycles that
+slice. Because every beat raises it, a slice that stopped its clock inside
+a packet that it dropped (``busy`` does not count an open dropped packet)
+is open again before the packet's next beat reaches the west stage. The slices' ``evt`` and ``ntf_valid`` are taken only in cycles that
 follow a clock edge of their slice, because a stopped slice holds its last
 outputs. Scan shift holds every gate open through the cell's test input.
 
@@ -413,7 +416,7 @@ cycles later than for a running slice (six before). A tick for a stopped slice
 still wakes it through the request path and reaches the pins four cycles
 later.
 
-The request path stays as the fallback. A first beat can wait behind beats to
+The request path stays as the fallback. A beat can wait behind beats to
 another slice for longer than its slice stays awake, and then meets its
 slice stopped at the west stage. Its request wakes the slice, early ready is
 high three cycles after the beat entered the west stage, and the beat is sent
@@ -432,8 +435,13 @@ The masked ``in_ready`` at the west stage in cycle D is ``in_ready`` of cycle
 D-2 ANDed with the permit of D-2. With the permit high in D-2 the gate stays
 open until the beat reaches the pins in D+2, so this value is exact. Early
 ready in cycle D is high when the permit of D-2 was low and the state in D is
-AWAKE or WAKING. The control registers it one cycle ahead from the next state
-and from a copy of the permit, so it reaches the west stage as a register.
+AWAKE or WAKING. The control decodes it from the state register and from a
+copy of the permit two cycles old, and the wire from the array's axis to the
+west stage has the rest of the cycle. It takes no input from the port wake,
+which would run from the strip to the control and back in one cycle. Every
+beat at the west stage raised its wake at the port at least one cycle
+before, so a slice that was stopped or closing is WAKING or AWAKE by the time
+its beat is there.
 
 A slice that is idle keeps ``in_ready`` high:
 
@@ -473,9 +481,9 @@ A+1        A+3           (gate never closed)   A-1, in CLOSING
 
 Each credit cycle is distinct and saw no beat of its own, so the slice's
 count of outstanding credits holds. From W+4, or A+2, the masked ``in_ready``
-is exact again and early ready is low. Early ready also requires the next
-state to be AWAKE or WAKING, so the gate is open when the beat reaches the
-pins, and the beat's report keeps it open for 16 more cycles.
+is exact again and early ready is low. Early ready also requires the state
+to be AWAKE or WAKING, so the gate is open when the beat reaches the pins,
+and the beat's report keeps it open for 16 more cycles.
 
 8. Reset and initialization
 ===========================
@@ -487,8 +495,12 @@ pins, and the beat's report keeps it open for 16 more cycles.
 synchronizers. One synchronizer feeds only the masks of ``ing_ready``,
 ``cmd_ready``, ``egr_valid`` and ``ddn_valid``, which are low in the cycle in
 which the reset is asserted. The other feeds a trunk register, and the
-trunk feeds the top's reset register and one ``rst_core_n`` register per
-slice, so the top and all slices leave reset in the same cycle. The root
+trunk feeds nine reset registers of the top, one for each unit (initialization,
+clock control, ingress, egress, notifications, commands, tick, counters and
+registers), and one ``rst_core_n`` register per slice, so the top and all
+slices leave reset in the same cycle. Each unit's register stands among its
+own registers, because one register could not reach both bands and the strip
+within a cycle. The root
 gates are forced open while the top is in reset and until initialization
 ends.
 

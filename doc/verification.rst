@@ -147,7 +147,7 @@ Page store             a fill of 508 pages in 64 packets to one context, under
 
 The twelve runs are listed below with the review findings they cover. DR-1 to
 DR-18 are the findings of the design review, DR-13 to DR-18 being the later
-cases, and DR-21 is a later finding on the cost of a wake at ingress. The same
+cases, and DR-19 to DR-25 are the findings on the revised top floorplan. The same
 numbers label the cases in ``dbe_tb_tests.svh``, and the protocol-model cases
 of section 3.2 are labelled there by their names.
 
@@ -355,17 +355,21 @@ Figure                                      Run          Required
 4.1 Present RTL
 ---------------
 
-All twelve runs passed at both levels in sign-off's bench check, in Verilator,
-with ``CONTEXTS`` at 160 (run signoff-slice-3), before the bursts among
-sleeping slices were added to ``clock_gate``. The gate-level check runs each
-of them on the synthesized and the final netlist, from three random start
-states and from all ones, and all 24 items pass. The workload gives 1,000
-beats per 1,000 cycles on ingress and on egress, and one slice alone reaches
-1,000 in and out with 16-beat, 2-beat and one-beat packets.
+All twelve runs pass in sign-off's bench check, in Verilator, on the RTL with
+the band copies and the early wake and the testbench with the bursts among
+sleeping slices (run top-func-9, 16 of 16 items). The gate-level check runs
+each of them on the synthesized and the final netlist, from three random start
+states and from all ones. The workload gives 1,000 beats per 1,000 cycles on
+ingress and on egress, and one slice alone reaches 1,000 in and out with
+16-beat, 2-beat and one-beat packets.
 
-The bursts among sleeping slices fail on the present RTL, so ``clock_gate`` is
-a listed miss. Every other run passes. Sign-off's bench check on the present
-RTL and testbench (run ``so_tb_today``) reports the failure below.
+The bursts among sleeping slices reach 1,000 beats per 1,000 cycles, with all
+200 bursts of the window proven asleep. Before every burst, a read that ended
+at least 28 cycles ahead of its first beat already showed the slice clock
+stopped (seeds 1 to 3). On the RTL before the early wake (commit 2686f86) the
+case failed, as the lines below from its bench check show (run so_tb_today).
+A burst of 24 beats then took 31 cycles at the port, because each wake held
+the first beat at the west stage for seven cycles.
 
 .. code-block:: text
 
@@ -374,17 +378,6 @@ RTL and testbench (run ``so_tb_today``) reports the failure below.
    FIGURE wake_bursts 155
    FIGURE wake_bursts_seen_asleep 155
    23110.880 ns cycle 20801 ERROR bursts among sleeping slices: ingress 773 beats per 1000 cycles, not 1000
-
-All 155 bursts of the window were proven asleep. A burst of 24 beats then takes
-31 cycles at the port, because each wake holds the first beat at the west stage
-for the seven cycles that Top Microarchitecture gives in section 7.2. The miss
-stays until a wake is raised at the ingress port stage and the stages up to the
-slice cover the opening of the gate. With the RTL of that change merged into a
-copy of this testbench, all twelve runs pass in sign-off's bench check (run
-``so_tb_bench``), and the case reaches 1,000 beats per 1,000 cycles with all
-200 bursts of the window proven asleep. Before every burst there, a read that
-ended at least 28 cycles ahead of its first beat already showed the slice clock
-stopped (seeds 1 to 3).
 
 The model accepts an extra expiry latency (``expiry_slack``) in the runs that
 load a slice or hold the record port while contexts expire, because an armed
@@ -476,7 +469,7 @@ every expiry expected one tick late, ``expiry`` failed on the first expired
 record. The sleep check of the bursts among sleeping slices failed in the same
 way in a copy with every release delayed by 200 cycles, so that no slice
 emptied between its bursts. None of the 200 bursts was then proven asleep, and
-the check failed for every slice. Ingress reached 1,000 on the present RTL in
+the check failed for every slice. Ingress reached 1,000 on the RTL before the early wake in
 that copy, which shows that the loss of the case comes from the wakes. With one
 idle cycle after every burst, the check of ``ing_valid`` failed at 150 low
 cycles in the window. The protocol-model cases have not been run against a

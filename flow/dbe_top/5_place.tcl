@@ -85,12 +85,13 @@ proc pin_top {prefix} {
 # broadcast stage, the merge stage that joins the bands, the west merge
 # stage and the egress port with its skid buffer and grant control. Each
 # band holds its copy of the second broadcast stage and its first merge
-# stage at its west end, beside the strip, so that their wires run straight
-# along the band and up or down the strip. With the copies over the middle
-# of the band, the straight-line buffering of the wires from the strip put
-# about 800 repeaters into the channel between the rows, whose mouths then
-# overflowed. The root clock gates and their control stand on the array's
-# axis in the channel between the rows.
+# stage 290 um along from the strip, over column 1, where the hop from the
+# strip and the hop to the farthest slice's pins are about equal (about
+# 500 um each). At the band's west end the hop to u_slice3 and u_slice7 ran
+# 800 um and missed by up to 163 ps at global route; over the axis, the
+# wires from the strip were buffered along the channel between the rows,
+# whose mouths overflowed. The root clock gates and their control stand on
+# the array's axis in the channel between the rows.
 
 # Instance names keep the escapes of their hierarchy, which the patterns leave out
 proc plain_name {inst} {
@@ -254,7 +255,7 @@ foreach band {0 1} span [list $north $south] {
       lappend members $inst
     }
   }
-  set next [band_fence broadcast_second$band $members $strip_x1 $span $fence_density]
+  set next [band_fence broadcast_second$band $members [expr {$strip_x1 + $band_copy_offset}] $span $fence_density]
 
   set members [guide_members "^u_egress\\.gen_band\\\[$band\\\]\\.u_band_gate\\."]
   foreach inst $band_flops {

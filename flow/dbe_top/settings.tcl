@@ -66,6 +66,7 @@ set feed_step        2.0
 set chain_limit      300
 set place_density    0.55
 set fence_density    0.25
+set band_copy_offset 290.0
 set axis_window      30.0
 set pin_window       6.0
 set island_pitch     60.0

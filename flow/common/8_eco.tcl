@@ -20,7 +20,7 @@ set rules $platform_dir/rcx_patterns.rules
 tighten_port_hold
 unset_dont_use [read_list $tech/hold_cells.txt]
 repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
-  -extract_args [list -ext_model_file $rules -allow_connection_faults]
+  -extract_args [list -ext_model_file $rules -allow_connection_faults] {*}$routed_repair_args
 set_dont_use [read_list $tech/hold_cells.txt]
 
 set markers [finish_route]

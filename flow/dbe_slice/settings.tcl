@@ -61,5 +61,6 @@ set setup_margin       20
 set hold_margin        15
 set routed_setup_margin 10
 set routed_hold_margin  8
+set routed_repair_args {}
 set cell_padding       0
 set slew_margin        0

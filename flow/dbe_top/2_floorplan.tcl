@@ -118,7 +118,8 @@ foreach channel $channels {
 set axis [expr {([lindex [slice_box 1] 2] + [lindex [slice_box 2] 0]) / 2.0}]
 
 # The channel between the rows keeps rows only on the axis, beside each
-# slice clock pin and at islands along the clock branches between them.
+# slice clock pin and at islands every 60 um along its length, for the
+# clock branches and the nets between the strip and the gate control.
 # With rows along its length, it drew the profile table and about 500
 # repeaters of the strip's wires to the slices, whose straight-line routes
 # run along it, and its mouth at the strip asked for 15 times its tracks.
@@ -129,8 +130,9 @@ set windows [list [list [expr {$axis - $axis_window}] [expr {$axis + $axis_windo
 foreach index {0 1 2 3} {
   set x [um [lindex [[[$block findInst u_slice$index] findITerm clk_core] getAvgXY] 1]]
   lappend windows [list [expr {$x - $pin_window}] [expr {$x + $pin_window}]]
-  set side [expr {$x < $axis ? -1 : 1}]
-  for {set island [expr {$axis + $side * $island_pitch}]} {$side * ($x - $island) > $island_pitch / 2.0} \
+}
+foreach side {-1 1} {
+  for {set island [expr {$axis + $side * $island_pitch}]} {$island > $strip && $island < $die_width} \
       {set island [expr {$island + $side * $island_pitch}]} {
     lappend windows [list [expr {$island - $pin_window}] [expr {$island + $pin_window}]]
   }

@@ -33,6 +33,22 @@ foreach region [$block getRegions] {
 # Port buffers
 # ============================================================================
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+
+# Later setup repair took the buffers of cmd_data[2] and [3] out again, so
+# that the ports met logic directly, which sign-off refuses.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend port_buffers [[$iterm getInst] getName]
+    }
+  }
+}
+set_dont_touch [get_cells $port_buffers]
 estimate_parasitics -placement
 repair_design_with_scan_enable -slew_margin $slew_margin
 detailed_placement
@@ -45,9 +61,12 @@ detailed_placement
 # balanced to the registers inside the slices.
 # Leaf clusters are held to a span of their own, because a leaf of the first
 # tree reached 35 egress registers over 81 by 39 um and gave them 135 ps of
-# slew.
+# slew. The trunk to the strip runs about 1,000 um, and with hops of up to
+# 150 um between buffers as large as BUFx24 the latest top register came
+# 614 ps after the port in place of 751 ps.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_tree_buffers \
-  -max_slew $clock_max_slew -max_skew $clock_max_skew -sink_clustering_max_diameter $clock_leaf_span
+  -max_slew $clock_max_slew -max_skew $clock_max_skew -sink_clustering_max_diameter $clock_leaf_span \
+  -distance_between_buffers $clock_buffer_distance
 
 # ============================================================================
 # Timing repair

@@ -78,7 +78,8 @@ set row_channel_adjustment 0.5
 # Clock tree and repair
 # ============================================================================
 set clock_root_buffer  BUFx24_ASAP7_75t_L
-set clock_tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_buffer_distance 150
 set clock_max_slew     45
 set clock_max_skew     25
 set clock_leaf_span    30
@@ -86,6 +87,7 @@ set setup_margin       20
 set hold_margin        15
 set routed_setup_margin 10
 set routed_hold_margin  8
+
 set cell_padding       1
 
 # Wires that cross a slice can take no repeater, and their coupling raised
@@ -94,3 +96,8 @@ set cell_padding       1
 set slew_margin        25
 set port_hold_margin   20
 set port_hold_ports    {ing_valid ing_data* ing_meta* egr_ready cmd_valid cmd_data* ddn_ready}
+
+# Sign-off's extraction read up to 31% more slew than the flow's on the
+# strip's long nets, so the routed repair keeps the same margin as the
+# earlier stages.
+set routed_repair_args [list -design_args [list -slew_margin $slew_margin]]

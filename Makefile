@@ -153,9 +153,11 @@ gds: final
 # ============================================================================
 # Each corner's view is written in a session of its own, since with several
 # corners loaded every view would get the slow corner's delays.
+# The top's views read the slice's view of the same corner.
 abstract: final
 	$(call stage,abstract,$(BUILD)/$(LEVEL)_ff.lib,\
-	  $(LAYOUT_FILES) flow/$(LEVEL)/abstract.tcl $(BUILD)/9_final.odb.sha256,\
+	  $(LAYOUT_FILES) flow/$(LEVEL)/abstract.tcl $(BUILD)/9_final.odb.sha256 \
+	    $(if $(filter dbe_top,$(LEVEL)),build/dbe_slice/dbe_slice_ff.lib.sha256),\
 	  for corner in ss tt ff; do \
 	    CORNER=$$corner $(call LAYOUT_CMD,flow/$(LEVEL)/abstract.tcl,$(BUILD)/abstract_$$corner.log) || exit 1; \
 	  done)

@@ -149,7 +149,7 @@ gds: final
 	    >> $(BUILD)/gds.log 2>&1 && tail -n 3 $(BUILD)/gds.log)
 
 # ============================================================================
-# Views for the top
+# Views for the next level
 # ============================================================================
 # Each corner's view is written in a session of its own, since with several
 # corners loaded every view would get the slow corner's delays.
@@ -168,17 +168,9 @@ abstract: final
 .PHONY: handoff
 handoff:
 	$(MAKE) gds abstract LEVEL=dbe_slice THREADS=$(THREADS)
-	$(MAKE) gds LEVEL=dbe_top THREADS=$(THREADS)
+	$(MAKE) gds abstract LEVEL=dbe_top THREADS=$(THREADS)
 	rm -rf build/handoff && mkdir -p build/handoff
-	cp build/dbe_top/9_final.gds build/handoff/dbe_top.gds
-	cp build/dbe_slice/9_final.gds build/handoff/dbe_slice.gds
-	cp build/dbe_slice/dbe_slice.lef build/dbe_slice/dbe_slice_ss.lib build/dbe_slice/dbe_slice_tt.lib \
-	  build/dbe_slice/dbe_slice_ff.lib build/handoff/
-	for level in dbe_top dbe_slice; do \
-	  cp build/$$level/9_final.v build/handoff/$$level.v && \
-	  cp build/$$level/9_final.spef build/handoff/$$level.spef && \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc build/handoff/ || exit 1; \
-	done
+	python3 flow/handoff_manifest.py build/handoff
 
 # ============================================================================
 # Checks

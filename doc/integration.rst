@@ -127,21 +127,89 @@ the activity of the testbench.
 =================
 
 ``make handoff`` builds the views below into ``build/handoff/`` from the final
-routed databases of both levels. The slice's timing views are written one
-corner a session from the functional constraints without their port
-drivers, so a view does not count the driver that the top adds.
+routed databases of both levels, and writes a manifest that names the run
+and gives each file its origin, commit and SHA-256 sum. The timing views of
+each level are written one corner a session from the functional constraints
+without their port drivers, so a view does not count the driver that the
+next level adds. The views are listed in the table below.
 
 =================  ==========================  ======================================
 View               Levels                      Variants
 =================  ==========================  ======================================
 GDS                top with the slices merged  one, and the slice alone
                    in
-LEF                slice                       one, every used layer blocked
-Liberty            slice                       SS, TT and FF corners
+LEF                top and slice               one
+Liberty            top and slice               SS, TT and FF corners, ``func`` mode
 Verilog netlist    top and slice               one, with scan chains stitched
 SPEF               top and slice               one (ASAP7 has one set of RC rules)
 SDC                top and slice               ``func`` and ``shift`` modes
 =================  ==========================  ======================================
+
+The engine's LEF has its signal pins on the edges and layers of Section 2,
+blocks M1 to M7 over the whole outline, and gives ``VDD`` and ``VSS`` as
+pins on every M8 and M9 strap. M8 and M9 are otherwise free. The router
+makes supply pins only where straps meet the die edge, so the abstract is
+written after the M8 and M9 straps have been made pins in the writing
+session. The blockages reach 0.023 um past the outline at the north and
+south edges.
+
+The Liberty views carry no derate. The chip applies its own derates to the
+engine's arcs as to any cell, and a clock reaching the engine must be
+propagated, because the insertion delay is given by the clock tree arcs of
+the view. The port budgets count from the mean clock arrival at the
+engine's registers. Against the clock pin they are therefore the budget plus
+the arrival of the reference register, which is given below at each corner
+for the layout of the hand-off.
+
+==========  ==========  =================  =================
+Clock       Corner      Early arrival      Late arrival
+==========  ==========  =================  =================
+clk_core    SS          492.8 ps           576.7 ps
+clk_core    TT          384.0 ps           446.4 ps
+clk_core    FF          322.8 ps           372.3 ps
+apb_pclk    SS          301.9 ps           346.8 ps
+apb_pclk    TT          245.0 ps           281.8 ps
+apb_pclk    FF          211.7 ps           243.2 ps
+==========  ==========  =================  =================
+
+7.1 Read-back Check
+-------------------
+
+``make check-handoff`` reads the set as a user would. OpenROAD reads the
+kit's LEFs with the engine's LEF, compares every pin and the outline with
+the routed layout, and places the engine as a macro in a floorplan 20 um
+larger on each side. The timer then times the 825 ports of the ingress,
+egress, command, notification and APB interfaces twice at each corner, flat
+on the routed engine with its SDC, and on a chip that holds the engine's
+Liberty view alone with the same clocks, drivers, loads, derates and
+budgets.
+
+A port passes when its setup and hold slack on the view are not negative,
+and when the view reads the port at most 5 ps better than flat timing and at
+most 5 ps plus the reference register's late less early arrival worse
+(88.9 ps for ``clk_core`` at SS). The view cannot know how much of the clock
+tree a port's register shares with the reference register, so it forgoes
+the reconvergence credit that flat timing gives for that shared path, which
+is at most that spread. The 5 ps covers the clock port's driver, which sees
+the view's pin capacitance rather than the routed net and moved the clock
+edge by up to 4 ps. ``make check-handoff-fails`` scales the early
+clock-to-output arc of ``egr_valid`` in a copy of the SS view by 1.2, and
+the check must refuse that view.
+
+The results for the hand-off set are given below.
+
+======  ==============  =============  ===============  ==============
+Corner  Worst setup     Worst hold     View less flat   Budget misses
+======  ==============  =============  ===============  ==============
+SS      -2.7 ps         49.9 ps        -48.6 to 3.0 ps  1
+TT      109.4 ps        36.2 ps        -40.5 to 2.9 ps  0
+FF      172.9 ps        18.1 ps        -34.1 to 2.3 ps  0
+======  ==============  =============  ===============  ==============
+
+The LEF matched the layout in all 1,542 signal pins and 267 strap pins of
+each supply. The one miss is ``cmd_ready`` at SS, which has 12.7 ps of setup
+slack flat and -2.7 ps on the view, because of the reconvergence credit
+above, so the check fails until that port has more margin.
 
 8. Known Limitations
 ====================

@@ -613,6 +613,10 @@
     end_queue_counts();
     end_queue_bytes();
 
+    // DR-22 held command queues of the south row
+    queue_held_by_release(7);
+    queue_held_by_discard(4);
+
     // A batch of exactly 64 beats in every slice
     for (int slice = 0; slice < SLICES; slice++) begin
       void'(env.send(context_of(slice, 90), OPEN_QUIET, 64 * BEAT_BYTES));
@@ -883,6 +887,89 @@
       env.release_context(held[j]);
     end
     settle();
+  endtask
+
+  // ==========================================================================
+  // Held command queue of one slice
+  // ==========================================================================
+  // The release of A waits on held egress, so the discard of A behind it holds
+  // the slice's command queue, and the releases of B behind that fill the
+  // queue and then the command stage of the top. Each B holds one packet, so
+  // a command lost on the way leaves a packet behind.
+  localparam int HELD_FOLLOWERS = 8;
+
+  task automatic queue_held_by_release(int slice);
+    logic [10:0] a = context_of(slice, 110);
+    longint      start_counts[COUNTERS];
+    longint      end_counts[COUNTERS];
+    longint      commands = env.commands;
+    longint      start;
+    int          stalls = 0;
+
+    repeat (4) void'(env.send(a, OPEN_QUIET, 1024));
+    for (int i = 0; i < HELD_FOLLOWERS; i++) begin
+      void'(env.send(context_of(slice, 111 + i), OPEN_QUIET, 64));
+    end
+    wait_ingress();
+    cycles(ADMIT_LATENCY + 20);
+
+    read_counter_words(start_counts);
+    env.egress_mode = READY_LOW;
+    env.release_context(a);
+    discard(a);
+    for (int i = 0; i < HELD_FOLLOWERS; i++) begin
+      env.release_context(context_of(slice, 111 + i));
+    end
+    start = dbe_log::cycle;
+    while (dbe_log::cycle < start + 400) begin
+      @(posedge clk_core);
+      stalls += (cmd_valid && cmd_ready !== 1'b1) ? 1 : 0;
+    end
+    dbe_log::note($sformatf("held queue of slice %0d: command port held for %0d of 400 cycles", slice, stalls));
+    dbe_log::check(stalls > 0, $sformatf("held queue of slice %0d: cmd_ready never fell with %0d commands behind a held one",
+                                         slice, HELD_FOLLOWERS));
+    env.egress_mode = READY_HIGH;
+    settle();
+    read_counter_words(end_counts);
+
+    dbe_log::check(env.commands - commands == HELD_FOLLOWERS + 2,
+                   $sformatf("held queue of slice %0d: %0d commands taken, expected %0d", slice,
+                             env.commands - commands, HELD_FOLLOWERS + 2));
+    check_rise(end_counts, start_counts, EVENT_SENT, 4 + HELD_FOLLOWERS, "releases behind a held queue");
+    check_rise(end_counts, start_counts, EVENT_FREED, 0, "discard behind a release");
+    check_rise(end_counts, start_counts, EVENT_REJECTED, 1, "discard behind a release");
+  endtask
+
+  // A discard of 60 packets runs while the release of the same context waits
+  // behind it, with releases of other contexts queued behind that.
+  task automatic queue_held_by_discard(int slice);
+    logic [10:0] a = context_of(slice, 110);
+    longint      start_counts[COUNTERS];
+    longint      end_counts[COUNTERS];
+    longint      commands = env.commands;
+
+    repeat (60) void'(env.send(a, OPEN_QUIET, 512));
+    for (int i = 0; i < HELD_FOLLOWERS; i++) begin
+      void'(env.send(context_of(slice, 111 + i), OPEN_QUIET, 64));
+    end
+    wait_ingress();
+    cycles(ADMIT_LATENCY + 20);
+
+    read_counter_words(start_counts);
+    discard(a);
+    env.release_context(a);
+    for (int i = 0; i < HELD_FOLLOWERS; i++) begin
+      env.release_context(context_of(slice, 111 + i));
+    end
+    settle();
+    read_counter_words(end_counts);
+
+    dbe_log::check(env.commands - commands == HELD_FOLLOWERS + 2,
+                   $sformatf("held queue of slice %0d: %0d commands taken, expected %0d", slice,
+                             env.commands - commands, HELD_FOLLOWERS + 2));
+    check_rise(end_counts, start_counts, EVENT_FREED, 60, "discard ahead of a release");
+    check_rise(end_counts, start_counts, EVENT_SENT, HELD_FOLLOWERS, "releases behind a held queue");
+    check_rise(end_counts, start_counts, EVENT_REJECTED, 1, "release behind a discard");
   endtask
 
   // ==========================================================================

@@ -2,7 +2,8 @@
 // dbe_env.svh : queues and state shared by the bench modules
 // ----------------------------------------------------------------------------
 
-typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM} ready_mode_e;
+// READY_PULSE lowers ready in single cycles, never two in a row
+typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM, READY_PULSE} ready_mode_e;
 
 class dbe_env;
 

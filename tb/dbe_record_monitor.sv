@@ -50,6 +50,7 @@ module dbe_record_monitor
       case (env.record_mode)
         READY_LOW:    ddn_ready <= 1'b0;
         READY_RANDOM: ddn_ready <= env.generator.chance(env.record_percent);
+        READY_PULSE:  ddn_ready <= !ddn_ready || env.generator.chance(env.record_percent);
         default:      ddn_ready <= 1'b1;
       endcase
     end

@@ -1398,6 +1398,9 @@
     release_behind_record();
     start_racing_first_packet();
 
+    // DR-22 records of the south row under single-cycle stalls
+    records_south_pulsed();
+
     checkpoint();
   endtask
 
@@ -1509,6 +1512,52 @@
     foreach (raced[i]) begin
       dbe_log::check(raced[i].record_seen, $sformatf("command start racing a first packet: no first-packet record for %s",
                                                      raced[i].describe()));
+    end
+  endtask
+
+  // ==========================================================================
+  // Records of the south row under single-cycle stalls
+  // ==========================================================================
+  // One-beat first packets go to slices 4 to 7 in turn, one a cycle, so the
+  // south group offers a record in every cycle, while ddn_ready falls in single
+  // cycles. Every packet opens a buffering period with notify enable, so
+  // exactly one record is due for each.
+  localparam int PULSED_ROUNDS = 96;
+
+  task automatic records_south_pulsed();
+    longint    start_counts[COUNTERS];
+    longint    end_counts[COUNTERS];
+    longint    records = env.records;
+    longint    start;
+    longint    stalls;
+    dbe_packet sent[$];
+
+    read_counter_words(start_counts);
+    start  = dbe_log::cycle;
+    stalls = env.model.record_stalls;
+    env.record_mode    = READY_PULSE;
+    env.record_percent = 50;
+    for (int round = 0; round < PULSED_ROUNDS; round++) begin
+      for (int slice = 4; slice < SLICES; slice++) begin
+        sent.push_back(env.send(context_of(slice, 20 + round), OPEN_NOTIFY, BEAT_BYTES));
+      end
+    end
+    wait_ingress();
+    cycles(ADMIT_LATENCY + 200);
+    env.record_mode = READY_HIGH;
+    dbe_log::note($sformatf("south records under single-cycle stalls: %0d taken in %0d cycles with ddn_ready low %0d times",
+                            env.records - records, dbe_log::cycle - start, env.model.record_stalls - stalls));
+    settle();
+    read_counter_words(end_counts);
+
+    dbe_log::check(env.records - records == sent.size(),
+                   $sformatf("south records under single-cycle stalls: %0d taken, expected %0d",
+                             env.records - records, sent.size()));
+    check_rise(end_counts, start_counts, EVENT_NOTIFIED, sent.size(), "south records under single-cycle stalls");
+    check_rise(end_counts, start_counts, EVENT_ADMITTED, sent.size(), "south records under single-cycle stalls");
+    foreach (sent[i]) begin
+      dbe_log::check(sent[i].record_seen, $sformatf("south records under single-cycle stalls: no record for %s",
+                                                    sent[i].describe()));
     end
   endtask
 

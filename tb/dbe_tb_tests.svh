@@ -1410,11 +1410,13 @@
   // Every context of every slice takes a first packet with expiry 1 while the
   // record port is held, so that both records of each context wait in the
   // pending bitmaps of its slice. Once the port runs, the two halves of the
-  // die (slices 0, 1, 4 and 5, and slices 2, 3, 6 and 7) take it in turn.
+  // die (slices 0, 1, 4 and 5, and slices 2, 3, 6 and 7) take it in turn, and
+  // so do the two bands (slices 0 to 3 and slices 4 to 7).
   localparam int FAIR_RECORDS = 128;
 
   task automatic slot_behind_held_records();
     int     half_records[2] = '{0, 0};
+    int     band_records[2] = '{0, 0};
     longint limit;
 
     // Every record of the engine waits behind the held port and then drains at one per cycle
@@ -1440,11 +1442,15 @@
     foreach (env.scoreboard.record_log[i]) begin
       if (i < FAIR_RECORDS) begin
         half_records[env.scoreboard.record_log[i][1]]++;
+        band_records[env.scoreboard.record_log[i][2]]++;
       end
     end
     dbe_log::check(half_records[0] >= FAIR_RECORDS * 3 / 8 && half_records[1] >= FAIR_RECORDS * 3 / 8,
                    $sformatf("records from both halves waiting: the first %0d taken are %0d and %0d by half",
                              FAIR_RECORDS, half_records[0], half_records[1]));
+    dbe_log::check(band_records[0] >= FAIR_RECORDS * 3 / 8 && band_records[1] >= FAIR_RECORDS * 3 / 8,
+                   $sformatf("records from both bands waiting: the first %0d taken are %0d north and %0d south",
+                             FAIR_RECORDS, band_records[0], band_records[1]));
     settle();
   endtask
 

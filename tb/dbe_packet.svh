@@ -19,6 +19,9 @@ class dbe_packet;
   logic [26:0]  flow;
   logic [255:0] data[];
   int           gap[];
+  // Slice named by the context ID of every beat after the first, which the
+  // top must ignore; -1 repeats the first beat's ID.
+  int           later_slice = -1;
 
   // ==========================================================================
   // Ingress and egress times, in clk_core cycles
@@ -107,6 +110,9 @@ class dbe_packet;
 
   function logic [63:0] ingress_meta(int beat);
     logic [63:0] meta = common_meta();
+    if (beat > 0 && later_slice >= 0) begin
+      meta[META_CONTEXT_LSB +: 3] = 3'(later_slice);
+    end
     meta[META_SOP] = (beat == 0) && kind != KIND_STRAY;
     meta[META_EOP] = (beat == beats - 1) && kind != KIND_STRAY;
     if (beat == beats - 1) begin

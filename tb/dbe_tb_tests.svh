@@ -1574,7 +1574,7 @@
     logic [31:0] status;
     logic [10:0] context_id;
 
-    watchdog = dbe_log::cycle + 40000;
+    watchdog = dbe_log::cycle + 55000;
     open_profiles();
     write_profile(11, limits(1023, 65535, 1, 1));
 
@@ -1635,8 +1635,151 @@
     read_status(status);
     dbe_log::check(status[15:8] === 8'h00, $sformatf("STATUS %h with the timer stopped and every context empty", status));
 
+    // DR-23 first beats to sleeping slices, back to back
+    first_edge_wakes();
+
+    // DR-23 packets dropped by the byte limit across a sleep
+    dropped_across_sleep();
+
     // DR-21 bursts among sleeping slices
     wake_bursts();
+  endtask
+
+  // Cycles in which a beat on the port meets ing_ready low
+  int ingress_stalls = 0;
+
+  task automatic count_ingress_stalls(ref bit counting);
+    while (counting) begin
+      @(posedge clk_core);
+      ingress_stalls += (ing_valid === 1'b1 && ing_ready !== 1'b1) ? 1 : 0;
+    end
+  endtask
+
+  task automatic expect_all_asleep(string what);
+    logic [31:0] status;
+    cycles(300);
+    read_status(status);
+    dbe_log::check(status[15:8] === 8'h00, $sformatf("STATUS %h %s, expected every slice clock stopped", status, what));
+  endtask
+
+  // ==========================================================================
+  // First beats to sleeping slices
+  // ==========================================================================
+  // With every slice asleep, one-beat packets to a north and a south slice and
+  // a three-beat packet to a third slice follow each other without a gap, so
+  // each first beat reaches its slice on the edges right after the gate opens.
+  // A wake costs no ingress cycle here.
+  task automatic first_edge_wakes();
+    longint    start_counts[COUNTERS];
+    longint    end_counts[COUNTERS];
+    dbe_packet round_packets[$];
+    bit        counting = 1;
+
+    expect_all_asleep("before the first-edge wakes");
+    read_counter_words(start_counts);
+    ingress_stalls = 0;
+    fork
+      count_ingress_stalls(counting);
+      begin
+        for (int round = 0; round < SLICES; round++) begin
+          int slices[3] = '{round, (round + 4) % SLICES, (round + 3) % SLICES};
+          round_packets.delete();
+          round_packets.push_back(env.send(context_of(slices[0], 80 + round), OPEN_QUIET, BEAT_BYTES));
+          round_packets.push_back(env.send(context_of(slices[1], 80 + round), OPEN_QUIET, 17));
+          round_packets.push_back(env.send(context_of(slices[2], 80 + round), OPEN_QUIET, 3 * BEAT_BYTES));
+          wait_ingress();
+          cycles(ADMIT_LATENCY + 20);
+          foreach (round_packets[i]) begin
+            env.release_context(round_packets[i].context_id);
+          end
+          for (int wait_cycles = 0; wait_cycles < 1000 && (round_packets[0].out_last < 0 ||
+               round_packets[1].out_last < 0 || round_packets[2].out_last < 0); wait_cycles++) begin
+            @(posedge clk_core);
+          end
+          expect_all_asleep($sformatf("after first-edge round %0d", round));
+        end
+        counting = 0;
+      end
+    join
+    dbe_log::check(ingress_stalls == 0,
+                   $sformatf("first beats to sleeping slices: ing_ready low under %0d beats", ingress_stalls));
+    settle();
+    read_counter_words(end_counts);
+    check_rise(end_counts, start_counts, EVENT_ADMITTED, 3 * SLICES, "first beats to sleeping slices");
+    check_rise(end_counts, start_counts, EVENT_SENT, 3 * SLICES, "first beats to sleeping slices");
+  endtask
+
+  // ==========================================================================
+  // Packets dropped across a sleep
+  // ==========================================================================
+  // A packet over the byte limit alone is dropped at its first beat, and an
+  // open dropped packet keeps no slice busy, so the slice may stop its clock
+  // in a 40-cycle gap before the packet's last beat. That beat must still
+  // reach the slice with no ingress cycle lost, and the packet behind it must
+  // be taken whole. The later beats name another slice in their context ID,
+  // which the top ignores.
+  localparam int DROP_GAP      = 40;
+  localparam int DROP_GAP_LONG = 200;
+
+  task automatic dropped_across_sleep();
+    longint      start_counts[COUNTERS];
+    longint      end_counts[COUNTERS];
+    dbe_packet   dropped[$];
+    dbe_packet   behind[$];
+    logic [31:0] status;
+    bit          counting = 1;
+    int          trials   = SLICES + 1;
+
+    write_profile(BYTES_100, limits(1023, 100));
+    expect_all_asleep("before the dropped packets");
+    read_counter_words(start_counts);
+    ingress_stalls = 0;
+    fork
+      count_ingress_stalls(counting);
+      begin
+        // The last trial's long gap lets STATUS show the slice asleep inside it
+        for (int trial = 0; trial < trials; trial++) begin
+          int        slice = (trial < SLICES) ? (7 * trial + 4) % SLICES : 7;
+          dbe_packet over  = env.packet(context_of(slice, 70 + trial), BYTES_100, 200);
+          over.gap[over.beats - 2] = (trial < SLICES) ? DROP_GAP : DROP_GAP_LONG;
+          over.later_slice         = (slice + 3) % SLICES;
+          env.push(over);
+          dropped.push_back(over);
+          behind.push_back(env.send(context_of(slice, 70 + trial), BYTES_100, 64));
+          if (trial == trials - 1) begin
+            while (over.first_cycle < 0) begin
+              @(posedge clk_core);
+            end
+            cycles(DROP_GAP_LONG / 2);
+            read_status(status);
+            dbe_log::note($sformatf("dropped packet across a sleep: STATUS %h inside the gap of slice %0d",
+                                    status, slice));
+          end
+
+          // Each slice is empty again before the next trial
+          wait_ingress();
+          cycles(ADMIT_LATENCY + 20);
+          env.release_context(behind[trial].context_id);
+          for (int wait_cycles = 0; wait_cycles < 1000 && behind[trial].out_last < 0; wait_cycles++) begin
+            @(posedge clk_core);
+          end
+          cycles(100);
+        end
+        counting = 0;
+      end
+    join
+    dbe_log::check(ingress_stalls == 0,
+                   $sformatf("packets dropped across a sleep: ing_ready low under %0d beats", ingress_stalls));
+    settle();
+    read_counter_words(end_counts);
+    check_rise(end_counts, start_counts, EVENT_DROPPED, trials, "packets dropped across a sleep");
+    check_rise(end_counts, start_counts, EVENT_ADMITTED, trials, "packets behind those dropped across a sleep");
+    check_rise(end_counts, start_counts, EVENT_SENT, trials, "packets behind those dropped across a sleep");
+    foreach (behind[i]) begin
+      dbe_log::check(dropped[i].fate == FATE_DROPPED && behind[i].fate == FATE_SENT,
+                     $sformatf("packets dropped across a sleep: %s ended %s, %s ended %s", dropped[i].describe(),
+                               dropped[i].fate.name(), behind[i].describe(), behind[i].fate.name()));
+    end
   endtask
 
   // Each burst is one packet of 24 beats, and the slices take turns, so a

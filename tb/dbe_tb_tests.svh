@@ -118,7 +118,7 @@
     logic [10:0] context_id;
     logic [10:0] other;
 
-    watchdog = dbe_log::cycle + 70000;
+    watchdog = dbe_log::cycle + 110000;
     open_profiles();
     write_profile(2, limits(5, 65535, 0, 1));
     write_profile(3, limits(1023, 1000, 0, 1));
@@ -184,6 +184,8 @@
     // DR-13 free pages in one bank
     free_pages_in_one_bank(5, 0);
     free_pages_in_one_bank(6, 1);
+    pairs_in_each_bank(0);
+    pairs_in_each_bank(7);
 
     drops_under_release(3);
     count_past_256();
@@ -241,6 +243,62 @@
       void'(env.send(held[join_walked ? 2 * (k % 2) : k % 2], OPEN_QUIET, env.generator.range(1, BEAT_BYTES)));
     end
     settle();
+    foreach (held[j]) begin
+      env.release_context(held[j]);
+    end
+    settle();
+  endtask
+
+  // ==========================================================================
+  // Packets of one and two pages with one bank free
+  // ==========================================================================
+  // One-beat packets to four contexts in turn leave each context holding one
+  // bank. Each context is released in turn, so that every bank of the slice
+  // is once the only one with pages to give, whichever bank the slice took
+  // first. A context then takes 120 packets, a three-beat one in every 3, and
+  // is released every 24 cycles. With more than 100 pages free, none may be
+  // dropped. The released context then fills its bank again.
+  localparam int PAIRS_PACKETS  = 120;
+  localparam int PAIRS_INTERVAL = 24;
+
+  task automatic pairs_in_each_bank(int slice);
+    logic [10:0] held[4];
+    logic [10:0] chased = context_of(slice, 30);
+    longint      start_counts[COUNTERS];
+    longint      end_counts[COUNTERS];
+
+    foreach (held[j]) begin
+      held[j] = context_of(slice, 20 + j);
+    end
+    for (int k = 0; k < PAGES - PAGE_RESERVE; k++) begin
+      void'(env.send(held[k % 4], OPEN_QUIET, env.generator.range(1, BEAT_BYTES)));
+    end
+    wait_ingress();
+    cycles(ADMIT_LATENCY + 20);
+
+    foreach (held[j]) begin
+      env.release_context(held[j]);
+      settle();
+      read_counter_words(start_counts);
+      for (int k = 0; k < PAIRS_PACKETS; k++) begin
+        void'(env.send(chased, OPEN_QUIET, (k % 3 == 2) ? env.generator.range(2 * BEAT_BYTES + 1, 3 * BEAT_BYTES)
+                                                        : env.generator.range(1, BEAT_BYTES)));
+      end
+      while (env.ingress_queue.size() > 0) begin
+        cycles(PAIRS_INTERVAL);
+        env.release_context(chased);
+      end
+      wait_ingress();
+      cycles(ADMIT_LATENCY + 20);
+      read_counter_words(end_counts);
+      check_rise(end_counts, start_counts, EVENT_DROPPED, 0,
+                 $sformatf("packets of one and two pages in slice %0d with the bank of context %0d free", slice, held[j]));
+      env.release_context(chased);
+      settle();
+      repeat ((PAGES - PAGE_RESERVE) / 4) void'(env.send(held[j], OPEN_QUIET, env.generator.range(1, BEAT_BYTES)));
+      wait_ingress();
+      cycles(ADMIT_LATENCY + 20);
+    end
     foreach (held[j]) begin
       env.release_context(held[j]);
     end

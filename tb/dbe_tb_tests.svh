@@ -118,7 +118,7 @@
     logic [10:0] context_id;
     logic [10:0] other;
 
-    watchdog = dbe_log::cycle + 110000;
+    watchdog = dbe_log::cycle + 130000;
     open_profiles();
     write_profile(2, limits(5, 65535, 0, 1));
     write_profile(3, limits(1023, 1000, 0, 1));
@@ -186,6 +186,9 @@
     free_pages_in_one_bank(6, 1);
     pairs_in_each_bank(0);
     pairs_in_each_bank(7);
+
+    // First beats that wait behind a held slice until their own slice stops
+    first_beats_behind_held_slice();
 
     drops_under_release(3);
     count_past_256();
@@ -299,6 +302,74 @@
       wait_ingress();
       cycles(ADMIT_LATENCY + 20);
     end
+    foreach (held[j]) begin
+      env.release_context(held[j]);
+    end
+    settle();
+  endtask
+
+  // ==========================================================================
+  // First beats behind a held slice
+  // ==========================================================================
+  // Slice 6 has free pages in one bank only, and a release walks 60 pages of
+  // that bank while one-beat packets to another context of the slice arrive,
+  // so its writer waits on the walker and the west stage holds its beats. A
+  // one-beat first packet to a sleeping slice follows a swept number of them,
+  // so that in some rounds it waits behind the held beats until its slice has
+  // stopped again and must be woken from the west stage.
+  localparam int HELD_SLICE  = 6;
+  localparam int HELD_ROUNDS = 21;
+
+  task automatic first_beats_behind_held_slice();
+    logic [10:0] held[4];
+    logic [10:0] walked = context_of(HELD_SLICE, 31);
+    logic [10:0] loaded = context_of(HELD_SLICE, 32);
+    longint      start_counts[COUNTERS];
+    longint      end_counts[COUNTERS];
+    logic [31:0] status;
+
+    foreach (held[j]) begin
+      held[j] = context_of(HELD_SLICE, 20 + j);
+    end
+    for (int k = 0; k < PAGES - PAGE_RESERVE; k++) begin
+      void'(env.send(held[k % 4], OPEN_QUIET, env.generator.range(1, BEAT_BYTES)));
+    end
+    wait_ingress();
+    cycles(ADMIT_LATENCY + 20);
+    env.release_context(held[3]);
+    settle();
+
+    read_counter_words(start_counts);
+    for (int round = 0; round < HELD_ROUNDS; round++) begin
+      int          late_slice = (HELD_SLICE + 1 + round % (SLICES - 1)) % SLICES;
+      logic [10:0] late       = context_of(late_slice, 40 + round);
+      dbe_packet   last;
+      dbe_packet   woken;
+
+      repeat (60) void'(env.send(walked, OPEN_QUIET, env.generator.range(1, BEAT_BYTES)));
+      wait_ingress();
+      cycles(ADMIT_LATENCY + 20);
+      read_status(status);
+      dbe_log::check(!status[8 + late_slice], $sformatf("STATUS %h before round %0d, expected slice %0d stopped",
+                                                        status, round, late_slice));
+
+      env.release_context(walked);
+      repeat (2 * round) void'(env.send(loaded, OPEN_QUIET, env.generator.range(1, BEAT_BYTES)));
+      woken = env.send(late, OPEN_QUIET, env.generator.range(1, BEAT_BYTES));
+      repeat (20) last = env.send(loaded, OPEN_QUIET, env.generator.range(1, BEAT_BYTES));
+      wait_ingress();
+      cycles(ADMIT_LATENCY + 20);
+      env.release_context(loaded);
+      env.release_context(late);
+      for (int wait_cycles = 0; wait_cycles < 2000 && (last.out_last < 0 || woken.out_last < 0); wait_cycles++) begin
+        @(posedge clk_core);
+      end
+      dbe_log::check(woken.fate == FATE_SENT, $sformatf("first beat behind a held slice, round %0d: %s not sent",
+                                                        round, woken.describe()));
+    end
+    settle();
+    read_counter_words(end_counts);
+    check_rise(end_counts, start_counts, EVENT_DROPPED, 0, "first beats behind a held slice");
     foreach (held[j]) begin
       env.release_context(held[j]);
     end

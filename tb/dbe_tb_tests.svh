@@ -118,7 +118,7 @@
     logic [10:0] context_id;
     logic [10:0] other;
 
-    watchdog = dbe_log::cycle + 130000;
+    watchdog = dbe_log::cycle + 150000;
     open_profiles();
     write_profile(2, limits(5, 65535, 0, 1));
     write_profile(3, limits(1023, 1000, 0, 1));
@@ -314,11 +314,13 @@
   // Slice 6 has free pages in one bank only, and a release walks 60 pages of
   // that bank while one-beat packets to another context of the slice arrive,
   // so its writer waits on the walker and the west stage holds its beats. A
-  // one-beat first packet to a sleeping slice follows a swept number of them,
-  // so that in some rounds it waits behind the held beats until its slice has
-  // stopped again and must be woken from the west stage.
+  // one-beat first packet to a sleeping slice follows 26 to 30 of them, which
+  // brackets the start of the hold, so that it waits behind the held beats
+  // until its slice has stopped again and must be woken from the west stage.
+  // Each of the seven other slices takes each offset.
   localparam int HELD_SLICE  = 6;
-  localparam int HELD_ROUNDS = 21;
+  localparam int HELD_AHEAD  = 26;
+  localparam int HELD_ROUNDS = 5 * (SLICES - 1);
 
   task automatic first_beats_behind_held_slice();
     logic [10:0] held[4];
@@ -342,6 +344,7 @@
     read_counter_words(start_counts);
     for (int round = 0; round < HELD_ROUNDS; round++) begin
       int          late_slice = (HELD_SLICE + 1 + round % (SLICES - 1)) % SLICES;
+      int          ahead      = HELD_AHEAD + round / (SLICES - 1);
       logic [10:0] late       = context_of(late_slice, 40 + round);
       dbe_packet   last;
       dbe_packet   woken;
@@ -354,7 +357,7 @@
                                                         status, round, late_slice));
 
       env.release_context(walked);
-      repeat (2 * round) void'(env.send(loaded, OPEN_QUIET, env.generator.range(1, BEAT_BYTES)));
+      repeat (ahead) void'(env.send(loaded, OPEN_QUIET, env.generator.range(1, BEAT_BYTES)));
       woken = env.send(late, OPEN_QUIET, env.generator.range(1, BEAT_BYTES));
       repeat (20) last = env.send(loaded, OPEN_QUIET, env.generator.range(1, BEAT_BYTES));
       wait_ingress();
@@ -364,8 +367,8 @@
       for (int wait_cycles = 0; wait_cycles < 2000 && (last.out_last < 0 || woken.out_last < 0); wait_cycles++) begin
         @(posedge clk_core);
       end
-      dbe_log::check(woken.fate == FATE_SENT, $sformatf("first beat behind a held slice, round %0d: %s not sent",
-                                                        round, woken.describe()));
+      dbe_log::check(woken.fate == FATE_SENT, $sformatf("first beat behind a held slice, %0d packets ahead: %s not sent",
+                                                        ahead, woken.describe()));
     end
     settle();
     read_counter_words(end_counts);
@@ -1841,9 +1844,9 @@
   // ==========================================================================
   // Packets dropped across a sleep
   // ==========================================================================
-  // A packet over the byte limit alone is dropped at its first beat, and an
-  // open dropped packet keeps no slice busy, so the slice may stop its clock
-  // in a 40-cycle gap before the packet's last beat. That beat must still
+  // A packet over the byte limit alone is dropped at its first beat, and the
+  // slice may stop its clock in a 40-cycle gap before the packet's last beat
+  // unless an open dropped packet keeps it busy. That beat must still
   // reach the slice with no ingress cycle lost, and the packet behind it must
   // be taken whole. The later beats name another slice in their context ID,
   // which the top ignores.
@@ -1866,7 +1869,7 @@
     fork
       count_ingress_stalls(counting);
       begin
-        // The last trial's long gap lets STATUS show the slice asleep inside it
+        // The last trial's long gap leaves room for a STATUS read inside it
         for (int trial = 0; trial < trials; trial++) begin
           int        slice = (trial < SLICES) ? (7 * trial + 4) % SLICES : 7;
           dbe_packet over  = env.packet(context_of(slice, 70 + trial), BYTES_100, 200);

@@ -117,7 +117,10 @@ DDN records            all fields, a first-packet record exactly once for
                        with a count of 1, and an expired record inside its
                        window, with the head packet and the count, after the
                        first-packet record and never for a context under
-                       release
+                       release, and both bands served while both have records
+                       waiting
+Commands               every command queued is transferred, and the rises of
+                       counters 2, 3 and 7 across a held command queue
 Counters               all eight against the model after every drain, with
                        admitted plus dropped equal to packets received and
                        admitted equal to sent plus freed
@@ -132,7 +135,10 @@ APB                    register map, error response and zero read data, wait
 Clock gating           STATUS slice clock bits against which slices hold
                        packets, and a stopped clock before bursts to a slice
 Ingress across wakes   1,000 beats per 1,000 cycles while bursts move among
-                       sleeping slices
+                       sleeping slices, ``ing_ready`` high under every beat
+                       to a sleeping slice and under the later beats of a
+                       dropped packet, and a first beat that waited behind a
+                       held slice sent
 Page store             a fill of 508 pages in 64 packets to one context, under
                        a profile whose packet and byte limits are exactly
                        those, is admitted whole after the cases that walk
@@ -147,9 +153,9 @@ Page store             a fill of 508 pages in 64 packets to one context, under
 
 The twelve runs are listed below with the review findings they cover. DR-1 to
 DR-18 are the findings of the design review, DR-13 to DR-18 being the later
-cases, and DR-21 is a later finding on the cost of a wake at ingress. The same
-numbers label the cases in ``dbe_tb_tests.svh``, and the protocol-model cases
-of section 3.2 are labelled there by their names.
+cases, and DR-21 to DR-23 are findings on the revised top floorplan (Design
+Review, section 4). The same numbers label the cases in ``dbe_tb_tests.svh``,
+and the protocol-model cases of section 3.2 are labelled there by their names.
 
 ==================  ==========================================================  ===========================
 Run                 Contents                                                    Findings
@@ -167,15 +173,18 @@ Run                 Contents                                                    
                     unwritten profile, full page store, ingress into a slice
                     under release near a full store, index out of range,
                     arrival at the packet limit under a release, arrivals at
-                    the packet limit during a long release
+                    the packet limit during a long release, pairs of pages
+                    with each bank of slices 0 and 7 free in turn, first
+                    beats behind a slice held by its walker
 ``release``         back-to-back packets to a context under release, pauses     DR-1, DR-2, DR-3, DR-4,
-                    inside packets under release, discard and expiry while a    DR-9, DR-14, DR-15
-                    long packet arrives, command pairs on one context,
+                    inside packets under release, discard and expiry while a    DR-9, DR-14, DR-15,
+                    long packet arrives, command pairs on one context,          DR-22
                     one-beat A-x-x-A and A-x-A, one-beat packets alternating
                     between two contexts, discard then release on one
                     context, pipeline A-x-x-A on one context, arrival while
                     the last page is walked, releases at the page writer's
-                    heels, full page store of slice 0
+                    heels, held command queues of slices 7 and 4, full page
+                    store of slice 0
 ``expiry``          first packets to every context of one slice alternating     DR-6, DR-14, DR-16
                     expiry 1 and 3, a context that never expires, an expiry
                     skipped under a release held by egress back-pressure,
@@ -186,16 +195,19 @@ Run                 Contents                                                    
                     of a malformed packet, page-store capacity before and
                     after, discard into a packet still being written, late
                     end under a walk, full page store of slice 0
-``backpressure``    egress held 3,000 cycles, egress ready 30%, records held     DR-14, DR-16
+``backpressure``    egress held 3,000 cycles, egress ready 30%, records held     DR-14, DR-16, DR-22
                     3,500 cycles with releases and expiries waiting, records
                     and egress at random, commands held behind a stalled
                     release, release behind an unbuilt record, command start
-                    racing a first packet
-``clock_gate``      commands and packets to sleeping slices, a slice holding    DR-10, DR-21
+                    racing a first packet, records of the south row under
+                    single-cycle stalls
+``clock_gate``      commands and packets to sleeping slices, a slice holding    DR-10, DR-21, DR-23
                     a packet across an idle period, wake and sleep around the
                     closing count, ticks to sleeping slices and an expiry,
-                    then bursts of 24 beats among slices that sleep between
-                    their bursts, rate window of 4,800 cycles
+                    first beats back to back to sleeping slices, packets
+                    dropped by the byte limit with a 40-cycle gap before
+                    their end, then bursts of 24 beats among slices that
+                    sleep between their bursts, rate window of 4,800 cycles
 ``apb``             ID, CONFIG, STATUS, unmapped and unaligned addresses,       DR-11, DR-12
                     writes to read-only registers, refused tick periods and
                     expiry 63, profile write under traffic, counter capture
@@ -264,6 +276,76 @@ the input buffer and reads records that still wait in the queue, whose fields
 must reach egress intact. The case keeps to one-beat packets, because
 two-page packets in this state met the finding of ``paired_page_drop``
 (section 4.2) when the case was written.
+
+The held command queues of DR-22 run in the ``release`` run, at both ends of
+the south row. In slice 7 the release of a context A, which holds four packets
+of 1,024 bytes, waits on held egress, and the discard of A behind it holds the
+slice's command queue. Releases of eight more contexts of the slice follow,
+each context holding one packet, so that the queue and then the command stage
+of the top fill, and ``cmd_ready`` must fall within 400 cycles. In slice 4 a
+discard of 60 packets of 512 bytes runs while the release of the same context
+and eight more releases wait behind it. Every command must be transferred,
+every packet of the released contexts sent, and counters 2, 3 and 7 must rise
+by exactly what the commands give, so a command lost between the port and the
+slice fails the case. The command port was held for 392 or 393 of the 400
+cycles in slice 7 (seeds 1 to 3).
+
+The records of the south row (DR-22) end the ``backpressure`` run. One-beat
+first packets with notify enable go to slices 4 to 7 in turn, 96 to each, at
+one a cycle, so that the south group has a record to offer in every cycle.
+``ddn_ready`` falls in single cycles, never two in a row, after about half of
+its high cycles, which gave about 200 low cycles while the 384 records left.
+Exactly one record is due for each packet, and the case requires 384 records
+taken at the port and a rise of 384 in counter 4.
+
+The slot that expires behind held records also checks the two bands. Each of
+slices 0 to 3 and slices 4 to 7 must have at least 48 of the first 128 records
+taken, because the port picks round-robin between the groups of the two bands
+(Specification, section 4.1).
+
+The first beats to sleeping slices (DR-23) run in ``clock_gate`` once STATUS
+has shown every slice clock stopped. In each of eight rounds, a one-beat
+packet to slice r, a one-beat packet to slice r + 4 and a three-beat packet to
+slice r + 3 (mod 8) follow each other on the port without a gap, so every
+first beat reaches a slice whose gate opens for it. The packets are released,
+and STATUS must show every clock stopped again before the next round.
+``ing_ready`` must be high under every beat of the case, and all 24 packets
+must be sent whole.
+
+The packets dropped across a sleep (DR-23) follow. Each slice in turn takes a
+packet of 200 bytes under a byte limit of 100, so that the packet is dropped,
+with 40 idle cycles on the port before its last beat. Its later beats name
+another slice in their context ID, which the top must ignore (Interface,
+section 3.2), and a packet of 64 bytes to the same context follows at once. A
+ninth packet, to slice 7, has a gap of 200 cycles with a STATUS read inside
+it. ``ing_ready`` must be high under every beat, counter 1 must rise by 9, and
+the nine packets behind must be admitted and sent. DR-23 asks for directed
+tests of both cases, but together they take about 10,000 cycles, so they run
+in ``clock_gate`` and sign-off holds them.
+
+The pairs of pages with each bank free (``limits``) fill slices 0 and 7 bank
+by bank with one-beat packets to four contexts, as ``paired_page_sweep`` does
+in slice 2 (section 4.2). Each of the four contexts is released in turn, so
+that every bank of the slice is once the only one with pages to give,
+whichever bank the slice took first, and the context then fills its bank
+again. In each turn a fifth context takes 120 packets, a three-beat one in
+every 3, and is released every 24 cycles. With more than 100 pages free, no
+packet may be dropped (Interface, section 5.1).
+
+The first beats behind a held slice follow in ``limits``. Slice 6 is filled
+bank by bank in the same way, and one of its four contexts is released, so
+that one bank has free pages. In each of 35 rounds a context of slice 6 takes
+60 one-beat packets in that bank and is released, and one-beat packets to
+another context of slice 6 arrive meanwhile. The writer then waits on the
+walker in the one bank, so the west stage of the top holds beats for slice 6.
+A one-beat first packet to a sleeping slice (STATUS is read first) follows 26
+to 30 of those packets, which brackets the start of the hold, so that it waits
+behind them until its own slice has stopped again and must be woken from the
+west stage (Interface, section 3.2). Each of the seven other slices takes each
+offset, and every such packet must be sent. The offsets were found on the
+present RTL, where a first packet behind 27 to 29 packets met its slice
+stopped, and they move with the walker's timing. The two cases add about
+56,000 cycles and 0.7 s in Verilator to ``limits``.
 
 3.2 Protocol-Model Cases
 ------------------------
@@ -363,28 +445,22 @@ states and from all ones, and all 24 items pass. The workload gives 1,000
 beats per 1,000 cycles on ingress and on egress, and one slice alone reaches
 1,000 in and out with 16-beat, 2-beat and one-beat packets.
 
-The bursts among sleeping slices fail on the present RTL, so ``clock_gate`` is
-a listed miss. Every other run passes. Sign-off's bench check on the present
-RTL and testbench (run ``so_tb_today``) reports the failure below.
+On the present RTL, which raises the wake at the ingress port for every beat
+and has a reset register per unit of the top, all twelve runs pass in
+sign-off's bench check with the cases of DR-22 and DR-23 (run
+``so_tb2_bench3``), as the extract below shows. The twelve runs take 6.8 s of
+Verilator together, against 5.0 s before these cases.
 
 .. code-block:: text
 
-   FAIL  bench        15 of 16 items passed, 140 s
-   FIGURE wake_ingress_beats_per_kcycle 773
-   FIGURE wake_bursts 155
-   FIGURE wake_bursts_seen_asleep 155
-   23110.880 ns cycle 20801 ERROR bursts among sleeping slices: ingress 773 beats per 1000 cycles, not 1000
+   PASS  bench        16 of 16 items passed, 180 s
+   bench_wake_ingress_beats_per_kcycle=1000 bench_wake_bursts=200 bench_wake_bursts_seen_asleep=200
 
-All 155 bursts of the window were proven asleep. A burst of 24 beats then takes
-31 cycles at the port, because each wake holds the first beat at the west stage
-for the seven cycles that Top Microarchitecture gives in section 7.2. The miss
-stays until a wake is raised at the ingress port stage and the stages up to the
-slice cover the opening of the gate. With the RTL of that change merged into a
-copy of this testbench, all twelve runs pass in sign-off's bench check (run
-``so_tb_bench``), and the case reaches 1,000 beats per 1,000 cycles with all
-200 bursts of the window proven asleep. Before every burst there, a read that
-ended at least 28 cycles ahead of its first beat already showed the slice clock
-stopped (seeds 1 to 3).
+The bursts among sleeping slices were a listed miss on the RTL before the
+early wake (run ``so_tb_today``), at 773 beats per 1,000 cycles with all 155
+bursts of the window proven asleep, because each wake held the first beat at
+the west stage for seven cycles. They now reach 1,000 with all 200 bursts
+proven asleep.
 
 The model accepts an extra expiry latency (``expiry_slack``) in the runs that
 load a slice or hold the record port while contexts expire, because an armed
@@ -483,6 +559,30 @@ cycles in the window. The protocol-model cases have not been run against a
 design with their rule removed. ``make check-directed`` was seen to pass a run
 that passes (``apb``) and to fail a test that does not exist.
 
+Each check of the cases of DR-22 and DR-23, the band check and the checks of
+the two new cases of ``limits`` were also seen to fail, in a copy of the
+testbench outside the project in which a plusarg turned one expectation wrong
+at a time. All 28 checks failed in turn on the present RTL, each at its own
+case. They are the command counts, the counter rises and the fall of
+``cmd_ready`` of both held queues, the record count, the rises of counters 0
+and 4 and the record of each packet under single-cycle stalls, the half and
+band splits, the counter rises, STATUS reads and ``ing_ready`` of the first
+beats to sleeping slices, the counter rises, fates and ``ing_ready`` of the
+packets dropped across a sleep, the drops of the pairs of pages, and the
+drops, STATUS read and packet sent of the first beats behind a held slice.
+
+Four checks were also seen to fail on a bad design, in copies of the RTL
+outside the project. The band check failed with 128 north and 0 south records
+when the port's pick between the bands favoured the north group, as mutant 27
+makes it. The check of ``ing_ready`` under first beats to sleeping slices
+failed at 112 low cycles on the RTL of commit 5736cd7, which held each first
+beat at the west stage until the gate opened. The check of the pairs of pages
+failed, with a three-beat packet dropped in slice 0 or slice 7, when the
+refill check of the page writer was changed as mutants 0 and 105 change it.
+The check that a first beat behind a held slice is sent failed, with a packet
+behind 27 packets of slice 6 lost, when early ready was raised in every gate
+state as mutant 17 raises it.
+
 4.4 Coverage
 ------------
 
@@ -510,7 +610,7 @@ the run folder named in the table. The bar is 26 of 30 over all modules and
 Level    All         Control   Run
 =======  ==========  ========  ===============
 slice    26 of 30    16 of 20  signoff-slice-8
-top      26 of 30    17 of 20  src-top-8
+top      27 of 30    18 of 20  so_tb2_mut3
 =======  ==========  ========  ===============
 
 The walk at the page writer's heels (section 3.1) catches two slice mutants in
@@ -535,6 +635,28 @@ yet.
 * Mutant 26 sets bit 6 of the context table's write data in cycles with no
   write enabled.
 
+The top's draw changed with the reset register per unit of the top and the
+early ready decoded from the gate state. The testbench before the cases of
+DR-22 and DR-23 caught 24 of 30 of it over all modules and 17 of 20 in control
+logic (run ``so_tb2_mut_base``), under the bar. Three cases added since catch
+four mutants of that draw.
+
+* Mutant 27 makes the port's round-robin pick between the two band groups of
+  the notification merge favour the north group whenever it has a record. The
+  band check of the slot that expires behind held records (``backpressure``)
+  then sees 128 north and 0 south records.
+* Mutants 0 and 105 change the refill check by which the page writer leaves
+  ready pages to first beats. Mutant 0 reads the FIFO count of bank 2 for bank
+  3 in slice 7, and mutant 105 ignores the count of bank 0 in slice 0. The
+  pairs of pages with each bank free (``limits``) catch both in the turn in
+  which that bank alone has pages, where the writer takes a ready page that
+  the next first beat needs and a three-beat packet is dropped.
+* Mutant 17 raises early ready in every gate state in which the permit of two
+  cycles before was low, so also in ASLEEP. A first beat that waited behind a
+  held slice until its own slice stopped is then sent at once, reaches the
+  slice pins before the gate opens and is lost. The first beats behind a held
+  slice (``limits``) catch it.
+
 Two cases catch control mutants of the top's draw. In the byte limit under a
 release (``limits``), a packet of 101 bytes must be dropped while the walk of
 its context has fetched part of twelve packets of 8 bytes. Mutant 101 selects
@@ -549,8 +671,9 @@ slice 5. In four of every eight tick periods a context is then armed four
 ticks early or late, and no earlier case checked an expiry of slice 5 armed in
 such a period.
 
-Seven mutants of the top's draw survive. Two change no output, and five need
-states that no run of the twelve reaches.
+Five mutants of the top's draw survive. Mutants 1, 13 and 92 change nothing
+that a check at the ports may require, and mutants 8 and 102 need states that
+no run of the twelve reaches.
 
 * Mutant 1 removes the APB reset of the request data toward the core. The
   core takes that data only at the first ``clk_core`` edge at which the
@@ -564,21 +687,11 @@ states that no run of the twelve reaches.
   reset leaves in it is never taken.
 * Mutant 13 holds bit 7 of the seen register of the reset stage at 1, so
   initialization counts as done once slices 0 to 6 have raised their readies.
-  Every slice leaves reset at the same edge from one register, counts the same
-  128 cycles of initialization and raises its ready in the same cycle, and the
+  Every slice leaves reset at the same edge, from registers that one trunk
+  register loads, counts the same 128 cycles of initialization and raises its
+  ready in the same cycle, and the
   root clock gates keep every slice running until initialization is done. Bit
   7 is therefore always set in the cycle in which bits 0 to 6 are.
-* Mutants 0 and 105 change the refill check by which the page writer leaves
-  ready pages to first beats. Mutant 0 reads the FIFO count of bank 2 for
-  bank 3 in slice 7, and mutant 105 ignores the count of bank 0 in slice 0.
-  Either shows only when every free page of the slice lies in that bank and
-  the writer asks for a page in a cycle in which a first page takes one of the
-  bank's last ready pages. That is the state of ``paired_page_sweep``
-  (section 4.2), which is a directed test and not one of the twelve runs. On
-  the RTL of a3a930b, a scratch copy of the testbench caught both mutants in
-  this state, in slices 0 and 7, with patterns that the RTL passed by the
-  alignment of its packets. The twelve runs do not yet send such patterns on
-  the RTL with the fix.
 * Mutant 8 lets retire free the pages of a dropped packet while its record
   write still waits in the record queue. This shows only if the page returns
   as the first page of a new packet while the old write waits in a higher
@@ -634,4 +747,13 @@ The following is not checked by these runs:
 * a wake by a command or a tick under full ingress, and bursts among sleeping
   slices of any length other than 24 beats,
 * the state of a slice clock between two STATUS reads. The sleep check proves
-  a sample of bursts asleep and does not show when each gate closed or opened.
+  a sample of bursts asleep and does not show when each gate closed or opened,
+* a later beat of a dropped packet that meets its slice stopped. On the
+  present RTL a slice keeps its clock through the gap of a dropped packet (a
+  STATUS read 100 cycles into a 200-cycle gap shows slice 7 running), and
+  Specification section 12 does not say whether an open dropped packet keeps
+  ``busy`` high, so the cases of DR-23 judge ``ing_ready`` and the packets
+  behind and do not require the slice to stop,
+* the three ingress cycles at most that a first beat may lose when it waits
+  behind a held slice until its own slice has stopped again, which are not
+  counted because the held slice stalls the port anyway.

@@ -118,7 +118,7 @@
     logic [10:0] context_id;
     logic [10:0] other;
 
-    watchdog = dbe_log::cycle + 70000;
+    watchdog = dbe_log::cycle + 150000;
     open_profiles();
     write_profile(2, limits(5, 65535, 0, 1));
     write_profile(3, limits(1023, 1000, 0, 1));
@@ -184,6 +184,11 @@
     // DR-13 free pages in one bank
     free_pages_in_one_bank(5, 0);
     free_pages_in_one_bank(6, 1);
+    pairs_in_each_bank(0);
+    pairs_in_each_bank(7);
+
+    // First beats that wait behind a held slice until their own slice stops
+    first_beats_behind_held_slice();
 
     drops_under_release(3);
     count_past_256();
@@ -241,6 +246,133 @@
       void'(env.send(held[join_walked ? 2 * (k % 2) : k % 2], OPEN_QUIET, env.generator.range(1, BEAT_BYTES)));
     end
     settle();
+    foreach (held[j]) begin
+      env.release_context(held[j]);
+    end
+    settle();
+  endtask
+
+  // ==========================================================================
+  // Packets of one and two pages with one bank free
+  // ==========================================================================
+  // One-beat packets to four contexts in turn leave each context holding one
+  // bank. Each context is released in turn, so that every bank of the slice
+  // is once the only one with pages to give, whichever bank the slice took
+  // first. A context then takes 120 packets, a three-beat one in every 3, and
+  // is released every 24 cycles. With more than 100 pages free, none may be
+  // dropped. The released context then fills its bank again.
+  localparam int PAIRS_PACKETS  = 120;
+  localparam int PAIRS_INTERVAL = 24;
+
+  task automatic pairs_in_each_bank(int slice);
+    logic [10:0] held[4];
+    logic [10:0] chased = context_of(slice, 30);
+    longint      start_counts[COUNTERS];
+    longint      end_counts[COUNTERS];
+
+    foreach (held[j]) begin
+      held[j] = context_of(slice, 20 + j);
+    end
+    for (int k = 0; k < PAGES - PAGE_RESERVE; k++) begin
+      void'(env.send(held[k % 4], OPEN_QUIET, env.generator.range(1, BEAT_BYTES)));
+    end
+    wait_ingress();
+    cycles(ADMIT_LATENCY + 20);
+
+    foreach (held[j]) begin
+      env.release_context(held[j]);
+      settle();
+      read_counter_words(start_counts);
+      for (int k = 0; k < PAIRS_PACKETS; k++) begin
+        void'(env.send(chased, OPEN_QUIET, (k % 3 == 2) ? env.generator.range(2 * BEAT_BYTES + 1, 3 * BEAT_BYTES)
+                                                        : env.generator.range(1, BEAT_BYTES)));
+      end
+      while (env.ingress_queue.size() > 0) begin
+        cycles(PAIRS_INTERVAL);
+        env.release_context(chased);
+      end
+      wait_ingress();
+      cycles(ADMIT_LATENCY + 20);
+      read_counter_words(end_counts);
+      check_rise(end_counts, start_counts, EVENT_DROPPED, 0,
+                 $sformatf("packets of one and two pages in slice %0d with the bank of context %0d free", slice, held[j]));
+      env.release_context(chased);
+      settle();
+      repeat ((PAGES - PAGE_RESERVE) / 4) void'(env.send(held[j], OPEN_QUIET, env.generator.range(1, BEAT_BYTES)));
+      wait_ingress();
+      cycles(ADMIT_LATENCY + 20);
+    end
+    foreach (held[j]) begin
+      env.release_context(held[j]);
+    end
+    settle();
+  endtask
+
+  // ==========================================================================
+  // First beats behind a held slice
+  // ==========================================================================
+  // Slice 6 has free pages in one bank only, and a release walks 60 pages of
+  // that bank while one-beat packets to another context of the slice arrive,
+  // so its writer waits on the walker and the west stage holds its beats. A
+  // one-beat first packet to a sleeping slice follows 26 to 30 of them, which
+  // brackets the start of the hold, so that it waits behind the held beats
+  // until its slice has stopped again and must be woken from the west stage.
+  // Each of the seven other slices takes each offset.
+  localparam int HELD_SLICE  = 6;
+  localparam int HELD_AHEAD  = 26;
+  localparam int HELD_ROUNDS = 5 * (SLICES - 1);
+
+  task automatic first_beats_behind_held_slice();
+    logic [10:0] held[4];
+    logic [10:0] walked = context_of(HELD_SLICE, 31);
+    logic [10:0] loaded = context_of(HELD_SLICE, 32);
+    longint      start_counts[COUNTERS];
+    longint      end_counts[COUNTERS];
+    logic [31:0] status;
+
+    foreach (held[j]) begin
+      held[j] = context_of(HELD_SLICE, 20 + j);
+    end
+    for (int k = 0; k < PAGES - PAGE_RESERVE; k++) begin
+      void'(env.send(held[k % 4], OPEN_QUIET, env.generator.range(1, BEAT_BYTES)));
+    end
+    wait_ingress();
+    cycles(ADMIT_LATENCY + 20);
+    env.release_context(held[3]);
+    settle();
+
+    read_counter_words(start_counts);
+    for (int round = 0; round < HELD_ROUNDS; round++) begin
+      int          late_slice = (HELD_SLICE + 1 + round % (SLICES - 1)) % SLICES;
+      int          ahead      = HELD_AHEAD + round / (SLICES - 1);
+      logic [10:0] late       = context_of(late_slice, 40 + round);
+      dbe_packet   last;
+      dbe_packet   woken;
+
+      repeat (60) void'(env.send(walked, OPEN_QUIET, env.generator.range(1, BEAT_BYTES)));
+      wait_ingress();
+      cycles(ADMIT_LATENCY + 20);
+      read_status(status);
+      dbe_log::check(!status[8 + late_slice], $sformatf("STATUS %h before round %0d, expected slice %0d stopped",
+                                                        status, round, late_slice));
+
+      env.release_context(walked);
+      repeat (ahead) void'(env.send(loaded, OPEN_QUIET, env.generator.range(1, BEAT_BYTES)));
+      woken = env.send(late, OPEN_QUIET, env.generator.range(1, BEAT_BYTES));
+      repeat (20) last = env.send(loaded, OPEN_QUIET, env.generator.range(1, BEAT_BYTES));
+      wait_ingress();
+      cycles(ADMIT_LATENCY + 20);
+      env.release_context(loaded);
+      env.release_context(late);
+      for (int wait_cycles = 0; wait_cycles < 2000 && (last.out_last < 0 || woken.out_last < 0); wait_cycles++) begin
+        @(posedge clk_core);
+      end
+      dbe_log::check(woken.fate == FATE_SENT, $sformatf("first beat behind a held slice, %0d packets ahead: %s not sent",
+                                                        ahead, woken.describe()));
+    end
+    settle();
+    read_counter_words(end_counts);
+    check_rise(end_counts, start_counts, EVENT_DROPPED, 0, "first beats behind a held slice");
     foreach (held[j]) begin
       env.release_context(held[j]);
     end
@@ -613,6 +745,10 @@
     end_queue_counts();
     end_queue_bytes();
 
+    // DR-22 held command queues of the south row
+    queue_held_by_release(7);
+    queue_held_by_discard(4);
+
     // A batch of exactly 64 beats in every slice
     for (int slice = 0; slice < SLICES; slice++) begin
       void'(env.send(context_of(slice, 90), OPEN_QUIET, 64 * BEAT_BYTES));
@@ -883,6 +1019,89 @@
       env.release_context(held[j]);
     end
     settle();
+  endtask
+
+  // ==========================================================================
+  // Held command queue of one slice
+  // ==========================================================================
+  // The release of A waits on held egress, so the discard of A behind it holds
+  // the slice's command queue, and the releases of B behind that fill the
+  // queue and then the command stage of the top. Each B holds one packet, so
+  // a command lost on the way leaves a packet behind.
+  localparam int HELD_FOLLOWERS = 8;
+
+  task automatic queue_held_by_release(int slice);
+    logic [10:0] a = context_of(slice, 110);
+    longint      start_counts[COUNTERS];
+    longint      end_counts[COUNTERS];
+    longint      commands = env.commands;
+    longint      start;
+    int          stalls = 0;
+
+    repeat (4) void'(env.send(a, OPEN_QUIET, 1024));
+    for (int i = 0; i < HELD_FOLLOWERS; i++) begin
+      void'(env.send(context_of(slice, 111 + i), OPEN_QUIET, 64));
+    end
+    wait_ingress();
+    cycles(ADMIT_LATENCY + 20);
+
+    read_counter_words(start_counts);
+    env.egress_mode = READY_LOW;
+    env.release_context(a);
+    discard(a);
+    for (int i = 0; i < HELD_FOLLOWERS; i++) begin
+      env.release_context(context_of(slice, 111 + i));
+    end
+    start = dbe_log::cycle;
+    while (dbe_log::cycle < start + 400) begin
+      @(posedge clk_core);
+      stalls += (cmd_valid && cmd_ready !== 1'b1) ? 1 : 0;
+    end
+    dbe_log::note($sformatf("held queue of slice %0d: command port held for %0d of 400 cycles", slice, stalls));
+    dbe_log::check(stalls > 0, $sformatf("held queue of slice %0d: cmd_ready never fell with %0d commands behind a held one",
+                                         slice, HELD_FOLLOWERS));
+    env.egress_mode = READY_HIGH;
+    settle();
+    read_counter_words(end_counts);
+
+    dbe_log::check(env.commands - commands == HELD_FOLLOWERS + 2,
+                   $sformatf("held queue of slice %0d: %0d commands taken, expected %0d", slice,
+                             env.commands - commands, HELD_FOLLOWERS + 2));
+    check_rise(end_counts, start_counts, EVENT_SENT, 4 + HELD_FOLLOWERS, "releases behind a held queue");
+    check_rise(end_counts, start_counts, EVENT_FREED, 0, "discard behind a release");
+    check_rise(end_counts, start_counts, EVENT_REJECTED, 1, "discard behind a release");
+  endtask
+
+  // A discard of 60 packets runs while the release of the same context waits
+  // behind it, with releases of other contexts queued behind that.
+  task automatic queue_held_by_discard(int slice);
+    logic [10:0] a = context_of(slice, 110);
+    longint      start_counts[COUNTERS];
+    longint      end_counts[COUNTERS];
+    longint      commands = env.commands;
+
+    repeat (60) void'(env.send(a, OPEN_QUIET, 512));
+    for (int i = 0; i < HELD_FOLLOWERS; i++) begin
+      void'(env.send(context_of(slice, 111 + i), OPEN_QUIET, 64));
+    end
+    wait_ingress();
+    cycles(ADMIT_LATENCY + 20);
+
+    read_counter_words(start_counts);
+    discard(a);
+    env.release_context(a);
+    for (int i = 0; i < HELD_FOLLOWERS; i++) begin
+      env.release_context(context_of(slice, 111 + i));
+    end
+    settle();
+    read_counter_words(end_counts);
+
+    dbe_log::check(env.commands - commands == HELD_FOLLOWERS + 2,
+                   $sformatf("held queue of slice %0d: %0d commands taken, expected %0d", slice,
+                             env.commands - commands, HELD_FOLLOWERS + 2));
+    check_rise(end_counts, start_counts, EVENT_FREED, 60, "discard ahead of a release");
+    check_rise(end_counts, start_counts, EVENT_SENT, HELD_FOLLOWERS, "releases behind a held queue");
+    check_rise(end_counts, start_counts, EVENT_REJECTED, 1, "release behind a discard");
   endtask
 
   // ==========================================================================
@@ -1311,6 +1530,9 @@
     release_behind_record();
     start_racing_first_packet();
 
+    // DR-22 records of the south row under single-cycle stalls
+    records_south_pulsed();
+
     checkpoint();
   endtask
 
@@ -1320,11 +1542,13 @@
   // Every context of every slice takes a first packet with expiry 1 while the
   // record port is held, so that both records of each context wait in the
   // pending bitmaps of its slice. Once the port runs, the two halves of the
-  // die (slices 0, 1, 4 and 5, and slices 2, 3, 6 and 7) take it in turn.
+  // die (slices 0, 1, 4 and 5, and slices 2, 3, 6 and 7) take it in turn, and
+  // so do the two bands (slices 0 to 3 and slices 4 to 7).
   localparam int FAIR_RECORDS = 128;
 
   task automatic slot_behind_held_records();
     int     half_records[2] = '{0, 0};
+    int     band_records[2] = '{0, 0};
     longint limit;
 
     // Every record of the engine waits behind the held port and then drains at one per cycle
@@ -1350,11 +1574,15 @@
     foreach (env.scoreboard.record_log[i]) begin
       if (i < FAIR_RECORDS) begin
         half_records[env.scoreboard.record_log[i][1]]++;
+        band_records[env.scoreboard.record_log[i][2]]++;
       end
     end
     dbe_log::check(half_records[0] >= FAIR_RECORDS * 3 / 8 && half_records[1] >= FAIR_RECORDS * 3 / 8,
                    $sformatf("records from both halves waiting: the first %0d taken are %0d and %0d by half",
                              FAIR_RECORDS, half_records[0], half_records[1]));
+    dbe_log::check(band_records[0] >= FAIR_RECORDS * 3 / 8 && band_records[1] >= FAIR_RECORDS * 3 / 8,
+                   $sformatf("records from both bands waiting: the first %0d taken are %0d north and %0d south",
+                             FAIR_RECORDS, band_records[0], band_records[1]));
     settle();
   endtask
 
@@ -1426,13 +1654,59 @@
   endtask
 
   // ==========================================================================
+  // Records of the south row under single-cycle stalls
+  // ==========================================================================
+  // One-beat first packets go to slices 4 to 7 in turn, one a cycle, so the
+  // south group offers a record in every cycle, while ddn_ready falls in single
+  // cycles. Every packet opens a buffering period with notify enable, so
+  // exactly one record is due for each.
+  localparam int PULSED_ROUNDS = 96;
+
+  task automatic records_south_pulsed();
+    longint    start_counts[COUNTERS];
+    longint    end_counts[COUNTERS];
+    longint    records = env.records;
+    longint    start;
+    longint    stalls;
+    dbe_packet sent[$];
+
+    read_counter_words(start_counts);
+    start  = dbe_log::cycle;
+    stalls = env.model.record_stalls;
+    env.record_mode    = READY_PULSE;
+    env.record_percent = 50;
+    for (int round = 0; round < PULSED_ROUNDS; round++) begin
+      for (int slice = 4; slice < SLICES; slice++) begin
+        sent.push_back(env.send(context_of(slice, 20 + round), OPEN_NOTIFY, BEAT_BYTES));
+      end
+    end
+    wait_ingress();
+    cycles(ADMIT_LATENCY + 200);
+    env.record_mode = READY_HIGH;
+    dbe_log::note($sformatf("south records under single-cycle stalls: %0d taken in %0d cycles with ddn_ready low %0d times",
+                            env.records - records, dbe_log::cycle - start, env.model.record_stalls - stalls));
+    settle();
+    read_counter_words(end_counts);
+
+    dbe_log::check(env.records - records == sent.size(),
+                   $sformatf("south records under single-cycle stalls: %0d taken, expected %0d",
+                             env.records - records, sent.size()));
+    check_rise(end_counts, start_counts, EVENT_NOTIFIED, sent.size(), "south records under single-cycle stalls");
+    check_rise(end_counts, start_counts, EVENT_ADMITTED, sent.size(), "south records under single-cycle stalls");
+    foreach (sent[i]) begin
+      dbe_log::check(sent[i].record_seen, $sformatf("south records under single-cycle stalls: no record for %s",
+                                                    sent[i].describe()));
+    end
+  endtask
+
+  // ==========================================================================
   // Run clock_gate
   // ==========================================================================
   task automatic test_clock_gate();
     logic [31:0] status;
     logic [10:0] context_id;
 
-    watchdog = dbe_log::cycle + 40000;
+    watchdog = dbe_log::cycle + 55000;
     open_profiles();
     write_profile(11, limits(1023, 65535, 1, 1));
 
@@ -1493,8 +1767,151 @@
     read_status(status);
     dbe_log::check(status[15:8] === 8'h00, $sformatf("STATUS %h with the timer stopped and every context empty", status));
 
+    // DR-23 first beats to sleeping slices, back to back
+    first_edge_wakes();
+
+    // DR-23 packets dropped by the byte limit across a sleep
+    dropped_across_sleep();
+
     // DR-21 bursts among sleeping slices
     wake_bursts();
+  endtask
+
+  // Cycles in which a beat on the port meets ing_ready low
+  int ingress_stalls = 0;
+
+  task automatic count_ingress_stalls(ref bit counting);
+    while (counting) begin
+      @(posedge clk_core);
+      ingress_stalls += (ing_valid === 1'b1 && ing_ready !== 1'b1) ? 1 : 0;
+    end
+  endtask
+
+  task automatic expect_all_asleep(string what);
+    logic [31:0] status;
+    cycles(300);
+    read_status(status);
+    dbe_log::check(status[15:8] === 8'h00, $sformatf("STATUS %h %s, expected every slice clock stopped", status, what));
+  endtask
+
+  // ==========================================================================
+  // First beats to sleeping slices
+  // ==========================================================================
+  // With every slice asleep, one-beat packets to a north and a south slice and
+  // a three-beat packet to a third slice follow each other without a gap, so
+  // each first beat reaches its slice on the edges right after the gate opens.
+  // A wake costs no ingress cycle here.
+  task automatic first_edge_wakes();
+    longint    start_counts[COUNTERS];
+    longint    end_counts[COUNTERS];
+    dbe_packet round_packets[$];
+    bit        counting = 1;
+
+    expect_all_asleep("before the first-edge wakes");
+    read_counter_words(start_counts);
+    ingress_stalls = 0;
+    fork
+      count_ingress_stalls(counting);
+      begin
+        for (int round = 0; round < SLICES; round++) begin
+          int slices[3] = '{round, (round + 4) % SLICES, (round + 3) % SLICES};
+          round_packets.delete();
+          round_packets.push_back(env.send(context_of(slices[0], 80 + round), OPEN_QUIET, BEAT_BYTES));
+          round_packets.push_back(env.send(context_of(slices[1], 80 + round), OPEN_QUIET, 17));
+          round_packets.push_back(env.send(context_of(slices[2], 80 + round), OPEN_QUIET, 3 * BEAT_BYTES));
+          wait_ingress();
+          cycles(ADMIT_LATENCY + 20);
+          foreach (round_packets[i]) begin
+            env.release_context(round_packets[i].context_id);
+          end
+          for (int wait_cycles = 0; wait_cycles < 1000 && (round_packets[0].out_last < 0 ||
+               round_packets[1].out_last < 0 || round_packets[2].out_last < 0); wait_cycles++) begin
+            @(posedge clk_core);
+          end
+          expect_all_asleep($sformatf("after first-edge round %0d", round));
+        end
+        counting = 0;
+      end
+    join
+    dbe_log::check(ingress_stalls == 0,
+                   $sformatf("first beats to sleeping slices: ing_ready low under %0d beats", ingress_stalls));
+    settle();
+    read_counter_words(end_counts);
+    check_rise(end_counts, start_counts, EVENT_ADMITTED, 3 * SLICES, "first beats to sleeping slices");
+    check_rise(end_counts, start_counts, EVENT_SENT, 3 * SLICES, "first beats to sleeping slices");
+  endtask
+
+  // ==========================================================================
+  // Packets dropped across a sleep
+  // ==========================================================================
+  // A packet over the byte limit alone is dropped at its first beat, and the
+  // slice may stop its clock in a 40-cycle gap before the packet's last beat
+  // unless an open dropped packet keeps it busy. That beat must still
+  // reach the slice with no ingress cycle lost, and the packet behind it must
+  // be taken whole. The later beats name another slice in their context ID,
+  // which the top ignores.
+  localparam int DROP_GAP      = 40;
+  localparam int DROP_GAP_LONG = 200;
+
+  task automatic dropped_across_sleep();
+    longint      start_counts[COUNTERS];
+    longint      end_counts[COUNTERS];
+    dbe_packet   dropped[$];
+    dbe_packet   behind[$];
+    logic [31:0] status;
+    bit          counting = 1;
+    int          trials   = SLICES + 1;
+
+    write_profile(BYTES_100, limits(1023, 100));
+    expect_all_asleep("before the dropped packets");
+    read_counter_words(start_counts);
+    ingress_stalls = 0;
+    fork
+      count_ingress_stalls(counting);
+      begin
+        // The last trial's long gap leaves room for a STATUS read inside it
+        for (int trial = 0; trial < trials; trial++) begin
+          int        slice = (trial < SLICES) ? (7 * trial + 4) % SLICES : 7;
+          dbe_packet over  = env.packet(context_of(slice, 70 + trial), BYTES_100, 200);
+          over.gap[over.beats - 2] = (trial < SLICES) ? DROP_GAP : DROP_GAP_LONG;
+          over.later_slice         = (slice + 3) % SLICES;
+          env.push(over);
+          dropped.push_back(over);
+          behind.push_back(env.send(context_of(slice, 70 + trial), BYTES_100, 64));
+          if (trial == trials - 1) begin
+            while (over.first_cycle < 0) begin
+              @(posedge clk_core);
+            end
+            cycles(DROP_GAP_LONG / 2);
+            read_status(status);
+            dbe_log::note($sformatf("dropped packet across a sleep: STATUS %h inside the gap of slice %0d",
+                                    status, slice));
+          end
+
+          // Each slice is empty again before the next trial
+          wait_ingress();
+          cycles(ADMIT_LATENCY + 20);
+          env.release_context(behind[trial].context_id);
+          for (int wait_cycles = 0; wait_cycles < 1000 && behind[trial].out_last < 0; wait_cycles++) begin
+            @(posedge clk_core);
+          end
+          cycles(100);
+        end
+        counting = 0;
+      end
+    join
+    dbe_log::check(ingress_stalls == 0,
+                   $sformatf("packets dropped across a sleep: ing_ready low under %0d beats", ingress_stalls));
+    settle();
+    read_counter_words(end_counts);
+    check_rise(end_counts, start_counts, EVENT_DROPPED, trials, "packets dropped across a sleep");
+    check_rise(end_counts, start_counts, EVENT_ADMITTED, trials, "packets behind those dropped across a sleep");
+    check_rise(end_counts, start_counts, EVENT_SENT, trials, "packets behind those dropped across a sleep");
+    foreach (behind[i]) begin
+      dbe_log::check(dropped[i].fate == FATE_DROPPED && behind[i].fate == FATE_SENT,
+                     $sformatf("packets dropped across a sleep: %s ended %s, %s ended %s", dropped[i].describe(),
+                               dropped[i].fate.name(), behind[i].describe(), behind[i].fate.name()));
+    end
   endtask
 
   // Each burst is one packet of 24 beats, and the slices take turns, so a

@@ -383,3 +383,44 @@ The drop share over the slices with M7 carrying power only, and the clock
 arrival at the top's registers at the ends of the south band (up to about
 910 um of clock path from the port), depend on strap widths and a routed
 tree that the plan does not give, and were not settled by reading.
+
+4.3 Implementation of the Findings
+----------------------------------
+
+The fixes and the runs that cover each row of section 4.1 are given below.
+Run names are those of the run table (``runs/runs.rst``).
+
+======  ======================================================  ====================================================
+ID      Fix as built                                            Covered by, and result
+======  ======================================================  ====================================================
+DR-19   the chains of a south-row slice leave its pins in the   ``make check-scan`` on top-final-16: 356 of 356
+        south band and reach their ports up the strip or a      chains, longest 274; ``make check-floorplan-routed``:
+        column channel beside their column                      no south-row scan wire leaves its column; scan port
+                                                                timing in both modes at SS passes in signoff-top-16
+                                                                on the slice's views, and misses by up to 112.4 ps
+                                                                in func mode in flat timing (pending row
+                                                                flat_timing)
+DR-20   clock pin and root gates on the array's axis, a bay     ``make check-clock-tree`` on top-final-16: skew
+        of rows beside the slice clock pin, tree hops of up     34.7 ps, insertion 598.7 ps against 595 ps, trunk
+        to 150 um with BUFx24                                   344.8 ps against 290 ps (pending row
+                                                                clock_insertion)
+DR-21   wake raised at the ingress port for every beat and      bench ``clock_gate``, bursts among sleeping slices:
+        at the command port; early ready decoded from the       1000 beats per 1,000 cycles, 200 of 200 bursts seen
+        gate state                                              asleep (func-top-17)
+DR-22   commands and records of the south row take the middle   bench ``release`` and ``backpressure`` cases of
+        column channel, with no added register                  DR-22 (func-top-17); their wires meet setup in
+                                                                signoff-top-16
+DR-23   the wake is raised for every beat, and a beat is sent   bench ``clock_gate`` cases of DR-23 (func-top-17)
+        on early ready only while the gate is WAKING or the
+        permit is catching up
+DR-24   the floorplan script and ``check-floorplan`` hold the   ``make check-floorplan`` on top-final-16: 461,875
+        die to the locked goal of 470,000 um2                   um2; goals of signoff-top-16
+DR-25   APB pins from 48 um, clock over the middle column       ``make check-floorplan`` on top-final-16 (clock_pin);
+        channel                                                 no check of pin pitch was added, and ``place_pin``
+                                                                sets each pin on its own track
+======  ======================================================  ====================================================
+
+The implementation found one case that neither review had worked. The top's
+registers in the west strip lie up to about 1,000 um of wire from the clock
+pin, and the tree builder balances every register to the latest of them, so
+the trunk to the slices grew with them (row DR-20 above).

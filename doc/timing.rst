@@ -215,10 +215,19 @@ Each level's constraints time its clock from its own port, with no latency
 annotated. The slice meets its 240 ps alone, and the two parts and the skew
 across both levels are measured on flat timing of the routed levels. The
 routed trunks across the 921 um die took 296 to 305 ps on top-final-6, over
-the top's 290 ps, and its latest register came at 534.2 ps. On top-final-8
-the trunks take at most 284.5 ps and the latest register comes at 524.3 ps
-at SS, with a skew of 61.0 ps, so the budgets and the specification's limits
-are met.
+the top's 290 ps, and its latest register came at 534.2 ps. On top-final-8,
+with one band of top logic along the north edge, the trunks took at most
+284.5 ps and the latest register came at 524.3 ps.
+
+The revised top has a west strip whose registers lie up to about 1,000 um of
+wire from the clock pin over the array's axis. The tree builder balances every
+register to the latest of them, so on top-final-16 the trunks to the slice pins
+take 340.1 to 344.8 ps and the latest register, in the strip, comes at
+598.7 ps at SS, with a skew of 34.7 ps. The skew limit holds, and the
+insertion limit is missed by 3.7 ps. The slice's own tree takes 228 to 258 ps
+from its pin in its timing view at SS, depending on the slew at the pin. The
+trials of the tree settings are in the run record Revised Top Floorplan:
+Placement Trials.
 
 8. Clock Gates in Shift
 =======================

@@ -54,6 +54,16 @@ top-final-8        top       678eee4         route       0 (+23.1)   0         +
 signoff-slice-8    slice     678eee4         route       0 (+77.3)   0         +11.8  --         pass  7,407       Third Full Pass
 signoff-top-8      top       678eee4         route       0 (+23.1)   0         +13.7  --         pass  --          Third Full Pass
 src-top-8          top       678eee4         testbench   --          --        --     --         --    --          Third Full Pass
+place-1 to -13     top       2c31a9f-        placement   see record  --        --     5 to 12%   --    --          Revised Top Floorplan
+top-13             top       81b4f3e         global      -163.0      -39,864   --     --         --    --          Revised Top Floorplan
+exp-top-14         top       4322474         route       0 (+91.1)   0         --     --         --    --          Revised Top Floorplan
+top-15             top       224b3c6-        route       met         0         met    --         --    --          Revised Top Floorplan
+slice-final-16     slice     224b3c6         route       0 (+55.2)   0         +13.2  --         pass  7,433       Revised Top Floorplan
+top-final-16       top       fa9c853         route       see below   --        --     5%         --    --          Revised Top Floorplan
+signoff-slice-16   slice     fa9c853         route       0 (+55.2)   0         +13.2  --         pass  7,433       Revised Top Floorplan
+signoff-top-16     top       fa9c853         route       see below   --        --     --         --    --          Revised Top Floorplan
+func-slice-17      slice     2da0ec4         testbench   --          --        --     --         --    --          Revised Top Floorplan
+func-top-17        top       2da0ec4         testbench   --          --        --     --         --    --          Revised Top Floorplan
 =================  ========  ==============  ==========  ==========  ========  =====  =========  ====  ==========  =============================
 
 A WNS of 0 means that no endpoint fails, and the worst slack follows in
@@ -66,3 +76,16 @@ own on an extraction made as sign-off makes it. top-layers-7 was stopped after
 global routing. signoff-slice-8 and signoff-top-8 are the whole sign-off runs
 on slice-final-8 and top-final-8, and src-top-8 the bench, coverage and
 mutant checks of the top on the RTL and testbench of 678eee4.
+
+The runs of the revised top floorplan are described in Revised Top
+Floorplan: Placement Trials. "2c31a9f-" means the placement trials ran the
+flow as it grew toward that commit and the RTL before and after it; top-13
+was stopped in detailed routing, and its global-route figure is given.
+exp-top-14 ran in a build folder of its own at THREADS=4, and its setup
+figure is the flow's final report. top-15 is the layout that top-timing-15
+timed, with the tree settings of 224b3c6 but before its islands. slice-final-16
+and top-final-16 were built from scratch at THREADS=4, the make default.
+signoff-slice-16 and signoff-top-16 are the whole sign-off runs on them with
+the testbench of fa9c853, and func-slice-17 and func-top-17 rerun the design,
+bench, coverage, mutant and gate-level checks with the testbench of
+2da0ec4.

@@ -9,9 +9,9 @@ Integration Notes
 1. Block
 ========
 
-The engine is delivered as the hardened top ``dbe_top``, 894 x 447 um, which
-holds eight instances of the hardened slice ``dbe_slice``, each about
-214.5 x 178.7 um, and 144 SRAM macros. It runs ``clk_core`` at 900 MHz and
+The engine is delivered as the hardened top ``dbe_top``, 961.038 x
+480.600 um, which holds eight instances of the hardened slice ``dbe_slice``,
+each 221.454 x 184.410 um, and 144 SRAM macros. It runs ``clk_core`` at 900 MHz and
 its APB3 slave on ``apb_pclk`` at 100 MHz. Its function, ports and registers
 are given in Specification and Interface. The top routes signals up to M7,
 and M8 and M9 carry power.
@@ -19,12 +19,13 @@ and M8 and M9 carry power.
 2. Ports
 ========
 
-Ingress and egress sit at the west end of the north band on the west edge,
-ingress above egress, with alternate bits on M4 and M6. Every other port sits
-on the north edge on M5. The clock is at the middle with ``rst_core_n`` and
-``scan_en`` beside it, commands lie west of the middle and notifications east
-of it, APB sits at the west end, and the scan ports of each column are centred
-over that column. The budgets are the delays outside the engine in ``func``
+Ingress and egress sit near the middle of the west edge, ingress above egress,
+with alternate bits on M4 and M6. Every other port sits on the north edge on
+M5. The clock is over the middle column channel of the slice array (x =
+500.412 um) with ``rst_core_n`` and ``scan_en`` beside it, commands lie west
+of the clock and notifications east of it, APB starts 48 um from the west
+corner, and the scan ports of each column are centred over that column
+(Floorplan and Power, section 3). The budgets are the delays outside the engine in ``func``
 mode. The time left inside is the period less the budget and the 30 ps setup
 uncertainty.
 
@@ -46,17 +47,22 @@ engine the assertion of each reaches its synchronizers and the outputs it
 forces low within one period of its own clock. Interface lists every port with
 its width and direction.
 
-Inside the top, each slice has 850 ports on its north edge on M5, ingress and
-commands in the west half, notifications, status and egress in the east half,
-and its clock pin at the east end. The two east columns of slices are
-mirrored, so their clock pins also face the middle of the die.
+Inside the top, each slice has its signal ports on its north edge on M5,
+ingress and commands in the west half, notifications, status and egress in
+the east half, and its clock and ``busy`` pins on its south edge at the east
+end. The south row is mirrored about the x axis and the two east columns about
+the y axis, so every clock pin lies in the channel between the rows near the
+array's axis.
 
 3. Clocking
 ===========
 
-``clk_core`` enters at the middle of the north edge. The eight root clock
-gates of the slices sit there, and a balanced trunk runs from them to the
-clock pin of every slice. The targets at the hierarchy, met at SS with the late
+``clk_core`` enters over the middle column channel. The eight root clock
+gates of the slices stand on the array's axis in the channel between the rows,
+and branches along that channel reach the clock pin of every slice. On the
+routed engine (top-final-16) the insertion at SS is 598.7 ps, 3.7 ps over the
+target, with 34.7 ps of skew, and the trunks take up to 344.8 ps (Timing
+Constraints, section 7). The targets at the hierarchy, met at SS with the late
 derate, are listed below.
 
 =============================================  ==========  ==========

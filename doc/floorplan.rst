@@ -226,8 +226,10 @@ The drop check of sign-off feeds each slice strap at its middle node, on the
 slice's vertical centre line. With the core grid's M7 over the slices, the
 slice strap's own resistance from that node to the nearest M7 strap of its net
 (up to 3.6 um) took about 1.7% of the supply on the worst slice of
-signoff-top-8, more than the top's whole share. The pair on the centre line
-brings the nearest crossing of both rails to 0.308 um. M8 and M9 are 1.7 um
+signoff-top-8, more than the top's whole share, by an estimate from a network
+rebuilt out of that run's segment currents. The pair on the centre line
+brings the nearest crossing of both rails to 0.308 um, and sign-off reads
+1.37% on VDD and 1.34% on VSS on top-final-16 (signoff-top-16). M8 and M9 are 1.7 um
 wide, the widest that keeps the 1.0 um spacing at this pitch.
 
 Each crossing of an M7 strap with a slice strap of its net gets a V6 array,
@@ -311,56 +313,27 @@ of the routed DEF. The routed check on the layout of the first floorplan
 7.2 Results
 -----------
 
-The figures come from ``make top-place THREADS=4`` on the slice abstract of
-section 1. The flow and RTL before the changes of sections 2 and 4 were run
-on the same abstract for comparison. Timing is at SS with the ``func``
-constraints, ideal clocks and placement estimates. Each run reports with its
-own wire estimate (M2 to M5 before, M4 to M7 after), and the figures of the
-later placement read on M2 to M5 are given in brackets. The results are
-listed below.
+The figures below come from top-final-16, built from scratch with
+``make gds LEVEL=dbe_top THREADS=4`` on slice-final-16, and from the sign-off
+run signoff-top-16 on it. The placement figures are the stage's own reports
+at SS with ideal clocks; the trial route is that of the placement stage.
 
-==================================  ===================  ===================
-Figure                              Before               After
-==================================  ===================  ===================
-Synthesized cells (logic, flops,    9,051, 9,358,        9,368, 10,353,
-buffers)                            4,659                5,302
-Placed logic cells                  8,686                9,287
-Placed flops and clock gates        9,438                10,436
-Placed buffers and inverters        26,123               26,043
-Placed cells without taps           44,247               45,766
-Worst setup slack                   +78.9 ps             +141.4 ps (+143.7)
-Worst path                          second broadcast     64-bit counter
-                                    stage to u_slice4    increment
-Worst path into a slice             +78.9 ps             +231.5 ps
-Slew violations                     25                   0 (8)
-Die over routing capacity           9%                   1%
-Tracks over 115% of capacity        98,574               567
-Gcell edges short of tracks         23,462               0
-==================================  ===================  ===================
+==================================  ==========================================
+Figure                              top-final-16
+==================================  ==========================================
+Placed cells without taps           60,608 (logic, flops, buffers, gates)
+Worst setup slack after placement   +67.7 ps
+Trial route                         routes; 2,166 violations left, 5% of the
+                                    die over 100%, tightest 121%
+Global route setup                  -86.2 ps (TNS -614 ps), on estimates
+Detailed route                      0 markers
+Signal nets over a slice            none of 65,040
+Setup and hold, sign-off            met in every mode and corner
+Slew, sign-off                      11 pins over at SS, none at TT or FF
+Static drop, sign-off               1.37% VDD, 1.34% VSS (limit 1.4%)
+Clock insertion and skew at SS      598.7 ps, 34.7 ps
+==================================  ==========================================
 
-Before the changes the trial route judged that the top would not route. Its
-crowding lay along the channels between columns, where 3,656 repair buffers
-had been legalized, and at the corners of those channels with the channel
-between the rows. Without rows in those channels, and with the south-row wires
-running straight north, the trial route reports a die that routes with some
-crowding, at worst 123% of easy capacity just inside the north edge of
-``u_slice4``.
-
-The number of buffers stayed near 26,000. The merge registers over the
-columns halved the buffers on the slices' ``out_data`` nets (4,845 to 2,202),
-and the ingress copies for each half need about as many as the single
-register did (6,174 and 6,157), because repair buffers every slice pin
-separately. Many long nets carry a chain of two or three small buffers in
-front of a large one, and each slice input gets a buffer next to its pin.
-After the changes 20,306 buffers stand in the band and 5,736 in the channel
-between the rows.
-
-Placement repair reads the root clock gates' enables as missed by 1.23 ns and
-spends part of its effort there. The slice abstract is written before the
-slice's clock tree, so its clock pin carries 5.5 pF, and the repair expects
-the gates to drive that load. Static timing with ideal clocks does not see
-the miss.
-
-The timing after placement rests on the slice's timing view, which is an
-estimate until the slice is routed, and on typical-only SRAM views inside the
-slice. No clock tree, routing or extraction of the top has been run.
+The trials that led here, from the first placement on this plan with 55,201
+violations in the trial route to this one, are in the run record Revised Top
+Floorplan: Placement Trials.

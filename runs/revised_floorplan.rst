@@ -115,3 +115,51 @@ hops up to 120 um, slew 60 ps, leaf span 60 um, BUFx24  688.3
 
 The flow takes hops of up to 150 um with BUFx24 among the tree's cells
 (top-15).
+
+5. Sign-off of the Final Layouts
+================================
+
+slice-final-16 and top-final-16 were built from scratch with THREADS=4 on the
+flow of 224b3c6. The slice run ended as below (signoff-slice-16).
+
+.. code-block:: text
+
+   SIGNOFF PASS dbe_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top run (signoff-top-16, 8 jobs, 142 minutes) ended as below.
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 1643 s
+   FAIL  electrical   11 of 13 items passed, 5224 s
+           fail slew/func/SS: 11 pins over; worst load_slew52498/A 0.4472 ns (at most 0.32)
+   PASS  slack        48 of 48 items passed, 5225 s
+   PASS  ir           2 of 2 items passed, 6586 s
+   PASS  drc          3 of 3 items passed, 7351 s
+   PASS  routing      6 of 6 items passed, 8498 s
+   SIGNOFF FAIL dbe_top (not signed off): 28 passed; failed: mutants, electrical
+
+The mutant check took the testbench of fa9c853 (24 of 30). The testbench of
+2da0ec4 adds the cases of DR-22 and DR-23 and three tests for survivors, and
+func-top-17 then catches 27 of 30 (18 of 20 in control) and passes, with the
+bench, coverage and gate-level checks. The slew misses fell from 31 pins at
+SS on top-15 to 11, after islands of rows went along the channel between the
+rows, where the nets from the strip to the gate control had run 215 um with
+no repeater. The remaining 11 are nets of 59 to 117 um along the bands,
+driven by small repeaters, a hold cell and the scan enable's leaves, which
+the flow's extraction reads under the limit.
+
+The figures before and after the revision are given below.
+
+==================================  ==================  ==================
+Figure (top)                        signoff-top-8       signoff-top-16
+==================================  ==================  ==================
+Setup at SS, hold at FF             +23.1 ps, +13.7 ps  +4.0 ps, +12.2 ps
+Pins over the slew limit at SS      46                  11
+Static drop, VDD and VSS            2.69%, 2.77%        1.37%, 1.34%
+Signal nets over a slice            3,360               0
+Layer RC fit, 95th percentile       12.99%              8.90%
+Loss after route, stage margin      173.6 ps            122.8 ps
+clk_core insertion at SS            524.3 ps            598.7 ps
+Die area                            424,615 um2         461,875 um2
+==================================  ==================  ==================

@@ -59,9 +59,9 @@ top-13             top       81b4f3e         global      -163.0      -39,864   -
 exp-top-14         top       4322474         route       0 (+91.1)   0         --     --         --    --          Revised Top Floorplan
 top-15             top       224b3c6-        route       met         0         met    --         --    --          Revised Top Floorplan
 slice-final-16     slice     224b3c6         route       0 (+55.2)   0         +13.2  --         pass  7,433       Revised Top Floorplan
-top-final-16       top       fa9c853         route       see below   --        --     5%         --    --          Revised Top Floorplan
+top-final-16       top       fa9c853         route       0 (+4.0)    0         +12.2  5%         pass  --          Revised Top Floorplan
 signoff-slice-16   slice     fa9c853         route       0 (+55.2)   0         +13.2  --         pass  7,433       Revised Top Floorplan
-signoff-top-16     top       fa9c853         route       see below   --        --     --         --    --          Revised Top Floorplan
+signoff-top-16     top       fa9c853         route       0 (+4.0)    0         +12.2  --         pass  --          Revised Top Floorplan
 func-slice-17      slice     2da0ec4         testbench   --          --        --     --         --    --          Revised Top Floorplan
 func-top-17        top       2da0ec4         testbench   --          --        --     --         --    --          Revised Top Floorplan
 =================  ========  ==============  ==========  ==========  ========  =====  =========  ====  ==========  =============================

@@ -1,7 +1,7 @@
 name,figure,value
 dbe_slice,bench_egress_beats_per_kcycle,1000
-dbe_slice,bench_idle_end_ns,15042
-dbe_slice,bench_idle_start_ns,12821
+dbe_slice,bench_idle_end_ns,15092
+dbe_slice,bench_idle_start_ns,12871
 dbe_slice,bench_ingress_beats_per_kcycle,1000
 dbe_slice,bench_load_end_ns,7864
 dbe_slice,bench_load_start_ns,2309
@@ -14,25 +14,30 @@ dbe_slice,bench_one_slice_2_egress_beats_per_kcycle,1000
 dbe_slice,bench_one_slice_2_ingress_beats_per_kcycle,1000
 dbe_slice,bench_slice_long_end_ns,5753
 dbe_slice,bench_slice_long_start_ns,1309
-dbe_slice,bench_slice_short_end_ns,13989
-dbe_slice,bench_slice_short_start_ns,9545
-dbe_slice,bench_slice_single_end_ns,20857
-dbe_slice,bench_slice_single_start_ns,20413
-dbe_slice,cell_area_um2,7407.02
+dbe_slice,bench_slice_short_end_ns,14007
+dbe_slice,bench_slice_short_start_ns,9563
+dbe_slice,bench_slice_single_end_ns,20867
+dbe_slice,bench_slice_single_start_ns,20423
+dbe_slice,bench_wake_bursts,200
+dbe_slice,bench_wake_bursts_seen_asleep,200
+dbe_slice,bench_wake_end_ns,19847
+dbe_slice,bench_wake_ingress_beats_per_kcycle,1000
+dbe_slice,bench_wake_start_ns,14515
+dbe_slice,cell_area_um2,7433.13
 dbe_slice,core_area_um2,40401.2
 dbe_slice,die_area_um2,40838.3
 dbe_slice,excepted_endpoints,0
 dbe_slice,exceptions,2
-dbe_slice,hold_slack_ns,0.011802
+dbe_slice,hold_slack_ns,0.013204
 dbe_slice,period_ns,1.111
-dbe_slice,power_mw,85.934
-dbe_slice,setup_slack_ns,0.07727
+dbe_slice,power_mw,86.0116
+dbe_slice,setup_slack_ns,0.055166
 dbe_slice,synth_cells,43676
 dbe_slice,timed_endpoints,44728
-dbe_slice,wire_length_um,469578
+dbe_slice,wire_length_um,474436
 dbe_top,bench_egress_beats_per_kcycle,1000
-dbe_top,bench_idle_end_ns,15042
-dbe_top,bench_idle_start_ns,12821
+dbe_top,bench_idle_end_ns,15092
+dbe_top,bench_idle_start_ns,12871
 dbe_top,bench_ingress_beats_per_kcycle,1000
 dbe_top,bench_load_end_ns,7864
 dbe_top,bench_load_start_ns,2309
@@ -45,20 +50,25 @@ dbe_top,bench_one_slice_2_egress_beats_per_kcycle,1000
 dbe_top,bench_one_slice_2_ingress_beats_per_kcycle,1000
 dbe_top,bench_slice_long_end_ns,5753
 dbe_top,bench_slice_long_start_ns,1309
-dbe_top,bench_slice_short_end_ns,13989
-dbe_top,bench_slice_short_start_ns,9545
-dbe_top,bench_slice_single_end_ns,20857
-dbe_top,bench_slice_single_start_ns,20413
-dbe_top,cell_area_um2,8159.83
-dbe_top,core_area_um2,253724
-dbe_top,die_area_um2,424615
+dbe_top,bench_slice_short_end_ns,14007
+dbe_top,bench_slice_short_start_ns,9563
+dbe_top,bench_slice_single_end_ns,20867
+dbe_top,bench_slice_single_start_ns,20423
+dbe_top,bench_wake_bursts,200
+dbe_top,bench_wake_bursts_seen_asleep,200
+dbe_top,bench_wake_end_ns,19847
+dbe_top,bench_wake_ingress_beats_per_kcycle,1000
+dbe_top,bench_wake_start_ns,14515
+dbe_top,cell_area_um2,8153.35
+dbe_top,core_area_um2,461875
+dbe_top,die_area_um2,461875
 dbe_top,excepted_endpoints,8760
 dbe_top,exceptions,18
-dbe_top,hold_slack_ns,0.013712
+dbe_top,hold_slack_ns,0.012189
 dbe_top,max_delays_ns,11.111
 dbe_top,period_ns,1.111
-dbe_top,power_mw,705.697
-dbe_top,setup_slack_ns,0.023121
-dbe_top,synth_cells,24219
-dbe_top,timed_endpoints,49380
-dbe_top,wire_length_um,2.17427e+06
+dbe_top,power_mw,706.877
+dbe_top,setup_slack_ns,0.004041
+dbe_top,synth_cells,23808
+dbe_top,timed_endpoints,46980
+dbe_top,wire_length_um,2.93578e+06

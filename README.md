@@ -2,59 +2,64 @@
 
 The engine holds downlink packets for idle UEs of a 5G UPF data-processing unit until the session manager releases or discards them. Packets arrive on a 320-bit ingress, one 256-bit beat per cycle, and are steered by context ID to one of eight identical slice partitions (`dbe_slice`, 18 SRAM macros each) under the top (`dbe_top`). A slice stores packets in 64-byte pages, keeps a descriptor per context, checks the profile's packet and byte limits, sends a Downlink Data Notification for a context's first packet and expires buffering on a timer wheel. Release commands send a context's packets out in arrival order on a 320-bit egress, and profiles and event counters sit behind APB3. The target is ASAP7 at 900 MHz, with 144 SRAM macros.
 
-![Routed top with its eight slices (run top-final-8)](runs/top_final.png)
+![Routed top with its eight slices (run top-final-16)](runs/top_final.png)
 
-The slice is **signed off**: signoff-slice-8 ended in SIGNOFF PASS with all 27 applicable checks passed. The engine as a whole is **not signed off**. The whole top-level run signoff-top-8 ended in SIGNOFF OPEN: 28 checks passed, drc among them, and two are open on the pending list, slew at 46 pins and static IR drop. For the two open checks the sign-off command models the top coarsely: its extraction lumps a long wire's coupling at one end, and its drop check feeds each slice's current in at the middle of each strap. Their rows therefore give 'tool:' reasons. Own checks stand in for them and pass, and the rows stay open until the command itself passes them.
+The top is laid out as two bands and a west strip: the north row of slices faces a north band of top logic, the south row is mirrored so that its pins face a south band, and a 39.7 um strip on the west edge joins the bands and holds the ingress and egress ports. No signal wire of the top runs over a slice; M7 over the slices carries power only. The die is 961.0 x 480.6 um (461,875 um2).
 
-The RTL is frozen at commit 678eee4. Its four findings against the specification, which the directed tests of `make check-directed` reproduce, are fixed there. The fourth, `paired_page_sweep`, was found and fixed in this pass, and the testbench, coverage and mutant checks pass at both levels on the fixed RTL.
+The slice is **signed off**: signoff-slice-16 ended in SIGNOFF PASS with all 28 applicable checks passed, on the layout rebuilt with its clock pin on the back edge. The engine as a whole is **not signed off**. The whole top-level run signoff-top-16 ended in SIGNOFF FAIL, with 28 checks passed and two failed: electrical, with 11 pins over the slew limit at SS (listed in `signoff/pending`), and mutants, because that run took the testbench of fa9c853, which caught 24 of 30. With the final testbench of 2da0ec4, func-top-17 catches 27 of 30 and passes, with the other function checks. Every other check of the top passed in signoff-top-16, drc, lvs, ir and setup and hold among them. Own checks that still miss at the top are the clock insertion (598.7 ps against 595 ps), flat timing of the south row's scan inputs, and the stage margins.
+
+The RTL is frozen at commit 2c31a9f. Since the earlier freeze (678eee4) the top changed for the revised floorplan and its review: one register copy per band in the second ingress stage and the first egress merge stage (the floorplan's bands), the wake raised at the ingress port for every beat and at the command port (findings DR-21 and DR-23), one reset register per unit of the top (one register could not reach both bands and the strip in a cycle), and the early-ready flag decoded from the gate state (the wake's round trip from the strip to the gate control missed by 389 ps). The slice's RTL is unchanged.
 
 ## Targets and results
 
-Figures come from the runs named in the table with their commits, which `runs/runs.rst` also lists. slice-final-8 and top-final-8 are the layouts of commit 678eee4. signoff-slice-8 and signoff-top-8 are the whole sign-off runs on them, and `runs/signoff.csv` records the figures of both. The own checks ran on the same layouts with the check code of commit a89b5a3. The records are `runs/second_full_pass.rst` and `runs/third_full_pass.rst`. The earlier layouts of a3a930b and their runs (signoff-slice-6, signoff-top-7) are described there.
+Figures come from the runs named in the table, which `runs/runs.rst` also lists. slice-final-16 and top-final-16 are the layouts of commit fa9c853 (flow 224b3c6, RTL 2c31a9f), built from scratch with THREADS=4. signoff-slice-16 and signoff-top-16 are the whole sign-off runs on them with the testbench of fa9c853, and func-slice-17 and func-top-17 rerun the design, bench, coverage, mutant and gate-level checks with the testbench of 2da0ec4, which added the cases of DR-22 and DR-23 and tests for three mutant survivors. `runs/signoff.csv` holds the figures that signoff-slice-16 and signoff-top-16 recorded. The own checks ran on the same layouts with the check code of 2da0ec4. The record is `runs/revised_floorplan.rst`; the first floorplan's runs are in `runs/third_full_pass.rst`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | signoff-slice-8 (678eee4) | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed; electrical and ir open with 'tool:' rows | signoff-top-8 (678eee4) | open |
-| Ingress and egress rate, workload | 1000 beats per 1000 cycles | 1000 / 1000 | signoff-slice-8, signoff-top-8 (678eee4), bench | met |
-| One slice, 16-, 2- and 1-beat packets | 1000 in and out | 1000 | signoff-slice-8 (678eee4), bench | met |
-| Testbench runs on RTL and both netlists | all pass | 12 of 12, gate level 24 of 24, at both levels | signoff-slice-8, signoff-top-8 (678eee4) | met |
-| Directed tests of the RTL findings | pass | 4 of 4 | `make check-directed` at 678eee4 | met |
-| Setup and hold, SS/TT/FF, extracted, both modes (slice) | no violation | setup +77.3 ps, hold +11.8 ps | signoff-slice-8 (678eee4), slack | met |
-| Setup and hold at the top (alone, slice views) | no violation | setup +23.1 ps (SS), hold +13.7 ps (FF) | signoff-top-8 (678eee4), slack | met |
-| Slew and capacitance | Liberty's limits | slice none over; top 46 pins over at SS (worst 358.1 ps against 320), 13 at TT, 9 at FF, at the band ends of wires that cross a north-row slice | signoff-slice-8, signoff-top-8 (678eee4), electrical | slice met, top open (tool) |
-| Slew on the flow's extraction, flat (stands in for the above) | Liberty's limits | no pin over at SS or FF, both modes | `make check-flat-timing` on top-final-8 (a89b5a3) | met |
-| Flat timing across the levels | no violation | setup +24.36 ps (SS), hold +11.84 ps (FF), both modes | `make check-flat-timing` on top-final-8 (a89b5a3) | met |
-| clk_core insertion and skew across the levels | 595 ps, 100 ps | 524.3 ps, 61.0 ps at SS | `make check-clock-tree` on top-final-8 (a89b5a3) | met |
-| Plan's clock budgets: trunk, latest sink | 290 ps, 530 ps | trunks up to 284.5 ps, latest sink 524.3 ps at SS | `make check-clock-tree` on top-final-8 (a89b5a3) | met |
-| Clock-pin slew at TT, port registers near the mean | 60 ps; 5% of the period | slice 36.0 ps; top 34.0 ps | signoff-slice-8, signoff-top-8 (678eee4), clocks | met |
-| Router markers, DRC, LVS | clean | 0 markers at both levels; slice DRC and LVS pass; top LVS passes, top DRC passes on 875 sampled windows | signoff-slice-8, signoff-top-8 (678eee4) | met |
-| Static IR drop | 0.6% slice, 1.4% top | slice 0.39%; top 2.69% VDD and 2.77% VSS, at the middle nodes of the slice straps | signoff-slice-8, signoff-top-8 (678eee4), ir | slice met, top open (tool) |
-| Static IR drop, slice current spread along its straps (stands in for the above) | 1.4% from the bumps to the slice pins | 0.81% VDD, 1.09% VSS | `make check-ir-spread` on top-final-8 (a89b5a3) | met |
-| Idle power | at most 15% of full load | slice 0.35%, top 2.20% | `make check-idle-power` on slice-final-8 and top-final-8 (a89b5a3) | met |
-| Scan shift through every chain | all chains | 40 of 40 (slice), 356 of 356 through the top, longest 292 | `make check-scan` on slice-final-8 and top-final-8 (a89b5a3) | met |
-| No control output unknown after reset | none | none (RTL and netlists, both levels) | `make check-reset-x` on slice-final-8 and top-final-8 (a89b5a3) | met |
-| Slice outline | 1.2:1 at 53% | 1.201:1 at 53.0% | `make check-floorplan` on slice-final-8 (a89b5a3) | met |
-| Top outline | 2:1, channels at most 12 um | 1.999:1, widest 11.88 um | `make check-floorplan` on top-final-8 (a89b5a3) | met |
-| SLVT share | at most 35% | slice 3.0%, top 1.7% | `make check-layout-figures` on slice-final-8 and top-final-8 (a89b5a3) | met |
-| Layer RC fit: estimate against extraction, 1,000 worst paths | median 5%, 95th pct 12% | slice 0.96% / 4.15%; top 4.16% / 12.99% | `make check-rc-fit` on slice-final-8 and top-final-8 (a89b5a3) | slice met, top open |
-| Stage margins | no miss over 10 ps after extraction | slice holds 200 / 175 / 85 ps; the top lost up to 221.9 / 185.5 / 173.6 ps | `make check-stage-margins` on slice-final-8 and top-final-8 (a89b5a3) | slice met, top open |
-| Equivalence, placed netlists to RTL | proved | proved at both levels | signoff-slice-8, signoff-top-8 (678eee4), equiv | met |
-| Coverage | 90% of lines and branches | slice 100% / 99.8%, top 99.8% / 99.6% | signoff-slice-8, signoff-top-8 (678eee4) | met |
-| Mutants | 26 of 30, 14 of 20 in control | slice 26 of 30 (16 of 20); top 26 of 30 (17 of 20) | signoff-slice-8, signoff-top-8 (678eee4) | met |
-| Engine size | about 232,000 instances | 8 x 50,746 placed in the slices and 53,945 in the top | signoff-slice-8, signoff-top-8 (678eee4), placement | planned size corrected, listed |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | signoff-slice-16 | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: electrical (11 slew pins at SS) and mutants (24 of 30 with the testbench of fa9c853; 27 of 30 with that of 2da0ec4 in func-top-17); every other check passed | signoff-top-16, func-top-17 | open |
+| Ingress and egress rate, workload | 1000 beats per 1000 cycles | 1000 / 1000 | func-slice-17, func-top-17, bench | met |
+| One slice, 16-, 2- and 1-beat packets | 1000 in and out | 1000 | func-top-17, bench | met |
+| Bursts moving among sleeping slices (DR-21) | 1000 | 1000, 200 of 200 bursts seen asleep | func-top-17, bench | met |
+| Testbench runs on RTL and both netlists | all pass | 12 of 12, gate level 24 of 24, at both levels | func-slice-17, func-top-17 | met |
+| Directed tests of the RTL findings | pass | 4 of 4 | `make check-directed` at 2da0ec4 | met |
+| Setup and hold, SS/TT/FF, extracted, both modes (slice) | no violation | setup +55.2 ps, hold +13.2 ps | signoff-slice-16, slack | met |
+| Setup and hold at the top (slice views) | no violation | setup +4.0 ps (SS), hold +12.2 ps (FF), 48 of 48 items | signoff-top-16, slack | setup +4.0 ps (SS), hold +12.2 ps (FF), 48 of 48 items_STATE |
+| Slew and capacitance | Liberty's limits | slice none over; top 11 pins over at SS (worst 447.2 ps against 320), none at TT or FF; port buffers on every port | signoff-slice-16, signoff-top-16, electrical | top 11 pins over at SS (worst 447.2 ps against 320), none at TT or FF; port buffers on every port_STATE |
+| No top signal wire over a slice | none | none of 65,040 nets | `make check-floorplan-routed` on top-final-16 | met |
+| Flat timing across the levels | no violation | setup -112.4 ps at SS in func mode on the south row's scan inputs (48 endpoints), hold +35.7 ps (SS) and +12.9 ps (FF), 13 pins over the slew limit on the flow's extraction | `make check-flat-timing` on top-final-16 | open |
+| clk_core insertion and skew across the levels | 595 ps, 100 ps | 598.7 ps, 34.7 ps at SS | `make check-clock-tree` on top-final-16 | skew met, insertion open |
+| Plan's clock budgets: trunk, slice tree, latest sink | 290, 240, 530 ps | trunks 340.1 to 344.8 ps, slice tree 228 to 258 ps in its view, latest sink 598.7 ps at SS | `make check-clock-tree` on top-final-16 | open |
+| Clock-pin slew at TT, port registers near the mean | 60 ps; 5% of the period | slice 34.1 ps; top passes (16 of 16 items) | signoff-slice-16, signoff-top-16, clocks | top passes (16 of 16 items)_STATE |
+| Router markers, DRC, LVS | clean | 0 markers at both levels; slice DRC and LVS pass; top DRC passes on the sampled windows, top LVS passes | signoff-slice-16, signoff-top-16 | top DRC passes on the sampled windows, top LVS passes_STATE |
+| Static IR drop | 0.6% slice, 1.4% top | slice 0.54%; top 1.37% VDD and 1.34% VSS from the bump feed points (the first floorplan read 2.69% and 2.77%) | signoff-slice-16, signoff-top-16, ir | top 1.37% VDD and 1.34% VSS from the bump feed points (the first floorplan read 2.69% and 2.77%)_STATE |
+| Static IR drop, slice current spread along its straps (own check) | 1.4% from the bumps to the slice pins | 1.28% VDD, 1.21% VSS | `make check-ir-spread` on top-final-16 | met |
+| Idle power | at most 15% of full load | slice 0.44%, top 3.06% | `make check-idle-power` on slice-final-16 and top-final-16 | met |
+| Scan shift through every chain | all chains | 40 of 40 (slice, longest 246), 356 of 356 through the top (longest 274) | `make check-scan` on slice-final-16 and top-final-16 | met |
+| No control output unknown after reset | none | none (RTL and netlists, both levels) | `make check-reset-x` on slice-final-16 and top-final-16 | met |
+| Slice outline and die area | 1.2:1 at 53%, at most 41,300 um2 | 1.201:1 at 53.0%, 40,838 um2 | `make check-floorplan` on slice-final-16 | met |
+| Top outline and die area | 2:1, channels at most 12 um, at most 470,000 um2 | 2.000:1, widest 11.88 um, 461,875 um2 | `make check-floorplan` on top-final-16 | met |
+| SLVT share | at most 35% | slice 5.1%, top 13.1% | `make check-layout-figures` on slice-final-16 and top-final-16 | met |
+| Layer RC fit: estimate against extraction, 1,000 worst paths | median 5%, 95th pct 12% | slice 0.89% / 5.47%; top 0.75% / 8.90% | `make check-rc-fit` on slice-final-16 and top-final-16 | met |
+| Stage margins | no miss over 10 ps after extraction | slice holds 200 / 175 / 85 ps; the top lost up to 232.5 / 175.6 / 122.8 ps | `make check-stage-margins` on slice-final-16 and top-final-16 | slice met, top open |
+| Equivalence, placed netlists to RTL | proved | proved at both levels | signoff-slice-16, signoff-top-16, equiv | met |
+| Coverage | 90% of lines and branches | slice 100% / 99.8%, top 99.8% / 99.6% | func-slice-17, func-top-17 | met |
+| Mutants | 85% of 30, 70% of 20 in control | slice 26 of 30 (16 of 20); top 27 of 30 (18 of 20) | func-slice-17, func-top-17 | met |
+| Engine size | about 232,000 instances | 8 x 51,508 placed in the slices and 60,608 in the top | signoff-slice-16, signoff-top-16, placement | planned size corrected, listed |
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the protocol models, the RTL of both levels (frozen at 678eee4), the testbench with its reference model and four directed tests, constraints of both levels in both modes, and the flow of both levels to GDS: scan chains stitched by location, LVT clock trees with the SRAMs on the register tree, fences that place the top's stages and are lifted before the tree, repair at SS and FF with the scan enable tree included, global and detailed routing, an ECO stage on extracted wires, fill, the GDS merge and the slice's LEF and SS, TT and FF views. The slice is signed off. The project's own checks run in `make signoff` and pass at both levels, except the top's layer RC fit and stage margins below, and the directed tests, coverage, mutants and both levels' equivalence run in CI.
+Closed: the specification and interface (`doc/`), the protocol models, the RTL of both levels (frozen at 2c31a9f), the testbench with its reference model and four directed tests, constraints of both levels in both modes, and the flow of both levels to GDS on the revised floorplan: scan chains stitched by location, the slice's clock and `busy` pins on its back edge over a bay of rows, the top's two bands and west strip with fences that place its stages and are lifted before repair, the power grid with M7 pairs over each slice, LVT clock trees, repair at SS and FF, global and detailed routing, an ECO stage on extracted wires, fill, the GDS merge, the slice's LEF and views, and `make handoff` with the engine's LEF and Liberty at SS, TT and FF and its read-back check (`doc/integration.rst`, section 7). The slice is signed off, and every own check of the slice passes. The RTL fixes of the revised top's review (DR-19 to DR-25) are in `doc/design_review.rst` with the runs that cover them.
 
-Open, each in `signoff/pending` with its figure:
-- the top's slew at the band ends of the wires that cross a north-row slice (46 pins at SS, by up to 38 ps). The sign-off extraction gives the straight M7 run across the slice one resistor with all its coupling at the far end. On the flow's extraction the same timer reads 254.5 ps at the worst pin of signoff-top-7, and `make check-flat-timing` finds no pin over its limit. A spacing rule on M7 made it worse (481 pins), and repeaters in the channels between the columns are the candidate fix,
-- the top's static IR drop (2.69% on VDD and 2.77% on VSS against 1.4%). The sign-off check feeds each slice's current in at the middle of each of its straps, and `make check-ir-spread`, with the current spread along the straps, reads 0.81% and 1.09%,
-- the top's layer RC fit (95th percentile 12.99% against 12%) and stage margins (up to 173.6 ps lost after route against 85 ps), both on the new top placement, with a fit made from earlier layouts,
-- and the limits that misstate the specification, listed there.
+Open, each in `signoff/pending` with its figure and the attempts made:
+- `dbe_top:electrical`: 11 pins over the slew limit at SS (worst 447.2 ps against 320), on 59 to 117 um nets along the bands driven by small repeaters, an HB1xp67 hold cell and the scan enable's leaves; the islands in the channel between the rows took the count from 31 to 11,
+- `clock_insertion`: clk_core's insertion at SS is 598.7 ps against 595 ps, because the strip's registers lie up to 1,000 um of wire from the clock pin and the tree balances every register to the latest; the plan's split (290 ps trunk, 530 ps latest) does not hold either,
+- `flat_timing`: flat timing misses by up to 112.4 ps on the south row's scan inputs in func mode, which sign-off's timing of the top on the slice's views passes, and reads 13 pins over the slew limit on the flow's extraction,
+- `stage_margins`: the top loses up to 232.5, 175.6 and 122.8 ps after placement, clock tree and route, against 200, 175 and 85 ps,
+- `engine_instances`: the engine is about 480,000 instances against the specification's 232,000, and the plan's corrected sizes are given there,
+- `make check-handoff` misses by 2.7 ps on `cmd_ready` at SS on the engine's Liberty, where flat timing gives +12.7 ps (`doc/integration.rst`, section 7.1); it is not yet in `make signoff`.
 
-The two 'tool:' rows stay open, and their stand-in checks run in `make signoff`, until the sign-off command passes the top itself.
+The layer RC fit holds at both levels with the fit of commit a0847ac; `make rc-fit` was not run again on the new layouts, because a new fit changes every layout input and the full rebuild and sign-off did not fit in this pass. A single whole sign-off run of the top on the final testbench was not made: signoff-top-16 ran with the testbench of fa9c853, and func-top-17 repeated its function checks with that of 2da0ec4. `make signoff` from a clean checkout was not run in one piece; its steps were run one by one as listed above.
 
 ## Building
 
@@ -73,7 +78,7 @@ The two 'tool:' rows stay open, and their stand-in checks run in `make signoff`,
 
 CI runs `signoff run ... --only lock,design,bench,coverage,mutants` at both levels, `make ci` (the directed tests, the slice through placement with equivalence and the floorplan checks, the slice to its views, the top through placement with its equivalence and checks), and `signoff run --early` on both levels. `build/` is expected to be a link to a folder under `/var/cache`; every result is rebuilt from the committed files.
 
-A whole sign-off run took 21 minutes at the slice and 101 minutes at the top, each with 8 jobs (signoff-slice-8, signoff-top-8), most of the top's in drc. The top's main process needs about 26 GB, so the top is best run alone, with 8 jobs.
+A whole sign-off run took about 35 minutes at the slice with 6 jobs (signoff-slice-16) and 142 minutes at the top with 8 jobs (signoff-top-16), most of the top's in drc. The top's main process needs up to 37 GB, so the top is best run alone.
 
 ## Tools
 

@@ -368,7 +368,11 @@ and passes only if the check refuses it. ``make signoff`` runs all of them.
 =========================  ======  ==================================================
 Target                     Level   Check
 =========================  ======  ==================================================
-``check-floorplan``        both    outline, utilization, halos, pin sides, scan chains
+``check-floorplan``        both    outline, die area, utilization, halos, pin sides,
+                                   scan chains; at the top also the clock pin, row
+                                   orientations and slice scan ports
+``check-floorplan-routed`` top     no signal wire over a slice, south-row scan wires
+                                   beside their column, on the routed DEF
 ``check-scan``             both    a pattern shifted through every chain of the final
                                    netlist, chain length and data compared
 ``check-reset-x``          both    four-state simulation of the RTL and the netlist

@@ -58,6 +58,7 @@ place-1 to -13     top       2c31a9f-        placement   see record  --        -
 top-13             top       81b4f3e         global      -163.0      -39,864   --     --         --    --          Revised Top Floorplan
 exp-top-14         top       4322474         route       0 (+91.1)   0         --     --         --    --          Revised Top Floorplan
 top-15             top       224b3c6-        route       met         0         met    --         --    --          Revised Top Floorplan
+top-15-timing      top       224b3c6-        route       met         0         met    --         --    --          Revised Top Floorplan
 slice-final-16     slice     224b3c6         route       0 (+55.2)   0         +13.2  --         pass  7,433       Revised Top Floorplan
 top-final-16       top       fa9c853         route       0 (+4.0)    0         +12.2  5%         pass  --          Revised Top Floorplan
 signoff-slice-16   slice     fa9c853         route       0 (+55.2)   0         +13.2  --         pass  7,433       Revised Top Floorplan

@@ -83,8 +83,10 @@ Floorplan: Placement Trials. "2c31a9f-" means the placement trials ran the
 flow as it grew toward that commit and the RTL before and after it; top-13
 was stopped in detailed routing, and its global-route figure is given.
 exp-top-14 ran in a build folder of its own at THREADS=4, and its setup
-figure is the flow's final report. top-15 is the layout that top-timing-15
-timed, with the tree settings of 224b3c6 but before its islands. slice-final-16
+figure is the flow's final report. top-15 is the layout that top-15-timing
+timed (the timing groups of sign-off alone), with the tree settings of
+224b3c6 but before its islands; its 31 slew pins at SS and two unbuffered
+command ports led to the islands and the kept port buffers. slice-final-16
 and top-final-16 were built from scratch at THREADS=4, the make default.
 signoff-slice-16 and signoff-top-16 are the whole sign-off runs on them with
 the testbench of fa9c853, and func-slice-17 and func-top-17 rerun the design,

@@ -46,7 +46,7 @@ endef
 # The command lines of every stage stand in tools/tools.mk and the scripts,
 # so this file is no input of a stage.
 TECH_STAMP   = $(TECH)/summary.txt.sha256
-LAYOUT_FILES = tools/tools.mk flow/common/kit.tcl flow/common/stage.tcl $(wildcard flow/$(LEVEL)/settings.tcl flow/$(LEVEL)/routing.tcl) \
+LAYOUT_FILES = tools/tools.mk tools/layout_hooks.tcl flow/common/kit.tcl flow/common/stage.tcl $(wildcard flow/$(LEVEL)/settings.tcl flow/$(LEVEL)/routing.tcl) \
                $(TECH_STAMP) $(SDC_FUNC)
 SLICE_VIEWS  = $(if $(filter dbe_top,$(LEVEL)),$(wildcard build/dbe_slice/dbe_slice.lef build/dbe_slice/dbe_slice_ss.lib))
 
@@ -116,7 +116,7 @@ route: groute
 
 eco: route
 	$(call stage,8_eco,$(BUILD)/8_eco.odb,\
-	  $(LAYOUT_FILES) flow/common/8_eco.tcl $(BUILD)/8_route.odb.sha256,\
+	  $(LAYOUT_FILES) flow/common/8_eco.tcl flow/common/eco.tcl $(BUILD)/8_route.odb.sha256,\
 	  $(call LAYOUT_CMD,flow/common/8_eco.tcl,$(BUILD)/8_eco.log) && head -n 5 $(BUILD)/8_eco.timing.rpt)
 
 final: eco

@@ -17,13 +17,32 @@ set_placement_padding -global -left $cell_padding -right $cell_padding
 # out longer than estimated, so the routed layout is repaired on its own
 # extraction and routed again where cells change.
 set rules $platform_dir/rcx_patterns.rules
+source flow/common/eco.tcl
+if {$hold_scan_enable_tree} {
+  set enable_tree [get_cells [scan_enable_tree]]
+  puts "scan enable tree held: [llength $enable_tree] cells"
+  set_dont_touch $enable_tree
+}
+if {[info exists clock_padding_target]} {
+  extract_wires $rules 1
+  trim_clock_padding $clock_padding_target $clock_padding_floor $clock_padding_span
+}
 tighten_port_hold
 unset_dont_use [read_list $tech/hold_cells.txt]
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
-  -extract_args [list -ext_model_file $rules -allow_connection_faults] {*}$routed_repair_args
+repair_routed $rules $routed_setup_margin $routed_hold_margin $routed_slew_margin
 set_dont_use [read_list $tech/hold_cells.txt]
+if {$hold_scan_enable_tree} {
+  unset_dont_touch $enable_tree
+}
+if {[info exists scan_input_length]} {
+  speed_scan_inputs $scan_input_length $scan_input_buffer
+}
+if {[info exists slew_mend_share]} {
+  extract_wires $rules 1
+  mend_slew $slew_mend_share $slew_mend_buffer
+}
 
-set markers [finish_route]
+set markers [mend_markers]
 puts "router markers left: $markers"
 
 # The database is written before extraction, which drops the router's
@@ -31,5 +50,5 @@ puts "router markers left: $markers"
 save_stage 8_eco
 read_constraints [sdc_file func] 1
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $rules -allow_connection_faults
+extract_wires $rules
 report_stage 8_eco

@@ -22,6 +22,6 @@ write_verilog -remove_cells [concat [read_list $tech/tap_cells.txt] [read_list $
 # ============================================================================
 # A layout with router markers left is still extracted, so that its timing
 # is reported with the faults that the markers name.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
+extract_wires $platform_dir/rcx_patterns.rules
 write_spef $build/9_final.spef
 report_stage 9_final

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/common/kit.tcl
+source tools/layout_hooks.tcl
 
 set build  $::env(BUILD)
 set tech   $::env(TECH)
@@ -68,6 +69,42 @@ proc repair_design_with_scan_enable {args} {
   unset_case_analysis $port
   repair_design {*}$args
   set_case_analysis 0 $port
+}
+
+# The tree of the scan enable is constant in both modes, so the routed
+# repair, which times no constant net, sized one of its buffers down to a
+# delay cell with five loads (447 ps of slew at sign-off on top-final-16).
+# The tree is held as the repair at global routing left it.
+proc scan_enable_tree {} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm scan_en]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    fail "no scan_en net"
+  }
+  set cells {}
+  set nets [list [$port getNet]]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          continue
+        }
+        lappend cells [$inst getName]
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend next [$out getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  if {[llength $cells] == 0} {
+    fail "the scan enable has no buffer tree"
+  }
+  return $cells
 }
 
 # Port hold is repaired with a margin of its own, because the router's

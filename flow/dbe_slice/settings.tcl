@@ -61,6 +61,11 @@ set setup_margin       20
 set hold_margin        15
 set routed_setup_margin 10
 set routed_hold_margin  8
-set routed_repair_args {}
+set routed_slew_margin {}
+
+# The slice's routed repair left its scan enable's tree within the slew
+# limit (signoff-slice-16), so the tree is not held
+set hold_scan_enable_tree 0
+
 set cell_padding       0
 set slew_margin        0

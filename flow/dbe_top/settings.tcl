@@ -100,4 +100,31 @@ set port_hold_ports    {ing_valid ing_data* ing_meta* egr_ready cmd_valid cmd_da
 # Sign-off's extraction read up to 31% more slew than the flow's on the
 # strip's long nets, so the routed repair keeps the same margin as the
 # earlier stages.
-set routed_repair_args [list -design_args [list -slew_margin $slew_margin]]
+set routed_slew_margin $slew_margin
+
+# ============================================================================
+# Routed changes (eco.tcl)
+# ============================================================================
+# The scan enable's tree is held through the routed repair
+set hold_scan_enable_tree 1
+
+# Top registers after the target, in ps at SS, lose a buffer of a chain of
+# single buffers within the span, in um, so long as none of the registers
+# below it comes before the floor. The target keeps 10 ps of the
+# specification's 595 ps in hand.
+set clock_padding_target 585.0
+set clock_padding_floor  530.0
+set clock_padding_span   15.0
+
+# Nets over this share of the slew limit at SS, after the routed repair, get
+# a stronger driver or a buffer beside it. Sign-off's extraction read the
+# remaining pins of top-final-16 3 to 8% under the router's.
+set slew_limit       320.0
+set slew_mend_share  0.9
+set slew_mend_buffer BUFx12f_ASAP7_75t_R
+
+# The buffers of a scan input with more wire than this, in um, take this
+# strength: the south row's inputs run about 600 um, the north row's under
+# 300 um.
+set scan_input_length 400.0
+set scan_input_buffer BUFx12f

@@ -1,0 +1,394 @@
+# ----------------------------------------------------------------------------
+# eco.tcl : clock padding and slew mending on the routed layout
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Clock padding
+# ============================================================================
+# The tree builder balances the top's registers against the registers inside
+# the slices, mostly with chains of single buffers. On top-final-16 it left
+# the latest top register at 598.7 ps at SS against the specification's
+# 595 ps, 17.7 ps after the latest slice register, behind chains of up to
+# nine such buffers. A buffer of such a chain whose sinks are all top
+# registers is taken out where one of them arrives after the target, so long
+# as none comes before the floor; its wires are routed again.
+
+# Late arrival of a rise at a pin, in ps
+proc late_rise {pin} {
+  with_output_to_variable text { report_corner_arrival ss $pin 3 }
+  if {[regexp {\(clk_core \^\) r -?[0-9.]+:(-?[0-9.]+)} $text -> late]} {
+    return $late
+  }
+  return ""
+}
+
+proc is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+# Distance between two cells, in microns
+proc span {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {double(abs($ax - $bx) + abs($ay - $by)) / $dbu}]
+}
+
+proc is_clock_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+# Clock input or output of a buffer or clock gate
+proc buffer_pin {inst io} {
+  if {$io eq "in" && [is_clock_gate $inst]} {
+    return [$inst findITerm CLK]
+  }
+  foreach iterm [$inst getITerms] {
+    if {$io eq "in" && [$iterm isInputSignal]} { return $iterm }
+    if {$io eq "out" && [$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc loads {net} {
+  set result {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend result $iterm
+    }
+  }
+  return $result
+}
+
+# Register clock pins below a buffer, or {} if anything but buffers and
+# registers hangs there
+proc pure_sinks {inst registers} {
+  set sinks {}
+  set stack [list $inst]
+  while {[llength $stack] > 0} {
+    set stack [lassign $stack buffer]
+    foreach iterm [loads [[buffer_pin $buffer out] getNet]] {
+      set load [$iterm getInst]
+      set name [string map {\\ {}} "[$load getName]/[[$iterm getMTerm] getName]"]
+      if {[dict exists $registers $name]} {
+        lappend sinks $name
+      } elseif {[is_buffer $load] || ([is_clock_gate $load] && [[$iterm getMTerm] getName] eq "CLK")} {
+        lappend stack $load
+      } else {
+        return {}
+      }
+    }
+  }
+  return $sinks
+}
+
+proc trim_clock_padding {target floor span} {
+  set block [ord::get_db_block]
+  # Times count from the clock's edge at its port, which has no latency
+  # of its own in the constraints
+  set registers [dict create]
+  foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    set late [late_rise $pin]
+    if {$late ne ""} {
+      dict set registers [get_full_name $pin] $late
+    }
+  }
+  if {[dict size $registers] == 0} {
+    fail "no clk_core arrival at any top register"
+  }
+  set late_sinks [lsort -real -decreasing -stride 2 -index 1 [dict filter $registers script {name time} {expr {$time > $target}}]]
+  puts [format "clock padding: %d top registers, %d after %.1f ps, latest %.1f ps" \
+    [dict size $registers] [expr {[llength $late_sinks] / 2}] $target [tcl::mathfunc::max {*}[dict values $registers]]]
+
+  set removed [dict create]
+  set below [dict create]
+  foreach {name time} $late_sinks {
+    if {[dict get $registers $name] <= $target} {
+      continue
+    }
+    # Up from the sink to the first buffer of a chain not yet taken out
+    # that passes the floor
+    set inst [$block findInst [file dirname $name]]
+    set net [[$inst findITerm [file tail $name]] getNet]
+    set found 0
+    while {!$found} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || !([is_buffer [$driver getInst]] || [is_clock_gate [$driver getInst]])} {
+        set buffer NULL
+        break
+      }
+      set buffer [$driver getInst]
+      set input [[buffer_pin $buffer in] getNet]
+      set upstream [$input getFirstOutput]
+      if {[is_buffer $buffer] && ![dict exists $removed [$buffer getName]] && [llength [loads $net]] == 1 \
+          && [llength [loads $input]] == 1 && $upstream ne "NULL" && [is_buffer [$upstream getInst]] \
+          && ![dict exists $removed [[$upstream getInst] getName]] \
+          && [lsearch -exact [dict values $removed] [$buffer getName]] < 0 \
+          && [span $buffer [[lindex [loads $net] 0] getInst]] <= $span} {
+        if {![dict exists $below [$buffer getName]]} {
+          dict set below [$buffer getName] [pure_sinks $buffer $registers]
+        }
+        set sinks [dict get $below [$buffer getName]]
+        set in_pin  "[$buffer getName]/[[[buffer_pin $buffer in] getMTerm] getName]"
+        set out_pin "[$buffer getName]/[[[buffer_pin $buffer out] getMTerm] getName]"
+        set late_out [late_rise [get_pins $out_pin]]
+        set late_in  [late_rise [get_pins $in_pin]]
+        if {[llength $sinks] > 0 && $late_out ne "" && $late_in ne ""} {
+          set delay [expr {$late_out - $late_in}]
+          set earliest [tcl::mathfunc::min {*}[lmap sink $sinks {dict get $registers $sink}]]
+          if {$earliest - $delay >= $floor} {
+            set found 1
+            break
+          }
+        }
+      }
+      set net $input
+    }
+    if {!$found} {
+      continue
+    }
+    dict set removed [$buffer getName] [[$upstream getInst] getName]
+    foreach sink $sinks {
+      dict set registers $sink [expr {[dict get $registers $sink] - $delay}]
+    }
+    puts [format "clock padding: %s out, %.1f ps, %d registers, now %.1f to %.1f ps" [$buffer getName] \
+      $delay [llength $sinks] [expr {$earliest - $delay}] [expr {$time - $delay}]]
+  }
+  set left [dict filter $registers script {name time} {expr {$time > $target}}]
+  puts [format "clock padding: %d buffers to take out, %d top registers left after %.1f ps, latest %.1f ps" \
+    [dict size $removed] [dict size $left] $target [tcl::mathfunc::max {*}[dict values $registers]]]
+  if {[dict size $removed] == 0} {
+    return
+  }
+
+  global_route -start_incremental
+  set drivers [dict values $removed]
+  remove_buffers {*}[dict keys $removed]
+  foreach name $drivers {
+    set net [[buffer_pin [$block findInst $name] out] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route
+}
+
+# ============================================================================
+# Slew mending
+# ============================================================================
+# The routed repair undid each of its rounds that buffered the nets over the
+# slew limit, for setup that the new buffers lost (152 to 172 ps on
+# top-final-16), and left 14 pins over the limit on its own extraction, all
+# long nets of the bands that global routing had read well under it. Each
+# such net gets a stronger driver where its driver is a buffer, and else a
+# buffer beside its driver; only those cells and the cells that give way to
+# them move, and their nets are routed again.
+
+# Pins over the given share of their slew limit, by the timer's report
+proc slew_violators {share} {
+  set limit [expr {$share * $::slew_limit}]
+  set_max_transition $limit [current_design]
+  with_output_to_variable text { report_check_types -max_slew -violators -digits 1 }
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# The next stronger buffer of the same threshold that is not barred
+proc stronger_buffer {master} {
+  set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_\S+)$} $master -> size flavor]} {
+    return ""
+  }
+  set index [lsearch -exact $sizes $size]
+  if {$index < 0} {
+    return ""
+  }
+  set barred [read_list $::tech/dont_use.txt]
+  foreach next [lrange $sizes [expr {$index + 2}] end] {
+    set name $next$flavor
+    set free 1
+    foreach pattern $barred {
+      if {[string match $pattern $name]} {
+        set free 0
+      }
+    }
+    if {$free && [get_lib_cells -quiet */$name] ne ""} {
+      return $name
+    }
+  }
+  return ""
+}
+
+# Nets of the given cells, and of every cell that legalizing moved, lose their
+# wires and are routed again; global routing must have been started
+# incrementally before the cells changed
+proc route_changes {before touched} {
+  set block [ord::get_db_block]
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [$inst getLocation]} {
+      dict set touched $name 1
+    }
+  }
+  set nets [dict create]
+  foreach name [dict keys $touched] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "routed again: [dict size $nets] nets of [dict size $touched] cells"
+  global_route -end_incremental
+  detailed_route
+}
+
+proc cell_locations {} {
+  set before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+  }
+  return $before
+}
+
+proc mend_slew {share buffer_cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pins [slew_violators $share]
+  set_max_transition $::slew_limit [current_design]
+  puts "slew mending: [llength $pins] pins over [expr {round($share * 100)}]% of the limit"
+  if {[llength $pins] == 0} {
+    return
+  }
+  set before [cell_locations]
+  global_route -start_incremental
+  set touched [dict create]
+  set done [dict create]
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net_name [get_full_name [get_nets -of_objects $pin]]
+    if {[dict exists $done $net_name]} {
+      continue
+    }
+    dict set done $net_name 1
+    set dbnet [$block findNet $net_name]
+    set driver [$dbnet getFirstOutput]
+    set cell ""
+    if {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {![$inst isDoNotTouch]} {
+        set cell [stronger_buffer $master]
+      }
+    }
+    if {$cell ne ""} {
+      replace_cell [$inst getName] $cell
+      puts "slew mending: $net_name, [$inst getName] $master to $cell"
+      dict set touched [$inst getName] 1
+    } else {
+      # A buffer beside the driver's pin
+      if {$driver ne "NULL"} {
+        set box [$driver getBBox]
+      } else {
+        set box [[lindex [$dbnet getBTerms] 0] getBBox]
+      }
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set new [get_full_name [insert_buffer -net $net_name -buffer_cell $buffer_cell \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name slew_mend]]
+      puts "slew mending: $net_name, $new after its driver"
+      dict set touched $new 1
+      if {$driver ne "NULL"} {
+        dict set touched [[$driver getInst] getName] 1
+      }
+    }
+  }
+  route_changes $before $touched
+}
+
+# ============================================================================
+# Scan input wires
+# ============================================================================
+# A south-row slice's scan inputs run about 600 um from their north-edge
+# ports, through repeaters that only the slew repair sized, because the
+# slice's functional view has no arc at its scan inputs. Flat timing of
+# top-final-16 put them 112 ps past the crossing bound that covers a scan
+# port against apb_pclk. The buffers of each scan input whose wires exceed
+# the given length, its port buffer among them, become the given strength of
+# their own threshold.
+
+# Buffers from a port to the first other cell, and the wire length on the way
+proc port_chain {bterm} {
+  set buffers {}
+  set length 0.0
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set box [$net getTermBBox]
+    set length [expr {$length + double([$box dx] + [$box dy]) / $dbu}]
+    set loads [loads $net]
+    if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    lappend buffers $inst
+    set net [[buffer_pin $inst out] getNet]
+  }
+  return [list $buffers $length]
+}
+
+proc speed_scan_inputs {min_length strength} {
+  set block [ord::get_db_block]
+  set before [cell_locations]
+  set changes {}
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    lassign [port_chain $bterm] buffers length
+    if {$length < $min_length} {
+      continue
+    }
+    foreach inst $buffers {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^BUFx[0-9]+f?(_ASAP7_75t_\S+)$} $master -> flavor]} {
+        continue
+      }
+      if {$master ne "$strength$flavor" && [get_lib_cells -quiet */$strength$flavor] ne ""} {
+        lappend changes [$inst getName] $strength$flavor
+      }
+    }
+  }
+  puts "scan inputs: [expr {[llength $changes] / 2}] repeaters to $strength"
+  if {[llength $changes] == 0} {
+    return
+  }
+  global_route -start_incremental
+  set touched [dict create]
+  # A port buffer is held, and stays held at its new strength
+  foreach {name cell} $changes {
+    set inst [$block findInst $name]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    replace_cell $name $cell
+    $inst setDoNotTouch $held
+    dict set touched $name 1
+  }
+  route_changes $before $touched
+}

@@ -15,12 +15,13 @@ FLAT_CORNERS   ?= SS FF
 TREE_CORNERS   ?= SS TT FF
 TIMING_TIMEOUT ?= 1800
 
-# The specification's limits on clk_core, and the plan's budgets of its
-# trunk and latest sink, in ps
+# The specification's limits on clk_core, and its budgets of the trunk and
+# the latest sink as revised for the floorplan of two bands (Specification,
+# section 14.2), in ps
 CLOCK_INSERTION_PS = 595
 CLOCK_SKEW_PS      = 100
-CLOCK_TRUNK_PS     = 290
-CLOCK_LATEST_PS    = 530
+CLOCK_TRUNK_PS     = 350
+CLOCK_LATEST_PS    = 595
 
 # ============================================================================
 # Inputs

@@ -490,35 +490,50 @@ beside the link macros and the timer wheel at the east end. Port registers sit
 along the north edge, ingress in the west half and egress in the east half, and
 the clock pin at the east end of the north edge.
 
-The top places the slices in four columns and two rows, 12 um apart. The two
-east columns are mirrored about the vertical axis, so that every clock pin lies
-toward the middle of the die. The die is 4 x 214.5 + 3 x 12 = 894 um wide and,
-at 2:1, 447 um high. The two rows take 2 x 178.7 + 12 = 369.4 um, which leaves a
-north band of about 78 um for the logic of the top. Ingress and egress pins sit
-at the west end of the band on M4 and M6. Nets to the south row cross the north
-row on M7 and drop to the slice pins in the channel between the rows. Floorplan
-and Power gives the detail.
+The top places the slices in four columns and two rows, with channels of at
+most 12 um. The north row faces north and the south row is mirrored about the
+x axis, so that the pins of each row face a band of its own: a north band
+above the north row and a south band below the south row. A strip along the
+west edge joins the bands and holds the ingress and egress pins and the
+stages that serve both bands. The two east columns are also mirrored about
+the vertical axis, so that every clock pin lies toward the middle of the
+die. No signal wire of the top runs over a slice, where it could take no
+repeater: M7 over each slice is a routing obstruction of the top. The die is
+twice as wide as it is high, 961.0 x 480.6 um (461,875 um2) on the slice
+abstract of 221.5 x 184.4 um. Ingress and egress pins sit on the west edge
+on M4 and M6, and every other port on the north edge on M5. Floorplan and
+Power gives the detail.
 
 14.2 Clock
 ----------
 
-The clock enters at the middle of the north edge, where the eight root gates
-sit, and a balanced trunk runs to the clock pin of each slice. The budget is set
-on the latest arrival at SS with the late derate, as follows.
+The clock enters on the north edge over the axis of the slice array. A
+buffered spine runs down the middle column channel to the eight root gates on
+that axis, and a balanced trunk runs from each gate to the clock pin on the
+back edge of its slice. The budget is set on the latest arrival at SS with the
+late derate, as follows.
 
 =============================================  ==========
 Segment                                        Latest
 =============================================  ==========
-Port to slice clock pins, gates included       290 ps
+Port to slice clock pins, gates included       350 ps
 Slice clock pin to latest register or macro    240 ps
-Port to latest register                        530 ps
+Port to latest register of a slice             590 ps
+Port to latest register of the top             595 ps
 Required insertion delay                       595 ps
-Margin                                         65 ps
+Margin                                         5 ps in the slices, none at the top
 =============================================  ==========
 
-The registers of the top are balanced to the mean arrival of the slice
-registers and are never later than the latest of them, inside the 100 ps skew
-limit. Clock nets use LVT clock buffers and inverters only.
+The split is revised from 290 ps for the trunk and 530 ps for the latest
+register, with a margin of 65 ps. The revised floorplan puts the slice clock
+pins up to about 500 um of wire from the port, 240 um down the spine and up
+to 260 um along the channel between the rows to the far end of an outer
+slice, and the tree balances every slice to the farthest. Three tree settings
+gave trunks of 340 to 345 ps at best (Timing Constraints, section 7). The registers of the
+west strip lie about 1,000 um of wire from the port, so the top's registers
+are balanced to the slice registers within the 100 ps skew limit and may
+come after the latest of them, up to the insertion limit. Clock nets use LVT
+clock buffers and inverters only.
 
 14.3 Power and Routing
 ----------------------

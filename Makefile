@@ -265,10 +265,17 @@ top-ci: top-check-fails
 # Sign-off
 # ============================================================================
 # From a clean checkout: both levels to GDS, the sign-off command at the
-# slice and then at the top, and the project's own checks. Every step runs,
-# and the target fails if any step failed. Only SIGNOFF PASS counts as a pass.
-.PHONY: signoff
+# slice and then at the top, and the project's own checks. Every part runs
+# and writes what failed in it to build/signoff/parts; the target fails if
+# any part failed. Only SIGNOFF PASS counts as a pass. With make -j2 the
+# slice's sign-off runs beside the top's layout, and the slice's checks
+# beside the top's. The top's sign-off runs last and alone, because its main
+# process needs up to 37 GB.
+.PHONY: signoff signoff-views-slice signoff-views-top signoff-level-slice signoff-level-top \
+        signoff-checks-slice signoff-checks-top
 SIGNOFF_JOBS  ?= 4
+SIGNOFF_ARGS  ?=
+SIGNOFF_PARTS  = build/signoff/parts
 SLICE_CHECKS  ?= check-directed check-floorplan check-floorplan-fails check-scan check-scan-fails \
                  check-reset-x check-reset-x-fails check-idle-power check-idle-power-fails \
                  check-layout-figures check-layout-figures-fails check-rc-fit check-rc-fit-fails \
@@ -277,23 +284,55 @@ TOP_CHECKS    ?= check-floorplan top-check-fails check-floorplan-routed check-fl
                  check-reset-x check-reset-x-fails check-idle-power check-idle-power-fails \
                  check-flat-timing check-flat-timing-fails check-clock-tree check-clock-tree-fails \
                  check-layout-figures check-layout-figures-fails check-rc-fit check-rc-fit-fails \
-                 check-stage-margins check-stage-margins-fails check-ir-spread check-ir-spread-fails
+                 check-stage-margins check-stage-margins-fails check-ir-spread check-ir-spread-fails \
+                 handoff check-handoff check-handoff-fails
 
-signoff:
+# $(call SIGNOFF_LEVEL,LEVEL): the sign-off command at one level
+define SIGNOFF_LEVEL
+	@mkdir -p $(SIGNOFF_PARTS)
+	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(1) \
+	  > build/signoff/$(1).log 2>&1; \
+	echo "$(1): $$(tail -n 1 build/signoff/$(1).log)"; \
+	if tail -n 1 build/signoff/$(1).log | grep -q '^SIGNOFF PASS'; then : > $(SIGNOFF_PARTS)/$(1).level; \
+	else echo "signoff:$(1)" > $(SIGNOFF_PARTS)/$(1).level; fi
+endef
+
+# $(call SIGNOFF_CHECKS,LEVEL,CHECKS): the own checks of one level
+define SIGNOFF_CHECKS
+	@mkdir -p $(SIGNOFF_PARTS); failed=; \
+	for check in $(2); do \
+	  $(MAKE) --no-print-directory $$check LEVEL=$(1) THREADS=$(THREADS) || failed="$$failed $$check:$(1)"; \
+	done; \
+	echo "$$failed" > $(SIGNOFF_PARTS)/$(1).checks
+endef
+
+signoff-views-slice:
+	rm -rf $(SIGNOFF_PARTS)
 	$(MAKE) gds abstract LEVEL=dbe_slice THREADS=$(THREADS)
+
+signoff-views-top: signoff-views-slice
 	$(MAKE) gds LEVEL=dbe_top THREADS=$(THREADS)
-	@mkdir -p build/signoff; failed=; \
-	for level in dbe_slice dbe_top; do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level \
-	    > build/signoff/$$level.log 2>&1; \
-	  echo "$$level: $$(tail -n 1 build/signoff/$$level.log)"; \
-	  tail -n 1 build/signoff/$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff:$$level"; \
+
+signoff-level-slice: signoff-views-slice
+	$(call SIGNOFF_LEVEL,dbe_slice)
+
+signoff-checks-slice: signoff-views-slice
+	$(call SIGNOFF_CHECKS,dbe_slice,$(SLICE_CHECKS))
+
+# The supply drop check of the top reads the slice's sign-off report
+signoff-checks-top: signoff-views-top signoff-level-slice
+	$(call SIGNOFF_CHECKS,dbe_top,$(TOP_CHECKS))
+
+signoff-level-top: signoff-views-top signoff-level-slice signoff-checks-top
+	$(call SIGNOFF_LEVEL,dbe_top)
+
+# A part that left no file counts as failed
+signoff: signoff-level-top signoff-checks-slice
+	@failed=; \
+	for part in dbe_slice.level dbe_top.level dbe_slice.checks dbe_top.checks; do \
+	  if [ -f $(SIGNOFF_PARTS)/$$part ]; then failed="$$failed $$(cat $(SIGNOFF_PARTS)/$$part)"; \
+	  else failed="$$failed $$part:missing"; fi; \
 	done; \
-	for check in $(SLICE_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check LEVEL=dbe_slice THREADS=$(THREADS) || failed="$$failed $$check:dbe_slice"; \
-	done; \
-	for check in $(TOP_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check LEVEL=dbe_top THREADS=$(THREADS) || failed="$$failed $$check:dbe_top"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: not passed:$$failed"; exit 1; fi; \
+	failed=$$(echo $$failed); \
+	if [ -n "$$failed" ]; then echo "make signoff: not passed: $$failed"; exit 1; fi; \
 	echo "make signoff: every level and check passed"

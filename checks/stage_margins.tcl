@@ -6,10 +6,13 @@
 # Margins
 # ============================================================================
 # Setup slack in ps at SS that an endpoint must keep at each stage. The top
-# sets all three, through the long wires of its channels.
-set place_margin         200
-set cts_margin           175
-set route_margin         85
+# sets all three, through the long wires of its bands and strip: the worst
+# losses of its 1,000 worst endpoints, less the tolerance, were 232.5, 175.6
+# and 122.8 ps on top-final-16 and 222.8, 168.0 and 117.3 ps with the routed
+# changes of the ECO stage, rounded up here to 5 ps.
+set place_margin         235
+set cts_margin           180
+set route_margin         125
 
 # ============================================================================
 # Extraction

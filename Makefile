@@ -202,6 +202,7 @@ check-floorplan-fails: place
 # ============================================================================
 ci:
 	$(MAKE) check-directed
+	$(MAKE) check-tech-lists check-tech-lists-fails LEVEL=dbe_slice
 	$(MAKE) place equiv check-floorplan check-floorplan-fails LEVEL=dbe_slice THREADS=$(THREADS)
 
 clean:

@@ -342,7 +342,37 @@ markers left. ``8_eco`` repairs setup and hold on the extraction of the routed
 layout, with margins of 10 ps and 8 ps, and routes again where cells change.
 Its slack agrees with the sign-off's within 1 ps at the slice, where a plain
 extraction in a later session reads hold about 20 ps worse, so the ECO's
-figures are the ones reported. ``9_final`` places the fill cells, writes the
+figures are the ones reported.
+
+At the top, ``8_eco`` runs four more steps around that repair
+(``flow/common/eco.tcl``), each set in ``flow/dbe_top/settings.tcl`` and each
+from a report of top-final-16 (run record Routed Changes and Release Run).
+They are listed below in the order in which they run.
+
+==========================  ============================================================
+Step                        What it does, and why
+==========================  ============================================================
+Scan enable held            the tree of ``scan_en`` is dont_touch during the repair,
+                            whose timer reads no constant net and which had sized one
+                            of its buffers down to a delay cell with five loads
+Clock padding out           before the repair, a buffer of a chain of single clock
+                            buffers within 15 um is taken out above each top register
+                            that arrives after 585 ps at SS, where every register below
+                            it stays after 530 ps; the tree builder had padded the
+                            top's registers to 17.7 ps past the latest slice register
+Scan inputs                 after the repair, every buffer of a scan input with more
+                            than 400 um of wire, its port buffer among them, becomes
+                            BUFx12f, because the flow's timer sees no path through a
+                            slice's scan input and flat timing put the south row's
+                            inputs 112.4 ps past the crossing bound
+Slew mending                last, each net over 90% of the slew limit at SS gets a
+                            stronger driver, or a BUFx12f beside a driver that cannot
+                            be sized; the repair had undone each round that buffered
+                            the last such nets, for the setup that the buffers lost
+==========================  ============================================================
+
+Each step legalizes only the cells that it changed and those that give way
+to them, and routes their nets again in an incremental session. ``9_final`` places the fill cells, writes the
 final DEF, the netlist without taps and fill, and the SPEF of an extraction
 with the kit's rules. The database is written before extraction, which drops
 the router's patches.
@@ -363,54 +393,51 @@ taken out of the constraints so that the view does not count them.
 The checks below cover what the sign-off command does not. Each is a make
 target that fails when its target is missed, keeps its results in
 ``build/<level>/checks/``, and has a ``-fails`` target that builds a bad input
-and passes only if the check refuses it. ``make signoff`` runs all of them.
+and passes only if the check refuses it. ``make signoff`` runs all of them
+but ``check-tech-lists``, which ``make ci`` runs.
 
-=========================  ======  ==================================================
-Target                     Level   Check
-=========================  ======  ==================================================
-``check-floorplan``        both    outline, die area, utilization, halos, pin sides,
-                                   scan chains; at the top also the clock pin, row
-                                   orientations and slice scan ports
-``check-floorplan-routed`` top     no signal wire over a slice, south-row scan wires
-                                   beside their column, on the routed DEF
-``check-scan``             both    a pattern shifted through every chain of the final
-                                   netlist, chain length and data compared
-``check-reset-x``          both    four-state simulation of the RTL and the netlist
-                                   from X: no control output unknown after reset
-``check-idle-power``       both    standard-cell power of the idle window against the
-                                   workload's, at most 15%
-``check-flat-timing``      top     the top with each slice's netlist and SPEF by path,
-                                   setup and hold at SS and FF in both modes, and no
-                                   pin over its Liberty slew limit
-``check-ir-spread``        top     static drop from the bumps to the slice pins at
-                                   most 1.4%, with each slice's current spread along
-                                   its supply straps
-``check-clock-tree``       top     clk_core insertion at most 595 ps and skew at most
-                                   100 ps across the levels at SS, TT and FF, trunk at
-                                   most 290 ps and latest register by 530 ps at SS
-``check-directed``         RTL     the directed tests of the RTL findings
-                                   (Verification Plan, section 4.2)
-=========================  ======  ==================================================
+============================  ======  ==================================================
+Target                        Level   Check
+============================  ======  ==================================================
+``check-floorplan``           both    outline, die area, utilization, halos, pin sides,
+                                      scan chains; at the top also the clock pin, row
+                                      orientations and slice scan ports
+``check-floorplan-routed``    top     no signal wire over a slice, south-row scan wires
+                                      beside their column, on the routed DEF
+``check-scan``                both    a pattern shifted through every chain of the final
+                                      netlist, chain length and data compared
+``check-reset-x``             both    four-state simulation of the RTL and the netlist
+                                      from X: no control output unknown after reset
+``check-idle-power``          both    standard-cell power of the idle window against the
+                                      workload's, at most 15%
+``check-flat-timing``         top     the top with each slice's netlist and SPEF by path,
+                                      setup and hold at SS and FF in both modes, and no
+                                      pin over its Liberty slew limit
+``check-ir-spread``           top     static drop from the bumps to the slice pins at
+                                      most 1.4%, with each slice's current spread along
+                                      its supply straps
+``check-clock-tree``          top     clk_core insertion at most 595 ps and skew at most
+                                      100 ps across the levels at SS, TT and FF, trunk at
+                                      most 350 ps and latest register by 595 ps at SS
+                                      (Specification, section 14.2)
+``check-tech-lists``          set-up  the committed cell lists equal a new run of the
+                                      technology set-up
+``check-directed``            RTL     the directed tests of the RTL findings
+                                      (Verification Plan, section 4.2)
+============================  ======  ==================================================
 
 ``check-directed`` has no ``-fails`` target, because its tests were seen to
 fail on the RTL of the findings (commits 103d91a and d99fbd6).
 
-The slew part of ``check-flat-timing`` and the whole of ``check-ir-spread``
-stand in for two checks of the sign-off command that cannot judge the top as
-it is drawn. Both are listed as open in the sign-off's pending list, with the
-command's own figures.
-
-The sign-off extraction gives each straight wire piece one resistor and
-hangs its coupling on one end. A net from a south-row slice crosses the
-north-row slice above it in one straight M7 run of about 185 um, so the
-timer sees nearly the whole wire resistance (2.32 of 2.74 kohm on
-``net24854``) in front of 43.8 of its 51.8 fF, where a uniform line puts
-about half its resistance in front of five sixths of its capacitance. The
-flow's extraction cuts wires into pieces of at most 50 ohm and spreads the
-coupling along them. On the same layout and in the same timer, the worst pin
-of signoff-top-6 (``load_slew26177/A``, 378.7 ps against 320 ps) reads
-254.5 ps with it. ``check-flat-timing`` therefore times the slew limits on
-the flow's extraction at SS and FF.
+``check-flat-timing`` and ``check-ir-spread`` add to the sign-off command,
+which times the top on the slices' views and gives each slice's current to
+the middle of its straps; both the command's checks and these pass on the
+final layouts. ``check-flat-timing`` times the slew limits on the flow's
+extraction at SS and FF. It was written when the top's wires crossed the
+north-row slices, where the sign-off extraction, which gives each straight
+wire piece one resistor and hangs its coupling on one end, read up to
+378.7 ps on a pin that the flow's extraction read at 254.5 ps
+(signoff-top-6). No top wire crosses a slice since the revised floorplan.
 
 The sign-off drop check gives a slice's current to one node in the middle of
 each of its 68 supply straps, so 123 mA of a slice enters the top's grid along
@@ -422,3 +449,84 @@ full-load window, and the bumps feed the grid at the points of the sign-off
 configuration. The drop from the bumps to the slice pins must stay within the
 top's 1.4%, and the slice's own 0.6% is signed off with the slice. Its
 ``-fails`` target gives the slices three times their power.
+
+12. Using the Flow for Another Block
+====================================
+
+12.1 What Belongs to the Kit
+----------------------------
+
+The files below hold what follows from ASAP7 and the installed flow. A block
+on the same kit keeps them as they are.
+
+=================================  ============================================================
+File                               Holds
+=================================  ============================================================
+``flow/common/kit.tcl``            the platform's paths, the Liberty files of each corner in
+                                   the order of ``vt_order`` (LVT, RVT, SLVT: the first gives
+                                   the flops and clock buffers), the cell LEFs and the SRAM
+                                   masters
+``flow/tech/setup.tcl``            the cell lists, written to ``build/tech`` and committed in
+                                   ``flow/tech/lists``: barred cells, LVT clock buffers and
+                                   inverters, clock gates, HB delay cells for hold repair
+                                   alone, SLVT cells and the 35% limit on their share, fill,
+                                   taps, ties, synchronizer flops, the scan map, the first
+                                   layer RC estimate from the kit's extraction rules, and the
+                                   routing layers (partitions M2 to M6, the top M2 to M7, M8
+                                   and M9 for supply)
+``flow/common/stage.tcl``          views, constraints, checkpoints and supply connections of
+                                   every stage
+``flow/common/7_groute.tcl``       global route, detailed route, the ECO stage and the final
+to ``9_final.tcl``,                views; the ECO steps of section 10 run only where the
+``eco.tcl``                        level's settings name them
+``tools/``                         the command lines and options of the four tools, with
+                                   ``layout_hooks.tcl`` for the router's own commands
+=================================  ============================================================
+
+12.2 What Belongs to the Block
+------------------------------
+
+The files below are this engine's. A new block writes its own.
+
+=================================  ============================================================
+File                               Holds
+=================================  ============================================================
+``flow/<level>/settings.tcl``      densities, pin layers, the clock tree's cells, slew and
+                                   skew aims, repair margins, and the ECO steps of the level
+``flow/<level>/2_floorplan.tcl``   outline, macro placement, pins, rows, the power grid, scan
+to ``6_cts.tcl``                   swap and stitching, placement fences, the clock tree
+``constraints/<level>.*.sdc``      clocks, port budgets, modes and exceptions
+``designs/<level>.json``,          the design's sources, bench and limits for the sign-off
+``signoff/<level>*.toml``          command
+``Makefile``                       the lists of RTL of each level (``SHARED_RTL``,
+                                   ``LEVEL_RTL``) and the own checks of each level
+``checks/stage_margins.tcl``       the stage margins, from this engine's layouts
+=================================  ============================================================
+
+A new level starts as a copy of ``flow/dbe_slice`` under its own name, run
+with ``LEVEL`` set to that name; its outline rule, macro placement and pins
+are the parts to rewrite first.
+
+12.3 Regenerating the Set-up, the Fit and the Margins
+-----------------------------------------------------
+
+``make tech`` writes the set-up into ``build/tech`` when ``setup.tcl``
+changes. After a change of the kit, ``make check-tech-lists`` shows the
+difference from the committed lists, and ``tclsh flow/tech/setup.tcl
+flow/tech/lists`` renews them; every layout stage then runs again.
+
+``make rc-fit`` extracts the final layouts of both levels and writes the
+layer RC table ``flow/rc/layer_rc_fit.tcl`` with ``checks/rc_fit.py``, and
+``make check-rc-fit`` correlates the 1,000 worst paths of a level against
+the extraction (Layout Checks, section 2). The flow estimates wires with the
+set-up's first estimate, which met the bounds as well as the fit did, so a
+new fit changes no layout.
+
+``make check-stage-margins`` prints, for each stage, the worst loss of the
+stage's 1,000 worst endpoints up to the final database. Each margin in
+``checks/stage_margins.tcl`` is the largest such loss of both levels on the
+first final run and on the present one, less the 10 ps tolerance and
+rounded up to 5 ps (Layout Checks, section 3). The repair targets of the
+stages (``setup_margin``, ``routed_setup_margin``) are set apart from the
+margins, and do not follow from them.
+

@@ -54,8 +54,8 @@ Port               Width  Dir  Clock       Edge   Budget
 ``apb_pready``     1      out  apb_pclk    north  output 4 ns
 ``apb_pslverr``    1      out  apb_pclk    north  output 4 ns
 ``scan_en``        1      in               north  shift mode
-``scan_in``        212    in   (shift)     north  shift mode
-``scan_out``       212    out  (shift)     north  shift mode
+``scan_in``        356    in   (shift)     north  shift mode
+``scan_out``       356    out  (shift)     north  shift mode
 =================  =====  ===  ==========  =====  ======================
 
 3. Handshakes

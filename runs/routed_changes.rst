@@ -1,0 +1,141 @@
+.. ----------------------------------------------------------------------------
+.. routed_changes.rst : routed changes of the top, and the release run
+.. ----------------------------------------------------------------------------
+
+===============================
+Routed Changes and Release Run
+===============================
+
+1. Starting Point
+=================
+
+The layouts top-final-16 and slice-final-16 (flow 224b3c6) left four classes
+open at the top. The figures below are the ones that this record starts from.
+
+==================================  ==============================================  =================
+Class                               Figure on top-final-16                          Run
+==================================  ==============================================  =================
+Slew at SS (sign-off)               11 pins over 320 ps, worst 447.2 ps             signoff-top-16
+Clock insertion at SS               598.7 ps against 595 ps, skew 34.7 ps           make check-clock-tree
+Flat timing, func SS                -112.4 ps on 48 scan-input endpoints            make check-flat-timing
+Stage margins                       losses of 232.5, 175.6 and 122.8 ps             make check-stage-margins
+==================================  ==============================================  =================
+
+The trials below change only the ECO stage of the top, so each one starts
+from the routed database of top-final-16 (``8_route``) and runs ``8_eco`` and
+``9_final`` again, at 4 threads. They are named eco-1 to eco-8.
+
+2. Diagnosis
+============
+
+2.1 Slew
+--------
+
+The 11 pins of signoff-top-16 are two groups. Four are on one net of the
+scan enable's tree, whose driver the routed repair had sized from a BUFx8
+down to an HB1xp67 delay cell with five loads. The router's timer reads no
+net that case analysis holds constant, and ``scan_en`` is constant in both
+modes, so its reports never listed that net. The other seven are long band
+nets of 59 to 117 um driven by BUFx3 to BUFx5 repeaters and one slice output.
+The router's own timer, with the flow's SPEF, read those seven 3 to 8% above
+sign-off's extraction (``_38158_/B1`` 388.4 ps against 364.7 ps), so they
+were not hidden from the flow. The routed repair had buffered them in three
+rounds and undone each round, because the new buffers cost 152 to 172 ps of
+setup, and it ended with 14 pins over the limit by its own count.
+
+2.2 Clock Insertion
+-------------------
+
+The latest register, ``u_ingress.first_valid[5]`` in the strip, sat behind a
+chain of up to nine single buffers with loads of 0.6 to 1.3 fF: the tree
+builder had padded the top's registers to the latency of the slice
+registers, and overshot by up to 17.7 ps (slice registers end at 581.0 ps).
+With the padding taken out, the router's estimate put the latest top
+register at 590.9 ps, behind a clock gate of ``u_registers`` that has no
+chain of single buffers above it.
+
+2.3 Flat Timing
+---------------
+
+Every failing endpoint is a scan input of a south-row slice, timed against
+``apb_pclk`` under the crossing bound of 1,111 ps with
+``-ignore_clock_latency``. The input delay counts from the mean arrival of
+``apb_pclk`` (359.9 ps), so 652 ps are left for about 600 um of wire and the
+slice's own 204 ps of hold cells at its scan input. The wire took six hops of
+BUFx2 to BUFx5, 65 to 119 ps each, because only the slew repair had sized
+them: the slice's functional view has no arc at its scan inputs, so the
+flow's timer sees no path there.
+
+3. Trials
+=========
+
+The trials are listed below. Clock figures come from ``make
+check-clock-tree`` and flat figures from ``make check-flat-timing``, on each
+trial's own final database.
+
+=======  ===============================================  ==============================================================
+Trial    Change                                           Result
+=======  ===============================================  ==============================================================
+eco-1    scan enable's tree held through the repair       sign-off electrical (``--only``): 5 pins over, worst
+                                                          ``_38158_/B1`` 362.9 ps; the four scan-enable pins are gone
+eco-2    eco-1 with the repair's slew margin at 10%       same rounds undone as with 5% and 25%; 15 pins over by the
+         (eco-1: 5%)                                      router's count; the margin is not the cause
+eco-3    slice scan ports timed against ``clk_core``      synthesis changes (4,204 against 4,896 INVx1, same flops), so
+         alone in the SDC, full rebuild                   the whole layout is a new draw; the tree stage's latency
+                                                          373.8 to 617.9 ps, against 344.4 to 583.2 ps
+eco-4    eco-1, then clock padding out (target 585 ps,    12 buffers out; insertion 591.0 ps, skew 52.4 ps; the repair
+         floor 530 ps) and slew mending                   then closed its limits (0 pins over); sign-off electrical
+                                                          passes every slew item, slack +13.7 ps setup, +6.5 ps hold
+eco-5    eco-3's route with eco-4's ECO                   padding takes the latest register from 639.8 to 622.4 ps
+                                                          only; slew mending mended 95 pins; dropped
+eco-6    eco-4 with the south row's scan-input buffers    873 buffers; flat func SS -58.5 ps on 23 endpoints; hops of
+         at BUFx8                                         150 um still take 65 to 83 ps
+eco-7    eco-6 with BUFx12f, the port buffers included    1,045 buffers; flat func SS +7.6 ps, FF hold +8.1 ps; insertion
+                                                          592.4 ps, skew 52.5 ps, trunks up to 346.0 ps; stage losses
+                                                          222.8, 168.0 and 117.3 ps
+eco-8    eco-7 after the router's options moved to        final DEF identical to eco-7's (same SHA-256)
+         ``tools/layout_hooks.tcl``
+=======  ===============================================  ==============================================================
+
+Slew mending was first run on eco-1's final database, where it found 51 pins
+over 90% of the limit, gave 44 drivers a stronger size and 7 nets a buffer
+beside their driver, routed 117 nets again and left no pin over the limit,
+with 12.8 ps of setup slack.
+
+eco-3 tried the cause of the flat-timing misses directly: the slices hold
+``clk_core`` flops only, so their scan ports need no ``apb_pclk`` timing. It
+changed the synthesized netlist, and with it the whole layout, and the new
+tree's trunks came out 30 ps later. The trunks are left to the tree builder,
+so one draw of the layout can differ from another by that much; a built
+trunk with fixed hops would remove the spread, and is not done. eco-7 keeps
+the constraints as they are and makes the scan wires fast instead.
+
+4. The Routed Changes
+=====================
+
+The ECO stage of the top runs four steps around the router's repair
+(``flow/common/eco.tcl``), with the settings of ``flow/dbe_top/settings.tcl``.
+The slice runs none of them.
+
+==========================  ==============================================================
+Step                        What it does
+==========================  ==============================================================
+Scan enable held            every buffer and inverter of the tree of ``scan_en`` is
+                            dont_touch during the repair
+Clock padding out           for each top register after 585 ps at SS, the nearest buffer
+                            of a chain of single buffers within 15 um whose registers all
+                            stay after 530 ps is taken out, and its nets routed again
+Scan inputs                 every buffer of a scan input with over 400 um of wire becomes
+                            BUFx12f of its own threshold, the port buffer included
+Slew mending                each net over 90% of the slew limit at SS gets a stronger
+                            driver, or a BUFx12f beside a driver that cannot be sized
+==========================  ==============================================================
+
+5. Release Run
+==============
+
+The release run is ``make -j2 signoff`` from a clean clone of 58eed30,
+started 07:24 with THREADS=4, SIGNOFF_JOBS=8 and SIGNOFF_ARGS=--record. Its
+layouts are slice-final-18 and top-final-18, and its sign-off runs
+signoff-slice-18 and signoff-top-18. The slice's final DEF is identical to
+slice-final-16's, and the top's to eco-7's.

@@ -210,13 +210,13 @@ until the top lost 81.9 ps after it. The endpoints that set the top's figures
 on the present run are listed below, with their slack at the stage and at the
 end.
 
-=========  ====================================================  ==============
-Stage      Endpoint                                              Slack (ps)
-=========  ====================================================  ==============
-5_place    ``u_command.u_skid.spare_valid$_SDFFE_PP0P_/D``       287.7 to 104.7
+=========  ======================================================  ==============
+Stage      Endpoint                                                Slack (ps)
+=========  ======================================================  ==============
+5_place    ``u_command.u_skid.spare_valid$_SDFFE_PP0P_/D``         287.7 to 104.7
 6_cts      ``u_ddn.gen_group[1].u_skid.out_data[41]$_DFFE_PP_/D``  226.5 to 121.8
-8_route    ``u_slice5/in_data[162]``                             236.2 to 144.3
-=========  ====================================================  ==============
+8_route    ``u_slice5/in_data[162]``                               236.2 to 144.3
+=========  ======================================================  ==============
 
 The final worst slack of this check's timer is +43.2 ps in the slice and
 +36.0 ps in the top, so no endpoint misses after extraction and the margins rest on the loss alone. The

@@ -99,19 +99,19 @@ latest top register came 751 ps after the port at the clock-tree stage. The
 trials on the placement of exp-14 are given below, as the latest register's
 arrival at the clock-tree stage.
 
-======================================================  ==============
-Tree settings                                          Latest (ps)
-======================================================  ==============
-default (slew 45 ps, leaf span 30 um)                  751.0
-hops up to 100 um                                      686.1
-hops up to 100 um, slew 60 ps, BUFx24                  706.6
-hops up to 80 um, BUFx24                               802.7
-hops up to 150 um, BUFx24                              614.5
-hops up to 250 um, BUFx24                              613.0
-hops up to 150 um, slew 80 ps, BUFx24                  640.4
-hops up to 150 um, leaf span 45 um, BUFx24             640.2
-hops up to 120 um, slew 60 ps, leaf span 60 um, BUFx24  688.3
-======================================================  ==============
+========================================================  ==============
+Tree settings                                             Latest (ps)
+========================================================  ==============
+default (slew 45 ps, leaf span 30 um)                     751.0
+hops up to 100 um                                         686.1
+hops up to 100 um, slew 60 ps, BUFx24                     706.6
+hops up to 80 um, BUFx24                                  802.7
+hops up to 150 um, BUFx24                                 614.5
+hops up to 250 um, BUFx24                                 613.0
+hops up to 150 um, slew 80 ps, BUFx24                     640.4
+hops up to 150 um, leaf span 45 um, BUFx24                640.2
+hops up to 120 um, slew 60 ps, leaf span 60 um, BUFx24    688.3
+========================================================  ==============
 
 The flow takes hops of up to 150 um with BUFx24 among the tree's cells
 (top-15).

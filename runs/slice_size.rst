@@ -14,15 +14,15 @@ placed slice comes nearest 27,000 instances. The slice was synthesized and
 placed at each allowed value with the RTL of commit 3346784. The counts are
 listed below.
 
-==========  ======  ======  =================  ===========  ===========  ============
-CONTEXTS    Logic   Flops   Buffers, inverters Synthesized  Placed       Worst slack
-==========  ======  ======  =================  ===========  ===========  ============
-256         24,910  10,480  12,221             47,629       58,006       +57 ps
-224         24,060  10,248  11,366             45,692       55,075       +70 ps
-192         23,083  10,016  11,148             44,265       54,105       +66 ps
-160         21,935   9,784  11,121             42,858       51,757       +67 ps
-128         21,169   9,552  10,741             41,480       50,188       +84 ps
-==========  ======  ======  =================  ===========  ===========  ============
+==========  ======  ======  ==================  ===========  ===========  ============
+CONTEXTS    Logic   Flops   Buffers, inverters  Synthesized  Placed       Worst slack
+==========  ======  ======  ==================  ===========  ===========  ============
+256         24,910  10,480  12,221              47,629       58,006       +57 ps
+224         24,060  10,248  11,366              45,692       55,075       +70 ps
+192         23,083  10,016  11,148              44,265       54,105       +66 ps
+160         21,935   9,784  11,121              42,858       51,757       +67 ps
+128         21,169   9,552  10,741              41,480       50,188       +84 ps
+==========  ======  ======  ==================  ===========  ===========  ============
 
 Before the round-robin pickers were rewritten, the slice synthesized to
 52,271 instances at 256.

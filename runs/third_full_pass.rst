@@ -56,18 +56,18 @@ same run on the flow's SPEF of that layout gave 254.5 ps at
 ``load_slew26177/A``. The two SPEFs of its net, ``net24854``, differ as
 follows.
 
-==========================  ==================  ==================
-Figure                      Sign-off extraction Flow's extraction
-==========================  ==================  ==================
-Resistors                   9                   58
-Total resistance            2.74 kohm           2.74 kohm
-Largest resistor            2.32 kohm           49 ohm
-Ground capacitance          7.7 fF              9.2 fF
-Coupling capacitance        44.1 fF             40.0 fF
-Pi model at the driver      3.4 fF, 2.58 kohm,  spread along the
-                            49.0 fF             wire
-Slew at the load, SS        378.7 ps            254.5 ps
-==========================  ==================  ==================
+==========================  ===================  ==================
+Figure                      Sign-off extraction  Flow's extraction
+==========================  ===================  ==================
+Resistors                   9                    58
+Total resistance            2.74 kohm            2.74 kohm
+Largest resistor            2.32 kohm            49 ohm
+Ground capacitance          7.7 fF               9.2 fF
+Coupling capacitance        44.1 fF              40.0 fF
+Pi model at the driver      3.4 fF, 2.58 kohm,   spread along the
+                            49.0 fF              wire
+Slew at the load, SS        378.7 ps             254.5 ps
+==========================  ===================  ==================
 
 The straight M7 run across the north-row slice is one resistor in the
 sign-off extraction, and the coupling to both neighbours (21.9 fF each) hangs

@@ -199,35 +199,49 @@ keeps the rest of the 10 ns period.
 
 The insertion budget of ``clk_core`` is set on the latest arrival at SS with
 the late derate. The root gate of each slice lies inside the top's part. The
-table gives the budget of each part.
+table gives the budget of each part, as the specification revises it for
+the floorplan of two bands (Specification, section 14.2).
 
 ================================================  ==========
 Segment                                           Latest
 ================================================  ==========
-Port to slice clock pins, root gates included     290 ps
+Port to slice clock pins, root gates included     350 ps
 Slice clock pin to latest register or macro       240 ps
-Port to latest register                           530 ps
+Port to latest register of a slice                590 ps
+Port to latest register of the top                595 ps
 Specification's insertion limit                   595 ps
 Specification's skew limit                        100 ps
 ================================================  ==========
 
 Each level's constraints time its clock from its own port, with no latency
 annotated. The slice meets its 240 ps alone, and the two parts and the skew
-across both levels are measured on flat timing of the routed levels. The
-routed trunks across the 921 um die took 296 to 305 ps on top-final-6, over
-the top's 290 ps, and its latest register came at 534.2 ps. On top-final-8,
-with one band of top logic along the north edge, the trunks took at most
-284.5 ps and the latest register came at 524.3 ps.
+across both levels are measured on flat timing of the routed levels by
+``make check-clock-tree``.
 
-The revised top has a west strip whose registers lie up to about 1,000 um of
-wire from the clock pin over the array's axis. The tree builder balances every
-register to the latest of them, so on top-final-16 the trunks to the slice pins
-take 340.1 to 344.8 ps and the latest register, in the strip, comes at
-598.7 ps at SS, with a skew of 34.7 ps. The skew limit holds, and the
-insertion limit is missed by 3.7 ps. The slice's own tree takes 228 to 258 ps
-from its pin in its timing view at SS, depending on the slew at the pin. The
-trials of the tree settings are in the run record Revised Top Floorplan:
-Placement Trials.
+On the first floorplan the routed trunks took 296 to 305 ps on top-final-6
+and at most 284.5 ps on top-final-8, against the plan's 290 ps. The revised
+top puts the slice clock pins up to about 500 um of wire from the clock pin,
+and the west strip's registers about 1,000 um. The tree builder balances
+every register to the latest of them, and on top-final-16 the trunks took
+340.1 to 344.8 ps with the best of the tree settings tried (run record
+Revised Top Floorplan: Placement Trials), and the latest register came at
+598.7 ps, 17.7 ps after the latest slice register, behind chains of single
+buffers that the builder had added to balance the top's registers against
+the slices. The ECO stage takes one buffer of such a chain out above each
+top register later than 585 ps (Flow, section 10).
+
+The figures of the final layouts at SS are listed below (top-final-18).
+
+=======================================  ==========
+Figure                                   SS
+=======================================  ==========
+Trunks to the slice clock pins           341.3 to 346.0 ps
+Slice tree, pin to latest register       236.3 ps at most
+Latest slice register                    582.2 ps
+Latest top register                      592.4 ps
+Earliest register                        539.9 ps
+Skew across both levels                  52.5 ps
+=======================================  ==========
 
 8. Clock Gates in Shift
 =======================

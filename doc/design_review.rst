@@ -9,12 +9,12 @@ Design Review
 1. Method
 =========
 
-The plan was reviewed before design work by reviewers who had no part in it
-and were given only the requirements and the plan. Their task was to break it.
-They worked concrete cases through it step by step (area and pin counts against
-the floorplan, timing budgets across boundaries and corners, the clock and power
-plans, and the hazards of the design itself), recomputed its budgets, and
-reported only faults that they could show with a failing case. The plan was
+The plan was reviewed independently before design work, from the
+requirements and the plan alone, with the aim of breaking it. Concrete cases
+were worked through it step by step (area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the hazards of the design itself), its budgets were recomputed, and
+only faults that could be shown with a failing case were reported. The plan was
 then fixed. Findings DR-13 to DR-18 came from further cases worked in the same
 way through the fixed plan. Every fix is a rule of the Specification, and a
 later change to the architecture is reviewed in the same way.
@@ -147,8 +147,8 @@ the testbench run, model or flow result that covers it.
      - Sizes are counted as placed with ``CONTEXTS`` set from the first
        placement, round-trip storage is cut, the clock budget is set on the
        latest arrival (530 ps), and the east columns are mirrored.
-     - Cell counts of the first synthesis and placement (Runs, Slice Size and
-       CONTEXTS). The insertion-delay and skew script on the first routed tree
+     - Cell counts of the first synthesis and placement (Slice Size and
+       CONTEXTS, section 1). The insertion-delay and skew script on the first routed tree
        is open.
    * - DR-13
      - high
@@ -180,9 +180,9 @@ the testbench run, model or flow result that covers it.
        context messages.
    * - DR-16
      - high
-     - One pending-notification bit per context: with the notification port
-       stalled, a first-packet record is lost, or built with the fields of a
-       later packet, when the context is released and refilled.
+     - With one pending-notification bit per context and the notification
+       port stalled, a first-packet record is lost, or built with the fields
+       of a later packet, when the context is released and refilled.
      - One pending bit per record type, and a release or discard of a context
        waits until its records are built.
      - Testbench runs ``expiry`` and ``backpressure``. Protocol model of the
@@ -388,37 +388,57 @@ tree that the plan does not give, and were not settled by reading.
 ----------------------------------
 
 The fixes and the runs that cover each row of section 4.1 are given below.
-Run names are those of the run table (``runs/runs.rst``).
+Run names are those of the run table (Runs, section 1).
 
-======  ======================================================  ====================================================
-ID      Fix as built                                            Covered by, and result
-======  ======================================================  ====================================================
-DR-19   the chains of a south-row slice leave its pins in the   ``make check-scan`` on top-final-16: 356 of 356
-        south band and reach their ports up the strip or a      chains, longest 274; ``make check-floorplan-routed``:
-        column channel beside their column                      no south-row scan wire leaves its column; scan port
-                                                                timing in both modes at SS passes in signoff-top-16
-                                                                on the slice's views, and misses by up to 112.4 ps
-                                                                in func mode in flat timing (pending row
-                                                                flat_timing)
-DR-20   clock pin and root gates on the array's axis, a bay     ``make check-clock-tree`` on top-final-16: skew
-        of rows beside the slice clock pin, tree hops of up     34.7 ps, insertion 598.7 ps against 595 ps, trunk
-        to 150 um with BUFx24                                   344.8 ps against 290 ps (pending row
-                                                                clock_insertion)
-DR-21   wake raised at the ingress port for every beat and      bench ``clock_gate``, bursts among sleeping slices:
-        at the command port; early ready decoded from the       1000 beats per 1,000 cycles, 200 of 200 bursts seen
-        gate state                                              asleep (func-top-17)
-DR-22   commands and records of the south row take the middle   bench ``release`` and ``backpressure`` cases of
-        column channel, with no added register                  DR-22 (func-top-17); their wires meet setup in
-                                                                signoff-top-16
-DR-23   the wake is raised for every beat, and a beat is sent   bench ``clock_gate`` cases of DR-23 (func-top-17)
-        on early ready only while the gate is WAKING or the
-        permit is catching up
-DR-24   the floorplan script and ``check-floorplan`` hold the   ``make check-floorplan`` on top-final-16: 461,875
-        die to the locked goal of 470,000 um2                   um2; goals of signoff-top-16
-DR-25   APB pins from 48 um, clock over the middle column       ``make check-floorplan`` on top-final-16 (clock_pin);
-        channel                                                 no check of pin pitch was added, and ``place_pin``
-                                                                sets each pin on its own track
-======  ======================================================  ====================================================
+.. list-table:: Implementation of the findings
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - ID
+     - Fix as built
+     - Covered by, and result
+   * - DR-19
+     - The chains of a south-row slice leave its pins in the south band and
+       reach their ports up the strip or a column channel beside their
+       column.
+     - ``make check-scan`` on top-final-16 passes 356 of 356 chains, the
+       longest of 274. ``make check-floorplan-routed`` finds no south-row scan
+       wire outside its column. Scan port timing in both modes at SS passes in
+       signoff-top-16 on the slice's views, and misses by up to 112.4 ps in
+       func mode in flat timing (pending row flat_timing).
+   * - DR-20
+     - The clock pin and root gates are on the array's axis, with a bay of
+       rows beside the slice clock pin and tree hops of up to 150 um with
+       BUFx24.
+     - ``make check-clock-tree`` on top-final-16 gives a skew of 34.7 ps, an
+       insertion of 598.7 ps against 595 ps and a trunk of 344.8 ps against
+       290 ps (pending row clock_insertion).
+   * - DR-21
+     - The wake is raised at the ingress port for every beat and at the
+       command port, and early ready is decoded from the gate state.
+     - The testbench run ``clock_gate`` with bursts among sleeping slices
+       gives 1000 beats per 1,000 cycles, with 200 of 200 bursts seen asleep
+       (func-top-17).
+   * - DR-22
+     - Commands and records of the south row take the middle column channel,
+       with no added register.
+     - The testbench cases of DR-22 in ``release`` and ``backpressure``
+       (func-top-17). Their wires meet setup in signoff-top-16.
+   * - DR-23
+     - The wake is raised for every beat, and a beat is sent on early ready
+       only while the gate is WAKING or the permit is catching up.
+     - The testbench cases of DR-23 in ``clock_gate`` (func-top-17).
+   * - DR-24
+     - The floorplan script and ``check-floorplan`` hold the die to the locked
+       goal of 470,000 um2.
+     - ``make check-floorplan`` on top-final-16 gives 461,875 um2. The goals
+       of signoff-top-16 cover it as well.
+   * - DR-25
+     - The APB pins start from 48 um, and the clock is over the middle column
+       channel.
+     - ``make check-floorplan`` on top-final-16 (its clock_pin check). No check
+       of pin pitch was added, and ``place_pin`` sets each pin on its own
+       track.
 
 The implementation found one case that neither review had worked. The top's
 registers in the west strip lie up to about 1,000 um of wire from the clock

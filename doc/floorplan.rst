@@ -20,7 +20,7 @@ the slice abstract, which the floorplan script reads from
 on the slice abstract of 221.454 x 184.410 um.
 
 The column pitch is the slice width plus the widest channel that stays within
-the specification's 12 um, rounded down to a step of 1.728 um. The step is a
+the 12 um of Specification, section 14.1, rounded down to a step of 1.728 um. The step is a
 whole number of sites (0.054 um) and of M3, M5 and M7 tracks (0.036, 0.048
 and 0.064 um), so that the pins of a mirrored slice fall on the tracks of the
 top. The strip is a whole number of the same steps, and the row pitch is
@@ -83,7 +83,7 @@ control), 12 um at each slice clock pin, and 12 um islands every 60 um
 between them for the clock branches. With rows along its whole length, the
 placer filled it with the profile table and about 500 repeaters of the
 strip's wires, and its mouth at the strip asked for 15 times its tracks
-(runs record Revised Top Floorplan: Placement Trials). Its horizontal layers
+(Revised Top Floorplan: Placement Trials, section 3). Its horizontal layers
 keep half their capacity for global routing.
 
 M7 over each slice is a routing obstruction of the top, so that no signal of
@@ -140,7 +140,8 @@ the nearest registers. The fences guide global placement alone and are
 lifted before the first repair. The legalizer keeps other cells out of a
 fence, and with the fences kept the repeaters of the strip's nets stood in the
 bands and channels, where their detours took the early ready of the clock
-control 625 ps over (place-12 of the trials record).
+control 625 ps over (place-12 in Revised Top Floorplan: Placement Trials,
+section 2).
 
 The strip stacks, from the top of the ingress pins down, the ingress port
 stage (skid buffer, west stage, the wake registers, the packet's slice at the
@@ -229,8 +230,8 @@ slice strap's own resistance from that node to the nearest M7 strap of its net
 signoff-top-8, more than the top's whole share, by an estimate from a network
 rebuilt out of that run's segment currents. The pair on the centre line
 brings the nearest crossing of both rails to 0.308 um, and sign-off reads
-1.37% on VDD and 1.34% on VSS on top-final-16 (signoff-top-16). M8 and M9 are 1.7 um
-wide, the widest that keeps the 1.0 um spacing at this pitch.
+1.37% on VDD and 1.34% on VSS on top-final-16 (signoff-top-16). M8 and M9
+are 1.7 um wide, the widest that keeps the 1.0 um spacing at this pitch.
 
 Each crossing of an M7 strap with a slice strap of its net gets a V6 array,
 and each M7 and M8 crossing a V7 array. The via arrays above M6 are given a
@@ -266,12 +267,12 @@ along that channel to the clock pin of its slice, at most about 250 um. The
 top's own registers are fed from the same tree. The tree is built by the tree
 builder with hops of up to 150 um between its cells and BUFx24 among them,
 because the registers of the strip lie up to about 1,000 um of wire from the
-clock pin (section 4 of the trials record).
+clock pin (Revised Top Floorplan: Placement Trials, section 4).
 
-The budget is set on the latest arrival at SS with the late derate: at most
-290 ps from the port to the slice clock pins, gates included, at most 240 ps
-inside a slice, and so the latest register by 530 ps, inside the
-specification's 595 ps and 100 ps of skew. ``make check-clock-tree`` measures
+The budget is set on the latest arrival at SS with the late derate. It allows
+at most 290 ps from the port to the slice clock pins, gates included, and at
+most 240 ps inside a slice, which puts the latest register by 530 ps, inside
+the 595 ps and 100 ps of skew of Specification, section 14.2. ``make check-clock-tree`` measures
 them on the routed tree across the levels (section 7).
 
 7. Checks and Results
@@ -297,8 +298,8 @@ north edge, ``clk_core`` over the middle column channel, each row's
 orientation (north R0 and MY, south MX and R180), each slice's scan ports
 over its own column, the 36 chains of the package with at most 300 flops
 each, none across clocks or ending on a synchronizer's first stage, and no
-pin or signal layer above M7. On the routed DEF (``make
-check-floorplan-routed``) it also reads every signal wire and requires that
+pin or signal layer above M7. On the routed DEF
+(``make check-floorplan-routed``) it also reads every signal wire and requires that
 none crosses a slice and that the scan wires of a south-row slice stay within
 its column and the channels or strip beside it.
 
@@ -316,15 +317,15 @@ of the routed DEF. The routed check on the layout of the first floorplan
 The figures below come from top-final-16, built from scratch with
 ``make gds LEVEL=dbe_top THREADS=4`` on slice-final-16, and from the sign-off
 run signoff-top-16 on it. The placement figures are the stage's own reports
-at SS with ideal clocks; the trial route is that of the placement stage.
+at SS with ideal clocks, and the trial route is that of the placement stage.
 
 ==================================  ==========================================
 Figure                              top-final-16
 ==================================  ==========================================
 Placed cells without taps           60,608 (logic, flops, buffers, gates)
 Worst setup slack after placement   +67.7 ps
-Trial route                         routes; 2,166 violations left, 5% of the
-                                    die over 100%, tightest 121%
+Trial route                         routes with 2,166 violations left, 5% of
+                                    the die over 100%, tightest 121%
 Global route setup                  -86.2 ps (TNS -614 ps), on estimates
 Detailed route                      0 markers
 Signal nets over a slice            none of 65,040
@@ -335,5 +336,5 @@ Clock insertion and skew at SS      598.7 ps, 34.7 ps
 ==================================  ==========================================
 
 The trials that led here, from the first placement on this plan with 55,201
-violations in the trial route to this one, are in the run record Revised Top
-Floorplan: Placement Trials.
+violations in the trial route to this one, are recorded in Revised Top
+Floorplan: Placement Trials, section 2.

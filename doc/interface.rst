@@ -281,8 +281,8 @@ A packet whose end of packet comes before the beat count that its length
 implies keeps the beats received. One whose end comes later loses the beats
 beyond that count. Both are admitted (counter 0), counted as malformed
 (counter 6), and freed without being sent (counter 3) when their context is
-released, discarded or expires. A packet with length 0 is dropped
-and counted as dropped and malformed (counters 1 and 6). A first-packet record
+released, discarded or expires. A packet with length 0 is dropped and counted
+as dropped and malformed (counters 1 and 6). A first-packet record
 is still sent for a malformed first packet.
 
 6. Registers
@@ -375,8 +375,8 @@ admitted packet once more in counter 2 or 3 when it leaves. Events reach the
 counters a few cycles after they are seen at the ports, so exact totals are
 read after the engine has been idle for 64 cycles.
 
-8. Meeting Requests
-===================
+8. Order of Requests
+====================
 
 Packets and commands of one context meet in the descriptor pipeline of their
 slice, which is not visible at the ports. A first beat accepted at the ingress
@@ -439,9 +439,9 @@ lists what either order gives.
        ``ing_ready`` stays high (section 3.2). The command waits four cycles at
        the command stage, and ``cmd_ready`` may fall briefly. Nothing is lost.
    * - Malformed packet
-     - Early or late end: admitted, counted as malformed, and freed unsent by
-       the next release, discard or expiry (section 5.6). Length 0: dropped
-       and counted as malformed.
+     - A packet with an early or late end is admitted, counted as malformed
+       and freed unsent by the next release, discard or expiry (section 5.6).
+       A packet of length 0 is dropped and counted as malformed.
    * - Full page store
      - A packet that needs more pages than are free is dropped (counter 1),
        and one that fits with fewer than four pages to spare may be (section
@@ -501,7 +501,7 @@ last slice.
 
 ``rst_core_n`` must stay low for at least 16 ``clk_core`` cycles and
 ``apb_presetn`` for at least 4 ``apb_pclk`` cycles, with the clock of each
-running. Specification derives both. The two resets may be asserted and
+running. Specification, section 13.2, derives both. The two resets may be asserted and
 released in any order and at any time relative to each other.
 
 9.3 Reset of One Domain
@@ -608,8 +608,8 @@ Constant          Value  Rule
 ================  =====  ========================================================================
 ``IN_LEAD``       4      the top drives ``in_valid`` in cycle t only if ``in_ready`` was high in
                          cycle t - 4, and the slice accepts every such beat
-``READY_LEAD``    2      commands and records: the sender drives valid in cycle t only if ready
-                         was high in cycle t - 2, and the receiver takes every such valid
+``READY_LEAD``    2      for commands and records, the sender drives valid in cycle t only if
+                         ready was high in cycle t - 2, and the receiver takes every such valid
 ``GRANT_LEAD``    3      the first beat of a batch granted in cycle g appears in cycle g + 3,
                          the others in the following cycles
 ``STALL_LEAD``    2      ``out_stall`` high in cycle t makes the stream pause in cycle t + 2, and
@@ -634,7 +634,7 @@ counts as one cycle, in which every output keeps its last value. The top
 drives ``in_valid`` only in cycles in which the slice clock runs. A slice with
 an empty input buffer and no beat at its pins in the two cycles before an edge
 raises ``in_ready`` at that edge, and the top relies on this when it sends to
-a slice whose clock has just restarted. ``tick`` and
-``evt`` carry one-cycle pulses, and ``busy`` is a level that is high from reset
+a slice whose clock has just restarted. ``tick`` and ``evt`` carry one-cycle
+pulses, and ``busy`` is a level that is high from reset
 until initialization ends. The first rise of ``in_ready`` after reset marks the
 end of initialization of the slice.

@@ -1,3 +1,8 @@
+.. ----------------------------------------------------------------------------
+.. protocol_models.rst : Murphi models of the slice context protocol
+.. ----------------------------------------------------------------------------
+
+============================
 Protocol Models of the Slice
 ============================
 
@@ -79,7 +84,7 @@ packet, or the end beat of the open packet) and a command (none, release or
 discard of either context). Everything else follows from the state.
 
 The pipeline keeps the specified timing. An operation enters S0 in the cycle its
-beat is in the input register. S1 issues the context-table read, and a read
+beat is in the input register. S1 starts the context-table read, and a read
 in the same cycle as a write returns the old value. S2 forwards the newest
 value. The operation one behind takes the S3 result, the one two behind takes
 the registered write data and the one three behind reads the table after the
@@ -201,8 +206,8 @@ first input.
 queue while the context is idle, and both pending bits are set. The scheduler
 starts the discard first, which frees packets that the release should have
 sent. In the pipeline model the same happens with a discard in cycle 1 and a
-release in cycle 3, with one-beat packets in cycles 3 and 4. The rule: a
-command is held at the head of the queue while its context has a different
+release in cycle 3, with one-beat packets in cycles 3 and 4. The fix is that
+a command is held at the head of the queue while its context has a different
 action pending or running.
 
 **Walk after end.** A one-page packet fills its reservation while further
@@ -211,22 +216,22 @@ discard starts and the walker frees the page before the end of packet is
 recorded. With a release, the same walk sends a packet that its end then marks
 malformed. Another run of this variant stopped at a discard that met the open
 page and left the rest of the packet to the writer. The context's next packet
-was then admitted behind the freed page before the discard finished. The
-rule: the walker reads or frees a packet only after its end of packet and
+was then admitted behind the freed page before the discard finished. The fix
+is that the walker reads or frees a packet only after its end of packet and
 final malformed flag are recorded.
 
 **Pending bit per record type.** A context's first packet is admitted and the
 context expires before the first-packet record is built. With one pending bit
-per context the expired record replaces it. The rule: one pending bit for each
-record type.
+per context the expired record replaces it. The fix is one pending bit for
+each record type.
 
 **Record before walk.** A first packet is admitted and a release of its
 context starts before the record is built. The walker sends the packet, and
-the record is then built from an empty context. The rule: a context's release
-or discard does not start while it has a record not yet built.
+the record is then built from an empty context. The fix is that a context's
+release or discard does not start while it has a record not yet built.
 
 **Record check in the start operation.** The previous rule, applied by the
-scheduler alone, still fails. The scheduler issues the start of a release for
+scheduler alone, still fails. The scheduler starts a release for
 an empty context with no record pending. A first packet for that context is
 admitted before the start takes effect, and the walk sends it before its
 record is built. The start operation therefore repeats the check when it
@@ -236,24 +241,24 @@ takes effect, and a record pending then returns the action to its pending bit.
 and for context 1 in cycle 3, with a release start entering S0 in cycle 2.
 With the write in S4, the cycle-4 admission reads the table in the cycle the
 first admission is written, and S2 has no bypass left for it. It uses an empty
-descriptor (design review DR-3).
+descriptor (Design Review, section 2, DR-3).
 
 **Progress record in the drop check.** The packet limit is 2. A release
 command in cycle 1, one-beat packets in cycles 2, 3 and 6. The release start
 enters S0 in cycle 4, and the walker sends the first packet in cycle 8. The
 third admission reaches S3 in cycle 9 with a count of 2 and is dropped,
-although one packet is buffered (design review DR-1).
+although one packet is buffered (Design Review, section 2, DR-1).
 
 **Last page freed by the walk finish.** A release walks two one-beat packets
 of one context. When the walker frees the last page as it reads it, the
 descriptor still names that page as the tail. A packet admitted before the
-release end then links itself to a free page (design review DR-1).
+release end then links itself to a free page (Design Review, section 2, DR-1).
 
 **Stop at the open page.** A discard in cycle 1, a one-beat packet in
 cycle 2 and the first beat of a two-beat packet in cycle 3, with the end beat
 held back. The discard start reaches S3 in cycle 7, the walker frees the first
 packet in cycle 8 and reaches the open page in cycle 9. Its link record still
-belongs to the page's previous owner (design review DR-2).
+belongs to the page's previous owner (Design Review, section 2, DR-2).
 
 7. Rules Checked Without a Counterexample
 -----------------------------------------

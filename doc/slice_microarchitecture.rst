@@ -484,7 +484,7 @@ waits, and the commands behind it wait too. A release or discard that finds its
 own action already pending is merged into it.
 
 The scheduler picks among the contexts with a pending bit and no pending record,
-round-robin, and issues the start operation when the context has no walk queued
+round-robin, and puts the start operation into the pipeline when the context has no walk queued
 or running and the walk queue has room for every walk that an operation in
 flight may still add. A pick is ready two cycles after the bitmap changes, and a
 new pick is ready every second cycle. A context never has a release and a
@@ -504,8 +504,8 @@ refuses it there while it is the last bit taken.
 S3 builds a record straight into the four-entry record FIFO when the FIFO has room.
 Otherwise it sets the pending bit of that record type for the context. The
 generator picks pending contexts round-robin, the first-packet record ahead of the
-expired record of one context, and issues a notify operation only while the FIFO
-has room for it and for every operation in S1 to S3. ``ntf_valid`` is high in
+expired record of one context, and puts a notify operation into the pipeline
+only while the FIFO has room for it and for every operation in S1 to S3. ``ntf_valid`` is high in
 cycle t only if ``ntf_ready`` was high in cycle t-2.
 
 9. Timer Wheel
@@ -536,14 +536,15 @@ writes the 128 words of the context table and the free-page FIFOs, and the first
 the counter has finished. The first rise of ``in_ready`` marks the end of
 initialization. It follows the 132nd clock edge at which ``rst_core_n`` is high,
 three edges for the reset registers, 128 for the counter and one for the credit
-register. ``busy`` is high during
-reset and initialization, and afterwards while a context is non-empty or any
-buffer, queue, pending bit, walk or operation is in use.
+register. ``busy`` is high during reset and initialization, and afterwards
+while a context is non-empty or any buffer, queue, pending bit, walk or
+operation is in use.
 
 11. Review Findings in the RTL
 ==============================
 
-The findings DR-13 to DR-18 of Design Review are met as the table below shows.
+The findings DR-13 to DR-18 (Design Review, section 2) are met as the table
+below shows.
 
 =======  ======================================  ======================================
 Finding  Implementation                          Outcome at the ports

@@ -81,8 +81,8 @@ stage.
 
 Synthesis maps every register to DFFHQNx1 to x3, and the scan step swaps each
 to the SDFH of the same drive and flavour. The map below is derived from the
-Liberty: the twin has the same clock edge, output pins, drive and flavour, and
-adds SE and SI. The map names cells without the flavour suffix, which the swap
+Liberty. A twin has the same clock edge, output pins, drive and flavour as its
+flop, and adds SE and SI. The map names cells without the flavour suffix, which the swap
 keeps.
 
 ==========  ========
@@ -213,6 +213,6 @@ V8       6.3
 
 Estimates of signal wires average M2 to M5, and clock wires take M5, on which
 the tree is built. Note that the kit's platform RC file, fitted on other
-designs, gives M1 to M3 between 1.2 and 2.3 times the resistance above. Pre-route
-figures that rest on this table are therefore optimistic on short nets until
-the fit is done.
+designs, gives M1 to M3 between 1.2 and 2.3 times the resistance above.
+Pre-route figures that rest on this table are therefore optimistic on short
+nets until the fit is done.

@@ -83,8 +83,8 @@ A slice output meets a repeater of the top at its pin.
 5. Top Port Budgets
 ===================
 
-The port budgets of the top are the specification's. Each counts from the mean
-clock arrival at the registers of its clock. Minimum delays are 0 ps. The
+The port budgets of the top are those of Interface, section 2. Each counts
+from the mean clock arrival at the registers of its clock. Minimum delays are 0 ps. The
 ready signal of each interface has the budget of its data.
 
 ===============  ==============================================  ==========  =========  ==========
@@ -135,7 +135,7 @@ half of the slice's north edge:
 ----------
 
 The delays below were read at SS with the 5% late derate, from the kit's
-Liberty and the layer RC table of Technology.
+Liberty and the layer RC table of Technology Set-up, section 5.
 
 ==============================================================  ==========
 Element                                                         Delay

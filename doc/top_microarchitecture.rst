@@ -112,8 +112,9 @@ Broadcast stage 2        t+4      ``in_valid``, ``in_data``, ``in_meta``, ``in_l
 
 The first beat of a packet selects the slice by context ID bits [2:0]. The
 later beats of the packet go to the same slice, whatever their own ID field
-holds, and only their end-of-packet bit is read. A first beat whose context index (ID bits [10:3]) is at or above
-``CONTEXTS`` marks the packet for dropping. Its beats leave the west stage
+holds, and only their end-of-packet bit is read. A first beat whose context
+index (ID bits [10:3]) is at or above ``CONTEXTS`` marks the packet for
+dropping. Its beats leave the west stage
 without waiting, and the packet is counted once in counter 1 (packets
 dropped). A beat without start of packet outside a packet is dropped and not
 counted.
@@ -352,8 +353,8 @@ sent in that cycle) and requests (a beat or command waiting for the slice,
 or a pending tick). A fourth input, the port wake, comes from a register at
 the ingress port, set for the slice of every beat taken there (from the
 select of its packet's first beat), and from a register at the command port,
-set for the slice of any command taken. It
-enters the next-state logic without a further register. The control is
+set for the slice of any command taken. It enters the next-state logic
+without a further register. The control is
 "wanted" in a cycle in which any of the four is high. It has four states:
 
 - AWAKE: gate open and permit high. After 16 consecutive cycles that are not
@@ -379,9 +380,9 @@ The port wake is decoded from the context ID bits [2:0] alone, so a beat
 that the top will drop and a command that it will reject also wake their
 slice. Because every beat raises it, a slice that stopped its clock inside
 a packet that it dropped (``busy`` does not count an open dropped packet)
-is open again before the packet's next beat reaches the west stage. The slices' ``evt`` and ``ntf_valid`` are taken only in cycles that
-follow a clock edge of their slice, because a stopped slice holds its last
-outputs. Scan shift holds every gate open through the cell's test input.
+is open again before the packet's next beat reaches the west stage. The
+slices' ``evt`` and ``ntf_valid`` are taken only in cycles that follow a clock
+edge of their slice, because a stopped slice holds its last outputs. Scan shift holds every gate open through the cell's test input.
 
 7.2 Wake-up sequence
 --------------------
@@ -394,12 +395,13 @@ stage empty.
 Cycle     Event
 ========  ===================================================================
 t         first beat taken at the port, slice stopped (ASLEEP)
-t+1       port wake register high, next state WAKING; beat in the skid buffer
-t+2       gate enable high (WAKING), early ready high; beat sent from the west
-          stage; first slice clock edge at the end of the cycle
-t+3       beat in broadcast stage 1; second slice clock edge
-t+4       permit high (AWAKE); ``in_valid`` at the slice pins, taken at the
-          third slice clock edge
+t+1       port wake register high and next state WAKING, beat in the skid
+          buffer
+t+2       gate enable high (WAKING) and early ready high, beat sent from the
+          west stage, first slice clock edge at the end of the cycle
+t+3       beat in broadcast stage 1, second slice clock edge
+t+4       permit high (AWAKE), ``in_valid`` at the slice pins and taken at
+          the third slice clock edge
 t+5       early ready high for the last time
 t+6       masked ``in_ready`` at the west stage again
 ========  ===================================================================
@@ -425,8 +427,8 @@ then.
 7.3 Early ready
 ---------------
 
-The slice computes ``in_ready`` from its own state, and the leads of Interface
-section 11.2 count edges of the slice clock. A stopped stretch therefore counts
+The slice computes ``in_ready`` from its own state, and the leads of Interface,
+section 11.2, count edges of the slice clock. A stopped stretch therefore counts
 as one slice cycle, in which ``in_ready`` keeps the value of the last edge
 before the gate closed. A beat taken at the k-th edge needs ``in_ready`` high
 four slice cycles before, and every beat needs a credit of its own.
@@ -469,7 +471,7 @@ gate closed from cycle S, and for a wake from CLOSING with AWAKE entered in
 cycle A.
 
 =========  ============  ====================  ==========================================
-Decision   Beat at pins  Edge after restart    Credit: ``in_ready`` in
+Decision   Beat at pins  Edge after restart    Credit (``in_ready`` in)
 =========  ============  ====================  ==========================================
 W          W+2           third                 S-2, in CLOSING
 W+1        W+3           fourth                S-1, last cycle of CLOSING
@@ -500,9 +502,8 @@ clock control, ingress, egress, notifications, commands, tick, counters and
 registers), and one ``rst_core_n`` register per slice, so the top and all
 slices leave reset in the same cycle. Each unit's register stands among its
 own registers, because one register could not reach both bands and the strip
-within a cycle. The root
-gates are forced open while the top is in reset and until initialization
-ends.
+within a cycle. The root gates are forced open while the top is in reset and
+until initialization ends.
 
 The sequence for a reset asserted in cycle 0 and held for the minimum of 16
 cycles is shown below.
@@ -510,7 +511,7 @@ cycles is shown below.
 ===========  ================================================================
 Cycle        Event
 ===========  ================================================================
-0            ``rst_core_n`` falls; ready and valid outputs low
+0            ``rst_core_n`` falls, ready and valid outputs low
 2            top reset active, slice ``rst_core_n`` low
 3            root gates forced open
 16           ``rst_core_n`` rises

@@ -81,7 +81,7 @@ free pages. The upper bound counts every packet not yet seen to leave egress,
 and the lower bound only packets that no command can have taken yet. A packet
 is required to be admitted when it fits under the upper bound and to be dropped
 when it does not fit under the lower one. A packet that would leave fewer than
-four pages of its slice free may go either way, as Interface section 5.1
+four pages of its slice free may go either way, as Interface, section 5.1
 allows. The testbench settles the model only after 1,024 quiet cycles.
 
 An expiry is expected at the (e + 1)th tick after admission, taken over every
@@ -99,7 +99,7 @@ calls ``$error``, and the run ends with ``BENCH FAIL``.
 Port or state          Check
 =====================  ========================================================
 Egress                 every packet whole, data and metadata of every beat as
-                       Interface section 4.1 rebuilds them, packets of one
+                       Interface, section 4.1 rebuilds them, packets of one
                        context in arrival order, never before their last beat
                        arrived, never a dropped, malformed, freed or
                        pre-reset packet, never without a release
@@ -352,8 +352,8 @@ stopped, and they move with the walker's timing. The two cases add about
 
 The counterexamples of the protocol models are cases of the runs below. A is
 context 0x008 and B is 0x010, both in slice 0, and the profiles of the cases
-have notify enable set. Where a case runs in several slices at once, each slice has
-its own A and B at context indices 1 and 2. The sweeps are chosen so that no
+have notify enable set. Where a case runs in several slices at once, each
+slice has its own A and B at context indices 1 and 2. The sweeps are chosen so that no
 case depends on the exact alignment of the two pipelines.
 
 ===========================================  =============  ================================================
@@ -384,7 +384,7 @@ Each case checks the outcome that Protocol Models gives in section 9, with the
 counter rises read across the case, except where Specification or Interface
 decide otherwise. These cases differ from it as follows.
 
-* Arrival at the packet limit under a release. Interface section 5.1 counts
+* Arrival at the packet limit under a release. Interface, section 5.1 counts
   every admitted packet that the walker has not yet read, so a third packet
   that reaches the drop check before the walker reads the first one may be
   dropped. The case requires admission only once the first packet has left
@@ -437,8 +437,8 @@ Figure                                      Run          Required
 4.1 Present RTL
 ---------------
 
-All twelve runs pass in sign-off's bench check, in Verilator. The gate-level check runs
-each of them on the synthesized and the final netlist, from three random start
+All twelve runs pass in sign-off's bench check, in Verilator. The gate-level
+check runs each of them on the synthesized and the final netlist, from three random start
 states and from all ones. The workload gives 1,000 beats per 1,000 cycles on
 ingress and on egress, and one slice alone reaches 1,000 in and out with
 16-beat, 2-beat and one-beat packets.
@@ -550,8 +550,8 @@ every expiry expected one tick late, ``expiry`` failed on the first expired
 record. The sleep check of the bursts among sleeping slices failed in the same
 way in a copy with every release delayed by 200 cycles, so that no slice
 emptied between its bursts. None of the 200 bursts was then proven asleep, and
-the check failed for every slice. Ingress reached 1,000 on the RTL before the early wake in
-that copy, which shows that the loss of the case comes from the wakes. With one
+the check failed for every slice. Ingress reached 1,000 on the RTL before the
+early wake in that copy, which shows that the loss of the case comes from the wakes. With one
 idle cycle after every burst, the check of ``ing_valid`` failed at 150 low
 cycles in the window. The protocol-model cases have not been run against a
 design with their rule removed. ``make check-directed`` was seen to pass a run
@@ -623,7 +623,7 @@ yet.
   and for 16 cycles after each beat it sends, and a beat stays longer in the
   input buffer only while the page writer or the descriptor pipeline is busy.
 * Mutant 20 enables the wheel macro in idle cycles, which adds reads of the
-  held slot. Every scan and arm issues its own read in the cycle before it
+  held slot. Every scan and arm starts its own read in the cycle before it
   uses the data, so the extra reads are never used.
 * Mutant 24 forces bit 0 of a next page taken from record-queue slot 3. It
   needs a two-page packet whose close record waits in slot 3 while the walker
@@ -687,9 +687,9 @@ no run of the twelve reaches.
   initialization counts as done once slices 0 to 6 have raised their readies.
   Every slice leaves reset at the same edge, from registers that one trunk
   register loads, counts the same 128 cycles of initialization and raises its
-  ready in the same cycle, and the
-  root clock gates keep every slice running until initialization is done. Bit
-  7 is therefore always set in the cycle in which bits 0 to 6 are.
+  ready in the same cycle, and the root clock gates keep every slice running
+  until initialization is done. Bit 7 is therefore always set in the cycle in
+  which bits 0 to 6 are.
 * Mutant 8 lets retire free the pages of a dropped packet while its record
   write still waits in the record queue. This shows only if the page returns
   as the first page of a new packet while the old write waits in a higher
@@ -698,8 +698,7 @@ no run of the twelve reaches.
   dropped with its record write still queued. The walk at the page writer's
   heels, which catches slice mutants 8 and 21, drops no packet, and the
   slice's mutant on the same line (17) blocks retire too often and is caught
-  by ``expiry``.
-  Scratch runs with one free bank, a nearly full store and one-beat packets
+  by ``expiry``. Scratch runs with one free bank, a nearly full store and one-beat packets
   dropped at a packet limit of 1 under walks at the writer's heels freed pages
   early up to 48 times a run and handed such a page out again up to 6 times
   while the old write waited, but no walk read it in that window.
@@ -729,7 +728,7 @@ The following is not checked by these runs:
 * expiries longer than 4 ticks, and a ``TICK_PERIOD`` write while contexts are
   armed, for which the model accepts any expiry time,
 * scan shift and ``scan_en``, which have their own simulation,
-* the slice ports and the leads of Interface section 11, which the top hides,
+* the slice ports and the leads of Interface, section 11, which the top hides,
 * DR-12 beyond its share in the runs, which take ``CONTEXTS`` from CONFIG
   and check it against the shared package. The rest is covered by the cell
   counts of synthesis and placement and by the clock-tree measurement,
@@ -749,7 +748,7 @@ The following is not checked by these runs:
 * a later beat of a dropped packet that meets its slice stopped. On the
   present RTL a slice keeps its clock through the gap of a dropped packet (a
   STATUS read 100 cycles into a 200-cycle gap shows slice 7 running), and
-  Specification section 12 does not say whether an open dropped packet keeps
+  Specification, section 12 does not say whether an open dropped packet keeps
   ``busy`` high, so the cases of DR-23 judge ``ing_ready`` and the packets
   behind and do not require the slice to stop,
 * the three ingress cycles at most that a first beat may lose when it waits

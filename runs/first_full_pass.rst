@@ -39,7 +39,7 @@ track crossing its pins 6 to 8 nm from their outer end, and no macro without
 such a track failed. The floorplan now moves each macro by up to eight sites
 until no M5 track crosses a pin, and the route ends with no marker.
 
-``signoff-slice-1`` passed 24 checks and failed three. Its lines:
+``signoff-slice-1`` passed 24 checks and failed three, as its report shows.
 
 ::
 
@@ -62,8 +62,8 @@ straps run at 5.4 um. ``signoff-slice-2`` then failed the drop on VDD alone
 rails carry the current between straps). With M5 straps every 2.7 um the
 drop is 0.30% on VDD and 0.25% on VSS.
 
-``signoff-slice-3`` ends OPEN: 26 checks pass, and only the mutant draw
-stays open.
+``signoff-slice-3`` ends OPEN. Its other 26 checks pass, and only the mutant
+draw stays open.
 
 ::
 
@@ -81,7 +81,7 @@ The first top route left 17,306 markers, 99% of them in the west 150 um of
 the band. Repair and hold buffers had packed the cells there to over 80%
 beside the port stages (295 cells in 6 by 8 um at one spot). One site of
 padding on each side of every top cell took the route to 768 markers, still
-at the west end: on the east edge of the ingress fence, where the 32 profile
+at the west end, on the east edge of the ingress fence, where the 32 profile
 registers met the lookup multiplexer inside the fence (1,056 wires), and in
 the strip above the fence under the APB pins at the north-west corner. A
 second padding site made it worse (18,192 markers) and was dropped. With the
@@ -137,8 +137,9 @@ record was written:
 
 The mutant check met both bars (27 of 30, 15 of 20 in control), and its one
 failed item was the pending row ``dbe_*:mutants`` that the run read at its
-start, which the pending list no longer holds. Its drc, ir, routing and levels checks had not finished when the project
-landed, so they are unchecked on this layout.
+start, which the pending list no longer holds. Its drc, ir, routing and levels
+checks had not finished when the project landed, so they are unchecked on this
+layout.
 
 The cross-level checks on this layout are worse than on top-final-2, which
 was built on the earlier slice: clk_core insertion 602.9 ps and skew

@@ -27,8 +27,8 @@ setup on two port-to-port paths.
 The ready outputs of the slice were gated by the reset pin, so the slice's
 input budget (650 ps) and output budget (600 ps) met on one path through a
 single gate. Every slice output must come from a register. The ready outputs
-became plain registers that fall at the first clock edge with the reset low. The trial global
-route of the same run also showed the read multiplexers of the page banks
+became plain registers that fall at the first clock edge with the reset low.
+The trial global route of the same run also showed the read multiplexers of the page banks
 piling up at the south end of the channels. Each page pair was turned upside
 down (read pins facing north, toward the logic), which spread them.
 

@@ -31,7 +31,7 @@ a batch of whole packets, at least four beats where that many are ready, and
 3. Result
 =========
 
-The rates of the two runs are listed below.
+The rates of the runs are listed below.
 
 =============================  ===========  ===========  ===========
 Figure (beats per 1,000)       bench-1      bench-2      bench-3

@@ -41,7 +41,7 @@ place-2   channel between the rows at 20% capacity       76,976        468%     
 place-3   copies at the band's west ends, notification  85,206        1,521%      +5.9 ps
           groups fenced on the axis
 place-5   rows of the channel between the rows only at  42,429        156%        -197.8 ps
-          the axis, the clock pins and islands;
+          the axis, the clock pins and islands,
           profiles fenced in the strip at 0.30
 place-6   one reset register per unit (5b12d2c)          41,379        155%        -396.9 ps
 place-7   wake and early ready fenced at the port       44,241        157%        -388.8 ps
@@ -65,8 +65,8 @@ channel held the crowding. A straight-line route from a stage in the strip at
 mid-height to a copy in a band has two equal corners, and one of them runs
 along that channel. Cutting its capacity (place-2) made it worse, because the
 repeaters already stood there. With the copies at the west ends (place-3) the
-channel's mouth at the strip asked for 15 times its tracks: the placer had
-filled the channel with the 1,056 profile registers and about 500 repeaters.
+channel's mouth at the strip asked for 15 times its tracks, because the placer
+had filled the channel with the 1,056 profile registers and about 500 repeaters.
 Keeping rows in that channel only where the clock branches need them
 (place-5) moved the crowding into the profile fence in the strip.
 
@@ -86,7 +86,7 @@ At global route place-13 missed by 163.0 ps (TNS -39,864 ps) on the hop from
 the copies at the west end of a band to u_slice3 and u_slice7, about 800 um,
 and its detailed route stalled at about 230 violations after 17 minutes and
 was stopped. With the copies over column 1 (exp-14) both hops are about
-500 um: global route missed by 4.6 ps (TNS -8.1 ps), and detailed routing
+500 um. Global route then missed by 4.6 ps (TNS -8.1 ps), and detailed routing
 ended with no violation.
 
 4. Clock Tree

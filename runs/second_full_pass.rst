@@ -42,7 +42,7 @@ every other cycle, the wheel's own rate.
 
 A new case of the ``release`` run, which walks contexts at the page writer's
 heels, caught slice mutants 8 and 21, and its directed companion
-``paired_page_drop`` found a third drop: the writer took the bank's only ready
+``paired_page_drop`` found a third drop. The writer took the bank's only ready
 page in the cycle in which a first beat needed one. The first page now goes
 ahead of the writer's, and the writer leaves the slice's last ready page to
 the next first beat while a FIFO can refill. With the first change alone the
@@ -82,8 +82,8 @@ Flat hold, func SS          -25.78 ps        not run          +36.78 ps
 The trunk from the port to the slice clock pins took 321 to 338 ps on
 top-final-4 and 296 to 305 ps on top-final-6, over the plan's 290 ps, and the
 latest register of top-final-6 comes at 534.2 ps against the plan's 530 ps.
-Both budget misses are listed as open, while the specification's insertion
-and skew limits are met (Timing Constraints, section 7).
+Both budget misses are listed as open, while the insertion and skew limits of
+Specification, section 14.2, are met (Timing Constraints, section 7).
 
 4. Scan Enable Slew
 ===================
@@ -146,8 +146,8 @@ all 875 windows in 82 minutes.
 The slew misses lie at the band ends of wires that run 195 to 218 um from
 the channel between the rows across a north-row slice, from buffers in the
 channel to the first egress merge stage and the slices' input pins. A timer
-run on the flow's own extraction found none of them. The cause, which the
-Third Full Pass traces, is how the two extractions place the coupling along
+run on the flow's own extraction found none of them. The cause, which
+Third Full Pass, section 2, traces, is how the two extractions place the coupling along
 a straight wire, not whether they keep it. The drop is worst at the centre
 node of each slice, while the average drop over the die is 0.5 mV.
 

@@ -74,21 +74,21 @@ sign-off extraction, and the coupling to both neighbours (21.9 fF each) hangs
 on its far node. The timer's reduced model then puts 0.94 of the wire
 resistance in front of 95% of the capacitance, where a uniform line gives
 0.48 of its resistance and five sixths of its capacitance. Upsizing the
-drivers does not cure it: with every driving buffer of the 65 nets made a
+drivers does not cure it. With every driving buffer of the 65 nets made a
 BUFx24 in the same timer run, 8 pins stayed over, worst 340.7 ps.
 
 top-ndr-7 gave the 3,328 nets that span more than 150 um in y an M7 spacing
 of 0.096 um, so that a neighbour stands at least two tracks away, and left
 every other layer at its default. The router then took many of them off M7
-into the middle channel between the columns on M5 (``net24225``: 7.2 kohm in
-62 resistors, 44.3 fF of coupling), and the timer run found 481 pins over at
+into the middle channel between the columns on M5 (``net24225`` has 7.2 kohm
+in 62 resistors and 44.3 fF of coupling), and the timer run found 481 pins over at
 SS, worst 625 ps at ``remap23195/B1``, against 65 and 378.7 ps. The rule was
 not kept. In top-layers-7, with the same nets also held to M6 and M7,
 global routing found 23% of the die asking for more than detailed routing
 can fill (up to 202% near the band's south edge) and dropped the rule on 465
-nets, so that run was stopped before detailed routing. Repeaters at mid-height in the channels
-between the columns, which now hold no rows, remain the candidate fix for the
-nets whose pins lie near a column's edge.
+nets, so that run was stopped before detailed routing. Repeaters at
+mid-height in the channels between the columns, which now hold no rows, remain
+the candidate fix for the nets whose pins lie near a column's edge.
 
 The pending row of ``electrical`` now gives the extraction as its reason, and
 ``make check-flat-timing`` times the slew limits on the flow's extraction. It
@@ -215,5 +215,5 @@ stage, and was left for the next pass.
 The two stand-in checks rest on the flow's extraction and on the router's
 grid solver, which no third tool was run against. The top's DRC verdict
 comes from 875 sampled windows of 4,371. Repeaters in the column channels
-were not tried. The top's four surviving mutants are analysed in the
+were not tried. The top's four surviving mutants are analysed in
 Verification Plan, section 4.5.

@@ -55,5 +55,5 @@ repair chases a setup miss of 1.23 ns at the enables of the root clock gates
 that static timing does not show. Equivalence of the placed top to its RTL
 ended without an answer (exit 2) after 900 s and after 2,400 s. Both halves of
 it, RTL to synthesized netlist and synthesized to placed netlist, passed when
-run by hand, and the job still has to be split in two. Not run: clock tree,
-routing, hold, shift mode.
+run separately, and the job still has to be split in two. The clock tree,
+routing, hold and the shift mode were not run.

@@ -44,12 +44,12 @@ module dbe_egress_monitor
         held_data = egr_data;
         held_meta = egr_meta;
 
-        // No gap within_packet a packet while egr_ready stays high
+        // No gap within a packet while egr_ready stays high
         if (!egr_ready) begin
           ready_low = dbe_log::cycle;
         end
         if (within_packet && egr_valid !== 1'b1 && dbe_log::cycle - ready_low > 16) begin
-          dbe_log::error("egr_valid fell within_packet a packet with egr_ready held high");
+          dbe_log::error("egr_valid fell within a packet with egr_ready held high");
         end
 
         // Beat taken

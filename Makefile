@@ -248,7 +248,7 @@ check-floorplan-routed:
 
 check-floorplan-routed-fails:
 	mkdir -p $(TOP_BAD)
-	python3 checks/bad_wires.py build/dbe_top/9_final.def $(TOP_BAD)/wires.def
+	python3 tests/cases/bad_wires.py build/dbe_top/9_final.def $(TOP_BAD)/wires.def
 	@if $(MAKE) --no-print-directory check-floorplan LEVEL=dbe_top ROUTED=1 CHECK_DEF=$(TOP_BAD)/wires.def \
 	  > $(TOP_BAD)/wires.log 2>&1; then echo "a wire over a slice passed"; exit 1; fi
 	grep -q '^wires_over_slices *MISS' $(TOP_BAD)/wires.log

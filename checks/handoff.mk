@@ -61,7 +61,7 @@ HANDOFF_BAD = $(HANDOFF_RESULTS)/bad_arc
 check-handoff-fails:
 	@mkdir -p $(HANDOFF_BAD)
 	test -f $(HANDOFF_RESULTS)/flat_SS.ports || $(MAKE) --no-print-directory check-handoff HANDOFF_CORNERS=SS || true
-	python3 checks/handoff_scale_arc.py $(HANDOFF_DIR)/dbe_top_ss.lib $(HANDOFF_BAD)/dbe_top_ss.lib \
+	python3 tests/cases/handoff_scale_arc.py $(HANDOFF_DIR)/dbe_top_ss.lib $(HANDOFF_BAD)/dbe_top_ss.lib \
 	  egr_valid rising_edge 1.2
 	! $(MAKE) --no-print-directory check-handoff HANDOFF_RESULTS=$(HANDOFF_BAD) HANDOFF_CORNERS=SS \
 	    HANDOFF_LIB_STEM=$(HANDOFF_BAD)/dbe_top HANDOFF_FLAT=$(HANDOFF_RESULTS)

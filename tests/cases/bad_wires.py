@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# bad_wires.py : routed top with a wire over a slice, for the checks
+# bad_wires.py : routed top with a wire over a slice
 # ----------------------------------------------------------------------------
 
 import re

@@ -64,16 +64,17 @@ set tech [ord::get_db_tech]
 set kohm_per_um {M1 7.04175e-02 M2 4.62311e-02 M3 3.63251e-02 M4 2.03083e-02
                  M5 1.93005e-02 M6 1.18619e-02 M7 1.25311e-02}
 set dbu [$tech getDbUnitsPerMicron]
+set scale $::env(RES_SCALE)
 dict for {layer value} $kohm_per_um {
   set tech_layer [$tech findLayer $layer]
-  $tech_layer setResistance [expr {$value * 1000.0 * [$tech_layer getWidth] / $dbu}]
+  $tech_layer setResistance [expr {$scale * $value * 1000.0 * [$tech_layer getWidth] / $dbu}]
 }
 set m7_square [[$tech findLayer M7] getResistance]
 foreach layer {M8 M9} {
   [$tech findLayer $layer] setResistance $m7_square
 }
 foreach {via ohm} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
-  [$tech findLayer $via] setResistance $ohm
+  [$tech findLayer $via] setResistance [expr {$scale * $ohm}]
 }
 
 # ============================================================================

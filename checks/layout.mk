@@ -158,12 +158,12 @@ IR_VOLTS        ?= 0.70
 IR_PIECE        ?= 10.8
 IR_VIEW_CMD     ?= $(OPENROAD) -exit -no_init -no_splash $(1) > $(2) 2>&1
 
-# $(call IR_CMD,SLICE_SCALE,RESULTS)
+# $(call IR_CMD,SLICE_SCALE,RESULTS,RES_SCALE)
 IR_CMD = mkdir -p $(2) && \
          powers=$$($(LAYOUT_PYTHON) checks/ir_distributed.py inputs --slice-report $(IR_SLICE_REPORT)) || \
            { echo "$$powers"; exit 1; }; \
          for net in VDD VSS; do \
-           env $$powers CHECKS=$(2) IR_NET=$$net IR_PIECE=$(IR_PIECE) IR_VOLTS=$(IR_VOLTS) SLICE_SCALE=$(1) \
+           env $$powers CHECKS=$(2) IR_NET=$$net IR_PIECE=$(IR_PIECE) IR_VOLTS=$(IR_VOLTS) SLICE_SCALE=$(1) RES_SCALE=$(3) \
              SLICE_LEF=$(IR_SLICE_LEF) FINAL_DEF=$(IR_FINAL_DEF) POWER_SAIF=$(IR_SAIF) \
              TMPDIR=/tmp LEVEL=$(LEVEL) BUILD=$(BUILD) TECH=$(TECH) THREADS=$(THREADS) \
              $(call IR_VIEW_CMD,checks/ir_distributed.tcl,$(2)/ir_$$net.log) || \
@@ -177,13 +177,16 @@ IR_CMD = mkdir -p $(2) && \
 
 check-ir-spread:
 	@test "$(LEVEL)" = dbe_top || { echo "check-ir-spread: the top only"; exit 1; }
-	@$(call IR_CMD,1,$(LAYOUT_CHECKS))
+	@$(call IR_CMD,1,$(LAYOUT_CHECKS),1)
 
-# Slices that draw three times their power must break the limit.
+# A grid whose wires and vias have three times their resistance, under
+# slices that draw three times their power, must break the limit. Slices at
+# three times their power alone raised the worst drop of top-final-18 from
+# 1.07% to 1.20% only, because it lies among the top's own cells.
 check-ir-spread-fails:
 	@test "$(LEVEL)" = dbe_top || { echo "check-ir-spread-fails: the top only"; exit 1; }
 	@mkdir -p $(LAYOUT_CHECKS)/bad_ir
-	! ( $(call IR_CMD,3,$(LAYOUT_CHECKS)/bad_ir) ) > $(LAYOUT_CHECKS)/bad_ir/check.log 2>&1
+	! ( $(call IR_CMD,3,$(LAYOUT_CHECKS)/bad_ir,3) ) > $(LAYOUT_CHECKS)/bad_ir/check.log 2>&1
 	@cat $(LAYOUT_CHECKS)/bad_ir/check.log
 	@grep -q '^VDD: .* MISS,' $(LAYOUT_CHECKS)/bad_ir/check.log
-	@echo "check-ir-spread: slices at three times their power were refused"
+	@echo "check-ir-spread: a grid of three times its resistance under slices at three times their power was refused"

@@ -448,7 +448,10 @@ their own sign-off run, the top's cells the activity of the workload's
 full-load window, and the bumps feed the grid at the points of the sign-off
 configuration. The drop from the bumps to the slice pins must stay within the
 top's 1.4%, and the slice's own 0.6% is signed off with the slice. Its
-``-fails`` target gives the slices three times their power.
+``-fails`` target triples the resistance of every wire and via and the
+slices' power, because on top-final-18 slices at three times their power
+alone raised the worst drop from 1.07% to 1.20% only: it lies among the
+top's own cells.
 
 12. Using the Flow for Another Block
 ====================================

@@ -189,43 +189,45 @@ database that meets timing this holds for any margin, so the margin is also
 held to the slack that the stage's 1,000 worst endpoints lose up to the
 final database. An endpoint left at exactly the margin would then still end
 within 10 ps. Each margin is the largest worst loss, less 10 ps and rounded up
-to 5 ps, of both levels on the first final run (slice-final-3 and
-top-final-2) and on the present one (slice-final-6 and top-final-6).
+to 5 ps, of both levels on the first final run of the revised floorplan
+(slice-final-16 and top-final-16) and on the present one (slice-final-18 and
+top-final-18). The first floorplan's margins were 200, 175 and 85 ps.
 
-The figures measured on the present run are given below, in ps. The loss
-column gives the worst loss of the stage's 1,000 worst endpoints, less
-10 ps.
+The figures measured on both runs are given below, in ps. The loss columns
+give the worst loss of the stage's 1,000 worst endpoints, less 10 ps. The
+slice's layout is the same in both runs.
 
-=========  ======  ===============  ===============  ===============  ===============
-Stage      Margin  Slice needed     Slice loss       Top needed       Top loss
-=========  ======  ===============  ===============  ===============  ===============
-5_place    200     any              100.8            any              173.0
-6_cts      175     any              35.2             any              94.7
-8_route    85      any              5.9              any              81.9
-=========  ======  ===============  ===============  ===============  ===============
+=========  ======  ============  ===========  ==============  ==============
+Stage      Margin  Slice needed  Slice loss   Top loss, -16   Top loss, -18
+=========  ======  ============  ===========  ==============  ==============
+5_place    235     any           119.4        232.5           222.8
+6_cts      180     any           43.1         175.6           168.0
+8_route    125     any           24.9         122.8           117.3
+=========  ======  ============  ===========  ==============  ==============
 
-The first run set the margins of placement and the clock tree (199.3 and
-174.8 ps at the top) and the present one that of the route, which was 75 ps
-until the top lost 81.9 ps after it. The endpoints that set the top's figures
-on the present run are listed below, with their slack at the stage and at the
-end.
+No endpoint of either level that kept a margin missed after extraction, so
+the margins rest on the loss alone. The endpoints that set the top's figures
+on the present run are listed below, with their slack at the stage and at
+the end.
 
-=========  ======================================================  ==============
-Stage      Endpoint                                                Slack (ps)
-=========  ======================================================  ==============
-5_place    ``u_command.u_skid.spare_valid$_SDFFE_PP0P_/D``         287.7 to 104.7
-6_cts      ``u_ddn.gen_group[1].u_skid.out_data[41]$_DFFE_PP_/D``  226.5 to 121.8
-8_route    ``u_slice5/in_data[162]``                               236.2 to 144.3
-=========  ======================================================  ==============
+=========  =====================================================================  ==============
+Stage      Endpoint                                                               Slack (ps)
+=========  =====================================================================  ==============
+5_place    ``u_slice7/in_data[224]``                                              259.6 to 26.8
+6_cts      ``u_ingress.u_buffer.gen_entry[1].stored[262]$_DFF_P_/D``              188.6 to 10.6
+8_route    ``u_egress.band_beat[417]$_DFF_P_/D``                                  151.2 to 23.9
+=========  =====================================================================  ==============
 
-The final worst slack of this check's timer is +43.2 ps in the slice and
-+36.0 ps in the top, so no endpoint misses after extraction and the margins rest on the loss alone. The
-loss at placement includes the clock tree's latency and skew, which an ideal
-clock lacks. The top loses more than the slice at every stage, because its
-paths run along the channels and across the slices, where the estimates
-before routing are weakest and coupling is largest. A few tens of endpoints
-of each level (loop cuts and the like) are timed by the router but not by
-OpenROAD, and are left out.
+The final worst slack of this check's timer is +49.9 ps in the slice and
++10.5 ps in the top. The loss at placement includes the clock tree's latency
+and skew, which an ideal clock lacks. The top loses more than the slice at
+every stage, because its paths run along the bands and the strip over hops
+of up to 500 um, where the estimates before routing are weakest, and because
+the ECO stage's changes after routing move its clocks and wires. These
+losses were not reduced: the repair targets of the stages stay at 20 ps
+(clock tree) and 10 ps (routed repair), set apart from the margins. A few
+tens of endpoints of each level (loop cuts and the like) are timed by the
+router but not by OpenROAD, and are left out.
 
 The margins are kept in ``checks/stage_margins.tcl``.
 
@@ -263,7 +265,8 @@ Target                            Bad input
 ``check-rc-fit-fails``            the fit with every R and C raised by half
 ``check-stage-margins-fails``     the final SPEF with every R and C raised by
                                   half
-``check-ir-spread-fails``         the slices at three times their power
+``check-ir-spread-fails``         the grid at three times its resistance and
+                                  the slices at three times their power
 ================================  =============================================
 
 On four threads the correlation takes about five minutes for the slice and

@@ -404,15 +404,19 @@ Run names are those of the run table (Runs, section 1).
      - ``make check-scan`` on top-final-16 passes 356 of 356 chains, the
        longest of 274. ``make check-floorplan-routed`` finds no south-row scan
        wire outside its column. Scan port timing in both modes at SS passes in
-       signoff-top-16 on the slice's views, and misses by up to 112.4 ps in
-       func mode in flat timing (pending row flat_timing).
+       signoff-top-16 on the slice's views. Flat timing missed by up to
+       112.4 ps in func mode on top-final-16. With the scan inputs' buffers
+       made BUFx12f by the ECO stage, it passes with +7.6 ps on top-final-18.
    * - DR-20
      - The clock pin and root gates are on the array's axis, with a bay of
        rows beside the slice clock pin and tree hops of up to 150 um with
        BUFx24.
-     - ``make check-clock-tree`` on top-final-16 gives a skew of 34.7 ps, an
+     - ``make check-clock-tree`` on top-final-16 gave a skew of 34.7 ps, an
        insertion of 598.7 ps against 595 ps and a trunk of 344.8 ps against
-       290 ps (pending row clock_insertion).
+       290 ps. The specification's split is revised to 350 ps of trunk
+       (Specification, section 14.2), and with the clock padding taken out
+       by the ECO stage, top-final-18 gives 592.4 ps of insertion, 52.5 ps
+       of skew and trunks up to 346.0 ps.
    * - DR-21
      - The wake is raised at the ingress port for every beat and at the
        command port, and early ready is decoded from the gate state.

@@ -270,10 +270,13 @@ because the registers of the strip lie up to about 1,000 um of wire from the
 clock pin (Revised Top Floorplan: Placement Trials, section 4).
 
 The budget is set on the latest arrival at SS with the late derate. It allows
-at most 290 ps from the port to the slice clock pins, gates included, and at
-most 240 ps inside a slice, which puts the latest register by 530 ps, inside
-the 595 ps and 100 ps of skew of Specification, section 14.2. ``make check-clock-tree`` measures
-them on the routed tree across the levels (section 7).
+at most 350 ps from the port to the slice clock pins, gates included, and at
+most 240 ps inside a slice, which puts the latest slice register by 590 ps.
+The top's registers may come later, up to the 595 ps of insertion, within the
+100 ps of skew (Specification, section 14.2). ``make check-clock-tree``
+measures them on the routed tree across the levels (section 7). The ECO
+stage takes out buffers that the tree builder added to balance the top's
+registers, where those registers came after 585 ps (Flow, section 10).
 
 7. Checks and Results
 =====================

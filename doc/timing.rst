@@ -131,6 +131,13 @@ half of the slice's north edge:
 * horizontal: 214.5 / 2 = 107 um,
 * in all, 331 um.
 
+The budgets were derived on that first floorplan and are kept. On the
+revised floorplan each row faces a band of its own, and the hop from a
+band's copy of a stage to the farthest slice's pins is about 500 um
+(Floorplan and Power, section 4). By the delays below that takes about
+410 ps, which leaves the top's part of the input budget in section 6.3
+(650 ps) 240 ps of margin in place of 355 ps.
+
 6.2 Delays
 ----------
 

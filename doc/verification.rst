@@ -604,12 +604,12 @@ The draws below are sign-off's on the present testbench and RTL, each from
 the run folder named in the table. The bar is 26 of 30 over all modules and
 14 of 20 in control logic.
 
-=======  ==========  ========  ===============
+=======  ==========  ========  ================
 Level    All         Control   Run
-=======  ==========  ========  ===============
-slice    26 of 30    16 of 20  signoff-slice-8
-top      27 of 30    18 of 20  so_tb2_mut3
-=======  ==========  ========  ===============
+=======  ==========  ========  ================
+slice    26 of 30    16 of 20  signoff-slice-18
+top      27 of 30    18 of 20  signoff-top-18
+=======  ==========  ========  ================
 
 The walk at the page writer's heels (section 3.1) catches two slice mutants in
 the ``release`` run. One reads record-queue slot 1 for slot 3 in the walker's

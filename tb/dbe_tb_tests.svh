@@ -1036,6 +1036,7 @@
     longint      end_counts[COUNTERS];
     longint      commands = env.commands;
     longint      start;
+    longint      taken;
     int          stalls = 0;
 
     repeat (4) void'(env.send(a, OPEN_QUIET, 1024));
@@ -1057,9 +1058,13 @@
       @(posedge clk_core);
       stalls += (cmd_valid && cmd_ready !== 1'b1) ? 1 : 0;
     end
-    dbe_log::note($sformatf("held queue of slice %0d: command port held for %0d of 400 cycles", slice, stalls));
+    taken = env.commands - commands;
+    dbe_log::note($sformatf("held queue of slice %0d: command port held for %0d of 400 cycles, %0d commands taken",
+                            slice, stalls, taken));
     dbe_log::check(stalls > 0, $sformatf("held queue of slice %0d: cmd_ready never fell with %0d commands behind a held one",
                                          slice, HELD_FOLLOWERS));
+    dbe_log::check(taken < HELD_FOLLOWERS + 2,
+                   $sformatf("held queue of slice %0d: all %0d commands taken while the discard of A waited", slice, taken));
     env.egress_mode = READY_HIGH;
     settle();
     read_counter_words(end_counts);

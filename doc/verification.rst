@@ -282,13 +282,15 @@ the south row. In slice 7 the release of a context A, which holds four packets
 of 1,024 bytes, waits on held egress, and the discard of A behind it holds the
 slice's command queue. Releases of eight more contexts of the slice follow,
 each context holding one packet, so that the queue and then the command stage
-of the top fill, and ``cmd_ready`` must fall within 400 cycles. In slice 4 a
+of the top fill, and ``cmd_ready`` must fall within 400 cycles. The commands
+behind the held discard must wait (Specification, section 6), so fewer than
+all ten commands may be transferred in those 400 cycles. In slice 4 a
 discard of 60 packets of 512 bytes runs while the release of the same context
 and eight more releases wait behind it. Every command must be transferred,
 every packet of the released contexts sent, and counters 2, 3 and 7 must rise
 by exactly what the commands give, so a command lost between the port and the
 slice fails the case. The command port was held for 392 or 393 of the 400
-cycles in slice 7 (seeds 1 to 3).
+cycles in slice 7, and 7 of the 10 commands were transferred (seeds 1 to 3).
 
 The records of the south row (DR-22) end the ``backpressure`` run. One-beat
 first packets with notify enable go to slices 4 to 7 in turn, 96 to each, at
@@ -569,7 +571,7 @@ beats to sleeping slices, the counter rises, fates and ``ing_ready`` of the
 packets dropped across a sleep, the drops of the pairs of pages, and the
 drops, STATUS read and packet sent of the first beats behind a held slice.
 
-Four checks were also seen to fail on a bad design, in copies of the RTL
+Five checks were also seen to fail on a bad design, in copies of the RTL
 outside the project. The band check failed with 128 north and 0 south records
 when the port's pick between the bands favoured the north group, as mutant 27
 makes it. The check of ``ing_ready`` under first beats to sleeping slices
@@ -579,7 +581,9 @@ failed, with a three-beat packet dropped in slice 0 or slice 7, when the
 refill check of the page writer was changed as mutants 0 and 105 change it.
 The check that a first beat behind a held slice is sent failed, with a packet
 behind 27 packets of slice 6 lost, when early ready was raised in every gate
-state as mutant 17 raises it.
+state as mutant 17 raises it. The check that the commands behind the held
+discard of slice 7 wait failed when the head of the command queue missed a
+release walk of its context, as mutant 93 makes it (section 4.5).
 
 4.4 Coverage
 ------------
@@ -632,6 +636,50 @@ yet.
   (section 4.2) until its fix, and no run catches it yet.
 * Mutant 26 sets bit 6 of the context table's write data in cycles with no
   write enabled.
+
+The slice's draw in control logic leaves four more survivors. The held
+command queue of DR-22 (section 3.1) now catches one of them, and the other
+three change nothing that a check at the ports may require. The draws in the
+table were taken before that check was added.
+
+* Mutant 93 inverts the kind of walk by which the head of the command queue
+  finds a release of its context running, so a discard at the head is held
+  by a queued discard walk of the context and not by its release walk. The
+  discard then sets its pending bit while the release still runs, and the
+  commands behind it are taken, although its own start still waits for the
+  release to end. Every packet meets the same fate, and only the command port
+  shows the difference. The credit of the command queue held the port in 7
+  of the 400 cycles of held egress, so the fall of ``cmd_ready`` alone
+  passed, but all 10 commands were transferred, against 7 on the RTL. The
+  case now fails in slice 7 on a copy of the RTL with the mutant, from all
+  ones, zeros and a random state with seed 1 and from all ones with seeds 2
+  and 3, and it passes on the RTL in each of these runs.
+* Mutant 101 holds the write enable of the free-list macro high. In every
+  cycle with no push and no initialization write the write mask is zero, so
+  the extra writes leave every word as it was, and a read of the word being
+  written returns the old word in any case (Specification, section 5).
+* Mutant 106 lets the expiry picker take again a context that it took in one
+  of the two cycles before, while its first-level registers still hold the
+  bit. The second expiry operation takes the descriptor that the first one
+  wrote, by forwarding in S2, and finds it disarmed with a discard pending,
+  so it builds no record and changes no count. A context that the first
+  operation skipped is skipped again, because its release or discard is still
+  pending or running. Only the pipeline cycles spent on a slot grow, and the
+  operation takes no cycle that a first beat needs, since admission goes
+  first. Specification, section 11 gives no bound on the time from a tick to
+  the expired records, so that cannot be checked. Scratch runs of ``expiry``
+  and ``backpressure`` with the mutant repeated 196 and 1,308 expiry
+  operations in this way and passed.
+* Mutant 108 clears the skip flag of the page writer after the first beat
+  that it skips, and not at the end of packet. The writer skips the later
+  beats of a dropped packet without the flag too, because the packet is no
+  longer active, so the flag only keeps ``busy`` high. The slice can then
+  stop its clock in a long gap inside a dropped packet. With the mutant, the
+  STATUS read 100 cycles into the 200-cycle gap of the packets dropped across
+  a sleep (``clock_gate``) showed slice 7 stopped (``00000001``, against
+  ``00008001`` on the RTL), and every beat was still taken with ``ing_ready``
+  high. Specification, section 12 does not say whether an open dropped packet
+  keeps ``busy`` high (section 5), so neither state can be required.
 
 The top's draw changed with the reset register per unit of the top and the
 early ready decoded from the gate state. The testbench before the cases of

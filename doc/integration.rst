@@ -38,7 +38,7 @@ Commands        ``cmd_*`` (34)                     north  M5      610 ps    471 
 Notifications   ``ddn_*`` (66)                     north  M5      390 ps    691 ps
 APB3            ``apb_*`` (83)                     north  M5      4 ns      5.970 ns
 Clock, reset    ``clk_core``, ``rst_core_n``       north  M5
-Scan            ``scan_*`` (425)                   north  M5      shift
+Scan            ``scan_*`` (713)                   north  M5      shift
 ==============  =================================  =====  ======  ========  ==========
 
 The APB group includes ``apb_pclk`` and ``apb_presetn``. Each ready output has
@@ -57,27 +57,31 @@ array's axis.
 3. Clocking
 ===========
 
-``clk_core`` enters over the middle column channel. The eight root clock
-gates of the slices stand on the array's axis in the channel between the rows,
-and branches along that channel reach the clock pin of every slice. On the
-routed engine (top-final-16) the insertion at SS is 598.7 ps, 3.7 ps over the
-target, with 34.7 ps of skew, and the trunks take up to 344.8 ps (Timing
-Constraints, section 7). The targets at the hierarchy, met at SS with the late
-derate, are listed below.
+``clk_core`` enters over the middle column channel. A buffered spine runs
+down that channel to the eight root clock gates of the slices, which stand
+on the array's axis in the channel between the rows, and branches along that
+channel reach the clock pin on the back edge of every slice. The clock pin
+drives the tree's BUFx24 root, 11.5 fF with its wire at SS. The targets at
+the hierarchy, met at SS with the late derate, are listed below with the
+figures of the routed engine (top-final-18, ``make check-clock-tree``); the
+split of the 595 ps is the specification's as revised for the floorplan of
+two bands (Specification, section 14.2).
 
-=============================================  ==========  ==========
-Quantity                                       Target      Budget
-=============================================  ==========  ==========
-Insertion delay, port to latest register       595 ps      530 ps
-Trunk, port to slice clock pins                            290 ps
-Slice tree, clock pin to latest register                   240 ps
-Skew across the hierarchy                      100 ps
-=============================================  ==========  ==========
+=============================================  ==========  ==========  ==========  ==========
+Quantity                                       Target      SS          TT          FF
+=============================================  ==========  ==========  ==========  ==========
+Insertion delay, port to latest register       595 ps      592.4 ps    466.2 ps    393.8 ps
+Trunk, port to slice clock pins                350 ps      346.0 ps    271.0 ps    231.5 ps
+Slice tree, clock pin to latest register       240 ps      236.3 ps
+Skew across the hierarchy                      100 ps      52.5 ps     44.7 ps     40.0 ps
+=============================================  ==========  ==========  ==========  ==========
 
-The registers of the top are balanced to the mean arrival of the slice
-registers and are never later than the latest of them. A root gate closes
+The latest registers at SS are top registers, up to 10.2 ps after the latest
+slice register (582.2 ps); the earliest, also a top register, is 539.9 ps
+after the port. A root gate closes
 after its slice has been idle for at least 16 cycles and opens on the first
-beat or command for the slice. The gates are held open during reset and
+beat at the ingress port or command for the slice, so that the gate is open
+before the beat reaches the slice. The gates are held open during reset and
 initialization, and by ``scan_en``. Clock nets use LVT clock buffers and
 inverters only.
 
@@ -106,13 +110,20 @@ Interface, section 9.
 5. Scan
 =======
 
-The engine has 212 scan chains of at most 300 flops, 24 in each slice and 20 in
-the logic of the top. Each chain has its own port pair, and Interface, section
+The engine has 356 scan chains of at most 300 flops, 40 in each slice and 36 in
+the logic of the top; the longest holds 274 flops. Each chain has its own port pair, and Interface, section
 10 gives the bit of every chain. ``scan_en`` high selects shift at 100 MHz on
 both clocks, because the chains of the APB domain are shifted by ``apb_pclk``
 and the others by ``clk_core``. In shift the scan ports have 4 ns outside the
 engine. While ``scan_en`` is high, every clock gate is open and both resets
 must be held high. ``scan_en`` must be low in functional operation.
+
+``scan_en`` is a static mode input. Each mode holds it by case analysis, so
+neither times it, and it drives a buffer tree of 518 cells to every scan
+flop and clock gate. It should change only with both clocks stopped, or at
+least one shift period (10 ns) before the next clock edge. In ``func`` the
+scan ports are timed with a nominal 100 ps outside the engine, against
+``clk_core`` and, through the crossing bound, against ``apb_pclk``.
 
 6. Power
 ========
@@ -129,7 +140,34 @@ clock trees and registers of the slices stop. The standard-cell power is then
 at most 15% of its full-load value. Idle and full-load power are computed from
 the activity of the testbench.
 
-7. Hand-off Views
+The figures of the release run are listed below.
+
+===================================================  ====================  =====================
+Quantity                                             Figure                Run
+===================================================  ====================  =====================
+Power of the engine on the bench's workload, TT      706.8 mW              signoff-top-18
+Power of one slice on its workload, TT               86.0 mW               signoff-slice-18
+Idle standard-cell power against full load, slice    0.44%                 make check-idle-power
+Idle standard-cell power against full load, top      3.06%                 make check-idle-power
+Static drop inside a slice (limit 0.6%)              0.54% VDD, 0.31% VSS  signoff-slice-18
+Static drop, bumps to slice pins (limit 1.4%)        1.37% VDD, 1.34% VSS  signoff-top-18
+Same, slice current spread along its straps          1.07% VDD, 0.97% VSS  make check-ir-spread
+===================================================  ====================  =====================
+
+8. Routing Over and Around the Engine
+=====================================
+
+The engine's LEF blocks M1 to M7 over its whole outline, so the chip routes
+no signal over the engine. M8 and M9 carry the engine's supply straps, 1.7 um
+wide, and are free between them for the chip's own supply mesh, which must
+join the engine's straps where they cross. The engine's pins lie on its
+west and north edges only (section 2), so the south and east edges take no
+wire. A channel of at least the chip's routing pitch on M4 to M6 in front of
+the west and north edges lets the pins be reached without jogs; the hand-off
+check placed the engine 20 um inside a floorplan on every side.
+
+
+9. Hand-off Views
 =================
 
 ``make handoff`` builds the views below into ``build/handoff/`` from the final
@@ -151,7 +189,7 @@ SPEF               top and slice               one (ASAP7 has one set of RC rule
 SDC                top and slice               ``func`` and ``shift`` modes
 =================  ==========================  ======================================
 
-The engine's LEF has its signal pins on the edges and layers of Section 2,
+The engine's LEF has its signal pins on the edges and layers of section 2,
 blocks M1 to M7 over the whole outline, and gives ``VDD`` and ``VSS`` as
 pins on every M8 and M9 strap. M8 and M9 are otherwise free. The router
 makes supply pins only where straps meet the die edge, so the abstract is
@@ -178,7 +216,7 @@ apb_pclk    TT          245.0 ps           281.8 ps
 apb_pclk    FF          211.7 ps           243.2 ps
 ==========  ==========  =================  =================
 
-7.1 Read-back Check
+9.1 Read-back Check
 -------------------
 
 ``make check-handoff`` reads the set as a user would. OpenROAD reads the
@@ -202,23 +240,25 @@ edge by up to 4 ps. ``make check-handoff-fails`` scales the early
 clock-to-output arc of ``egr_valid`` in a copy of the SS view by 1.2, and
 the check must refuse that view.
 
-The results for the hand-off set are given below.
+The results for the hand-off set of the release run are given below.
 
 ======  ==============  =============  ===============  ==============
 Corner  Worst setup     Worst hold     View less flat   Budget misses
 ======  ==============  =============  ===============  ==============
-SS      -2.7 ps         49.9 ps        -48.6 to 3.0 ps  1
-TT      109.4 ps        36.2 ps        -40.5 to 2.9 ps  0
-FF      172.9 ps        18.1 ps        -34.1 to 2.3 ps  0
+SS      -3.3 ps         47.1 ps        -48.7 to 3.0 ps  1
+TT      117.6 ps        31.8 ps        -40.8 to 2.9 ps  0
+FF      183.0 ps        18.4 ps        -34.6 to 2.3 ps  0
 ======  ==============  =============  ===============  ==============
 
-The LEF matched the layout in all 1,542 signal pins and 267 strap pins of
-each supply. The one miss is ``cmd_ready`` at SS, which has 12.7 ps of setup
-slack flat and -2.7 ps on the view, because of the reconvergence credit
-above, so the check fails until that port has more margin.
+The LEF matched the layout in all 1,542 signal pins and in its 89 M8 and 178
+M9 strap pins of each supply. The one miss is ``cmd_ready`` at SS, which has
+16.6 ps of setup slack flat and -3.3 ps on the view, because of the
+reconvergence credit above, so the check fails until that port has more
+margin. A chip that times the engine on its Liberty view at SS sees that
+miss too.
 
-8. Known Limitations
-====================
+10. Known Limitations
+=====================
 
 * The rate of one beat per cycle is not guaranteed near a full page store,
   where the allocator can lose the choice of bank.
@@ -232,4 +272,7 @@ above, so the check fails until that port has more margin.
 * The SRAM macros have typical-only timing and power models. SRAM timing
   carries a 10% derate, and the macro power, IR-drop and idle-power figures
   that rest on these models are estimates.
-* The state of sign-off is recorded in the README.
+* Both levels pass the sign-off command (signoff-slice-18 and
+  signoff-top-18), with setup +2.5 ps at SS and hold +6.5 ps at FF at the
+  top. The engine's SS view misses the ``cmd_ready`` budget by 3.3 ps
+  (section 9.1), which is the one own check of the engine that fails.

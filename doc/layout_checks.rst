@@ -92,6 +92,10 @@ which extracts both levels first. The file selects its table by
 ``$::level``. The flow still estimates wires with the first estimate of the
 technology set-up, because the fit met the correlation limits no better than
 that estimate (it improves one bound and worsens the other at each level).
+The committed table was fitted on slice-final-6 and top-final-6. A refit on
+the release layouts of the revised floorplan gave a 95th percentile of
+16.14% at the top, over the 12% bound, so it was not committed (run record
+RC Correlation, section 3).
 
 The fitted capacitance is listed below in fF/um. Resistance stays at the
 rules' values within 0.5% on every layer, and the vias come out 0.4 ohm above

@@ -46,3 +46,29 @@ release run.
 .. image:: rc_spread_slice.svg
 
 .. image:: rc_spread_top.svg
+
+3. Refit
+========
+
+``make rc-fit`` was run on the release layouts after the release run, which
+fitted a new table to the 53,881 nets of slice-final-18 and the 65,144 of
+top-final-18. ``make check-rc-fit`` with that table gave the figures below,
+against those of the committed table, which was fitted on the first
+floorplan's layouts (Layout Checks, section 2.2).
+
+=====================  ================  ================  ================  ================
+Figure                 Slice, committed  Slice, refit      Top, committed    Top, refit
+=====================  ================  ================  ================  ================
+Median                 0.89%             0.92%             0.78%             3.47%
+95th percentile        5.47%             5.72%             10.41%            16.14%
+Mean signed error      +1.06%            +1.16%            -0.34%            +1.92%
+=====================  ================  ================  ================  ================
+
+The refit misses the 12% bound at the top, so the committed table stays. The
+fit takes each net's capacitance by least squares over all nets of a level,
+and on top-final-18 it raised the top's M6 and M7 to 0.198 and 0.203 fF/um,
+which the long nets of the worst paths do not carry: their estimate came out
+slow. A fit weighted toward the nets of the worst paths is the next step,
+and is not done. The flow estimates wires with the technology set-up's first
+estimate, so neither table changes a layout. That estimate gives a median of
+0.52% and a 95th percentile of 10.59% on the top's same layout.

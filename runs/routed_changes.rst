@@ -135,7 +135,64 @@ Slew mending                each net over 90% of the slew limit at SS gets a str
 ==============
 
 The release run is ``make -j2 signoff`` from a clean clone of 58eed30,
-started 07:24 with THREADS=4, SIGNOFF_JOBS=8 and SIGNOFF_ARGS=--record. Its
-layouts are slice-final-18 and top-final-18, and its sign-off runs
-signoff-slice-18 and signoff-top-18. The slice's final DEF is identical to
-slice-final-16's, and the top's to eco-7's.
+started at 07:24 with THREADS=4, SIGNOFF_JOBS=8 and SIGNOFF_ARGS=--record.
+Its layouts are slice-final-18 and top-final-18, and its sign-off runs
+signoff-slice-18 and signoff-top-18. The final DEF of slice-final-18 is
+identical to slice-final-16's, and that of top-final-18 to eco-7's (same
+SHA-256), so the layouts repeat from scratch at 4 threads. The parts and
+their results are listed below.
+
+==========================  ==========  ===================================================
+Part                        Took        Result
+==========================  ==========  ===================================================
+Slice layout and views      3 min       slice-final-18
+Slice sign-off              24 min      SIGNOFF PASS, 28 checks
+Top layout                  17 min      top-final-18, 0 router markers
+Slice's own checks          37 min      all pass
+Top's own checks            30 min      all pass but ``check-ir-spread-fails`` and
+                                        ``check-handoff``
+Top sign-off                141 min     SIGNOFF PASS, 30 checks
+==========================  ==========  ===================================================
+
+``check-ir-spread`` passed (1.07% VDD, 0.97% VSS), but its failing case did
+not fail: slices at three times their power raised the worst drop only to
+1.20% VDD and 1.16% VSS, because the worst point lies among the top's own
+cells. The failing case now also triples the grid's resistance, which gives
+3.59% and 3.49% on top-final-18, and the check refuses it (commit 0ed1d22,
+after the release). ``check-handoff`` fails on one port, ``cmd_ready`` at
+SS, with -3.3 ps on the engine's Liberty view against +16.6 ps flat: the
+view forgoes the reconvergence credit that flat timing gives the clock path
+shared with the reference register (Integration Notes, section 9.1). No
+attempt at that port was made before the release.
+
+The verdict lines of both sign-off runs are in ``runs/release_signoff.txt``.
+
+6. Style Read
+=============
+
+Every document and run record was read once against the team's style, and
+sixteen of them were edited without a change of fact (commit 0ae7c0b). The
+source files under ``rtl/``, ``tb/``, ``flow/``, ``constraints/``,
+``checks/`` and ``tools/`` were read as well but not edited, because they are
+inputs of the release build. The departures found there are counted below
+by kind, and are left for the next change of those files.
+
+========================================================  ========
+Kind                                                      Found
+========================================================  ========
+Banner description of ten words or more                   4
+Generated lists without a ruled banner                    17
+Comments citing the specification                         7
+Run history or derivations told in comments               15
+Facts strung on semicolons or colons in comments          about 40
+Comment lines over 80 columns                             10
+Procedures used once in flow and check scripts            about 20
+Settings whose values are not aligned                     2 files
+Dead code (``pin_centre`` in the top's placement script)  1
+========================================================  ========
+
+About 30% of the comments are bare labels, where the style asks for about
+three quarters. No file outside ``tools/`` names the four tools, and no
+source file cites a document by file name. One testbench comment and error
+message garbled by a rename ("within_packet a packet") were mended after the
+release (commit 710c37e), since the testbench is no input of a layout.

@@ -65,6 +65,11 @@ signoff-slice-16   slice     fa9c853         route       0 (+55.2)   0         +
 signoff-top-16     top       fa9c853         route       0 (+4.0)    0         +12.2  --         pass  --          Revised Top Floorplan
 func-slice-17      slice     2da0ec4         testbench   --          --        --     --         --    --          Revised Top Floorplan
 func-top-17        top       2da0ec4         testbench   --          --        --     --         --    --          Revised Top Floorplan
+eco-1 to eco-8     top       58eed30-        route       see record  --        --     --         --    --          Routed Changes and Release Run
+slice-final-18     slice     58eed30         route       0 (+55.2)   0         +13.2  --         pass  7,433       Routed Changes and Release Run
+top-final-18       top       58eed30         route       0 (+2.5)    0         +6.5   --         pass  --          Routed Changes and Release Run
+signoff-slice-18   slice     58eed30         route       0 (+55.2)   0         +13.2  --         pass  7,433       Routed Changes and Release Run
+signoff-top-18     top       58eed30         route       0 (+2.5)    0         +6.5   --         pass  --          Routed Changes and Release Run
 =================  ========  ==============  ==========  ==========  ========  =====  =========  ====  ==========  =============================
 
 A WNS of 0 means that no endpoint fails, and the worst slack follows in
@@ -92,3 +97,10 @@ signoff-slice-16 and signoff-top-16 are the whole sign-off runs on them with
 the testbench of fa9c853, and func-slice-17 and func-top-17 rerun the design,
 bench, coverage, mutant and gate-level checks with the testbench of
 2da0ec4.
+
+The trials eco-1 to eco-8 change the ECO stage of the top alone, each on the
+routed database of top-final-16; "58eed30-" means the flow as it grew toward
+that commit. slice-final-18 and top-final-18 are the layouts of the release
+run, ``make -j2 signoff`` from a clean clone of 58eed30, and signoff-slice-18
+and signoff-top-18 its whole sign-off runs.
+

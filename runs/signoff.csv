@@ -20,9 +20,9 @@ dbe_slice,bench_slice_single_end_ns,20867
 dbe_slice,bench_slice_single_start_ns,20423
 dbe_slice,bench_wake_bursts,200
 dbe_slice,bench_wake_bursts_seen_asleep,200
-dbe_slice,bench_wake_end_ns,19847
+dbe_slice,bench_wake_end_ns,30697
 dbe_slice,bench_wake_ingress_beats_per_kcycle,1000
-dbe_slice,bench_wake_start_ns,14515
+dbe_slice,bench_wake_start_ns,25365
 dbe_slice,cell_area_um2,7433.13
 dbe_slice,core_area_um2,40401.2
 dbe_slice,die_area_um2,40838.3
@@ -56,19 +56,19 @@ dbe_top,bench_slice_single_end_ns,20867
 dbe_top,bench_slice_single_start_ns,20423
 dbe_top,bench_wake_bursts,200
 dbe_top,bench_wake_bursts_seen_asleep,200
-dbe_top,bench_wake_end_ns,19847
+dbe_top,bench_wake_end_ns,30697
 dbe_top,bench_wake_ingress_beats_per_kcycle,1000
-dbe_top,bench_wake_start_ns,14515
-dbe_top,cell_area_um2,8153.35
+dbe_top,bench_wake_start_ns,25365
+dbe_top,cell_area_um2,8342.54
 dbe_top,core_area_um2,461875
 dbe_top,die_area_um2,461875
 dbe_top,excepted_endpoints,8760
 dbe_top,exceptions,18
-dbe_top,hold_slack_ns,0.012189
+dbe_top,hold_slack_ns,0.006453
 dbe_top,max_delays_ns,11.111
 dbe_top,period_ns,1.111
-dbe_top,power_mw,706.877
-dbe_top,setup_slack_ns,0.004041
+dbe_top,power_mw,706.831
+dbe_top,setup_slack_ns,0.002474
 dbe_top,synth_cells,23808
 dbe_top,timed_endpoints,46980
-dbe_top,wire_length_um,2.93578e+06
+dbe_top,wire_length_um,2.93607e+06

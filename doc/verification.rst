@@ -638,9 +638,9 @@ yet.
   write enabled.
 
 The slice's draw in control logic leaves four more survivors. The held
-command queue of DR-22 (section 3.1) now catches one of them, and the other
-three change nothing that a check at the ports may require. The draws in the
-table were taken before that check was added.
+command queue of DR-22 (section 3.1) was strengthened for one of them after
+the runs in the table, and the other three change nothing that a check at
+the ports may require.
 
 * Mutant 93 inverts the kind of walk by which the head of the command queue
   finds a release of its context running, so a discard at the head is held
@@ -653,7 +653,11 @@ table were taken before that check was added.
   passed, but all 10 commands were transferred, against 7 on the RTL. The
   case now fails in slice 7 on a copy of the RTL with the mutant, from all
   ones, zeros and a random state with seed 1 and from all ones with seeds 2
-  and 3, and it passes on the RTL in each of these runs.
+  and 3, and it passes on the RTL in each of these runs. Sign-off's own draw
+  of the slice on the strengthened testbench (the CI run of commit 25860b7)
+  still reports mutant 93 as surviving, 16 of 20 in control logic, so its
+  mutant differs from the copy that the case was seen to fail on. The cause
+  is not found, and the mutant stays a listed survivor.
 * Mutant 101 holds the write enable of the free-list macro high. In every
   cycle with no push and no initialization write the write mask is zero, so
   the extra writes leave every word as it was, and a read of the word being

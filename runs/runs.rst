@@ -70,6 +70,8 @@ slice-final-18     slice     58eed30         route       0 (+55.2)   0         +
 top-final-18       top       58eed30         route       0 (+2.5)    0         +6.5   --         pass  --          Routed Changes and Release Run
 signoff-slice-18   slice     58eed30         route       0 (+55.2)   0         +13.2  --         pass  7,433       Routed Changes and Release Run
 signoff-top-18     top       58eed30         route       0 (+2.5)    0         +6.5   --         pass  --          Routed Changes and Release Run
+rc-refit-18        both      58eed30         route       --          --        --     --         --    --          RC Correlation
+ci-19              both      25860b7         testbench   --          --        --     --         --    --          Routed Changes and Release Run
 =================  ========  ==============  ==========  ==========  ========  =====  =========  ====  ==========  =============================
 
 A WNS of 0 means that no endpoint fails, and the worst slack follows in
@@ -103,4 +105,9 @@ routed database of top-final-16; "58eed30-" means the flow as it grew toward
 that commit. slice-final-18 and top-final-18 are the layouts of the release
 run, ``make -j2 signoff`` from a clean clone of 58eed30, and signoff-slice-18
 and signoff-top-18 its whole sign-off runs.
+rc-refit-18 is ``make rc-fit`` and ``make check-rc-fit`` on the release
+layouts after the release run; its table missed the 12% bound at the top and
+was not committed. ci-19 is ``.ci/run`` on a clean clone of 25860b7, whose
+mutant draws (slice 26 of 30 and 16 of 20, top 27 of 30 and 18 of 20) are the
+first on the testbench with the held-queue check written for slice mutant 93.
 

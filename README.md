@@ -16,7 +16,7 @@ To rebuild it, clone the repository at that commit, make `build/` a link to an e
 
 ## Targets and results
 
-The figures below come from the release run. slice-final-18 and top-final-18 are its layouts, signoff-slice-18 and signoff-top-18 its whole sign-off runs, which wrote `runs/signoff.csv`, and the own checks ran in the same `make signoff` on the same layouts. The final DEF of slice-final-18 is identical to that of slice-final-16, and the run table (Runs, section 1) lists every run.
+The figures below come from the release run, all of commit 58eed30 (its RTL is that of 2c31a9f and its testbench that of 2da0ec4, unchanged since). slice-final-18 and top-final-18 are its layouts, signoff-slice-18 and signoff-top-18 its whole sign-off runs, which wrote `runs/signoff.csv`, and the own checks ran in the same `make signoff` on the same layouts. The final DEF of slice-final-18 is identical to that of slice-final-16, and the run table (Runs, section 1) lists every run.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|

@@ -41,6 +41,10 @@ if {[info exists slew_mend_share]} {
   extract_wires $rules 1
   mend_slew $slew_mend_share $slew_mend_buffer
 }
+if {[info exists port_path_slack]} {
+  extract_wires $rules 1
+  speed_output_paths $port_path_slack $routed_hold_margin
+}
 
 set markers [mend_markers]
 puts "router markers left: $markers"

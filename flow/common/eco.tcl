@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco.tcl : clock padding and slew mending on the routed layout
+# eco.tcl : clock padding, slew mending and port paths on the routed layout
 # ----------------------------------------------------------------------------
 
 # ============================================================================
@@ -391,4 +391,106 @@ proc speed_scan_inputs {min_length strength} {
     dict set touched $name 1
   }
   route_changes $before $touched
+}
+
+# ============================================================================
+# Output port paths
+# ============================================================================
+# The engine's timing view gives a port path no credit for the clock path that
+# its register shares with the budget's reference register. On top-final-18,
+# cmd_ready met its budget by 16.6 ps in flat timing and missed it by 3.3 ps
+# on the view at SS; its register was an LVT SDFHx1 and its port buffer an
+# RVT BUFx4. The cells on the worst path of each output port under the given
+# slack take their SLVT twins, which have the same outline and pins, so no
+# wire changes. A cell whose twin leaves a hold path under the margin keeps
+# its own flavour.
+
+# SLVT twin of an LVT or RVT cell, or nothing
+proc slvt_twin {master} {
+  if {![regexp {^(.+_ASAP7_75t_)(L|R)$} $master -> stem]} {
+    return ""
+  }
+  if {[get_lib_cells -quiet */${stem}SL] eq ""} {
+    return ""
+  }
+  return ${stem}SL
+}
+
+# Worst slack of a kind of path through a cell's outputs, in ps
+proc output_slack {cell kind} {
+  set worst ""
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    foreach path [find_timing_paths -through $pin -path_delay $kind] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+# Swaps a cell to its SLVT twin unless that leaves hold under the margin;
+# returns 1 for a swap
+proc speed_cell {cell hold_margin} {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  set master [[$inst getMaster] getName]
+  set twin [slvt_twin $master]
+  if {$twin eq ""} {
+    return 0
+  }
+  set name [get_full_name $cell]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  replace_cell $cell $twin
+  set hold [output_slack $cell min]
+  set swapped 1
+  if {$hold ne "" && $hold < $hold_margin} {
+    replace_cell $cell $master
+    puts [format "port paths: %s keeps %s, hold %.1f ps as %s" $name $master $hold $twin]
+    set swapped 0
+  } else {
+    puts "port paths: $name $master to $twin"
+  }
+  $inst setDoNotTouch $held
+  return $swapped
+}
+
+# Each port's worst path is taken again after its cells change, until the
+# port meets the floor or its worst path has no cell left to try.
+proc speed_output_paths {slack_floor hold_margin} {
+  set tried [dict create]
+  set moved 0
+  foreach port [get_ports -filter "direction == output"] {
+    set name [get_full_name $port]
+    while {1} {
+      set path [lindex [find_timing_paths -to $port -path_delay max -sort_by_slack] 0]
+      if {$path eq ""} {
+        break
+      }
+      set slack [get_property $path slack]
+      if {$slack >= $slack_floor} {
+        break
+      }
+      puts [format "port paths: %s at %.1f ps" $name $slack]
+      set fresh 0
+      foreach point [get_property $path points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$cell eq "" || [dict exists $tried [get_full_name $cell]]} {
+          continue
+        }
+        dict set tried [get_full_name $cell] 1
+        incr fresh
+        incr moved [speed_cell $cell $hold_margin]
+      }
+      if {$fresh == 0} {
+        puts [format "port paths: %s stays at %.1f ps" $name $slack]
+        break
+      }
+    }
+  }
+  puts "port paths: $moved cells to SLVT"
 }

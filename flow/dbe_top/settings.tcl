@@ -128,3 +128,9 @@ set slew_mend_buffer BUFx12f_ASAP7_75t_R
 # 300 um.
 set scan_input_length 400.0
 set scan_input_buffer BUFx12f
+
+# Output ports under this slack, in ps at SS after the routed repair, get
+# SLVT cells on their worst path. The engine's view read cmd_ready 19.9 ps
+# under flat timing on top-final-18, for want of the shared clock path's
+# credit, so the bound holds twice that.
+set port_path_slack 40.0

@@ -24,7 +24,7 @@ LAYOUT_ORDER_CMD = previous=""; for file in $(1); do \
                    done
 
 .PHONY: check-layout-figures check-layout-figures-fails rc-extract rc-fit check-rc-fit \
-        check-rc-fit-fails stage-slacks check-stage-margins check-stage-margins-fails
+        check-rc-fit-fails stage-slacks check-stage-margins check-stage-margins-fails stage-losses
 
 # ============================================================================
 # Floorplan figures
@@ -125,6 +125,11 @@ stage-slacks:
 
 check-stage-margins: stage-slacks
 	CHECKS=$(LAYOUT_CHECKS) tclsh checks/stage_check.tcl
+
+# A report, not a check: the loss of each stage's worst endpoints by step
+stage-losses: stage-slacks
+	$(LAYOUT_PYTHON) checks/stage_losses.py $(LAYOUT_CHECKS) > $(LAYOUT_CHECKS)/stage_losses.txt
+	@cat $(LAYOUT_CHECKS)/stage_losses.txt
 
 # The final SPEF with every resistance and capacitance raised by half must
 # make an endpoint that kept its margin miss after extraction.

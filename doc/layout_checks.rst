@@ -235,6 +235,49 @@ router but not by OpenROAD, and are left out.
 
 The margins are kept in ``checks/stage_margins.tcl``.
 
+3.3 Where the Loss Arises
+-------------------------
+
+``make stage-losses`` splits the loss of each stage's 1,000 worst endpoints
+into the steps between the timed stages. The step from ``5_place`` to
+``6_cts`` is the clock tree stage, with its port buffers and repair, the step from ``6_cts`` to
+``8_route`` the global route against the placement estimate, and the step
+from ``8_route`` to ``9_final`` the detailed route, the ECO stage and the
+extraction. The figures of slice-final-18 and top-final-18 are given below,
+in ps, as the median and 95th percentile over the 1,000 endpoints and the
+step's part of the loss of the endpoint that loses most in all. That
+endpoint lost 129.4 ps from placement in the slice, and 232.8, 178.0 and
+127.3 ps from the three stages at the top.
+
+=====  ========  ==============  ======  ========  ==============
+Level  Stage     Step            Median  95th pct  Worst endpoint
+=====  ========  ==============  ======  ========  ==============
+slice  5_place   clock tree      40.0    106.7     129.8
+slice  5_place   global route    -7.0    24.0      2.3
+slice  5_place   detailed route  -1.3    24.6      -2.7
+top    5_place   clock tree      20.0    140.1     44.5
+top    5_place   global route    19.7    166.4     37.0
+top    5_place   detailed route  -8.2    101.4     151.3
+top    6_cts     global route    -14.6   142.8     165.4
+top    6_cts     detailed route  -3.9    113.2     12.6
+top    8_route   detailed route  -19.0   66.7      127.3
+=====  ========  ==============  ======  ========  ==============
+
+The slice loses its placement margin in the clock tree stage. Its worst
+endpoints are registers behind its input ports (``u_ingress.port_limits[25]``
+went from 201.0 to 71.2 ps there), and that stage also puts a buffer on
+every port (Flow, section 9), so the step holds the port buffers as well as
+the tree. How the loss divides between the two was not measured. The later
+steps of the slice lose little. The top's worst endpoints lose in
+the wire steps instead, on the long nets of the strip and the bands: the slice
+input ``u_slice7/in_data[224]`` lost 151.3 ps between the global route and
+the extraction, and the ingress buffer register behind the 6_cts margin lost
+165.4 ps between the placement estimate and the global route. The median
+endpoint of the top loses about 20 ps, so a repair target raised to the
+margin would over-repair the many to cover the few. A cure would time the
+long nets of the top on the layers that they take and with their coupling
+before routing, which is not done.
+
 4. Running the Checks
 =====================
 
@@ -253,6 +296,7 @@ Target                          Result
 ``check-rc-fit``                ``rc_paths.csv``, ``rc_correlation.txt``
 ``stage-slacks``                ``stage_STAGE.csv`` of the four stages
 ``check-stage-margins``         ``stage_margins.txt``
+``stage-losses``                ``stage_losses.txt`` (a report, no check)
 ``check-ir-spread``             ``ir_VDD.log``, ``ir_VSS.log`` and their
                                 voltage files (top only)
 ==============================  ==============================================

@@ -344,10 +344,11 @@ Its slack agrees with the sign-off's within 1 ps at the slice, where a plain
 extraction in a later session reads hold about 20 ps worse, so the ECO's
 figures are the ones reported.
 
-At the top, ``8_eco`` runs four more steps around that repair
+At the top, ``8_eco`` runs five more steps around that repair
 (``flow/common/eco.tcl``), each set in ``flow/dbe_top/settings.tcl`` and each
 from a report of top-final-16 (run record Routed Changes and Release Run).
-They are listed below in the order in which they run.
+They are listed below in the order in which they run. The port paths step
+comes from the hand-off read-back of top-final-18.
 
 ==========================  ============================================================
 Step                        What it does, and why
@@ -369,6 +370,12 @@ Slew mending                last, each net over 90% of the slew limit at SS gets
                             stronger driver, or a BUFx12f beside a driver that cannot
                             be sized; the repair had undone each round that buffered
                             the last such nets, for the setup that the buffers lost
+Port paths                  after slew mending, the cells on the worst path of each
+                            output port under 40 ps of setup slack at SS take their SLVT
+                            twins, which share outline and pins, unless that leaves hold
+                            under the routed margin; the engine's timing view reads a
+                            port about 20 ps under flat timing (Integration Notes,
+                            section 9.1), and ``cmd_ready`` missed its budget there
 ==========================  ============================================================
 
 Each step legalizes only the cells that it changed and those that give way

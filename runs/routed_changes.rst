@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------------
-.. routed_changes.rst : routed changes of the top, and the release run
+.. routed_changes.rst : routed changes of the top, and the release runs
 .. ----------------------------------------------------------------------------
 
 ===============================
@@ -196,3 +196,47 @@ three quarters. No file outside ``tools/`` names the four tools, and no
 source file cites a document by file name. One testbench comment and error
 message garbled by a rename ("within_packet a packet") were mended after the
 release (commit 710c37e), since the testbench is no input of a layout.
+
+7. Output Port Paths
+====================
+
+After the release, ``check-handoff`` was the one own check of the engine
+that failed. The engine's SS view put ``cmd_ready`` 3.3 ps past its 610 ps
+budget, where flat timing of top-final-18 gave 16.6 ps of slack. The flat
+path at SS shows where the time goes:
+
+.. code-block:: text
+
+     1   11.1  145.0  125.4  688.7 ^ u_command.u_skid.in_ready$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+     1   10.1   40.1   56.3  964.5 v output33648/Y (BUFx4_ASAP7_75t_R)
+                             965.2   data arrival time
+
+The register is an LVT SDFHx1 with three loads, and the port buffer is RVT.
+The view gives no credit for the clock path that the register shares with
+the reference register, which cost this port 19.9 ps. No other output port
+came within 70 ps of its budget on the view.
+
+The routed stage now gives the cells on the worst path of each output port
+under 40 ps their SLVT twins, which share outline and pins, so no wire
+changes (Flow, section 10). The trial eco-9 ran ``8_eco`` and the later
+stages again on the routed database of top-final-18 at 4 threads. It moved
+the register and the port buffer, and the fill beside them took the same
+flavour in two places. Nothing else in the final DEF changed. Its figures
+are compared with top-final-18 below.
+
+===============================  =================  =================
+Figure                           top-final-18       eco-9
+===============================  =================  =================
+``cmd_ready`` flat, SS           +16.6 ps           +39.0 ps
+``cmd_ready`` on the view, SS    -3.3 ps            +24.6 ps
+Worst port on the view, SS       -3.3 ps            +9.6 ps (input)
+Worst hold on the view, FF       +18.4 ps           +17.4 ps
+Flat setup, func SS              +7.6 ps            +7.6 ps
+Flat hold, func FF               +8.1 ps            +8.1 ps
+SLVT share                       7,889 of 60,755    7,891 of 60,755
+===============================  =================  =================
+
+The clock tree figures of ``make check-clock-tree`` did not change.
+``check-flat-timing``, ``check-scan``, ``check-layout-figures`` and
+``check-clock-tree`` passed on eco-9. The sign-off command was not run on
+eco-9, since the second release run below builds the same flow from scratch.

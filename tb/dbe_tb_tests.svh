@@ -746,7 +746,9 @@
     end_queue_bytes();
 
     // DR-22 held command queues of the south row
-    queue_held_by_release(7);
+    for (int ahead = 0; ahead < WALK_DEPTH; ahead++) begin
+      queue_held_by_release(7, ahead);
+    end
     queue_held_by_discard(4);
 
     // A batch of exactly 64 beats in every slice
@@ -1028,13 +1030,18 @@
   // the slice's command queue, and the releases of B behind that fill the
   // queue and then the command stage of the top. Each B holds one packet, so
   // a command lost on the way leaves a packet behind.
+  //
+  // Walks leave the walk queue from its front entry, so a walk started behind
+  // n others sits in entry n. Releases of other contexts started first put
+  // the walk of A into each entry in turn. The first of them stalls on held
+  // egress in place of A, so no walk moves up during the window.
   localparam int HELD_FOLLOWERS = 8;
 
-  task automatic queue_held_by_release(int slice);
+  task automatic queue_held_by_release(int slice, int ahead);
     logic [10:0] a = context_of(slice, 110);
     longint      start_counts[COUNTERS];
     longint      end_counts[COUNTERS];
-    longint      commands = env.commands;
+    longint      commands;
     longint      start;
     longint      taken;
     int          stalls = 0;
@@ -1043,11 +1050,22 @@
     for (int i = 0; i < HELD_FOLLOWERS; i++) begin
       void'(env.send(context_of(slice, 111 + i), OPEN_QUIET, 64));
     end
+    for (int j = 0; j < ahead; j++) begin
+      repeat ((j == 0) ? 4 : 1) void'(env.send(context_of(slice, 120 + j), OPEN_QUIET, (j == 0) ? 1024 : 64));
+    end
     wait_ingress();
     cycles(ADMIT_LATENCY + 20);
 
     read_counter_words(start_counts);
     env.egress_mode = READY_LOW;
+
+    // Started one at a time, so that the round-robin pick keeps their order
+    for (int j = 0; j < ahead; j++) begin
+      env.release_context(context_of(slice, 120 + j));
+      cycles(40);
+    end
+
+    commands = env.commands;
     env.release_context(a);
     discard(a);
     for (int i = 0; i < HELD_FOLLOWERS; i++) begin
@@ -1059,20 +1077,22 @@
       stalls += (cmd_valid && cmd_ready !== 1'b1) ? 1 : 0;
     end
     taken = env.commands - commands;
-    dbe_log::note($sformatf("held queue of slice %0d: command port held for %0d of 400 cycles, %0d commands taken",
-                            slice, stalls, taken));
-    dbe_log::check(stalls > 0, $sformatf("held queue of slice %0d: cmd_ready never fell with %0d commands behind a held one",
-                                         slice, HELD_FOLLOWERS));
+    dbe_log::note($sformatf("held queue of slice %0d, %0d walks ahead: command port held for %0d of 400 cycles, %0d commands taken",
+                            slice, ahead, stalls, taken));
+    dbe_log::check(stalls > 0, $sformatf("held queue of slice %0d, %0d walks ahead: cmd_ready never fell with %0d commands behind a held one",
+                                         slice, ahead, HELD_FOLLOWERS));
     dbe_log::check(taken < HELD_FOLLOWERS + 2,
-                   $sformatf("held queue of slice %0d: all %0d commands taken while the discard of A waited", slice, taken));
+                   $sformatf("held queue of slice %0d, %0d walks ahead: all %0d commands taken while the discard of A waited",
+                             slice, ahead, taken));
     env.egress_mode = READY_HIGH;
     settle();
     read_counter_words(end_counts);
 
     dbe_log::check(env.commands - commands == HELD_FOLLOWERS + 2,
-                   $sformatf("held queue of slice %0d: %0d commands taken, expected %0d", slice,
+                   $sformatf("held queue of slice %0d, %0d walks ahead: %0d commands taken, expected %0d", slice, ahead,
                              env.commands - commands, HELD_FOLLOWERS + 2));
-    check_rise(end_counts, start_counts, EVENT_SENT, 4 + HELD_FOLLOWERS, "releases behind a held queue");
+    check_rise(end_counts, start_counts, EVENT_SENT, 4 + HELD_FOLLOWERS + ((ahead > 0) ? 3 + ahead : 0),
+               "releases behind a held queue");
     check_rise(end_counts, start_counts, EVENT_FREED, 0, "discard behind a release");
     check_rise(end_counts, start_counts, EVENT_REJECTED, 1, "discard behind a release");
   endtask

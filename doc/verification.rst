@@ -289,8 +289,12 @@ discard of 60 packets of 512 bytes runs while the release of the same context
 and eight more releases wait behind it. Every command must be transferred,
 every packet of the released contexts sent, and counters 2, 3 and 7 must rise
 by exactly what the commands give, so a command lost between the port and the
-slice fails the case. The command port was held for 392 or 393 of the 400
-cycles in slice 7, and 7 of the 10 commands were transferred (seeds 1 to 3).
+slice fails the case. The case in slice 7 runs four times, with 0, 1, 2 and
+3 releases of other contexts started ahead of A, so that the walk of A stands
+in each entry of the walk queue in turn (section 4.5). The command port was
+held for 392 or 393 of the 400 cycles in every round, and 7 of the 10
+commands were transferred (seeds 1 to 3). The three added rounds take about
+9,000 cycles and 0.1 s in Verilator in ``release``.
 
 The records of the south row (DR-22) end the ``backpressure`` run. One-beat
 first packets with notify enable go to slices 4 to 7 in turn, 96 to each, at
@@ -650,14 +654,35 @@ the ports may require.
   release to end. Every packet meets the same fate, and only the command port
   shows the difference. The credit of the command queue held the port in 7
   of the 400 cycles of held egress, so the fall of ``cmd_ready`` alone
-  passed, but all 10 commands were transferred, against 7 on the RTL. The
-  case now fails in slice 7 on a copy of the RTL with the mutant, from all
-  ones, zeros and a random state with seed 1 and from all ones with seeds 2
-  and 3, and it passes on the RTL in each of these runs. Sign-off's own draw
-  of the slice on the strengthened testbench (the CI run of commit 25860b7)
-  still reports mutant 93 as surviving, 16 of 20 in control logic, so its
-  mutant differs from the copy that the case was seen to fail on. The cause
-  is not found, and the mutant stays a listed survivor.
+  passed, but all 10 commands were transferred, against 7 on the RTL.
+
+  Sign-off draws its mutants on the design as synthesis elaborates it, where
+  the loop over the four entries of the walk queue is unrolled and the
+  function is expanded at each of its three calls. Its mutant 93 most likely
+  inverts the condition for one entry only, and only in the call that feeds
+  ``u_flush.head_held``, while ``lookup_active`` and the start request keep
+  the real condition. The draw's own output does not show which entry. As
+  first written, the case held the discard behind a release walk in entry 0
+  alone. It failed on a copy of the RTL with the condition inverted at every
+  entry, but sign-off's draw on that testbench (the CI run of commit 25860b7)
+  still reported mutant 93 as surviving. Four copies with the inversion at one
+  entry each, in the head call only (folders ``mutant93_slot0`` to
+  ``mutant93_slot3``), showed the gap. All twelve runs passed on entries 1, 2
+  and 3, and only ``release`` failed on entry 0.
+
+  Walks are taken in order (Slice Microarchitecture, section 5.1), and the
+  walk queue moves up toward its front entry as each walk ends, so a walk
+  started behind n others sits in entry n. The case now puts the walk of A
+  into each entry in turn, with 0 to 3 releases of other contexts started 40
+  cycles apart ahead of it, the first of them holding four packets of 1,024
+  bytes. That walk stalls on held egress, so no walk moves up during the 400
+  cycles. With the new case, ``release`` fails on each of the four copies in
+  the round of its own entry with all 10 commands transferred, from all ones,
+  zeros and a random state and with seeds 1 to 3, and it passes on the RTL
+  at both levels in the same runs. The other eleven runs still pass on every
+  copy.
+  Sign-off's draw has not been repeated on this testbench, so mutant 93 stays
+  a listed survivor until a full run reports it caught.
 * Mutant 101 holds the write enable of the free-list macro high. In every
   cycle with no push and no initialization write the write mask is zero, so
   the extra writes leave every word as it was, and a read of the word being

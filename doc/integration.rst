@@ -63,7 +63,7 @@ on the array's axis in the channel between the rows, and branches along that
 channel reach the clock pin on the back edge of every slice. The clock pin
 drives the tree's BUFx24 root, 11.5 fF with its wire at SS. The targets at
 the hierarchy, met at SS with the late derate, are listed below with the
-figures of the routed engine (top-final-18, ``make check-clock-tree``); the
+figures of the routed engine (top-final-20, ``make check-clock-tree``); the
 split of the 595 ps is the specification's as revised for the floorplan of
 two bands (Specification, section 14.2).
 
@@ -145,12 +145,12 @@ The figures of the release run are listed below.
 ===================================================  ====================  =====================
 Quantity                                             Figure                Run
 ===================================================  ====================  =====================
-Power of the engine on the bench's workload, TT      706.8 mW              signoff-top-18
-Power of one slice on its workload, TT               86.0 mW               signoff-slice-18
+Power of the engine on the bench's workload, TT      706.8 mW              signoff-top-20
+Power of one slice on its workload, TT               86.0 mW               signoff-slice-20
 Idle standard-cell power against full load, slice    0.44%                 make check-idle-power
 Idle standard-cell power against full load, top      3.06%                 make check-idle-power
-Static drop inside a slice (limit 0.6%)              0.54% VDD, 0.31% VSS  signoff-slice-18
-Static drop, bumps to slice pins (limit 1.4%)        1.37% VDD, 1.34% VSS  signoff-top-18
+Static drop inside a slice (limit 0.6%)              0.54% VDD, 0.31% VSS  signoff-slice-20
+Static drop, bumps to slice pins (limit 1.4%)        1.37% VDD, 1.34% VSS  signoff-top-20
 Same, slice current spread along its straps          1.07% VDD, 0.97% VSS  make check-ir-spread
 ===================================================  ====================  =====================
 
@@ -245,17 +245,18 @@ The results for the hand-off set of the release run are given below.
 ======  ==============  =============  ===============  ==============
 Corner  Worst setup     Worst hold     View less flat   Budget misses
 ======  ==============  =============  ===============  ==============
-SS      -3.3 ps         47.1 ps        -48.7 to 3.0 ps  1
-TT      117.6 ps        31.8 ps        -40.8 to 2.9 ps  0
-FF      183.0 ps        18.4 ps        -34.6 to 2.3 ps  0
+SS      9.6 ps          47.1 ps        -48.7 to 3.0 ps  0
+TT      128.5 ps        31.8 ps        -40.8 to 2.9 ps  0
+FF      188.4 ps        17.4 ps        -34.6 to 2.3 ps  0
 ======  ==============  =============  ===============  ==============
 
 The LEF matched the layout in all 1,542 signal pins and in its 89 M8 and 178
-M9 strap pins of each supply. The one miss is ``cmd_ready`` at SS, which has
-16.6 ps of setup slack flat and -3.3 ps on the view, because of the
-reconvergence credit above, so the check fails until that port has more
-margin. A chip that times the engine on its Liberty view at SS sees that
-miss too.
+M9 strap pins of each supply. The worst port on the SS view is the input
+``ing_meta[11]``. ``cmd_ready``, whose register shares much of its clock path
+with the reference register, reads 24.6 ps on the view against 39.0 ps flat.
+The routed stage gives the cells on such a port's path their SLVT twins
+(Flow, section 10), because the view reads a port up to about 20 ps under
+flat timing.
 
 10. Known Limitations
 =====================
@@ -272,7 +273,6 @@ miss too.
 * The SRAM macros have typical-only timing and power models. SRAM timing
   carries a 10% derate, and the macro power, IR-drop and idle-power figures
   that rest on these models are estimates.
-* Both levels pass the sign-off command (signoff-slice-18 and
-  signoff-top-18), with setup +2.5 ps at SS and hold +6.5 ps at FF at the
-  top. The engine's SS view misses the ``cmd_ready`` budget by 3.3 ps
-  (section 9.1), which is the one own check of the engine that fails.
+* Both levels pass the sign-off command with the release bars
+  (signoff-slice-20 and signoff-top-20), with setup +2.5 ps at SS and hold +6.5 ps at FF at the top, so the
+  top's timing has little margin.

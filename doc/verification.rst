@@ -596,7 +596,7 @@ Sign-off's coverage check runs at both levels in CI. Two arms are excluded,
 each with its reason in the configuration: the default item of the operation
 case in S3, whose code is never issued, and the idle arm of the APB slave's
 completion state, which lasts the one edge at which an APB3 master is in its
-access phase. The figures are listed below.
+access phase. The figures of fn-slice-21 and fn-top-21 are listed below.
 
 =======  =========  ========  ========
 Level    Lines      Branches  Required
@@ -615,8 +615,8 @@ the run folder named in the table. The bar is 26 of 30 over all modules and
 =======  ==========  ========  ================
 Level    All         Control   Run
 =======  ==========  ========  ================
-slice    26 of 30    16 of 20  signoff-slice-18
-top      27 of 30    18 of 20  signoff-top-18
+slice    26 of 30    17 of 20  fn-slice-21
+top      27 of 30    18 of 20  fn-top-21
 =======  ==========  ========  ================
 
 The walk at the page writer's heels (section 3.1) catches two slice mutants in
@@ -641,10 +641,10 @@ yet.
 * Mutant 26 sets bit 6 of the context table's write data in cycles with no
   write enabled.
 
-The slice's draw in control logic leaves four more survivors. The held
-command queue of DR-22 (section 3.1) was strengthened for one of them after
-the runs in the table, and the other three change nothing that a check at
-the ports may require.
+The slice's draw in control logic left four more survivors on the release
+testbench. The held command queue of DR-22 (section 3.1) was strengthened
+for one of them, which the draw of fn-slice-21 now catches, and the other
+three change nothing that a check at the ports may require.
 
 * Mutant 93 inverts the kind of walk by which the head of the command queue
   finds a release of its context running, so a discard at the head is held
@@ -681,8 +681,8 @@ the ports may require.
   zeros and a random state and with seeds 1 to 3, and it passes on the RTL
   at both levels in the same runs. The other eleven runs still pass on every
   copy.
-  Sign-off's draw has not been repeated on this testbench, so mutant 93 stays
-  a listed survivor until a full run reports it caught.
+  Sign-off's draw on this testbench (fn-slice-21, commit ed2ec57) reports
+  mutant 93 caught, which gives 17 of 20 in control logic.
 * Mutant 101 holds the write enable of the free-list macro high. In every
   cycle with no push and no initialization write the write mask is zero, so
   the extra writes leave every word as it was, and a read of the word being

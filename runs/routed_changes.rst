@@ -240,3 +240,40 @@ The clock tree figures of ``make check-clock-tree`` did not change.
 ``check-flat-timing``, ``check-scan``, ``check-layout-figures`` and
 ``check-clock-tree`` passed on eco-9. The sign-off command was not run on
 eco-9, since the second release run below builds the same flow from scratch.
+
+8. Second Release Run
+=====================
+
+With ``cmd_ready`` mended and the failing case of ``check-ir-spread``
+strengthened, ``make -j2 signoff`` ran again from a clean clone of bec139d,
+started at 12:33 with THREADS=4, SIGNOFF_JOBS=8 and
+``SIGNOFF_ARGS=--release``. A release run compares its figures with
+``runs/signoff.csv`` and cannot write them, so the file of the first release
+run stands. Before it, ``signoff run --release`` of the slice on
+slice-final-18 (rel-slice-19, at fc5b941) gave SIGNOFF PASS with 29 checks,
+which showed that the project's own rows of ``signoff/pending`` leave the
+release bars alone. The layouts of this run are slice-final-20 and
+top-final-20, and its sign-off runs are signoff-slice-20 and signoff-top-20.
+The final DEF of slice-final-20 is identical to slice-final-18's, and that of
+top-final-20 to eco-9's (same SHA-256). The parts and their results are
+listed below.
+
+==========================  ==========  ===================================================
+Part                        Took        Result
+==========================  ==========  ===================================================
+Slice layout and views      3 min       slice-final-20
+Slice sign-off              28 min      SIGNOFF PASS, 29 checks, release bars
+Top layout                  19 min      top-final-20, 0 router markers
+Slice's own checks          42 min      all pass
+Top's own checks            31 min      all pass, ``check-handoff`` and
+                                        ``check-ir-spread-fails`` among them
+Top sign-off                138 min     SIGNOFF PASS, 31 checks, release bars
+==========================  ==========  ===================================================
+
+The run ended in ``make signoff: every level and check passed``. The
+verdict lines of both sign-off runs are in ``runs/release_signoff_20.txt``.
+Every figure of the own checks equals that of the first release run but
+those of ``check-handoff`` (section 7) and the func FF setup of flat timing
+(+198.2 ps against +192.9 ps). The figures of signoff-top-20 equal those of
+signoff-top-18 (setup +2.5 ps at SS, hold +6.5 ps at FF, 706.8 mW, the worst
+slew of 298.1 ps), and its record check passed 39 of 39 figures.

@@ -72,6 +72,14 @@ signoff-slice-18   slice     58eed30         route       0 (+55.2)   0         +
 signoff-top-18     top       58eed30         route       0 (+2.5)    0         +6.5   --         pass  --          Routed Changes and Release Run
 rc-refit-18        both      58eed30         route       --          --        --     --         --    --          RC Correlation
 ci-19              both      25860b7         testbench   --          --        --     --         --    --          Routed Changes and Release Run
+rel-slice-19       slice     fc5b941         route       0 (+55.2)   0         +13.2  --         pass  7,433       Routed Changes and Release Run
+eco-9              top       bec139d         route       --          --        --     --         --    --          Routed Changes and Release Run
+slice-final-20     slice     bec139d         route       0 (+55.2)   0         +13.2  --         pass  7,433       Routed Changes and Release Run
+top-final-20       top       bec139d         route       0 (+2.5)    0         +6.5   --         pass  --          Routed Changes and Release Run
+signoff-slice-20   slice     bec139d         route       0 (+55.2)   0         +13.2  --         pass  7,433       Routed Changes and Release Run
+signoff-top-20     top       bec139d         route       0 (+2.5)    0         +6.5   --         pass  --          Routed Changes and Release Run
+fn-slice-21        slice     ed2ec57         testbench   --          --        --     --         --    --          Routed Changes and Release Run
+fn-top-21          top       ed2ec57         testbench   --          --        --     --         --    --          Routed Changes and Release Run
 =================  ========  ==============  ==========  ==========  ========  =====  =========  ====  ==========  =============================
 
 A WNS of 0 means that no endpoint fails, and the worst slack follows in
@@ -110,4 +118,13 @@ layouts after the release run; its table missed the 12% bound at the top and
 was not committed. ci-19 is ``.ci/run`` on a clean clone of 25860b7, whose
 mutant draws (slice 26 of 30 and 16 of 20, top 27 of 30 and 18 of 20) are the
 first on the testbench with the held-queue check written for slice mutant 93.
+rel-slice-19 is ``signoff run --release`` of the slice on slice-final-18 at
+fc5b941. eco-9 is the trial of the port path step on the routed database of
+top-final-18. slice-final-20 and top-final-20 are the layouts of the second
+release run, ``make -j2 signoff`` with ``SIGNOFF_ARGS=--release`` from a clean
+clone of bec139d, and signoff-slice-20 and signoff-top-20 its sign-off runs,
+both with the release bars. The final DEF of slice-final-20 equals that of
+slice-final-18, and that of top-final-20 equals eco-9's. fn-slice-21 and
+fn-top-21 rerun the design, bench, coverage, mutant and gate-level checks of
+sign-off with the testbench of ed2ec57 on those layouts.
 

@@ -271,7 +271,7 @@ top-ci: top-check-fails
 # any part failed. Only SIGNOFF PASS counts as a pass. With make -j2 the
 # slice's sign-off runs beside the top's layout, and the slice's checks
 # beside the top's. The top's sign-off runs last and alone, because its main
-# process needs up to 37 GB.
+# process reached 40 GB in the release run.
 .PHONY: signoff signoff-views-slice signoff-views-top signoff-level-slice signoff-level-top \
         signoff-checks-slice signoff-checks-top
 SIGNOFF_JOBS  ?= 4

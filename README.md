@@ -14,7 +14,7 @@ Release 1.0 is commit bec139d. Its `make -j2 signoff THREADS=4 SIGNOFF_JOBS=8 SI
 
 Later commits change no input of a layout. They add documents and run records, the stage loss report (`make stage-losses`), and the testbench rounds that catch slice mutant 93 in every walk-queue entry (ed2ec57). The design, bench, coverage, mutant and gate-level checks of sign-off were run again with that testbench on the release layouts (fn-slice-21 and fn-top-21), and all passed.
 
-To rebuild it, clone the repository at that commit, make `build/` a link to an empty folder under `/var/cache`, and run the command above. The layouts repeat exactly at THREADS=4. The run took 3 hours 16 minutes on this machine, and the top's sign-off needs up to 37 GB.
+To rebuild it, clone the repository at that commit, make `build/` a link to an empty folder under `/var/cache`, and run the command above. The layouts repeat exactly at THREADS=4. The run took 3 hours 16 minutes on this machine, and the top's sign-off process reached 40 GB of the machine's 47 GB.
 
 ## Targets and results
 

@@ -195,7 +195,9 @@ final database. An endpoint left at exactly the margin would then still end
 within 10 ps. Each margin is the largest worst loss, less 10 ps and rounded up
 to 5 ps, of both levels on the first final run of the revised floorplan
 (slice-final-16 and top-final-16) and on the present one (slice-final-18 and
-top-final-18). The first floorplan's margins were 200, 175 and 85 ps.
+top-final-18). The first floorplan's margins were 200, 175 and 85 ps. The
+second release run (slice-final-20 and top-final-20) gave the same losses
+and worst endpoints as slice-final-18 and top-final-18.
 
 The figures measured on both runs are given below, in ps. The loss columns
 give the worst loss of the stage's 1,000 worst endpoints, less 10 ps. The

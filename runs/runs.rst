@@ -80,6 +80,7 @@ signoff-slice-20   slice     bec139d         route       0 (+55.2)   0         +
 signoff-top-20     top       bec139d         route       0 (+2.5)    0         +6.5   --         pass  --          Routed Changes and Release Run
 fn-slice-21        slice     ed2ec57         testbench   --          --        --     --         --    --          Routed Changes and Release Run
 fn-top-21          top       ed2ec57         testbench   --          --        --     --         --    --          Routed Changes and Release Run
+ci-22              both      f6577b9         testbench   --          --        --     --         --    --          Routed Changes and Release Run
 =================  ========  ==============  ==========  ==========  ========  =====  =========  ====  ==========  =============================
 
 A WNS of 0 means that no endpoint fails, and the worst slack follows in
@@ -126,5 +127,6 @@ clone of bec139d, and signoff-slice-20 and signoff-top-20 its sign-off runs,
 both with the release bars. The final DEF of slice-final-20 equals that of
 slice-final-18, and that of top-final-20 equals eco-9's. fn-slice-21 and
 fn-top-21 rerun the design, bench, coverage, mutant and gate-level checks of
-sign-off with the testbench of ed2ec57 on those layouts.
+sign-off with the testbench of ed2ec57 on those layouts. ci-22 is ``.ci/run``
+on a clean clone of f6577b9 with an empty HOME.
 

@@ -91,7 +91,7 @@ The make targets are listed below.
 | `make model` | the two protocol models (not in CI) |
 | `bash .ci/run` | the CI checks |
 
-CI runs `signoff run ... --only lock,design,bench,coverage,mutants` at both levels, `make ci` (the directed tests, the committed cell lists against a new set-up, the slice through placement with equivalence and the floorplan checks, the slice to its views, the top through placement with its equivalence and checks), and `signoff run --early` on both levels. `build/` is expected to be a link to a folder under `/var/cache`, and every result is rebuilt from the committed files. A clean clone of f6577b9 passed all 6 steps of `.ci/run` with an empty HOME and THREADS=4 (ci-22, slice mutants 26 of 30 and 17 of 20, top 27 of 30 and 18 of 20); the later commits change documents and run records only.
+CI runs `signoff run ... --only lock,design,bench,coverage,mutants` at both levels, `make ci` (the directed tests, the committed cell lists against a new set-up, the slice through placement with equivalence and the floorplan checks, the slice to its views, the top through placement with its equivalence and checks), and `signoff run --early` on both levels. `build/` is expected to be a link to a folder under `/var/cache`, and every result is rebuilt from the committed files. A clean clone of f6577b9 passed all 6 steps of `.ci/run` with an empty HOME and THREADS=4 (ci-22, slice mutants 26 of 30 and 17 of 20, top 27 of 30 and 18 of 20); the later commits change documents, run records and one comment in the Makefile.
 
 ## Tools
 

@@ -277,3 +277,23 @@ those of ``check-handoff`` (section 7) and the func FF setup of flat timing
 (+198.2 ps against +192.9 ps). The figures of signoff-top-20 equal those of
 signoff-top-18 (setup +2.5 ps at SS, hold +6.5 ps at FF, 706.8 mW, the worst
 slew of 298.1 ps), and its record check passed 39 of 39 figures.
+
+9. Runs After the Release
+=========================
+
+The testbench rounds that catch slice mutant 93 in every walk-queue entry
+(Verification Plan, section 4.5) came after the release commit. fn-slice-21
+and fn-top-21 ran sign-off's design, bench, coverage, gate-level and mutant
+checks with the testbench of ed2ec57 on the release layouts, and every check
+passed. Their draws are listed below.
+
+===========  ==========  ========  ====================  ==========
+Run          All         Control   Lines / branches      Gate level
+===========  ==========  ========  ====================  ==========
+fn-slice-21  26 of 30    17 of 20  100% / 99.8%          24 of 24
+fn-top-21    27 of 30    18 of 20  99.8% / 99.6%         24 of 24
+===========  ==========  ========  ====================  ==========
+
+The slice's control draw rose from 16 to 17 of 20, because mutant 93 is now
+caught. ci-22, ``.ci/run`` on a clean clone of f6577b9 with an empty HOME,
+passed all six steps with the same draws.

@@ -22,38 +22,38 @@ The figures below come from the release run of commit bec139d unless the run col
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, release bars | signoff-slice-20 | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, release bars | signoff-top-20 | met |
-| `make signoff` | every level and own check passes | every level and check passed | release run | met |
-| Ingress and egress rate, workload | 1000 beats per 1000 cycles | 1000 / 1000 | signoff-slice-20, signoff-top-20, bench | met |
-| One slice, 16-, 2- and 1-beat packets | 1000 in and out | 1000 | signoff-top-20, bench | met |
-| Bursts moving among sleeping slices (DR-21) | 1000 | 1000, 200 of 200 bursts seen asleep | signoff-top-20, bench | met |
-| Testbench runs on RTL and both netlists | all pass | slice 15 of 15, gate level 24 of 24; top 16 of 16, gate level 24 of 24 | signoff-slice-20, signoff-top-20; again in fn-slice-21, fn-top-21 | met |
-| Directed tests of the RTL findings | pass | 4 of 4 | `make check-directed` in the release run | met |
-| Setup and hold, SS/TT/FF, extracted, both modes (slice) | no violation | setup +55.2 ps, hold +13.2 ps | signoff-slice-20, slack | met |
-| Setup and hold at the top (slice views) | no violation | setup +2.5 ps (SS), hold +6.5 ps (FF), 48 of 48 items | signoff-top-20, slack | met |
-| Slew and capacitance | Liberty's limits | slice none over (worst 274 ps); top none over (worst 298.1 ps at SS); port buffers on every port | signoff-slice-20, signoff-top-20, electrical | met |
-| No top signal wire over a slice | none | none | `make check-floorplan-routed` on top-final-20 | met |
-| Flat timing across the levels | no violation | setup +7.6 ps (SS) and +198.2 ps (FF) in func, hold +28.8 ps (SS) and +8.1 ps (FF), no pin over the slew limit | `make check-flat-timing` on top-final-20 | met |
-| clk_core insertion and skew across the levels | 595 ps, 100 ps | 592.4 ps, 52.5 ps at SS | `make check-clock-tree` on top-final-20 | met |
-| Clock budgets as revised: trunk, slice tree, latest register | 350, 240, 595 ps | trunks 341.3 to 346.0 ps, slice tree 236.3 ps, latest register 592.4 ps at SS | `make check-clock-tree` on top-final-20 | met |
-| Clock-pin slew at TT, port registers near the mean | 60 ps; 5% of the period | slice 34.1 ps, top 34.9 ps; both checks pass | signoff-slice-20, signoff-top-20, clocks | met |
-| Router markers, DRC, LVS | clean | 0 markers at both levels; slice DRC and LVS pass; top DRC and LVS pass | signoff-slice-20, signoff-top-20 | met |
-| Static IR drop | 0.6% slice, 1.4% top | slice 0.54% VDD, 0.31% VSS; top 1.37% VDD, 1.34% VSS from the bump feed points | signoff-slice-20, signoff-top-20, ir | met |
-| Static IR drop, slice current spread along its straps (own check) | 1.4% from the bumps to the slice pins | 1.07% VDD, 0.97% VSS; a grid of three times the resistance is refused (3.59%) | `make check-ir-spread` and its failing case on top-final-20 | met |
-| Idle power | at most 15% of full load | slice 0.44%, top 3.06% | `make check-idle-power` on slice-final-20 and top-final-20 | met |
-| Scan shift through every chain | all chains | 40 of 40 (slice, longest 246), 356 of 356 through the top (longest 274) | `make check-scan` on slice-final-20 and top-final-20 | met |
-| No control output unknown after reset | none | none (RTL and netlists, both levels) | `make check-reset-x` on slice-final-20 and top-final-20 | met |
-| Slice outline and die area | 1.2:1 at 53%, at most 41,300 um2 | 1.201:1 at 53.0%, 40,838 um2 | `make check-floorplan` on slice-final-20 | met |
-| Top outline and die area | 2:1, channels at most 12 um, at most 470,000 um2 | 2.000:1, widest 11.88 um, 461,875 um2 | `make check-floorplan` on top-final-20 | met |
-| SLVT share | at most 35% | slice 5.1%, top 13.0% | `make check-layout-figures` on slice-final-20 and top-final-20 | met |
-| Layer RC fit: estimate against extraction, 1,000 worst paths | median 5%, 95th pct 12% | slice 0.89% / 5.47%; top 0.78% / 10.41% | `make check-rc-fit` on slice-final-20 and top-final-20 | met |
-| Stage margins | no miss over 10 ps after extraction, margin covers the loss | margins 235 / 180 / 125 ps; the top lost up to 222.8 / 168.0 / 117.3 ps, the slice 119.4 / 43.1 / 24.9 ps | `make check-stage-margins` on slice-final-20 and top-final-20 | met |
-| Hand-off views read back | every port within budget on the engine's Liberty | worst port +9.6 ps at SS (`cmd_ready` +24.6 ps on the view, +39.0 ps flat); TT and FF pass; LEF matches the layout | `make check-handoff` on top-final-20 | met |
-| Equivalence, placed netlists to RTL | proved | proved at both levels | signoff-slice-20, signoff-top-20, equiv | met |
-| Coverage | 90% of lines and branches | slice 100% / 99.8%, top 99.8% / 99.6% | fn-slice-21, fn-top-21 | met |
-| Mutants | 85% of 30, 70% of 20 in control | slice 26 of 30 (17 of 20); top 27 of 30 (18 of 20) | fn-slice-21, fn-top-21 | met |
-| Engine size | about 232,000 instances | 8 x 51,508 placed in the slices and 60,755 in the top | signoff-slice-20, signoff-top-20, placement | planned size corrected, listed |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, release bars | signoff-slice-20 (commit bec139d) | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, release bars | signoff-top-20 (commit bec139d) | met |
+| `make signoff` | every level and own check passes | every level and check passed | release run (commit bec139d) | met |
+| Ingress and egress rate, workload | 1000 beats per 1000 cycles | 1000 / 1000 | signoff-slice-20, signoff-top-20, bench (commit bec139d) | met |
+| One slice, 16-, 2- and 1-beat packets | 1000 in and out | 1000 | signoff-top-20, bench (commit bec139d) | met |
+| Bursts moving among sleeping slices (DR-21) | 1000 | 1000, 200 of 200 bursts seen asleep | signoff-top-20, bench (commit bec139d) | met |
+| Testbench runs on RTL and both netlists | all pass | slice 15 of 15, gate level 24 of 24; top 16 of 16, gate level 24 of 24 | signoff-slice-20, signoff-top-20 (commit bec139d); again in fn-slice-21, fn-top-21 (commit ed2ec57) | met |
+| Directed tests of the RTL findings | pass | 4 of 4 | `make check-directed` in the release run (commit bec139d) | met |
+| Setup and hold, SS/TT/FF, extracted, both modes (slice) | no violation | setup +55.2 ps, hold +13.2 ps | signoff-slice-20, slack (commit bec139d) | met |
+| Setup and hold at the top (slice views) | no violation | setup +2.5 ps (SS), hold +6.5 ps (FF), 48 of 48 items | signoff-top-20, slack (commit bec139d) | met |
+| Slew and capacitance | Liberty's limits | slice none over (worst 274 ps); top none over (worst 298.1 ps at SS); port buffers on every port | signoff-slice-20, signoff-top-20, electrical (commit bec139d) | met |
+| No top signal wire over a slice | none | none | `make check-floorplan-routed` on top-final-20 (commit bec139d) | met |
+| Flat timing across the levels | no violation | setup +7.6 ps (SS) and +198.2 ps (FF) in func, hold +28.8 ps (SS) and +8.1 ps (FF), no pin over the slew limit | `make check-flat-timing` on top-final-20 (commit bec139d) | met |
+| clk_core insertion and skew across the levels | 595 ps, 100 ps | 592.4 ps, 52.5 ps at SS | `make check-clock-tree` on top-final-20 (commit bec139d) | met |
+| Clock budgets as revised: trunk, slice tree, latest register | 350, 240, 595 ps | trunks 341.3 to 346.0 ps, slice tree 236.3 ps, latest register 592.4 ps at SS | `make check-clock-tree` on top-final-20 (commit bec139d) | met |
+| Clock-pin slew at TT, port registers near the mean | 60 ps; 5% of the period | slice 34.1 ps, top 34.9 ps; both checks pass | signoff-slice-20, signoff-top-20, clocks (commit bec139d) | met |
+| Router markers, DRC, LVS | clean | 0 markers at both levels; slice DRC and LVS pass; top DRC and LVS pass | signoff-slice-20, signoff-top-20 (commit bec139d) | met |
+| Static IR drop | 0.6% slice, 1.4% top | slice 0.54% VDD, 0.31% VSS; top 1.37% VDD, 1.34% VSS from the bump feed points | signoff-slice-20, signoff-top-20, ir (commit bec139d) | met |
+| Static IR drop, slice current spread along its straps (own check) | 1.4% from the bumps to the slice pins | 1.07% VDD, 0.97% VSS; a grid of three times the resistance is refused (3.59%) | `make check-ir-spread` and its failing case on top-final-20 (commit bec139d) | met |
+| Idle power | at most 15% of full load | slice 0.44%, top 3.06% | `make check-idle-power` on slice-final-20 and top-final-20 (commit bec139d) | met |
+| Scan shift through every chain | all chains | 40 of 40 (slice, longest 246), 356 of 356 through the top (longest 274) | `make check-scan` on slice-final-20 and top-final-20 (commit bec139d) | met |
+| No control output unknown after reset | none | none (RTL and netlists, both levels) | `make check-reset-x` on slice-final-20 and top-final-20 (commit bec139d) | met |
+| Slice outline and die area | 1.2:1 at 53%, at most 41,300 um2 | 1.201:1 at 53.0%, 40,838 um2 | `make check-floorplan` on slice-final-20 (commit bec139d) | met |
+| Top outline and die area | 2:1, channels at most 12 um, at most 470,000 um2 | 2.000:1, widest 11.88 um, 461,875 um2 | `make check-floorplan` on top-final-20 (commit bec139d) | met |
+| SLVT share | at most 35% | slice 5.1%, top 13.0% | `make check-layout-figures` on slice-final-20 and top-final-20 (commit bec139d) | met |
+| Layer RC fit: estimate against extraction, 1,000 worst paths | median 5%, 95th pct 12% | slice 0.89% / 5.47%; top 0.78% / 10.41% | `make check-rc-fit` on slice-final-20 and top-final-20 (commit bec139d) | met |
+| Stage margins | no miss over 10 ps after extraction, margin covers the loss | margins 235 / 180 / 125 ps; the top lost up to 222.8 / 168.0 / 117.3 ps, the slice 119.4 / 43.1 / 24.9 ps | `make check-stage-margins` on slice-final-20 and top-final-20 (commit bec139d) | met |
+| Hand-off views read back | every port within budget on the engine's Liberty | worst port +9.6 ps at SS (`cmd_ready` +24.6 ps on the view, +39.0 ps flat); TT and FF pass; LEF matches the layout | `make check-handoff` on top-final-20 (commit bec139d) | met |
+| Equivalence, placed netlists to RTL | proved | proved at both levels | signoff-slice-20, signoff-top-20, equiv (commit bec139d) | met |
+| Coverage | 90% of lines and branches | slice 100% / 99.8%, top 99.8% / 99.6% | fn-slice-21, fn-top-21 (commit ed2ec57) | met |
+| Mutants | 85% of 30, 70% of 20 in control | slice 26 of 30 (17 of 20); top 27 of 30 (18 of 20) | fn-slice-21, fn-top-21 (commit ed2ec57) | met |
+| Engine size | about 232,000 instances | 8 x 51,508 placed in the slices and 60,755 in the top | signoff-slice-20, signoff-top-20, placement (commit bec139d) | planned size corrected, listed |
 
 ## What is closed and what is open
 

@@ -394,6 +394,8 @@ module dbe_slice_pipeline
     end
   end
 
+  // An operation on a context with a record waiting, or with one left waiting
+  // by the operation ahead, is held in S3.
   always_ff @(posedge clk) begin
     if (s2_valid) begin
       desc           <= forwarded;
@@ -587,8 +589,8 @@ module dbe_slice_pipeline
             next_desc.armed = 1'b0;
             expired_event   = 1'b1;
             set_discard     = 1'b1;
-            build_valid     = build_room;
-            set_expired     = ~build_room;
+            build_valid     = build_room & ~s3_blocked;
+            set_expired     = ~build_room | s3_blocked;
           end
         end
         OP_NOTIFY: begin

@@ -411,7 +411,7 @@ module dbe_slice_pipeline
       s3_page1_valid <= s2_page1_valid;
       s3_page1       <= s2_page1;
       s3_active      <= s2_active;
-      s3_blocked     <= notify_pending | (s2_behind_s3 & s3_valid & (s3_op == OP_ADMIT || s3_op == OP_EXPIRE));
+      s3_blocked     <= notify_pending | (s2_behind_s3 & s3_valid & ((s3_op == OP_ADMIT && set_first) || s3_op == OP_EXPIRE));
       packet_room    <= (LIMIT_PACKETS_BITS+1)'(s2_limits[LIMIT_PACKETS_LSB +: LIMIT_PACKETS_BITS])
                       + (LIMIT_PACKETS_BITS+1)'(sent_packets);
       byte_room      <= (LIMIT_BYTES_BITS+1)'(s2_limits[LIMIT_BYTES_LSB +: LIMIT_BYTES_BITS])

@@ -46,7 +46,10 @@ module dbe_slice_flush
 
   localparam int PTR_BITS = $clog2(COMMAND_DEPTH);
 
-  function automatic logic release_running(input ctx_t candidate, input logic [2:0] stages);
+  // A discard walk and a one-packet release walk empty the descriptor when
+  // they start, so with emptied low they belong to no buffering period.
+  function automatic logic release_running(input ctx_t candidate, input logic [2:0] stages,
+                                           input logic emptied);
     release_running = (end_valid[0] & (end_ctx[0] == candidate)) | (end_valid[1] & (end_ctx[1] == candidate));
     for (int i = 0; i < 3; i++) begin
       if (stages[i] && (stage_op[i] == OP_RELEASE || stage_op[i] == OP_END) && stage_ctx[i] == candidate) begin
@@ -54,13 +57,15 @@ module dbe_slice_flush
       end
     end
     for (int i = 0; i < WALK_DEPTH; i++) begin
-      if (walk_valid[i] && !walk_queue[i].discard && walk_queue[i].ctx == candidate) begin
+      if (walk_valid[i] && !walk_queue[i].discard && (emptied || !walk_queue[i].single)
+          && walk_queue[i].ctx == candidate) begin
         release_running = 1'b1;
       end
     end
   endfunction
 
-  function automatic logic discard_running(input ctx_t candidate, input logic [2:0] stages);
+  function automatic logic discard_running(input ctx_t candidate, input logic [2:0] stages,
+                                           input logic emptied);
     discard_running = 1'b0;
     for (int i = 0; i < 3; i++) begin
       if (stages[i] && (stage_op[i] == OP_DISCARD || stage_op[i] == OP_EXPIRE) && stage_ctx[i] == candidate) begin
@@ -68,7 +73,7 @@ module dbe_slice_flush
       end
     end
     for (int i = 0; i < WALK_DEPTH; i++) begin
-      if (walk_valid[i] && walk_queue[i].discard && walk_queue[i].ctx == candidate) begin
+      if (emptied && walk_valid[i] && walk_queue[i].discard && walk_queue[i].ctx == candidate) begin
         discard_running = 1'b1;
       end
     end
@@ -169,13 +174,14 @@ module dbe_slice_flush
   assign queue_pop     = (queue_count != 0) & ~head_held;
 
   // The operation in S1 asks for itself, so its own stage is left out of
-  // lookup_active
+  // lookup_active. An expiry looks only at the walks of the period it ends.
   always_comb begin
     head_held     = other_pending[head_ctx]
-                  | (head_discard ? release_running(head_ctx, stage_valid) : discard_running(head_ctx, stage_valid));
+                  | (head_discard ? release_running(head_ctx, stage_valid, 1'b1)
+                                  : discard_running(head_ctx, stage_valid, 1'b1));
     lookup_active = any_pending[lookup_ctx]
-                  | release_running(lookup_ctx, stage_valid & 3'b110)
-                  | discard_running(lookup_ctx, stage_valid & 3'b110);
+                  | release_running(lookup_ctx, stage_valid & 3'b110, 1'b0)
+                  | discard_running(lookup_ctx, stage_valid & 3'b110, 1'b0);
   end
 
   // ==========================================================================
@@ -216,7 +222,7 @@ module dbe_slice_flush
   assign start_discard = ~release_pending[pick_index];
   always_comb begin
     start_request = pick_valid & (walks_ahead < 4'(WALK_DEPTH))
-                  & ~release_running(pick_index, stage_valid) & ~discard_running(pick_index, stage_valid);
+                  & ~release_running(pick_index, stage_valid, 1'b1) & ~discard_running(pick_index, stage_valid, 1'b1);
   end
 
   always_ff @(posedge clk) begin

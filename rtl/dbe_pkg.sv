@@ -115,7 +115,7 @@ package dbe_pkg;
   localparam int SLOTS             = 64;
   localparam int SEQ_BITS          = 4;
   localparam int INPUT_DEPTH       = IN_LEAD + 3;
-  localparam int EGRESS_DEPTH      = 8;
+  localparam int EGRESS_DEPTH      = 9;
   localparam int NOTIFY_DEPTH      = 4;
   localparam int COMMAND_DEPTH     = 4;
   localparam int WALK_DEPTH        = 4;

@@ -57,6 +57,10 @@ module dbe_slice_egress
   logic [PTR_BITS-1:0]  fifo_write;
   logic                 fifo_pop;
 
+  function automatic logic [PTR_BITS-1:0] next_entry(input logic [PTR_BITS-1:0] entry);
+    next_entry = (entry == PTR_BITS'(EGRESS_DEPTH - 1)) ? '0 : entry + 1'b1;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fifo_read  <= '0;
@@ -64,10 +68,10 @@ module dbe_slice_egress
       count      <= '0;
     end else begin
       if (beat_valid) begin
-        fifo_write <= fifo_write + 1'b1;
+        fifo_write <= next_entry(fifo_write);
       end
       if (fifo_pop) begin
-        fifo_read <= fifo_read + 1'b1;
+        fifo_read <= next_entry(fifo_read);
       end
       count <= count + 4'(beat_valid) - 4'(fifo_pop);
     end
@@ -138,8 +142,9 @@ module dbe_slice_egress
   logic [10:0] send_count;
 
   // The reader counts the beat leaving in this cycle as gone, so that it can
-  // keep the FIFO full while it streams. Two-beat packets need all eight
-  // entries for the next batch to reach four beats.
+  // keep the FIFO full while it streams. It also counts its two reads in
+  // flight, so one-beat and three-beat packets need a ninth entry for the
+  // next batch to reach four beats by the offer that the next grant takes.
   assign fifo_pop = (send_count != 0) & ~stall_q;
   assign held     = count - 4'(fifo_pop);
 

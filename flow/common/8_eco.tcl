@@ -28,8 +28,11 @@ if {[info exists clock_padding_target]} {
   trim_clock_padding $clock_padding_target $clock_padding_floor $clock_padding_span
 }
 tighten_port_hold
-unset_dont_use [read_list $tech/hold_cells.txt]
 repair_routed $rules $routed_setup_margin $routed_hold_margin $routed_slew_margin
+
+# Delay cells are kept for hold repair alone
+unset_dont_use [read_list $tech/hold_cells.txt]
+repair_routed_hold $rules $routed_setup_margin $routed_hold_margin
 set_dont_use [read_list $tech/hold_cells.txt]
 if {$hold_scan_enable_tree} {
   unset_dont_touch $enable_tree

@@ -98,7 +98,7 @@ its slice had stopped again, and then at most three.
 Packets leave whole, one at a time, in the format of section 4.1. While
 ``egr_ready`` stays high, ``egr_valid`` never falls inside a packet. After a
 cycle with ``egr_ready`` low, a packet may show idle cycles before it
-continues. The packets of one context leave in the order their first beats were
+continues, but only within the 16 cycles after that cycle. The packets of one context leave in the order their first beats were
 accepted at ingress. Packets of different contexts leave in any order.
 
 3.4 Commands
@@ -122,7 +122,8 @@ the cycle in which ``apb_pready`` is high. Registers in the APB domain complete
 without wait states, in two ``apb_pclk`` cycles with the setup cycle. Accesses
 to core-domain registers cross to ``clk_core`` by a request and acknowledge
 handshake and take 5 or 6 cycles, and at most 8 when a core reset ends them
-with an error.
+with an error. An access refused for a reason of section 6.2 completes in two
+cycles, unless a core reset ends it in flight (at most 8).
 
 4. Formats
 ==========
@@ -211,14 +212,16 @@ context and ends when the context is empty again. A packet is checked against
 its own profile and dropped when any of these holds:
 
 * its context index is ``CONTEXTS`` or more (dropped by the top),
-* its length field is zero (also counted as malformed),
+* its length field is zero (also counted as malformed, unless the top drops it
+  for its index),
 * its context holds as many packets as the packet limit,
 * the bytes held by its context plus its length exceed the byte limit,
 * the free pages of its slice are fewer than ceil(length / 64).
 
 A dropped packet is counted (counter 1) and has no other effect. The counts of
-a context include every admitted packet that the walker has not yet read, so
-during a release they fall slightly ahead of the egress port. Each slice has
+a context include every admitted packet until the walker fetches its last
+page, which is before its last beat leaves egress, so during a release they
+fall slightly ahead of the egress port. Each slice has
 512 pages of 64 bytes, shared by its contexts. A packet that would leave fewer
 than four pages free, or that fits only into pages still being freed, may be
 admitted or dropped, because the check also holds back the first pages of the
@@ -253,7 +256,9 @@ context empty does nothing and is counted (counter 7).
 The top sends a tick to every slice once every ``TICK_PERIOD`` cycles, and
 none while ``TICK_PERIOD`` is 0. A slice whose clock is stopped holds no armed
 context and takes its tick when its clock runs again. A write of
-``TICK_PERIOD`` starts a new period from the cycle in which it takes effect.
+``TICK_PERIOD`` starts a new period from the cycle in which it takes effect,
+which is one ``clk_core`` cycle between the start and the end of its APB
+access.
 
 The first packet of a buffering period arms its context when its profile has an
 expiry e from 1 to 62. The context then expires at the (e + 1)th tick after the
@@ -261,8 +266,8 @@ packet was admitted, which is between e and e + 1 tick periods later. A later
 write of the profile or of ``TICK_PERIOD`` does not move the tick at which an
 armed context expires. On expiry the expired record is built, every packet of
 the context is freed (counter 3) and the context is counted as expired
-(counter 5). A context whose release or discard is pending or running does not
-expire. A release or discard ends the buffering period, and with it the arming.
+(counter 5). A buffering period whose release or discard is pending or
+running does not expire. A release or discard ends the buffering period, and with it the arming.
 
 5.5 Notifications
 -----------------
@@ -282,7 +287,8 @@ implies keeps the beats received. One whose end comes later loses the beats
 beyond that count. Both are admitted (counter 0), counted as malformed
 (counter 6), and freed without being sent (counter 3) when their context is
 released, discarded or expires. A packet with length 0 is dropped and counted
-as dropped and malformed (counters 1 and 6). A first-packet record
+as dropped and malformed (counters 1 and 6), unless the top drops it for its
+index. A first-packet record
 is still sent for a malformed first packet.
 
 6. Registers
@@ -364,7 +370,8 @@ k    Name        Counts
                  malformed)
 4    notified    DDN records built
 5    expired     contexts expired
-6    malformed   packets with early end, late end or length 0
+6    malformed   packets with early end, late end or length 0, unless the top
+                 drops them for their index
 7    rejected    commands with a bad opcode, reserved bits set or a context
                  index of ``CONTEXTS`` or more, and releases or discards that
                  found their context empty
@@ -480,14 +487,20 @@ ports of the other domain, except as stated.
 =========================  ================================================  ==================================
 Ports                      During core reset and initialization              During APB reset
 =========================  ================================================  ==================================
-``ing_ready``,             low from the cycle in which ``rst_core_n`` falls  unaffected
-``cmd_ready``              until every slice has initialized
-``egr_valid``,             low from the cycle in which ``rst_core_n`` falls  unaffected
-``ddn_valid``              until traffic resumes
+``ing_ready``,             low from the fall of ``rst_core_n`` until every   unaffected
+``cmd_ready``              slice has initialized
+``egr_valid``,             low from the fall of ``rst_core_n`` until         unaffected
+``ddn_valid``              traffic resumes
 ``apb_pready``,            core-domain accesses complete with an error       low
 ``apb_pslverr``
 ``apb_prdata``             zero for a failed access                          zero
 =========================  ================================================  ==================================
+
+The fall of ``rst_core_n`` lowers ``ing_ready``, ``cmd_ready``, ``egr_valid``
+and ``ddn_valid`` at once, through an asynchronously cleared synchronizer and
+without a ``clk_core`` edge. The fall of ``apb_presetn`` lowers ``apb_pready``
+in the same way, and ``apb_pslverr`` and ``apb_prdata`` clear at the next
+``apb_pclk`` edge.
 
 A core reset cuts a packet that is leaving on egress, which then has no end of
 packet, and loses every packet and record held. The sender should start a new
@@ -627,7 +640,9 @@ packet. A receiver of commands or records keeps its ready high only while it
 has room for everything that can still arrive. An offer is never withdrawn.
 Its ``out_beats`` may grow by whole packets until it is granted, and a grant
 in cycle g takes the value shown in cycle g - 2, which the slice then sends.
-The top never grants a slice within four cycles of a grant to it.
+The top grants in cycle g only when the batch under way has its last beat at
+the slice pins by cycle g + 2, and it never grants a slice within four cycles
+of a grant to it.
 
 The leads count edges of the slice clock, so a stretch with the clock stopped
 counts as one cycle, in which every output keeps its last value. The top

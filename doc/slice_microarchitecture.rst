@@ -352,14 +352,18 @@ release end     Tail equal to the first page of the last packet walked: context
                 emptied and that page freed. Otherwise the counts of the walk
                 subtracted, head set to that page, and a resuming walk queued.
 expiry          Non-empty, armed in the scanned slot, and no release or discard
-                pending or running: disarmed, expired record built, discard set
-                pending.
+                of its buffering period pending or running: disarmed, expired
+                record built, discard set pending.
 notify          Record built from the high word.
 arm             Armed and non-empty: context and slot put into the arm queue.
 ==============  =================================================================
 
 A release start or discard start that finds a record of its context not yet
-built sets its pending bit again and changes nothing.
+built, or one that the admission just ahead leaves pending, sets its pending
+bit again and changes nothing. An expiry in that case leaves its expired
+record pending, so that the first-packet record is built first. The walks of
+a discard and of a one-packet release empty the context when they start, so
+an expiry of a later buffering period does not wait for them.
 
 5. Walker
 =========
@@ -418,7 +422,10 @@ release end.
 6.1 Batch Offer
 ---------------
 
-The egress FIFO holds eight beats with their metadata. The offer covers a batch
+The egress FIFO holds nine beats with their metadata. The reader counts its
+two reads in flight as held, and with one slice granted every four cycles the
+ninth entry lets the fourth beat of the next batch be read before the offer
+that the next grant takes. The offer covers a batch
 of whole packets that follow each other in egress order and whose first beats
 have been read from the page store. Such a packet is fully stored and not
 malformed, because the link fetch reaches only closed packets and frees
@@ -501,8 +508,8 @@ refuses it there while it is the last bit taken.
 8. Notification Generator
 =========================
 
-S3 builds a record straight into the four-entry record FIFO when the FIFO has room.
-Otherwise it sets the pending bit of that record type for the context. The
+S3 builds a record straight into the four-entry record FIFO when the FIFO has room
+and no record of the context waits. Otherwise it sets the pending bit of that record type for the context. The
 generator picks pending contexts round-robin, the first-packet record ahead of the
 expired record of one context, and puts a notify operation into the pipeline
 only while the FIFO has room for it and for every operation in S1 to S3. ``ntf_valid`` is high in
@@ -557,7 +564,7 @@ DR-14    Head of the command queue held while    Commands of one context take ef
          pending or running, same action         before the first starts is merged and
          merged, expiry skipped under a          not counted.
          pending or running release or
-         discard.
+         discard of its buffering period.
 DR-15    Link fetch waits at the first page of   A release sends every packet admitted
          a packet that is not closed.            before its release end. It waits for
                                                  a packet still arriving and sends it

@@ -46,7 +46,7 @@ steps of 32, set to 160. The rule was to set it after the first synthesis and
 placement so that the placed slice comes nearest 27,000 instances. The slice
 placed at 58,006 instances with 256 contexts and at 50,188 with 128, so no
 value reaches the planned size, because most of the slice is fixed storage:
-the input buffer of seven beats and the egress FIFO of eight hold about 5,000
+the input buffer of seven beats and the egress FIFO of nine hold about 5,000
 flops with their multiplexers. At 128 contexts two of the four context-table
 macros of each slice would never hold a descriptor, so 160 is the smallest
 value at which every macro serves the function. The planned figures are
@@ -219,7 +219,8 @@ commands to one context (DR-14):
   queue is full. Commands to other contexts behind the held one wait too.
 * A release or discard received while the same action of that context is
   pending is merged into it and is not counted.
-* An expiry skips a context whose release or discard is pending or running.
+* An expiry skips a buffering period whose release or discard is pending or
+  running.
 * A release or discard that finds its context empty when it starts does nothing
   and is counted as rejected.
 
@@ -350,8 +351,8 @@ empty-byte count on the last.
 A first-packet record is due when a packet is admitted to an empty context
 whose profile has notify enable set, and an expired record on every expiry. S3
 builds a due record straight into a four-entry FIFO toward the top when the
-FIFO has room. Otherwise it sets the pending bit of the context for that record
-type, and the generator keeps one such bit per context for each of the two
+FIFO has room and no record of the context waits. Otherwise it sets the
+pending bit of the context for that record type, and the generator keeps one such bit per context for each of the two
 types (DR-16). It takes pending contexts round-robin and builds each record by
 a notify operation from the descriptor, which holds the fields of the first
 packet of the buffering period. When a context has both bits set, its
@@ -570,9 +571,11 @@ time, with ``egr_ready`` and ``ddn_ready`` held high. For packets of four beats
 or more every slice meets that rate alone, so the rate holds however traffic
 spreads over slices. These are the limits:
 
-* In a run of one-beat packets to one slice, a waiting operation takes an
-  ingress cycle after 16 cycles (section 5), so at worst 16 of 17 cycles carry
-  a beat.
+* One-beat packets to one slice enter at 1,000 beats per 1,000 cycles while
+  no operation waits. A waiting operation takes an ingress cycle after 16
+  cycles (section 5), so with operations at least 16 of 17 cycles carry a
+  beat. One release of stored one-beat or three-beat packets from one slice
+  leaves at 1,000 beats per 1,000 cycles.
 * A slice is granted at most once in four cycles, and it offers batches of at
   least four beats where that many are ready (section 9). In a run of one-beat
   packets to one slice, each released by its own command, the descriptor
@@ -584,8 +587,9 @@ spreads over slices. These are the limits:
 
 The rate is measured by the testbench over a steady window of at least 4,000
 cycles, with traffic over all slices and with all traffic in 16-beat packets to
-one slice. Both figures must be 1,000 beats per 1,000 cycles (Verification
-Plan).
+one slice, and over one release of stored one-beat and three-beat packets
+from one slice. Each figure must be 1,000 beats per 1,000 cycles
+(Verification Plan).
 
 17. Checked Rules
 =================

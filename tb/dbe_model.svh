@@ -397,12 +397,17 @@ class dbe_model;
   // ==========================================================================
   // Egress
   // ==========================================================================
-  // Packets of the context older than the named one must be gone by now.
-  function void pass_older(dbe_packet named, string what);
-    int key = int'(named.context_id);
+  // Packets of the context older than the named one must be gone by now. With
+  // keep_released, packets that a release holds stay, because the named packet
+  // opened a later buffering period and the release sends them in its own time.
+  function void pass_older(dbe_packet named, string what, bit keep_released = 0);
+    int        key = int'(named.context_id);
+    dbe_packet kept[$];
     while (stored.exists(key) && stored[key].size() > 0 && stored[key][0] != named) begin
       dbe_packet older = stored[key].pop_front();
-      if (older.malformed() || freeing_cover(older)) begin
+      if (keep_released && !older.malformed() && release_cover(older)) begin
+        kept.push_back(older);
+      end else if (older.malformed() || freeing_cover(older)) begin
         older.fate = (older.admit == ADMIT_YES) ? FATE_FREED : FATE_FREED_OR_DROPPED;
       end else if (older.admit == ADMIT_MAYBE) begin
         older.fate = FATE_DROPPED;
@@ -410,6 +415,9 @@ class dbe_model;
         dbe_log::error($sformatf("%s: %s is still buffered ahead of it", what, older.describe()));
         older.fate = FATE_LOST;
       end
+    end
+    for (int i = kept.size() - 1; i >= 0; i--) begin
+      stored[key].push_front(kept[i]);
     end
   endfunction
 
@@ -464,6 +472,7 @@ class dbe_model;
     int           lower   = 0;
     int           upper   = 0;
     bit           found   = 0;
+    bit           period  = 0;
     longint       cut     = cycle - EXPIRY_LATENCY;
     string        what    = $sformatf("expired record naming %s", head.describe());
     dbe_arm       arm     = null;
@@ -475,7 +484,9 @@ class dbe_model;
       dbe_log::error($sformatf("%s, which is no longer buffered", what));
       return;
     end
-    pass_older(head, what);
+    // A first-packet record for the head shows that it opened a new buffering
+    // period, so a release of an earlier one may still be sending its packets.
+    pass_older(head, what, head.record_seen);
 
     // The arming that this expiry ends; the operation came at most a lag before the record
     foreach (arms[i]) begin
@@ -497,10 +508,13 @@ class dbe_model;
       end
     end
 
-    // An expiry skips a context whose release is pending or running
+    // An expiry skips a context whose release of this period is pending or running
     for (int i = 0; i < stored[key].size(); i++) begin
       dbe_packet packet = stored[key][i];
-      if (packet.certain != null && packet.certain.kind == OPERATION_RELEASE && !packet.malformed() &&
+      if (packet == head) begin
+        period = 1;
+      end
+      if (period && packet.certain != null && packet.certain.kind == OPERATION_RELEASE && !packet.malformed() &&
           packet.admit == ADMIT_YES && packet.certain.cycle < cut) begin
         dbe_log::error($sformatf("%s, while a release of the context from cycle %0d was running",
                                  what, packet.certain.cycle));

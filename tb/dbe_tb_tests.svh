@@ -48,6 +48,8 @@
     int     delay = (2 * env.contexts - 64 < 300) ? 2 * env.contexts - 64 : 300;
     int     ingress_rate;
     int     egress_rate;
+    int     single_rate;
+    int     triple_rate;
     longint start;
 
     watchdog = dbe_log::cycle + 40000;
@@ -109,6 +111,46 @@
     checkpoint();
     dbe_log::check(ingress_rate * 17 >= 16 * 1000,
                    $sformatf("one slice, one-beat packets: ingress %0d beats per 1000 cycles, below 16 of 17", ingress_rate));
+
+    // One release of stored one-beat and three-beat packets
+    release_rate(slice, 1, 360, single_rate);
+    $display("FIGURE one_slice_1_release_egress_beats_per_kcycle %0d", single_rate);
+    release_rate(slice, 3, 120, triple_rate);
+    $display("FIGURE one_slice_3_release_egress_beats_per_kcycle %0d", triple_rate);
+    checkpoint();
+    dbe_log::check(single_rate == 1000,
+                   $sformatf("one slice, release of 360 stored one-beat packets: egress %0d beats per 1000 cycles", single_rate));
+    dbe_log::check(triple_rate == 1000,
+                   $sformatf("one slice, release of 120 stored three-beat packets: egress %0d beats per 1000 cycles", triple_rate));
+  endtask
+
+  // ==========================================================================
+  // Egress of one release of stored packets
+  // ==========================================================================
+  // The packets go to one context and are all stored before the release, so
+  // the slice can batch at least four beats at every offer. The window starts
+  // 30 cycles after the first packet has left egress and takes 300 cycles,
+  // inside the 360 beats of the release.
+  localparam int RELEASE_LEAD   = 30;
+  localparam int RELEASE_WINDOW = 300;
+
+  task automatic release_rate(int slice, int beats, int count, output int egress_rate);
+    logic [10:0] released = context_of(slice, 70);
+    dbe_packet   sent[$];
+    int          ingress_rate;
+
+    repeat (count) begin
+      sent.push_back(env.send(released, OPEN_QUIET, env.generator.range((beats - 1) * BEAT_BYTES + 1, beats * BEAT_BYTES)));
+    end
+    wait_ingress();
+    cycles(50);
+    env.release_context(released);
+    for (int wait_cycles = 0; wait_cycles < 1000 && sent[0].out_last < 0; wait_cycles++) begin
+      @(posedge clk_core);
+    end
+    cycles(RELEASE_LEAD);
+    measure($sformatf("slice_release_%0d", beats), RELEASE_WINDOW, ingress_rate, egress_rate);
+    settle();
   endtask
 
   // ==========================================================================

@@ -596,7 +596,7 @@
     dbe_packet   behind;
     longint      start;
 
-    watchdog = dbe_log::cycle + 90000;
+    watchdog = dbe_log::cycle + 110000;
     open_profiles();
     write_profile(6, limits(1023, 65535, 2, 1));
     fill_profile();
@@ -810,7 +810,121 @@
       fill_stores(filled);
     end
 
+    // Release and discard of a context that short packets stream to
+    commands_under_stream();
+
     checkpoint();
+  endtask
+
+  // ==========================================================================
+  // Commands under a stream of short packets
+  // ==========================================================================
+  // Packets of one length in beats stream to one context back to back, and a
+  // release or discard of the context is accepted 150 cycles after the first
+  // of them, while the stream goes on for 400 cycles more. The command waits
+  // at most 16 cycles for a cycle without a first beat (Specification, section
+  // 5), so the release must have sent the first packet, or the discard freed
+  // every packet held at the command, within 300 cycles. The packets held at a
+  // release must all have left by the end of the stream, and no packet may be
+  // dropped. The command is accepted in each cycle of a packet in turn.
+  localparam int STREAM_LEAD  = 150;
+  localparam int STREAM_AFTER = 400;
+  localparam int STREAM_BOUND = 300;
+
+  task automatic command_under_stream(logic [10:0] streamed, logic [1:0] opcode, int beats, int phase);
+    string       what = $sformatf("%s of context %0d under a stream of %0d-beat packets, phase %0d",
+                                  (opcode == OPCODE_RELEASE) ? "release" : "discard", streamed, beats, phase);
+    logic [31:0] freed_start = '0;
+    logic [31:0] freed       = '0;
+    dbe_packet   made[$];
+    dbe_packet   held[$];
+    longint      accepted;
+    int          unsent  = 0;
+    bit          feeding = 1;
+
+    fork
+      while (feeding) begin
+        @(posedge clk_core);
+        while (env.ingress_queue.size() < 4) begin
+          made.push_back(env.send(streamed, OPEN_QUIET,
+                                  env.generator.range((beats - 1) * BEAT_BYTES + 1, beats * BEAT_BYTES)));
+        end
+      end
+      begin
+        while (made.size() == 0 || made[0].first_cycle < 0) begin
+          @(posedge clk_core);
+        end
+        accepted = made[0].first_cycle + STREAM_LEAD + phase;
+        read_register(ADDRESS_COUNTER + 12'(8 * EVENT_FREED), freed_start);
+        while (dbe_log::cycle < accepted - 1) begin
+          @(posedge clk_core);
+        end
+        @(negedge clk_core);
+        env.command(opcode, streamed);
+        while (env.command_queue.size() > 0) begin
+          @(posedge clk_core);
+        end
+        accepted = dbe_log::cycle;
+        foreach (made[i]) begin
+          if (made[i].first_cycle >= 0 && made[i].first_cycle + ADMIT_LATENCY < accepted) begin
+            held.push_back(made[i]);
+          end
+        end
+
+        while (dbe_log::cycle < accepted + STREAM_BOUND) begin
+          @(posedge clk_core);
+        end
+        if (opcode == OPCODE_DISCARD) begin
+          read_register(ADDRESS_COUNTER + 12'(8 * EVENT_FREED), freed);
+        end
+        while (dbe_log::cycle < accepted + STREAM_AFTER) begin
+          @(posedge clk_core);
+        end
+        foreach (held[i]) begin
+          unsent += (held[i].out_last < 0) ? 1 : 0;
+        end
+        feeding = 0;
+      end
+    join
+    dbe_log::note($sformatf("%s: command in cycle %0d with %0d packets held, first packet out in cycle %0d", what,
+                            accepted, held.size(), made[0].out_first));
+
+    if (opcode == OPCODE_RELEASE) begin
+      dbe_log::check(made[0].out_first >= 0 && made[0].out_first <= accepted + STREAM_BOUND,
+                     $sformatf("%s: first packet not on egress within %0d cycles of the command, with %0d packets held",
+                               what, STREAM_BOUND, held.size()));
+      dbe_log::check(unsent == 0, $sformatf("%s: %0d of the %0d packets held at the command not sent within %0d cycles",
+                                            what, unsent, held.size(), STREAM_AFTER));
+    end else begin
+      dbe_log::check(freed - freed_start >= held.size(),
+                     $sformatf("%s: counter 3 rose by %0d in the %0d cycles after the command, with %0d packets held",
+                               what, freed - freed_start, STREAM_BOUND, held.size()));
+      env.release_context(streamed);
+    end
+  endtask
+
+  task automatic commands_under_stream();
+    longint start_counts[COUNTERS];
+    longint end_counts[COUNTERS];
+    int     lengths[3] = '{1, 2, 3};
+    int     rounds     = 0;
+
+    read_counter_words(start_counts);
+    foreach (lengths[k]) begin
+      for (int phase = 0; phase < lengths[k]; phase++) begin
+        command_under_stream(context_of(rounds % SLICES, 140 + rounds / SLICES), OPCODE_RELEASE, lengths[k], phase);
+        rounds++;
+        command_under_stream(context_of(rounds % SLICES, 140 + rounds / SLICES), OPCODE_DISCARD, lengths[k], phase);
+        rounds++;
+      end
+    end
+    settle();
+    for (int round = 0; round < rounds; round++) begin
+      env.release_context(context_of(round % SLICES, 140 + round / SLICES));
+    end
+    settle();
+    read_counter_words(end_counts);
+    check_rise(end_counts, start_counts, EVENT_DROPPED, 0, "commands under a stream of short packets");
   endtask
 
   // ==========================================================================

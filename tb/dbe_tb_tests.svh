@@ -1334,6 +1334,9 @@
     expiry_behind_record();
     expiry_every_phase();
 
+    // First-packet record ahead of an expiry that the record port held
+    record_ahead_of_expiry();
+
     checkpoint();
   endtask
 
@@ -1446,6 +1449,62 @@
       dbe_log::check(first[slice].record_seen && first[slice].expired_cycle > first[slice].record_cycle,
                      $sformatf("expiry behind a record: %s has first-packet record at %0d, expired record at %0d",
                                first[slice].describe(), first[slice].record_cycle, first[slice].expired_cycle));
+    end
+  endtask
+
+  // ==========================================================================
+  // First-packet record ahead of a held expiry
+  // ==========================================================================
+  // With the record port held, one-beat first packets to 48 contexts of one
+  // slice fill the record path, and a two-beat first packet with expiry 1 arms
+  // context C to expire at a tick 1.5 periods later. The port opens shortly
+  // before that tick, so C expires while the generator still works through
+  // the pending records and the first-packet record of C waits. The generator
+  // takes pending contexts round-robin, and each round's C sits just below the
+  // last one, so its record is taken last. The tick is known only to within
+  // the TICK_PERIOD access, so the port opens 30 and 60 cycles ahead of it in
+  // turn. The run's final drain releases the contexts.
+  localparam int ORDER_SLICE   = 5;
+  localparam int ORDER_CONTEXT = 100;
+  localparam int ORDER_AHEAD   = 48;
+
+  task automatic record_ahead_of_expiry();
+    int        leads[2] = '{30, 60};
+    longint    period   = env.model.tick_period;
+    longint    origin   = (env.model.tick_start + env.model.tick_finish) / 2;
+    longint    tick     = origin + period * ((dbe_log::cycle + 1600 - origin) / period + 1);
+    int        ahead[$];
+    dbe_packet timed[2];
+
+    for (int i = 0; i < env.contexts; i++) begin
+      if (i < ORDER_CONTEXT - 1 || i > ORDER_CONTEXT) begin
+        ahead.push_back(i);
+      end
+    end
+
+    foreach (leads[round]) begin
+      env.record_mode = READY_LOW;
+      for (int i = 0; i < ORDER_AHEAD; i++) begin
+        void'(env.send(context_of(ORDER_SLICE, ahead[ORDER_AHEAD * round + i]), OPEN_NOTIFY,
+                       env.generator.range(1, BEAT_BYTES)));
+      end
+      while (dbe_log::cycle < tick - period - period / 2) begin
+        @(posedge clk_core);
+      end
+      timed[round] = env.send(context_of(ORDER_SLICE, ORDER_CONTEXT - round), 7, 2 * BEAT_BYTES);
+      while (dbe_log::cycle < tick - leads[round]) begin
+        @(posedge clk_core);
+      end
+      env.record_mode = READY_HIGH;
+      cycles(300);
+      tick += 2 * period;
+    end
+
+    foreach (timed[round]) begin
+      dbe_log::check(timed[round].record_seen && timed[round].expired_cycle > timed[round].record_cycle,
+                     $sformatf("record port opened %0d cycles before the expiry tick: %s has first-packet record at %0d, %s",
+                               leads[round], timed[round].describe(), timed[round].record_cycle,
+                               $sformatf("expired record at %0d", timed[round].expired_cycle)));
     end
   endtask
 

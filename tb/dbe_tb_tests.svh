@@ -1679,7 +1679,7 @@
     longint      start;
     longint      stalls = 0;
 
-    watchdog = dbe_log::cycle + 60000;
+    watchdog = dbe_log::cycle + 70000;
     open_profiles();
 
     // Egress held low while releases are pending in every slice
@@ -1772,6 +1772,9 @@
 
     // DR-22 records of the south row under single-cycle stalls
     records_south_pulsed();
+
+    // New buffering period while the walk of the last one waits on egress
+    period_behind_walk();
 
     checkpoint();
   endtask
@@ -1936,6 +1939,123 @@
     foreach (sent[i]) begin
       dbe_log::check(sent[i].record_seen, $sformatf("south records under single-cycle stalls: no record for %s",
                                                     sent[i].describe()));
+    end
+  endtask
+
+  // ==========================================================================
+  // New buffering period behind a waiting walk
+  // ==========================================================================
+  // Egress is held while every slice releases context O, which holds four
+  // 16-beat packets, so that the walker of each slice waits on O. Context C
+  // then ends its buffering period of one packet at a tick, by an expiry
+  // (slices 0 to 2), a release (3 to 5) or a discard (6 and 7), and a first
+  // packet with expiry 1 opens a new period 20, 170 or 320 cycles later, while
+  // the walk of the old period still waits behind O. Egress stays held past
+  // the new period's second tick, at which the new period must expire. The
+  // run's final drain releases the contexts.
+  localparam logic [4:0] PERIOD_PROFILE = 5'd14;
+  localparam int         PERIOD_LOAD    = 4;
+  localparam int         PERIOD_LOADED  = 150;
+  localparam int         PERIOD_CONTEXT = 151;
+
+  // The new first packet goes the given number of cycles after the expired
+  // record of the last period leaves, or after the command is accepted.
+  task automatic restart_after(int slice, int ending, int offset, logic [10:0] restarted, dbe_packet last,
+                               dbe_packet fresh, longint tick);
+    fork
+      begin
+        longint ended;
+        if (ending == 0) begin
+          while (last.expired_cycle < 0 && dbe_log::cycle < tick + EXPIRY_LATENCY) begin
+            @(posedge clk_core);
+          end
+          ended = dbe_log::cycle;
+        end else begin
+          while (dbe_log::cycle < tick + 4 * slice) begin
+            @(posedge clk_core);
+          end
+          @(negedge clk_core);
+          env.command((ending == 1) ? OPCODE_RELEASE : OPCODE_DISCARD, restarted);
+          while (!env.model.active.exists(int'(restarted)) || env.model.active[int'(restarted)].size() == 0) begin
+            @(posedge clk_core);
+          end
+          ended = env.model.active[int'(restarted)][0].cycle;
+        end
+        while (dbe_log::cycle < ended + offset) begin
+          @(posedge clk_core);
+        end
+        @(negedge clk_core);
+        env.push(fresh);
+      end
+    join_none
+  endtask
+
+  task automatic period_behind_walk();
+    int        endings[SLICES] = '{0, 0, 0, 1, 1, 1, 2, 2};
+    int        offsets[SLICES] = '{20, 170, 320, 20, 170, 320, 20, 320};
+    string     names[3]        = '{"expiry", "release", "discard"};
+    longint    period;
+    longint    origin;
+    longint    tick;
+    dbe_packet last[SLICES];
+    dbe_packet fresh[SLICES];
+
+    write_profile(PERIOD_PROFILE, limits(1023, 65535, 1, 1));
+    write_tick(1024);
+    period = env.model.tick_period;
+    origin = (env.model.tick_start + env.model.tick_finish) / 2;
+
+    // Loads of the walkers
+    for (int slice = 0; slice < SLICES; slice++) begin
+      repeat (PERIOD_LOAD) void'(env.send(context_of(slice, PERIOD_LOADED), OPEN_QUIET, 16 * BEAT_BYTES));
+    end
+    tick = origin + period * ((dbe_log::cycle + 2100 - origin) / period + 1);
+    while (dbe_log::cycle < tick - period - period / 2) begin
+      @(posedge clk_core);
+    end
+
+    // Last buffering period of C, armed for the tick in the expiry slices
+    for (int slice = 0; slice < SLICES; slice++) begin
+      last[slice]  = env.send(context_of(slice, PERIOD_CONTEXT), (endings[slice] == 0) ? PERIOD_PROFILE : OPEN_QUIET,
+                              2 * BEAT_BYTES);
+      fresh[slice] = env.packet(context_of(slice, PERIOD_CONTEXT), PERIOD_PROFILE, 2 * BEAT_BYTES);
+    end
+    wait_ingress();
+    cycles(ADMIT_LATENCY + 20);
+    env.egress_mode = READY_LOW;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      env.release_context(context_of(slice, PERIOD_LOADED));
+    end
+
+    // New periods, egress held past their expiry tick
+    for (int slice = 0; slice < SLICES; slice++) begin
+      restart_after(slice, endings[slice], offsets[slice], context_of(slice, PERIOD_CONTEXT), last[slice], fresh[slice], tick);
+    end
+    while (dbe_log::cycle < tick + 2 * period + 200) begin
+      @(posedge clk_core);
+    end
+    env.egress_mode = READY_HIGH;
+    while (dbe_log::cycle < tick + 2 * period + EXPIRY_LATENCY + 100) begin
+      @(posedge clk_core);
+    end
+
+    for (int slice = 0; slice < SLICES; slice++) begin
+      string what = $sformatf("context %0d, new period %0d cycles after the %s of the last behind a waiting walk",
+                              context_of(slice, PERIOD_CONTEXT), offsets[slice], names[endings[slice]]);
+      dbe_log::note($sformatf("%s: first beat in cycle %0d, first-packet record in %0d, expired record in %0d", what,
+                              fresh[slice].first_cycle, fresh[slice].record_cycle, fresh[slice].expired_cycle));
+      if (endings[slice] == 0) begin
+        dbe_log::check(last[slice].expired_cycle >= 0, $sformatf("%s: the last period did not expire", what));
+      end
+      if (endings[slice] == 0 || offsets[slice] > ADMIT_LATENCY) begin
+        dbe_log::check(fresh[slice].record_seen,
+                       $sformatf("%s: no first-packet record for %s", what, fresh[slice].describe()));
+      end
+      if (fresh[slice].record_seen) begin
+        dbe_log::check(fresh[slice].expired_cycle >= 0,
+                       $sformatf("%s: %s, first packet of the new period, did not expire by cycle %0d", what,
+                                 fresh[slice].describe(), tick + 2 * period + EXPIRY_LATENCY + 100));
+      end
     end
   endtask
 

@@ -48,6 +48,8 @@
     int     delay = (2 * env.contexts - 64 < 300) ? 2 * env.contexts - 64 : 300;
     int     ingress_rate;
     int     egress_rate;
+    int     single_rate;
+    int     triple_rate;
     longint start;
 
     watchdog = dbe_log::cycle + 40000;
@@ -109,6 +111,46 @@
     checkpoint();
     dbe_log::check(ingress_rate * 17 >= 16 * 1000,
                    $sformatf("one slice, one-beat packets: ingress %0d beats per 1000 cycles, below 16 of 17", ingress_rate));
+
+    // One release of stored one-beat and three-beat packets
+    release_rate(slice, 1, 360, single_rate);
+    $display("FIGURE one_slice_1_release_egress_beats_per_kcycle %0d", single_rate);
+    release_rate(slice, 3, 120, triple_rate);
+    $display("FIGURE one_slice_3_release_egress_beats_per_kcycle %0d", triple_rate);
+    checkpoint();
+    dbe_log::check(single_rate == 1000,
+                   $sformatf("one slice, release of 360 stored one-beat packets: egress %0d beats per 1000 cycles", single_rate));
+    dbe_log::check(triple_rate == 1000,
+                   $sformatf("one slice, release of 120 stored three-beat packets: egress %0d beats per 1000 cycles", triple_rate));
+  endtask
+
+  // ==========================================================================
+  // Egress of one release of stored packets
+  // ==========================================================================
+  // The packets go to one context and are all stored before the release, so
+  // the slice can batch at least four beats at every offer. The window starts
+  // 30 cycles after the first packet has left egress and takes 300 cycles,
+  // inside the 360 beats of the release.
+  localparam int RELEASE_LEAD   = 30;
+  localparam int RELEASE_WINDOW = 300;
+
+  task automatic release_rate(int slice, int beats, int count, output int egress_rate);
+    logic [10:0] released = context_of(slice, 70);
+    dbe_packet   sent[$];
+    int          ingress_rate;
+
+    repeat (count) begin
+      sent.push_back(env.send(released, OPEN_QUIET, env.generator.range((beats - 1) * BEAT_BYTES + 1, beats * BEAT_BYTES)));
+    end
+    wait_ingress();
+    cycles(50);
+    env.release_context(released);
+    for (int wait_cycles = 0; wait_cycles < 1000 && sent[0].out_last < 0; wait_cycles++) begin
+      @(posedge clk_core);
+    end
+    cycles(RELEASE_LEAD);
+    measure($sformatf("slice_release_%0d", beats), RELEASE_WINDOW, ingress_rate, egress_rate);
+    settle();
   endtask
 
   // ==========================================================================
@@ -554,7 +596,7 @@
     dbe_packet   behind;
     longint      start;
 
-    watchdog = dbe_log::cycle + 90000;
+    watchdog = dbe_log::cycle + 110000;
     open_profiles();
     write_profile(6, limits(1023, 65535, 2, 1));
     fill_profile();
@@ -768,7 +810,121 @@
       fill_stores(filled);
     end
 
+    // Release and discard of a context that short packets stream to
+    commands_under_stream();
+
     checkpoint();
+  endtask
+
+  // ==========================================================================
+  // Commands under a stream of short packets
+  // ==========================================================================
+  // Packets of one length in beats stream to one context back to back, and a
+  // release or discard of the context is accepted 150 cycles after the first
+  // of them, while the stream goes on for 400 cycles more. The command waits
+  // at most 16 cycles for a cycle without a first beat (Specification, section
+  // 5), so the release must have sent the first packet, or the discard freed
+  // every packet held at the command, within 300 cycles. The packets held at a
+  // release must all have left by the end of the stream, and no packet may be
+  // dropped. The command is accepted in each cycle of a packet in turn.
+  localparam int STREAM_LEAD  = 150;
+  localparam int STREAM_AFTER = 400;
+  localparam int STREAM_BOUND = 300;
+
+  task automatic command_under_stream(logic [10:0] streamed, logic [1:0] opcode, int beats, int phase);
+    string       what = $sformatf("%s of context %0d under a stream of %0d-beat packets, phase %0d",
+                                  (opcode == OPCODE_RELEASE) ? "release" : "discard", streamed, beats, phase);
+    logic [31:0] freed_start = '0;
+    logic [31:0] freed       = '0;
+    dbe_packet   made[$];
+    dbe_packet   held[$];
+    longint      accepted;
+    int          unsent  = 0;
+    bit          feeding = 1;
+
+    fork
+      while (feeding) begin
+        @(posedge clk_core);
+        while (env.ingress_queue.size() < 4) begin
+          made.push_back(env.send(streamed, OPEN_QUIET,
+                                  env.generator.range((beats - 1) * BEAT_BYTES + 1, beats * BEAT_BYTES)));
+        end
+      end
+      begin
+        while (made.size() == 0 || made[0].first_cycle < 0) begin
+          @(posedge clk_core);
+        end
+        accepted = made[0].first_cycle + STREAM_LEAD + phase;
+        read_register(ADDRESS_COUNTER + 12'(8 * EVENT_FREED), freed_start);
+        while (dbe_log::cycle < accepted - 1) begin
+          @(posedge clk_core);
+        end
+        @(negedge clk_core);
+        env.command(opcode, streamed);
+        while (env.command_queue.size() > 0) begin
+          @(posedge clk_core);
+        end
+        accepted = dbe_log::cycle;
+        foreach (made[i]) begin
+          if (made[i].first_cycle >= 0 && made[i].first_cycle + ADMIT_LATENCY < accepted) begin
+            held.push_back(made[i]);
+          end
+        end
+
+        while (dbe_log::cycle < accepted + STREAM_BOUND) begin
+          @(posedge clk_core);
+        end
+        if (opcode == OPCODE_DISCARD) begin
+          read_register(ADDRESS_COUNTER + 12'(8 * EVENT_FREED), freed);
+        end
+        while (dbe_log::cycle < accepted + STREAM_AFTER) begin
+          @(posedge clk_core);
+        end
+        foreach (held[i]) begin
+          unsent += (held[i].out_last < 0) ? 1 : 0;
+        end
+        feeding = 0;
+      end
+    join
+    dbe_log::note($sformatf("%s: command in cycle %0d with %0d packets held, first packet out in cycle %0d", what,
+                            accepted, held.size(), made[0].out_first));
+
+    if (opcode == OPCODE_RELEASE) begin
+      dbe_log::check(made[0].out_first >= 0 && made[0].out_first <= accepted + STREAM_BOUND,
+                     $sformatf("%s: first packet not on egress within %0d cycles of the command, with %0d packets held",
+                               what, STREAM_BOUND, held.size()));
+      dbe_log::check(unsent == 0, $sformatf("%s: %0d of the %0d packets held at the command not sent within %0d cycles",
+                                            what, unsent, held.size(), STREAM_AFTER));
+    end else begin
+      dbe_log::check(freed - freed_start >= held.size(),
+                     $sformatf("%s: counter 3 rose by %0d in the %0d cycles after the command, with %0d packets held",
+                               what, freed - freed_start, STREAM_BOUND, held.size()));
+      env.release_context(streamed);
+    end
+  endtask
+
+  task automatic commands_under_stream();
+    longint start_counts[COUNTERS];
+    longint end_counts[COUNTERS];
+    int     lengths[3] = '{1, 2, 3};
+    int     rounds     = 0;
+
+    read_counter_words(start_counts);
+    foreach (lengths[k]) begin
+      for (int phase = 0; phase < lengths[k]; phase++) begin
+        command_under_stream(context_of(rounds % SLICES, 140 + rounds / SLICES), OPCODE_RELEASE, lengths[k], phase);
+        rounds++;
+        command_under_stream(context_of(rounds % SLICES, 140 + rounds / SLICES), OPCODE_DISCARD, lengths[k], phase);
+        rounds++;
+      end
+    end
+    settle();
+    for (int round = 0; round < rounds; round++) begin
+      env.release_context(context_of(round % SLICES, 140 + round / SLICES));
+    end
+    settle();
+    read_counter_words(end_counts);
+    check_rise(end_counts, start_counts, EVENT_DROPPED, 0, "commands under a stream of short packets");
   endtask
 
   // ==========================================================================
@@ -1178,6 +1334,9 @@
     expiry_behind_record();
     expiry_every_phase();
 
+    // First-packet record ahead of an expiry that the record port held
+    record_ahead_of_expiry();
+
     checkpoint();
   endtask
 
@@ -1290,6 +1449,62 @@
       dbe_log::check(first[slice].record_seen && first[slice].expired_cycle > first[slice].record_cycle,
                      $sformatf("expiry behind a record: %s has first-packet record at %0d, expired record at %0d",
                                first[slice].describe(), first[slice].record_cycle, first[slice].expired_cycle));
+    end
+  endtask
+
+  // ==========================================================================
+  // First-packet record ahead of a held expiry
+  // ==========================================================================
+  // With the record port held, one-beat first packets to 48 contexts of one
+  // slice fill the record path, and a two-beat first packet with expiry 1 arms
+  // context C to expire at a tick 1.5 periods later. The port opens shortly
+  // before that tick, so C expires while the generator still works through
+  // the pending records and the first-packet record of C waits. The generator
+  // takes pending contexts round-robin, and each round's C sits just below the
+  // last one, so its record is taken last. The tick is known only to within
+  // the TICK_PERIOD access, so the port opens 30 and 60 cycles ahead of it in
+  // turn. The run's final drain releases the contexts.
+  localparam int ORDER_SLICE   = 5;
+  localparam int ORDER_CONTEXT = 100;
+  localparam int ORDER_AHEAD   = 48;
+
+  task automatic record_ahead_of_expiry();
+    int        leads[2] = '{30, 60};
+    longint    period   = env.model.tick_period;
+    longint    origin   = (env.model.tick_start + env.model.tick_finish) / 2;
+    longint    tick     = origin + period * ((dbe_log::cycle + 1600 - origin) / period + 1);
+    int        ahead[$];
+    dbe_packet timed[2];
+
+    for (int i = 0; i < env.contexts; i++) begin
+      if (i < ORDER_CONTEXT - 1 || i > ORDER_CONTEXT) begin
+        ahead.push_back(i);
+      end
+    end
+
+    foreach (leads[round]) begin
+      env.record_mode = READY_LOW;
+      for (int i = 0; i < ORDER_AHEAD; i++) begin
+        void'(env.send(context_of(ORDER_SLICE, ahead[ORDER_AHEAD * round + i]), OPEN_NOTIFY,
+                       env.generator.range(1, BEAT_BYTES)));
+      end
+      while (dbe_log::cycle < tick - period - period / 2) begin
+        @(posedge clk_core);
+      end
+      timed[round] = env.send(context_of(ORDER_SLICE, ORDER_CONTEXT - round), 7, 2 * BEAT_BYTES);
+      while (dbe_log::cycle < tick - leads[round]) begin
+        @(posedge clk_core);
+      end
+      env.record_mode = READY_HIGH;
+      cycles(300);
+      tick += 2 * period;
+    end
+
+    foreach (timed[round]) begin
+      dbe_log::check(timed[round].record_seen && timed[round].expired_cycle > timed[round].record_cycle,
+                     $sformatf("record port opened %0d cycles before the expiry tick: %s has first-packet record at %0d, %s",
+                               leads[round], timed[round].describe(), timed[round].record_cycle,
+                               $sformatf("expired record at %0d", timed[round].expired_cycle)));
     end
   endtask
 
@@ -1464,7 +1679,7 @@
     longint      start;
     longint      stalls = 0;
 
-    watchdog = dbe_log::cycle + 60000;
+    watchdog = dbe_log::cycle + 70000;
     open_profiles();
 
     // Egress held low while releases are pending in every slice
@@ -1557,6 +1772,9 @@
 
     // DR-22 records of the south row under single-cycle stalls
     records_south_pulsed();
+
+    // New buffering period while the walk of the last one waits on egress
+    period_behind_walk();
 
     checkpoint();
   endtask
@@ -1721,6 +1939,123 @@
     foreach (sent[i]) begin
       dbe_log::check(sent[i].record_seen, $sformatf("south records under single-cycle stalls: no record for %s",
                                                     sent[i].describe()));
+    end
+  endtask
+
+  // ==========================================================================
+  // New buffering period behind a waiting walk
+  // ==========================================================================
+  // Egress is held while every slice releases context O, which holds four
+  // 16-beat packets, so that the walker of each slice waits on O. Context C
+  // then ends its buffering period of one packet at a tick, by an expiry
+  // (slices 0 to 2), a release (3 to 5) or a discard (6 and 7), and a first
+  // packet with expiry 1 opens a new period 20, 170 or 320 cycles later, while
+  // the walk of the old period still waits behind O. Egress stays held past
+  // the new period's second tick, at which the new period must expire. The
+  // run's final drain releases the contexts.
+  localparam logic [4:0] PERIOD_PROFILE = 5'd14;
+  localparam int         PERIOD_LOAD    = 4;
+  localparam int         PERIOD_LOADED  = 150;
+  localparam int         PERIOD_CONTEXT = 151;
+
+  // The new first packet goes the given number of cycles after the expired
+  // record of the last period leaves, or after the command is accepted.
+  task automatic restart_after(int slice, int ending, int offset, logic [10:0] restarted, dbe_packet last,
+                               dbe_packet fresh, longint tick);
+    fork
+      begin
+        longint ended;
+        if (ending == 0) begin
+          while (last.expired_cycle < 0 && dbe_log::cycle < tick + EXPIRY_LATENCY) begin
+            @(posedge clk_core);
+          end
+          ended = dbe_log::cycle;
+        end else begin
+          while (dbe_log::cycle < tick + 4 * slice) begin
+            @(posedge clk_core);
+          end
+          @(negedge clk_core);
+          env.command((ending == 1) ? OPCODE_RELEASE : OPCODE_DISCARD, restarted);
+          while (!env.model.active.exists(int'(restarted)) || env.model.active[int'(restarted)].size() == 0) begin
+            @(posedge clk_core);
+          end
+          ended = env.model.active[int'(restarted)][0].cycle;
+        end
+        while (dbe_log::cycle < ended + offset) begin
+          @(posedge clk_core);
+        end
+        @(negedge clk_core);
+        env.push(fresh);
+      end
+    join_none
+  endtask
+
+  task automatic period_behind_walk();
+    int        endings[SLICES] = '{0, 0, 0, 1, 1, 1, 2, 2};
+    int        offsets[SLICES] = '{20, 170, 320, 20, 170, 320, 20, 320};
+    string     names[3]        = '{"expiry", "release", "discard"};
+    longint    period;
+    longint    origin;
+    longint    tick;
+    dbe_packet last[SLICES];
+    dbe_packet fresh[SLICES];
+
+    write_profile(PERIOD_PROFILE, limits(1023, 65535, 1, 1));
+    write_tick(1024);
+    period = env.model.tick_period;
+    origin = (env.model.tick_start + env.model.tick_finish) / 2;
+
+    // Loads of the walkers
+    for (int slice = 0; slice < SLICES; slice++) begin
+      repeat (PERIOD_LOAD) void'(env.send(context_of(slice, PERIOD_LOADED), OPEN_QUIET, 16 * BEAT_BYTES));
+    end
+    tick = origin + period * ((dbe_log::cycle + 2100 - origin) / period + 1);
+    while (dbe_log::cycle < tick - period - period / 2) begin
+      @(posedge clk_core);
+    end
+
+    // Last buffering period of C, armed for the tick in the expiry slices
+    for (int slice = 0; slice < SLICES; slice++) begin
+      last[slice]  = env.send(context_of(slice, PERIOD_CONTEXT), (endings[slice] == 0) ? PERIOD_PROFILE : OPEN_QUIET,
+                              2 * BEAT_BYTES);
+      fresh[slice] = env.packet(context_of(slice, PERIOD_CONTEXT), PERIOD_PROFILE, 2 * BEAT_BYTES);
+    end
+    wait_ingress();
+    cycles(ADMIT_LATENCY + 20);
+    env.egress_mode = READY_LOW;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      env.release_context(context_of(slice, PERIOD_LOADED));
+    end
+
+    // New periods, egress held past their expiry tick
+    for (int slice = 0; slice < SLICES; slice++) begin
+      restart_after(slice, endings[slice], offsets[slice], context_of(slice, PERIOD_CONTEXT), last[slice], fresh[slice], tick);
+    end
+    while (dbe_log::cycle < tick + 2 * period + 200) begin
+      @(posedge clk_core);
+    end
+    env.egress_mode = READY_HIGH;
+    while (dbe_log::cycle < tick + 2 * period + EXPIRY_LATENCY + 100) begin
+      @(posedge clk_core);
+    end
+
+    for (int slice = 0; slice < SLICES; slice++) begin
+      string what = $sformatf("context %0d, new period %0d cycles after the %s of the last behind a waiting walk",
+                              context_of(slice, PERIOD_CONTEXT), offsets[slice], names[endings[slice]]);
+      dbe_log::note($sformatf("%s: first beat in cycle %0d, first-packet record in %0d, expired record in %0d", what,
+                              fresh[slice].first_cycle, fresh[slice].record_cycle, fresh[slice].expired_cycle));
+      if (endings[slice] == 0) begin
+        dbe_log::check(last[slice].expired_cycle >= 0, $sformatf("%s: the last period did not expire", what));
+      end
+      if (endings[slice] == 0 || offsets[slice] > ADMIT_LATENCY) begin
+        dbe_log::check(fresh[slice].record_seen,
+                       $sformatf("%s: no first-packet record for %s", what, fresh[slice].describe()));
+      end
+      if (fresh[slice].record_seen) begin
+        dbe_log::check(fresh[slice].expired_cycle >= 0,
+                       $sformatf("%s: %s, first packet of the new period, did not expire by cycle %0d", what,
+                                 fresh[slice].describe(), tick + 2 * period + EXPIRY_LATENCY + 100));
+      end
     end
   endtask
 

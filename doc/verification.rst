@@ -450,12 +450,13 @@ Figure                                           Run          Required
 4.1 Present RTL
 ---------------
 
-All twelve runs passed in sign-off's bench check, in Verilator, until the
-four cases of section 4.2 were added. The gate-level check runs each of them on
-the synthesized and the final netlist, from three random start states and from
+All twelve runs pass in sign-off's bench check, in Verilator, with the four
+cases of section 4.2. The gate-level check runs each of them on the
+synthesized and the final netlist, from three random start states and from
 all ones. The workload gives 1,000 beats per 1,000 cycles on ingress and on
-egress, and one slice alone reaches 1,000 in and out with 16-beat, 2-beat and
-one-beat packets.
+egress. One slice alone reaches 1,000 in and out with 16-beat and 2-beat
+packets, takes one-beat packets in at 1,000 while no operation waits, and
+sends one release of stored one-beat or three-beat packets at 1,000.
 
 On the present RTL, which raises the wake at the ingress port for every beat
 and has a reset register per unit of the top, all twelve runs passed in
@@ -468,29 +469,11 @@ Verilator together, against 5.0 s before these cases.
    PASS  bench        16 of 16 items passed, 180 s
    bench_wake_ingress_beats_per_kcycle=1000 bench_wake_bursts=200 bench_wake_bursts_seen_asleep=200
 
-With the four cases of section 4.2, ``one_slice``, ``release``, ``expiry``
-and ``backpressure`` fail on the present RTL (commit 2c31a9f) and stay in the
-runs as listed misses. The other eight runs pass. The first failing line of
-each of the four in the simulator is given below, with seed 1. With the slice
-RTL of commit 3ec5ba5, all twelve runs pass in the simulator, the four with
-seeds 1, 2, 3 and 7, and in a Verilator build of the bench with seed 1.
-
-.. code-block:: text
-
-   one_slice     cycle 26481 ERROR one slice, release of 360 stored one-beat packets: egress 916 beats per 1000 cycles
-   release       cycle 78062 ERROR release of context 1120 under a stream of 1-beat packets, phase 0: first packet
-                 not on egress within 300 cycles of the command, with 112 packets held
-   expiry        cycle 35555 ERROR expired record naming packet 8797 (context 805 slice 5 index 100, 64 bytes, 2 beats,
-                 KIND_NORMAL) came before the first-packet record of packet 8797 (...)
-   backpressure  cycle 50126 ERROR context 1208, new period 20 cycles after the expiry of the last behind a waiting
-                 walk: packet 2339 (...), first packet of the new period, did not expire by cycle 50126
-
-The four cases add 27,100 cycles to the four runs on the RTL of commit
-3ec5ba5: 4,300 to ``one_slice``, 10,000 to ``release``, 5,800 to ``expiry``
-and 7,000 to ``backpressure``. In a Verilator build of the bench on that RTL,
-the four runs took 3.5 s of CPU time with the cases and 2.9 s without them,
-at the fastest of five timings of each run on a loaded machine. Timings of all
-twelve runs there varied by more than the difference.
+The four cases of section 4.2 add about 27,100 cycles: 4,300 to
+``one_slice``, 10,000 to ``release``, 5,800 to ``expiry`` and 7,000 to
+``backpressure``. In a Verilator build of the bench, the four runs take 3.5 s
+of CPU time with the cases and 2.9 s without them, at the fastest of five
+timings of each run on a loaded machine.
 
 The bursts among sleeping slices were a listed miss on the RTL before the
 early wake (run ``so_tb_today``), at 773 beats per 1,000 cycles with all 155
@@ -577,30 +560,29 @@ three-beat packet in every 2 needs 180 pages against the 131 free, and with
 the change every drop of such a pattern came with at most 4 pages
 unreserved, so that pattern is left out of the test.
 
-Four cases in the runs reproduce findings on the present RTL (commit
-2c31a9f), which contradict Interface or Specification, and fail there. They
-pass on the slice RTL of commit 3ec5ba5. The table gives what each case
-expects and what it saw on the present RTL, with the cycle of the first
-failing line.
+Four cases in the runs guard rules of Interface and Specification that the
+slice broke in release 1.0. Each fails on that RTL (commit 2c31a9f), as the
+run record Release 1.2 shows, and passes on the present RTL. The table gives
+what each case expects.
 
-==========================  ============  ======  ==============================================  ==============================================
-Case                        Run           Cycle   Expected, by rule                               Seen on 2c31a9f
-==========================  ============  ======  ==============================================  ==============================================
-``release_rate``            one_slice     26,481  one release of 360 stored one-beat packets,     916 and 900 beats per 1,000 cycles, a beat in
-                                                  and one of 120 stored three-beat packets,       11 of every 12 cycles and in 9 of every 10
-                                                  leaves at 1,000 beats per 1,000 cycles
-                                                  (Specification, section 9)
-``commands_under_stream``   release       78,062  a release or discard of a context that short    10 of 12 rounds fail: no beat leaves and
-                                                  packets stream to starts while they stream      nothing is freed until the stream stops, and
-                                                  (Interface, sections 5.2 and 5.3)               64 packets are dropped once the store fills
-``record_ahead_of_expiry``  expiry        35,555  the first-packet record of a context leaves     the expired record leaves 56 and 25 cycles
-                                                  before its expired record (Interface, section   ahead of the first-packet record
-                                                  5.5)
-``period_behind_walk``      backpressure  50,126  a buffering period that starts while the walk   none of the eight new periods expires, and
-                                                  of the last one waits expires at the second     their first-packet records all leave
-                                                  tick after its first packet (Interface,
-                                                  section 5.4)
-==========================  ============  ======  ==============================================  ==============================================
+==========================  ============  ==============================================
+Case                        Run           Expected, by rule
+==========================  ============  ==============================================
+``release_rate``            one_slice     one release of 360 stored one-beat packets,
+                                          and one of 120 stored three-beat packets,
+                                          leaves at 1,000 beats per 1,000 cycles
+                                          (Specification, sections 9 and 16)
+``commands_under_stream``   release       a release or discard of a context that short
+                                          packets stream to starts while they stream
+                                          (Interface, sections 5.2 and 5.3)
+``record_ahead_of_expiry``  expiry        the first-packet record of a context leaves
+                                          before its expired record (Interface, section
+                                          5.5)
+``period_behind_walk``      backpressure  a buffering period that starts while the walk
+                                          of the last one waits expires at the second
+                                          tick after its first packet (Interface,
+                                          section 5.4)
+==========================  ============  ==============================================
 
 ``release_rate`` stores the packets in one context of the run's slice, waits
 50 idle cycles and releases the context. The window starts 30 cycles after the
@@ -609,8 +591,7 @@ lies inside the 360 beats of the release at any rate down to the one seen.
 Each figure must be 1,000, because the slice can batch four beats at every
 offer (Specification, section 9). The figures are
 ``one_slice_1_release_egress_beats_per_kcycle`` and
-``one_slice_3_release_egress_beats_per_kcycle``, and both reach 1,000 on the
-RTL of commit 3ec5ba5.
+``one_slice_3_release_egress_beats_per_kcycle``.
 
 ``commands_under_stream`` streams one-beat, two-beat or three-beat packets back
 to back to one context and sends the command 150 cycles after the first of
@@ -619,12 +600,9 @@ cycle of its own within 16 cycles (Specification, section 5), so the release
 must send its first packet, and the discard must raise counter 3 by every
 packet held at the command, within 300 cycles. Every packet held at a release
 must have left when the stream stops, and counter 1 must not rise across the
-case. Each form runs once in each cycle of a packet, 12 rounds in all, because
-on the present RTL the outcome depends on where the command falls in the
-packet. There, three-beat packets fail in two of their three phases, and in a
-trial with six-beat packets a release and a discard each failed in two of six.
-On the RTL of commit 3ec5ba5 the first packet leaves 26 to 47 cycles after the
-command.
+case. Each form runs once in each cycle of a packet, 12 rounds in all,
+because whether the start meets an admission of its context depends on where
+the command falls in the packet.
 
 ``record_ahead_of_expiry`` holds the record port while one-beat first
 packets fill the record path of slice 5 ahead of context C, which takes a
@@ -633,10 +611,7 @@ port opens 30 or 60 cycles before that tick, in two rounds. The tick is known
 only to within the ``TICK_PERIOD`` access, 41 cycles here, so each round puts
 48 first packets ahead of C. The generator takes pending contexts round-robin
 (Specification, section 10), and C is placed just below the C of the round
-before, so that its record is taken last. With 24 first packets ahead, the
-expired record led on the present RTL when the port opened 15 or 30 cycles
-before the estimated tick but not 45 or 60, and with 48 it led at every lead
-tried from 15 to 80 cycles.
+before, so that its record is taken last.
 
 ``period_behind_walk`` holds egress while each slice releases a context of
 four 16-beat packets, so that the walk of the old period of context C waits
@@ -644,16 +619,14 @@ behind it. C ends that period at a tick by an expiry in slices 0 to 2, a
 release in slices 3 to 5 or a discard in slices 6 and 7, and a first packet
 with expiry 1 opens a new period 20, 170 or 320 cycles later. Egress stays held
 until 200 cycles after the second tick of the new periods. A release or
-discard ends its own buffering period, and the rule that an expiry skips a
-context under release or discard is read per buffering period, as Interface,
-section 5.4 states it in the revision that comes with the RTL of commit
-3ec5ba5. The new period has no release or discard of its own. The
-first-packet record is required, except where the new packet comes 20 cycles
-after a command and may still go with it (Interface, section 8). On the RTL of
-commit 3ec5ba5 all eight new periods expire at their second tick while egress
-is still held. The releases of the old periods then still wait on egress, and
-the reference model keeps the packets that a release holds once the head of
-an expired record has had its first-packet record.
+discard ends its own buffering period, and an expiry is skipped only while a
+release or discard of its own buffering period is pending or running
+(Interface, section 5.4). The new period has none. The first-packet record is
+required, except where the new packet comes 20 cycles after a command and may
+still go with it (Interface, section 8). The releases of the old periods still
+wait on egress when the new periods expire, so the reference model keeps the
+packets that a release holds once the head of an expired record has had its
+first-packet record.
 
 4.3 Checks Seen to Fail
 -----------------------
@@ -925,7 +898,8 @@ The following is not checked by these runs:
   run and their operations may take ingress cycles, so only a window from an
   empty store with no command is judged,
 * the egress side of the one-beat window, whose packets stay buffered until
-  the final releases,
+  the final releases, so egress of one-beat packets is measured on one
+  release of stored packets instead (``release_rate``),
 * a framing error (a start of packet inside a packet), whose behaviour
   Interface leaves undefined,
 * a wake by a command or a tick under full ingress, and bursts among sleeping

@@ -338,8 +338,12 @@ counts the gates. The skew and insertion across both levels are measured by
 ``7_groute`` routes globally on the signal layers of the level (M2 to M6 at
 the slice, M2 to M7 at the top) and repairs on the global-route estimates
 within an incremental session. ``8_route`` routes in detail and mends the
-markers left. ``8_eco`` repairs setup and hold on the extraction of the routed
-layout, with margins of 10 ps and 8 ps, and routes again where cells change.
+markers left. ``8_eco`` repairs on the extraction of the routed layout, with
+margins of 10 ps for setup and 8 ps for hold, and routes again where cells
+change. It repairs slew, capacitance and setup first with the HB delay cells
+barred, and then hold alone with them free. In that second call the setup
+repair that the router adds may neither buffer nor size a cell down, so no
+delay cell serves slew, load or setup.
 Its slack agrees with the sign-off's within 1 ps at the slice, where a plain
 extraction in a later session reads hold about 20 ps worse, so the ECO's
 figures are the ones reported.
@@ -354,8 +358,7 @@ comes from the hand-off read-back of top-final-18.
 Step                        What it does, and why
 ==========================  ============================================================
 Scan enable held            the tree of ``scan_en`` is dont_touch during the repair,
-                            whose timer reads no constant net and which had sized one
-                            of its buffers down to a delay cell with five loads
+                            whose timer reads no constant net
 Clock padding out           before the repair, a buffer of a chain of single clock
                             buffers within 15 um is taken out above each top register
                             that arrives after 585 ps at SS, where every register below

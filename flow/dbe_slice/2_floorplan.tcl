@@ -312,9 +312,13 @@ foreach inst $macros {
 # ============================================================================
 # Rows and taps
 # ============================================================================
+# The core straps stop short of a macro's halo, so the rails of the first rows
+# above and below a macro would meet no strap between the channels. A clock
+# root buffer in such a row dropped 0.94% against the slice's 0.6%, so the rows
+# are cut back that much further from the macros' top and bottom edges.
 set tap_master [lindex [read_list $tech/tap_cells.txt] 0]
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
+  -halo_width_x $macro_halo -halo_width_y [expr {$macro_halo + $rail_reach}]
 
 # Channels are at least 14 um wide, so every row piece in them keeps a tap
 # and no blockage is needed. A density cap over the channels was dropped

@@ -41,6 +41,7 @@ set m6_pitch         5.4
 set m6_offset        2.0
 set macro_m5_pitch   2.16
 set macro_m5_offset  0.54
+set rail_reach       0.6
 
 # ============================================================================
 # Scan and placement

@@ -162,8 +162,10 @@ Macros                                      Orient      x                  y
 ==========================================  ==========  =================  ===========
 
 The page channels are 22.2 um wide. Every channel is at least 14 um wide, so
-each row piece in it keeps a tap. Rows are cut 1 um around every macro, which
-is the halo. No placement blockage is needed. A density cap of 60% over the
+each row piece in it keeps a tap. Rows are cut 1 um beside every macro, which
+is the halo, and 1.6 um above and below it, because the core straps stop short
+of the halo and would leave the rails of the first rows there unfed between
+the channels (section 4). No placement blockage is needed. A density cap of 60% over the
 channels was tried on an early netlist and dropped, because legalization then
 moved cells by 8 um on average and undid the timing of global placement.
 
@@ -205,7 +207,11 @@ that one core strap fed, against the specification's 0.6%. With macro
 straps and core straps every 5.4 um, the drop was 0.74% on VDD, worst in the
 standard cells west of the regfile row, where the M1 and M2 rails carry the
 current to the M5 straps. With M5 straps every 2.7 um it is 0.30% on VDD and
-0.25% on VSS.
+0.25% on VSS. The core straps stop at 0.1 to 0.6 um past the halo of a macro,
+so a row in that band has a rail that no strap crosses between the channels.
+A clock root buffer placed in the first row above the page macros dropped
+0.94% on VDD, so the rows are cut back 0.6 um further from the top and bottom
+edges of every macro.
 
 5. Scan
 =======

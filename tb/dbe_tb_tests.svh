@@ -813,6 +813,8 @@
     // Release and discard of a context that short packets stream to
     commands_under_stream();
 
+    end_queue_second_bytes();
+
     checkpoint();
   endtask
 
@@ -1034,6 +1036,77 @@
       env.release_context(context_of(slice, 35));
     end
     settle();
+  endtask
+
+  // ==========================================================================
+  // Byte limit met exactly behind the end of another walk
+  // ==========================================================================
+  // Every slice releases A (ten packets) and B (31 + 32 bytes) with egress
+  // held, and egress stays held until a packet of exactly the byte limit of B
+  // has been checked. The reader then stops short of the last page of A, so
+  // the release end of A waits in the first entry of the end queue and that
+  // of B in the second. The check must credit all 63 bytes, an odd count, for
+  // the packet to be admitted, and a second release of B then sends it.
+  task automatic end_queue_second_bytes();
+    logic [31:0] admitted_start;
+    logic [31:0] dropped_start;
+    logic [31:0] admitted;
+    logic [31:0] dropped;
+    dbe_packet   last[SLICES];
+    dbe_packet   fit[SLICES];
+
+    read_register(ADDRESS_COUNTER + 12'(8 * EVENT_ADMITTED), admitted_start);
+    read_register(ADDRESS_COUNTER + 12'(8 * EVENT_DROPPED), dropped_start);
+
+    for (int slice = 0; slice < SLICES; slice++) begin
+      repeat (10) void'(env.send(context_of(slice, 36), OPEN_QUIET, BEAT_BYTES));
+      void'(env.send(context_of(slice, 37), BYTES_500, 31));
+      last[slice] = env.send(context_of(slice, 37), BYTES_500, 32);
+    end
+    wait_ingress();
+    cycles(ADMIT_LATENCY + 20);
+
+    // Both walks end while egress is held
+    env.egress_mode = READY_LOW;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      command_at(2 * slice, OPCODE_RELEASE, context_of(slice, 36));
+      command_at(2 * slice + 1, OPCODE_RELEASE, context_of(slice, 37));
+    end
+    cycles(2 * SLICES + 60);
+
+    // Exact fit checked behind the two ends
+    for (int slice = 0; slice < SLICES; slice++) begin
+      fit[slice] = env.send(context_of(slice, 37), BYTES_500, 500);
+    end
+    wait_ingress();
+    cycles(ADMIT_LATENCY + 10);
+    env.egress_mode = READY_HIGH;
+
+    // Second release once the first has sent B
+    foreach (last[slice]) begin
+      while (last[slice].out_last < 0) begin
+        @(posedge clk_core);
+      end
+    end
+    cycles(20);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      env.release_context(context_of(slice, 37));
+    end
+    settle();
+
+    read_register(ADDRESS_COUNTER + 12'(8 * EVENT_ADMITTED), admitted);
+    read_register(ADDRESS_COUNTER + 12'(8 * EVENT_DROPPED), dropped);
+    dbe_log::check(admitted - admitted_start == 32'(13 * SLICES),
+                   $sformatf("byte limit met behind the end of another walk: counter 0 rose by %0d, expected %0d",
+                             admitted - admitted_start, 13 * SLICES));
+    dbe_log::check(dropped == dropped_start,
+                   $sformatf("byte limit met behind the end of another walk: counter 1 rose by %0d, expected 0",
+                             dropped - dropped_start));
+    foreach (fit[slice]) begin
+      dbe_log::check(fit[slice].fate == FATE_SENT,
+                     $sformatf("%s, exactly at the byte limit behind the end of another walk, ended %s",
+                               fit[slice].describe(), fit[slice].fate.name()));
+    end
   endtask
 
   // ==========================================================================

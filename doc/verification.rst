@@ -705,9 +705,13 @@ top      27 of 30    18 of 20  fn-top-21
 The walk at the page writer's heels (section 3.1) catches two slice mutants in
 the ``release`` run. One reads record-queue slot 1 for slot 3 in the walker's
 bypass (8), and the other misses input-buffer entry 4 in the open check of a
-waiting link fetch (21). Of the four slice mutants that survive, three change
-no output that the top can show, and one needs a state that no run reaches
-yet.
+waiting link fetch (21). Mutant 22 clears bit 0 of the bytes that the drop
+check credits from the second entry of the end queue, and the exact byte limit
+behind two finished walks (``end_queue_second_bytes``, also in ``release``)
+catches it. A packet of exactly 500 bytes behind 63 released bytes of its
+context is then dropped in every slice. Of the four slice mutants that
+survive, three change no output that the top can show, and one needs a state
+that no run reaches yet.
 
 * Mutant 5 removes the initialization and input-buffer terms from ``busy``.
   The top keeps every slice clock running until all slices have initialized

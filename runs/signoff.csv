@@ -10,10 +10,16 @@ dbe_slice,bench_loaded_after_expiry_start_ns,9988
 dbe_slice,bench_one_slice_16_egress_beats_per_kcycle,1000
 dbe_slice,bench_one_slice_16_ingress_beats_per_kcycle,1000
 dbe_slice,bench_one_slice_1_ingress_beats_per_kcycle,1000
+dbe_slice,bench_one_slice_1_release_egress_beats_per_kcycle,1000
 dbe_slice,bench_one_slice_2_egress_beats_per_kcycle,1000
 dbe_slice,bench_one_slice_2_ingress_beats_per_kcycle,1000
+dbe_slice,bench_one_slice_3_release_egress_beats_per_kcycle,1000
 dbe_slice,bench_slice_long_end_ns,5753
 dbe_slice,bench_slice_long_start_ns,1309
+dbe_slice,bench_slice_release_1_end_ns,25426
+dbe_slice,bench_slice_release_1_start_ns,25092
+dbe_slice,bench_slice_release_3_end_ns,27454
+dbe_slice,bench_slice_release_3_start_ns,27121
 dbe_slice,bench_slice_short_end_ns,14007
 dbe_slice,bench_slice_short_start_ns,9563
 dbe_slice,bench_slice_single_end_ns,20867
@@ -23,18 +29,18 @@ dbe_slice,bench_wake_bursts_seen_asleep,200
 dbe_slice,bench_wake_end_ns,30697
 dbe_slice,bench_wake_ingress_beats_per_kcycle,1000
 dbe_slice,bench_wake_start_ns,25365
-dbe_slice,cell_area_um2,7433.13
-dbe_slice,core_area_um2,40401.2
-dbe_slice,die_area_um2,40838.3
+dbe_slice,cell_area_um2,7606.11
+dbe_slice,core_area_um2,40738.8
+dbe_slice,die_area_um2,41177.7
 dbe_slice,excepted_endpoints,0
 dbe_slice,exceptions,2
-dbe_slice,hold_slack_ns,0.013204
+dbe_slice,hold_slack_ns,0.01132
 dbe_slice,period_ns,1.111
-dbe_slice,power_mw,86.0116
-dbe_slice,setup_slack_ns,0.055166
-dbe_slice,synth_cells,43676
-dbe_slice,timed_endpoints,44728
-dbe_slice,wire_length_um,474436
+dbe_slice,power_mw,86.3873
+dbe_slice,setup_slack_ns,0.051608
+dbe_slice,synth_cells,44414
+dbe_slice,timed_endpoints,46016
+dbe_slice,wire_length_um,479819
 dbe_top,bench_egress_beats_per_kcycle,1000
 dbe_top,bench_idle_end_ns,15092
 dbe_top,bench_idle_start_ns,12871

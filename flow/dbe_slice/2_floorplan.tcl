@@ -59,6 +59,20 @@ set die_height [expr {(2.0 * $m * ($a + 1.0) \
   / (2.0 * $a)}]
 set core_height [snap [expr {$die_height - 2.0 * $m}] $row_height]
 set core_width  [snap [expr {$a * $die_height - 2.0 * $m}] $site_width]
+
+# The top's column pitch is the slice width plus the widest channel under the
+# limit, in whole column steps, so a width just past a step leaves a channel
+# of up to one step less. Channels of 10.96 um crowded the top's routing at
+# the corners of the slices, so the width is raised to the next width that
+# leaves at least the minimum channel, and the height follows from the core
+# area.
+set steps   [expr {floor(($core_width + 2.0 * $m + $top_channel_limit) / $top_column_step)}]
+set channel [expr {$steps * $top_column_step - $core_width - 2.0 * $m}]
+if {$channel < $top_channel_min} {
+  set wider [expr {($steps + 1) * $top_column_step - $top_channel_max - 2.0 * $m}]
+  set core_width  [expr {(floor($wider / $site_width + 1e-6) + 1) * $site_width}]
+  set core_height [expr {ceil($core_target / $core_width / $row_height - 1e-6) * $row_height}]
+}
 set die_width   [expr {$core_width + 2.0 * $m}]
 set die_height  [expr {$core_height + 2.0 * $m}]
 

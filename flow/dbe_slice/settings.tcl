@@ -14,6 +14,14 @@ set file_channel     14.04
 set wheel_channel    14.04
 set clock_bay        16.2
 
+# The top's column step and channel limit, and the column channels that the
+# slice width may leave there. The widest stays clear of the limit, because
+# the top moves each slice onto its pin tracks by up to 0.05 um.
+set top_column_step   1.728
+set top_channel_limit 12.0
+set top_channel_min   11.5
+set top_channel_max   11.9
+
 # Instance names of the regfile groups
 set context_pattern  *u_table*
 set link_pattern     *u_links*

@@ -16,8 +16,8 @@ that joins the bands, and no signal wire of the top runs over a slice. The die
 is twice as wide as it is high. Every size below follows from the outline of
 the slice abstract, which the floorplan script reads from
 ``build/dbe_slice/dbe_slice.lef``, and each run writes its figures to
-``build/dbe_top/2_floorplan.outline``. The figures here are those of top-15,
-on the slice abstract of 221.454 x 184.410 um.
+``build/dbe_top/2_floorplan.outline``. The figures here are those of top-final-23,
+on the slice abstract of 223.128 x 184.680 um.
 
 The column pitch is the slice width plus the widest channel that stays within
 the 12 um of Specification, section 14.1, rounded down to a step of 1.728 um. The step is a
@@ -29,21 +29,21 @@ rounded down to whole rows of 0.27 um. The derivation is given below.
 =============================  =============================================  ============
 Quantity                       Rule                                           Value
 =============================  =============================================  ============
-Column pitch                   floor((221.454 + 12) / 1.728) x 1.728          233.280 um
-Row pitch                      floor((184.410 + 12) / 0.27) x 0.27            196.290 um
+Column pitch                   floor((223.128 + 12) / 1.728) x 1.728          235.008 um
+Row pitch                      floor((184.680 + 12) / 0.27) x 0.27            196.560 um
 Strip                          round(40 / 1.728) x 1.728                      39.744 um
-Die width                      39.744 + 3 x 233.280 + 221.454                 961.038 um
-Die height                     die width / 2, rounded up to a row             480.600 um
-South band                     (480.600 - 380.700) / 2, down to a row         49.680 um
-North band                     480.600 - 380.700 - 49.680                     50.220 um
-Die area                       961.038 x 480.600                              461,875 um2
+Die width                      39.744 + 3 x 235.008 + 223.128                 967.896 um
+Die height                     die width / 2, rounded up to a row             484.110 um
+South band                     (484.110 - 381.240) / 2, down to a row         51.300 um
+North band                     484.110 - 381.240 - 51.300                     51.570 um
+Die area                       967.896 x 484.110                              468,568 um2
 =============================  =============================================  ============
 
 The die area is under the goal of 470,000 um2 in the top's limits, and the
 floorplan script stops when it is not. ``place_macro`` moves each slice by up
-to half a track so that its pins meet the top's tracks, which left the west,
-middle and east channels at 11.826, 11.868 and 11.778 um and the channel
-between the rows at 11.880 um. The script measures the channels after
+to half a track so that its pins meet the top's tracks, which left every
+column channel and the channel between the rows at 11.880 um. The slice width
+is chosen for these channels (Flow, section 3.1). The script measures the channels after
 placement and stops when one exceeds 12 um.
 
 2. Slice Array
@@ -115,9 +115,9 @@ The pin counts against the room on each edge are given below, with
 =====================  =====  ================  ==========  ==============
 Group                  Pins   Edge and layers   Span (um)   Edge (um)
 =====================  =====  ================  ==========  ==============
-ing_*                  322    west, M4 and M6   30.9        480.6
+ing_*                  322    west, M4 and M6   30.9        484.1
 egr_*                  322    west, M4 and M6   30.9
-apb_*                  83     north, M5         15.9        961.0
+apb_*                  83     north, M5         15.9        967.9
 cmd_*                  34     north, M5         6.5
 ddn_*                  66     north, M5         12.7
 clock, reset, enable   3      north, M5

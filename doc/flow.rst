@@ -103,19 +103,27 @@ of every stage of that level.
 The outline is computed by ``2_floorplan.tcl`` from the synthesized netlist.
 The core holds the standard cells and the 18 macros at the starting
 utilization of 53%, and the die keeps the 1.2:1 aspect ratio with a margin of
-0.54 um (two rows) around the core. Every run writes its figures to
-``2_floorplan.outline``. Those of the run described here are listed below.
+0.54 um (two rows) around the core.
+
+The top places the slices at a column pitch of the slice width plus the
+widest channel under 12 um, in whole column steps of 1.728 um (Floorplan and
+Power, section 2). A slice width just past a step would leave the top's
+column channels up to one step narrower, and at 10.96 um the top's routing
+left markers at the corners of the slices. The width is therefore raised to
+the next width that leaves a channel between 11.5 and 11.9 um, and the
+height follows from the core target. Every run writes its figures to
+``2_floorplan.outline``. Those of slice-final-23 are listed below.
 
 =============================  ==============  ===================================
 Quantity                       Value           Source
 =============================  ==============  ===================================
-Standard-cell area             6,617.5 um2     synthesized netlist, LEF sizes
+Standard-cell area             6,275.0 um2     synthesized netlist, LEF sizes
 Macro area                     15,320.0 um2    8 x 1,404.5 + 9 x 280.9 + 1,556.1
-Core target                    41,391.5 um2    (6,617.5 + 15,320.0) / 0.53
-Die                            224.046 x       width / height = 1.1991
-                               186.840 um
-Core                           222.966 x       rounded to rows (0.27 um) and
-                               185.760 um      sites (0.054 um)
+Core target                    40,745.2 um2    (6,275.0 + 15,320.0) / 0.53
+Die                            223.128 x       width / height = 1.2082, width
+                               184.680 um      raised for the top's channels
+Core                           222.048 x       rounded to rows (0.27 um) and
+                               183.600 um      sites (0.054 um)
 Starting utilization           52.97%
 =============================  ==============  ===================================
 

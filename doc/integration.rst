@@ -9,9 +9,9 @@ Integration Notes
 1. Block
 ========
 
-The engine is delivered as the hardened top ``dbe_top``, 961.038 x
-480.600 um, which holds eight instances of the hardened slice ``dbe_slice``,
-each 221.454 x 184.410 um, and 144 SRAM macros. It runs ``clk_core`` at 900 MHz and
+The engine is delivered as the hardened top ``dbe_top``, 967.896 x
+484.110 um, which holds eight instances of the hardened slice ``dbe_slice``,
+each 223.128 x 184.680 um, and 144 SRAM macros. It runs ``clk_core`` at 900 MHz and
 its APB3 slave on ``apb_pclk`` at 100 MHz. Its function, ports and registers
 are given in Specification and Interface. The top routes signals up to M7,
 and M8 and M9 carry power.

@@ -500,8 +500,8 @@ stages that serve both bands. The two east columns are also mirrored about
 the vertical axis, so that every clock pin lies toward the middle of the
 die. No signal wire of the top runs over a slice, where it could take no
 repeater: M7 over each slice is a routing obstruction of the top. The die is
-twice as wide as it is high, 961.0 x 480.6 um (461,875 um2) on the slice
-abstract of 221.5 x 184.4 um. Ingress and egress pins sit on the west edge
+twice as wide as it is high, 967.9 x 484.1 um (468,568 um2) on the slice
+abstract of 223.1 x 184.7 um. Ingress and egress pins sit on the west edge
 on M4 and M6, and every other port on the north edge on M5. Floorplan and
 Power gives the detail.
 

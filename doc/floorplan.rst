@@ -102,7 +102,7 @@ apart.
 
 The north edge holds its groups as follows. APB, with ``apb_pclk`` and
 ``apb_presetn``, starts 48 um from the west corner, near the profile table in
-the strip. ``clk_core`` sits over the middle column channel (x = 500.412 um),
+the strip. ``clk_core`` sits over the middle column channel (x = 503.820 um),
 with ``rst_core_n`` 2 um to its west and ``scan_en`` 2 um to its east.
 Commands end 5 um west of the clock and notifications start 5 um east of it,
 so that the south row's commands and records take the middle column channel.

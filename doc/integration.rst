@@ -22,7 +22,7 @@ and M8 and M9 carry power.
 Ingress and egress sit near the middle of the west edge, ingress above egress,
 with alternate bits on M4 and M6. Every other port sits on the north edge on
 M5. The clock is over the middle column channel of the slice array (x =
-500.412 um) with ``rst_core_n`` and ``scan_en`` beside it, commands lie west
+503.820 um) with ``rst_core_n`` and ``scan_en`` beside it, commands lie west
 of the clock and notifications east of it, APB starts 48 um from the west
 corner, and the scan ports of each column are centred over that column
 (Floorplan and Power, section 3). The budgets are the delays outside the engine in ``func``

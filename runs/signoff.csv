@@ -29,18 +29,18 @@ dbe_slice,bench_wake_bursts_seen_asleep,200
 dbe_slice,bench_wake_end_ns,30697
 dbe_slice,bench_wake_ingress_beats_per_kcycle,1000
 dbe_slice,bench_wake_start_ns,25365
-dbe_slice,cell_area_um2,7606.11
-dbe_slice,core_area_um2,40738.8
-dbe_slice,die_area_um2,41177.7
+dbe_slice,cell_area_um2,7612.38
+dbe_slice,core_area_um2,40768
+dbe_slice,die_area_um2,41207.3
 dbe_slice,excepted_endpoints,0
 dbe_slice,exceptions,2
-dbe_slice,hold_slack_ns,0.01132
+dbe_slice,hold_slack_ns,0.012324
 dbe_slice,period_ns,1.111
-dbe_slice,power_mw,86.3873
-dbe_slice,setup_slack_ns,0.051608
+dbe_slice,power_mw,86.4415
+dbe_slice,setup_slack_ns,0.036883
 dbe_slice,synth_cells,44414
 dbe_slice,timed_endpoints,46016
-dbe_slice,wire_length_um,479819
+dbe_slice,wire_length_um,480016
 dbe_top,bench_egress_beats_per_kcycle,1000
 dbe_top,bench_idle_end_ns,15092
 dbe_top,bench_idle_start_ns,12871

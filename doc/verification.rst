@@ -698,7 +698,7 @@ the run folder named in the table. The bar is 26 of 30 over all modules and
 =======  ==========  ========  ================
 Level    All         Control   Run
 =======  ==========  ========  ================
-slice    26 of 30    17 of 20  fn-slice-21
+slice    26 of 30    17 of 20  signoff-slice-23
 top      27 of 30    18 of 20  fn-top-21
 =======  ==========  ========  ================
 

@@ -81,6 +81,22 @@ signoff-top-20     top       bec139d         route       0 (+2.5)    0         +
 fn-slice-21        slice     ed2ec57         testbench   --          --        --     --         --    --          Routed Changes and Release Run
 fn-top-21          top       ed2ec57         testbench   --          --        --     --         --    --          Routed Changes and Release Run
 ci-22              both      f6577b9         testbench   --          --        --     --         --    --          Routed Changes and Release Run
+rebuild-20         both      bec139d         route       --          --        --     --         --    --          Release 1.2
+slice-final-23a    slice     ab0c948         route       0 (+65.9)   0         +10.6  --         --    --          Release 1.2
+top-final-23a      top       ab0c948         route       0 (+9.5)    0         +11.7  --         --    --          Release 1.2
+early-top-23a      top       ab0c948         placement   --          --        --     --         --    --          Release 1.2
+rec-slice-23a      slice     f1b768d         route       0 (+68.6)   0         +11.3  --         --    7,620       Release 1.2
+ci-23              both      4d390f5         testbench   --          --        --     --         --    --          Release 1.2
+slice-final-23b    slice     6c2c8ca         route       0 (+32.8)   0         +11.4  --         --    --          Release 1.2
+rel-slice-23b      slice     5fde1ae         route       0 (+51.6)   0         +11.3  --         pass  7,606       Release 1.2
+top-final-23b      top       6c2c8ca         route       -147.6      -1706.6   +0.7   --         --    --          Release 1.2
+slice-final-23     slice     1a83e95         route       0 (+36.7)   0         +12.8  --         --    --          Release 1.2
+top-final-23       top       1a83e95         route       -62.3       -283.1    +12.6  --         --    --          Release 1.2
+rec-slice-23       slice     1a83e95         route       0 (+36.9)   0         +12.3  --         --    7,612       Release 1.2
+signoff-slice-23   slice     7119719         route       0 (+36.9)   0         +12.3  --         pass  7,612       Release 1.2
+checks-slice-23    slice     7119719         route       --          --        --     --         --    --          Release 1.2
+early-top-23       top       7119719         placement   --          --        --     --         --    --          Release 1.2
+ci-24              both      7119719         testbench   --          --        --     --         --    --          Release 1.2
 =================  ========  ==============  ==========  ==========  ========  =====  =========  ====  ==========  =============================
 
 A WNS of 0 means that no endpoint fails, and the worst slack follows in
@@ -130,3 +146,15 @@ fn-top-21 rerun the design, bench, coverage, mutant and gate-level checks of
 sign-off with the testbench of ed2ec57 on those layouts. ci-22 is ``.ci/run``
 on a clean clone of f6577b9 with an empty HOME.
 
+The runs of release 1.2 are described in its run record. rebuild-20 is the
+layouts of bec139d built again on this machine at THREADS=4, with the
+instance counts of release 1.0, for the delay-cell counts. slice-final-23a
+and top-final-23a are the first layouts with the mended RTL and routed repair,
+slice-final-23b and top-final-23b those with the rows cut back from the
+macros, and slice-final-23 and top-final-23 those of the final sources, with
+the slice width sized for the top's channels. The routed figures of these
+layouts are the stage reports of the routed stage. rec-slice-23a and
+rec-slice-23 are ``signoff run --record`` on the checks that give the recorded
+figures, rel-slice-23b and signoff-slice-23 the whole runs with the release
+bars. checks-slice-23 is ``make signoff-checks-slice`` on slice-final-23.
+ci-23 and ci-24 are ``.ci/run`` on clean clones with an empty HOME.

@@ -1,0 +1,284 @@
+.. ----------------------------------------------------------------------------
+.. release_1_2.rst : record of the slice mends and the release 1.2 layout
+.. ----------------------------------------------------------------------------
+
+===========
+Release 1.2
+===========
+
+1. Starting Point
+=================
+
+The slice RTL of release 1.0 (commit 2c31a9f) broke four rules of Interface
+and Specification, and two flow steps fell short of the requirements. Each is
+mended at its cause in commits 62668a9 to ab0c948, and each RTL defect has a
+case in the testbench. Laying both levels out again brought out two more
+faults of the slice floorplan, mended in 6c2c8ca and 1a83e95 (sections 5 and
+6). The layouts of the final sources are slice-final-23 and top-final-23. The
+slice is signed off with the release bars, and the top is not (section 8).
+
+==============================  ================================================  ========
+Finding                         Cause and mend                                    Commit
+==============================  ================================================  ========
+Expired record ahead of the     An expiry built its record whenever the record    62668a9
+first-packet record             FIFO had room. It now leaves the record pending
+                                while a record of the context waits, as the
+                                walk starts do.
+Release or discard never        A walk start was held behind any admission of     a6286e1
+starts under a stream of        its context one stage ahead. It is now held only
+short packets                   behind one that leaves its first-packet record
+                                pending.
+New buffering period behind a   The expiry counted the walk of a discard, expiry  c553ee1
+waiting walk never expires      or one-packet release of the previous period as
+                                running. Those walks, which empty the context
+                                at their start, are left out of its lookup.
+One release of one-beat or      The reader counts its two reads in flight as      7b617d4
+three-beat packets: 917 and     held, so with eight FIFO entries the fourth beat
+901 beats per 1,000 cycles      of the next batch came too late for the offer
+                                that the next grant takes. The FIFO has nine.
+Routed repair used the delay    The routed stage freed the HB cells around one    fceee2b,
+cells for slew, load and setup  call that repaired limits, setup and hold. It     ab0c948
+                                now repairs limits and setup with them barred,
+                                then hold alone with them free.
+CI's early sign-off of the top  ``.ci/run`` named the synthesized netlist. It     ab0c948
+ran on its netlist              now names the top's placed DEF.
+Slice drop 0.944% in one row    The first full row above the page macros met no   6c2c8ca
+                                core strap. Rows are cut 1.6 um from the top
+                                and bottom edges of every macro.
+Top's column channels 10.96 um  The wider slice passed a column step. Its width   1a83e95
+                                is raised to leave channels of 11.5 to 11.9 um.
+==============================  ================================================  ========
+
+2. Testbench Cases
+==================
+
+Each case was run on the RTL of 2c31a9f and on the mended RTL, in the
+simulator with seeds 1, 2, 3 and 7 and in a Verilator build of the bench with
+seed 1. On 2c31a9f each fails in its run with the first line below, and on
+the mended RTL all twelve runs pass. The other eight runs pass on both.
+
+.. code-block:: text
+
+   one_slice     cycle 26481 ERROR one slice, release of 360 stored one-beat packets: egress 916 beats per 1000 cycles
+   release       cycle 78062 ERROR release of context 1120 under a stream of 1-beat packets, phase 0: first packet
+                 not on egress within 300 cycles of the command, with 112 packets held
+   expiry        cycle 35555 ERROR expired record naming packet 8797 (context 805 slice 5 index 100, 64 bytes, 2 beats,
+                 KIND_NORMAL) came before the first-packet record of packet 8797 (...)
+   backpressure  cycle 50126 ERROR context 1208, new period 20 cycles after the expiry of the last behind a waiting
+                 walk: packet 2339 (...), first packet of the new period, did not expire by cycle 50126
+
+On 2c31a9f, 10 of the 12 rounds of ``commands_under_stream`` fail and 64
+packets are dropped once the page store fills. Three-beat packets fail in two
+of their three phases, and six-beat packets, tried once, in two of six. The
+expired record of ``record_ahead_of_expiry`` led by 56 and 25 cycles. None of
+the eight new periods of ``period_behind_walk`` expires. On the mended RTL a
+release under a stream sends its first packet 26 to 47 cycles after the
+command, and every new period expires at its second tick.
+
+The reference model needed one change for ``period_behind_walk``. It took
+every packet older than the head of an expired record for gone, so the old
+period's packets, which the waiting release still holds, failed the record.
+Once the head has had its first-packet record, the model now keeps the
+packets that a release holds.
+
+The RTL changes also changed the slice's mutant draw. ci-23, ``.ci/run`` on a
+clean clone of 4d390f5, caught 25 of 30 slice mutants against the 85% bar:
+the new draw held mutant 22, which drops bit 0 of the bytes that a release
+walk waiting in the second entry of the end queue credits to an admission,
+and no run reached that state. The case ``end_queue_second_bytes`` in
+``release`` now checks an admission that exactly fits the byte limit while
+its context's release end waits there, with an odd byte count. It fails with
+the mutation applied by hand and passes on the RTL, and the slice's draw is
+26 of 30 and 17 of 20 in control logic (signoff-slice-23).
+
+3. Egress Rate
+==============
+
+A cycle model of the page reader, the egress FIFO, the offer and the top's
+grant control gives the figures below for one release of stored packets of
+one slice with ``egr_ready`` high. The steady rate is counted from the
+twenty-first beat to the last.
+
+============  ============  =============  ===============  ==================
+Beats each    FIFO depth    Idle cycles    Steady rate      Most beats held
+============  ============  =============  ===============  ==================
+1 (360)       8             35             916              7
+1 (360)       9             3              1,000            7
+3 (120)       8             41             901              7
+3 (120)       9             3              1,000            7
+2 (180)       8             2              1,000            6
+4 (90)        8             0              1,000            4
+============  ============  =============  ===============  ==================
+
+The FIFO never holds more than seven beats without a stall, so the ninth entry
+only lifts the reservation of the reads in flight. Sixteen entries give the
+same figures as nine. Mixed lengths of 1 to 5 beats also reach 1,000 with
+nine. Two other mends reach 1,000 in the model with eight entries and were
+not taken. Counting the beat that leaves in the next cycle as gone needs
+``out_stall`` before its register, against the rule of Interface, section
+11.1 that every slice input is registered. Offering a packet when the read of
+its first beat is issued changes the offer rule of Specification, section 9,
+and lengthens the path into ``out_beats``. The ninth entry raised the slice's
+synthesized cell area from 6,104.8 to 6,275.0 um2, and the die at 53% from
+40,838 to 41,178 um2, which narrowed the top's channels (section 6).
+
+4. Delay Cells
+==============
+
+The HB delay cells in each stage's database are counted below, before the
+mend (rebuild-20, the layouts of bec139d built again, which give the instance
+counts of release 1.0) and after it (slice-final-23 and top-final-23).
+
+==================  ========  ========  =========  ===========
+Layout              Tree      Global    Routed     Final
+==================  ========  ========  =========  ===========
+rebuild-20 slice    3,221     3,658     3,658      3,658
+slice-final-23      2,829     3,355     3,355      3,355
+rebuild-20 top      5,613     8,596     8,621      8,621
+top-final-23        6,141     10,635    10,633     10,633
+==================  ========  ========  =========  ===========
+
+The routed stage added 25 delay cells at the top before the mend, and none
+at either level after it. Its hold call, the only one with the delay cells
+free, found no hold end under the margin at either level, and at the top it
+left two fewer delay cells than it found. The earlier stages free the delay
+cells for hold repair alone, as before, and the top's larger count there
+comes from its new placement. The slice's hold at its input pins in the FF
+view rose by 3 ps on average (108.0 to 111.3 ps in slice-final-23a).
+
+5. Supply Drop Beside the Macros
+================================
+
+The first sign-off of the slice with these sources (rec-slice-23a, the
+figure checks alone) failed its drop check, as the line below shows. The
+drop was confined to one row, the first full row above the page macros,
+whose rails no core strap crossed between the page channels.
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed, 1323 s
+           fail drop/VDD: 0.944 % (at most 0.6), 6.61 mV at clkbuf_1_0_0_clk_core (103.032, 85.59)
+
+The core M5 straps stop at the macro halo and start again at the next point
+of their own grid, 0.56 um above the halo of the page macros, so both rails
+of that row and one rail of the row above it met no strap. The tree builder
+had put the BUFx16f at the first level of the clock tree there. The old
+layouts had the same gap with no large cell in it. The rows are now cut
+1.6 um above and below every macro instead of 1 um (commit 6c2c8ca), and the
+slice was laid out again. slice-final-23b then read 0.263% on VDD and 0.257%
+on VSS, and the final slice-final-23 reads 0.348% on VDD, at a leaf clock
+buffer, and 0.247% on VSS (rec-slice-23).
+
+6. Column Channels of the Top
+=============================
+
+With the rows cut, the slice was laid out again (slice-final-23b) and the top
+on its views (top-final-23b). The detailed route left 13 markers after 16
+rounds, and the routed repair ended at -147.6 ps of setup with 328 pins at or
+over the slew target, every round undone for new markers or lost checks. The
+global route had its tightest area at (259.9, 231.4) to (262.2, 233.7) um,
+where the channel between the rows meets the first column channel beside the
+clock root gates, at 135% of what detailed routing fills with ease.
+
+The top's column pitch is the slice width plus the widest channel under
+12 um, in whole steps of 1.728 um. The ninth egress entry had made the slice
+0.864 um wider, past a step, so the column channels fell from 11.83 um to
+10.96 um. The first top with these channels (top-final-23a) had closed only
+narrowly, with the router's repair reporting crowded wires. The slice width is
+now raised to the next width that leaves a channel between 11.5 and 11.9 um
+(commit 1a83e95), which gives a slice of 223.128 x 184.680 um (41,207 um2,
+aspect 1.208) and a top of 967.896 x 484.110 um (468,568 um2) with every
+channel at 11.880 um and bands 1.6 um higher than in release 1.0.
+
+7. Early Sign-off of the Top
+============================
+
+early-top-23 is ``signoff run --early`` of the top on the placed DEF of
+top-final-23, as ``.ci/run`` now runs it. It ended in SIGNOFF PARTIAL with 5
+checks passed, among them the taps, judged on all 43,769 row cells, and the
+constraints, with 46,980 timed endpoints. The same run on the placed DEF of
+top-final-23a (early-top-23a) passed too.
+
+8. Sign-off
+===========
+
+The top's figures in ``runs/signoff.csv`` come from release 1.0, and a run
+with the release bars compares its figures with that file, so each level is
+first run with ``--record`` on the checks that give those figures, and then
+whole with ``--release``. rec-slice-23 recorded the slice's figures on
+slice-final-23, and signoff-slice-23, the whole run with the release bars on
+the same layout, ended as below (the verdict lines are in
+``runs/release_signoff_23.txt``).
+
+==============================  ====================================================
+Figure                          signoff-slice-23
+==============================  ====================================================
+Verdict                         SIGNOFF PASS, 29 checks, release bars
+Setup, hold                     +36.9 ps (SS), +12.3 ps (FF)
+Worst slew                      281.6 ps at SS, no pin over the limit
+Static drop                     0.348% VDD, 0.247% VSS
+DRC, LVS, equivalence           pass; 408 outputs and 10,139 registers proved
+Bench, gate level               15 of 15, 24 of 24
+Coverage                        99.6% of lines, 99.5% of branches
+Mutants                         26 of 30, 17 of 20 in control logic
+Placed cells, cell area         51,980, 7,612 um2
+Power (workload, TT)            86.4 mW
+Record                          44 of 44 figures within 2% of rec-slice-23
+==============================  ====================================================
+
+Every own check of the slice passed on slice-final-23 (checks-slice-23,
+``make signoff-checks-slice``), as listed below.
+
+====================================  ==================================================
+Check                                 Figure
+====================================  ==================================================
+``check-directed``                    4 of 4 directed tests pass
+``check-floorplan``                   every target met, a south-edge pin refused
+``check-scan``                        40 of 40 chains, longest 254, a swapped pair refused
+``check-reset-x``                     no control output unknown in the RTL or netlist
+``check-idle-power``                  0.35% of the load power, load as idle refused
+``check-layout-figures``              utilization 53.0% to 56.3%, SLVT 3.0%
+``check-rc-fit``                      median 1.05%, 95th percentile 3.20%
+``check-stage-margins``               losses 113.8, 54.6 and 27.7 ps against 235, 180
+                                      and 125 ps, a raised SPEF refused
+====================================  ==================================================
+
+The top laid out on slice-final-23 (top-final-23) routed with no marker, but
+its routed repair ended at -70.7 ps of setup, and the report of the routed
+stage, after its later steps, gives -62.3 ps worst and -283.1 ps in total.
+The worst ends are listed below. The top was therefore not run through sign-off, and its
+own checks were not run on it.
+
+===============================================  =============================  ========
+Start                                            End                            Slack
+===============================================  =============================  ========
+``u_command.u_skid.in_ready``                    ``cmd_ready``                  -62.3 ps
+``u_slice7``                                     ``u_egress.band_beat[385]``    -28.5 ps
+``u_ingress.slice_in_data[415]``                 ``u_slice7``                   -20.5 ps
+``u_slice7``                                     ``u_egress.band_beat[613]``    -18.7 ps
+``u_slice3``                                     ``u_egress.band_beat[145]``    -18.4 ps
+===============================================  =============================  ========
+
+At global route the worst end was ``cmd_ready`` at -165.9 ps from
+``u_reset.u_port_sync``, and ``egr_valid`` from the same register was at
+-87.3 ps. That register masks the four handshake outputs, which lie on the
+west and north edges up to 700 um apart. The placer put the command skid
+register in the middle column channel 118 um below the north band, and the
+gate that joins it with the mask in the west column channel. The wider
+column pitch puts the east column's slice pins 5.2 um further from the band
+stages than in release 1.0, whose top met setup by 2.5 ps.
+
+9. Not Done or Not Checked
+==========================
+
+* The top of release 1.2 is not signed off, and its own checks and hand-off
+  were not run on top-final-23 (section 8). Candidates for the next layout are
+  a fence that keeps the command unit and the mask of its ready in the north
+  band beside the command pins, and a copy of the port mask register for each
+  edge; neither was tried.
+* ``make signoff`` was not run whole. Its slice parts ran one by one on the
+  layouts of the final sources (rec-slice-23, signoff-slice-23 and
+  checks-slice-23).
+* The records of the first two slice layouts (slice-final-23a and -23b) and
+  their tops were overwritten in the build where the logs shared files with
+  an earlier copy, so their figures here are those read during the runs.

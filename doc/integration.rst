@@ -142,7 +142,10 @@ clock trees and registers of the slices stop. The standard-cell power is then
 at most 15% of its full-load value. Idle and full-load power are computed from
 the activity of the testbench.
 
-The figures of the release run are listed below.
+The figures of the release 1.0 run are listed below. The slice of release 1.2
+draws 86.4 mW and drops 0.348% on VDD and 0.247% on VSS (signoff-slice-23).
+Its top was not yet signed off, so the engine's figures are those of release
+1.0.
 
 ===================================================  ====================  =====================
 Quantity                                             Figure                Run
@@ -242,7 +245,8 @@ edge by up to 4 ps. ``make check-handoff-fails`` scales the early
 clock-to-output arc of ``egr_valid`` in a copy of the SS view by 1.2, and
 the check must refuse that view.
 
-The results for the hand-off set of the release run are given below.
+The results for the hand-off set of the release 1.0 run are given below. The
+hand-off of release 1.2 waits for its top.
 
 ======  ==============  =============  ===============  ==============
 Corner  Worst setup     Worst hold     View less flat   Budget misses
@@ -275,6 +279,8 @@ flat timing.
 * The SRAM macros have typical-only timing and power models. SRAM timing
   carries a 10% derate, and the macro power, IR-drop and idle-power figures
   that rest on these models are estimates.
-* Both levels pass the sign-off command with the release bars
-  (signoff-slice-20 and signoff-top-20), with setup +2.5 ps at SS and hold +6.5 ps at FF at the top, so the
-  top's timing has little margin.
+* Release 1.0 passes the sign-off command with the release bars at both
+  levels (signoff-slice-20 and signoff-top-20), with setup +2.5 ps at SS and
+  hold +6.5 ps at FF at the top, so the top's timing has little margin. In
+  release 1.2 the slice passes with the release bars (signoff-slice-23), and
+  the top laid out on it misses setup by 62.3 ps (top-final-23).

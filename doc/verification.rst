@@ -699,7 +699,7 @@ the run folder named in the table. The bar is 26 of 30 over all modules and
 Level    All         Control   Run
 =======  ==========  ========  ================
 slice    26 of 30    17 of 20  signoff-slice-23
-top      27 of 30    18 of 20  fn-top-21
+top      27 of 30    18 of 20  ci-24
 =======  ==========  ========  ================
 
 The walk at the page writer's heels (section 3.1) catches two slice mutants in

@@ -46,7 +46,7 @@ Each figure below names its run, and the run table (Runs, section 1) gives the c
 | Scan shift through every chain (slice) | all chains | 40 of 40, longest 254 | checks-slice-23 | met |
 | No control output unknown after reset (slice) | none | none, RTL and netlist | checks-slice-23 | met |
 | Slice outline and die area | 1.2:1 at 53%, at most 41,300 um2 | 1.208:1 at 53.0%, 41,207 um2 | checks-slice-23, `check-floorplan` | met |
-| Top outline and die area | 2:1, channels at most 12 um, at most 470,000 um2 | 1.999:1, every channel 11.880 um, 468,568 um2 | top-final-23, `2_floorplan.outline` | met |
+| Top outline and die area | 2:1, channels at most 12 um, at most 470,000 um2 | 1.999:1, every channel 11.880 um, 468,568 um2 | `check-floorplan` on the placed top in ci-24 | met |
 | SLVT share (slice) | at most 35% | 3.0% | checks-slice-23 | met |
 | Layer RC fit, 1,000 worst paths (slice) | median 5%, 95th pct 12% | 1.05% / 3.20% | checks-slice-23 | met |
 | Stage margins (slice) | the margin covers the loss | losses 113.8 / 54.6 / 27.7 ps against 235 / 180 / 125 ps | checks-slice-23 | met |
@@ -98,7 +98,7 @@ The make targets are listed below.
 | `make model` | the two protocol models (not in CI) |
 | `bash .ci/run` | the CI checks |
 
-CI runs `signoff run ... --only lock,design,bench,coverage,mutants` at both levels, `make ci` (the directed tests, the committed cell lists against a new set-up, the slice through placement with equivalence and the floorplan checks, the slice to its views, the top through placement with its equivalence and checks), and `signoff run --early` on both levels. `build/` is expected to be a link to a folder under `/var/cache`, and every result is rebuilt from the committed files. A clean clone of f6577b9 passed all 6 steps of `.ci/run` with an empty HOME and THREADS=4 (ci-22, slice mutants 26 of 30 and 17 of 20, top 27 of 30 and 18 of 20); the later commits change documents, run records and one comment in the Makefile.
+CI runs `signoff run ... --only lock,design,bench,coverage,mutants` at both levels, `make ci` (the directed tests, the committed cell lists against a new set-up, the slice through placement with equivalence and the floorplan checks, the slice to its views, the top through placement with its equivalence and checks), and `signoff run --early` on the placed DEF of each level. `build/` is expected to be a link to a folder under `/var/cache`, and every result is rebuilt from the committed files. A clean clone of 7119719 passed all 6 steps of `.ci/run` with an empty HOME and THREADS=4 in 54 minutes (ci-24, slice mutants 26 of 30 and 17 of 20, top 27 of 30 and 18 of 20, and the top's floorplan checks on its placement); the later commits change documents and run records.
 
 ## Tools
 

@@ -158,9 +158,12 @@ strip and the hop to the farthest slice's pins are each about 500 um. At the
 west end of a band the hop to ``u_slice3`` and ``u_slice7`` ran 800 um and
 missed by 163 ps at global route (place-13). Each band's notification group,
 with the input buffers of its four slices, stands over the middle column
-channel, so that only the group's output crosses between the bands. The root
-clock gates and their control stand on the axis in the channel between the
-rows.
+channel, so that only the group's output crosses between the bands. The
+command unit, with the gates of ``cmd_ready``, stands in the north band just
+west of the north notification group, beside the command pins. Left free, its
+skid register went into the middle column channel 118 um below the band, and
+``cmd_ready`` missed its budget by 62.3 ps (top-final-23). The root clock
+gates and their control stand on the axis in the channel between the rows.
 
 The fences are listed below. Each is as wide or as high as its cells need at
 25% density in a band or 30% in the strip.
@@ -177,6 +180,7 @@ profiles              32 profiles of 33 bits                          strip, abo
 broadcast_second0, 1  second broadcast stage of a band                band, over column 1
 egress_band0, 1       first merge stage of a band                     band, beside it
 notification0, 1      notification group of a band                    band, over the axis
+command               command unit and the gates of ``cmd_ready``     north band, west of it
 clock_control         root gates and their control                    channel between the rows
 ====================  ==============================================  ========================
 

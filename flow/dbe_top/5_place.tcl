@@ -285,6 +285,22 @@ foreach band {0 1} span [list $north $south] {
   band_fence notification$band [with_fanin $members] $axis $span $fence_density
 }
 
+# The command unit and the gates of cmd_ready stand in the north band just
+# west of the notification group, beside the command pins. Left free, the
+# skid register went into the middle column channel 118 um below the band
+# and a gate of cmd_ready into the west channel, and the port missed its
+# budget by 62 ps.
+set notice [lindex [[$block findRegion notification0] getBoundaries] 0]
+set driver {}
+foreach iterm [[[$block findBTerm cmd_ready] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    lappend driver [$iterm getInst]
+  }
+}
+set members [with_fanin [concat [guide_members {^u_command\.}] $driver]]
+set width [expr {max(4.0, [cell_area $members] / $fence_density / ([lindex $north 1] - [lindex $north 0]))}]
+band_fence command $members [expr {[um [$notice xMin]] - $width / 2.0}] $north $fence_density
+
 set report [open $build/5_place.fences w]
 puts $report [join $fences \n]
 close $report

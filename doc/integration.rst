@@ -283,4 +283,4 @@ flat timing.
   levels (signoff-slice-20 and signoff-top-20), with setup +2.5 ps at SS and
   hold +6.5 ps at FF at the top, so the top's timing has little margin. In
   release 1.2 the slice passes with the release bars (signoff-slice-23), and
-  the top laid out on it misses setup by 62.3 ps (top-final-23).
+  the top laid out on it (top-final-24) is not yet signed off.

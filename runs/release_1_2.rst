@@ -14,8 +14,10 @@ and Specification, and two flow steps fell short of the requirements. Each is
 mended at its cause in commits 62668a9 to ab0c948, and each RTL defect has a
 case in the testbench. Laying both levels out again brought out two more
 faults of the slice floorplan, mended in 6c2c8ca and 1a83e95 (sections 5 and
-6). The layouts of the final sources are slice-final-23 and top-final-23. The
-slice is signed off with the release bars, and the top is not (section 8).
+6), and the top on the new slice needed a fence for its command unit
+(section 8). The layouts of the final sources are slice-final-23 and
+top-final-24. The slice is signed off with the release bars, and the top is
+not (section 8).
 
 ==============================  ================================================  ========
 Finding                         Cause and mend                                    Commit
@@ -47,6 +49,8 @@ Slice drop 0.944% in one row    The first full row above the page macros met no 
                                 and bottom edges of every macro.
 Top's column channels 10.96 um  The wider slice passed a column step. Its width   1a83e95
                                 is raised to leave channels of 11.5 to 11.9 um.
+``cmd_ready`` 62.3 ps late      The command unit is fenced in the north band      bac620c 
+                                beside its pins.
 ==============================  ================================================  ========
 
 2. Testbench Cases
@@ -136,12 +140,14 @@ rebuild-20 slice    3,221     3,658     3,658      3,658
 slice-final-23      2,829     3,355     3,355      3,355
 rebuild-20 top      5,613     8,596     8,621      8,621
 top-final-23        6,141     10,635    10,633     10,633
+top-final-24        6,044     8,163     8,172      8,172
 ==================  ========  ========  =========  ===========
 
-The routed stage added 25 delay cells at the top before the mend, and none
-at either level after it. Its hold call, the only one with the delay cells
-free, found no hold end under the margin at either level, and at the top it
-left two fewer delay cells than it found. The earlier stages free the delay
+The routed stage added 25 delay cells at the top before the mend, all in
+one call with slew, load and setup. After it, the stage added none in the
+slice and in top-final-23, where its hold call found no end under the margin,
+and 9 in top-final-24, all in its hold call, which raised hold from +0.07 ps
+to +8.3 ps on the router's extraction. The earlier stages free the delay
 cells for hold repair alone, as before, and the top's larger count there
 comes from its new placement. The slice's hold at its input pins in the FF
 view rose by 3 ps on average (108.0 to 111.3 ps in slice-final-23a).
@@ -246,8 +252,7 @@ Check                                 Figure
 The top laid out on slice-final-23 (top-final-23) routed with no marker, but
 its routed repair ended at -70.7 ps of setup, and the report of the routed
 stage, after its later steps, gives -62.3 ps worst and -283.1 ps in total.
-The worst ends are listed below. The top was therefore not run through sign-off, and its
-own checks were not run on it.
+The worst ends are listed below.
 
 ===============================================  =============================  ========
 Start                                            End                            Slack
@@ -268,17 +273,84 @@ gate that joins it with the mask in the west column channel. The wider
 column pitch puts the east column's slice pins 5.2 um further from the band
 stages than in release 1.0, whose top met setup by 2.5 ps.
 
+The command unit and the fan-in of the ``cmd_ready`` driver were then
+fenced in the north band just west of the north notification group, beside
+the command pins (commit bac620c, 367 cells). The other fences of the top are
+unchanged. The top on the same slice (top-final-24) compares with
+top-final-23 as below, from the stage reports.
+
+====================================  ==============  ==============
+Figure                                top-final-23    top-final-24
+====================================  ==============  ==============
+Worst setup after placement           +16.7 ps        +71.3 ps
+Worst setup after the tree            -76.5 ps        +9.0 ps
+Worst setup at global route           -165.9 ps       -29.5 ps
+Total setup at global route           -1,799.7 ps     -102.6 ps
+Router markers after detailed route   0               0
+Routed stage, setup and hold          -62.3, +12.6    +9.1, +13.3
+====================================  ==============  ==============
+
+The top's own checks of ``make signoff`` ran one by one on top-final-24
+(checks-top-24). Four of them miss, as listed below, and the others pass.
+
+====================================  =========================================================  ======
+Check                                 Figure                                                     State
+====================================  =========================================================  ======
+``check-floorplan``, routed           every target met, no net over a slice                      pass
+``check-scan``                        356 of 356 chains through the slices, longest 274          pass
+``check-reset-x``                     no control output unknown                                  pass
+``check-idle-power``                  2.45% of the load power                                    pass
+``check-flat-timing``                 func SS setup -18.5 ps on 2 ends, ``scan_in[209]`` to      miss
+                                      ``u_slice5`` under the crossing bound; FF +249.9 ps;
+                                      hold +33.5 ps (SS) and +12.8 ps (FF)
+``check-clock-tree``                  602.3 ps insertion against 595 ps and 56.1 ps skew at SS;  miss
+                                      trunks 350.4 to 359.5 ps against 350 ps
+``check-layout-figures``              SLVT 13.7%                                                 pass
+``check-rc-fit``                      median 1.25%, 95th percentile 15.90% against 12%           miss
+``check-stage-margins``               losses 214.5, 134.8 and 129.1 ps against 235, 180 and      miss
+                                      125 ps
+``check-ir-spread``                   1.169% VDD, 0.984% VSS                                     pass
+``check-handoff``                     SS setup +32.4 ps, FF hold +21.5 ps, no budget miss        pass
+====================================  =========================================================  ======
+
+Every failing case of these checks was refused as before. The flat scan-input
+miss and the trunks are the weaknesses that release 1.0 listed as open (the
+scan ports timed against ``apb_pclk``, and a trunk that varies by about
+30 ps between draws), now over their bounds on the larger top. The worst
+losses of the routed stage are the slice input pins of ``u_slice7`` in the
+south-east corner.
+
+timing-top-24 ran the sign-off command's timing groups alone on top-final-24
+(``--only slack,electrical,clocks``). Its verdict lines are below. Hold is
+met at every corner.
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 1912 s
+           fail slew/func/SS: 1 pins over; worst load_slew41131/A 0.3238 ns (at most 0.32)
+           fail slew/shift/SS: 1 pins over; worst load_slew41131/A 0.3238 ns (at most 0.32)
+   FAIL  slack        47 of 48 items passed, 1912 s
+           fail setup/func/SS: -0.005254 ns (at least 0), u_ingress.slice_in_data[367]$_DFF_P_/QN
+           to u_slice7/in_data[111]; 1 of 22704 endpoints miss, by 0.005254 ns in all
+
+The miss is a path of the south band's second broadcast stage to the pins of
+the slice in the south-east corner, the same corner whose input pins lost the
+most at the routed stage.
+
 9. Not Done or Not Checked
 ==========================
 
-* The top of release 1.2 is not signed off, and its own checks and hand-off
-  were not run on top-final-23 (section 8). Candidates for the next layout are
-  a fence that keeps the command unit and the mask of its ready in the north
-  band beside the command pins, and a copy of the port mask register for each
-  edge; neither was tried.
-* ``make signoff`` was not run whole. Its slice parts ran one by one on the
-  layouts of the final sources (rec-slice-23, signoff-slice-23 and
-  checks-slice-23).
-* The records of the first two slice layouts (slice-final-23a and -23b) and
-  their tops were overwritten in the build where the logs shared files with
-  an earlier copy, so their figures here are those read during the runs.
+* The top of release 1.2 is not signed off. The misses of section 8 need a
+  next layout of the top, and the whole sign-off of the top with the release
+  bars, after ``--record`` of its figures, was not run.
+* ``make signoff`` was not run whole. Its parts ran one by one on the layouts
+  of the final sources: rec-slice-23, signoff-slice-23 and checks-slice-23 for
+  the slice, and checks-top-24 and timing-top-24 for the top. A record run
+  of the top's figures was started and stopped unfinished when the session's
+  time ran short, so ``runs/signoff.csv`` keeps the top's figures of
+  release 1.0.
+* The hand-off set was built and read back on top-final-24, but the
+  Integration Notes still give the figures of release 1.0.
+* The logs of slice-final-23a and top-final-23a were overwritten in the build
+  where they shared files with a copy, so their figures here are those read
+  during the runs.

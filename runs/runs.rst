@@ -97,6 +97,9 @@ signoff-slice-23   slice     7119719         route       0 (+36.9)   0         +
 checks-slice-23    slice     7119719         route       --          --        --     --         --    --          Release 1.2
 early-top-23       top       7119719         placement   --          --        --     --         --    --          Release 1.2
 ci-24              both      7119719         testbench   --          --        --     --         --    --          Release 1.2
+top-final-24       top       bac620c         route       0 (+9.1)    0         +13.3  --         --    --          Release 1.2
+timing-top-24      top       bac620c         route       -5.3        -5.3      met    --         --    --          Release 1.2
+checks-top-24      top       bac620c         route       --          --        --     --         --    --          Release 1.2
 =================  ========  ==============  ==========  ==========  ========  =====  =========  ====  ==========  =============================
 
 A WNS of 0 means that no endpoint fails, and the worst slack follows in
@@ -151,10 +154,15 @@ layouts of bec139d built again on this machine at THREADS=4, with the
 instance counts of release 1.0, for the delay-cell counts. slice-final-23a
 and top-final-23a are the first layouts with the mended RTL and routed repair,
 slice-final-23b and top-final-23b those with the rows cut back from the
-macros, and slice-final-23 and top-final-23 those of the final sources, with
-the slice width sized for the top's channels. The routed figures of these
+macros, and slice-final-23 and top-final-23 those with the slice width sized
+for the top's channels. top-final-24 adds the command fence of the top and is
+the top of the final sources. The routed figures of these
 layouts are the stage reports of the routed stage. rec-slice-23a and
 rec-slice-23 are ``signoff run --record`` on the checks that give the recorded
 figures, rel-slice-23b and signoff-slice-23 the whole runs with the release
-bars. checks-slice-23 is ``make signoff-checks-slice`` on slice-final-23.
+bars. timing-top-24 is ``signoff run --only slack,electrical,clocks`` of the
+top on top-final-24.
+checks-slice-23 is ``make signoff-checks-slice`` on slice-final-23, and
+checks-top-24 the top's own checks of ``make signoff`` run one by one on
+top-final-24.
 ci-23 and ci-24 are ``.ci/run`` on clean clones with an empty HOME.

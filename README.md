@@ -2,11 +2,11 @@
 
 The engine holds downlink packets for idle UEs of a 5G UPF data-processing unit until the session manager releases or discards them. Packets arrive on a 320-bit ingress, one 256-bit beat per cycle, and are steered by context ID to one of eight identical slice partitions (`dbe_slice`, 18 SRAM macros each) under the top (`dbe_top`). A slice stores packets in 64-byte pages, keeps a descriptor per context, checks the profile's packet and byte limits, sends a Downlink Data Notification for a context's first packet and expires buffering on a timer wheel. Release commands send a context's packets out in arrival order on a 320-bit egress, and profiles and event counters sit behind APB3. The target is ASAP7 at 900 MHz, with 144 SRAM macros.
 
-![Routed top with its eight slices, on the release 1.2 slice (run top-final-23, which misses setup)](runs/top_final.png)
+![Routed top with its eight slices, on the release 1.2 slice (run top-final-24, not signed off)](runs/top_final.png)
 
 The top is laid out as two bands and a west strip. The north row of slices faces a north band of top logic, the south row is mirrored so that its pins face a south band, and a 39.7 um strip on the west edge joins the bands and holds the ingress and egress ports. No signal wire of the top runs over a slice, and M7 over the slices carries power only. With the release 1.2 slice of 223.128 x 184.680 um the die is 967.9 x 484.1 um (468,568 um2).
 
-Release 1.2 mends four defects of the slice RTL and two faults of the flow and CI. Its slice is **signed off** with the release bars (signoff-slice-23, SIGNOFF PASS with 29 checks) and passes every own check. Its top is **not signed off**: the top laid out on the new slice misses setup by 62.3 ps at the routed stage (top-final-23), so the engine of release 1.2 is open at the top. Release 1.0 (commit bec139d) is the last engine signed off at both levels.
+Release 1.2 mends four defects of the slice RTL and two faults of the flow and CI. Its slice is **signed off** with the release bars (signoff-slice-23, SIGNOFF PASS with 29 checks) and passes every own check. Its top is **not signed off**. The top of the final sources (top-final-24) closes its routed stage at +9.1 ps of setup and +13.3 ps of hold, but four of its own checks miss (flat timing, the clock tree's budgets, the layer RC fit and the routed stage's margin), and sign-off's timing groups (timing-top-24) read -5.3 ps of setup on one endpoint and one pin 3.8 ps over the slew limit. Its whole sign-off with the release bars was not run. Release 1.0 (commit bec139d) is the last engine signed off at both levels.
 
 ## Release 1.2
 
@@ -19,17 +19,17 @@ The slice RTL of release 1.0 (commit 2c31a9f) broke four rules of Interface and 
 | A buffering period that starts behind a waiting walk expires (Interface, section 5.4) | the expiry ignores the walks that ended the previous period | `period_behind_walk` in `backpressure` |
 | One slice sends one release of stored short packets at 1,000 beats per 1,000 cycles (Specification, sections 9 and 16) | the egress FIFO has nine entries | `release_rate` in `one_slice` |
 
-The routed repair now frees the HB delay cells for its hold call alone, at both levels (Flow, section 10), and CI's early sign-off of the top runs on its placed DEF. Laying out again brought out two faults of the slice floorplan, which are mended too: the first rows beside a macro had a rail that no strap crossed (slice drop 0.944%, now 0.348%), and the wider slice had narrowed the top's column channels to 10.96 um, where the top's routing failed, so the slice width is now sized for channels of 11.88 um (Flow, section 3.1). The run record Release 1.2 gives the causes, the runs and the figures, including the delay cells before and after. No ECO script or metal patch lies outside the flow: every routed change runs in its `8_eco` stage.
+The routed repair now frees the HB delay cells for its hold call alone, at both levels (Flow, section 10), and CI's early sign-off of the top runs on its placed DEF. Laying out again brought out two faults of the slice floorplan and one of the top's, which are mended too: the first rows beside a macro had a rail that no strap crossed (slice drop 0.944%, now 0.348%), the wider slice had narrowed the top's column channels to 10.96 um, where the top's routing failed, so the slice width is now sized for channels of 11.88 um (Flow, section 3.1), and on the new slice the top's command unit drifted into the column channels and `cmd_ready` missed by 62.3 ps, so it is fenced beside its pins (Floorplan and Power, section 4.1). The run record Release 1.2 gives the causes, the runs and the figures, including the delay cells before and after. No ECO script or metal patch lies outside the flow: every routed change runs in its `8_eco` stage.
 
-Each figure below names its run, and the run table (Runs, section 1) gives the commit of each run. The layouts slice-final-23 and top-final-23 were built from commit 1a83e95, whose layout inputs equal those of every later commit, and the slice's sign-off runs and own checks ran at 7119719, whose testbench is the present one. Rows of the top that were not measured on the release 1.2 slice give the release 1.0 figure with its run and commit (bec139d) and are marked as such.
+Each figure below names its run, and the run table (Runs, section 1) gives the commit of each run. The layout slice-final-23 was built from commit 1a83e95 and top-final-24 from bac620c, whose layout inputs equal those of every later commit. The slice's sign-off runs and own checks ran at 7119719 and the top's own checks at bac620c, with the present testbench. Rows of the top that were not measured on the release 1.2 slice give the release 1.0 figure with its run and commit (bec139d) and are marked as such.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, release bars | signoff-slice-23 | met |
-| Top sign-off | SIGNOFF PASS | not run on the release 1.2 slice; release 1.0: SIGNOFF PASS, 31 checks, release bars | signoff-top-20 (bec139d) | open |
-| `make signoff` | every level and own check passes | not run whole; the slice's level and own checks pass | signoff-slice-23, checks-slice-23 | open |
+| Top sign-off | SIGNOFF PASS | not run whole on release 1.2 (timing groups in timing-top-24 below); release 1.0: SIGNOFF PASS, 31 checks, release bars | signoff-top-20 (bec139d) | open |
+| `make signoff` | every level and own check passes | not run whole; the slice's level and own checks pass, three top checks miss | signoff-slice-23, checks-slice-23, checks-top-24 | open |
 | Ingress and egress rate, workload | 1000 beats per 1000 cycles | 1000 / 1000 | signoff-slice-23, bench | met |
 | One slice, 16- and 2-beat packets | 1000 in and out | 1000 in and out | signoff-slice-23, bench | met |
 | One slice, one-beat packets | ingress 1000 while no operation waits, at least 16 of 17 cycles with operations; egress 1000 for one release of stored packets | ingress 1000 with no operation waiting; one release of stored one-beat packets 1000, of three-beat packets 1000 | signoff-slice-23, bench | met |
@@ -37,7 +37,16 @@ Each figure below names its run, and the run table (Runs, section 1) gives the c
 | Testbench runs on RTL and netlists | all pass | slice 15 of 15, gate level 24 of 24 | signoff-slice-23 | met at the slice |
 | Directed tests of the RTL findings | pass | 4 of 4 | checks-slice-23 | met |
 | Setup and hold, SS/TT/FF, extracted, both modes (slice) | no violation | setup +36.9 ps, hold +12.3 ps | signoff-slice-23, slack | met |
-| Setup and hold at the top (slice views) | no violation | -62.3 ps setup at the routed stage (`cmd_ready`), band paths of the east column to -28.5 ps | top-final-23, stage report | not met |
+| Setup and hold at the top (slice views) | no violation | sign-off's slack check: setup -5.3 ps at SS on 1 of 22,704 endpoints (`u_ingress.slice_in_data[367]` to `u_slice7/in_data[111]`), hold met at every corner; the routed stage read +9.1 ps and +13.3 ps | timing-top-24 | not met |
+| Slew and capacitance (top) | Liberty's limits | one pin over at SS (`load_slew41131/A`, 323.8 ps against 320 ps), capacitance within | timing-top-24, electrical | not met |
+| Flat timing across the levels | no violation | setup -18.5 ps at SS in func on 2 endpoints (`scan_in[209]` to `u_slice5`, under the crossing bound), +249.9 ps at FF; hold +33.5 ps (SS), +12.8 ps (FF) | `make check-flat-timing` on top-final-24 | not met |
+| clk_core insertion and skew across the levels | 595 ps, 100 ps | 602.3 ps, 56.1 ps at SS; trunks 350.4 to 359.5 ps against 350 ps | `make check-clock-tree` on top-final-24 | not met |
+| No top signal wire over a slice | none | none | `make check-floorplan-routed` on top-final-24 | met |
+| Scan shift through the top | all chains | 356 of 356 through the slices, longest 274 | `make check-scan` on top-final-24 | met |
+| No control output unknown after reset (top) | none | none | `make check-reset-x` on top-final-24 | met |
+| Idle power (top) | at most 15% of full load | 2.45% | `make check-idle-power` on top-final-24 | met |
+| SLVT share (top) | at most 35% | 13.7% | `make check-layout-figures` on top-final-24 | met |
+| Layer RC fit at the top, 1,000 worst paths | median 5%, 95th pct 12% | 1.25% / 15.90% | `make check-rc-fit` on top-final-24 | not met |
 | Slew and capacitance (slice) | Liberty's limits | none over, worst 281.6 ps; port buffers on every port | signoff-slice-23, electrical | met |
 | Static IR drop (slice) | 0.6% | 0.348% VDD, 0.247% VSS | signoff-slice-23, ir | met |
 | Router markers, DRC, LVS (slice) | clean | 0 markers; DRC and LVS pass | signoff-slice-23 | met |
@@ -53,9 +62,11 @@ Each figure below names its run, and the run table (Runs, section 1) gives the c
 | Equivalence, placed netlist to RTL (slice) | proved | proved | signoff-slice-23, equiv | met |
 | Coverage (slice) | 90% of lines and branches | 99.6% / 99.5% | signoff-slice-23 | met |
 | Mutants (slice) | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | signoff-slice-23 | met |
-| Delay cells kept for hold | HB cells for hold repair alone | the routed stage adds none at either level (release 1.0: 25 at the top) | slice-final-23, top-final-23 | met |
-| Top's own checks, flat timing, clock tree, IR spread, hand-off | pass | not run on the release 1.2 slice; all passed in release 1.0 | release run of bec139d | open |
-| Engine size | about 232,000 instances | slice 51,980 placed; top not measured on the release 1.2 slice | signoff-slice-23, placement | planned size corrected, listed |
+| Delay cells kept for hold | HB cells for hold repair alone | the routed stage adds none in the slice and 9 in the top, all in its hold call (release 1.0: 25 at the top, with slew, load and setup) | slice-final-23, top-final-24 | met |
+| Stage margins at the top | no miss over 10 ps after extraction, margin covers the loss | losses 214.5 / 134.8 / 129.1 ps against 235 / 180 / 125 ps: the routed stage's margin is 4.1 ps short | `make check-stage-margins` on top-final-24 | not met |
+| Static IR drop, slice current spread along its straps | 1.4% from the bumps to the slice pins | 1.169% VDD, 0.984% VSS; a grid of three times the resistance refused | `make check-ir-spread` on top-final-24 | met |
+| Hand-off views read back | every port within budget on the engine's Liberty | worst setup +32.4 ps at SS, hold +21.5 ps at FF, no budget miss; LEF matches the layout | `make check-handoff` on top-final-24 | met |
+| Engine size | about 232,000 instances | slice 51,980 placed, top 59,660 cells in its final netlist | signoff-slice-23, placement; `check-layout-figures` on top-final-24 | planned size corrected, listed |
 
 ## Release 1.0
 
@@ -66,7 +77,7 @@ Release 1.0 is commit bec139d, signed off at both levels with the release bars b
 Closed: the specification and interface, the protocol models, the RTL of both levels, the testbench with its reference model and four directed tests, the constraints of both levels in both modes, the flow of both levels to GDS, and the slice of release 1.2, signed off with the release bars. `make handoff` builds the engine's LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC and GDS with a manifest, and the hand-off notes give the figures of release 1.0 (Integration Notes). The technology set-up's cell lists are committed and checked against a new set-up, and the flow's notes say how to use it for another block (Flow, section 12).
 
 Open, with its figure and the attempts made:
-- The top of release 1.2 misses setup by 62.3 ps at the routed stage on the new slice (top-final-23): `cmd_ready` from the port mask register, and the east column's band paths. It was not run through sign-off, its own checks and hand-off were not run, and the run record Release 1.2, sections 8 and 9, gives the paths and the candidate mends.
+- The top of release 1.2 (top-final-24) is not signed off. Sign-off's slack check misses setup by 5.3 ps on one endpoint into `u_slice7` and its electrical check finds one pin 3.8 ps over the slew limit (timing-top-24). Flat timing misses by 18.5 ps on two scan inputs of `u_slice5` timed against `apb_pclk` under the crossing bound, the clock trunks run up to 9.5 ps over their 350 ps budget and the latest register 7.3 ps over 595 ps, the committed layer RC table misses the 12% bound at the 95th percentile (15.90%), and the routed stage lost 129.1 ps against its 125 ps margin; the run record Release 1.2, section 9, lists what was not run.
 - `make signoff` was not run whole on release 1.2; its slice parts passed one by one on the final layout.
 - `engine_instances` in `signoff/pending`: the engine is about 473,000 instances in release 1.0 (8 x 51,508 + 60,755) against the specification's about 232,000; the plan's corrected sizes and the cause are given there.
 - `make rc-fit` on the release 1.0 layouts gave a table whose 95th percentile at the top is 16.14%, over the 12% bound, so the table fitted on the first floorplan stays (run record RC Correlation, section 3).

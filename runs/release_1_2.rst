@@ -322,7 +322,10 @@ south-east corner.
 
 timing-top-24 ran the sign-off command's timing groups alone on top-final-24
 (``--only slack,electrical,clocks``). Its verdict lines are below. Hold is
-met at every corner.
+met at every corner. The clocks group had not finished after 38 minutes and
+was stopped unjudged when the session's time ran short. The early sign-off of
+the top on the placed DEF of top-final-24 passed its 5 checks (early-top-24),
+and ``make equiv LEVEL=dbe_top`` proved that placement equal to the RTL.
 
 .. code-block:: text
 

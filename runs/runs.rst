@@ -100,6 +100,7 @@ ci-24              both      7119719         testbench   --          --        -
 top-final-24       top       bac620c         route       0 (+9.1)    0         +13.3  --         --    --          Release 1.2
 timing-top-24      top       bac620c         route       -5.3        -5.3      met    --         --    --          Release 1.2
 checks-top-24      top       bac620c         route       --          --        --     --         --    --          Release 1.2
+early-top-24       top       18469f1         placement   --          --        --     --         --    --          Release 1.2
 =================  ========  ==============  ==========  ==========  ========  =====  =========  ====  ==========  =============================
 
 A WNS of 0 means that no endpoint fails, and the worst slack follows in
@@ -161,7 +162,8 @@ layouts are the stage reports of the routed stage. rec-slice-23a and
 rec-slice-23 are ``signoff run --record`` on the checks that give the recorded
 figures, rel-slice-23b and signoff-slice-23 the whole runs with the release
 bars. timing-top-24 is ``signoff run --only slack,electrical,clocks`` of the
-top on top-final-24.
+top on top-final-24, stopped before its clocks group ended, and early-top-24
+the early sign-off on its placed DEF.
 checks-slice-23 is ``make signoff-checks-slice`` on slice-final-23, and
 checks-top-24 the top's own checks of ``make signoff`` run one by one on
 top-final-24.

@@ -109,7 +109,7 @@ The make targets are listed below.
 | `make model` | the two protocol models (not in CI) |
 | `bash .ci/run` | the CI checks |
 
-CI runs `signoff run ... --only lock,design,bench,coverage,mutants` at both levels, `make ci` (the directed tests, the committed cell lists against a new set-up, the slice through placement with equivalence and the floorplan checks, the slice to its views, the top through placement with its equivalence and checks), and `signoff run --early` on the placed DEF of each level. `build/` is expected to be a link to a folder under `/var/cache`, and every result is rebuilt from the committed files. A clean clone of 7119719 passed all 6 steps of `.ci/run` with an empty HOME and THREADS=4 in 54 minutes (ci-24, slice mutants 26 of 30 and 17 of 20, top 27 of 30 and 18 of 20, and the top's floorplan checks on its placement); the later commits change documents and run records.
+CI runs `signoff run ... --only lock,design,bench,coverage,mutants` at both levels, `make ci` (the directed tests, the committed cell lists against a new set-up, the slice through placement with equivalence and the floorplan checks, the slice to its views, the top through placement with its equivalence and checks), and `signoff run --early` on the placed DEF of each level. `build/` is expected to be a link to a folder under `/var/cache`, and every result is rebuilt from the committed files. A clean clone of 7119719 passed all 6 steps of `.ci/run` with an empty HOME and THREADS=4 in 54 minutes (ci-24, slice mutants 26 of 30 and 17 of 20, top 27 of 30 and 18 of 20, and the top's floorplan checks on its placement); the later commits change documents, run records and the top's command fence (bac620c), whose placement passed the top's floorplan checks and their failing cases, the early sign-off and equivalence on this machine (checks-top-24, early-top-24).
 
 ## Tools
 

@@ -323,7 +323,7 @@ south-east corner.
 timing-top-24 ran the sign-off command's timing groups alone on top-final-24
 (``--only slack,electrical,clocks``). Its verdict lines are below. Hold is
 met at every corner. The clocks group had not finished after 38 minutes and
-was stopped unjudged when the session's time ran short. The early sign-off of
+was stopped unjudged. The early sign-off of
 the top on the placed DEF of top-final-24 passed its 5 checks (early-top-24),
 and ``make equiv LEVEL=dbe_top`` proved that placement equal to the RTL.
 
@@ -349,8 +349,7 @@ most at the routed stage.
 * ``make signoff`` was not run whole. Its parts ran one by one on the layouts
   of the final sources: rec-slice-23, signoff-slice-23 and checks-slice-23 for
   the slice, and checks-top-24 and timing-top-24 for the top. A record run
-  of the top's figures was started and stopped unfinished when the session's
-  time ran short, so ``runs/signoff.csv`` keeps the top's figures of
+  of the top's figures was started and stopped unfinished, so ``runs/signoff.csv`` keeps the top's figures of
   release 1.0.
 * The hand-off set was built and read back on top-final-24, but the
   Integration Notes still give the figures of release 1.0.

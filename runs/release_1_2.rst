@@ -346,6 +346,9 @@ most at the routed stage.
 * The top of release 1.2 is not signed off. The misses of section 8 need a
   next layout of the top, and the whole sign-off of the top with the release
   bars, after ``--record`` of its figures, was not run.
+* ``signoff/pending`` lists each known miss of the top with its figure: the
+  setup and slew items of timing-top-24 and the four own checks of
+  checks-top-24.
 * ``make signoff`` was not run whole. Its parts ran one by one on the layouts
   of the final sources: rec-slice-23, signoff-slice-23 and checks-slice-23 for
   the slice, and checks-top-24 and timing-top-24 for the top. A record run

@@ -27,46 +27,46 @@ Each figure below names its run, and the run table (Runs, section 1) gives the c
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, release bars | signoff-slice-23 | met |
-| Top sign-off | SIGNOFF PASS | not run whole on release 1.2 (timing groups in timing-top-24 below); release 1.0: SIGNOFF PASS, 31 checks, release bars | signoff-top-20 (bec139d) | open |
-| `make signoff` | every level and own check passes | not run whole; the slice's level and own checks pass, three top checks miss | signoff-slice-23, checks-slice-23, checks-top-24 | open |
-| Ingress and egress rate, workload | 1000 beats per 1000 cycles | 1000 / 1000 | signoff-slice-23, bench | met |
-| One slice, 16- and 2-beat packets | 1000 in and out | 1000 in and out | signoff-slice-23, bench | met |
-| One slice, one-beat packets | ingress 1000 while no operation waits, at least 16 of 17 cycles with operations; egress 1000 for one release of stored packets | ingress 1000 with no operation waiting; one release of stored one-beat packets 1000, of three-beat packets 1000 | signoff-slice-23, bench | met |
-| Bursts moving among sleeping slices (DR-21) | 1000 | 1000, 200 of 200 bursts seen asleep | signoff-slice-23, bench | met |
-| Testbench runs on RTL and netlists | all pass | slice 15 of 15, gate level 24 of 24 | signoff-slice-23 | met at the slice |
-| Directed tests of the RTL findings | pass | 4 of 4 | checks-slice-23 | met |
-| Setup and hold, SS/TT/FF, extracted, both modes (slice) | no violation | setup +36.9 ps, hold +12.3 ps | signoff-slice-23, slack | met |
-| Setup and hold at the top (slice views) | no violation | sign-off's slack check: setup -5.3 ps at SS on 1 of 22,704 endpoints (`u_ingress.slice_in_data[367]` to `u_slice7/in_data[111]`), hold met at every corner; the routed stage read +9.1 ps and +13.3 ps | timing-top-24 | not met |
-| Slew and capacitance (top) | Liberty's limits | one pin over at SS (`load_slew41131/A`, 323.8 ps against 320 ps), capacitance within | timing-top-24, electrical | not met |
-| Flat timing across the levels | no violation | setup -18.5 ps at SS in func on 2 endpoints (`scan_in[209]` to `u_slice5`, under the crossing bound), +249.9 ps at FF; hold +33.5 ps (SS), +12.8 ps (FF) | `make check-flat-timing` on top-final-24 | not met |
-| clk_core insertion and skew across the levels | 595 ps, 100 ps | 602.3 ps, 56.1 ps at SS; trunks 350.4 to 359.5 ps against 350 ps | `make check-clock-tree` on top-final-24 | not met |
-| No top signal wire over a slice | none | none | `make check-floorplan-routed` on top-final-24 | met |
-| Scan shift through the top | all chains | 356 of 356 through the slices, longest 274 | `make check-scan` on top-final-24 | met |
-| No control output unknown after reset (top) | none | none | `make check-reset-x` on top-final-24 | met |
-| Idle power (top) | at most 15% of full load | 2.45% | `make check-idle-power` on top-final-24 | met |
-| SLVT share (top) | at most 35% | 13.7% | `make check-layout-figures` on top-final-24 | met |
-| Layer RC fit at the top, 1,000 worst paths | median 5%, 95th pct 12% | 1.25% / 15.90% | `make check-rc-fit` on top-final-24 | not met |
-| Slew and capacitance (slice) | Liberty's limits | none over, worst 281.6 ps; port buffers on every port | signoff-slice-23, electrical | met |
-| Static IR drop (slice) | 0.6% | 0.348% VDD, 0.247% VSS | signoff-slice-23, ir | met |
-| Router markers, DRC, LVS (slice) | clean | 0 markers; DRC and LVS pass | signoff-slice-23 | met |
-| Clock-pin slew at TT, port registers near the mean (slice) | 60 ps; 5% of the period | 36.9 ps; 9.0 ps at SS | signoff-slice-23, clocks | met |
-| Idle power (slice) | at most 15% of full load | 0.35% | checks-slice-23 | met |
-| Scan shift through every chain (slice) | all chains | 40 of 40, longest 254 | checks-slice-23 | met |
-| No control output unknown after reset (slice) | none | none, RTL and netlist | checks-slice-23 | met |
-| Slice outline and die area | 1.2:1 at 53%, at most 41,300 um2 | 1.208:1 at 53.0%, 41,207 um2 | checks-slice-23, `check-floorplan` | met |
-| Top outline and die area | 2:1, channels at most 12 um, at most 470,000 um2 | 1.999:1, every channel 11.880 um, 468,568 um2 | `check-floorplan` on the placed top in ci-24 | met |
-| SLVT share (slice) | at most 35% | 3.0% | checks-slice-23 | met |
-| Layer RC fit, 1,000 worst paths (slice) | median 5%, 95th pct 12% | 1.05% / 3.20% | checks-slice-23 | met |
-| Stage margins (slice) | the margin covers the loss | losses 113.8 / 54.6 / 27.7 ps against 235 / 180 / 125 ps | checks-slice-23 | met |
-| Equivalence, placed netlist to RTL (slice) | proved | proved | signoff-slice-23, equiv | met |
-| Coverage (slice) | 90% of lines and branches | 99.6% / 99.5% | signoff-slice-23 | met |
-| Mutants (slice) | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | signoff-slice-23 | met |
-| Delay cells kept for hold | HB cells for hold repair alone | the routed stage adds none in the slice and 9 in the top, all in its hold call (release 1.0: 25 at the top, with slew, load and setup) | slice-final-23, top-final-24 | met |
-| Stage margins at the top | no miss over 10 ps after extraction, margin covers the loss | losses 214.5 / 134.8 / 129.1 ps against 235 / 180 / 125 ps: the routed stage's margin is 4.1 ps short | `make check-stage-margins` on top-final-24 | not met |
-| Static IR drop, slice current spread along its straps | 1.4% from the bumps to the slice pins | 1.169% VDD, 0.984% VSS; a grid of three times the resistance refused | `make check-ir-spread` on top-final-24 | met |
-| Hand-off views read back | every port within budget on the engine's Liberty | worst setup +32.4 ps at SS, hold +21.5 ps at FF, no budget miss; LEF matches the layout | `make check-handoff` on top-final-24 | met |
-| Engine size | about 232,000 instances | slice 51,980 placed, top 59,660 cells in its final netlist | signoff-slice-23, placement; `check-layout-figures` on top-final-24 | planned size corrected, listed |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, release bars | signoff-slice-23 (commit 7119719) | met |
+| Top sign-off | SIGNOFF PASS | not run whole on release 1.2 (timing groups in timing-top-24 below); release 1.0: SIGNOFF PASS, 31 checks, release bars | signoff-top-20 (commit bec139d) | open |
+| `make signoff` | every level and own check passes | not run whole; the slice's level and own checks pass, three top checks miss | signoff-slice-23, checks-slice-23, checks-top-24 (commit 7119719, bac620c) | open |
+| Ingress and egress rate, workload | 1000 beats per 1000 cycles | 1000 / 1000 | signoff-slice-23, bench (commit 7119719) | met |
+| One slice, 16- and 2-beat packets | 1000 in and out | 1000 in and out | signoff-slice-23, bench (commit 7119719) | met |
+| One slice, one-beat packets | ingress 1000 while no operation waits, at least 16 of 17 cycles with operations; egress 1000 for one release of stored packets | ingress 1000 with no operation waiting; one release of stored one-beat packets 1000, of three-beat packets 1000 | signoff-slice-23, bench (commit 7119719) | met |
+| Bursts moving among sleeping slices (DR-21) | 1000 | 1000, 200 of 200 bursts seen asleep | signoff-slice-23, bench (commit 7119719) | met |
+| Testbench runs on RTL and netlists | all pass | slice 15 of 15, gate level 24 of 24 | signoff-slice-23 (commit 7119719) | met at the slice |
+| Directed tests of the RTL findings | pass | 4 of 4 | checks-slice-23 (commit 7119719) | met |
+| Setup and hold, SS/TT/FF, extracted, both modes (slice) | no violation | setup +36.9 ps, hold +12.3 ps | signoff-slice-23, slack (commit 7119719) | met |
+| Setup and hold at the top (slice views) | no violation | sign-off's slack check: setup -5.3 ps at SS on 1 of 22,704 endpoints (`u_ingress.slice_in_data[367]` to `u_slice7/in_data[111]`), hold met at every corner; the routed stage read +9.1 ps and +13.3 ps | timing-top-24 (commit bac620c) | not met |
+| Slew and capacitance (top) | Liberty's limits | one pin over at SS (`load_slew41131/A`, 323.8 ps against 320 ps), capacitance within | timing-top-24, electrical (commit bac620c) | not met |
+| Flat timing across the levels | no violation | setup -18.5 ps at SS in func on 2 endpoints (`scan_in[209]` to `u_slice5`, under the crossing bound), +249.9 ps at FF; hold +33.5 ps (SS), +12.8 ps (FF) | `make check-flat-timing` on top-final-24 (commit bac620c) | not met |
+| clk_core insertion and skew across the levels | 595 ps, 100 ps | 602.3 ps, 56.1 ps at SS; trunks 350.4 to 359.5 ps against 350 ps | `make check-clock-tree` on top-final-24 (commit bac620c) | not met |
+| No top signal wire over a slice | none | none | `make check-floorplan-routed` on top-final-24 (commit bac620c) | met |
+| Scan shift through the top | all chains | 356 of 356 through the slices, longest 274 | `make check-scan` on top-final-24 (commit bac620c) | met |
+| No control output unknown after reset (top) | none | none | `make check-reset-x` on top-final-24 (commit bac620c) | met |
+| Idle power (top) | at most 15% of full load | 2.45% | `make check-idle-power` on top-final-24 (commit bac620c) | met |
+| SLVT share (top) | at most 35% | 13.7% | `make check-layout-figures` on top-final-24 (commit bac620c) | met |
+| Layer RC fit at the top, 1,000 worst paths | median 5%, 95th pct 12% | 1.25% / 15.90% | `make check-rc-fit` on top-final-24 (commit bac620c) | not met |
+| Slew and capacitance (slice) | Liberty's limits | none over, worst 281.6 ps; port buffers on every port | signoff-slice-23, electrical (commit 7119719) | met |
+| Static IR drop (slice) | 0.6% | 0.348% VDD, 0.247% VSS | signoff-slice-23, ir (commit 7119719) | met |
+| Router markers, DRC, LVS (slice) | clean | 0 markers; DRC and LVS pass | signoff-slice-23 (commit 7119719) | met |
+| Clock-pin slew at TT, port registers near the mean (slice) | 60 ps; 5% of the period | 36.9 ps; 9.0 ps at SS | signoff-slice-23, clocks (commit 7119719) | met |
+| Idle power (slice) | at most 15% of full load | 0.35% | checks-slice-23 (commit 7119719) | met |
+| Scan shift through every chain (slice) | all chains | 40 of 40, longest 254 | checks-slice-23 (commit 7119719) | met |
+| No control output unknown after reset (slice) | none | none, RTL and netlist | checks-slice-23 (commit 7119719) | met |
+| Slice outline and die area | 1.2:1 at 53%, at most 41,300 um2 | 1.208:1 at 53.0%, 41,207 um2 | checks-slice-23, `check-floorplan` (commit 7119719) | met |
+| Top outline and die area | 2:1, channels at most 12 um, at most 470,000 um2 | 1.999:1, every channel 11.880 um, 468,568 um2 | `check-floorplan` on top-final-24 in checks-top-24 (commit bac620c) | met |
+| SLVT share (slice) | at most 35% | 3.0% | checks-slice-23 (commit 7119719) | met |
+| Layer RC fit, 1,000 worst paths (slice) | median 5%, 95th pct 12% | 1.05% / 3.20% | checks-slice-23 (commit 7119719) | met |
+| Stage margins (slice) | the margin covers the loss | losses 113.8 / 54.6 / 27.7 ps against 235 / 180 / 125 ps | checks-slice-23 (commit 7119719) | met |
+| Equivalence, placed netlist to RTL (slice) | proved | proved | signoff-slice-23, equiv (commit 7119719) | met |
+| Coverage (slice) | 90% of lines and branches | 99.6% / 99.5% | signoff-slice-23 (commit 7119719) | met |
+| Mutants (slice) | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | signoff-slice-23 (commit 7119719) | met |
+| Delay cells kept for hold | HB cells for hold repair alone | the routed stage adds none in the slice and 9 in the top, all in its hold call (release 1.0: 25 at the top, with slew, load and setup) | slice-final-23, top-final-24 (commit 1a83e95, bac620c) | met |
+| Stage margins at the top | no miss over 10 ps after extraction, margin covers the loss | losses 214.5 / 134.8 / 129.1 ps against 235 / 180 / 125 ps: the routed stage's margin is 4.1 ps short | `make check-stage-margins` on top-final-24 (commit bac620c) | not met |
+| Static IR drop, slice current spread along its straps | 1.4% from the bumps to the slice pins | 1.169% VDD, 0.984% VSS; a grid of three times the resistance refused | `make check-ir-spread` on top-final-24 (commit bac620c) | met |
+| Hand-off views read back | every port within budget on the engine's Liberty | worst setup +32.4 ps at SS, hold +21.5 ps at FF, no budget miss; LEF matches the layout | `make check-handoff` on top-final-24 (commit bac620c) | met |
+| Engine size | about 232,000 instances | slice 51,980 placed, top 59,660 cells in its final netlist | signoff-slice-23, placement; `check-layout-figures` on top-final-24 (commit 7119719, bac620c) | planned size corrected, listed |
 
 ## Release 1.0
 
@@ -79,6 +79,7 @@ Closed: the specification and interface, the protocol models, the RTL of both le
 Open, with its figure and the attempts made:
 - The top of release 1.2 (top-final-24) is not signed off. Sign-off's slack check misses setup by 5.3 ps on one endpoint into `u_slice7` and its electrical check finds one pin 3.8 ps over the slew limit (timing-top-24). Flat timing misses by 18.5 ps on two scan inputs of `u_slice5` timed against `apb_pclk` under the crossing bound, the clock trunks run up to 9.5 ps over their 350 ps budget and the latest register 7.3 ps over 595 ps, the committed layer RC table misses the 12% bound at the 95th percentile (15.90%), and the routed stage lost 129.1 ps against its 125 ps margin; the run record Release 1.2, section 9, lists what was not run.
 - `make signoff` was not run whole on release 1.2; its slice parts passed one by one on the final layout.
+- `signoff/pending` lists each miss of the top with its figure: the sign-off command's setup (-5.3 ps) and slew (one pin) at SS, and the own checks of flat timing, the clock tree, the RC fit and the stage margins.
 - `engine_instances` in `signoff/pending`: the engine is about 473,000 instances in release 1.0 (8 x 51,508 + 60,755) against the specification's about 232,000; the plan's corrected sizes and the cause are given there.
 - `make rc-fit` on the release 1.0 layouts gave a table whose 95th percentile at the top is 16.14%, over the 12% bound, so the table fitted on the first floorplan stays (run record RC Correlation, section 3).
 - The stage losses were not reduced, and the repair targets of the stages do not follow from them (Layout Checks, section 3.3).

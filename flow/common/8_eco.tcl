@@ -40,9 +40,16 @@ if {$hold_scan_enable_tree} {
 if {[info exists scan_input_length]} {
   speed_scan_inputs $scan_input_length $scan_input_buffer
 }
+# Each mending routes its nets again, and the router may lengthen neighbours
+# on the way, so the wires are extracted and mended again until a round finds
+# no pin over the share.
 if {[info exists slew_mend_share]} {
-  extract_wires $rules 1
-  mend_slew $slew_mend_share $slew_mend_buffer
+  for {set round 1} {$round <= $slew_mend_rounds} {incr round} {
+    extract_wires $rules 1
+    if {[mend_slew $slew_mend_share $slew_mend_buffer] == 0} {
+      break
+    }
+  }
 }
 if {[info exists port_path_slack]} {
   extract_wires $rules 1

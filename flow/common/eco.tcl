@@ -271,7 +271,7 @@ proc mend_slew {share buffer_cell} {
   set_max_transition $::slew_limit [current_design]
   puts "slew mending: [llength $pins] pins over [expr {round($share * 100)}]% of the limit"
   if {[llength $pins] == 0} {
-    return
+    return 0
   }
   set before [cell_locations]
   global_route -start_incremental
@@ -320,6 +320,7 @@ proc mend_slew {share buffer_cell} {
     }
   }
   route_changes $before $touched
+  return [llength $pins]
 }
 
 # ============================================================================

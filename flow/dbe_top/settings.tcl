@@ -85,7 +85,10 @@ set clock_max_skew     25
 set clock_leaf_span    30
 set setup_margin       20
 set hold_margin        15
-set routed_setup_margin 10
+# The routed stage keeps more in hand than its repair's own extraction needs:
+# sign-off read the worst endpoint of top-final-24 14.4 ps under it (+9.1
+# against -5.3 ps), at the south-east slice's input pins.
+set routed_setup_margin 25
 set routed_hold_margin  8
 
 set cell_padding       1
@@ -118,10 +121,20 @@ set clock_padding_span   15.0
 
 # Nets over this share of the slew limit at SS, after the routed repair, get
 # a stronger driver or a buffer beside it. Sign-off's extraction read the
-# remaining pins of top-final-16 3 to 8% under the router's.
+# remaining pins of top-final-16 3 to 8% under the router's, but read
+# load_slew41131/A of top-final-24 at 323.8 ps, over the limit, where the
+# router had kept it under 90% of it.
 set slew_limit       320.0
-set slew_mend_share  0.9
+set slew_mend_share  0.85
 set slew_mend_buffer BUFx12f_ASAP7_75t_R
+
+# The routes that followed one mending lengthened seven outputs of u_slice6
+# in the south band from about 143 to 158 um, 1 to 107 ps over the limit,
+# after the mending had measured them under its share, so the mending is
+# repeated until a round finds no pin over the share, or for this many
+# rounds. Three rounds mended 17, 19 and 11 pins and left one pin 7.4 ps over
+# the limit.
+set slew_mend_rounds 6
 
 # The buffers of a scan input with more wire than this, in um, take this
 # strength: the south row's inputs run about 600 um, the north row's under

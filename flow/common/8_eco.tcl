@@ -42,14 +42,18 @@ if {[info exists scan_input_length]} {
 }
 # Each mending routes its nets again, and the router may lengthen neighbours
 # on the way, so the wires are extracted and mended again until a round finds
-# no pin over the share.
+# no pin over the share. The scan enable is a constant in both modes, and the
+# timer gives a constant net no slew, while sign-off judges the slew of its
+# tree, so the mending reads the slews with the scan enable free.
 if {[info exists slew_mend_share]} {
+  unset_case_analysis [get_ports scan_en]
   for {set round 1} {$round <= $slew_mend_rounds} {incr round} {
     extract_wires $rules 1
     if {[mend_slew $slew_mend_share $slew_mend_buffer] == 0} {
       break
     }
   }
+  set_case_analysis 0 [get_ports scan_en]
 }
 if {[info exists port_path_slack]} {
   extract_wires $rules 1

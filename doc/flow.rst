@@ -353,8 +353,10 @@ counts the gates. The skew and insertion across both levels are measured by
 the slice, M2 to M7 at the top) and repairs on the global-route estimates
 within an incremental session. ``8_route`` routes in detail and mends the
 markers left. ``8_eco`` repairs on the extraction of the routed layout, with
-margins of 10 ps for setup and 8 ps for hold, and routes again where cells
-change. It repairs slew, capacitance and setup first with the HB delay cells
+margins of 10 ps for setup at the slice and 25 ps at the top, and 8 ps for
+hold, and routes again where cells change. The top keeps the larger margin
+because sign-off read its worst endpoint 14.4 ps under the router's
+extraction on top-final-24. It repairs slew, capacitance and setup first with the HB delay cells
 barred, and then hold alone with them free. In that second call the setup
 repair that the router adds may neither buffer nor size a cell down, so no
 delay cell serves slew, load or setup.
@@ -383,10 +385,16 @@ Scan inputs                 after the repair, every buffer of a scan input with 
                             BUFx12f, because the flow's timer sees no path through a
                             slice's scan input and flat timing put the south row's
                             inputs 112.4 ps past the crossing bound
-Slew mending                last, each net over 90% of the slew limit at SS gets a
+Slew mending                last, each net over 85% of the slew limit at SS gets a
                             stronger driver, or a BUFx12f beside a driver that cannot
                             be sized; the repair had undone each round that buffered
-                            the last such nets, for the setup that the buffers lost
+                            the last such nets, for the setup that the buffers lost.
+                            The routes of a mending can lengthen nets beside it, so
+                            the wires are extracted and mended again until a round
+                            finds no pin over the share, for at most six rounds.
+                            The slews are read with the scan enable free of its case
+                            analysis, because the timer gives a constant net no slew
+                            and sign-off judges the enable's tree
 Port paths                  after slew mending, the cells on the worst path of each
                             output port under 40 ps of setup slack at SS take their SLVT
                             twins, which share outline and pins, unless that leaves hold

@@ -283,4 +283,7 @@ flat timing.
   levels (signoff-slice-20 and signoff-top-20), with setup +2.5 ps at SS and
   hold +6.5 ps at FF at the top, so the top's timing has little margin. In
   release 1.2 the slice passes with the release bars (signoff-slice-23), and
-  the top laid out on it (top-final-24) is not yet signed off.
+  the top laid out on it (top-final-26) is not yet signed off. Its run with
+  the release bars on the layout before (rel-top-25) met setup by 13.6 ps at
+  SS and hold by 10.2 ps at FF, and failed on one pin of the scan enable's
+  tree over the slew limit, which top-final-26 mends.

@@ -101,6 +101,18 @@ top-final-24       top       bac620c         route       0 (+9.1)    0         +
 timing-top-24      top       bac620c         route       -5.3        -5.3      met    --         --    --          Release 1.2
 checks-top-24      top       bac620c         route       --          --        --     --         --    --          Release 1.2
 early-top-24       top       18469f1         placement   --          --        --     --         --    --          Release 1.2
+top-eco-25a        top       83d5447+        route       0 (+21.0)   0         +13.5  --         --    --          Release 1.2
+top-eco-25c        top       83d5447+        route       0 (+22.1)   0         +13.5  --         --    --          Release 1.2
+top-cts-25b        top       83d5447+        clock tree  -0.2        --        --     --         --    --          Release 1.2
+top-eco-25e        top       83d5447+        route       0 (+22.1)   0         +13.5  --         --    --          Release 1.2
+top-final-25       top       5398fda         route       0 (+22.2)   0         +13.5  --         --    8,264       Release 1.2
+slice-final-25     slice     5398fda         route       0 (+36.7)   0         +12.8  --         --    --          Release 1.2
+checks-top-25      top       a40fa7d         route       --          --        --     --         --    --          Release 1.2
+top-trial-25g      top       a40fa7d+        route       0 (+6.4)    0         +4.2   --         --    --          Release 1.2
+rel-top-25         top       a40fa7d         route       0 (+13.6)   0         +10.2  --         --    8,264       Release 1.2
+top-eco-26h        top       5398fda+        route       0 (+22.0)   0         +13.5  --         --    --          Release 1.2
+top-final-26       top       b93b46d         route       0 (+22.0)   0         +13.5  --         --    8,265       Release 1.2
+checks-top-26      top       b93b46d         route       --          --        --     --         --    --          Release 1.2
 =================  ========  ==============  ==========  ==========  ========  =====  =========  ====  ==========  =============================
 
 A WNS of 0 means that no endpoint fails, and the worst slack follows in
@@ -166,5 +178,20 @@ top on top-final-24, stopped before its clocks group ended, and early-top-24
 the early sign-off on its placed DEF.
 checks-slice-23 is ``make signoff-checks-slice`` on slice-final-23, and
 checks-top-24 the top's own checks of ``make signoff`` run one by one on
-top-final-24.
+top-final-24. top-eco-25a, top-eco-25c and top-eco-25e are trials of the
+top's routed stage on the routed database of top-final-24, with the settings
+of section 9 of the run record put in by hand; top-cts-25b a trial of the
+top's clock tree stage, timed at SS on placement estimates; and
+top-trial-25g a whole layout of the top with the scan ports' paths between
+the clocks set false in a copy of the functional constraints. top-final-25
+is the top of the final sources and slice-final-25 the slice built again in
+a folder of its own with the same sources. checks-top-25 is the top's own
+checks run one by one on top-final-25, all but the hand-off and the checks
+that lay out the top afresh. rel-top-25 is ``signoff run --release`` of the
+top on top-final-25, stopped after its electrical check had failed and while
+its DRC windows ran; its other figures here are those of its finished checks.
+top-eco-26h is the trial of the slew mending with the scan enable free on the
+routed database of top-final-25, and top-final-26, built at b93b46d in a
+folder of its own, the top of the final sources. checks-top-26 is the same
+set of own checks as checks-top-25 on top-final-26.
 ci-23 and ci-24 are ``.ci/run`` on clean clones with an empty HOME.

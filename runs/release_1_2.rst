@@ -420,8 +420,13 @@ is ``make gds abstract LEVEL=dbe_top`` at b93b46d, built in a folder of its
 own; its final DEF equals the trial's. Its routed stage ends at +22.0 ps of
 setup and +13.5 ps of hold, with no router marker.
 
-signoff-top-26 is ``signoff run --release`` of the top on top-final-26. It had
-not ended when this record was written. The new mending
+signoff-top-26 is ``signoff run --release`` of the top on top-final-26. It was
+stopped unfinished at the end of the session, 65 minutes in. By then lock,
+rebuilt, size, structure, design, equiv, rtl, bench, coverage, gatesim,
+crossings, placement, mutants, power and LVS had passed and no check had
+failed; grid, macros, parasitics, electrical, slack, corners, IR, DRC,
+clocks, constrained, exceptions, SDC, routing, levels, goals and record had
+given no verdict. The new mending
 loop is in the common routed stage, and the slice does not mend slew: the
 slice built again with it (slice-final-25, in a folder of its own) gives the
 same routed and final DEF, timing views and LEF as slice-final-23, and a GDS
@@ -451,9 +456,10 @@ Three more trials were read and not taken:
 ===========================
 
 * The whole sign-off run of the top with the release bars on top-final-26
-  (signoff-top-26) had not ended when this record was written. rel-top-25,
-  on top-final-25, failed only its electrical check among the checks that
-  finished.
+  (signoff-top-26) was stopped unfinished, so the top of release 1.2 is not
+  signed off, and whether its electrical check now passes is not known from
+  sign-off. rel-top-25, on top-final-25, failed only its electrical check
+  among the checks that finished.
 * ``signoff/pending`` lists the three own checks of the top that miss on
   top-final-26, with their figures: flat timing, the clock tree's budgets
   and the layer RC fit. The rows of the sign-off command's setup and slew

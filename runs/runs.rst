@@ -113,6 +113,7 @@ rel-top-25         top       a40fa7d         route       0 (+13.6)   0         +
 top-eco-26h        top       5398fda+        route       0 (+22.0)   0         +13.5  --         --    --          Release 1.2
 top-final-26       top       b93b46d         route       0 (+22.0)   0         +13.5  --         --    8,265       Release 1.2
 checks-top-26      top       b93b46d         route       --          --        --     --         --    --          Release 1.2
+signoff-top-26     top       b93b46d         route       --          --        --     --         --    --          Release 1.2
 =================  ========  ==============  ==========  ==========  ========  =====  =========  ====  ==========  =============================
 
 A WNS of 0 means that no endpoint fails, and the worst slack follows in
@@ -193,5 +194,8 @@ its DRC windows ran; its other figures here are those of its finished checks.
 top-eco-26h is the trial of the slew mending with the scan enable free on the
 routed database of top-final-25, and top-final-26, built at b93b46d in a
 folder of its own, the top of the final sources. checks-top-26 is the same
-set of own checks as checks-top-25 on top-final-26.
+set of own checks as checks-top-25 on top-final-26. signoff-top-26 is ``signoff run
+--release`` of the top on top-final-26, stopped unfinished after 15 checks
+had passed; an earlier run on the same layout ended when the disk filled and
+is not counted.
 ci-23 and ci-24 are ``.ci/run`` on clean clones with an empty HOME.

@@ -6,7 +6,7 @@ The engine holds downlink packets for idle UEs of a 5G UPF data-processing unit 
 
 The top is laid out as two bands and a west strip. The north row of slices faces a north band of top logic, the south row is mirrored so that its pins face a south band, and a 39.7 um strip on the west edge joins the bands and holds the ingress and egress ports. No signal wire of the top runs over a slice, and M7 over the slices carries power only. With the release 1.2 slice of 223.128 x 184.680 um the die is 967.9 x 484.1 um (468,568 um2).
 
-Release 1.2 mends four defects of the slice RTL and two faults of the flow and CI. Its slice is **signed off** with the release bars (signoff-slice-23, SIGNOFF PASS with 29 checks) and passes every own check. Its top (top-final-26) is **not yet signed off: the first run with the release bars on the new routed stage (rel-top-25, on top-final-25) passed every check that finished but the electrical one, which found one pin of the scan enable's tree 3.4 ps over the slew limit, and the final layout mends that pin; the whole run with the release bars on the final layout (signoff-top-26) had not ended when this was written**. Three of the top's own checks miss: flat timing (-17.9 ps on three scan inputs timed against `apb_pclk` under the crossing bound), the clock tree's budgets (trunks up to 360.4 ps against 350 ps, the latest register at 602.3 ps against 595 ps) and the layer RC fit (15.05% at the 95th percentile against 12%). Release 1.0 (commit bec139d) is the last engine signed off at both levels before it.
+Release 1.2 mends four defects of the slice RTL and two faults of the flow and CI. Its slice is **signed off** with the release bars (signoff-slice-23, SIGNOFF PASS with 29 checks) and passes every own check. Its top (top-final-26) is **not yet signed off: the first run with the release bars on the new routed stage (rel-top-25, on top-final-25) passed every check that finished but the electrical one, which found one pin of the scan enable's tree 3.4 ps over the slew limit, and the final layout mends that pin; the whole run with the release bars on the final layout (signoff-top-26) was stopped unfinished at the end of the session, after 15 checks had passed and none had failed**. Three of the top's own checks miss: flat timing (-17.9 ps on three scan inputs timed against `apb_pclk` under the crossing bound), the clock tree's budgets (trunks up to 360.4 ps against 350 ps, the latest register at 602.3 ps against 595 ps) and the layer RC fit (15.05% at the 95th percentile against 12%). Release 1.0 (commit bec139d) is the last engine signed off at both levels before it.
 
 ## Release 1.2
 
@@ -28,8 +28,8 @@ Each figure below names its run, and the run table (Runs, section 1) gives the c
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, release bars | signoff-slice-23 (commit 7119719) | met |
-| Top sign-off | SIGNOFF PASS | not ended on top-final-26; on top-final-25 (rel-top-25): 23 checks passed, electrical failed on one pin of the scan enable's tree (323.4 ps against 320 ps), the DRC, LVS, IR and routing checks not finished | signoff-top-26 (commit b93b46d) | open |
-| `make signoff` | every level and own check passes | not run whole; its parts ran one by one: both sign-off runs at the slice passed, at the top not ended, the slice's own checks pass, three of the top's miss | signoff-slice-23, checks-slice-23, signoff-top-26, checks-top-26 (commit 7119719, b93b46d) | open |
+| Top sign-off | SIGNOFF PASS | stopped unfinished on top-final-26 after 15 checks passed and none failed; on top-final-25 (rel-top-25): 23 checks passed, electrical failed on one pin of the scan enable's tree (323.4 ps against 320 ps), the DRC, LVS, IR and routing checks not finished | signoff-top-26 (commit b93b46d) | open |
+| `make signoff` | every level and own check passes | not run whole; its parts ran one by one: both sign-off runs at the slice passed, at the top stopped unfinished, the slice's own checks pass, three of the top's miss | signoff-slice-23, checks-slice-23, signoff-top-26, checks-top-26 (commit 7119719, b93b46d) | open |
 | Ingress and egress rate, workload | 1000 beats per 1000 cycles | 1000 / 1000 | signoff-slice-23, bench (commit 7119719) | met |
 | One slice, 16- and 2-beat packets | 1000 in and out | 1000 in and out | signoff-slice-23, bench (commit 7119719) | met |
 | One slice, one-beat packets | ingress 1000 while no operation waits, at least 16 of 17 cycles with operations; egress 1000 for one release of stored packets | ingress 1000 with no operation waiting; one release of stored one-beat packets 1000, of three-beat packets 1000 | signoff-slice-23, bench (commit 7119719) | met |
@@ -77,7 +77,7 @@ Release 1.0 is commit bec139d, signed off at both levels with the release bars b
 Closed: the specification and interface, the protocol models, the RTL of both levels, the testbench with its reference model and four directed tests, the constraints of both levels in both modes, the flow of both levels to GDS, and the slice of release 1.2, signed off with the release bars. `make handoff` builds the engine's LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC and GDS with a manifest, and the hand-off notes give the figures of release 1.0 (Integration Notes). The technology set-up's cell lists are committed and checked against a new set-up, and the flow's notes say how to use it for another block (Flow, section 12).
 
 Open, with its figure and the attempts made:
-- The top of release 1.2 is not yet signed off: the whole run with the release bars on top-final-26 (signoff-top-26) had not ended. On top-final-25, whose routed stage read the scan enable's tree as a constant, the same run (rel-top-25) failed only its electrical check among those that finished (one pin 3.4 ps over the slew limit), and was stopped while its DRC ran.
+- The top of release 1.2 is not yet signed off: the whole run with the release bars on top-final-26 (signoff-top-26) was stopped unfinished at the end of the session. It had passed lock, rebuilt, size, structure, design, equiv, rtl, bench, coverage, gatesim, crossings, placement, mutants, power and LVS, and had not yet given its grid, macros, parasitics, electrical, slack, corners, IR, DRC, clocks, constraints, exceptions, SDC, routing, levels, goals and record verdicts. On top-final-25, whose routed stage read the scan enable's tree as a constant, the same run (rel-top-25) failed only its electrical check among those that finished (one pin 3.4 ps over the slew limit), and was stopped while its DRC ran.
 - Three own checks of the top miss on top-final-26 (checks-top-26), each with a row in `signoff/pending`: flat timing, by 17.9 ps on three scan inputs of `u_slice5` and `u_slice7` timed against `apb_pclk` under the crossing bound; the clock tree, whose trunks run up to 10.4 ps over their 350 ps budget and whose latest register is 7.3 ps over 595 ps; and the committed layer RC table, 15.05% at the 95th percentile against 12%. A trial that sets the scan ports' paths between the clocks false met flat timing by 3.0 ps, but the tree builder then drew trunks of 394.5 to 410.1 ps, and a table fitted again gave 14.96%; neither is taken (run record Release 1.2, section 9).
 - `make signoff` was not run whole on release 1.2; its parts ran one by one on the final layouts. The hand-off set was not built again on top-final-26, so its read-back figures and the Integration Notes' hand-off figures are older (top-final-24 and release 1.0).
 - `runs/signoff.csv` keeps the top's figures of release 1.0; the top's figures of rel-top-25 lie within the record's 2% (setup +13.6 against +2.5 ps and hold +10.2 against +6.5 ps, against a tolerance of 22.2 ps; cell area and wire length of the database within 1.2%), and no run with `--record` was made at the top.

@@ -28,17 +28,18 @@ Each figure below names its run, and the run table (Runs, section 1) gives the c
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, release bars | signoff-slice-23 (commit 7119719) | met |
-| Top sign-off | SIGNOFF PASS | stopped unfinished on top-final-26 after 15 checks passed and none failed; on top-final-25 (rel-top-25): 23 checks passed, electrical failed on one pin of the scan enable's tree (323.4 ps against 320 ps), the DRC, LVS, IR and routing checks not finished | signoff-top-26 (commit b93b46d) | open |
+| Top sign-off | SIGNOFF PASS | stopped unfinished on top-final-26 after 15 checks passed and none failed; on top-final-25 (rel-top-25): 23 checks passed, electrical failed on one pin of the scan enable's tree (323.4 ps against 320 ps), the DRC, LVS, IR and routing checks not finished | signoff-top-26 (commit b93b46d), rel-top-25 (commit a40fa7d) | open |
 | `make signoff` | every level and own check passes | not run whole; its parts ran one by one: both sign-off runs at the slice passed, at the top stopped unfinished, the slice's own checks pass, three of the top's miss | signoff-slice-23, checks-slice-23, signoff-top-26, checks-top-26 (commit 7119719, b93b46d) | open |
 | Ingress and egress rate, workload | 1000 beats per 1000 cycles | 1000 / 1000 | signoff-slice-23, bench (commit 7119719) | met |
 | One slice, 16- and 2-beat packets | 1000 in and out | 1000 in and out | signoff-slice-23, bench (commit 7119719) | met |
 | One slice, one-beat packets | ingress 1000 while no operation waits, at least 16 of 17 cycles with operations; egress 1000 for one release of stored packets | ingress 1000 with no operation waiting; one release of stored one-beat packets 1000, of three-beat packets 1000 | signoff-slice-23, bench (commit 7119719) | met |
 | Bursts moving among sleeping slices (DR-21) | 1000 | 1000, 200 of 200 bursts seen asleep | signoff-slice-23, bench (commit 7119719) | met |
-| Testbench runs on RTL and netlists | all pass | slice 15 of 15, gate level 24 of 24 | signoff-slice-23 (commit 7119719) | met at the slice |
+| Testbench runs on RTL and netlists | all pass | slice 15 of 15, gate level 24 of 24; top 16 of 16, gate level 24 of 24 on top-final-26 | signoff-slice-23 (commit 7119719), signoff-top-26 bench and gatesim (commit b93b46d) | met |
+| Mutants (top) | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | signoff-top-26, mutants (commit b93b46d) | met |
 | Directed tests of the RTL findings | pass | 4 of 4 | checks-slice-23 (commit 7119719) | met |
 | Setup and hold, SS/TT/FF, extracted, both modes (slice) | no violation | setup +36.9 ps, hold +12.3 ps | signoff-slice-23, slack (commit 7119719) | met |
-| Setup and hold at the top (slice views) | no violation | on top-final-25 (rel-top-25, slack): setup +13.6 ps at SS, hold +10.2 ps at FF; the routed stage read +22.0 ps and +13.5 ps on top-final-26 | signoff-top-26, slack (commit b93b46d) | met on top-final-25 |
-| Slew and capacitance (top) | Liberty's limits | on top-final-25 (rel-top-25, electrical): one pin over at SS, `load_slew41131/A` on the scan enable's tree, 323.4 ps against 320 ps; on top-final-26 the router's extraction with the scan enable free finds no pin over 85% of the limit | signoff-top-26, electrical (commit b93b46d) | not met on top-final-25 |
+| Setup and hold at the top (slice views) | no violation | on top-final-25 (rel-top-25, slack): setup +13.6 ps at SS, hold +10.2 ps at FF; the routed stage read +22.0 ps and +13.5 ps on top-final-26 | rel-top-25, slack (commit a40fa7d); routed stage of top-final-26 (commit b93b46d) | met on top-final-25 |
+| Slew and capacitance (top) | Liberty's limits | on top-final-25 (rel-top-25, electrical): one pin over at SS, `load_slew41131/A` on the scan enable's tree, 323.4 ps against 320 ps; on top-final-26 the router's extraction with the scan enable free finds no pin over 85% of the limit | rel-top-25, electrical (commit a40fa7d); routed stage of top-final-26 (commit b93b46d) | not met on top-final-25 |
 | Flat timing across the levels | no violation | setup -17.9 ps at SS in func on 3 endpoints (the worst `scan_in[209]` to `u_slice5`, under the crossing bound), +253.5 ps at FF; hold +33.5 ps (SS), +12.8 ps (FF); no pin over its slew limit | `make check-flat-timing` on top-final-26 (commit b93b46d) | not met |
 | clk_core insertion and skew across the levels | 595 ps, 100 ps | 602.3 ps, 55.1 ps at SS; trunks 350.6 to 360.4 ps against 350 ps | `make check-clock-tree` on top-final-26 (commit b93b46d) | not met |
 | No top signal wire over a slice | none | none | `make check-floorplan-routed` on top-final-26 (commit b93b46d) | met |

@@ -42,12 +42,12 @@ Scan            ``scan_*`` (713)                   north  M5      shift
 ==============  =================================  =====  ======  ========  ==========
 
 The APB group includes ``apb_pclk`` and ``apb_presetn``. Each ready output has
-the budget of its interface. The reset inputs are asynchronous, and the assertion
-of each lowers the outputs of its domain at once (Interface, section 9.1). A
-block that keeps running through a reset of that domain alone sees these
-outputs change at any time in the cycle of the assertion, so it must share
-that reset or take those outputs as asynchronous then. Interface lists every port with
-its width and direction.
+the budget of its interface. The reset inputs are asynchronous, and the
+assertion of each lowers the ready and valid outputs of its domain at once
+(Interface, section 9.1). A block that keeps running through a reset of that
+domain alone sees these outputs change at any time in the cycle of the
+assertion, so it must share that reset or take those outputs as asynchronous
+then. Interface lists every port with its width and direction.
 
 Inside the top, each slice has its signal ports on its north edge on M5,
 ingress and commands in the west half, notifications, status and egress in

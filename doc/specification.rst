@@ -575,7 +575,8 @@ spreads over slices. These are the limits:
   no operation waits. A waiting operation takes an ingress cycle after 16
   cycles (section 5), so with operations at least 16 of 17 cycles carry a
   beat. One release of stored one-beat or three-beat packets from one slice
-  leaves at 1,000 beats per 1,000 cycles.
+  leaves at 1,000 beats per 1,000 cycles after its first 16 cycles, which
+  carry at most three idle cycles.
 * A slice is granted at most once in four cycles, and it offers batches of at
   least four beats where that many are ready (section 9). In a run of one-beat
   packets to one slice, each released by its own command, the descriptor

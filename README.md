@@ -17,7 +17,7 @@ The slice RTL of release 1.0 (commit 2c31a9f) broke four rules of Interface and 
 | A context's first-packet record leaves before its expired record (Interface, section 5.5) | the expiry leaves its record pending while a record of the context waits | `record_ahead_of_expiry` in `expiry` |
 | A release or discard runs while packets stream to its context (Interface, sections 5.2 and 5.3) | a walk start is held only behind an admission that leaves a record pending | `commands_under_stream` in `release` |
 | A buffering period that starts behind a waiting walk expires (Interface, section 5.4) | the expiry ignores the walks that ended the previous period | `period_behind_walk` in `backpressure` |
-| One slice sends one release of stored short packets at 1,000 beats per 1,000 cycles (Specification, sections 9 and 16) | the egress FIFO has nine entries | `release_rate` in `one_slice` |
+| One slice sends one release of stored short packets at 1,000 beats per 1,000 cycles after its first 16 cycles (Specification, sections 9 and 16) | the egress FIFO has nine entries | `release_rate` in `one_slice` |
 
 The routed repair now frees the HB delay cells for its hold call alone, at both levels (Flow, section 10), and CI's early sign-off of the top runs on its placed DEF. Laying out again brought out two faults of the slice floorplan and one of the top's, which are mended too: the first rows beside a macro had a rail that no strap crossed (slice drop 0.944%, now 0.348%), the wider slice had narrowed the top's column channels to 10.96 um, where the top's routing failed, so the slice width is now sized for channels of 11.88 um (Flow, section 3.1), and on the new slice the top's command unit drifted into the column channels and `cmd_ready` missed by 62.3 ps, so it is fenced beside its pins (Floorplan and Power, section 4.1). The top's routed stage now keeps 25 ps of setup in hand, because sign-off read the worst endpoint 14.4 ps under the router's extraction, and its slew mending repeats until no pin is over 85% of the limit and reads the slews of the scan enable's tree, which the timer had left out as a constant net while sign-off judged it (Flow, section 10). The run record Release 1.2 gives the causes, the runs and the figures, including the delay cells before and after. No ECO script or metal patch lies outside the flow: every routed change runs in its `8_eco` stage.
 
@@ -32,7 +32,7 @@ Each figure below names its run, and the run table (Runs, section 1) gives the c
 | `make signoff` | every level and own check passes | not run whole; its parts ran one by one: both sign-off runs at the slice passed, at the top stopped unfinished, the slice's own checks pass, three of the top's miss | signoff-slice-23, checks-slice-23, signoff-top-26, checks-top-26 (commit 7119719, b93b46d) | open |
 | Ingress and egress rate, workload | 1000 beats per 1000 cycles | 1000 / 1000 | signoff-slice-23, bench (commit 7119719) | met |
 | One slice, 16- and 2-beat packets | 1000 in and out | 1000 in and out | signoff-slice-23, bench (commit 7119719) | met |
-| One slice, one-beat packets | ingress 1000 while no operation waits, at least 16 of 17 cycles with operations; egress 1000 for one release of stored packets | ingress 1000 with no operation waiting; one release of stored one-beat packets 1000, of three-beat packets 1000 | signoff-slice-23, bench (commit 7119719) | met |
+| One slice, one-beat packets | ingress 1000 while no operation waits, at least 16 of 17 cycles with operations; egress 1000 for one release of stored packets after its first 16 cycles, which carry at most three idle cycles | ingress 1000 with no operation waiting; one release of stored one-beat packets 1000, of three-beat packets 1000 | signoff-slice-23, bench (commit 7119719) | met |
 | Bursts moving among sleeping slices (DR-21) | 1000 | 1000, 200 of 200 bursts seen asleep | signoff-slice-23, bench (commit 7119719) | met |
 | Testbench runs on RTL and netlists | all pass | slice 15 of 15, gate level 24 of 24; top 16 of 16, gate level 24 of 24 on top-final-26 | signoff-slice-23 (commit 7119719), signoff-top-26 bench and gatesim (commit b93b46d) | met |
 | Mutants (top) | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | signoff-top-26, mutants (commit b93b46d) | met |

@@ -25,12 +25,13 @@ include tools/tools.mk
 # ============================================================================
 # A stage runs again only when the content of its inputs changes. Each output
 # keeps a sha256 of its inputs beside it, and a later stage counts the stamp
-# of the stage before among its inputs.
+# of the stage before among its inputs. File names stay out of the sum, so
+# that a build folder can be moved without running again.
 #
 # $(call stage,NAME,OUTPUT,INPUTS,COMMAND)
 define stage
 	@mkdir -p $(dir $(2))
-	@sum=$$(sha256sum $(sort $(3)) | sha256sum | cut -d' ' -f1); \
+	@sum=$$(sha256sum $(sort $(3)) | cut -d' ' -f1 | sha256sum | cut -d' ' -f1); \
 	if [ -f $(2).sha256 ] && [ -f $(2) ] && [ "$$(cat $(2).sha256)" = "$$sum" ]; then \
 	  echo "$(LEVEL) $(1): inputs unchanged"; \
 	else \

@@ -298,6 +298,7 @@ module dbe_slice_pipeline
   logic                          s2_active;
   logic                          s2_behind_s3;
   logic                          s2_behind_write;
+  logic                          s2_notify_after;
 
   logic                          w_valid;
   descriptor_t                   w_desc;
@@ -326,6 +327,10 @@ module dbe_slice_pipeline
       s2_active       <= lookup_active;
       s2_behind_s3    <= s2_valid & (s2_ctx == s1_ctx);
       s2_behind_write <= s3_valid & (s3_ctx == s1_ctx);
+      // The generator clears a pending bit when S0 takes its notify
+      // operation, and the record is built only in S3. A notify operation of
+      // the same context one stage behind still counts as a waiting record.
+      s2_notify_after <= notify_accept & (notify_ctx == s1_ctx);
     end
   end
 
@@ -394,8 +399,9 @@ module dbe_slice_pipeline
     end
   end
 
-  // An operation on a context with a record waiting, or with one left waiting
-  // by the operation ahead, is held in S3.
+  // An operation on a context with a record waiting, with one left waiting
+  // by the operation ahead, or with the notify operation that builds it one
+  // stage behind, is held in S3.
   always_ff @(posedge clk) begin
     if (s2_valid) begin
       desc           <= forwarded;
@@ -411,7 +417,8 @@ module dbe_slice_pipeline
       s3_page1_valid <= s2_page1_valid;
       s3_page1       <= s2_page1;
       s3_active      <= s2_active;
-      s3_blocked     <= notify_pending | (s2_behind_s3 & s3_valid & ((s3_op == OP_ADMIT && set_first) || s3_op == OP_EXPIRE));
+      s3_blocked     <= notify_pending | s2_notify_after
+                      | (s2_behind_s3 & s3_valid & ((s3_op == OP_ADMIT && set_first) || s3_op == OP_EXPIRE));
       packet_room    <= (LIMIT_PACKETS_BITS+1)'(s2_limits[LIMIT_PACKETS_LSB +: LIMIT_PACKETS_BITS])
                       + (LIMIT_PACKETS_BITS+1)'(sent_packets);
       byte_room      <= (LIMIT_BYTES_BITS+1)'(s2_limits[LIMIT_BYTES_LSB +: LIMIT_BYTES_BITS])

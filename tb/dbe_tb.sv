@@ -630,6 +630,7 @@ module dbe_tb;
       "expiry_under_load": test_expiry_under_load();
       "paired_page_drop":  test_paired_page_drop();
       "paired_page_sweep": test_paired_page_sweep();
+      "expiry_paced":      test_expiry_paced();
       default:             dbe_log::error($sformatf("no test named %s", test));
     endcase
 

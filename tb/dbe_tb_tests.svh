@@ -1367,7 +1367,7 @@
     logic [10:0] skipped;
     longint      start;
 
-    watchdog = dbe_log::cycle + 60000;
+    watchdog = dbe_log::cycle + 70000;
     open_profiles();
     write_profile(7, limits(1023, 65535, 1, 1));
     write_profile(8, limits(1023, 65535, 3, 0));
@@ -1409,6 +1409,9 @@
 
     // First-packet record ahead of an expiry that the record port held
     record_ahead_of_expiry();
+
+    // First-packet records ahead of expiries paced with the generator
+    expiry_paced_with_records();
 
     checkpoint();
   endtask
@@ -1578,6 +1581,76 @@
                      $sformatf("record port opened %0d cycles before the expiry tick: %s has first-packet record at %0d, %s",
                                leads[round], timed[round].describe(), timed[round].record_cycle,
                                $sformatf("expired record at %0d", timed[round].expired_cycle)));
+    end
+  endtask
+
+  // ==========================================================================
+  // First-packet records ahead of expiries paced with the generator
+  // ==========================================================================
+  // With the record port held, one-beat first packets to 16 contexts of one
+  // slice fill the record path and leave the rest pending. First packets with
+  // expiry 1 then arm 64 more contexts for a tick 1.5 periods later, their
+  // first-packet records pending too. The port opens ahead of the tick, so the
+  // generator is still working up through the armed contexts when the scan
+  // starts behind it. Expired records built straight into the FIFO slow the
+  // generator, and the scan catches up until both take one context a cycle
+  // apart. With fewer armed contexts the catch-up seldom comes in time. The
+  // tick is known only to within the TICK_PERIOD access, so the port opens
+  // 40 to 96 cycles ahead of it in turn. Each round releases the 16 contexts
+  // and the armed ones expire, so every round reuses them all.
+  localparam int PACED_SLICE       = 6;
+  localparam int PACED_AHEAD       = 136;
+  localparam int PACED_AHEAD_COUNT = 16;
+  localparam int PACED_ARMED       = 32;
+  localparam int PACED_ARMED_COUNT = 64;
+  localparam int PACED_ROUNDS      = 5;
+
+  task automatic expiry_paced_with_records();
+    int        leads[PACED_ROUNDS] = '{40, 54, 68, 82, 96};
+    longint    period              = env.model.tick_period;
+    longint    origin              = (env.model.tick_start + env.model.tick_finish) / 2;
+    longint    tick;
+    dbe_packet armed[PACED_ROUNDS][PACED_ARMED_COUNT];
+
+    foreach (leads[round]) begin
+      tick = origin + period * ((dbe_log::cycle + 1600 - origin) / period + 1);
+
+      // Record path full
+      env.record_mode = READY_LOW;
+      for (int i = 0; i < PACED_AHEAD_COUNT; i++) begin
+        void'(env.send(context_of(PACED_SLICE, PACED_AHEAD + i), OPEN_NOTIFY, env.generator.range(1, BEAT_BYTES)));
+      end
+
+      // Contexts armed for the tick
+      while (dbe_log::cycle < tick - period - period / 2) begin
+        @(posedge clk_core);
+      end
+      for (int i = 0; i < PACED_ARMED_COUNT; i++) begin
+        armed[round][i] = env.send(context_of(PACED_SLICE, PACED_ARMED + i), 7, env.generator.range(1, BEAT_BYTES));
+      end
+
+      // Port open ahead of the tick
+      while (dbe_log::cycle < tick - leads[round]) begin
+        @(posedge clk_core);
+      end
+      env.record_mode = READY_HIGH;
+
+      // Released only after the scan, as a release start in S0 would take
+      // cycles from the expiries.
+      cycles(400);
+      for (int i = 0; i < PACED_AHEAD_COUNT; i++) begin
+        env.release_context(context_of(PACED_SLICE, PACED_AHEAD + i));
+      end
+      settle();
+    end
+
+    foreach (armed[round]) begin
+      for (int i = 0; i < PACED_ARMED_COUNT; i++) begin
+        dbe_log::check(armed[round][i].record_seen && armed[round][i].expired_cycle > armed[round][i].record_cycle,
+                       $sformatf("record port opened %0d cycles before the expiry tick: %s has first-packet record at %0d, %s",
+                                 leads[round], armed[round][i].describe(), armed[round][i].record_cycle,
+                                 $sformatf("expired record at %0d", armed[round][i].expired_cycle)));
+      end
     end
   endtask
 
@@ -3163,5 +3236,17 @@
       env.release_context(held[j]);
     end
     settle();
+    checkpoint();
+  endtask
+
+  // ==========================================================================
+  // Run expiry_paced
+  // ==========================================================================
+  task automatic test_expiry_paced();
+    watchdog = dbe_log::cycle + 30000;
+    open_profiles();
+    write_profile(7, limits(1023, 65535, 1, 1));
+    write_tick(1024);
+    expiry_paced_with_records();
     checkpoint();
   endtask

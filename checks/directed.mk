@@ -8,7 +8,7 @@ include tools/directed.mk
 
 DIRECTED_DESIGN ?= designs/dbe_top.json
 DIRECTED_DIR    ?= $(BUILD)/checks/directed
-DIRECTED_TESTS  ?= free_bank_drop expiry_under_load paired_page_drop paired_page_sweep
+DIRECTED_TESTS  ?= free_bank_drop expiry_under_load paired_page_drop paired_page_sweep expiry_paced
 
 # ============================================================================
 # File list

@@ -560,29 +560,34 @@ three-beat packet in every 2 needs 180 pages against the 131 free, and with
 the change every drop of such a pattern came with at most 4 pages
 unreserved, so that pattern is left out of the test.
 
-Four cases in the runs guard rules of Interface and Specification that the
-slice broke in release 1.0. Each fails on that RTL (commit 2c31a9f), as the
-run record Release 1.2 shows, and passes on the present RTL. The table gives
-what each case expects.
+Five cases in the runs guard rules of Interface and Specification that the
+slice broke. The first four fail on the RTL of release 1.0 (commit 2c31a9f)
+and ``expiry_paced_with_records`` on that of commit 8e19453, as the run record
+Release 1.2 shows, and all five pass on the present RTL. The table gives what
+each case expects.
 
-==========================  ============  ==============================================
-Case                        Run           Expected, by rule
-==========================  ============  ==============================================
-``release_rate``            one_slice     one release of 360 stored one-beat packets,
-                                          and one of 120 stored three-beat packets,
-                                          leaves at 1,000 beats per 1,000 cycles
-                                          (Specification, sections 9 and 16)
-``commands_under_stream``   release       a release or discard of a context that short
-                                          packets stream to starts while they stream
-                                          (Interface, sections 5.2 and 5.3)
-``record_ahead_of_expiry``  expiry        the first-packet record of a context leaves
-                                          before its expired record (Interface, section
-                                          5.5)
-``period_behind_walk``      backpressure  a buffering period that starts while the walk
-                                          of the last one waits expires at the second
-                                          tick after its first packet (Interface,
-                                          section 5.4)
-==========================  ============  ==============================================
+==============================  ============  ==============================================
+Case                            Run           Expected, by rule
+==============================  ============  ==============================================
+``release_rate``                one_slice     one release of 360 stored one-beat packets,
+                                              and one of 120 stored three-beat packets,
+                                              leaves at 1,000 beats per 1,000 cycles
+                                              (Specification, sections 9 and 16)
+``commands_under_stream``       release       a release or discard of a context that short
+                                              packets stream to starts while they stream
+                                              (Interface, sections 5.2 and 5.3)
+``record_ahead_of_expiry``      expiry        the first-packet record of a context leaves
+                                              before its expired record (Interface, section
+                                              5.5)
+``period_behind_walk``          backpressure  a buffering period that starts while the walk
+                                              of the last one waits expires at the second
+                                              tick after its first packet (Interface,
+                                              section 5.4)
+``expiry_paced_with_records``   expiry        the first-packet record of every context
+                                              leaves before its expired record while the
+                                              expiries and the pending records are taken
+                                              in the same cycles (Interface, section 5.5)
+==============================  ============  ==============================================
 
 ``release_rate`` stores the packets in one context of the run's slice, waits
 50 idle cycles and releases the context. The window starts 30 cycles after the
@@ -612,6 +617,17 @@ only to within the ``TICK_PERIOD`` access, 41 cycles here, so each round puts
 48 first packets ahead of C. The generator takes pending contexts round-robin
 (Specification, section 10), and C is placed just below the C of the round
 before, so that its record is taken last.
+
+``expiry_paced_with_records`` holds the record port while one-beat first
+packets to 16 contexts of slice 6 fill the record path, and then arms 64 more
+contexts of that slice with first packets of expiry 1, a period and a half
+before their tick. The port opens 40, 54, 68, 82 or 96 cycles before the
+tick, one lead in each of five rounds. The generator then works up through
+the armed contexts while the expiry scan starts behind it and catches up,
+until the two take the same context a cycle apart. With eight armed contexts
+the scan seldom catches up in time, which is why the case arms 64. Openings
+35 cycles or less before the tick never showed the fault on 8e19453, so the
+case depends on the leads above.
 
 ``period_behind_walk`` holds egress while each slice releases a context of
 four 16-beat packets, so that the walk of the old period of context C waits

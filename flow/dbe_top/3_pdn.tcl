@@ -45,15 +45,44 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
 # Slice grid
 # ============================================================================
 # The slices carry their supply on M6 straps. Over a slice M7 carries power
-# only, in pairs of both rails every 5.4 um, with one pair astride the
-# slice's vertical centre line. The drop check feeds each slice strap at its
-# middle, and with the core grid's M7 there the strap's own resistance from
-# that node to the nearest M7 crossing gave 1.7% of the supply.
-define_pdn_grid -name slices -macro -cells dbe_slice -voltage_domains CORE -starts_with POWER
-add_pdn_stripe -grid slices -layer M7 -width $m7_width -spacing $slice_m7_spacing \
-  -pitch $slice_m7_pitch -offset $slice_m7_offset
-add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $v6_cut_pitch
-add_pdn_connect -grid slices -layers {M7 M8} -cut_pitch $v7_cut_pitch
+# only, in pairs of both rails every 5.4 um. The drop check feeds each slice
+# strap at its middle, on the slice's vertical centre line, so the strap's own
+# resistance from there to the nearest M7 crossing of its net adds to the
+# drop: 1.145 um of M6 to the nearest VDD strap gave 4.5 mV on u_slice3. The
+# rail whose bump column lies further from a slice's centre line gets the
+# strap on that line, and the other rail the strap beside it.
+set slice_width [expr {double([[[ord::get_db] findMaster dbe_slice] getWidth]) / $dbu}]
+set centre      [expr {$slice_width / 2.0}]
+set pair_step   [expr {$m7_width + $slice_m7_spacing}]
+
+set centred {VDD {} VSS {}}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "dbe_slice"} {
+    continue
+  }
+  set line [expr {[lindex [$inst getLocation] 0] / double($dbu) + $centre}]
+  set reach {}
+  foreach origin [list $vdd_bump_origin $vss_bump_origin] {
+    set column [expr {$origin + $bump_pitch * round(($line - $origin) / $bump_pitch)}]
+    lappend reach [expr {abs($line - $column)}]
+  }
+  dict lappend centred [expr {[lindex $reach 0] >= [lindex $reach 1] ? "VDD" : "VSS"}] [$inst getName]
+}
+
+dict for {net instances} $centred {
+  if {![llength $instances]} {
+    continue
+  }
+  set first  [expr {$net eq "VDD" ? $centre : $centre - $pair_step}]
+  set offset [expr {$first - $slice_m7_pitch * floor($first / $slice_m7_pitch)}]
+  puts "slice grid: $net on the centre line of [join $instances {, }]"
+
+  define_pdn_grid -name slices_$net -macro -instances $instances -voltage_domains CORE -starts_with POWER
+  add_pdn_stripe -grid slices_$net -layer M7 -width $m7_width -spacing $slice_m7_spacing \
+    -pitch $slice_m7_pitch -offset $offset
+  add_pdn_connect -grid slices_$net -layers {M6 M7} -cut_pitch $v6_cut_pitch
+  add_pdn_connect -grid slices_$net -layers {M7 M8} -cut_pitch $v7_cut_pitch
+}
 
 pdngen
 

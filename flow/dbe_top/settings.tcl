@@ -51,7 +51,6 @@ set v7_cut_pitch     0.078
 set v8_cut_pitch     0.114
 set slice_m7_spacing 0.072
 set slice_m7_pitch   5.40
-set slice_m7_offset  2.419
 
 # Bumps of each rail on a square grid, the two grids half a step apart
 set bump_pitch       50.0

@@ -102,7 +102,7 @@ place: scan
 
 cts: place
 	$(call stage,6_cts,$(BUILD)/6_cts.odb,\
-	  $(LAYOUT_FILES) flow/$(LEVEL)/6_cts.tcl $(BUILD)/5_place.odb.sha256,\
+	  $(LAYOUT_FILES) flow/$(LEVEL)/6_cts.tcl $(wildcard flow/$(LEVEL)/trunk.tcl) $(BUILD)/5_place.odb.sha256,\
 	  $(call LAYOUT_CMD,flow/$(LEVEL)/6_cts.tcl,$(BUILD)/6_cts.log) && head -n 5 $(BUILD)/6_cts.timing.rpt)
 
 groute: cts

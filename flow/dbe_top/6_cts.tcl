@@ -56,17 +56,41 @@ detailed_placement
 # ============================================================================
 # Clock tree
 # ============================================================================
-# The slice clock pins are sinks with the insertion delay of the slice's
-# view, so the trunk behind each root gate and the top's own registers are
-# balanced to the registers inside the slices.
-# Leaf clusters are held to a span of their own, because a leaf of the first
-# tree reached 35 egress registers over 81 by 39 um and gave them 135 ps of
-# slew. The trunk to the strip runs about 1,000 um, and with hops of up to
-# 150 um between buffers as large as BUFx24 the latest top register came
-# 614 ps after the port in place of 751 ps.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_tree_buffers \
-  -max_slew $clock_max_slew -max_skew $clock_max_skew -sink_clustering_max_diameter $clock_leaf_span \
-  -distance_between_buffers $clock_buffer_distance
+# The trunk from the port to the slice clock pins and to the taps of the
+# top's registers is built and fixed (trunk.tcl), and the builder builds
+# only below the taps. Leaf clusters are held to a span of their own,
+# because a leaf of the first tree reached 35 egress registers over 81 by
+# 39 um and gave them 135 ps of slew.
+source flow/dbe_top/trunk.tcl
+
+# The nets behind the top's clock gates are built first, deepest first, so
+# that each tap's tree counts the time behind its gates. In one call with
+# the taps, the gated branches went unbalanced and the top's registers
+# spread over 260 ps. Each tap is a call of its own, because in one call
+# with the north tap the south tap's tree came out about 50 ps longer, held
+# back for hold. Each call also sized the trees of the earlier
+# calls like logic, 569 of their buffers to SLVT, so each tree is held once
+# built, through the repair below as well.
+set tree_calls [concat [lreverse [lrange $tree_levels 1 end]] [lmap net [lindex $tree_levels 0] { list $net }]]
+set tree_cells {}
+foreach nets $tree_calls {
+  clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_tree_buffers \
+    -max_slew $clock_max_slew -max_skew $clock_max_skew -sink_clustering_max_diameter $clock_leaf_span \
+    -distance_between_buffers $clock_buffer_distance -clk_nets $nets
+
+  set queue [lmap name $nets { $block findNet $name }]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend tree_cells [$inst getName]
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  set_dont_touch [get_cells $tree_cells]
+}
 
 # ============================================================================
 # Timing repair
@@ -85,6 +109,7 @@ repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [read_list $tech/hold_cells.txt]
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use [read_list $tech/hold_cells.txt]
+unset_dont_touch [get_cells $tree_cells]
 detailed_placement
 check_placement -verbose
 

@@ -83,6 +83,25 @@ set clock_buffer_distance 150
 set clock_max_slew     45
 set clock_max_skew     25
 set clock_leaf_span    30
+
+# Built trunk of clk_core (trunk.tcl). A hop is two island pitches of the
+# channel between the rows, so every branch buffer stands on an island. The
+# delays bring the north, south and channel taps and the slice pins to the
+# latency of the strip's tap, in BUFx2 steps of about 20 ps at SS.
+set trunk_hop            120.0
+set trunk_spine_buffer   BUFx24_ASAP7_75t_L
+set trunk_tap_buffer     BUFx24_ASAP7_75t_L
+set trunk_gate           ICGx4DC_ASAP7_75t_L
+set trunk_branch_buffer  BUFx24_ASAP7_75t_L
+set trunk_pin_buffer     BUFx16f_ASAP7_75t_L
+set trunk_north_delay    [lrepeat 6 BUFx2_ASAP7_75t_L]
+set trunk_south_delay    [lrepeat 5 BUFx2_ASAP7_75t_L]
+set trunk_channel_delay  [lrepeat 10 BUFx2_ASAP7_75t_L]
+set trunk_gate_delay     {BUFx4_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set trunk_layers         M6-M7
+set trunk_rule_width     *2
+set trunk_rule_spacing   *2
+
 set setup_margin       20
 set hold_margin        15
 # The routed stage keeps more in hand than its repair's own extraction needs:

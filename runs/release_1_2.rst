@@ -15,9 +15,10 @@ mended at its cause in commits 62668a9 to ab0c948, and each RTL defect has a
 case in the testbench. Laying both levels out again brought out two more
 faults of the slice floorplan, mended in 6c2c8ca and 1a83e95 (sections 5 and
 6), and the top on the new slice needed a fence for its command unit
-(section 8), and its routed stage two mends of its own (section 9). The
-layouts of the final sources are slice-final-23 and top-final-26. The slice
-is signed off with the release bars; the top's state is given in section 9.
+(section 8), and its routed stage two mends of its own (section 9). A fifth
+slice defect of the record order, left by the first mend, is mended in
+8797550 (section 10). The layouts of the final sources are slice-final-28
+and top-final-28, and their sign-off is given in section 10.
 
 ==============================  ================================================  ========
 Finding                         Cause and mend                                    Commit
@@ -51,6 +52,11 @@ Top's column channels 10.96 um  The wider slice passed a column step. Its width 
                                 is raised to leave channels of 11.5 to 11.9 um.
 ``cmd_ready`` 62.3 ps late      The command unit is fenced in the north band      bac620c 
                                 beside its pins.
+Expired record ahead of the     The generator clears a pending bit when S0        8797550
+first-packet record when the    takes its notify operation, which builds the
+notify operation is one stage   record in S3. An operation with that notify
+behind                          operation one stage behind is now held as if
+                                the bit were set.
 ==============================  ================================================  ========
 
 2. Testbench Cases
@@ -452,41 +458,263 @@ Three more trials were read and not taken:
   ended at +6.4 ps of setup and +4.2 ps of hold. The functional constraints
   are unchanged.
 
-10. Not Done or Not Checked
+10. Record Order Behind a Notify Operation
+==========================================
+
+10.1 Defect and Case
+--------------------
+
+The mend of 62668a9 holds an expiry whose context has a record pending, or
+has one left pending by the admission one stage ahead. The notification
+generator clears a pending bit in the cycle in which S0 takes its notify
+operation, and that operation builds the record only in S3. When the notify
+operation of a context came one cycle after the context's expiry, it stood in
+S1 while the expiry was in S2, so the expiry read the bit clear and built the
+expired record one cycle ahead of the first-packet record. The generator and
+the wheel's expiry picker both take contexts in index order at most every
+other cycle, so once the expiry led by a cycle the two streams interleaved
+context by context. S2 now also registers whether S0 took a notify operation
+of its context, and such an operation is held in S3 as if the bit were set
+(commit 8797550). The walk starts read the same hold.
+
+The case ``expiry_paced_with_records`` in ``expiry`` (commit 425941d) holds
+the record port while 16 first packets of slice 6 fill the record path, arms
+64 more contexts of that slice for one tick, and opens the port 40, 54, 68,
+82 and 96 cycles before the tick in five rounds. On the RTL of 8e19453 every
+round fails on two contexts, with seeds 1, 2 and 5, for example:
+
+.. code-block:: text
+
+   expiry  cycle 39708 ERROR expired record naming packet 8886 (context 446 slice 6 index 55, 21 bytes, 1 beats,
+           KIND_NORMAL) came before the first-packet record of packet 8886 (...)
+   expiry  ERROR record port opened 96 cycles before the expiry tick: packet 9241 (context 726 slice 6 index 90, ...)
+           has first-packet record at 52092, expired record at 52091
+
+On the mended RTL the ``expiry``, ``backpressure`` and ``release`` runs pass
+with the same seeds, and a sweep of the port's opening from 160 cycles before
+to 38 cycles after the tick showed no error. With eight armed contexts, as
+first tried, only one opening in 97 showed the fault, which is why the case
+arms 64. Openings 35 cycles or less before the tick never showed it.
+
+10.2 Layouts and Sign-off
+-------------------------
+
+Both levels were laid out again from the mended RTL at 8797550: the slice
+(slice-final-28) in a build folder of its own, then moved into the build
+folder, which the stage stamps now allow without running again (commit
+57834c7), and the top on it (top-final-28). ``make -j2 signoff THREADS=4
+SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release`` then ran whole at aacbdd3, whose
+layout inputs equal those of 8797550, and found every stage's inputs
+unchanged. Its parts are signoff-slice-28, checks-slice-28, checks-top-28,
+the hand-off and signoff-top-28. The verdict lines are in
+``runs/release_signoff_28.txt``.
+
+==============================  ====================================================
+Figure                          signoff-slice-28
+==============================  ====================================================
+Verdict                         SIGNOFF PASS, 29 checks, release bars
+Setup, hold                     +57.9 ps (SS), +13.3 ps (FF)
+Worst slew                      299.7 ps at SS, no pin over the limit
+Static drop                     0.264% VDD, 0.315% VSS
+DRC, LVS, equivalence           pass
+Bench, gate level               15 of 15, 24 of 24
+Coverage                        99.6% of lines, 99.5% of branches
+Mutants                         26 of 30, 17 of 20 in control logic
+Placed cells, cell area         52,130, 7,627 um2
+Power (workload, TT)            86.4 mW
+Record                          44 of 44 figures within 2% of rec-slice-23
+==============================  ====================================================
+
+Every own check of the slice passed in checks-slice-28: the five directed
+tests, the floorplan targets, 40 of 40 scan chains (longest 254), no control
+output unknown after reset, idle power 0.31% of the load, SLVT 1.7%, the RC
+fit at a median of 1.35% and a 95th percentile of 5.34%, and stage losses of
+102.0, 43.4 and 20.2 ps against 235, 180 and 125 ps. Each failing case was
+refused.
+
+The top's sign-off (signoff-top-28) passed 29 checks and failed two. Setup
+and hold were met at +35.1 ps (SS) and +9.1 ps (FF), the worst slew was
+256.2 ps, DRC, LVS and routing passed, and the mutants were 27 of 30 and 18
+of 20. The drop check failed on both rails (section 10.4). The record check
+failed because ``runs/signoff.csv`` holds the top's figures of release 1.0:
+the new bench figures of release 1.2 are not in it, setup is 32.6 ps better
+than the +2.5 ps recorded against a tolerance of 22.2 ps, and synthesis gives
+22,958 cells against 23,808. The top's routed stage ended at +37.8 ps of
+setup and +10.1 ps of hold in its report, with no router marker. Its slew mending found 24, 18,
+14, 12, 6 and 4 pins over 85% of the limit in its six rounds, and its hold
+call added 7 delay cells. The top's own checks (checks-top-28) gave the
+figures below.
+
+====================================  =========================================================  ======
+Check                                 Figure                                                     State
+====================================  =========================================================  ======
+``check-floorplan``, routed           every target met, no net over a slice                      pass
+``check-scan``                        356 of 356 chains through the slices, longest 274          pass
+``check-reset-x``                     no control output unknown                                  pass
+``check-idle-power``                  2.51% of the load power                                    pass
+``check-flat-timing``                 func SS setup -41.9 ps on 6 ends, ``scan_in[213]`` to      miss
+                                      ``u_slice5`` under the crossing bound; FF +253.8 ps;
+                                      hold +26.5 ps (SS) and +5.4 ps (FF)
+``check-clock-tree``                  661.2 ps insertion against 595 ps and 101.9 ps skew at     miss
+                                      SS; trunks 383.0 to 418.1 ps against 350 ps
+``check-layout-figures``              SLVT 14.1%, channels 11.880 um                             pass
+``check-rc-fit``                      median 0.87%, 95th percentile 13.94% against 12%           miss
+``check-stage-margins``               losses 169.5, 108.8 and 93.2 ps against 235, 180 and 125   pass
+                                      ps
+``check-ir-spread``                   1.183% VDD, 1.069% VSS                                     pass
+``check-handoff``                     SS setup +29.7 ps, FF hold +21.5 ps, no budget miss; LEF   pass
+                                      matches the layout
+====================================  =========================================================  ======
+
+10.3 Clock Tree
+---------------
+
+The tree builder drew a different trunk on the new netlist. The trunk to
+``u_slice4`` now runs from the port west to a BUFx16f at x = 191 um and back
+east to the root gate at x = 251 um, and the east half hangs on a BUFx4. The
+slice pins arrive at 383.0 to 418.1 ps, against 350.6 to 360.4 ps in
+top-final-26. The top's registers follow, since the tree balances them to the
+slice registers: before the routed stage's padding trim they reached
+684.7 ps, and the trim took out 11 buffers and left the latest at 661.2 ps.
+The mean register arrival at SS, from which the port budgets count, is
+631.7 ps against 576.7 ps in release 1.0. The flat scan-input miss grew with
+the ``apb_pclk`` mean arrival from which those inputs are timed. Neither is
+judged by the sign-off command, which times each level on its views and
+passed its clock checks; both are the trunk that the plan builds by script
+and the flow still leaves to the tree builder.
+
+top-trunk-28 is a trial of the built trunk of the plan (Specification,
+section 14.2) at the top's clock tree stage, on the placement of top-final-28
+and placement estimates (commit fe47a39, kept out of the flow and reachable
+from the main line through a merge that takes none of its files). Two
+120 um hops of the spine run down the middle column channel, the eight root
+gates stand on the axis in the channel between the rows, and each gate
+drives three buffers at the same places, the near slices' branches running
+out and back so that every branch has the same wire. Four taps, each behind
+a fixed buffer, carry the top's registers: the strip on a built branch along
+the north band, the north band off that branch, the south band from the
+spine's foot, and the registers of the channel between the rows. The tree
+builder builds below the taps alone, one tap a call, and each tree is held
+once built. The trunk's 70 cells are fixed and its 67 nets carry the
+double-width, double-spacing rule on M6 and M7. At SS with the late derate:
+
+====================================  ====================  ====================
+Figure, clock tree stage              Tree builder          Built trunk
+====================================  ====================  ====================
+Slice clock pins                      401.4 to 410.1 ps     333.4 to 335.6 ps
+Top registers, earliest to latest     642.2 to 663.1 ps     567.8 to 585.9 ps
+Mean top register                     656.5 ps              578.2 ps
+Setup, hold                           +8.8 ps, +15.0 ps     -0.8 ps, +15.0 ps
+Clock buffers                         799                   840, 62 fixed
+====================================  ====================  ====================
+
+With other tree builder settings the slice pins read the same to 0.1 ps,
+while the top's registers moved to 572.9 to 613.5 ps, because the delays in
+front of the taps are set for this netlist. The setup miss is ``cmd_valid``,
+whose command registers arrive about 70 ps before the mean register. The
+trunk was not routed, held through the later stages or timed in shift mode,
+and ``make check-clock-tree`` cannot judge a stage before routing, so the
+trial is not taken into the flow in this release.
+
+10.4 Supply Drop at the Top
+---------------------------
+
+The drop check of signoff-top-28 is the first of a release 1.2 top to finish.
+It read 1.718% on VDD at ``u_slice3`` and 1.614% on VSS at ``u_slice6``
+against 1.4%:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 5826 s
+           fail drop/VDD: 1.718 % (at most 1.4), 12 mV at u_slice3 (856.332, 339.884)
+           fail drop/VSS: 1.6137 % (at most 1.4), 11.3 mV at u_slice6 (621.324, 144.34)
+
+The check feeds each slice strap at its middle node, on the slice's vertical
+centre line (Floorplan and Power, section 5.1). The top's M7 pairs over a
+slice kept the fixed offset of release 1.0, and the slice, 0.864 um wider
+since 1a83e95, moved its centre line 0.432 um off the pair, so the nearest
+VDD crossing stood 1.145 um from the node and the nearest VSS one 0.529 um.
+The segment currents of the check give 3.0 mA on the 1.145 um of M6 from the
+VDD crossing to the node on the north strap of ``u_slice3``, about 4.5 mV at
+the M6 sheet resistance of the check. The drop of the top's own cells is
+at most 6.2 mV, so most of the slices' drop lies between the M7 crossings and
+the nodes. The slice nodes also follow their distance from the bump columns,
+as below.
+
+==========  ============  ===========  ===========  ===========
+Slices      Centre line   VDD column   VDD drop     VSS drop
+                          (VSS) away
+==========  ============  ===========  ===========  ===========
+0 and 4     151.3 um      26.3 (1.3)   12.0, 11.3   6.3, 6.8 mV
+1 and 5     386.3 um      11.3 (13.7)  10.2, 9.4    9.7, 10.1 mV
+2 and 6     621.3 um      3.7 (21.3)   8.4, 7.5     11.0, 11.3 mV
+3 and 7     856.3 um      18.7 (6.3)   12.0, 11.3   6.4, 7.0 mV
+==========  ============  ===========  ===========  ===========
+
+The offset of the slice grid is now computed from the slice width, and each
+slice's grid puts on the centre line the strap of the rail whose bump column
+lies further away, with the other rail's strap 0.616 um beside it: VDD over
+slices 0, 3, 4 and 7, VSS over the others (commit 459339e). A single extra
+strap of the other rail on the far side of the centre line was tried, and the
+grid generator placed none, without a message.
+
+top-final-29 is ``make gds abstract LEVEL=dbe_top`` with this grid, built in
+a folder of its own and moved into the build folder. rec-top-29 is
+``signoff run --record`` on the checks that give the recorded figures, on
+top-final-29. It was stopped at the end of the session after the verdicts
+below and before its routing check ended, so it wrote no figure, and the drop
+figures come from the logs of the check's own solver runs.
+
+==========  ============  ============  ============  ============
+Slices      VDD, top-     VDD, top-     VSS, top-     VSS, top-
+            final-28      final-29      final-28      final-29
+==========  ============  ============  ============  ============
+0 and 4     12.0, 11.3    8.6, 7.7      6.3, 6.8      6.8, 7.3 mV
+1 and 5     10.2, 9.4     8.8, 7.9      9.7, 10.1     8.4, 8.9 mV
+2 and 6     8.4, 7.5      6.7, 5.5      11.0, 11.3    9.7, 10.1 mV
+3 and 7     12.0, 11.3    9.0, 8.0      6.4, 7.0      6.6, 7.1 mV
+Worst       1.718%        1.28%         1.614%        1.44%
+==========  ============  ============  ============  ============
+
+VDD now passes, and VSS is 0.3 mV over its bound on ``u_slice6``, whose
+centre line lies 21.3 um from the nearest VSS bump column. Its strap already
+meets the node, so the rest lies in the top's M8 and M9 between the bump
+and the slice's centre line. The same run failed its slack check by 0.7 ps:
+
+.. code-block:: text
+
+   FAIL  slack        47 of 48 items passed, 2378 s
+           fail setup/func/SS: -0.000717 ns (at least 0), u_ingress.slice_in_data[394]$_DFF_P_/QN
+           to u_slice7/in_data[138]; 1 of 22704 endpoints miss, by 0.000717 ns in all
+
+The routed stage of top-final-29 had ended at +9.2 ps of setup and +4.3 ps of
+hold, against +37.8 ps and +10.1 ps on top-final-28. Its slew mending began
+with 169 pins over 85% of the limit, against 24 on top-final-28, and took all
+six rounds. Power, electrical, parasitics, corners, placement, clocks,
+constraints, exceptions and SDC passed.
+
+11. Not Done or Not Checked
 ===========================
 
-* The whole sign-off run of the top with the release bars on top-final-26
-  (signoff-top-26) was stopped unfinished, so the top of release 1.2 is not
-  signed off, and whether its electrical check now passes is not known from
-  sign-off. rel-top-25, on top-final-25, failed only its electrical check
-  among the checks that finished.
+* The top of release 1.2 is not signed off. signoff-top-28 failed its drop
+  check and its record check. The grid of 459339e was judged on top-final-29
+  by rec-top-29 alone (section 10.4), which was stopped before its end, and
+  no whole run with the release bars has been made on it. VSS reads 1.44%
+  there, and setup misses by 0.7 ps.
+* ``runs/signoff.csv`` still holds the top's figures of release 1.0, so the
+  record check of the top fails until a run with ``--record`` on the final
+  top writes them.
 * ``signoff/pending`` lists the three own checks of the top that miss on
-  top-final-26, with their figures: flat timing, the clock tree's budgets
-  and the layer RC fit. The rows of the sign-off command's setup and slew
-  items and of the stage margins are gone.
-* ``make signoff`` was not run whole. Its parts ran one by one on the layouts
-  of the final sources: rec-slice-23, signoff-slice-23 and checks-slice-23 for
-  the slice, and checks-top-26 and the sign-off runs of section 9 for the
-  top.
-* No run with ``--record`` was made at the top, so ``runs/signoff.csv`` keeps
-  the top's figures of release 1.0. Before the top's run with the release
-  bars, its timing figures were read from rel-top-25 (+13.6 ps and +10.2 ps
-  against +2.5 ps and +6.5 ps, with 22.2 ps allowed) and its cell area and
-  wire length from the database (8,264.5 um2 and 2.970 m against 8,342.5 um2
-  and 2.936 m), all within the record's bounds.
-* The hand-off set was not built again on top-final-26: its read-back was
-  last run on top-final-24, and the Integration Notes give the hand-off
-  figures of release 1.0.
-* The own checks of the top that lay it out again (the failing cases of the
-  placement checks at the top) and the hand-off checks were left out of
-  checks-top-25 and checks-top-26. In checks-top-26 the placement step of
-  ``check-floorplan`` built the top's stages up to placement again in the
-  folder of top-final-26, with the same DEFs, which put their dates after
-  those of the later stages; ``check-layout-figures`` and
-  ``check-stage-margins`` refuse such a folder, so the later stages' files
-  were touched back into order and the two checks run again.
-* A first run with the release bars on top-final-26 ended when the disk
-  filled, after its power check; it is not counted.
+  top-final-28, with their figures: flat timing, the clock tree's budgets and
+  the layer RC fit. The own checks were not run on top-final-29.
+* The trunk that the plan builds by script is a trial at the clock tree stage
+  (top-trunk-28, section 10.3), not routed and not in the flow.
+* The hand-off set was built on top-final-28 and read back there, but the
+  Integration Notes keep the figures of release 1.0, because the top is not
+  signed off. The mean register arrival of top-final-28 at SS is 631.7 ps,
+  55.0 ps after the 576.7 ps from which the neighbours' budgets count.
+* ``make signoff`` ran whole at aacbdd3 and ended with the top's sign-off and
+  three own checks of the top failed.
 * The logs of slice-final-23a and top-final-23a were overwritten in the build
   where they shared files with a copy, so their figures here are those read
   during the runs.

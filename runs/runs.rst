@@ -114,6 +114,16 @@ top-eco-26h        top       5398fda+        route       0 (+22.0)   0         +
 top-final-26       top       b93b46d         route       0 (+22.0)   0         +13.5  --         --    8,265       Release 1.2
 checks-top-26      top       b93b46d         route       --          --        --     --         --    --          Release 1.2
 signoff-top-26     top       b93b46d         route       --          --        --     --         --    --          Release 1.2
+slice-final-28     slice     8797550         route       0 (+50.3)   0         +13.8  --         --    --          Release 1.2
+top-final-28       top       8797550         route       0 (+37.8)   0         +10.1  --         --    --          Release 1.2
+signoff-slice-28   slice     aacbdd3         route       0 (+57.9)   0         +13.3  --         pass  7,627       Release 1.2
+checks-slice-28    slice     aacbdd3         route       --          --        --     --         --    --          Release 1.2
+checks-top-28      top       aacbdd3         route       --          --        --     --         --    --          Release 1.2
+signoff-top-28     top       aacbdd3         route       0 (+35.1)   0         +9.1   --         pass  8,208       Release 1.2
+top-trunk-28       top       fe47a39         clock tree  -0.8        --        +15.0  --         --    --          Release 1.2
+top-final-29       top       459339e         route       0 (+9.2)    0         +4.3   --         --    --          Release 1.2
+rec-top-29         top       459339e         route       -0.7        -0.7      --     --         --    --          Release 1.2
+early-top-29       top       459339e         placement   --          --        --     --         --    --          Release 1.2
 =================  ========  ==============  ==========  ==========  ========  =====  =========  ====  ==========  =============================
 
 A WNS of 0 means that no endpoint fails, and the worst slack follows in
@@ -197,5 +207,14 @@ folder of its own, the top of the final sources. checks-top-26 is the same
 set of own checks as checks-top-25 on top-final-26. signoff-top-26 is ``signoff run
 --release`` of the top on top-final-26, stopped unfinished after 15 checks
 had passed; an earlier run on the same layout ended when the disk filled and
-is not counted.
+is not counted. slice-final-28 and top-final-28 are the layouts of the RTL
+with the paced-expiry mend, the slice built in a folder of its own and then
+moved into the build folder, and signoff-slice-28, checks-slice-28,
+checks-top-28 and signoff-top-28 the parts of ``make -j2 signoff`` with the
+release bars, run whole at aacbdd3 on them. top-trunk-28 is the trial of the
+built trunk at the clock tree stage on the placement of top-final-28, on
+placement estimates. top-final-29 is the top with the slice grid of 459339e,
+rec-top-29 ``signoff run --record`` on the checks that give the recorded
+figures, on top-final-29, stopped before its end, and early-top-29 the early
+sign-off on its placed DEF, with ``make top-ci`` passing on the same placement.
 ci-23 and ci-24 are ``.ci/run`` on clean clones with an empty HOME.

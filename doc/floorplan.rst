@@ -207,9 +207,9 @@ nearest row.
 The slice carries its supply on M6 straps, which are its supply pins. The
 top's grid joins them from above and carries power to the bumps on M8 and M9.
 Rails, M5 and M6 feed the cells of the bands, the strip and the channels. M7
-over a slice carries power only, in pairs of both rails every 5.4 um with one
-pair astride the slice's vertical centre line, and elsewhere the core grid's
-M7 straps. M8 and M9 run over the whole die.
+over a slice carries power only, in pairs of both rails every 5.4 um with the
+strap of one rail on the slice's vertical centre line, and elsewhere the core
+grid's M7 straps. M8 and M9 run over the whole die.
 
 The straps of the top are given below. Pitch is from one strap to the next of
 the same net.
@@ -228,13 +228,15 @@ M9     vertical    1.700        5.40        whole die
 =====  ==========  ===========  ==========  ================================================
 
 The drop check of sign-off feeds each slice strap at its middle node, on the
-slice's vertical centre line. With the core grid's M7 over the slices, the
-slice strap's own resistance from that node to the nearest M7 strap of its net
-(up to 3.6 um) took about 1.7% of the supply on the worst slice of
-signoff-top-8, more than the top's whole share, by an estimate from a network
-rebuilt out of that run's segment currents. The pair on the centre line
-brings the nearest crossing of both rails to 0.308 um, and sign-off reads
-1.37% on VDD and 1.34% on VSS on top-final-16 (signoff-top-16). M8 and M9
+slice's vertical centre line, so the strap's own resistance from that node to
+the nearest M7 crossing of its net adds to the drop. Each slice's grid puts on
+the centre line the strap of the rail whose bump column lies further from that
+line, VDD over the slices of the outer columns and VSS over the inner ones,
+and the other rail's strap 0.616 um beside it. The offset follows the slice
+width. With it sign-off read 1.28% on VDD and 1.44% on VSS on top-final-29
+(rec-top-29), against 1.718% and 1.614% with a fixed offset on top-final-28
+(signoff-top-28), so VSS over the inner columns, whose centre lines lie
+21.3 um from a VSS bump column, is still over the 1.4% bound. M8 and M9
 are 1.7 um wide, the widest that keeps the 1.0 um spacing at this pitch.
 
 Each crossing of an M7 strap with a slice strap of its net gets a V6 array,

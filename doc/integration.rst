@@ -143,8 +143,8 @@ at most 15% of its full-load value. Idle and full-load power are computed from
 the activity of the testbench.
 
 The figures of the release 1.0 run are listed below. The slice of release 1.2
-draws 86.4 mW and drops 0.348% on VDD and 0.247% on VSS (signoff-slice-23).
-Its top was not yet signed off, so the engine's figures are those of release
+draws 86.4 mW and drops 0.264% on VDD and 0.315% on VSS (signoff-slice-28).
+Its top is not yet signed off, so the engine's figures are those of release
 1.0.
 
 ===================================================  ====================  =====================

@@ -114,6 +114,7 @@ top-eco-26h        top       5398fda+        route       0 (+22.0)   0         +
 top-final-26       top       b93b46d         route       0 (+22.0)   0         +13.5  --         --    8,265       Release 1.2
 checks-top-26      top       b93b46d         route       --          --        --     --         --    --          Release 1.2
 signoff-top-26     top       b93b46d         route       --          --        --     --         --    --          Release 1.2
+bench-28           top       8e19453         testbench   --          --        --     --         --    --          Release 1.2
 slice-final-28     slice     8797550         route       0 (+50.3)   0         +13.8  --         --    --          Release 1.2
 top-final-28       top       8797550         route       0 (+37.8)   0         +10.1  --         --    --          Release 1.2
 signoff-slice-28   slice     aacbdd3         route       0 (+57.9)   0         +13.3  --         pass  7,627       Release 1.2
@@ -207,7 +208,10 @@ folder of its own, the top of the final sources. checks-top-26 is the same
 set of own checks as checks-top-25 on top-final-26. signoff-top-26 is ``signoff run
 --release`` of the top on top-final-26, stopped unfinished after 15 checks
 had passed; an earlier run on the same layout ended when the disk filled and
-is not counted. slice-final-28 and top-final-28 are the layouts of the RTL
+is not counted. bench-28 is the paced-expiry case and the expiry, backpressure
+and release runs in the simulator, on the RTL of 8e19453 and with the
+pipeline of 8797550 in its place, with seeds 1, 2 and 5 (section 10.1 of the
+run record). slice-final-28 and top-final-28 are the layouts of the RTL
 with the paced-expiry mend, the slice built in a folder of its own and then
 moved into the build folder, and signoff-slice-28, checks-slice-28,
 checks-top-28 and signoff-top-28 the parts of ``make -j2 signoff`` with the

@@ -84,7 +84,7 @@ Open, with its figure and the attempts made:
 - The top of release 1.2 is not signed off. signoff-top-28, the whole run with the release bars on top-final-28, failed its static drop (1.718% on VDD, 1.614% on VSS) and its record check, and passed the other 29. The drop came from the slice grid's fixed offset, which the wider slice had moved 0.432 um off the slices' centre lines, where the check feeds the slices. The grid of 459339e mends that at its cause; on top-final-29 the drop check's logs read 1.28% on VDD and 1.44% on VSS, still over on VSS at the inner-column slices, whose centre lines lie 21.3 um from a VSS bump column, and setup missed by 0.7 ps at one input pin of `u_slice7`, where the flow's routed stage had read +9.2 ps (rec-top-29, stopped before its end). No whole run with the release bars was made on top-final-29, and `runs/signoff.csv` still holds release 1.0's top figures, so the record check needs a run with `--record` on the final top. The three stand as rows of `signoff/pending`.
 - Three own checks of the top miss on top-final-28 (checks-top-28), each with a row in `signoff/pending`: flat timing, by 41.9 ps on six scan-input endpoints, the worst `scan_in[213]` to `u_slice5`, timed against `apb_pclk` under the crossing bound; the clock tree, whose trunks reach 418.1 ps against 350 ps, whose latest register is at 661.2 ps against 595 ps and whose skew is 101.9 ps against 100 ps; and the layer RC table, 13.94% at the 95th percentile against 12%. The tree builder drew the trunk 57.7 ps later on the mended netlist than on top-final-26, and the mean register arrival at SS moved to 631.7 ps, 55.0 ps after the 576.7 ps from which the neighbours' port budgets count. A trial of the plan's built trunk at the clock tree stage (top-trunk-28, commit fe47a39) put the slice pins at 333.4 to 335.6 ps and the top's registers at 567.8 to 585.9 ps on placement estimates; it is not routed and not in the flow (run record Release 1.2, section 10.3).
 - The own checks were not run on top-final-29, and the Integration Notes keep the figures of release 1.0 until the top is signed off.
-- `engine_instances` in `signoff/pending`: the engine is about 473,000 instances in release 1.0 (8 x 51,508 + 60,755) against the specification's about 232,000; the plan's corrected sizes and the cause are given there.
+- `engine_instances` in `signoff/pending`: the engine is about 474,000 instances in release 1.2 (8 x 52,130 + 57,391 placed, signoff-slice-28 and signoff-top-28, commit aacbdd3) against the specification's about 232,000; the plan's corrected sizes and the cause are given there.
 - `make rc-fit` on the release 1.0 layouts gave a table whose 95th percentile at the top is 16.14%, over the 12% bound, so the table fitted on the first floorplan stays (run record RC Correlation, section 3).
 - The stage losses were not reduced, and the repair targets of the stages do not follow from them (Layout Checks, section 3.3).
 - The slices' scan ports are timed against `apb_pclk` in `func` as well, under the crossing bound, though every slice chain is a `clk_core` chain.

@@ -45,12 +45,17 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
 # Slice grid
 # ============================================================================
 # The slices carry their supply on M6 straps. Over a slice M7 carries power
-# only, in pairs of both rails every 5.4 um. The drop check feeds each slice
+# only, in pairs of both rails every 2.7 um. The drop check feeds each slice
 # strap at its middle, on the slice's vertical centre line, so the strap's own
 # resistance from there to the nearest M7 crossing of its net adds to the
 # drop: 1.145 um of M6 to the nearest VDD strap gave 4.5 mV on u_slice3. The
 # rail whose bump column lies further from a slice's centre line gets the
-# strap on that line, and the other rail the strap beside it.
+# strap on that line, and the other rail the strap beside it. The current of
+# the centre line then spreads along the slice strap to the next M7 crossings
+# of its net, and along M8 to the bump columns: with pairs every 5.4 um and
+# M8 and M9 straps 1.7 um wide, u_slice6 dropped 10.1 mV on VSS, 21.3 um from
+# its bump column; pairs every 2.7 um and straps 1.98 um wide, within the
+# 2 um that the kit allows on M8 and M9, took it to 8.5 mV.
 set slice_width [expr {double([[[ord::get_db] findMaster dbe_slice] getWidth]) / $dbu}]
 set centre      [expr {$slice_width / 2.0}]
 set pair_step   [expr {$m7_width + $slice_m7_spacing}]

@@ -40,17 +40,17 @@ set m6_offset        0.513
 set m7_width         0.544
 set m7_pitch         10.80
 set m7_offset        2.000
-set m8_width         1.700
+set m8_width         1.980
 set m8_pitch         5.40
 set m8_offset        1.000
-set m9_width         1.700
+set m9_width         1.980
 set m9_pitch         5.40
 set m9_offset        1.000
 set v6_cut_pitch     0.078
 set v7_cut_pitch     0.078
 set v8_cut_pitch     0.114
 set slice_m7_spacing 0.072
-set slice_m7_pitch   5.40
+set slice_m7_pitch   2.70
 
 # Bumps of each rail on a square grid, the two grids half a step apart
 set bump_pitch       50.0

@@ -59,6 +59,10 @@ if {[info exists port_path_slack]} {
   extract_wires $rules 1
   speed_output_paths $port_path_slack $routed_hold_margin
 }
+if {[info exists setup_path_slack]} {
+  extract_wires $rules 1
+  speed_setup_paths $setup_path_slack $routed_hold_margin
+}
 
 set markers [mend_markers]
 puts "router markers left: $markers"

@@ -451,24 +451,25 @@ proc speed_cell {cell hold_margin} {
   set swapped 1
   if {$hold ne "" && $hold < $hold_margin} {
     replace_cell $cell $master
-    puts [format "port paths: %s keeps %s, hold %.1f ps as %s" $name $master $hold $twin]
+    puts [format "SLVT: %s keeps %s, hold %.1f ps as %s" $name $master $hold $twin]
     set swapped 0
   } else {
-    puts "port paths: $name $master to $twin"
+    puts "SLVT: $name $master to $twin"
   }
   $inst setDoNotTouch $held
   return $swapped
 }
 
-# Each port's worst path is taken again after its cells change, until the
-# port meets the floor or its worst path has no cell left to try.
-proc speed_output_paths {slack_floor hold_margin} {
+# Each endpoint's worst path is taken again after its cells change, until
+# the endpoint meets the floor or its worst path has no cell left to try. A
+# cell tried for one endpoint is not tried again for another.
+proc speed_endpoint_paths {endpoints slack_floor hold_margin} {
   set tried [dict create]
   set moved 0
-  foreach port [get_ports -filter "direction == output"] {
-    set name [get_full_name $port]
+  foreach endpoint $endpoints {
+    set name [get_full_name $endpoint]
     while {1} {
-      set path [lindex [find_timing_paths -to $port -path_delay max -sort_by_slack] 0]
+      set path [lindex [find_timing_paths -to $endpoint -path_delay max -sort_by_slack] 0]
       if {$path eq ""} {
         break
       }
@@ -476,7 +477,7 @@ proc speed_output_paths {slack_floor hold_margin} {
       if {$slack >= $slack_floor} {
         break
       }
-      puts [format "port paths: %s at %.1f ps" $name $slack]
+      puts [format "endpoint paths: %s at %.1f ps" $name $slack]
       set fresh 0
       foreach point [get_property $path points] {
         set cell [get_cells -quiet -of_objects [get_property $point pin]]
@@ -488,10 +489,34 @@ proc speed_output_paths {slack_floor hold_margin} {
         incr moved [speed_cell $cell $hold_margin]
       }
       if {$fresh == 0} {
-        puts [format "port paths: %s stays at %.1f ps" $name $slack]
+        puts [format "endpoint paths: %s stays at %.1f ps" $name $slack]
         break
       }
     }
   }
+  return $moved
+}
+
+proc speed_output_paths {slack_floor hold_margin} {
+  set moved [speed_endpoint_paths [get_ports -filter "direction == output"] $slack_floor $hold_margin]
   puts "port paths: $moved cells to SLVT"
+}
+
+# ============================================================================
+# Setup endpoints after the mending
+# ============================================================================
+# The slew mending follows the routed repair and costs setup: top-final-29
+# left the repair at +31.4 ps and the stage at +9.2 ps, and sign-off read its
+# worst endpoint, an input pin of u_slice7, at -0.7 ps. Every endpoint under
+# the floor then has the cells of its worst path made SLVT, as above, so that
+# no wire changes.
+proc speed_setup_paths {slack_floor hold_margin} {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max $slack_floor -sort_by_slack] {
+    lappend endpoints [get_property $path endpoint]
+  }
+  puts "setup paths: [llength $endpoints] endpoints under [format %.1f $slack_floor] ps"
+  set moved [speed_endpoint_paths $endpoints $slack_floor $hold_margin]
+  puts "setup paths: $moved cells to SLVT"
 }

@@ -146,3 +146,8 @@ set scan_input_buffer BUFx12f
 # under flat timing on top-final-18, for want of the shared clock path's
 # credit, so the bound holds twice that.
 set port_path_slack 40.0
+
+# Endpoints under this setup slack, in ps at SS, after the mending get SLVT
+# cells on their worst path. Sign-off read top-final-29's worst endpoint
+# 9.9 ps under the stage's own figure (-0.7 against +9.2 ps).
+set setup_path_slack 20.0

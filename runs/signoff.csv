@@ -52,10 +52,16 @@ dbe_top,bench_loaded_after_expiry_start_ns,9988
 dbe_top,bench_one_slice_16_egress_beats_per_kcycle,1000
 dbe_top,bench_one_slice_16_ingress_beats_per_kcycle,1000
 dbe_top,bench_one_slice_1_ingress_beats_per_kcycle,1000
+dbe_top,bench_one_slice_1_release_egress_beats_per_kcycle,1000
 dbe_top,bench_one_slice_2_egress_beats_per_kcycle,1000
 dbe_top,bench_one_slice_2_ingress_beats_per_kcycle,1000
+dbe_top,bench_one_slice_3_release_egress_beats_per_kcycle,1000
 dbe_top,bench_slice_long_end_ns,5753
 dbe_top,bench_slice_long_start_ns,1309
+dbe_top,bench_slice_release_1_end_ns,25426
+dbe_top,bench_slice_release_1_start_ns,25092
+dbe_top,bench_slice_release_3_end_ns,27454
+dbe_top,bench_slice_release_3_start_ns,27121
 dbe_top,bench_slice_short_end_ns,14007
 dbe_top,bench_slice_short_start_ns,9563
 dbe_top,bench_slice_single_end_ns,20867
@@ -65,16 +71,16 @@ dbe_top,bench_wake_bursts_seen_asleep,200
 dbe_top,bench_wake_end_ns,30697
 dbe_top,bench_wake_ingress_beats_per_kcycle,1000
 dbe_top,bench_wake_start_ns,25365
-dbe_top,cell_area_um2,8342.54
-dbe_top,core_area_um2,461875
-dbe_top,die_area_um2,461875
+dbe_top,cell_area_um2,7995.32
+dbe_top,core_area_um2,468568
+dbe_top,die_area_um2,468568
 dbe_top,excepted_endpoints,8760
 dbe_top,exceptions,18
-dbe_top,hold_slack_ns,0.006453
+dbe_top,hold_slack_ns,0.010996
 dbe_top,max_delays_ns,11.111
 dbe_top,period_ns,1.111
-dbe_top,power_mw,706.831
-dbe_top,setup_slack_ns,0.002474
-dbe_top,synth_cells,23808
+dbe_top,power_mw,708.804
+dbe_top,setup_slack_ns,0.00076
+dbe_top,synth_cells,22958
 dbe_top,timed_endpoints,46980
-dbe_top,wire_length_um,2.93607e+06
+dbe_top,wire_length_um,2.93937e+06

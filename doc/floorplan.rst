@@ -207,7 +207,7 @@ nearest row.
 The slice carries its supply on M6 straps, which are its supply pins. The
 top's grid joins them from above and carries power to the bumps on M8 and M9.
 Rails, M5 and M6 feed the cells of the bands, the strip and the channels. M7
-over a slice carries power only, in pairs of both rails every 5.4 um with the
+over a slice carries power only, in pairs of both rails every 2.7 um with the
 strap of one rail on the slice's vertical centre line, and elsewhere the core
 grid's M7 straps. M8 and M9 run over the whole die.
 
@@ -222,9 +222,9 @@ M2     rails       0.018        0.54        under every row
 M5     vertical    0.120        5.40        bands, strip and channels
 M6     horizontal  0.288        5.40        bands, strip and channels
 M7     vertical    0.544        10.80       bands, strip and channels
-M7     vertical    0.544        5.40        over each slice, both rails 0.072 um apart
-M8     horizontal  1.700        5.40        whole die
-M9     vertical    1.700        5.40        whole die
+M7     vertical    0.544        2.70        over each slice, both rails 0.072 um apart
+M8     horizontal  1.980        5.40        whole die
+M9     vertical    1.980        5.40        whole die
 =====  ==========  ===========  ==========  ================================================
 
 The drop check of sign-off feeds each slice strap at its middle node, on the
@@ -233,11 +233,13 @@ the nearest M7 crossing of its net adds to the drop. Each slice's grid puts on
 the centre line the strap of the rail whose bump column lies further from that
 line, VDD over the slices of the outer columns and VSS over the inner ones,
 and the other rail's strap 0.616 um beside it. The offset follows the slice
-width. With it sign-off read 1.28% on VDD and 1.44% on VSS on top-final-29
-(rec-top-29), against 1.718% and 1.614% with a fixed offset on top-final-28
-(signoff-top-28), so VSS over the inner columns, whose centre lines lie
-21.3 um from a VSS bump column, is still over the 1.4% bound. M8 and M9
-are 1.7 um wide, the widest that keeps the 1.0 um spacing at this pitch.
+width. From the centre line the current spreads along the slice strap to the
+next M7 crossings of its net and along M8 to the bump columns, which lie up
+to 21.3 um away for VSS over the inner columns. The pairs of M7 straps
+therefore stand every 2.7 um, and M8 and M9 are 1.98 um wide, just under the
+kit's 2 um limit on those layers. Sign-off read 1.08% on VDD and 1.21% on
+VSS with this grid on top-final-30 (signoff-top-30), against 1.28% and 1.44%
+with pairs every 5.4 um and 1.7 um straps on top-final-29 (rec-top-29).
 
 Each crossing of an M7 strap with a slice strap of its net gets a V6 array,
 and each M7 and M8 crossing a V7 array. The via arrays above M6 are given a
@@ -249,10 +251,10 @@ break the spacing rules of those cut layers.
 
 The top is fed from the bump array of the tile. Each rail has a bump on a 50 um
 grid with 16 um pads, the VDD bumps at (25 + 50i, 25 + 50j) um and the VSS
-bumps at (50 + 50i, 50 + 50j) um. The die holds 171 bumps of each rail. The
-power grid script reads the M9 straps back from the layout and writes each
-bump as feed points every 2 um along every strap of its net under the pad,
-3,672 points for VDD and 3,600 for VSS. The list goes to sign-off as
+bumps at (50 + 50i, 50 + 50j) um. The die holds 190 VDD bumps and 171 VSS
+bumps. The power grid script reads the M9 straps back from the layout and
+writes each bump as feed points every 2 um along every strap of its net that
+lies wholly under the pad, 4,080 points for VDD and 3,528 for VSS. The list goes to sign-off as
 ``power.sources`` in ``signoff/dbe_top.power.toml``, a copy of
 ``build/dbe_top/power_sources.toml``, and the script stops if a bump has no
 strap under it.

@@ -364,11 +364,12 @@ Its slack agrees with the sign-off's within 1 ps at the slice, where a plain
 extraction in a later session reads hold about 20 ps worse, so the ECO's
 figures are the ones reported.
 
-At the top, ``8_eco`` runs five more steps around that repair
+At the top, ``8_eco`` runs six more steps around that repair
 (``flow/common/eco.tcl``), each set in ``flow/dbe_top/settings.tcl`` and each
 from a report of top-final-16 (run record Routed Changes and Release Run).
 They are listed below in the order in which they run. The port paths step
-comes from the hand-off read-back of top-final-18.
+comes from the hand-off read-back of top-final-18, and the setup paths step
+from the sign-off of top-final-29.
 
 ==========================  ============================================================
 Step                        What it does, and why
@@ -401,6 +402,11 @@ Port paths                  after slew mending, the cells on the worst path of e
                             under the routed margin; the engine's timing view reads a
                             port about 20 ps under flat timing (Integration Notes,
                             section 9.1), and ``cmd_ready`` missed its budget there
+Setup paths                 last, the cells on the worst path of every endpoint under
+                            20 ps of setup slack at SS take their SLVT twins in the
+                            same way; the slew mending had taken top-final-29 from
+                            +31.4 ps after the repair to +9.2 ps, and sign-off read
+                            -0.7 ps at one input pin of ``u_slice7``
 ==========================  ============================================================
 
 Each step legalizes only the cells that it changed and those that give way

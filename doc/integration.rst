@@ -65,22 +65,23 @@ on the array's axis in the channel between the rows, and branches along that
 channel reach the clock pin on the back edge of every slice. The clock pin
 drives the tree's BUFx24 root, 11.5 fF with its wire at SS. The targets at
 the hierarchy, met at SS with the late derate, are listed below with the
-figures of the routed engine (top-final-20, ``make check-clock-tree``); the
+figures of the routed engine (top-final-30, ``make check-clock-tree``); the
 split of the 595 ps is the specification's as revised for the floorplan of
 two bands (Specification, section 14.2).
 
 =============================================  ==========  ==========  ==========  ==========
 Quantity                                       Target      SS          TT          FF
 =============================================  ==========  ==========  ==========  ==========
-Insertion delay, port to latest register       595 ps      592.4 ps    466.2 ps    393.8 ps
-Trunk, port to slice clock pins                350 ps      346.0 ps    271.0 ps    231.5 ps
-Slice tree, clock pin to latest register       240 ps      236.3 ps
-Skew across the hierarchy                      100 ps      52.5 ps     44.7 ps     40.0 ps
+Insertion delay, port to latest register       595 ps      586.4 ps    454.5 ps    378.3 ps
+Trunk, port to slice clock pins                350 ps      344.2 ps    267.1 ps    223.3 ps
+Slice tree, clock pin to latest register       240 ps      240.8 ps
+Skew across the hierarchy                      100 ps      36.4 ps     33.4 ps     35.2 ps
 =============================================  ==========  ==========  ==========  ==========
 
-The latest registers at SS are top registers, up to 10.2 ps after the latest
-slice register (582.2 ps); the earliest, also a top register, is 539.9 ps
-after the port. A root gate closes
+The latest register at SS is a top register, 2.4 ps after the latest slice
+register (584.0 ps); the earliest, also a top register, is 550.0 ps after
+the port. The slice tree of ``u_slice0`` takes 240.8 ps from its clock pin,
+0.8 ps over the split, while the insertion as a whole is met. A root gate closes
 after its slice has been idle for at least 16 cycles and opens on the first
 beat at the ingress port or command for the slice, so that the gate is open
 before the beat reaches the slice. The gates are held open during reset and
@@ -142,28 +143,25 @@ clock trees and registers of the slices stop. The standard-cell power is then
 at most 15% of its full-load value. Idle and full-load power are computed from
 the activity of the testbench.
 
-The figures of the release 1.0 run are listed below. The slice of release 1.2
-draws 86.4 mW and drops 0.264% on VDD and 0.315% on VSS (signoff-slice-28).
-Its top is not yet signed off, so the engine's figures are those of release
-1.0.
+The figures of release 1.2 are listed below.
 
 ===================================================  ====================  =====================
 Quantity                                             Figure                Run
 ===================================================  ====================  =====================
-Power of the engine on the bench's workload, TT      706.8 mW              signoff-top-20
-Power of one slice on its workload, TT               86.0 mW               signoff-slice-20
-Idle standard-cell power against full load, slice    0.44%                 make check-idle-power
-Idle standard-cell power against full load, top      3.06%                 make check-idle-power
-Static drop inside a slice (limit 0.6%)              0.54% VDD, 0.31% VSS  signoff-slice-20
-Static drop, bumps to slice pins (limit 1.4%)        1.37% VDD, 1.34% VSS  signoff-top-20
-Same, slice current spread along its straps          1.07% VDD, 0.97% VSS  make check-ir-spread
+Power of the engine on the bench's workload, TT      708.8 mW              signoff-top-30
+Power of one slice on its workload, TT               86.4 mW               signoff-slice-30
+Idle standard-cell power against full load, slice    0.31%                 checks-slice-30
+Idle standard-cell power against full load, top      2.49%                 checks-top-30
+Static drop inside a slice (limit 0.6%)              0.26% VDD, 0.32% VSS  signoff-slice-30
+Static drop, bumps to slice pins (limit 1.4%)        1.08% VDD, 1.21% VSS  signoff-top-30
+Same, slice current spread along its straps          1.26% VDD, 1.03% VSS  checks-top-30
 ===================================================  ====================  =====================
 
 8. Routing Over and Around the Engine
 =====================================
 
 The engine's LEF blocks M1 to M7 over its whole outline, so the chip routes
-no signal over the engine. M8 and M9 carry the engine's supply straps, 1.7 um
+no signal over the engine. M8 and M9 carry the engine's supply straps, 1.98 um
 wide, and are free between them for the chip's own supply mesh, which must
 join the engine's straps where they cross. The engine's pins lie on its
 west and north edges only (section 2), so the south and east edges take no
@@ -213,12 +211,12 @@ for the layout of the hand-off.
 ==========  ==========  =================  =================
 Clock       Corner      Early arrival      Late arrival
 ==========  ==========  =================  =================
-clk_core    SS          492.8 ps           576.7 ps
-clk_core    TT          384.0 ps           446.4 ps
-clk_core    FF          322.8 ps           372.3 ps
-apb_pclk    SS          301.9 ps           346.8 ps
-apb_pclk    TT          245.0 ps           281.8 ps
-apb_pclk    FF          211.7 ps           243.2 ps
+clk_core    SS          491.7 ps           571.6 ps
+clk_core    TT          377.9 ps           437.7 ps
+clk_core    FF          313.1 ps           362.0 ps
+apb_pclk    SS          327.2 ps           375.0 ps
+apb_pclk    TT          256.3 ps           293.8 ps
+apb_pclk    FF          216.0 ps           247.4 ps
 ==========  ==========  =================  =================
 
 9.1 Read-back Check
@@ -236,7 +234,7 @@ budgets.
 A port passes when its setup and hold slack on the view are not negative,
 and when the view reads the port at most 5 ps better than flat timing and at
 most 5 ps plus the reference register's late less early arrival worse
-(88.9 ps for ``clk_core`` at SS). The view cannot know how much of the clock
+(79.9 ps for ``clk_core`` at SS). The view cannot know how much of the clock
 tree a port's register shares with the reference register, so it forgoes
 the reconvergence credit that flat timing gives for that shared path, which
 is at most that spread. The 5 ps covers the clock port's driver, which sees
@@ -245,21 +243,28 @@ edge by up to 4 ps. ``make check-handoff-fails`` scales the early
 clock-to-output arc of ``egr_valid`` in a copy of the SS view by 1.2, and
 the check must refuse that view.
 
-The results for the hand-off set of the release 1.0 run are given below. The
-hand-off of release 1.2 waits for its top.
+The results for the hand-off set of release 1.2, on top-final-30
+(checks-top-30), are given below.
 
-======  ==============  =============  ===============  ==============
-Corner  Worst setup     Worst hold     View less flat   Budget misses
-======  ==============  =============  ===============  ==============
-SS      9.6 ps          47.1 ps        -48.7 to 3.0 ps  0
-TT      128.5 ps        31.8 ps        -40.8 to 2.9 ps  0
-FF      188.4 ps        17.4 ps        -34.6 to 2.3 ps  0
-======  ==============  =============  ===============  ==============
+======  ==============  =============  ================  ==============
+Corner  Worst setup     Worst hold     View less flat    Budget misses
+======  ==============  =============  ================  ==============
+SS      29.2 ps         67.4 ps        -53.5 to 4.5 ps   0
+TT      148.9 ps        37.0 ps        -41.9 to 3.4 ps   0
+FF      215.6 ps        19.5 ps        -34.4 to 2.6 ps   0
+======  ==============  =============  ================  ==============
 
-The LEF matched the layout in all 1,542 signal pins and in its 89 M8 and 178
-M9 strap pins of each supply. The worst port on the SS view is the input
-``ing_meta[11]``. ``cmd_ready``, whose register shares much of its clock path
-with the reference register, reads 24.6 ps on the view against 39.0 ps flat.
+The check fails at SS: the view reads the setup of ``apb_prdata[15]``
+53.52 ps and that of ``apb_prdata[3]`` 53.30 ps under flat timing, against
+the 52.85 ps that it allows for ``apb_pclk`` (47.85 ps of spread and 5 ps).
+The view is the pessimistic side there, and both ports meet their budgets by
+more than 5.7 ns on it. The LEF matched the layout in all 1,542 signal pins
+and in its strap pins, 90 on M8 and 179 on M9 for VDD and 89 and 179 for
+VSS. The worst port on the SS view is ``cmd_ready``, whose register shares
+much of its clock path with the reference register; it reads 29.2 ps on the
+view against 40.8 ps flat. The mean register arrival of ``clk_core`` at SS,
+from which the port budgets count, is 571.6 ps, 5.1 ps before the 576.7 ps
+of release 1.0.
 The routed stage gives the cells on such a port's path their SLVT twins
 (Flow, section 10), because the view reads a port up to about 20 ps under
 flat timing.
@@ -279,11 +284,7 @@ flat timing.
 * The SRAM macros have typical-only timing and power models. SRAM timing
   carries a 10% derate, and the macro power, IR-drop and idle-power figures
   that rest on these models are estimates.
-* Release 1.0 passes the sign-off command with the release bars at both
-  levels (signoff-slice-20 and signoff-top-20), with setup +2.5 ps at SS and
-  hold +6.5 ps at FF at the top, so the top's timing has little margin. In
-  release 1.2 the slice passes with the release bars (signoff-slice-23), and
-  the top laid out on it (top-final-26) is not yet signed off. Its run with
-  the release bars on the layout before (rel-top-25) met setup by 13.6 ps at
-  SS and hold by 10.2 ps at FF, and failed on one pin of the scan enable's
-  tree over the slew limit, which top-final-26 mends.
+* Release 1.2 passes the sign-off command with the release bars at both
+  levels (signoff-slice-30 and signoff-top-30), with setup +0.76 ps at SS and
+  hold +11.0 ps at FF at the top, so the top's timing has little margin. Its
+  worst setup path is the output budget of ``scan_out[281]``.

@@ -125,6 +125,15 @@ top-trunk-28       top       fe47a39         clock tree  -0.8        --        +
 top-final-29       top       459339e         route       0 (+9.2)    0         +4.3   --         --    --          Release 1.2
 rec-top-29         top       459339e         route       -0.7        -0.7      --     --         --    --          Release 1.2
 early-top-29       top       459339e         placement   --          --        --     --         --    --          Release 1.2
+grid-trials-30     top       459339e+        grid        --          --        --     --         --    --          Release 1.2
+slice-final-30     slice     5a8266e         route       0 (+50.3)   0         +13.8  --         --    --          Release 1.2
+top-final-30       top       5a8266e         route       0 (+21.5)   0         +11.6  --         --    --          Release 1.2
+signoff-slice-30   slice     5a8266e         route       0 (+57.9)   0         +13.3  --         pass  7,627       Release 1.2
+rec-top-30         top       5a8266e         route       0 (+0.8)    0         +11.0  --         --    7,995       Release 1.2
+early-top-30       top       5a8266e         placement   --          --        --     --         --    --          Release 1.2
+checks-slice-30    slice     5a8266e         route       --          --        --     --         --    --          Release 1.2
+checks-top-30      top       5a8266e         route       --          --        --     --         --    --          Release 1.2
+signoff-top-30     top       b7500fa         route       0 (+0.8)    0         +11.0  --         pass  7,995       Release 1.2
 =================  ========  ==============  ==========  ==========  ========  =====  =========  ====  ==========  =============================
 
 A WNS of 0 means that no endpoint fails, and the worst slack follows in
@@ -221,4 +230,15 @@ placement estimates. top-final-29 is the top with the slice grid of 459339e,
 rec-top-29 ``signoff run --record`` on the checks that give the recorded
 figures, on top-final-29, stopped before its end, and early-top-29 the early
 sign-off on its placed DEF, with ``make top-ci`` passing on the same placement.
+grid-trials-30 are solves of candidate grids of the top, each from the grid
+stage on the floorplan of top-final-29, by the stock solver in a scratch
+script outside the repository, with the slices fed at the middle of their
+straps. slice-final-30 and top-final-30 are ``make gds abstract`` of both
+levels at 5a8266e, each in a folder of its own and then moved into the build
+folder; the slice equals slice-final-28 but for its GDS's time stamps.
+signoff-slice-30 and signoff-top-30 are ``signoff run --release`` on them,
+rec-top-30 ``signoff run --record`` on the checks that give the recorded
+figures, early-top-30 the early run on the top's placed DEF, and
+checks-slice-30 and checks-top-30 the own checks of ``make signoff`` with the
+hand-off, run one by one.
 ci-23 and ci-24 are ``.ci/run`` on clean clones with an empty HOME.

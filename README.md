@@ -6,7 +6,7 @@ The engine holds downlink packets for idle UEs of a 5G UPF data-processing unit 
 
 The top is laid out as two bands and a west strip. The north row of slices faces a north band of top logic, the south row is mirrored so that its pins face a south band, and a 39.7 um strip on the west edge joins the bands and holds the ingress and egress ports. No signal wire of the top runs over a slice, and M7 over the slices carries power only. With the release 1.2 slice of 223.128 x 184.680 um the die is 967.9 x 484.1 um (468,568 um2).
 
-Release 1.2 mends five defects of the slice RTL and two faults of the flow and CI. Both levels are **signed off** with the release bars: the slice by signoff-slice-30 and the top by signoff-top-30 (SIGNOFF PASS, 29 checks each), with setup +0.76 ps at SS and hold +11.0 ps at FF at the top, and a static drop of 1.08% on VDD and 1.21% on VSS from the bumps to the slice pins. Every own check of the slice passes. Three own checks of the top miss and are listed in `signoff/pending`: flat timing (-29.2 ps on four scan inputs timed against `apb_pclk` under the crossing bound), the layer RC fit (17.70% at the 95th percentile against 12%) and the hand-off read-back at SS, where the engine's view reads `apb_prdata[15]` 0.67 ps further under flat timing than the check allows. The figures come from the layouts of commit 5a8266e (slice-final-30, top-final-30).
+Release 1.2 mends five defects of the slice RTL and two faults of the flow and CI. Both levels are **signed off** with the release bars: the slice by signoff-slice-30 (SIGNOFF PASS, 29 checks) and the top by signoff-top-30 (SIGNOFF PASS, 31 checks), with setup +0.76 ps at SS and hold +11.0 ps at FF at the top, and a static drop of 1.08% on VDD and 1.21% on VSS from the bumps to the slice pins. Every own check of the slice passes. Three own checks of the top miss and are listed in `signoff/pending`: flat timing (-29.2 ps on four scan inputs timed against `apb_pclk` under the crossing bound), the layer RC fit (17.70% at the 95th percentile against 12%) and the hand-off read-back at SS, where the engine's view reads `apb_prdata[15]` 0.67 ps further under flat timing than the check allows. The figures come from the layouts of commit 5a8266e (slice-final-30, top-final-30).
 
 ## Release 1.2
 

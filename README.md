@@ -30,7 +30,7 @@ Each figure below names its run, and the run table (Runs, section 1) gives the c
 |---|---|---|---|---|
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, release bars | signoff-slice-30 (commit 5a8266e) | met |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, release bars, the record's 45 figures within bounds | signoff-top-30 (commit b7500fa) | met |
-| `make signoff` | every level and own check passes | its parts run one by one: both sign-off runs pass, every slice check passes, three checks of the top miss (below) | signoff-slice-30, signoff-top-30, checks-slice-30, checks-top-30 | not met |
+| `make signoff` | every level and own check passes | its parts run one by one: both sign-off runs pass, every slice check passes, three checks of the top miss (below) | signoff-slice-30, checks-slice-30, checks-top-30 (commit 5a8266e), signoff-top-30 (commit b7500fa) | not met |
 | Ingress and egress rate, workload | 1000 beats per 1000 cycles | 1000 / 1000 | signoff-top-30 (commit b7500fa), bench | met |
 | One slice, 16- and 2-beat packets | 1000 in and out | 1000 in and out | signoff-top-30 (commit b7500fa), bench | met |
 | One slice, one-beat packets | ingress 1000 while no operation waits, at least 16 of 17 cycles with operations; egress 1000 for one release of stored packets after its first 16 cycles, which carry at most three idle cycles | ingress 1000 with no operation waiting; one release of stored one-beat packets 1000, of three-beat packets 1000 | signoff-top-30 (commit b7500fa), bench | met |
@@ -66,7 +66,7 @@ Each figure below names its run, and the run table (Runs, section 1) gives the c
 | Equivalence, placed netlist to RTL (slice) | proved | proved | signoff-slice-30 (commit 5a8266e), equiv | met |
 | Coverage (slice) | 90% of lines and branches | 99.6% / 99.5% | signoff-slice-30 (commit 5a8266e) | met |
 | Mutants (slice) | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | signoff-slice-30 (commit 5a8266e) | met |
-| Delay cells kept for hold | HB cells for hold repair alone | the routed stage's hold call adds 7 in the top and none in the slice (release 1.0: 25 at the top, with slew, load and setup); top-final-30 holds 6,688 delay cells | slice-final-28, top-final-28 (commit 8797550), top-final-30 | met |
+| Delay cells kept for hold | HB cells for hold repair alone | the routed stage's hold call adds 7 in the top and none in the slice (release 1.0: 25 at the top, with slew, load and setup); top-final-30 holds 6,688 delay cells | slice-final-28, top-final-28 (commit 8797550), top-final-30 (commit 5a8266e) | met |
 | Stage margins at the top | no miss over 10 ps after extraction, margin covers the loss | losses 203.4 / 126.3 / 97.0 ps against 235 / 180 / 125 ps | `make check-stage-margins` on top-final-30 in checks-top-30 (commit 5a8266e) | met |
 | Static IR drop, slice current spread along its straps | 1.4% from the bumps to the slice pins | 1.256% VDD, 1.034% VSS; a grid of three times the resistance refused | `make check-ir-spread` on top-final-30 in checks-top-30 (commit 5a8266e) | met |
 | Hand-off views read back | every port within budget on the engine's Liberty, view within its bounds of flat timing | no budget miss; worst setup +29.2 ps at SS, hold +19.5 ps at FF; at SS `apb_prdata[15]` reads 53.52 ps under flat timing against the 52.85 ps allowed; LEF matches the layout | `make check-handoff` on top-final-30 in checks-top-30 (commit 5a8266e) | not met |

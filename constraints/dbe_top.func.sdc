@@ -84,18 +84,37 @@ set_output_delay {*}$apb -min 0    $apb_outputs
 # ============================================================================
 # Scan ports
 # ============================================================================
-# A chain holds the flops of one clock, and which top chain serves apb_pclk is
-# settled at stitching, so every scan port is timed against both clocks. The
-# tester holds these ports in functional mode, so they get a nominal 100 ps
-# outside and the rest of the cycle is left to the wires across the top.
-set_input_delay  {*}$core -max 100 [get_ports scan_in*]
-set_input_delay  {*}$core -min 0   [get_ports scan_in*]
-set_input_delay  {*}$apb  -max 100 -add_delay [get_ports scan_in*]
-set_input_delay  {*}$apb  -min 0   -add_delay [get_ports scan_in*]
-set_output_delay {*}$core -max 100 [get_ports scan_out*]
-set_output_delay {*}$core -min 0   [get_ports scan_out*]
-set_output_delay {*}$apb  -max 100 -add_delay [get_ports scan_out*]
-set_output_delay {*}$apb  -min 0   -add_delay [get_ports scan_out*]
+# Each scan port is timed against the clock of the chain that it serves.
+# Every slice chain holds flops of clk_core. The top's chains are stitched
+# by location, which gives the two westmost, on port bits 320 and 321, to the
+# flops of apb_pclk and the other 34 to those of clk_core; the placement
+# stage fails if its plan gives apb_pclk other bits. The engine has 356
+# chains: 40 in each of the eight slices and 36 in the top.
+# The tester holds these ports in functional mode, so they get a nominal
+# 100 ps outside and the rest of the cycle is left to the wires across the
+# top.
+set apb_scan_bits {320 321}
+set core_scan_in   {}
+set core_scan_out  {}
+set apb_scan_in    {}
+set apb_scan_out   {}
+for {set bit 0} {$bit < 356} {incr bit} {
+  if {$bit in $apb_scan_bits} {
+    lappend apb_scan_in  "scan_in\[$bit\]"
+    lappend apb_scan_out "scan_out\[$bit\]"
+  } else {
+    lappend core_scan_in  "scan_in\[$bit\]"
+    lappend core_scan_out "scan_out\[$bit\]"
+  }
+}
+set_input_delay  {*}$core -max 100 [get_ports $core_scan_in]
+set_input_delay  {*}$core -min 0   [get_ports $core_scan_in]
+set_output_delay {*}$core -max 100 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0   [get_ports $core_scan_out]
+set_input_delay  {*}$apb  -max 100 [get_ports $apb_scan_in]
+set_input_delay  {*}$apb  -min 0   [get_ports $apb_scan_in]
+set_output_delay {*}$apb  -max 100 [get_ports $apb_scan_out]
+set_output_delay {*}$apb  -min 0   [get_ports $apb_scan_out]
 
 # ============================================================================
 # Asynchronous resets

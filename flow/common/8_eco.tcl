@@ -37,9 +37,6 @@ set_dont_use [read_list $tech/hold_cells.txt]
 if {$hold_scan_enable_tree} {
   unset_dont_touch $enable_tree
 }
-if {[info exists scan_input_length]} {
-  speed_scan_inputs $scan_input_length $scan_input_buffer
-}
 # Each mending routes its nets again, and the router may lengthen neighbours
 # on the way, so the wires are extracted and mended again until a round finds
 # no pin over the share. The scan enable is a constant in both modes, and the

@@ -483,6 +483,28 @@ for {set i 0} {$i < [llength $order]} {incr i} {
   incr left_flops -$count
 }
 
+# The constraints time each scan port against the clock of its chain, and
+# name the port bits of the apb_pclk chains. The plan must give apb_pclk
+# exactly those bits.
+set apb_bits {}
+foreach {domain first share} $plan {
+  if {$domain eq "apb_pclk"} {
+    set apb_bits [lsort -integer [lrange $chain_bits $first [expr {$first + $share - 1}]]]
+  }
+}
+foreach mode {func shift} {
+  set channel [open [sdc_file $mode]]
+  set text [read $channel]
+  close $channel
+  if {![regexp {\nset apb_scan_bits \{([0-9 ]*)\}} $text -> named]} {
+    fail "[sdc_file $mode] does not name the apb_pclk scan bits (apb_scan_bits)"
+  }
+  if {[lsort -integer $named] ne $apb_bits} {
+    fail "the apb_pclk chains are on port bits {$apb_bits}, and [sdc_file $mode] times bits {$named} against apb_pclk"
+  }
+}
+puts "scan ports of apb_pclk: bits $apb_bits, as the constraints name them"
+
 set report [open $build/5_place.chains w]
 puts $report [format "%-6s %-10s %6s  %s" port domain flops "first / last"]
 foreach {domain first share} $plan {

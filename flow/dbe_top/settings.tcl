@@ -135,12 +135,6 @@ set slew_mend_buffer BUFx12f_ASAP7_75t_R
 # the limit.
 set slew_mend_rounds 6
 
-# The buffers of a scan input with more wire than this, in um, take this
-# strength: the south row's inputs run about 600 um, the north row's under
-# 300 um.
-set scan_input_length 400.0
-set scan_input_buffer BUFx12f
-
 # Output ports under this slack, in ps at SS after the routed repair, get
 # SLVT cells on their worst path. The engine's view read cmd_ready 19.9 ps
 # under flat timing on top-final-18, for want of the shared clock path's

@@ -59,6 +59,8 @@ if {[info exists port_path_slack]} {
 if {[info exists setup_path_slack]} {
   extract_wires $rules 1
   speed_setup_paths $setup_path_slack $routed_hold_margin
+  extract_wires $rules 1
+  size_setup_paths $setup_path_slack
 }
 
 set markers [mend_markers]

@@ -449,3 +449,49 @@ proc speed_setup_paths {slack_floor hold_margin} {
   set moved [speed_endpoint_paths $endpoints $slack_floor $hold_margin]
   puts "setup paths: $moved cells to SLVT"
 }
+
+# ============================================================================
+# Repeater sizes on the worst paths
+# ============================================================================
+# The routed repair weighs each step of sizing against the area that it
+# costs, and may leave a long path of weak repeaters. On top-final-31 the
+# repeaters from u_slice3/out_beats[6] to the egress stage, BUFx2 and BUFx3
+# every 75 um along 900 um of the north band and the strip, missed setup by
+# 62.4 ps after every SLVT twin had been taken. Every BUFx2 and BUFx3 on the
+# worst path of an endpoint still under the floor becomes a BUFx4f of its own
+# threshold, and the cells that move are routed again.
+proc size_setup_paths {slack_floor} {
+  set block [ord::get_db_block]
+  set before [cell_locations]
+  set changes [dict create]
+  set ends 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max $slack_floor -sort_by_slack] {
+    incr ends
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell eq ""} {
+        continue
+      }
+      set inst [$block findInst [get_full_name $cell]]
+      if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+        continue
+      }
+      if {[regexp {^BUFx[23]_(ASAP7_75t_\S+)$} [[$inst getMaster] getName] -> flavor] &&
+          [get_lib_cells -quiet */BUFx4f_$flavor] ne ""} {
+        dict set changes [$inst getName] BUFx4f_$flavor
+      }
+    }
+  }
+  puts "path repeaters: [dict size $changes] on the paths of $ends endpoints under [format %.1f $slack_floor] ps to BUFx4f"
+  if {[dict size $changes] == 0} {
+    return
+  }
+  global_route -start_incremental
+  set touched [dict create]
+  dict for {name cell} $changes {
+    replace_cell $name $cell
+    dict set touched $name 1
+  }
+  route_changes $before $touched
+}

@@ -13,21 +13,22 @@ flat timing by more than the tolerance.
 import pathlib
 import sys
 
-# The view may read a port up to this much better than flat timing. The
-# clock port's driver sees the view's pin capacitance, not the routed net,
-# which moved the clock edge by up to 4 ps.
+# The view may read a port up to this much better than flat timing, beyond
+# the shift of its clock port's driver below.
 OPTIMISM_PS = 5.0
 
 
 def load(path):
-    clocks, ports = {}, {}
+    clocks, drivers, ports = {}, {}, {}
     for line in path.read_text().splitlines():
         fields = line.split()
         if fields and fields[0] == "clock":
             clocks[fields[1]] = (float(fields[2]), float(fields[3]))
+        elif fields and fields[0] == "driver":
+            drivers[fields[1]] = float(fields[2])
         elif fields and fields[0] == "port":
             ports[fields[1]] = (fields[2], fields[3], fields[4])
-    return clocks, ports
+    return clocks, drivers, ports
 
 
 def clock_of(port):
@@ -35,20 +36,32 @@ def clock_of(port):
 
 
 def compare(results, corner):
-    flat_clocks, flat = load(results / f"flat_{corner}.ports")
-    _, liberty = load(results / f"liberty_{corner}.ports")
+    flat_clocks, flat_drivers, flat = load(results / f"flat_{corner}.ports")
+    _, view_drivers, liberty = load(results / f"liberty_{corner}.ports")
     failures = []
     if not flat or set(flat) != set(liberty):
         failures.append(f"port lists differ: {len(flat)} flat, {len(liberty)} on the view")
 
-    # The view cannot give the credit for the clock path that a port's
-    # register shares with the budget's reference register, so it may read
-    # worse by up to that register's late less early arrival.
+    # The clock port's driver sees the routed net in flat timing and the
+    # view's lumped pin capacitance on the view, so the view's launch edge
+    # moves by the difference of the two drivers' delays, measured in each
+    # session. The view cannot give the credit for the clock path that a
+    # port's register shares with the budget's reference register either, so
+    # it may read worse by up to that register's late less early arrival.
+    shifts = {}
+    for clock in flat_clocks:
+        if clock not in flat_drivers or clock not in view_drivers:
+            failures.append(f"no driver arrival of {clock}")
+            shifts[clock] = 0.0
+        else:
+            shifts[clock] = view_drivers[clock] - flat_drivers[clock]
     worst = {"setup": None, "hold": None}
     misses, spread = [], []
     for port in sorted(set(flat) & set(liberty)):
         early, late = flat_clocks[clock_of(port)]
-        pessimism = late - early + OPTIMISM_PS
+        shift = shifts[clock_of(port)]
+        pessimism = late - early + max(shift, 0.0) + OPTIMISM_PS
+        optimism = max(-shift, 0.0) + OPTIMISM_PS
         for index, check in ((1, "setup"), (2, "hold")):
             ours, theirs = liberty[port][index], flat[port][index]
             if (ours == "-") != (theirs == "-"):
@@ -63,7 +76,7 @@ def compare(results, corner):
                 misses.append(f"{port} {check} {ours:.2f} ps")
             difference = ours - theirs
             spread.append(difference)
-            if difference > OPTIMISM_PS or difference < -pessimism:
+            if difference > optimism or difference < -pessimism:
                 failures.append(f"{port} {check}: {ours:.2f} ps on the view, {theirs:.2f} ps flat")
 
     if misses:
@@ -76,6 +89,7 @@ def compare(results, corner):
     else:
         row += f"  {'-':>8}  {'-':>8}"
     row += f"  {len(misses):>6}  {'FAIL' if failures else 'PASS'}"
+    row += "".join(f"  {clock} driver {shift:+.2f}" for clock, shift in sorted(shifts.items()))
     return row, failures
 
 

@@ -21,6 +21,7 @@ foreach clock {clk_core apb_pclk} {
     fail "no $clock arrival at [get_full_name $pin]:\n$text"
   }
   puts $results [format "clock %-16s %9.2f %9.2f %s" $clock $early $late [get_full_name $pin]]
+  puts $results [format "driver %-15s %9.2f" $clock [driver_delay $clock]]
 }
 
 set count [write_port_slacks $results]

@@ -145,6 +145,7 @@ foreach port [interface_ports] {
 set results [open $out.ports w]
 dict for {clock times} $arrivals {
   puts $results [format "clock %-16s %9.2f %9.2f" $clock {*}$times]
+  puts $results [format "driver %-15s %9.2f" $clock [driver_delay $clock]]
 }
 set count [write_port_slacks $results]
 close $results

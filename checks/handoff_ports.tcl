@@ -38,3 +38,19 @@ proc write_port_slacks {channel} {
   }
   return $count
 }
+
+# Delay of the driving cell at the clock's port, on the launch side of the
+# worst path from the clock to an output port. The driver sees the routed
+# net in flat timing and the view's lumped pin capacitance on the view, so
+# the two sessions differ by this much on every path that the clock
+# launches.
+proc driver_delay {clock} {
+  with_output_to_variable text {
+    report_checks -from [get_clocks $clock] -to [all_outputs] -path_delay max -format full_clock_expanded -digits 3
+  }
+  set pattern [string map [list CLOCK $clock] {\n\s*(-?[0-9.]+)\s+-?[0-9.]+ \^ CLOCK \(in\)}]
+  if {![regexp $pattern $text -> delay]} {
+    fail "no driver delay at the port $clock:\n$text"
+  }
+  return $delay
+}

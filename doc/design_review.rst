@@ -405,8 +405,10 @@ Run names are those of the run table (Runs, section 1).
        longest of 274. ``make check-floorplan-routed`` finds no south-row scan
        wire outside its column. Scan port timing in both modes at SS passes in
        signoff-top-16 on the slice's views. Flat timing missed by up to
-       112.4 ps in func mode on top-final-16. With the scan inputs' buffers
-       made BUFx12f by the ECO stage, it passes with +7.6 ps on top-final-18.
+       112.4 ps in func mode on top-final-16, because every scan port was
+       timed against both clocks and so held to the crossing bound. Each
+       scan port is now timed against its chain's clock alone, and flat
+       timing of top-final-32 finds no scan path under 0 ps.
    * - DR-20
      - The clock pin and root gates are on the array's axis, with a bay of
        rows beside the slice clock pin and tree hops of up to 150 um with

@@ -365,11 +365,12 @@ extraction in a later session reads hold about 20 ps worse, so the ECO's
 figures are the ones reported.
 
 At the top, ``8_eco`` runs six more steps around that repair
-(``flow/common/eco.tcl``), each set in ``flow/dbe_top/settings.tcl`` and each
-from a report of top-final-16 (run record Routed Changes and Release Run).
-They are listed below in the order in which they run. The port paths step
-comes from the hand-off read-back of top-final-18, and the setup paths step
-from the sign-off of top-final-29.
+(``flow/common/eco.tcl``), each set in ``flow/dbe_top/settings.tcl``.
+They are listed below in the order in which they run. The first three come
+from reports of top-final-16 (run record Routed Changes and Release Run),
+the port paths step from the hand-off read-back of top-final-18, the setup
+paths step from the sign-off of top-final-29, and the path repeaters step,
+which runs with it, from the routed stage of top-final-31.
 
 ==========================  ============================================================
 Step                        What it does, and why
@@ -381,11 +382,6 @@ Clock padding out           before the repair, a buffer of a chain of single clo
                             that arrives after 585 ps at SS, where every register below
                             it stays after 530 ps; the tree builder had padded the
                             top's registers to 17.7 ps past the latest slice register
-Scan inputs                 after the repair, every buffer of a scan input with more
-                            than 400 um of wire, its port buffer among them, becomes
-                            BUFx12f, because the flow's timer sees no path through a
-                            slice's scan input and flat timing put the south row's
-                            inputs 112.4 ps past the crossing bound
 Slew mending                last, each net over 85% of the slew limit at SS gets a
                             stronger driver, or a BUFx12f beside a driver that cannot
                             be sized; the repair had undone each round that buffered
@@ -402,11 +398,18 @@ Port paths                  after slew mending, the cells on the worst path of e
                             under the routed margin; the engine's timing view reads a
                             port about 20 ps under flat timing (Integration Notes,
                             section 9.1), and ``cmd_ready`` missed its budget there
-Setup paths                 last, the cells on the worst path of every endpoint under
+Setup paths                 the cells on the worst path of every endpoint under
                             20 ps of setup slack at SS take their SLVT twins in the
                             same way; the slew mending had taken top-final-29 from
                             +31.4 ps after the repair to +9.2 ps, and sign-off read
                             -0.7 ps at one input pin of ``u_slice7``
+Path repeaters              last, every BUFx2 and BUFx3 on the worst path of an
+                            endpoint still under 20 ps becomes a BUFx4f of its own
+                            threshold; the routed repair weighs each sizing step
+                            against its area and had left the repeaters from
+                            ``u_slice3/out_beats[6]`` to the egress stage, BUFx2 and
+                            BUFx3 every 75 um along 900 um, 62.4 ps short on
+                            top-final-31
 ==========================  ============================================================
 
 Each step legalizes only the cells that it changed and those that give way

@@ -65,23 +65,28 @@ on the array's axis in the channel between the rows, and branches along that
 channel reach the clock pin on the back edge of every slice. The clock pin
 drives the tree's BUFx24 root, 11.5 fF with its wire at SS. The targets at
 the hierarchy, met at SS with the late derate, are listed below with the
-figures of the routed engine (top-final-30, ``make check-clock-tree``); the
+figures of the routed engine (top-final-32, ``make check-clock-tree``); the
 split of the 595 ps is the specification's as revised for the floorplan of
-two bands (Specification, section 14.2).
+two bands (Specification, section 14.2). On top-final-32 the insertion and
+the trunk miss their targets at SS.
 
 =============================================  ==========  ==========  ==========  ==========
 Quantity                                       Target      SS          TT          FF
 =============================================  ==========  ==========  ==========  ==========
-Insertion delay, port to latest register       595 ps      586.4 ps    454.5 ps    378.3 ps
-Trunk, port to slice clock pins                350 ps      344.2 ps    267.1 ps    223.3 ps
-Slice tree, clock pin to latest register       240 ps      240.8 ps
-Skew across the hierarchy                      100 ps      36.4 ps     33.4 ps     35.2 ps
+Insertion delay, port to latest register       595 ps      664.1 ps    517.4 ps    433.6 ps
+Trunk, port to slice clock pins                350 ps      407.9 ps    325.9 ps    278.7 ps
+Slice tree, clock pin to latest register       240 ps      242.0 ps
+Skew across the hierarchy                      100 ps      58.2 ps     57.1 ps     56.8 ps
 =============================================  ==========  ==========  ==========  ==========
 
-The latest register at SS is a top register, 2.4 ps after the latest slice
-register (584.0 ps); the earliest, also a top register, is 550.0 ps after
-the port. The slice tree of ``u_slice0`` takes 240.8 ps from its clock pin,
-0.8 ps over the split, while the insertion as a whole is met. A root gate closes
+The tree builder draws the trunk, and it came out at 382.1 to 407.9 ps to
+the slice pins at SS, against 344.2 ps on top-final-30: it changes with the
+netlist. The top's registers are balanced to the slice registers and arrive
+at 614.5 to 664.1 ps, the latest 14.2 ps after the latest slice register
+(649.9 ps); the earliest sink is a macro of ``u_slice3`` at 605.9 ps. The
+slice trees take 242.0 ps from their clock pins, 2 ps over the split. The
+port budgets count from the mean register arrival, so the chip sees them at
+the clock pin as given in section 9. A root gate closes
 after its slice has been idle for at least 16 cycles and opens on the first
 beat at the ingress port or command for the slice, so that the gate is open
 before the beat reaches the slice. The gates are held open during reset and
@@ -125,8 +130,9 @@ must be held high. ``scan_en`` must be low in functional operation.
 neither times it, and it drives a buffer tree of 518 cells to every scan
 flop and clock gate. It should change only with both clocks stopped, or at
 least one shift period (10 ns) before the next clock edge. In ``func`` the
-scan ports are timed with a nominal 100 ps outside the engine, against
-``clk_core`` and, through the crossing bound, against ``apb_pclk``.
+scan ports are timed with a nominal 100 ps outside the engine, each against
+the clock of its chain: bits 320 and 321 against ``apb_pclk`` and every other
+bit against ``clk_core``.
 
 6. Power
 ========
@@ -206,17 +212,17 @@ propagated, because the insertion delay is given by the clock tree arcs of
 the view. The port budgets count from the mean clock arrival at the
 engine's registers. Against the clock pin they are therefore the budget plus
 the arrival of the reference register, which is given below at each corner
-for the layout of the hand-off.
+for the layout of the hand-off (top-final-32).
 
 ==========  ==========  =================  =================
 Clock       Corner      Early arrival      Late arrival
 ==========  ==========  =================  =================
-clk_core    SS          491.7 ps           571.6 ps
-clk_core    TT          377.9 ps           437.7 ps
-clk_core    FF          313.1 ps           362.0 ps
-apb_pclk    SS          327.2 ps           375.0 ps
-apb_pclk    TT          256.3 ps           293.8 ps
-apb_pclk    FF          216.0 ps           247.4 ps
+clk_core    SS          545.9 ps           631.5 ps
+clk_core    TT          421.5 ps           486.8 ps
+clk_core    FF          350.8 ps           405.3 ps
+apb_pclk    SS          319.6 ps           366.1 ps
+apb_pclk    TT          252.6 ps           288.4 ps
+apb_pclk    FF          213.1 ps           243.9 ps
 ==========  ==========  =================  =================
 
 9.1 Read-back Check
@@ -233,38 +239,41 @@ budgets.
 
 A port passes when its setup and hold slack on the view are not negative,
 and when the view reads the port at most 5 ps better than flat timing and at
-most 5 ps plus the reference register's late less early arrival worse
-(79.9 ps for ``clk_core`` at SS). The view cannot know how much of the clock
-tree a port's register shares with the reference register, so it forgoes
-the reconvergence credit that flat timing gives for that shared path, which
-is at most that spread. The 5 ps covers the clock port's driver, which sees
-the view's pin capacitance rather than the routed net and moved the clock
-edge by up to 4 ps. ``make check-handoff-fails`` scales the early
-clock-to-output arc of ``egr_valid`` in a copy of the SS view by 1.2, and
-the check must refuse that view.
+most 5 ps plus the reference register's late less early arrival worse. The
+view cannot know how much of the clock tree a port's register shares with
+the reference register, so it forgoes the reconvergence credit that flat
+timing gives for that shared path, which is at most that spread. The clock
+port's driving cell sees the routed net in flat timing and the view's
+lumped pin capacitance on the view, so each session also writes the
+driver's delay at every clock port, and the bound on the side where the
+view reads later moves by the difference. On the hand-off set of
+top-final-30 at SS that driver took 9.23 ps in flat timing and 14.40 ps on
+the view at ``apb_pclk``, and 9.09 and 13.03 ps at ``clk_core``.
+``make check-handoff-fails`` scales the early clock-to-output arc of
+``egr_valid`` in a copy of the SS view by 1.2, and the check must refuse
+that view.
 
-The results for the hand-off set of release 1.2, on top-final-30
-(checks-top-30), are given below.
+The results for the hand-off set of release 1.2, on top-final-32
+(checks-top-32), are given below.
 
 ======  ==============  =============  ================  ==============
 Corner  Worst setup     Worst hold     View less flat    Budget misses
 ======  ==============  =============  ================  ==============
-SS      29.2 ps         67.4 ps        -53.5 to 4.5 ps   0
-TT      148.9 ps        37.0 ps        -41.9 to 3.4 ps   0
-FF      215.6 ps        19.5 ps        -34.4 to 2.6 ps   0
+SS      -35.5 ps        48.1 ps        -49.2 to 2.2 ps   1
+TT      73.3 ps         24.6 ps        -38.8 to 2.1 ps   0
+FF      134.8 ps        11.9 ps        -32.8 to 1.7 ps   0
 ======  ==============  =============  ================  ==============
 
-The check fails at SS: the view reads the setup of ``apb_prdata[15]``
-53.52 ps and that of ``apb_prdata[3]`` 53.30 ps under flat timing, against
-the 52.85 ps that it allows for ``apb_pclk`` (47.85 ps of spread and 5 ps).
-The view is the pessimistic side there, and both ports meet their budgets by
-more than 5.7 ns on it. The LEF matched the layout in all 1,542 signal pins
-and in its strap pins, 90 on M8 and 179 on M9 for VDD and 89 and 179 for
-VSS. The worst port on the SS view is ``cmd_ready``, whose register shares
-much of its clock path with the reference register; it reads 29.2 ps on the
-view against 40.8 ps flat. The mean register arrival of ``clk_core`` at SS,
-from which the port budgets count, is 571.6 ps, 5.1 ps before the 576.7 ps
-of release 1.0.
+The check fails at SS: ``cmd_ready`` misses its budget on the view by
+35.46 ps, and by 22.80 ps in flat timing. Its register,
+``u_reset.init_done``, is clocked at 644.6 ps, late in the long tree of
+section 3, while the budget counts from the mean register at 631.45 ps and
+the view forgoes the shared clock path's credit. Every port's view stays
+within its bounds of flat timing at every corner. The LEF matched the layout
+in all 1,542 signal pins and in its strap pins, 90 on M8 and 179 on M9 for
+VDD and 89 and 179 for VSS. The mean register arrival of ``clk_core`` at SS,
+from which the port budgets count, is 631.45 ps, against 571.6 ps on
+top-final-30 and 576.7 ps in release 1.0.
 The routed stage gives the cells on such a port's path their SLVT twins
 (Flow, section 10), because the view reads a port up to about 20 ps under
 flat timing.
@@ -284,7 +293,8 @@ flat timing.
 * The SRAM macros have typical-only timing and power models. SRAM timing
   carries a 10% derate, and the macro power, IR-drop and idle-power figures
   that rest on these models are estimates.
-* Release 1.2 passes the sign-off command with the release bars at both
-  levels (signoff-slice-30 and signoff-top-30), with setup +0.76 ps at SS and
-  hold +11.0 ps at FF at the top, so the top's timing has little margin. Its
-  worst setup path is the output budget of ``scan_out[281]``.
+* The top's timing has little margin: sign-off read setup +5.9 ps at SS and
+  hold +10.1 ps at FF on top-final-32 (rec-top-32), and ``cmd_ready`` misses
+  its budget by 35.46 ps on the engine's SS view (section 9.1).
+* The clock tree of top-final-32 misses its insertion and trunk targets
+  (section 3).

@@ -561,7 +561,12 @@ the slice (``SLICE_SCAN_CHAINS``) and for the own logic of the top
 port pair at the top, so the top has 8 x 40 + 36 = 356 scan inputs and
 outputs. Chains are stitched by location after
 the first global placement, and clock gates take ``scan_en`` on their test
-input. Until stitching, the RTL drives the scan outputs low.
+input. Until stitching, the RTL drives the scan outputs low. Each top-level
+scan port is timed against the clock of the chain that it serves, so no
+slice chain is timed against ``apb_pclk``; the stitching is fixed, and the
+constraints name each port's clock. In ``func`` a scan input has a
+tester-side budget and no more than a ``clk_core`` cycle to its first flop,
+and in ``shift`` the whole chain is timed at 10 ns.
 
 16. Rate
 ========

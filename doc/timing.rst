@@ -96,16 +96,19 @@ Commands         cmd_valid, cmd_data, cmd_ready                  clk_core    610
 Notifications    ddn_valid, ddn_data, ddn_ready                  clk_core    390 ps     390 ps
 APB3             apb_psel to apb_pwdata, apb_prdata to           apb_pclk    4000 ps    4000 ps
                  apb_pslverr
-Scan, func       scan_in, scan_out                               both        100 ps     100 ps
-Scan, shift      scan_in, scan_out                               both        4000 ps    4000 ps
+Scan, func       scan_in, scan_out                               of chain    100 ps     100 ps
+Scan, shift      scan_in, scan_out                               of chain    4000 ps    4000 ps
 ===============  ==============================================  ==========  =========  ==========
 
-Each chain holds the flops of one clock, and which top chain serves
-``apb_pclk`` is settled at stitching. Every scan port is therefore timed
-against both clocks, and the crossing bounds of section 9 cover the clock
-that does not own its chain. The tester holds the scan ports in ``func``, so
-they get a nominal 100 ps and the rest of the cycle is left to the wires of
-the top. In ``shift`` the tester takes 40% of the period on each side.
+Each chain holds the flops of one clock, and each scan port is timed
+against the clock of its chain alone. Every slice chain holds flops of
+``clk_core``. The top's chains are stitched by location, which gives the two
+westmost, on bits 320 and 321, to ``apb_pclk`` and the other 34 to
+``clk_core``. The constraints name those two bits (``apb_scan_bits``), and
+the placement stage fails if its chain plan gives ``apb_pclk`` other bits.
+The tester holds the scan ports in ``func``, so they get a nominal 100 ps
+and the rest of the cycle is left to the wires of the top. In ``shift`` the
+tester takes 40% of the period on each side.
 
 ``rst_core_n`` and ``apb_presetn`` are asynchronous inputs and have no port
 delay. Section 9 bounds them.
@@ -294,8 +297,8 @@ top        ``set_false_path -hold`` between the two clocks,                     
 =========  =======================================================  ==============  ==============================================
 
 Where two bounds are given, the first is for ``func`` and the second for
-``shift``. The crossing bound also covers the scan ports against the clock
-that does not own their chain (section 5).
+``shift``. No scan port is timed against the clock that does not own its
+chain (section 5), so the crossing bound covers no scan path.
 
 10. Checks
 ==========

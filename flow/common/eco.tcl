@@ -290,17 +290,25 @@ proc mend_slew {share buffer_cell} {
     set dbnet [$block findNet $net_name]
     set driver [$dbnet getFirstOutput]
     set cell ""
+    set held 0
     if {$driver ne "NULL"} {
       set inst [$driver getInst]
       set master [[$inst getMaster] getName]
-      if {![$inst isDoNotTouch]} {
+      set held [$inst isDoNotTouch]
+      if {!$held || [$dbnet getSigType] ne "CLOCK"} {
         set cell [stronger_buffer $master]
       }
     }
     if {$cell ne ""} {
+      # A held port buffer stays held at its new strength
+      $inst setDoNotTouch 0
       replace_cell [$inst getName] $cell
+      $inst setDoNotTouch $held
       puts "slew mending: $net_name, [$inst getName] $master to $cell"
       dict set touched [$inst getName] 1
+    } elseif {$held} {
+      # No buffer can go after a held driver
+      puts "slew mending: $net_name left, its driver [$inst getName] is held"
     } else {
       # A buffer beside the driver's pin
       if {$driver ne "NULL"} {

@@ -71,16 +71,16 @@ dbe_top,bench_wake_bursts_seen_asleep,200
 dbe_top,bench_wake_end_ns,30697
 dbe_top,bench_wake_ingress_beats_per_kcycle,1000
 dbe_top,bench_wake_start_ns,25365
-dbe_top,cell_area_um2,7995.32
+dbe_top,cell_area_um2,8024.35
 dbe_top,core_area_um2,468568
 dbe_top,die_area_um2,468568
-dbe_top,excepted_endpoints,8760
+dbe_top,excepted_endpoints,5912
 dbe_top,exceptions,18
-dbe_top,hold_slack_ns,0.010996
+dbe_top,hold_slack_ns,0.010113
 dbe_top,max_delays_ns,11.111
 dbe_top,period_ns,1.111
-dbe_top,power_mw,708.804
-dbe_top,setup_slack_ns,0.00076
-dbe_top,synth_cells,22958
+dbe_top,power_mw,708.944
+dbe_top,setup_slack_ns,0.00593
+dbe_top,synth_cells,23752
 dbe_top,timed_endpoints,46980
-dbe_top,wire_length_um,2.93937e+06
+dbe_top,wire_length_um,2.95472e+06

@@ -95,7 +95,12 @@ that estimate (it improves one bound and worsens the other at each level).
 The committed table was fitted on slice-final-6 and top-final-6. A refit on
 the release layouts of the revised floorplan gave a 95th percentile of
 16.14% at the top, over the 12% bound, so it was not committed (run record
-RC Correlation, section 3).
+RC Correlation, section 3). On top-final-32 the committed table reads 1.28%
+at the median and 18.19% at the 95th percentile at the top. The estimate
+before routing gives every net one wire RC, while the top's worst paths mix
+long channel nets of 0.24 to 0.26 fF/um with nets of less coupling, and a
+wire RC fitted to the nets of those paths gave 14.03% with a median of 4.42%
+(run record Release 1.2, section 11.4).
 
 The fitted capacitance is listed below in fF/um. Resistance stays at the
 rules' values within 0.5% on every layer, and the vias come out 0.4 ohm above

@@ -134,6 +134,20 @@ early-top-30       top       5a8266e         placement   --          --        -
 checks-slice-30    slice     5a8266e         route       --          --        --     --         --    --          Release 1.2
 checks-top-30      top       5a8266e         route       --          --        --     --         --    --          Release 1.2
 signoff-top-30     top       b7500fa         route       0 (+0.8)    0         +11.0  --         pass  7,995       Release 1.2
+slice-final-31     slice     8520b55         route       0 (+50.3)   0         +13.8  --         --    --          Release 1.2
+signoff-slice-31   slice     8520b55         route       0 (+57.9)   0         +13.3  --         pass  7,627       Release 1.2
+bad-sdc-31         top       8520b55+        placement   --          --        --     --         --    --          Release 1.2
+top-final-31       top       8520b55         route       -62.4       -69.9     +10.5  --         --    --          Release 1.2
+slice-final-32     slice     9e3d345         route       0 (+50.3)   0         +13.8  --         --    --          Release 1.2
+signoff-slice-32   slice     9e3d345         route       0 (+57.9)   0         +13.3  --         pass  7,627       Release 1.2
+top-final-32       top       9e3d345         route       0 (+13.0)   0         +10.5  --         --    --          Release 1.2
+early-top-32       top       9e3d345         placement   --          --        --     --         --    --          Release 1.2
+rec-top-32         top       9e3d345         route       0 (+5.9)    0         +10.1  --         --    8,024       Release 1.2
+checks-top-32      top       9e3d345         route       --          --        --     --         --    --          Release 1.2
+ho-30              top       ba0d87a         route       --          --        --     --         --    --          Release 1.2
+rc-trials-32       top       5a8266e+        route       --          --        --     --         --    --          Release 1.2
+top-trunk-33       top       9e3d345+        route       -3.7        -13.6     +3.2   --         --    --          Release 1.2
+slice-verify-33    slice     9e3d345+        route       0 (+50.3)   0         +13.8  --         --    --          Release 1.2
 =================  ========  ==============  ==========  ==========  ========  =====  =========  ====  ==========  =============================
 
 A WNS of 0 means that no endpoint fails, and the worst slack follows in
@@ -241,4 +255,24 @@ rec-top-30 ``signoff run --record`` on the checks that give the recorded
 figures, early-top-30 the early run on the top's placed DEF, and
 checks-slice-30 and checks-top-30 the own checks of ``make signoff`` with the
 hand-off, run one by one.
+slice-final-31 and top-final-31 are ``make gds abstract`` of both levels at
+8520b55, which times each scan port against its chain's clock; the slice
+equals slice-final-30 but for its GDS's time stamps, and signoff-slice-31 is
+``signoff run --release`` on it. bad-sdc-31 is the top's placement stage in a
+folder of its own with a copy of the constraints that names the wrong
+``apb_pclk`` scan bits, which the stage refused. slice-final-32 and
+top-final-32 are ``make gds abstract`` at 9e3d345, which sizes up the
+repeaters of the worst paths at the end of the routed stage, and
+signoff-slice-32 is ``signoff run --release`` on the slice. early-top-32 is
+the early run on top-final-32's placed DEF, rec-top-32 ``signoff run
+--record`` on the checks that give the recorded figures, checks-top-32 the
+top's own checks with the hand-off, run one by one at 9e3d345 with the checks
+of ba0d87a, and signoff-top-32 ``signoff run --release`` on top-final-32.
+ho-30 is the hand-off read-back's two sessions on the hand-off set of
+top-final-30 with their paths reported, before and after the change of
+ba0d87a. rc-trials-32 are correlations of top-final-30's extraction under
+other wire RC by ``checks/rc_correlate.tcl`` in a scratch folder.
+top-trunk-33 is the built trunk of fe47a39 on 9e3d345, with the slew mending
+of 6ed62e8, laid out to GDS in a worktree of its own, and slice-verify-33 the
+slice's routed stage run again with that mending in a folder of its own.
 ci-23 and ci-24 are ``.ci/run`` on clean clones with an empty HOME.

@@ -148,6 +148,7 @@ ho-30              top       ba0d87a         route       --          --        -
 rc-trials-32       top       5a8266e+        route       --          --        --     --         --    --          Release 1.2
 top-trunk-33       top       9e3d345+        route       -3.7        -13.6     +3.2   --         --    --          Release 1.2
 slice-verify-33    slice     9e3d345+        route       0 (+50.3)   0         +13.8  --         --    --          Release 1.2
+signoff-top-32     top       f97a65c         route       0 (+5.9)    0         +10.1  --         pass  8,024       Release 1.2
 =================  ========  ==============  ==========  ==========  ========  =====  =========  ====  ==========  =============================
 
 A WNS of 0 means that no endpoint fails, and the worst slack follows in

@@ -238,7 +238,8 @@ next M7 crossings of its net and along M8 to the bump columns, which lie up
 to 21.3 um away for VSS over the inner columns. The pairs of M7 straps
 therefore stand every 2.7 um, and M8 and M9 are 1.98 um wide, just under the
 kit's 2 um limit on those layers. Sign-off read 1.08% on VDD and 1.21% on
-VSS with this grid on top-final-30 (signoff-top-30), against 1.28% and 1.44%
+VSS with this grid on top-final-30 (signoff-top-30) and again on top-final-32
+(signoff-top-32), against 1.28% and 1.44%
 with pairs every 5.4 um and 1.7 um straps on top-final-29 (rec-top-29).
 
 Each crossing of an M7 strap with a slice strap of its net gets a V6 array,

@@ -154,13 +154,13 @@ The figures of release 1.2 are listed below.
 ===================================================  ====================  =====================
 Quantity                                             Figure                Run
 ===================================================  ====================  =====================
-Power of the engine on the bench's workload, TT      708.8 mW              signoff-top-30
-Power of one slice on its workload, TT               86.4 mW               signoff-slice-30
+Power of the engine on the bench's workload, TT      708.9 mW              signoff-top-32
+Power of one slice on its workload, TT               86.4 mW               signoff-slice-32
 Idle standard-cell power against full load, slice    0.31%                 checks-slice-30
-Idle standard-cell power against full load, top      2.49%                 checks-top-30
-Static drop inside a slice (limit 0.6%)              0.26% VDD, 0.32% VSS  signoff-slice-30
-Static drop, bumps to slice pins (limit 1.4%)        1.08% VDD, 1.21% VSS  signoff-top-30
-Same, slice current spread along its straps          1.26% VDD, 1.03% VSS  checks-top-30
+Idle standard-cell power against full load, top      2.46%                 checks-top-32
+Static drop inside a slice (limit 0.6%)              0.26% VDD, 0.32% VSS  signoff-slice-32
+Static drop, bumps to slice pins (limit 1.4%)        1.08% VDD, 1.21% VSS  signoff-top-32
+Same, slice current spread along its straps          1.14% VDD, 0.98% VSS  checks-top-32
 ===================================================  ====================  =====================
 
 8. Routing Over and Around the Engine
